@@ -1,0 +1,221 @@
+Chip specification
+==================
+
+Rustenburg-WRE is an ARINC 661 widget-tree rasterization engine for a cockpit display computer. Once per
+frame of the 1024 x 768, 60 Hz display it walks a tree of up to 1,024 widgets in layer order and sends
+the raster and tile-binning chip one 128-bit record for every primitive that the tree draws, each with its
+resolved scissor rectangle. It replaces its predecessor on the same board, so the interface edge of the
+die keeps the predecessor's pad order. The chip is built in the IHP SG13G2 process: about 31,000
+standard cells, twelve SRAM macros, a temperature and supply sensor from another team, and 65 pads.
+Everything seen at the ports and registers is specified in the interface specification; this document
+gives the architecture, clocking, memories, floorplan and the budgets behind them.
+
+Units
+-----
+
+=========================== ================================================= ============ ==============================
+Unit                        Modules                                           Clock        Function
+=========================== ================================================= ============ ==============================
+host update receiver        ``host_receiver``, ``update_fifo``,               host, core   byte capture, six-byte updates,
+                            ``update_hazard``, ``deferred_memory``                         apply or defer, drain
+tree walker                 ``tree_walker``, ``walk_stack``,                  core         one node every two cycles
+                            ``secded_decode``, ``node_memory``
+clip and transform resolver ``clip_resolver``, ``widget_queue``               core         origins, scissors, culling
+parameter and string fetch  ``param_fetch``, ``param_memory``,                core         widget parameter and string words
+                            ``string_memory``
+primitive generator         ``prim_generator``, ``gen_panel``,                core         records per widget type
+                            ``gen_label``, ``gen_polyline``, ``gen_bar``,
+                            ``gen_dial``, ``sine_table``
+output packer and link      ``output_packer``, ``output_fifo``,               core, out    128-bit records, DDR link,
+                            ``output_link``, ``delay_line``                                credits, delay calibration
+control                     ``csr``, ``spi_target``, ``spi_bridge``,          core, SPI    registers, resets, sensor, alarm
+                            ``sensor_control``, ``frame_control``,
+                            ``reset_controller``
+=========================== ================================================= ============ ==============================
+
+``wre_chip`` holds the pad ring, the sensor ``u_sensor`` and ``wre_core`` (``u_core``). SRAMs, clock gates
+(``clock_gate``, cell ``sg13g2_slgcp_1``), synchronizers (``sync_2ff``, ``reset_sync``) and pads appear
+only inside wrappers or in ``wre_chip``.
+
+Node loop
+~~~~~~~~~
+
+A visit takes two core cycles. In the first the four node SRAMs are read and the bank multiplexer feeds
+the node word register. In the second the low half of that register is corrected and the link select
+drives the next address straight into the SRAM address pins. The select has three inputs (first child,
+next sibling, stack continuation), because each stack entry stores the continuation that follows its
+subtree, inherited from the parent when a node has no next sibling; a return over any number of levels
+therefore costs no cycle. The resolver works one visit behind the walker. When it finds a node culled by
+its clip, an uncorrectable high half, or a full stack, it sends the walker to that node's continuation
+and the speculatively read child is dropped. The node SRAM is idle in the second cycle of every visit,
+and node updates use that cycle for their read-modify-write.
+
+Budget at the slow corner (8.68 ns period, 0.26 ns setup uncertainty, 5% derate):
+
+============================================ ===========
+First cycle                                  ns
+============================================ ===========
+SRAM clock to data, realistic slew and load  6.50
+derate 5%                                    0.33
+bank multiplexer and wire                    0.50
+register setup                               0.15
+total                                        7.48
+============================================ ===========
+
+============================================ ===========
+Second cycle                                 ns
+============================================ ===========
+register clock to output                     0.40
+syndrome                                     1.80
+correction                                   0.80
+link select                                  0.60
+wire to four macros                          0.80
+hold padding on the address                  0.65
+total before derate                          5.05
+============================================ ===========
+
+The address setup of the macro is negative (about -0.73 ns), so the second cycle closes with margin.
+The SRAM inputs need 0.85 to 1.38 ns of hold at the slow corner and 0.34 to 0.64 ns at the fast corner,
+which is why every SRAM input is driven from a register and budgeted with hold padding. Both cycles
+close only if the node word register and the link select sit in the channel beside the data pins.
+
+Update path
+~~~~~~~~~~~
+
+An update is six bytes at the pad and 48 bits in the deferred queue. Its latency from the host clock edge
+that takes the last byte to the parameter SRAM, without contention:
+
+=========================================== ==============
+Step                                        core cycles
+=========================================== ==============
+capture and FIFO write (38 ns)              4.4
+Gray pointer synchronizer                   3
+hazard decision                             1
+SRAM write                                  1
+total                                       9.4 of 12
+=========================================== ==============
+
+Layer change is a request and grant between the walker and the hazard checker, about four cycles at each
+of eight layer changes, 1.6% of a 1,024-node walk.
+
+Output
+~~~~~~
+
+A record is eight 16-bit transfers on both edges of the 50 MHz forwarded clock, 80 ns a record, so the
+link carries 12.5 million records per second. The core must supply a record every 9.2 core cycles on
+average; the eight-entry widget queue keeps the walker running while a long label is generated, and the
+256-record output FIFO absorbs the rest.
+
+Memories
+--------
+
+====================== =================================== ===== ============ =================
+Contents               Macro                               Count Clocks       Size (um)
+====================== =================================== ===== ============ =================
+node records           RM_IHPSG13_1P_512x64_c2_bm_bist     4     core         784.48 x 191.34
+dynamic parameters     RM_IHPSG13_2P_512x32_c2_bm_bist     2     core, core   685.49 x 219.77
+strings                RM_IHPSG13_1P_512x32_c2_bm_bist     1     core         416.64 x 191.34
+deferred updates       RM_IHPSG13_1P_256x48_c2_bm_bist     1     core         596.48 x 118.78
+output FIFO            RM_IHPSG13_2P_256x32_c2_bm_bist     4     core, out    702.83 x 136.97
+====================== =================================== ===== ============ =================
+
+The twelve macros cover 1.437 mm². Node bank 0 holds records 0 to 511 and bank 1 records 512 to 1,023.
+``A_DLY`` and ``B_DLY`` are tied high and the BIST ports are tied inactive.
+
+Clocking and resets
+-------------------
+
+============== ========== ========================================================================
+Clock          Period     Contents
+============== ========== ========================================================================
+``core_clk``   8.6806 ns  all six units, every SRAM port but the FIFO read port, the sensor
+``out_clk``    20 ns      FIFO read port, serializer, credit counter, delay calibration
+``raster_clk`` 20 ns      forwarded copy of ``out_clk``
+``host_clk``   20 ns      byte capture and update assembly
+``spi_sclk``   >= 50 ns   SPI shift register and bit counter
+============== ========== ========================================================================
+
+The source clocks are mutually asynchronous. Every crossing uses a two-flop synchronizer, on a Gray
+pointer of an asynchronous FIFO or on a toggle that qualifies held data, and every crossing and
+asynchronous input is bounded by a maximum delay of 8.0 ns with the hold check cut. Each domain has a
+reset synchronizer; a reset controller in the core domain sequences the resets of single domains as the
+interface specification describes. In scan mode all four clocks come from their pads at 25 MHz, the
+reset synchronizers are bypassed and clock gates are held open by ``scan_enable``. Chains never mix clock
+domains; there are at most eight, from ``host_data[7:0]`` to ``raster_data[7:0]``.
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps, with 5% on-chip variation.
+
+Raster window
+~~~~~~~~~~~~~
+
+Data must change 1.0 to 4.5 ns after each forwarded clock edge at the pads. With ``sg13g2_IOPadOut30mA``
+at 10 pF (fast corner rise 1.83 ns and fall 1.46 ns, slow corner rise 4.11 ns and fall 3.91 ns), OCV and
+uncertainty, the data side needs at least 1.67 ns of extra delay at the fast corner and at most 3.14 ns
+at the slow corner, a ratio of 1.88, while the kit's delay cells vary 2.4 to 2.7 times between those
+corners. A fixed delay therefore cannot serve, and the data passes through a tapped delay line whose tap
+is chosen by a replica measurement against the half period of ``out_clk`` (target 2.75 ns), repeated
+every 1,024 cycles.
+
+Floorplan
+---------
+
+The die is set by the interface edge: 34 pads at 80 um make a 2,720 um row, so the die is about
+3,360 um wide with two 180 um corners and 70 um each of bond pad and seal ring on either side. The core
+long side is about 2,650 um inside the core power ring. The short side gives 52% utilization of standard
+cells, SRAMs and sensor over the core: with 1.437 mm² of SRAM, 0.05 mm² of sensor and an estimated
+0.65 mm² of cells it is about 1,550 um, and the die about 3,360 x 2,260 um. The outline is fixed at RTL
+freeze from the measured cell area.
+
+Coordinates are from the core's south-west corner, with the interface edge to the south.
+
+============================= ====================================== ===================
+Object                        Place                                  Orientation
+============================= ====================================== ===================
+sensor, 40 um keep-out        north-west corner, keep-out x 0 to 330 pins south and east
+node block 1,609 x 483        x 400 to 2,009, top edge, 100 um       upper R0, lower MX
+                              inner channel
+string SRAM                   x 2,069 to 2,486, top edge             R0
+parameter block 685 x 520     west edge, y 420 to 940, 80 um channel lower MX, upper R0
+deferred SRAM                 x 360 to 956, y 60 to 179              MX
+output FIFO block 1,446 x 354 x 1,124 to 2,570, y 60 to 414, 80 um   lower MX, upper R0
+                              inner channel
+============================= ====================================== ===================
+
+Macros carry a placement halo of 10 um on the pin edge and 5 um on the others, which leaves 80 um of
+usable node channel and 60 um in the output FIFO and parameter channels. Data flows from the host pads
+(south-west) through the hazard checker beside the deferred SRAM to the parameter block (west) and the
+node block (north). The walker lives in the node channel, the stack and resolver below the node block,
+the fetch east of the parameter block, the generators in the centre and the packer at the west end of the
+output FIFO channel. The output link sits in the FIFO channel and in a 60 um strip between the FIFO and
+the raster pads. The SPI target and sensor control sit south and east of the sensor, near the north pads.
+
+Power
+~~~~~
+
+A core ring and stripes on TopMetal1 (vertical) and TopMetal2 (horizontal) are fed by five VDD and VSS
+pad pairs. Metal1 rails are joined by via stacks. The SRAM supply pins (vertical Metal4) are reached by
+via stacks from TopMetal2 stripes that cross each macro, so Metal5 stays free for signals over the
+macros. The core grid is cut out over the sensor and its keep-out; ``sensor_vdda`` and ``sensor_vssa``
+reach the sensor on TopMetal1 straps that cross the ring's TopMetal2 north side without a via. Static
+IR drop must stay within 3% of the slow corner's 1.08 V (32.4 mV) on every rail. Signals use Metal1 to
+Metal5.
+
+Pads
+----
+
+=============== =================================================================================
+Edge            Pads, west to east (south to north on the short edges)
+=============== =================================================================================
+south (34)      IOVDD, IOVSS, ``host_busy``, ``host_strobe``, ``host_data[0:3]``, ``host_clk``,
+                ``host_data[4:7]``, ``raster_credit``, ``raster_valid``, ``raster_data[0:7]``,
+                ``raster_clk``, ``raster_data[8:15]``, IOVSS, IOVDD
+north (15)      ``sensor_vssa``, ``sensor_vdda``, ``alarm``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``,
+                ``spi_miso``, VDD, VSS, ``test_mode``, ``scan_enable``, ``rst_n``, ``frame_sync``,
+                ``core_clk``, ``out_clk``
+west, east (8)  VDD, VSS, IOVDD, IOVSS, VDD, VSS, IOVDD, IOVSS
+=============== =================================================================================
+
+Inputs use ``sg13g2_IOPadIn``. ``raster_data``, ``raster_valid`` and ``raster_clk`` use
+``sg13g2_IOPadOut30mA``, whose edges fit a 10 ns transfer at 10 pF; the other outputs use
+``sg13g2_IOPadOut16mA``; the sensor supplies use ``sg13g2_IOPadAnalog``, strapped straight to the sensor.
+The pad table of the flow records the order, and the floorplan check compares the placed pads with it.
