@@ -1,0 +1,45 @@
+Integration notes
+=================
+
+``wre_chip`` is a complete die with its own pad ring, so integration means the board and the package
+rather than a parent layout. These notes collect what a board or package designer and a test engineer
+need beyond the interface specification.
+
+Board
+-----
+
+* The interface edge (south) keeps the predecessor's pad order, so the route to the raster chip and the
+  host is unchanged. The pad table of the flow is the reference for the order.
+* Every output is specified into a 10 pF board load. ``raster_data``, ``raster_valid`` and ``raster_clk``
+  use the kit's 30 mA output pad, the other outputs the 16 mA pad.
+* ``raster_clk`` is forwarded with the data. The raster chip samples each transfer against the edge
+  that launched it; data changes 1.0 to 4.5 ns after that edge at the pads, at every corner, once the
+  delay calibration has run after reset.
+* ``sensor_vdda`` and ``sensor_vssa`` feed only the sensor and must be supplied from the board's quiet
+  analog rail; they are not joined to VDD or VSS on the die. The sensor draws 2 mA.
+* ``frame_sync``, ``rst_n`` and ``raster_credit`` are asynchronous inputs and are synchronized on the die.
+  ``alarm`` is driven from a register and may be read asynchronously.
+
+Start-up
+--------
+
+1. Hold ``rst_n`` low for at least 200 ns with ``core_clk``, ``out_clk`` and ``host_clk`` running.
+2. Over SPI write ``CREDIT_INIT`` with the raster chip's buffer count, then ``LAYER_ROOT*`` and
+   ``LAYER_ENABLE``.
+3. Load every node that a layer reaches with ``NODE_INIT_LO`` and ``NODE_INIT_HI`` updates (the node
+   SRAMs power up random), then the remaining fields, the dynamic parameters and the strings.
+4. Set ``CONTROL.FRAME_ENABLE``. Each ``frame_sync`` rising edge then starts a frame.
+
+Test
+----
+
+With ``test_mode`` = 1 the four clocks come from their pads at 25 MHz, every asynchronous reset follows
+``rst_n``, and ``scan_enable`` shifts up to eight chains from ``host_data[7:0]`` to ``raster_data[7:0]``.
+Chains never mix clock domains.
+
+Hand-off views
+--------------
+
+``make views`` writes the GDS (with seal ring and fill), LEF, Liberty per corner, the final netlist, SPEF
+per corner and the SDC of each mode under ``build/wre_chip/views``. The sensor's own views (LEF, Liberty
+at three corners, Verilog stub and model, GDS placeholder) are in ``views/`` and are built with the chip.

@@ -1,0 +1,59 @@
+include = "signoff/wre_chip.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/wre_chip/1_synth.v"
+odb = "build/wre_chip/6_final.odb"
+gds = "build/wre_chip/6_final.gds"
+
+# pads have their own Liberty beside the standard cells
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wre_chip_func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/wre_chip_scan.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "temp_supply_sensor"
+lef = "views/temp_supply_sensor.lef"
+lib = { slow = "views/temp_supply_sensor_slow_1p08V_125C.lib", typical = "views/temp_supply_sensor_typ_1p20V_25C.lib", fast = "views/temp_supply_sensor_fast_1p32V_m40C.lib" }
+model = ["tb/sensor_stimulus.sv", "views/temp_supply_sensor_model.sv"]
+
+[sim]
+models = ["tb/delay_cell_model.v"]
+
+[power]
+workload = "test=workload"
