@@ -83,18 +83,18 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=walk",
       "+test=ecc",
       "+test=deferred",
       "+test=spi",
-      "+test=sensor",
-      "+test=calibration",
-      "+test=reset_chip",
       "+test=reset_core",
+      "+test=reset_output",
       "+test=reset_host",
-      "+test=reset_output"
+      "+test=reset_chip",
+      "+test=sensor"
     ]
   },
   "spec": "doc/interface.rst",

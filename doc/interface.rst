@@ -199,8 +199,8 @@ intersection is empty. A culled node draws nothing and its subtree is skipped; t
 next sibling. A node that is not culled draws the primitives of its type and passes its origin and
 scissor to its children.
 
-The walker holds one context per nesting level, ``STACK_DEPTH`` levels in all (16 in this release, set
-at RTL freeze between 12 and 24). Nodes down to depth ``STACK_DEPTH`` are drawn. The children of a node
+The walker holds one context per nesting level, ``STACK_DEPTH`` levels in all (24 in this release; the
+architecture allows 12 to 24, and the value is fixed at RTL freeze). Nodes down to depth ``STACK_DEPTH`` are drawn. The children of a node
 at depth ``STACK_DEPTH`` are skipped, and ``STATUS.STACK_FULL`` is set.
 
 A walk visits at most 1,024 nodes in a frame, counting culled nodes. When a further node would need a

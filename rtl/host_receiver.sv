@@ -80,7 +80,7 @@ module host_receiver (
                 assembly <= {assembly[31:0], pad_data};
             end
             host_busy <= hold_active | queue_high_seen | (reserved_next >= 4'd4);
-            host_between_updates <= hold_active & host_busy & (byte_count == 3'd0);
+            host_between_updates <= hold_active & host_busy & (byte_count_next == 3'd0);
         end
     end
 

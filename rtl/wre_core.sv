@@ -1,7 +1,7 @@
 module wre_core
     import wre_pkg::*;
 #(
-    parameter int STACK_DEPTH = 16
+    parameter int STACK_DEPTH = 24
 ) (
     input  logic        core_clk,
     input  logic        out_clk,

@@ -1,0 +1,783 @@
+`timescale 1ns / 1ps
+
+module wre_tb;
+
+    localparam int ProgramWords = 8192;
+    localparam int FrameWords = 8192;
+    localparam int TimeSlots = 65536;
+
+    localparam logic [7:0] OpEnd = 8'd0;
+    localparam logic [7:0] OpUpdate = 8'd1;
+    localparam logic [7:0] OpSpiWrite = 8'd2;
+    localparam logic [7:0] OpSpiRead = 8'd3;
+    localparam logic [7:0] OpFrameSync = 8'd4;
+    localparam logic [7:0] OpExpectFrame = 8'd5;
+    localparam logic [7:0] OpWait = 8'd6;
+    localparam logic [7:0] OpCreditHold = 8'd7;
+    localparam logic [7:0] OpExpectAlt = 8'd8;
+    localparam logic [7:0] OpExpectCut = 8'd9;
+    localparam logic [7:0] OpExpectPrefix = 8'd10;
+    localparam logic [7:0] OpSensor = 8'd11;
+    localparam logic [7:0] OpResetChip = 8'd12;
+    localparam logic [7:0] OpFrameSyncAt = 8'd13;
+    localparam logic [7:0] OpSpiWriteAt = 8'd14;
+    localparam logic [7:0] OpUpdatePause = 8'd15;
+    localparam logic [7:0] OpCheckPin = 8'd16;
+    localparam logic [7:0] OpWaitPin = 8'd17;
+    localparam logic [7:0] OpOutHigh = 8'd18;
+    localparam logic [7:0] OpCheckDelay = 8'd19;
+    localparam logic [7:0] OpCredits = 8'd20;
+    localparam logic [7:0] OpMark = 8'd21;
+    localparam logic [7:0] OpCheckSent = 8'd22;
+    localparam logic [7:0] OpSpiReadRange = 8'd23;
+    localparam logic [7:0] OpFork = 8'd24;
+    localparam logic [7:0] OpJoin = 8'd25;
+    localparam logic [7:0] OpFigureRate = 8'd26;
+    localparam logic [7:0] OpWalkFigure = 8'd27;
+    localparam logic [7:0] OpAltSummary = 8'd28;
+    localparam logic [7:0] OpSpiReadEither = 8'd29;
+    localparam logic [7:0] OpSpiCut = 8'd30;
+    localparam logic [7:0] OpLog = 8'd31;
+
+    localparam logic [6:0] AddressCreditInit = 7'h0C;
+    localparam logic [6:0] AddressWalkCycles = 7'h11;
+    localparam logic [6:0] AddressWalkVisits = 7'h12;
+
+    // ports
+
+    logic core_clk = 1'b0;
+    logic out_clk = 1'b0;
+    logic host_clk = 1'b0;
+    logic spi_sclk = 1'b0;
+    logic rst_n = 1'b0;
+    logic frame_sync = 1'b0;
+    logic spi_cs_n = 1'b1;
+    logic spi_mosi = 1'b0;
+    logic test_mode = 1'b0;
+    logic scan_enable = 1'b0;
+    logic host_strobe = 1'b0;
+    logic raster_credit = 1'b0;
+    logic [7:0] host_data = 8'h00;
+    wire [15:0] raster_data;
+    wire raster_valid;
+    wire raster_clk;
+    wire host_busy;
+    wire spi_miso;
+    wire alarm;
+    wire sensor_vdda;
+    wire sensor_vssa;
+
+    assign sensor_vdda = 1'b1;
+    assign sensor_vssa = 1'b0;
+
+    wre_chip dut (
+        .core_clk(core_clk),
+        .out_clk(out_clk),
+        .host_clk(host_clk),
+        .spi_sclk(spi_sclk),
+        .rst_n(rst_n),
+        .frame_sync(frame_sync),
+        .spi_cs_n(spi_cs_n),
+        .spi_mosi(spi_mosi),
+        .test_mode(test_mode),
+        .scan_enable(scan_enable),
+        .host_strobe(host_strobe),
+        .raster_credit(raster_credit),
+        .host_data(host_data),
+        .raster_data(raster_data),
+        .raster_valid(raster_valid),
+        .raster_clk(raster_clk),
+        .host_busy(host_busy),
+        .spi_miso(spi_miso),
+        .alarm(alarm),
+        .sensor_vdda(sensor_vdda),
+        .sensor_vssa(sensor_vssa)
+    );
+
+    // clocks
+
+    real core_period = 8.6806;
+    real host_period = 20.03;
+    real out_high = 10.1;
+    real out_low = 9.9;
+    real spi_half = 25.0;
+
+    initial begin
+        void'($value$plusargs("period_ns=%f", core_period));
+        #1.13;
+        forever begin
+            core_clk = 1'b1;
+            #(core_period / 2.0);
+            core_clk = 1'b0;
+            #(core_period / 2.0);
+        end
+    end
+
+    // the high phase is 10.1 ns so that the replica count does not sit on a 250 ps boundary
+    initial begin
+        #3.71;
+        forever begin
+            out_clk = 1'b1;
+            #(out_high);
+            out_clk = 1'b0;
+            #(out_low);
+        end
+    end
+
+    initial begin
+        #7.37;
+        forever begin
+            host_clk = 1'b1;
+            #(host_period / 2.0);
+            host_clk = 1'b0;
+            #(host_period / 2.0);
+        end
+    end
+
+    // run state
+
+    string test_name;
+    logic [63:0] program_words [0:ProgramWords-1];
+    logic [127:0] frame_words [0:FrameWords-1];
+    int reset_count = 0;
+    bit link_check = 1'b0;
+    int failures = 0;
+
+    task automatic fail(input string message);
+        $display("records received %0d, credits returned %0d, credit hold %b, in record %b, queued %0d",
+                 records_total, credits_returned, credit_hold, in_record, received.size());
+        $display("BENCH FAIL %s at %0t ps", message, $time);
+        failures++;
+        $finish;
+        wait (1'b0);
+    endtask
+
+    // raster chip model
+
+    logic [127:0] received [$];
+    real record_start [0:TimeSlots-1];
+    real record_done [0:TimeSlots-1];
+    int records_total = 0;
+    int credits_returned = 0;
+    int credit_capacity = -1;
+    bit credit_hold = 1'b0;
+    bit in_record = 1'b0;
+    int transfer = 0;
+    logic [127:0] assembling;
+    real last_edge_time = 0.0;
+    int edge_index = 0;
+    real last_activity = 0.0;
+
+    real pending_delta = 0.0;
+    int pending_edge = -1;
+    real window_minimum = 1.0e9;
+    real window_maximum = -1.0e9;
+    int expected_tap = 0;
+    real delay_base = -1.0;
+
+    initial begin
+        forever begin
+            @(raster_clk);
+            last_edge_time = $realtime;
+            edge_index++;
+            sample_transfer(raster_clk, edge_index);
+        end
+    end
+
+    task automatic sample_transfer(input logic rising, input int this_edge);
+        #6.0;
+        if (!link_check) begin
+            in_record = 1'b0;
+            return;
+        end
+        if (in_record) begin
+            if (!raster_valid) begin
+                fail($sformatf("raster_valid fell inside a record at transfer %0d", transfer));
+            end
+            assembling[127 - 16 * transfer -: 16] = raster_data;
+            transfer++;
+            if (transfer == 8) begin
+                finish_record();
+            end
+        end else if (raster_valid) begin
+            if (!rising) begin
+                fail("record started on a falling edge of raster_clk");
+            end
+            if (credit_capacity >= 0 && records_total - credits_returned >= credit_capacity) begin
+                fail($sformatf("record sent without a credit (%0d outstanding of %0d)",
+                               records_total - credits_returned, credit_capacity));
+            end
+            in_record = 1'b1;
+            transfer = 1;
+            assembling = '0;
+            assembling[127:112] = raster_data;
+            record_start[records_total % TimeSlots] = last_edge_time;
+            window_minimum = 1.0e9;
+            window_maximum = -1.0e9;
+            if (pending_edge == this_edge) begin
+                window_minimum = pending_delta;
+                window_maximum = pending_delta;
+            end
+        end else if (raster_data != 16'h0000) begin
+            fail($sformatf("raster_data is %h outside a record", raster_data));
+        end
+    endtask
+
+    task automatic finish_record();
+        in_record = 1'b0;
+        record_done[records_total % TimeSlots] = $realtime;
+        records_total++;
+        last_activity = $realtime;
+        received.push_back(assembling);
+        if (window_maximum >= 0.0) begin
+            if (window_maximum - window_minimum > 0.02) begin
+                fail($sformatf("output delay changed inside a record (%0.3f to %0.3f ns)",
+                               window_minimum, window_maximum));
+            end
+            if (window_minimum < 1.0 || window_maximum > 4.5) begin
+                fail($sformatf("raster output changed %0.3f ns after the clock edge", window_minimum));
+            end
+            if (expected_tap != 0) begin
+                if (delay_base < 0.0) begin
+                    delay_base = window_minimum - 0.25 * expected_tap;
+                    $display("output delay %0.3f ns at tap %0d", window_minimum, expected_tap);
+                end else if (window_minimum - (delay_base + 0.25 * expected_tap) > 0.02
+                             || (delay_base + 0.25 * expected_tap) - window_minimum > 0.02) begin
+                    fail($sformatf("output delay %0.3f ns does not match tap %0d", window_minimum, expected_tap));
+                end
+            end
+        end
+    endtask
+
+    always @(raster_data or raster_valid) begin
+        real delta;
+        delta = $realtime - last_edge_time;
+        if (in_record) begin
+            if (delta < window_minimum) window_minimum = delta;
+            if (delta > window_maximum) window_maximum = delta;
+        end else begin
+            pending_delta = delta;
+            pending_edge = edge_index;
+        end
+    end
+
+    // credits go back 200 ns after a record, at most one toggle every 70 ns
+    initial begin
+        forever begin
+            real due;
+            wait (credits_returned < records_total && !credit_hold);
+            due = record_done[credits_returned % TimeSlots] + 200.0;
+            if ($realtime < due) #(due - $realtime);
+            if (!credit_hold) begin
+                raster_credit = ~raster_credit;
+                credits_returned++;
+                #70.0;
+            end
+        end
+    end
+
+    // spi master
+
+    bit spi_taken = 1'b0;
+
+    task automatic spi_transaction(input bit read, input logic [6:0] address, input logic [31:0] data,
+                                   input bit fast, input int cut_edges, output logic [31:0] read_data);
+        logic [55:0] outgoing;
+        int edges;
+        wait (!spi_taken);
+        spi_taken = 1'b1;
+        edges = read ? 48 : 40;
+        if (cut_edges > 0) edges = cut_edges;
+        outgoing = {read, address, read ? 32'h0 : data, 16'h0};
+        read_data = '0;
+        spi_cs_n = 1'b0;
+        spi_mosi = outgoing[55];
+        #(spi_half);
+        for (int edge_number = 1; edge_number <= edges; edge_number++) begin
+            #(spi_half - 0.5);
+            if (read && edge_number >= 17) begin
+                read_data[48 - edge_number] = spi_miso;
+            end else if (spi_miso !== 1'b0) begin
+                fail($sformatf("spi_miso is %b before rising edge %0d", spi_miso, edge_number));
+            end
+            #0.5;
+            spi_sclk = 1'b1;
+            #(0.4 * spi_half);
+            if (edge_number < 56) spi_mosi = outgoing[55 - edge_number];
+            #(0.6 * spi_half);
+            if (fast && edge_number == edges) begin
+                spi_sclk = 1'b0;
+                spi_cs_n = 1'b1;
+            end else begin
+                spi_sclk = 1'b0;
+            end
+        end
+        if (spi_cs_n == 1'b0) begin
+            #(spi_half);
+            spi_cs_n = 1'b1;
+        end
+        spi_mosi = 1'b0;
+        #20.0;
+        if (spi_miso !== 1'b0) fail("spi_miso is not 0 while spi_cs_n is high");
+        #40.0;
+        spi_taken = 1'b0;
+    endtask
+
+    task automatic spi_write(input logic [6:0] address, input logic [31:0] data, input bit fast);
+        logic [31:0] unused;
+        spi_transaction(1'b0, address, data, fast, 0, unused);
+    endtask
+
+    task automatic spi_read(input logic [6:0] address, output logic [31:0] data);
+        spi_transaction(1'b1, address, 32'h0, 1'b0, 0, data);
+    endtask
+
+    // host update driver
+
+    bit host_taken = 1'b0;
+    real host_free_time = -1.0;
+
+    function automatic logic [7:0] update_byte(input logic [47:0] update, input int position);
+        return update[47 - 8 * position -: 8];
+    endfunction
+
+    task automatic host_update(input logic [47:0] update, input int pause_after, input real pause_ns,
+                               input bit restart);
+        int position;
+        int reset_seen;
+        bit busy_seen;
+        bit paused;
+        reset_seen = reset_count;
+        wait (!host_taken);
+        host_taken = 1'b1;
+        position = 0;
+        paused = 1'b0;
+        if ($realtime != host_free_time) begin
+            @(posedge host_clk);
+            #3.0;
+        end
+        while (position < 6) begin
+            host_strobe = 1'b1;
+            host_data = update_byte(update, position);
+            #(host_period - 3.5);
+            busy_seen = host_busy;
+            @(posedge host_clk);
+            if (reset_count != reset_seen) break;
+            if (position != 0 || !busy_seen) position++;
+            if ($test$plusargs("host_debug")) $display("host edge %0t busy_seen %b position %0d data %h", $time, busy_seen, position, host_data);
+            #3.0;
+            if (position == pause_after && !paused && position < 6) begin
+                paused = 1'b1;
+                host_strobe = 1'b0;
+                host_data = 8'h5A;
+                #(pause_ns);
+                @(posedge host_clk);
+                #3.0;
+                if (restart) position = 0;
+            end
+        end
+        host_strobe = 1'b0;
+        host_data = 8'hA5;
+        host_free_time = $realtime;
+        host_taken = 1'b0;
+    endtask
+
+    // frame sync
+
+    real frame_sync_fall = 0.0;
+
+    task automatic pulse_frame_sync();
+        if ($realtime - frame_sync_fall < 60.0) #(60.0 - ($realtime - frame_sync_fall));
+        frame_sync = 1'b1;
+        #60.0;
+        frame_sync = 1'b0;
+        frame_sync_fall = $realtime;
+    endtask
+
+    // frame checks
+
+    task automatic take_frame(output logic [127:0] frame [$]);
+        real deadline;
+        logic [127:0] record;
+        frame = {};
+        deadline = $realtime + 400000.0;
+        forever begin
+            while (received.size() == 0) begin
+                if ($realtime > deadline) fail("no FRAME_END within 400 us");
+                #100.0;
+            end
+            record = received.pop_front();
+            frame.push_back(record);
+            if (record[127:124] == 4'hF) break;
+        end
+    endtask
+
+    function automatic int first_difference(input logic [127:0] frame [$], input int offset, input int count);
+        for (int index = 0; index < count && index < frame.size(); index++) begin
+            if (frame[index] !== frame_words[offset + index]) return index;
+        end
+        if (frame.size() != count) return (frame.size() < count) ? frame.size() : count;
+        return -1;
+    endfunction
+
+    task automatic report_difference(input logic [127:0] frame [$], input int offset, input int count,
+                                     input int index);
+        $display("frame of %0d records, expected %0d; first difference at record %0d", frame.size(), count,
+                 index);
+        for (int shown = index; shown < index + 3; shown++) begin
+            if (shown < count) $display("  expected %h", frame_words[offset + shown]);
+            if (shown < frame.size()) $display("  received %h", frame[shown]);
+        end
+        if (frame.size() > 0) $display("  last received %h", frame[frame.size() - 1]);
+    endtask
+
+    int alternative_seen [0:7];
+
+    task automatic expect_frame(input int offset, input int count);
+        logic [127:0] frame [$];
+        int difference;
+        take_frame(frame);
+        difference = first_difference(frame, offset, count);
+        if (difference >= 0) begin
+            report_difference(frame, offset, count, difference);
+            fail("frame differs from the model");
+        end
+    endtask
+
+    task automatic expect_alternatives(input int program_counter, input int candidates);
+        logic [127:0] frame [$];
+        bit matched;
+        take_frame(frame);
+        matched = 1'b0;
+        for (int candidate = 0; candidate < candidates && !matched; candidate++) begin
+            logic [63:0] word;
+            word = program_words[program_counter + 1 + candidate];
+            if (first_difference(frame, int'(word[23:0]), int'(word[55:32])) < 0) begin
+                matched = 1'b1;
+                alternative_seen[candidate]++;
+            end
+        end
+        if (!matched) begin
+            logic [63:0] word;
+            word = program_words[program_counter + 1];
+            report_difference(frame, int'(word[23:0]), int'(word[55:32]),
+                              first_difference(frame, int'(word[23:0]), int'(word[55:32])));
+            fail("frame matches none of the allowed outcomes");
+        end
+    endtask
+
+    // records still in the fifo at an output reset are discarded, FRAME_END among them if the
+    // packer had already written it, so the frame may end without one
+    task automatic expect_cut(input int offset, input int count);
+        logic [127:0] frame [$];
+        int prefix;
+        int tail;
+        wait_link_quiet();
+        frame = received;
+        received = {};
+        if (frame.size() > count) fail($sformatf("%0d records after an output reset, more than the frame's %0d",
+                                                 frame.size(), count));
+        prefix = 0;
+        while (prefix < frame.size() && frame[prefix] === frame_words[offset + prefix]) prefix++;
+        tail = frame.size() - prefix;
+        for (int index = 0; index < tail; index++) begin
+            if (frame[prefix + index] !== frame_words[offset + count - tail + index]) begin
+                report_difference(frame, offset, count, prefix + index);
+                fail("records after an output reset are not the rest of the frame");
+            end
+        end
+        $display("output reset: %0d records sent, %0d discarded, %0d after", prefix, count - frame.size(), tail);
+    endtask
+
+    task automatic expect_prefix(input int offset, input int count, input bit gap_allowed);
+        int prefix;
+        int start;
+        wait_link_quiet();
+        if (received.size() >= count) fail("a frame cut by a reset ended normally");
+        prefix = 0;
+        while (prefix < received.size() && received[prefix] === frame_words[offset + prefix]) prefix++;
+        start = prefix;
+        if (gap_allowed && prefix < received.size()) begin
+            while (start < count - 1 && frame_words[offset + start] !== received[prefix]) start++;
+        end
+        for (int index = prefix; index < received.size(); index++) begin
+            if (start + index - prefix >= count - 1
+                || received[index] !== frame_words[offset + start + index - prefix]) begin
+                report_difference(received, offset, count, index);
+                fail("records before a reset are not the start of the frame");
+            end
+        end
+        $display("reset cut the frame after %0d of %0d records, %0d skipped", received.size(), count, start - prefix);
+        received = {};
+    endtask
+
+    task automatic wait_link_quiet();
+        forever begin
+            #1000.0;
+            if (!in_record && $realtime - last_activity > 3000.0) break;
+        end
+    endtask
+
+    // pins
+
+    function automatic logic pin_value(input int pin);
+        case (pin)
+            0: return host_busy;
+            1: return alarm;
+            default: return raster_valid;
+        endcase
+    endfunction
+
+    function automatic string pin_name(input int pin);
+        case (pin)
+            0: return "host_busy";
+            1: return "alarm";
+            default: return "raster_valid";
+        endcase
+    endfunction
+
+    // program interpreter
+
+    int mark_count = 0;
+    int forks_running = 0;
+
+    task automatic check_read(input logic [6:0] address, input logic [31:0] value, input logic [31:0] expected,
+                              input logic [31:0] mask);
+        if ((value & mask) !== (expected & mask)) begin
+            fail($sformatf("register %02h reads %h, expected %h under mask %h", address, value, expected, mask));
+        end
+    endtask
+
+    task automatic run_segment(input int first, input int last, input bit background);
+        int program_counter;
+        int reset_seen;
+        logic [63:0] word;
+        logic [7:0] op;
+        logic [31:0] value;
+        program_counter = first;
+        reset_seen = reset_count;
+        while (program_counter < last) begin
+            if (background && reset_count != reset_seen) break;
+            word = program_words[program_counter];
+            op = word[63:56];
+            case (op)
+                OpEnd: break;
+                OpUpdate: host_update(word[47:0], 7, 0.0, 1'b0);
+                OpSpiWrite: spi_write(word[46:40], word[31:0], word[52]);
+                OpSpiRead: begin
+                    spi_read(word[46:40], value);
+                    check_read(word[46:40], value, word[31:0], program_words[program_counter + 1][31:0]);
+                    program_counter++;
+                end
+                OpSpiReadRange: begin
+                    spi_read(word[46:40], value);
+                    if (value < word[31:0] || value > program_words[program_counter + 1][31:0]) begin
+                        fail($sformatf("register %02h reads %0d, outside %0d to %0d", word[46:40], value,
+                                       word[31:0], program_words[program_counter + 1][31:0]));
+                    end
+                    $display("register %02h reads %0d", word[46:40], value);
+                    program_counter++;
+                end
+                OpSpiReadEither: begin
+                    spi_read(word[46:40], value);
+                    if (value !== word[31:0] && value !== program_words[program_counter + 1][31:0]) begin
+                        fail($sformatf("register %02h reads %h, expected %h or %h", word[46:40], value,
+                                       word[31:0], program_words[program_counter + 1][31:0]));
+                    end
+                    $display("spi read during core reset returned %h", value);
+                    program_counter++;
+                end
+                OpSpiCut: begin
+                    spi_transaction(word[55], word[46:40], word[31:0], 1'b0, int'(word[54:48]), value);
+                end
+                OpFrameSync: pulse_frame_sync();
+                OpFrameSyncAt: begin
+                    real delay_ns;
+                    delay_ns = real'(word[31:0]) / 1000.0;
+                    fork
+                        begin
+                            #(delay_ns);
+                            pulse_frame_sync();
+                        end
+                    join_none
+                end
+                OpExpectFrame: expect_frame(int'(word[23:0]), int'(word[55:32]));
+                OpExpectAlt: begin
+                    expect_alternatives(program_counter, int'(word[7:0]));
+                    program_counter += int'(word[7:0]);
+                end
+                OpExpectCut: expect_cut(int'(word[23:0]), int'(word[55:32]));
+                OpExpectPrefix: expect_prefix(int'(word[23:0]), int'(word[55:32]), word[24]);
+                OpWait: #(real'(word[31:0]));
+                OpCreditHold: begin
+                    if (word[0]) begin
+                        wait (credits_returned == records_total);
+                        credit_hold = 1'b1;
+                    end else begin
+                        credit_hold = 1'b0;
+                    end
+                end
+                OpCredits: begin
+                    wait_link_quiet();
+                    wait (credits_returned == records_total);
+                    #300.0;
+                    spi_write(AddressCreditInit, {24'h0, word[7:0]}, 1'b0);
+                    #1500.0;
+                    credit_capacity = int'(word[7:0]);
+                end
+                OpSensor: begin
+                    sensor_stimulus::temperature_code = word[11:0];
+                    sensor_stimulus::supply_code = word[27:16];
+                end
+                OpResetChip: begin
+                    reset_count++;
+                    credit_capacity = -1;
+                    rst_n = 1'b0;
+                    in_record = 1'b0;
+                    host_strobe = 1'b0;
+                    host_taken = 1'b0;
+                    #(real'(word[31:0]) - 1.0);
+                    if (host_busy !== 1'b1) fail("host_busy is not 1 during rst_n");
+                    if (raster_valid !== 1'b0) fail("raster_valid is not 0 during rst_n");
+                    if (alarm !== 1'b0) fail("alarm is not 0 during rst_n");
+                    #1.0;
+                    rst_n = 1'b1;
+                end
+                OpUpdatePause: begin
+                    host_update(program_words[program_counter + 1][47:0], int'(word[51:48]),
+                                real'(word[31:0]), word[52]);
+                    program_counter++;
+                end
+                OpSpiWriteAt: begin
+                    logic [63:0] write_word;
+                    real delay_ns;
+                    write_word = program_words[program_counter + 1];
+                    delay_ns = real'(word[31:0]);
+                    fork
+                        begin
+                            #(delay_ns);
+                            spi_write(write_word[46:40], write_word[31:0], write_word[52]);
+                        end
+                    join_none
+                    program_counter++;
+                end
+                OpCheckPin: begin
+                    if (pin_value(int'(word[15:8])) !== word[0]) begin
+                        fail($sformatf("%s is %b, expected %b", pin_name(int'(word[15:8])),
+                                       pin_value(int'(word[15:8])), word[0]));
+                    end
+                end
+                OpWaitPin: begin
+                    real deadline;
+                    deadline = $realtime + real'(word[47:16]);
+                    while (pin_value(int'(word[15:8])) !== word[0]) begin
+                        if ($realtime > deadline) begin
+                            fail($sformatf("%s did not become %b within %0d ns", pin_name(int'(word[15:8])),
+                                           word[0], word[47:16]));
+                        end
+                        #5.0;
+                    end
+                end
+                OpOutHigh: begin
+                    out_high = real'(word[31:0]) / 1000.0;
+                    out_low = 20.0 - out_high;
+                end
+                OpCheckDelay: expected_tap = int'(word[7:0]);
+                OpMark: mark_count = records_total;
+                OpCheckSent: begin
+                    if (records_total - mark_count != int'(word[31:0])) begin
+                        fail($sformatf("%0d records sent on %0d credits", records_total - mark_count, word[31:0]));
+                    end
+                end
+                OpFork: begin
+                    int last_word;
+                    last_word = program_counter + 1 + int'(word[31:0]);
+                    forks_running++;
+                    fork
+                        begin
+                            run_segment(program_counter + 1, last_word, 1'b1);
+                            forks_running--;
+                        end
+                    join_none
+                    program_counter = last_word - 1;
+                end
+                OpJoin: wait (forks_running == 0);
+                OpFigureRate: begin
+                    int first_record;
+                    int count;
+                    real rate;
+                    first_record = int'(word[47:24]);
+                    count = int'(word[23:0]);
+                    rate = count / ((record_start[first_record + count] - record_start[first_record]) / 1000.0);
+                    $display("FIGURE primitives_per_us %0.3f", rate);
+                    if (rate < 12.5) fail($sformatf("link rate %0.3f records per us is below 12.5", rate));
+                end
+                OpWalkFigure: begin
+                    logic [31:0] cycles;
+                    logic [31:0] visits;
+                    spi_read(AddressWalkCycles, cycles);
+                    spi_read(AddressWalkVisits, visits);
+                    if (visits == 0) fail("WALK_VISITS is 0");
+                    $display("FIGURE walk_cycles_per_node %0.4f", real'(cycles) / real'(visits));
+                    if (visits != word[31:0]) fail($sformatf("WALK_VISITS is %0d, expected %0d", visits, word[31:0]));
+                    if (cycles != 2 * visits) fail($sformatf("WALK_CYCLES is %0d for %0d visits", cycles, visits));
+                end
+                OpAltSummary: begin
+                    int distinct;
+                    distinct = 0;
+                    for (int index = 0; index < 8; index++) begin
+                        if (alternative_seen[index] > 0) distinct++;
+                    end
+                    $display("outcomes: none %0d, first %0d, both %0d", alternative_seen[0], alternative_seen[1],
+                             alternative_seen[2]);
+                    if (distinct < int'(word[7:0])) fail("the sweep did not cross the layer change");
+                    for (int index = 0; index < 8; index++) alternative_seen[index] = 0;
+                end
+                OpLog: $display("step %0d at %0t ps", word[31:0], $time);
+                default: fail($sformatf("unknown command %h at word %0d", word, program_counter));
+            endcase
+            program_counter++;
+        end
+    endtask
+
+    // watchdog
+
+    initial begin
+        #1500000.0;
+        fail("watchdog: run did not finish within 1.5 ms");
+    end
+
+    initial begin
+        string program_file;
+        string frame_file;
+        for (int index = 0; index < 8; index++) alternative_seen[index] = 0;
+        if (!$value$plusargs("test=%s", test_name)) begin
+            $display("BENCH FAIL no +test given");
+            $finish;
+        end
+        program_file = {"tests/cases/", test_name, ".prog"};
+        frame_file = {"tests/cases/", test_name, ".frames"};
+        for (int index = 0; index < ProgramWords; index++) program_words[index] = '0;
+        $readmemh(program_file, program_words);
+        $readmemh(frame_file, frame_words);
+        if (program_words[0] === '0 || program_words[0] === 'x) begin
+            $display("BENCH FAIL cannot read %s", program_file);
+            $finish;
+        end
+
+        // reset from whatever state the chip starts in
+        rst_n = 1'b0;
+        #300.0;
+        rst_n = 1'b1;
+        #500.0;
+        link_check = 1'b1;
+
+        run_segment(0, ProgramWords, 1'b0);
+        wait (forks_running == 0);
+        if (received.size() != 0) fail($sformatf("%0d records received that no check expected", received.size()));
+        $display("run %s finished at %0t ps after %0d records", test_name, $time, records_total);
+        if (failures == 0) $display("BENCH PASS");
+        $finish;
+    end
+
+endmodule
