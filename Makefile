@@ -1,0 +1,155 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+# run settings
+THREADS ?= 4
+DESIGN_JSON ?= design.json
+SENSOR_VIEWS ?= views
+BUILD ?= build/wre_chip
+
+# kit
+PDK_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+MEMORIES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist \
+	RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export TECH_LEF := $(PDK_LIBS)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export CELL_LEFS := $(PDK_LIBS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(PDK_LIBS)/sg13g2_io/lef/sg13g2_io.lef \
+	$(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+	$(foreach m,$(MEMORIES),$(PDK_LIBS)/sg13g2_sram/lef/$(m).lef) \
+	$(SENSOR_VIEWS)/temp_supply_sensor.lef
+export STDCELL_LIB_SLOW := $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export IO_LIB_SLOW := $(PDK_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+export SRAM_LIBS_SLOW := $(foreach m,$(MEMORIES),$(PDK_LIBS)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+export SENSOR_LIB_SLOW := $(SENSOR_VIEWS)/temp_supply_sensor_slow_1p08V_125C.lib
+export LIBS_SLOW := $(STDCELL_LIB_SLOW) $(IO_LIB_SLOW) $(SRAM_LIBS_SLOW) $(SENSOR_LIB_SLOW)
+export PLATFORM_DIR
+export QT_QPA_PLATFORM := offscreen
+
+# design
+DESIGN_FIELD = python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))[sys.argv[2]] or []; print(" ".join(value) if isinstance(value, list) else value)' $(DESIGN_JSON)
+ifneq ($(wildcard $(DESIGN_JSON)),)
+export TOP := $(shell $(DESIGN_FIELD) top)
+export RTL_FILES := $(shell $(DESIGN_FIELD) files)
+export RTL_INC := $(shell $(DESIGN_FIELD) inc)
+endif
+export SDC_FUNC := constraints/wre_chip_func.sdc
+export SDC_SCAN := constraints/wre_chip_scan.sdc
+export PAD_TABLE := flow/pad_table.csv
+export ANALOG_PORTS := sensor_vdda sensor_vssa
+export STAGE_DIR := $(BUILD)
+export REPORT_DIR := $(BUILD)/reports
+
+# synthesis settings
+export DONT_USE_CELLS := sg13g2_IOPad* sg13g2_Corner sg13g2_Filler* sg13g2_lgcp_1 sg13g2_sighold \
+	sg13g2_slgcp_1 sg13g2_dfrbp_2
+export ABC_DRIVER_CELL := sg13g2_buf_4
+export ABC_LOAD_FF := 6
+export ABC_PERIOD_PS := 8681
+
+# floorplan settings
+# the growth allowance covers scan flops, the clock tree and timing repair on
+# top of the cell area measured after synthesis.
+export CORE_UTILIZATION := 0.52
+export PLACE_GROWTH := 1.35
+export CORE_MARGIN := 50
+export CORE_HEIGHT ?=
+
+# placement settings
+export PLACE_DENSITY := 0.60
+export PLACE_ROUTABILITY := 1
+
+PYTHON_EXE ?= python3
+
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+YOSYS := yosys -q
+
+# a stage reruns when the hash of its inputs, its scripts, its settings and
+# the previous stage's hash differs from the one stored with its result.
+# $(1) stage, $(2) previous stage, $(3) inputs, $(4) settings, $(5) result, $(6) command
+define stage
+	@mkdir -p $(REPORT_DIR)
+	@inputs=$$(sha256sum $(3)) || { echo "$(1): missing input"; exit 1; }; \
+	previous=$$(cat $(BUILD)/$(2).hash 2>/dev/null || true); \
+	hash=$$(printf '%s\n%s\n%s\n' "$$inputs" "$$previous" '$(4)' | sha256sum | cut -c1-64); \
+	if [ -f $(5) ] && [ "$$(cat $(BUILD)/$(1).hash 2>/dev/null)" = "$$hash" ]; then \
+		echo "$(1): up to date"; \
+	else \
+		rm -f $(BUILD)/$(1).hash; \
+		start=$$(date +%s); \
+		echo "$(1): running"; \
+		if ! $(6) > $(BUILD)/$(1).log 2>&1; then \
+			tail -n 30 $(BUILD)/$(1).log; \
+			echo "$(1): FAILED, see $(BUILD)/$(1).log"; \
+			exit 1; \
+		fi; \
+		echo "$$hash" > $(BUILD)/$(1).hash; \
+		echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(REPORT_DIR)/$(1)_runtime.txt; \
+	fi
+endef
+
+COMMON_TCL := flow/load.tcl flow/supplies.tcl $(TECH_LEF) $(CELL_LEFS) $(LIBS_SLOW) $(SDC_FUNC)
+
+.PHONY: synth floorplan pdn place check-floorplan check-constraints ci-flow clean-flow
+
+synth:
+	@test -f $(DESIGN_JSON) || { echo "synth: $(DESIGN_JSON) is missing"; exit 1; }
+	$(call stage,synth,none,$(DESIGN_JSON) $(RTL_FILES) $(if $(RTL_INC),$(shell find $(RTL_INC) -type f)) flow/synth.tcl \
+		$(STDCELL_LIB_SLOW) $(IO_LIB_SLOW) $(SRAM_LIBS_SLOW) $(SENSOR_LIB_SLOW),\
+		$(DONT_USE_CELLS) $(ABC_DRIVER_CELL) $(ABC_LOAD_FF) $(ABC_PERIOD_PS),\
+		$(BUILD)/1_synth.v,$(YOSYS) -l $(BUILD)/synth.yosys.log -c flow/synth.tcl)
+
+floorplan: synth
+	$(call stage,floorplan,synth,flow/floorplan.tcl $(PAD_TABLE) $(COMMON_TCL),\
+		$(CORE_UTILIZATION) $(PLACE_GROWTH) $(CORE_MARGIN) $(CORE_HEIGHT),\
+		$(BUILD)/2_floorplan.odb,$(OPENROAD) flow/floorplan.tcl)
+
+pdn: floorplan
+	$(call stage,pdn,floorplan,flow/pdn.tcl $(COMMON_TCL),,\
+		$(BUILD)/3_pdn.odb,$(OPENROAD) flow/pdn.tcl)
+
+place: pdn
+	$(call stage,place,pdn,flow/place.tcl $(COMMON_TCL) $(PLATFORM_DIR)/setRC.tcl,\
+		$(PLACE_DENSITY) $(PLACE_ROUTABILITY) $(THREADS),\
+		$(BUILD)/4_place.odb,$(OPENROAD) flow/place.tcl)
+
+# checks for CI, each failing on its own
+check-constraints: synth
+	@mkdir -p $(REPORT_DIR)
+	SDC_CHECK=$(SDC_FUNC) $(OPENROAD) flow/check_constraints.tcl
+	SDC_CHECK=$(SDC_SCAN) $(OPENROAD) flow/check_constraints.tcl
+
+CHECK_ODB ?= $(BUILD)/4_place.odb
+check-floorplan: place
+	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_floorplan.tcl
+
+ci-flow: check-constraints place check-floorplan
+	@cat $(REPORT_DIR)/*_runtime.txt
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# models, views and checks outside the flow
+.PHONY: model sensor-gds check-sensor function early ci
+
+model:
+	$(MAKE) -C model model
+
+sensor-gds:
+	@mkdir -p build/views
+	$(PYTHON_EXE) scripts/make_sensor_gds.py
+
+check-sensor: sensor-gds
+	$(PYTHON_EXE) scripts/check_sensor_views.py
+
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+function:
+	signoff run signoff/wre_chip.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function
+
+early: place
+	signoff run signoff/wre_chip.toml -j $(THREADS) --early $(BUILD)/4_place.odb --out build/signoff/early
+
+ci:
+	THREADS=$(THREADS) scripts/run_ci.sh

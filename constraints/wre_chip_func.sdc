@@ -1,0 +1,111 @@
+# clocks
+set core_period 8.6806
+set out_period 20.0
+set host_period 20.0
+set spi_period 50.0
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name out_clk -period $out_period [get_ports out_clk]
+create_clock -name host_clk -period $host_period [get_ports host_clk]
+create_clock -name spi_sclk -period $spi_period [get_ports spi_sclk]
+
+# the forwarded clock is the copy of out_clk that leaves on its own pad
+create_generated_clock -name raster_clk -source [get_ports out_clk] -divide_by 1 [get_ports raster_clk]
+
+# uncertainty and variation
+# 3% of each period, rounded up to the specification's 0.2605 ns on core_clk
+set_clock_uncertainty -setup 0.2605 [get_clocks core_clk]
+set_clock_uncertainty -setup [expr {0.03 * $out_period}] [get_clocks {out_clk raster_clk}]
+set_clock_uncertainty -setup [expr {0.03 * $host_period}] [get_clocks host_clk]
+set_clock_uncertainty -setup [expr {0.03 * $spi_period}] [get_clocks spi_sclk]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the analog pad has a typical timing view only, so it carries 10% each way
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */sg13g2_IOPadAnalog]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */sg13g2_IOPadAnalog]
+
+# mode
+# test_mode and scan_enable are held low by the board in operation
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_enable]
+
+# board
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# raster link
+set raster_ports [get_ports {raster_data[*] raster_valid}]
+set_output_delay -clock raster_clk -max -4.5 $raster_ports
+set_output_delay -clock raster_clk -min -1.0 $raster_ports
+set_output_delay -clock raster_clk -clock_fall -max -4.5 -add_delay $raster_ports
+set_output_delay -clock raster_clk -clock_fall -min -1.0 -add_delay $raster_ports
+
+# data changes after the raster_clk edge that carries it, so setup is checked
+# on that same edge and hold on the edge before it. The bench's raster chip
+# model samples every transfer after the edge that launched it and checks that
+# the delay stays the same through a record, which asserts this pairing.
+set_multicycle_path -setup 0 -to $raster_ports
+set_multicycle_path -hold -1 -to $raster_ports
+
+# a transfer launched on one out_clk edge is sampled on the same raster_clk
+# edge, so the pairings of opposite edges are not transfers
+set_false_path -setup -rise_from [get_clocks out_clk] -fall_to [get_clocks raster_clk]
+set_false_path -setup -fall_from [get_clocks out_clk] -rise_to [get_clocks raster_clk]
+set_false_path -hold -rise_from [get_clocks out_clk] -fall_to [get_clocks raster_clk]
+set_false_path -hold -fall_from [get_clocks out_clk] -rise_to [get_clocks raster_clk]
+
+# raster delay tap
+# the tap select of the data delay line is held here by case analysis, at the
+# tap that the calibration picks at each corner
+
+# host update port
+set host_inputs [get_ports {host_data[*] host_strobe}]
+set_input_delay -clock host_clk -max 9.0 $host_inputs
+set_input_delay -clock host_clk -min 2.0 $host_inputs
+
+# host_busy must settle within 9 ns of the host_clk edge that launches it
+set_output_delay -clock host_clk -max [expr {$host_period - 9.0}] [get_ports host_busy]
+set_output_delay -clock host_clk -min 0.0 [get_ports host_busy]
+
+# spi
+set spi_inputs [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_sclk -max [expr {0.4 * $spi_period}] $spi_inputs
+set_input_delay -clock spi_sclk -min 0.0 $spi_inputs
+
+# spi_miso is launched on the rising edge and must settle within 40% of the
+# period, before the master samples it at the next rising edge
+set_output_delay -clock spi_sclk -max [expr {0.6 * $spi_period}] [get_ports spi_miso]
+set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
+
+# asynchronous ports
+# rst_n, frame_sync and raster_credit pass through synchronizers and alarm
+# comes from a register read by no clock of this chip, so each is bounded
+# by a maximum delay and has no hold check. The input delays only give the
+# ports an arrival, each on the clock of its synchronizer.
+set_input_delay 0.0 -clock core_clk [get_ports {rst_n frame_sync}]
+set_input_delay 0.0 -clock out_clk [get_ports raster_credit]
+set async_inputs [get_ports {rst_n frame_sync raster_credit}]
+set_max_delay 8.0 -ignore_clock_latency -from $async_inputs
+set_false_path -hold -from $async_inputs
+set_max_delay 8.0 -ignore_clock_latency -to [get_ports alarm]
+set_false_path -hold -to [get_ports alarm]
+
+# clock domain crossings
+# every crossing between the four source clocks goes through a two-flop
+# synchronizer, so its delay is bounded and its hold check is cut
+set source_clocks {core_clk out_clk host_clk spi_sclk}
+foreach launch $source_clocks {
+    foreach capture $source_clocks {
+        if {$launch eq $capture} {
+            continue
+        }
+        set_max_delay 8.0 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+        set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+}

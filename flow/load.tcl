@@ -1,0 +1,66 @@
+# views
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(LIBS_SLOW) {
+    read_liberty $lib
+}
+
+# a name in the constraints that matches nothing is an error here, while
+# OpenSTA only warns and drops the command.
+proc read_constraints {file} {
+    set commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach command $commands {
+        rename ::$command ::lenient_$command
+        proc ::$command {args} [string map [list COMMAND $command] {
+            set found [::lenient_COMMAND {*}$args]
+            if {![llength $found] && "-quiet" ni $args} {
+                error "constraint 'COMMAND $args' matches nothing"
+            }
+            return $found
+        }]
+    }
+    set status [catch {read_sdc $file} message]
+    foreach command $commands {
+        rename ::$command {}
+        rename ::lenient_$command ::$command
+    }
+    if {$status} {
+        error "reading $file failed: $message"
+    }
+}
+
+proc read_stage {odb} {
+    read_db $odb
+    read_constraints $::env(SDC_FUNC)
+}
+
+# an endpoint or register without a timing check is an error. A port that is
+# the source of a clock, and the analog supply ports, carry no data.
+proc check_constrained {report} {
+    set exempt $::env(ANALOG_PORTS)
+    foreach clock [all_clocks] {
+        foreach source [$clock sources] {
+            lappend exempt [get_full_name $source]
+        }
+    }
+    set found {}
+    foreach problem [sta::check_timing_cmd 0 0 0 1 1 0 0] {
+        foreach object [lrange $problem 1 end] {
+            if {$object ni $exempt} {
+                lappend found "[lindex $problem 0] $object"
+            }
+        }
+    }
+    set handle [open $report w]
+    puts $handle "exempt: $exempt"
+    foreach line $found {
+        puts $handle $line
+    }
+    puts $handle "unconstrained: [llength $found]"
+    close $handle
+    if {[llength $found]} {
+        error "[llength $found] unconstrained endpoints or unclocked registers, see $report"
+    }
+}

@@ -1,0 +1,18 @@
+# core and pad ring supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^vdd$} -power
+add_global_connection -net VSS -pin_pattern {^vss$} -ground
+add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+
+# SRAM array and periphery both run from the core supply
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+
+# the sensor runs from its own pads only
+add_global_connection -net sensor_vdda -inst_pattern {^u_sensor$} -pin_pattern {^vdda$} -power
+add_global_connection -net sensor_vssa -inst_pattern {^u_sensor$} -pin_pattern {^vssa$} -ground
+
+global_connect
