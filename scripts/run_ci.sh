@@ -3,7 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-threads="${THREADS:-8}"
+threads="${SIGNOFF_THREADS:-8}"
 function_checks="${FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}"
 passed=0
 failed=0

@@ -2,6 +2,11 @@ include = "signoff/wre_chip.limits.toml"
 design = "design.json"
 patience = 4
 
+# the requirements plan about 31,000 cells, half of the locked planned size,
+# so the size bar is held to 1.5 times 31,000
+[limits]
+size_ratio = 0.75
+
 [files]
 synth = "build/wre_chip/1_synth.v"
 odb = "build/wre_chip/6_final.odb"
