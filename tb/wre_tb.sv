@@ -70,6 +70,15 @@ module wre_tb;
     assign sensor_vdda = 1'b1;
     assign sensor_vssa = 1'b0;
 
+    // run_segment is recursive and so not inlined; verilator misses its writes as a process's and would not
+    // re-evaluate logic that reads spi_mosi through gates, so this process drives the pin
+    logic spi_mosi_next = 1'b0;
+
+    always begin
+        @(spi_mosi_next);
+        spi_mosi = spi_mosi_next;
+    end
+
     wre_chip dut (
         .core_clk(core_clk),
         .out_clk(out_clk),
@@ -291,7 +300,7 @@ module wre_tb;
         outgoing = {read, address, read ? 32'h0 : data, 16'h0};
         read_data = '0;
         spi_cs_n = 1'b0;
-        spi_mosi = outgoing[55];
+        spi_mosi_next = outgoing[55];
         #(spi_half);
         for (int edge_number = 1; edge_number <= edges; edge_number++) begin
             #(spi_half - 0.5);
@@ -303,7 +312,7 @@ module wre_tb;
             #0.5;
             spi_sclk = 1'b1;
             #(0.4 * spi_half);
-            if (edge_number < 56) spi_mosi = outgoing[55 - edge_number];
+            if (edge_number < 56) spi_mosi_next = outgoing[55 - edge_number];
             #(0.6 * spi_half);
             if (fast && edge_number == edges) begin
                 spi_sclk = 1'b0;
@@ -316,7 +325,7 @@ module wre_tb;
             #(spi_half);
             spi_cs_n = 1'b1;
         end
-        spi_mosi = 1'b0;
+        spi_mosi_next = 1'b0;
         #20.0;
         if (spi_miso !== 1'b0) fail("spi_miso is not 0 while spi_cs_n is high");
         #40.0;
