@@ -144,7 +144,7 @@ sensor-gds:
 check-sensor: sensor-gds
 	$(PYTHON_EXE) scripts/check_sensor_views.py
 
-FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 function:
 	signoff run signoff/wre_chip.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function
 

@@ -200,7 +200,8 @@ next sibling. A node that is not culled draws the primitives of its type and pas
 scissor to its children.
 
 The walker holds one context per nesting level, ``STACK_DEPTH`` levels in all (24 in this release; the
-architecture allows 12 to 24, and the value is fixed at RTL freeze). Nodes down to depth ``STACK_DEPTH`` are drawn. The children of a node
+architecture allows 12 to 24, and the value is fixed at RTL freeze). Nodes down to depth
+``STACK_DEPTH`` are drawn. The children of a node
 at depth ``STACK_DEPTH`` are skipped, and ``STATUS.STACK_FULL`` is set.
 
 A walk visits at most 1,024 nodes in a frame, counting culled nodes. When a further node would need a
@@ -387,11 +388,35 @@ Address Name                   Type  Reset        Contents
 0x1C    ``SENSOR_PERIOD``      RW    0x0000_1000  [15:0] core cycles between conversions, 0 stops them
 ======= ====================== ===== ============ ==========================================================
 
-``STATUS`` bits are set by the events named in this document and cleared by writing 1. ``WALK_CYCLES``
+``STATUS`` bits are set by the events named in this document and cleared by writing 1. ``QUEUE_FULL`` is
+set by an append that leaves 248 or more updates in the deferred queue. ``WALK_CYCLES``
 and ``WALK_VISITS`` are updated when a walk ends. ``INJECT``: on the next node half written (by any node
 update), each enabled bit of the 64-bit codeword is inverted before it is stored; both enables then clear.
 Bit positions follow the codeword layout above. With both enabled on different bits, the half becomes
 uncorrectable.
+
+Concurrent requests
+-------------------
+
+============================================== ===============================================================
+Requests that meet                             Outcome
+============================================== ===============================================================
+update and walk on one layer                   the update is deferred to the next frame start (Ordering rules)
+two updates of one widget                      applied in arrival order
+node read-modify-write and the walker          the update uses the walker's free cycle; a node of the layer
+                                               being walked is never written (Ordering rules)
+``frame_sync`` and a walk or drain             held as one pending start; a further one is an overrun
+string write and string read of the fetch      the write goes first and the read is repeated in the next cycle
+SPI write to ``STATUS`` and a status event     the event wins: the bit stays set
+``CREDIT_INIT`` load and a credit return or    the load wins; the count equals the value written
+record start in the same ``out_clk`` cycle
+SPI access while an earlier one is held        the new request is dropped; the held one is carried out first
+``RESET_REQ`` write while a sequence runs      ignored
+several ``RESET_REQ`` bits in one write        carried out as one combined sequence
+core reset and the output domain               a core reset also resets the output domain, so the delay
+                                               calibration runs again before the next record
+host reset and a partial update                the update completes, or is discarded after 1,024 core cycles
+============================================== ===============================================================
 
 Sensor and alarm
 ----------------

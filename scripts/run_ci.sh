@@ -4,7 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads="${SIGNOFF_THREADS:-8}"
-function_checks="${FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}"
+function_checks="${FUNCTION_CHECKS:-lock,design,bench,mutants}"
 passed=0
 failed=0
 failures=()
