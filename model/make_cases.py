@@ -343,8 +343,58 @@ def make_walk():
     program.frame()
     program.spi_read("WALK_VISITS")
     program.spi_read("STATUS", None, 0x1FF)
+    program.spi_write("STATUS", 0x1FF)
+
+    # comb in the upper node bank: every stack level returns to a sibling
+    comb, comb_updates = comb_tree(3)
+    program.updates(comb.load())
+    program.updates(comb_updates)
+    program.spi_write("LAYER_ROOT3", COMB_ROOT)
+    program.spi_write("LAYER_ENABLE", 0x08)
+    program.frame()
+    program.spi_read("STATUS", None, 0x1FF)
+    for index in sorted(comb.low)[::5]:
+        comb.low[index].update(dx=comb.low[index]["dx"] + 3, dy=comb.low[index]["dy"] + 2)
+        program.update(make_update(OP_NODE_LO_A, 3, index, comb.low_word(index) & 0xFFFFFFFF))
+        program.update(make_update(OP_NODE_LO_B, 3, index, comb.low_word(index) >> 32))
+
+    # visit limit reached in a later layer, the layers behind it skipped
+    program.spi_write("LAYER_ROOT5", 20)
+    program.spi_write("LAYER_ROOT6", 102)
+    program.spi_write("LAYER_ENABLE", 0x68)
+    program.frame()
+    program.spi_read("WALK_VISITS")
+    program.spi_read("STATUS", None, 0x1FF)
     program.spi_read("FRAME_COUNT")
     return program
+
+
+COMB_ROOT = 520
+
+
+def comb_tree(layer):
+    tree = Tree()
+    updates = []
+    rng = random.Random(24)
+    spine = [COMB_ROOT + depth for depth in range(STACK_DEPTH)]
+    for depth, index in enumerate(spine):
+        tree.node(index, layer)
+        sibling = 0x300 | ((depth * 37 + 5) & 0xFF)
+        if depth % 2:
+            tree.node(sibling, layer, TYPE_LABEL, dx=(40 * depth) % 900, dy=30 * depth, width=200, height=64,
+                      param_index=600 + depth, string_base=400 + depth, color=depth)
+            glyph_height = 32 - depth + 2 * (depth % 16)
+            updates.append(param(layer, 600 + depth, label_param(3, 5 + depth % 4, glyph_height)))
+            updates.append(string(layer, 400 + depth, rng.getrandbits(32)))
+        else:
+            tree.node(sibling, layer, TYPE_PANEL, dx=(40 * depth) % 900, dy=30 * depth, width=30, height=20,
+                      color=100 + depth)
+        tree.chain([index, sibling])
+    for parent, child in zip(spine, spine[1:]):
+        tree.children(parent, [child])
+    leaf = tree.node(COMB_ROOT + STACK_DEPTH, layer, TYPE_PANEL, dx=500, dy=700, width=20, height=20, color=7)
+    tree.children(spine[-1], [leaf])
+    return tree, updates
 
 
 # ecc
@@ -484,7 +534,7 @@ def make_deferred():
               3: dial_param(100, 300, 1), 4: 70, 5: label_param(255, 3, 9), 6: label_param(60, 2, 7)}
     for index, value in values.items():
         program.update(param(0, index, value))
-    for word in list(range(64)) + list(range(100, 150)) + list(range(200, 280)):
+    for word in list(range(64)) + list(range(100, 115)) + list(range(200, 279)):
         program.update(string(3, word, rng.getrandbits(32)))
     for layer, root in enumerate([0, 100, 2, 4]):
         program.spi_write("LAYER_ROOT%d" % layer, root)
@@ -523,7 +573,7 @@ def make_deferred():
     program.command(FORK, len(fill))
     for update in fill:
         program.update(update, chip=False)
-    program.wait(36000)
+    program.wait(31500)
     program.command(CHECK_PIN, PIN_HOST_BUSY << 8 | 1)
     program.spi_read_range("QUEUE_LEVEL", 248, 256)
     for update in fill[:245]:
@@ -705,7 +755,7 @@ def traffic_tree():
 def traffic_data():
     rng = random.Random(5)
     updates = [param(0, 303, label_param(50, 3, 9)), param(0, 308, label_param(50, 2, 11))]
-    updates += [string(0, word, rng.getrandbits(32)) for word in range(53)]
+    updates += [string(0, word, rng.getrandbits(32)) for word in list(range(13)) + list(range(40, 53))]
     return updates
 
 
@@ -871,6 +921,18 @@ def make_reset_host():
         program.chip.host_update(update)
         program.update(param(1, 500, 20 + position))
         program.frame()
+
+    # repeated writes of one parameter just before the reset are applied once each, in order
+    for count in (5, 6, 7):
+        program.log()
+        for k in range(count):
+            program.update(param(1, 505, 8 * k + count))
+        program.wait(300)
+        program.spi_write("RESET_REQ", 4)
+        program.wait(1500)
+        program.spi_read("RESET_REQ", 0)
+        program.update(param(1, 500, 30 + count))
+        program.frame()
     credit_balance(program)
     return program
 
@@ -878,6 +940,12 @@ def make_reset_host():
 def make_reset_chip():
     program = Program("reset_chip")
     tree = reset_common(program)
+
+    # parameter 0 keeps its value through rst_n, as every SRAM word does
+    tree.node(320, 0, TYPE_BAR, dx=700, dy=740, width=200, height=10, param_index=0, color=50)
+    tree.chain([311, 320])
+    program.updates(tree.load([311, 320]))
+    program.update(param(0, 0, 45))
     for attempt, domain in enumerate([0, 1, 2]):
         program.log()
         updates = stream(50 + attempt, layer=6, base=700)

@@ -520,9 +520,11 @@ module wre_tb;
         received = {};
     endtask
 
+    // a link that has sent nothing since the run began is quiet already
     task automatic wait_link_quiet();
+        if (records_total == 0 && !in_record && !raster_valid) return;
         forever begin
-            #1000.0;
+            #250.0;
             if (!in_record && $realtime - last_activity > 3000.0) break;
         end
     endtask
@@ -631,7 +633,7 @@ module wre_tb;
                     wait (credits_returned == records_total);
                     #300.0;
                     spi_write(AddressCreditInit, {24'h0, word[7:0]}, 1'b0);
-                    #1500.0;
+                    #1250.0;
                     credit_capacity = int'(word[7:0]);
                 end
                 OpSensor: begin
