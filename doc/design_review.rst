@@ -29,7 +29,7 @@ S6 come from a second reading of the plan and are handled the same way.
      - high
      - Tapped data delay, chosen by measuring a replica line against the ``out_clk`` half period; SPI
        override; sign-off at each corner's chosen tap.
-     - ``test=calibration`` (count and tap); raster port timing at both corners in the sign-off run.
+     - ``test=reset_output`` (calibration count and tap); raster port timing at both corners in the sign-off run.
    * - R3
      - An output-domain reset in the middle of a record with credits outstanding drops ``raster_valid``
        inside the record and clears the credit count while the raster chip still owes credits.
@@ -97,14 +97,15 @@ S6 come from a second reading of the plan and are handled the same way.
      - The measurement repeats every 1,024 ``out_clk`` cycles and a new tap takes effect only while no
        record is sent. Timing the taps that the largest drift between two measurements can leave is
        still open.
-     - ``test=calibration`` (repeated measurement); sign-off at the drift taps is listed as open.
+     - ``test=reset_output`` (repeated measurement after a change of the clock phase); sign-off at the drift taps is listed as open.
    * - S3
      - A core reset clears the core side of the SPI request crossing; on release the held toggle looks
        like a new request, and the reset repeats for ever.
      - high
      - Both ends of every toggle crossing (SPI request and reply, credit load) are cleared only by
        ``rst_n``.
-     - ``test=reset_core``, with the request toggle at both values.
+     - ``test=reset_core``: core resets in mid-traffic and with an SPI access held, each followed by
+       checked accesses; that both toggle values occur at a reset is not asserted yet.
    * - S4
      - A host that pauses in mid-update when a host or core reset is requested waits for ``host_busy``
        to fall, and the reset waits for the update: deadlock.

@@ -306,7 +306,8 @@ idle transfer, so the link sustains 12.5 million records per second. Outside rec
 Credits: the link starts a record only while its credit count is above 0, and counts it down by one at
 the start. Each change of ``raster_credit`` adds one credit. ``raster_credit`` must stay stable for at
 least 60 ns between changes. After ``rst_n`` the count is 0. A write to ``CREDIT_INIT`` sets the count
-to the value written, within 200 ns; it must be made only while no record is outstanding at the raster
+to the value written within 200 ns of the write reaching the register, so at most 1.2 us after the 40th
+``spi_sclk`` edge; it must be made only while no record is outstanding at the raster
 chip, normally once after ``rst_n``. The count saturates at 255.
 
 Delay calibration

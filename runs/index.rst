@@ -14,6 +14,9 @@ flow-03      placement          routability off    -0.046    n/a      n/a    1  
 flow-04      placement          CI configuration   -0.081    -84.2    n/a    1        n/a   509,855
 bench-01     RTL bench          first integration  n/a       n/a      n/a    n/a      n/a   n/a
 bench-02     RTL bench          pad input register n/a       n/a      n/a    n/a      n/a   n/a
+mutants-01   mutant check       first run          n/a       n/a      n/a    n/a      n/a   n/a
+mutants-02   mutant check       bench SPI driver   n/a       n/a      n/a    n/a      n/a   n/a
+mutants-03   mutant check       new bench cases    n/a       n/a      n/a    n/a      n/a   n/a
 ============ ================== ================== ========= ======== ====== ======== ===== ==============
 
 WNS is that of ``core_clk``. Hold, DRC and the fast corner come with the clock tree and routing.
@@ -23,3 +26,4 @@ WNS is that of ``core_clk``. Hold, DRC and the fast corner come with the clock t
    flow-01
    flow-04
    bench-01
+   mutants

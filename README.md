@@ -29,6 +29,8 @@ GDS and the full `signoff run` are the next stage, and every open item is listed
 | core utilization 52% | 49.2% after placement; outline from 52% of the synthesized area with a 1.35 growth allowance | flow-04 |
 | core long side from the interface pads | core 2,620.8 x 1,549.8 um, die 3,361 x 2,291 um | flow-04 |
 | raster data 1.0 to 4.5 ns after each forwarded edge | not met before the clock tree (-5.5 ns with an ideal forwarded clock); calibration picks tap 11 (2.75 ns) | flow-04, bench-02 `test=reset_output` |
+| bench catches mutants (85% of 30, 70% of 20 in control logic) | 27 of 30 and 18 of 20 | mutants-03 |
+| coverage 90% of lines and branches (from RTL freeze) | lines 93.3%, branches 85.1% | mutants-02 |
 | signals on Metal1 to Metal5, power on TopMetal1 and TopMetal2 | global route on Metal2 to Metal5, overflow 1 | flow-04 |
 | static IR drop within 3% per rail | not analysed yet | open |
 | sign-off in both modes, DRC, LVS, GDS with seal ring and fill | not run yet | open |
@@ -69,7 +71,11 @@ needs Debian's `rumur`.
 - The raster output window is not timed at the calibrated taps yet, and the drift taps of the design
   review (S2) are not timed at all.
 - Scan insertion and the scan shift simulation are not done.
-- Coverage is below its bar (lines and branches), and is held to it from RTL freeze on.
+- Coverage is below its bar on branches (85.1% against 90%, mostly the sine table's case items and the
+  `test_mode` arms); it is held to the bar from RTL freeze on.
+- The bench runs take 38 to 50 s together depending on machine load, against the 40 s that keeps gate-level
+  and mutant runs short; loading the 1,024-node walk tree through the host port is the largest part.
+- Five mutants survive (listed in runs/mutants.rst) and want better tests.
 - The 12-cycle update latency cannot be seen at the ports; it was measured in a unit simulation of the update
   path that is not in the repository, and whose other checks were written for the receiver before its pad
   input registers (11 of 122 fail on that timing). It needs a committed latency check.
