@@ -12,6 +12,7 @@ flow-01      synthesis          first real RTL     n/a       n/a      n/a    n/a
 flow-02      placement          flops mapped       -0.332    n/a      n/a    2        n/a   n/a
 flow-03      placement          routability off    -0.046    n/a      n/a    1        n/a   n/a
 flow-04      placement          CI configuration   -0.081    -84.2    n/a    1        n/a   509,855
+flow-05      placement          clean-clone CI     -0.106    n/a      n/a    n/a      n/a   509,721
 bench-01     RTL bench          first integration  n/a       n/a      n/a    n/a      n/a   n/a
 bench-02     RTL bench          pad input register n/a       n/a      n/a    n/a      n/a   n/a
 mutants-01   mutant check       first run          n/a       n/a      n/a    n/a      n/a   n/a
@@ -19,7 +20,9 @@ mutants-02   mutant check       bench SPI driver   n/a       n/a      n/a    n/a
 mutants-03   mutant check       new bench cases    n/a       n/a      n/a    n/a      n/a   n/a
 ============ ================== ================== ========= ======== ====== ======== ===== ==============
 
-WNS is that of ``core_clk``. Hold, DRC and the fast corner come with the clock tree and routing.
+WNS is that of ``core_clk``. flow-05 is the flow step of ``.ci/run`` on a fresh clone of commit
+d844023 (12 min 45 s for the whole CI); it differs from flow-04 by the SDC's rounded uncertainty and the
+analog pad derate. Hold, DRC and the fast corner come with the clock tree and routing.
 
 .. toctree::
 

@@ -21,12 +21,12 @@ GDS and the full `signoff run` are the next stage, and every open item is listed
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
-| core clock 115.2 MHz (8.6806 ns), slow corner | worst setup slack -0.081 ns after placement, ideal clocks, 5% derate, 0.26 ns uncertainty | flow-04 |
+| core clock 115.2 MHz (8.6806 ns), slow corner | worst setup slack -0.106 ns after placement, ideal clocks, 5% derate, 0.2605 ns uncertainty | flow-05 |
 | output 12.5 million records per second | 12.5 records per us, back to back | bench-02, `test=workload` |
 | walker one node every 2 core cycles | 2.0 cycles per node over 1,024 visits | bench-02, `test=walk` |
 | update to parameter memory within 12 core cycles | 7 core cycles worst case over 40 host clock phases | a unit simulation of the update path, not yet in the repository (see open items) |
-| about 31,000 standard cells, `STACK_DEPTH` 12 to 24 | 25,906 cells after synthesis (23,983 without buffers and ties) at `STACK_DEPTH` = 24; 30,509 placed | flow-04 |
-| core utilization 52% | 49.2% after placement; outline from 52% of the synthesized area with a 1.35 growth allowance | flow-04 |
+| about 31,000 standard cells, `STACK_DEPTH` 12 to 24 | 25,906 cells after synthesis (23,983 without buffers and ties) at `STACK_DEPTH` = 24; 30,514 placed | flow-04, flow-05 |
+| core utilization 52% | 49.2% after placement; outline from 52% of the synthesized area with a 1.35 growth allowance | flow-05 |
 | core long side from the interface pads | core 2,620.8 x 1,549.8 um, die 3,361 x 2,291 um | flow-04 |
 | raster data 1.0 to 4.5 ns after each forwarded edge | not met before the clock tree (-5.5 ns with an ideal forwarded clock); calibration picks tap 11 (2.75 ns) | flow-04, bench-02 `test=reset_output` |
 | bench catches mutants (85% of 30, 70% of 20 in control logic) | 27 of 30 and 18 of 20 | mutants-03 |
