@@ -73,7 +73,7 @@ needs Debian's `rumur`.
 - Scan insertion and the scan shift simulation are not done.
 - Coverage is below its bar on branches (85.1% against 90%, mostly the sine table's case items and the
   `test_mode` arms); it is held to the bar from RTL freeze on.
-- The bench runs take 38 to 50 s together depending on machine load, against the 40 s that keeps gate-level
+- The bench runs take 38 to 53 s together depending on machine load, against the 40 s that keeps gate-level
   and mutant runs short; loading the 1,024-node walk tree through the host port is the largest part.
 - Five mutants survive (listed in runs/mutants.rst) and want better tests.
 - The 12-cycle update latency cannot be seen at the ports; it was measured in a unit simulation of the update
