@@ -25,6 +25,14 @@ export IO_LIB_SLOW := $(PDK_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.l
 export SRAM_LIBS_SLOW := $(foreach m,$(MEMORIES),$(PDK_LIBS)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 export SENSOR_LIB_SLOW := $(SENSOR_VIEWS)/temp_supply_sensor_slow_1p08V_125C.lib
 export LIBS_SLOW := $(STDCELL_LIB_SLOW) $(IO_LIB_SLOW) $(SRAM_LIBS_SLOW) $(SENSOR_LIB_SLOW)
+export LIBS_FAST := $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(PDK_LIBS)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+	$(foreach m,$(MEMORIES),$(PDK_LIBS)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib) \
+	$(SENSOR_VIEWS)/temp_supply_sensor_fast_1p32V_m40C.lib
+export LIBS_TYP := $(PDK_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(PDK_LIBS)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+	$(foreach m,$(MEMORIES),$(PDK_LIBS)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib) \
+	$(SENSOR_VIEWS)/temp_supply_sensor_typ_1p20V_25C.lib
 export PLATFORM_DIR
 export QT_QPA_PLATFORM := offscreen
 
@@ -92,7 +100,7 @@ endef
 
 COMMON_TCL := flow/load.tcl flow/supplies.tcl $(TECH_LEF) $(CELL_LEFS) $(LIBS_SLOW) $(SDC_FUNC)
 
-.PHONY: synth floorplan pdn place check-floorplan check-constraints ci-flow clean-flow
+.PHONY: synth floorplan pdn place cts grt route final check-floorplan-final check-taps signoff check-floorplan check-constraints ci-flow clean-flow
 
 synth:
 	@test -f $(DESIGN_JSON) || { echo "synth: $(DESIGN_JSON) is missing"; exit 1; }
@@ -106,14 +114,32 @@ floorplan: synth
 		$(CORE_UTILIZATION) $(PLACE_GROWTH) $(CORE_MARGIN) $(CORE_HEIGHT),\
 		$(BUILD)/2_floorplan.odb,$(OPENROAD) flow/floorplan.tcl)
 
-pdn: floorplan
-	$(call stage,pdn,floorplan,flow/pdn.tcl $(COMMON_TCL),,\
+pdn: scan
+	$(call stage,pdn,scan,flow/pdn.tcl $(COMMON_TCL),,\
 		$(BUILD)/3_pdn.odb,$(OPENROAD) flow/pdn.tcl)
 
 place: pdn
-	$(call stage,place,pdn,flow/place.tcl $(COMMON_TCL) $(PLATFORM_DIR)/setRC.tcl,\
+	$(call stage,place,pdn,flow/place.tcl flow/scan_stitch.tcl $(COMMON_TCL) $(PLATFORM_DIR)/setRC.tcl,\
 		$(PLACE_DENSITY) $(PLACE_ROUTABILITY) $(THREADS),\
 		$(BUILD)/4_place.odb,$(OPENROAD) flow/place.tcl)
+
+include flow/scan.mk
+
+cts: place
+	$(call stage,cts,place,flow/cts.tcl $(COMMON_TCL) $(LIBS_FAST) $(PLATFORM_DIR)/setRC.tcl,\
+		$(THREADS),$(BUILD)/5_cts.odb,FLOW_CORNERS="slow fast" $(OPENROAD) flow/cts.tcl)
+
+grt: cts
+	$(call stage,grt,cts,flow/grt.tcl $(COMMON_TCL) $(LIBS_FAST) $(PLATFORM_DIR)/setRC.tcl,\
+		$(THREADS),$(BUILD)/5_1_grt.odb,FLOW_CORNERS="slow fast" $(OPENROAD) flow/grt.tcl)
+
+route: grt
+	$(call stage,route,grt,flow/route.tcl $(COMMON_TCL) $(PLATFORM_DIR)/setRC.tcl,\
+		$(THREADS),$(BUILD)/5_2_route.odb,$(OPENROAD) flow/route.tcl)
+
+final: route
+	$(call stage,final,route,flow/final.tcl $(COMMON_TCL) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/IHP_rcx_patterns.rules,,\
+		$(BUILD)/6_final.odb,$(OPENROAD) flow/final.tcl)
 
 # checks for CI, each failing on its own
 check-constraints: synth
@@ -124,6 +150,22 @@ check-constraints: synth
 CHECK_ODB ?= $(BUILD)/4_place.odb
 check-floorplan: place
 	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-final: final
+	CHECK_ODB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# the constraints time each corner at the tap that the calibration picks in
+# the routed layout, with the sign-off command's own extraction
+SIGNOFF_OUT ?= build/signoff/wre_chip
+TAP_CHECK = TAP_ODB=$(BUILD)/6_final.odb TAP_SDC=$(SDC_FUNC) $(OPENROAD) scripts/calibrated_taps.tcl
+check-taps: final
+	TAP_CORNER=slow_1p08V_125C TAP_LIBS="$(LIBS_SLOW)" TAP_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(TAP_CHECK)
+	TAP_CORNER=typ_1p20V_25C TAP_LIBS="$(LIBS_TYP)" TAP_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef $(TAP_CHECK)
+	TAP_CORNER=fast_1p32V_m40C TAP_LIBS="$(LIBS_FAST)" TAP_SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef $(TAP_CHECK)
+
+# rebuilds the chip to GDS and runs the sign-off command and the own checks
+signoff:
+	bash scripts/run_signoff.sh
 
 ci-flow: check-constraints place check-floorplan
 	@cat $(REPORT_DIR)/*_runtime.txt

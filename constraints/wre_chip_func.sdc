@@ -53,6 +53,13 @@ set_output_delay -clock raster_clk -clock_fall -min -1.0 -add_delay $raster_port
 set_multicycle_path -setup 0 -to $raster_ports
 set_multicycle_path -hold -1 -to $raster_ports
 
+# A half-register settles at its mux input half a period before the select
+# edge that passes it to the pad, so the pad changes only with the select.
+# The paths through the mux data inputs are therefore no transfers. The
+# testbench's raster chip model checks every transfer after the edge that
+# carries it.
+set_false_path -through [get_pins {u_core.u_output_link.g_ddr*u_ddr_mux/A*}] -to $raster_ports
+
 # a transfer launched on one out_clk edge is sampled on the same raster_clk
 # edge, so the pairings of opposite edges are not transfers
 set_false_path -setup -rise_from [get_clocks out_clk] -fall_to [get_clocks raster_clk]
@@ -61,13 +68,42 @@ set_false_path -hold -rise_from [get_clocks out_clk] -fall_to [get_clocks raster
 set_false_path -hold -fall_from [get_clocks out_clk] -rise_to [get_clocks raster_clk]
 
 # raster delay tap
-# the tap select of the data delay line is held here by case analysis, at the
-# tap that the calibration picks at each corner
+# The data delay line is timed at the tap that the replica calibration picks
+# at each corner in this layout, as scripts/calibrated_taps.tcl measures it.
+# The flow, which has no corner name, times the slow corner's tap.
+set calibrated_taps {slow_1p08V_125C 8 typ_1p20V_25C 12 fast_1p32V_m40C 15}
+set tap [dict get $calibrated_taps slow_1p08V_125C]
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+    set tap [dict get $calibrated_taps $::env(SIGNOFF_CORNER)]
+}
+set tap_pins [get_pins {u_core.u_output_link.tap_active*/Q}]
+if {[llength $tap_pins] != 4} {
+    error "expected four tap register outputs, found [llength $tap_pins]"
+}
+foreach pin $tap_pins {
+    if {![regexp {tap_active\\?\[([0-3])\\?\]} [get_full_name $pin] -> bit]} {
+        error "tap register output [get_full_name $pin] has no bit index"
+    }
+    # the tap register holds the calibrated tap through every record
+    set_case_analysis [expr {($tap >> $bit) & 1}] $pin
+}
+
+# calibration replica
+# The replica measures how far an edge travels in half a period, so each
+# sample register beyond the count misses setup by design. Only the count
+# register reads the samples, half a period later, and the testbench's
+# calibration run (test=reset_output) checks the count and tap that follow.
+set_false_path -from [get_cells {u_core.u_output_link.replica_launch*}] \
+    -to [get_cells {u_core.u_output_link.replica_sample*}]
 
 # host update port
 set host_inputs [get_ports {host_data[*] host_strobe}]
 set_input_delay -clock host_clk -max 9.0 $host_inputs
 set_input_delay -clock host_clk -min 2.0 $host_inputs
+
+# the chain heads take host_data only while scan_enable is high, which the
+# case analysis above holds low
+set_false_path -from [get_ports {host_data[*]}] -to [get_pins -quiet */SCD]
 
 # host_busy must settle within 9 ns of the host_clk edge that launches it
 set_output_delay -clock host_clk -max [expr {$host_period - 9.0}] [get_ports host_busy]

@@ -32,13 +32,16 @@ set_load 10.0 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # tester ports
-# a chain may start or end in any clock domain, so every port is timed
-# against each of the four shift clocks
+# chain i enters on host_data[i] and leaves on raster_data[i], and the flow
+# picks each chain's clock domain, so every port is timed against each of the
+# four shift clocks from the mean arrival at that clock's registers
+source /opt/signoff/sdc.tcl
 set tester_inputs [get_ports {host_data[*] host_strobe rst_n frame_sync spi_cs_n spi_mosi raster_credit}]
 set tester_outputs [get_ports {raster_data[*] raster_valid raster_clk host_busy spi_miso alarm}]
 foreach name $source_clocks {
-    set_input_delay -clock $name -max 10.0 -add_delay $tester_inputs
-    set_input_delay -clock $name -min 0.0 -add_delay $tester_inputs
-    set_output_delay -clock $name -max 10.0 -add_delay $tester_outputs
-    set_output_delay -clock $name -min 0.0 -add_delay $tester_outputs
+    set outside [at_mean_arrival $name]
+    set_input_delay {*}$outside -max 10.0 -add_delay $tester_inputs
+    set_input_delay {*}$outside -min 0.0 -add_delay $tester_inputs
+    set_output_delay {*}$outside -max 10.0 -add_delay $tester_outputs
+    set_output_delay {*}$outside -min 0.0 -add_delay $tester_outputs
 }

@@ -156,6 +156,14 @@ corners. A fixed delay therefore cannot serve, and the data passes through a tap
 is chosen by a replica measurement against the half period of ``out_clk`` (target 2.75 ns), repeated
 every 1,024 cycles.
 
+The window is met only if the data and the clock differ by the delay cells alone. Every raster pad,
+the forwarded clock's included, is reached through the same chain of kit cells: a ``sg13g2_mux2_1``
+selected by ``out_clk``, two levels of ``sg13g2_mux4_1`` (the tap select, held at tap 0 for the
+clock), the test-mode ``sg13g2_mux2_1`` and a ``sg13g2_buf_8`` in the core row below the pad. The
+flow keeps these cells and the nets that they drive from resizing and buffering. A tap select built
+by synthesis gave each bit its own depth, and with the pads' rise and fall difference and 5% OCV the
+spread at the slow corner exceeded the 2.85 ns window at every tap.
+
 Floorplan
 ---------
 

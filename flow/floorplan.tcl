@@ -15,7 +15,33 @@ proc dbu {value} {
     return [expr {round($value * [$::tech getDbUnitsPerMicron])}]
 }
 
-# the mapper's buffers go, repair_design sizes the nets again after placement
+# the mapper's buffers go, repair_design sizes the nets again after placement.
+# The raster output path is built from kit cells whose delays are matched
+# between the data bits and the forwarded clock, so its cells and the nets
+# that they drive are kept from every later removal, resizing and buffering.
+set delay_cells 0
+set matched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match "u_core.u_output_link.u_delay_line.*" $name] ||
+        [string match "u_core.u_output_link.g_ddr*" $name] ||
+        $name eq "u_core.u_output_link.u_clock_mux"} {
+        lappend matched $inst
+    }
+    if {[[$inst getMaster] getName] eq "sg13g2_dlygate4sd3_1"} {
+        incr delay_cells
+    }
+}
+if {$delay_cells != 17 * 15 + 64} {
+    error "expected [expr {17 * 15 + 64}] delay cells, found $delay_cells"
+}
+foreach inst $matched {
+    $inst setDoNotTouch 1
+    set net [[$inst findITerm X] getNet]
+    if {$net ne "NULL"} {
+        $net setDoNotTouch 1
+    }
+}
 remove_buffers
 
 set report [open $reports/floorplan.txt w]

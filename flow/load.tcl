@@ -3,8 +3,19 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
     read_lef $lef
 }
-foreach lib $::env(LIBS_SLOW) {
-    read_liberty $lib
+# stages from the clock tree on repair hold at the fast corner as well
+if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) eq "slow fast"} {
+    define_corners slow fast
+    foreach lib $::env(LIBS_SLOW) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(LIBS_FAST) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib $::env(LIBS_SLOW) {
+        read_liberty $lib
+    }
 }
 
 # a name in the constraints that matches nothing is an error here, while

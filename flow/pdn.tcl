@@ -2,7 +2,7 @@ source flow/load.tcl
 
 set stage_dir $::env(STAGE_DIR)
 set reports $::env(REPORT_DIR)
-read_stage $stage_dir/2_floorplan.odb
+read_stage $stage_dir/2_1_scan.odb
 source flow/supplies.tcl
 
 set block [ord::get_db_block]

@@ -16,6 +16,45 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 set_dont_touch [get_nets $port_nets]
 
+# raster pad drivers
+# Each raster pad, the forwarded clock's too, gets its own buffer in the core
+# row below it, so all 18 pads see the same input slew and the delay line
+# alone sets the data's offset from the clock.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set bottom_row ""
+foreach row [$block getRows] {
+    if {$bottom_row eq "" || [lindex [$row getOrigin] 1] < [lindex [$bottom_row getOrigin] 1]} {
+        set bottom_row $row
+    }
+}
+lassign [$bottom_row getOrigin] row_x row_y
+set site_width [[$bottom_row getSite] getWidth]
+set pad_drivers 0
+foreach pad [$block getInsts] {
+    if {[[$pad getMaster] getName] ne "sg13g2_IOPadOut30mA"} {
+        continue
+    }
+    set pad_input [$pad findITerm c2p]
+    set source_net [$pad_input getNet]
+    set driver [odb::dbInst_create $block $buffer_master "[$pad getName]_driver"]
+    set driven_net [odb::dbNet_create $block "[$pad getName]_c2p"]
+    $pad_input disconnect
+    $pad_input connect $driven_net
+    [$driver findITerm A] connect $source_net
+    [$driver findITerm X] connect $driven_net
+    set center [expr {([[$pad getBBox] xMin] + [[$pad getBBox] xMax]) / 2}]
+    set x [expr {$row_x + (($center - $row_x) / $site_width) * $site_width}]
+    $driver setOrient [$bottom_row getOrient]
+    $driver setLocation $x $row_y
+    $driver setPlacementStatus FIRM
+    $driver setDoNotTouch 1
+    incr pad_drivers
+}
+if {$pad_drivers != 18} {
+    error "expected 18 raster pads, found $pad_drivers"
+}
+
 # global placement
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 set placement_options [list -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]
@@ -23,6 +62,7 @@ if {$::env(PLACE_ROUTABILITY)} {
     lappend placement_options -routability_driven
 }
 global_placement {*}$placement_options
+source flow/scan_stitch.tcl
 
 # synthesis leaves one tie cell for each constant, each load gets its own here
 repair_tie_fanout -separation 2.0 sg13g2_tielo/L_LO

@@ -15,4 +15,16 @@ add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
 add_global_connection -net sensor_vdda -inst_pattern {^u_sensor$} -pin_pattern {^vdda$} -power
 add_global_connection -net sensor_vssa -inst_pattern {^u_sensor$} -pin_pattern {^vssa$} -ground
 
+# global_connect skips cells marked do-not-touch, so the delay line's cells
+# are released for it
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend held $inst
+        $inst setDoNotTouch 0
+    }
+}
 global_connect
+foreach inst $held {
+    $inst setDoNotTouch 1
+}

@@ -2,6 +2,8 @@ module delay_line (
     input  logic [16:0] data_in,
     input  logic [3:0]  tap,
     output logic [16:0] data_out,
+    input  logic        clock_in,
+    output logic        clock_out,
     input  logic        replica_in,
     output logic [63:0] replica_taps
 );
@@ -19,8 +21,55 @@ module delay_line (
             );
         end
 
-        assign data_out[bit_index] = line[tap];
+        // tap select as a fixed tree of kit muxes, alike for every bit
+        logic [3:0] group;
+
+        for (genvar quarter = 0; quarter < 4; quarter++) begin : g_group
+            sg13g2_mux4_1 u_select (
+                .A0(line[4*quarter]),
+                .A1(line[4*quarter+1]),
+                .A2(line[4*quarter+2]),
+                .A3(line[4*quarter+3]),
+                .S0(tap[0]),
+                .S1(tap[1]),
+                .X(group[quarter])
+            );
+        end
+
+        sg13g2_mux4_1 u_select (
+            .A0(group[0]),
+            .A1(group[1]),
+            .A2(group[2]),
+            .A3(group[3]),
+            .S0(tap[2]),
+            .S1(tap[3]),
+            .X(data_out[bit_index])
+        );
     end
+
+    // The forwarded clock passes the same two mux levels at tap 0, so the
+    // clock and the data differ by the delay cells alone.
+    logic clock_group;
+
+    sg13g2_mux4_1 u_clock_group (
+        .A0(clock_in),
+        .A1(1'b0),
+        .A2(1'b0),
+        .A3(1'b0),
+        .S0(1'b0),
+        .S1(1'b0),
+        .X(clock_group)
+    );
+
+    sg13g2_mux4_1 u_clock_select (
+        .A0(clock_group),
+        .A1(1'b0),
+        .A2(1'b0),
+        .A3(1'b0),
+        .S0(1'b0),
+        .S1(1'b0),
+        .X(clock_out)
+    );
 
     // replica, measured against the out_clk half period
     for (genvar position = 0; position < 64; position++) begin : g_replica

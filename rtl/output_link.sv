@@ -63,6 +63,7 @@ module output_link (
     logic [16:0]  rise_hold;
     logic [16:0]  fall_hold;
     logic [16:0]  ddr_out;
+    logic         forwarded_clock;
     logic         quiet;
 
     logic         report_toggle;
@@ -158,6 +159,8 @@ module output_link (
         .data_in(ddr_out),
         .tap(tap_active),
         .data_out({raster_valid_core, raster_data_core}),
+        .clock_in(forwarded_clock),
+        .clock_out(raster_clk_core),
         .replica_in(replica_launch),
         .replica_taps(replica_taps)
     );
@@ -284,7 +287,7 @@ module output_link (
         .A0(1'b0),
         .A1(1'b1),
         .S(out_clk),
-        .X(raster_clk_core)
+        .X(forwarded_clock)
     );
 
     // delay report to the core, refreshed every fourth cycle

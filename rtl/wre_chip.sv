@@ -150,8 +150,34 @@ module wre_chip (
         .p2c(host_data_core[7])
     );
 
-    // scan chain tails leave on raster_data[7:0] in test mode
-    assign raster_data_pad = test_mode_core ? scan_out : raster_data_core[7:0];
+    // scan chain tails leave on raster_data[7:0] in test mode. The select is a
+    // kit cell so that its scan input survives synthesis as a pin, where the
+    // flow joins each chain tail after placement.
+    for (genvar index = 0; index < 8; index++) begin : scan_select
+        sg13g2_mux2_1 u_cell (
+            .A0(raster_data_core[index]),
+            .A1(scan_out[index]),
+            .S(test_mode_core),
+            .X(raster_data_pad[index])
+        );
+    end
+
+    // The other raster pads pass through the same cell in both modes, so
+    // every raster pad, the forwarded clock's too, sees one delay from the
+    // core and the delay line alone sets the data's offset from the clock.
+    wire [9:0] raster_match_in;
+    wire [9:0] raster_match_pad;
+
+    assign raster_match_in = {raster_clk_core, raster_valid_core, raster_data_core[15:8]};
+
+    for (genvar index = 0; index < 10; index++) begin : pad_match
+        sg13g2_mux2_1 u_cell (
+            .A0(raster_match_in[index]),
+            .A1(raster_match_in[index]),
+            .S(test_mode_core),
+            .X(raster_match_pad[index])
+        );
+    end
 
     // raster link pads
 
@@ -197,52 +223,52 @@ module wre_chip (
 
     sg13g2_IOPadOut30mA u_pad_raster_data_8 (
         .pad(raster_data[8]),
-        .c2p(raster_data_core[8])
+        .c2p(raster_match_pad[0])
     );
 
     sg13g2_IOPadOut30mA u_pad_raster_data_9 (
         .pad(raster_data[9]),
-        .c2p(raster_data_core[9])
+        .c2p(raster_match_pad[1])
     );
 
     sg13g2_IOPadOut30mA u_pad_raster_data_10 (
         .pad(raster_data[10]),
-        .c2p(raster_data_core[10])
+        .c2p(raster_match_pad[2])
     );
 
     sg13g2_IOPadOut30mA u_pad_raster_data_11 (
         .pad(raster_data[11]),
-        .c2p(raster_data_core[11])
+        .c2p(raster_match_pad[3])
     );
 
     sg13g2_IOPadOut30mA u_pad_raster_data_12 (
         .pad(raster_data[12]),
-        .c2p(raster_data_core[12])
+        .c2p(raster_match_pad[4])
     );
 
     sg13g2_IOPadOut30mA u_pad_raster_data_13 (
         .pad(raster_data[13]),
-        .c2p(raster_data_core[13])
+        .c2p(raster_match_pad[5])
     );
 
     sg13g2_IOPadOut30mA u_pad_raster_data_14 (
         .pad(raster_data[14]),
-        .c2p(raster_data_core[14])
+        .c2p(raster_match_pad[6])
     );
 
     sg13g2_IOPadOut30mA u_pad_raster_data_15 (
         .pad(raster_data[15]),
-        .c2p(raster_data_core[15])
+        .c2p(raster_match_pad[7])
     );
 
     sg13g2_IOPadOut30mA u_pad_raster_valid (
         .pad(raster_valid),
-        .c2p(raster_valid_core)
+        .c2p(raster_match_pad[8])
     );
 
     sg13g2_IOPadOut30mA u_pad_raster_clk (
         .pad(raster_clk),
-        .c2p(raster_clk_core)
+        .c2p(raster_match_pad[9])
     );
 
     // other outputs

@@ -446,6 +446,9 @@ foreach net {VDD VSS} {
 set area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
     if {[$master isCore] || [$master isBlock]} {
         set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
@@ -456,6 +459,39 @@ if {$utilization > $target} {
     fail [format "utilization %.1f%% is above the planned %.0f%%" [expr {100 * $utilization}] [expr {100 * $target}]]
 } else {
     pass [format "utilization %.1f%% (planned %.0f%% with growth)" [expr {100 * $utilization}] [expr {100 * $target}]]
+}
+
+# routing layers
+# signals stay on Metal1 to Metal5, the supplies own TopMetal1 and TopMetal2
+set allowed {Metal1 Metal2 Metal3 Metal4 Metal5}
+set routed 0
+set stray 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    incr routed
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getName] ni $allowed} {
+            incr stray
+            if {$stray <= 10} {
+                fail "signal net [$net getName] is routed on [$layer getName]"
+            }
+            break
+        }
+    }
+}
+if {$stray} {
+    fail "$stray signal nets leave Metal1 to Metal5"
+} else {
+    pass "$routed routed signal nets stay on Metal1 to Metal5"
 }
 
 puts "$checks checks passed, $failures failed"

@@ -36,6 +36,12 @@ sdc = ["constraints/wre_chip_func.sdc"]
 name = "scan"
 sdc = ["constraints/wre_chip_scan.sdc"]
 
+# the board's 10 pF lies beyond the output pads' Liberty limits, though
+# their delay tables reach it
+[[timing.macro_pin]]
+name = ["u_pad_raster_*/pad", "u_pad_host_busy/pad", "u_pad_spi_miso/pad", "u_pad_alarm/pad"]
+reason = "the board's 10 pF load exceeds the output pads' Liberty capacitance and slew limits, while their delay tables reach 10 pF"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

@@ -1,0 +1,47 @@
+source flow/load.tcl
+
+set stage_dir $::env(STAGE_DIR)
+set reports $::env(REPORT_DIR)
+read_stage $stage_dir/5_cts.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+# Metal2 carries the pin access under the rows and is kept open
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_iterations 100 -verbose \
+    -congestion_report_file $reports/grt_congestion.rpt
+
+# antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_antennas -report_file $reports/grt_antenna.txt
+
+# timing repair on global route parasitics
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -skip_pin_swap -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -repair_tns 100
+detailed_placement
+check_placement -verbose -report_file_name $reports/grt_check.rpt
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_final.rpt
+source flow/supplies.tcl
+write_db $stage_dir/5_1_grt.odb
+
+# reports
+estimate_parasitics -global_routing
+tee -file $reports/grt_tns.txt -quiet {report_tns -digits 3}
+tee -file $reports/grt_wns.txt -quiet {report_worst_slack -max -digits 3}
+tee -file $reports/grt_wns.txt -append -quiet {report_worst_slack -min -digits 3}
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $reports/grt_setup_paths.txt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $reports/grt_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.txt
+save_image -resolution 5 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {{Heat Maps/Routing Congestion} true} $reports/grt_congestion.png
