@@ -100,7 +100,7 @@ endef
 
 COMMON_TCL := flow/load.tcl flow/supplies.tcl $(TECH_LEF) $(CELL_LEFS) $(LIBS_SLOW) $(SDC_FUNC)
 
-.PHONY: synth floorplan pdn place cts grt route final check-floorplan-final check-taps signoff check-floorplan check-constraints ci-flow clean-flow
+.PHONY: synth floorplan pdn place cts grt route final check-floorplan-final check-taps check-raster-window signoff check-floorplan check-constraints ci-flow clean-flow
 
 synth:
 	@test -f $(DESIGN_JSON) || { echo "synth: $(DESIGN_JSON) is missing"; exit 1; }
@@ -141,6 +141,9 @@ final: route
 	$(call stage,final,route,flow/final.tcl $(COMMON_TCL) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/IHP_rcx_patterns.rules,,\
 		$(BUILD)/6_final.odb,$(OPENROAD) flow/final.tcl)
 
+FINISH_AFTER := final
+include flow/finish.mk
+
 # checks for CI, each failing on its own
 check-constraints: synth
 	@mkdir -p $(REPORT_DIR)
@@ -162,6 +165,16 @@ check-taps: final
 	TAP_CORNER=slow_1p08V_125C TAP_LIBS="$(LIBS_SLOW)" TAP_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(TAP_CHECK)
 	TAP_CORNER=typ_1p20V_25C TAP_LIBS="$(LIBS_TYP)" TAP_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef $(TAP_CHECK)
 	TAP_CORNER=fast_1p32V_m40C TAP_LIBS="$(LIBS_FAST)" TAP_SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef $(TAP_CHECK)
+
+# the raster window at each corner's calibrated tap and the taps on either
+# side, where drift between two measurements can leave the line
+WINDOW_CHECK = WINDOW_ODB=$(BUILD)/6_final.odb $(OPENROAD) scripts/raster_window.tcl
+check-raster-window: final
+	status=0; \
+	WINDOW_CORNER=slow_1p08V_125C WINDOW_LIBS="$(LIBS_SLOW)" WINDOW_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(WINDOW_CHECK) || status=1; \
+	WINDOW_CORNER=typ_1p20V_25C WINDOW_LIBS="$(LIBS_TYP)" WINDOW_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef $(WINDOW_CHECK) || status=1; \
+	WINDOW_CORNER=fast_1p32V_m40C WINDOW_LIBS="$(LIBS_FAST)" WINDOW_SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef $(WINDOW_CHECK) || status=1; \
+	exit $$status
 
 # rebuilds the chip to GDS and runs the sign-off command and the own checks
 signoff:
@@ -195,3 +208,5 @@ early: place
 
 ci:
 	THREADS=$(THREADS) scripts/run_ci.sh
+
+include scripts/checks.mk

@@ -34,6 +34,7 @@ foreach inst [$block getInsts] {
 # so a clock on the inverter's output, for this stage only, gives that net
 # a tree of its own.
 set inverted 0
+set inverted_clocks {}
 foreach inst [$block getInsts] {
     if {![string match "sg13g2_inv_*" [[$inst getMaster] getName]]} {
         continue
@@ -47,6 +48,7 @@ foreach inst [$block getInsts] {
             set name [$inst getName]
             create_generated_clock -name inverted_[incr inverted] -divide_by 1 -invert \
                 -source [get_pins $name/A] [get_pins $name/Y]
+            lappend inverted_clocks inverted_$inverted
             break
         }
     }
@@ -62,12 +64,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
-unset_disable_timing -from S -to X $ddr_muxes
 foreach inst $select_muxes {
     $inst setDoNotTouch 1
 }
+foreach clock $inverted_clocks {
+    delete_generated_clock [get_clocks $clock]
+}
 
-# port budgets follow the built tree, so the constraints are read again
+# Port budgets follow the built tree, so the constraints are read again.
+# The select arcs stay cut through repair, which can crash where a clock
+# is the data, and the matched raster cells are not repaired anyway.
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
@@ -81,6 +87,7 @@ repair_design
 repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
 detailed_placement
+unset_disable_timing -from S -to X $ddr_muxes
 check_placement -verbose -report_file_name $reports/cts_check.rpt
 source flow/supplies.tcl
 write_db $stage_dir/5_cts.odb

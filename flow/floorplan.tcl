@@ -275,7 +275,37 @@ if {$sensor eq "NULL"} {
 }
 set sensor_height [um [[$sensor getMaster] getHeight]]
 set sensor_width [um [[$sensor getMaster] getWidth]]
-set sensor_x [expr {$core_x0 + ceil($keep_out / $site_width) * $site_width}]
+# The sensor's result pins leave its south edge on Metal2 corridors. A pin
+# on the border of two 7.2 um routing cells is assigned to the cell beside
+# its corridor, and the global router then needs a Metal3 step inside the
+# keep-out, where there is none. The sensor moves east by whole sites until
+# every south pin lies well inside a routing cell.
+set gcell 7.2
+set south_pins {}
+foreach mterm [[$sensor getMaster] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+            if {[$shape yMin] == 0} {
+                lappend south_pins [um [expr {([$shape xMin] + [$shape xMax]) / 2}]]
+            }
+        }
+    }
+}
+set base_x [expr {$core_x0 + ceil($keep_out / $site_width) * $site_width}]
+set best_margin -1
+for {set shift 0} {$shift < round($gcell / $site_width)} {incr shift} {
+    set candidate [expr {$base_x + $shift * $site_width}]
+    set margin $gcell
+    foreach offset $south_pins {
+        set phase [expr {fmod($candidate + $offset, $gcell)}]
+        set margin [expr {min($margin, $phase, $gcell - $phase)}]
+    }
+    if {$margin > $best_margin + 1e-6} {
+        set best_margin $margin
+        set sensor_x $candidate
+    }
+}
+note [format "sensor south pins at least %.2f um from a routing cell border" $best_margin]
 set sensor_y [expr {$core_y0 + floor(($core_height - $keep_out - $sensor_height) / $row_height) * $row_height}]
 place_inst -name u_sensor -location [list $sensor_x $sensor_y] -orientation R0 -status FIRM
 set keep_x0 $core_x0

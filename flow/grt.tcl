@@ -22,11 +22,16 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_antennas -report_file $reports/grt_antenna.txt
 
 # timing repair on global route parasitics
+# the double-data-rate muxes' select arcs are cut through repair, which can
+# crash where a clock is the data
+set ddr_muxes [get_cells {u_core.u_output_link.g_ddr*u_ddr_mux}]
+set_disable_timing -from S -to X $ddr_muxes
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
 detailed_placement
+unset_disable_timing -from S -to X $ddr_muxes
 check_placement -verbose -report_file_name $reports/grt_check.rpt
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_final.rpt

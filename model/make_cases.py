@@ -26,6 +26,7 @@ END, UPDATE, SPI_WRITE, SPI_READ, FRAME_SYNC, EXPECT_FRAME, WAIT_NS, CREDIT_HOLD
 EXPECT_ALT, EXPECT_CUT, EXPECT_PREFIX, SENSOR, RESET_CHIP, FSYNC_AT, SPI_WRITE_AT, UPDATE_PAUSE = range(8, 16)
 CHECK_PIN, WAIT_PIN, OUT_HIGH, CHECK_DELAY, CREDITS, MARK, CHECK_SENT, SPI_READ_RANGE = range(16, 24)
 FORK, JOIN, FIGURE_RATE, WALK_FIGURE, ALT_SUMMARY, SPI_READ_EITHER, SPI_CUT, LOG = range(24, 32)
+TEST_MODE = 32
 
 PIN_HOST_BUSY, PIN_ALARM, PIN_RASTER_VALID = range(3)
 
@@ -91,6 +92,14 @@ class Program:
         for records in candidates:
             self.words.append(len(records) << 32 | len(self.records))
             self.records.extend(records)
+
+    def fork(self):
+        """Commands up to fork_end() run beside the ones after it, until a JOIN."""
+        self.command(FORK)
+        return len(self.words)
+
+    def fork_end(self, start):
+        self.words[start - 1] |= len(self.words) - start
 
     def credits(self, count):
         self.command(CREDITS, count)
@@ -227,6 +236,14 @@ def workload_tree(rng):
             updates.append(string(1, string_word + point, y << 12 | x))
         string_word += points
         polylines.append(index)
+    # one point and no point draw nothing
+    for k, points in enumerate([1, 0]):
+        index = 34 + k
+        tree.node(index, 1, TYPE_POLYLINE, dx=900, dy=300 + 40 * k, width=60, height=30, param_index=34 + k,
+                  string_base=string_word, color=24 + k)
+        updates.append(param(1, 34 + k, 5 << 8 | points))
+        polylines.append(index)
+    updates.append(string(1, string_word, 7 << 12 | 9))
     bars = []
     for k in range(12):
         index = 40 + k
@@ -264,26 +281,64 @@ def make_workload():
     program = Program("workload")
     program.start(credits=16)
     tree, updates, dials, bars = workload_tree(rng)
-    program.updates(tree.load())
-    program.updates(updates)
+    background = program.fork()
     program.spi_write("LAYER_ENABLE", 0x07)
     program.spi_write("LAYER_ROOT1", 120)
     program.spi_write("LAYER_ROOT2", 130)
     program.spi_write("CONTROL", 3)
     program.spi_read("LAYER_ENABLE")
+    program.fork_end(background)
+    program.updates(tree.load())
+    program.updates(updates)
+    program.command(JOIN)
     program.frame()
     first_frame = len(program.records)
     program.command(FIGURE_RATE, 60 << 24 | 300)
+    sweep = sine_sweep(angles_of(program.chip, dials))
     for k, dial in enumerate(dials):
-        program.update(param(2, 60 + k, dial_param((k * 83 + 5) & 0x3FF, 900 + k, k ^ 0x55)))
+        program.update(param(2, 60 + k, dial_param(sweep.pop(0), 900 + k, k ^ 0x55)))
     for k, bar in enumerate(bars):
         program.update(param(1, 40 + k, k * 7))
     program.frame()
+
+    # dials alone until every sine table entry has been read
+    program.spi_write("LAYER_ENABLE", 0x04)
+    while sweep:
+        for k, dial in enumerate(dials[:len(sweep)]):
+            program.update(param(2, 60 + k, dial_param(sweep.pop(0), 2047 - 13 * k, k)))
+        program.frame()
     program.spi_read("FRAME_COUNT")
     program.spi_read("RECORD_COUNT")
     program.spi_read("STATUS", 0, 0x1FF)
     assert first_frame > 400
     return program
+
+
+def table_entries(angle):
+    """Sine table entries that a needle at this angle reads (sine, then cosine)."""
+    entries = set()
+    for folded in (angle & 0x3FF, (angle + 256) & 0x3FF):
+        offset = folded & 0xFF
+        entries.add((256 - offset) & 0xFF if folded & 0x100 else offset)
+    return entries
+
+
+def angles_of(chip, dials):
+    return [chip.param[60 + k] & 0x3FF for k in range(len(dials))]
+
+
+def sine_sweep(angles_drawn):
+    """Angles in the first half turn that read the table entries the drawn angles missed."""
+    seen = set()
+    for angle in angles_drawn:
+        seen |= table_entries(angle)
+    sweep = []
+    for angle in range(129):
+        if not table_entries(angle) <= seen:
+            seen |= table_entries(angle)
+            sweep.append(angle)
+    assert len(seen) == 256
+    return sweep
 
 
 # walk
@@ -293,7 +348,9 @@ def make_walk():
     program.start()
     tree = Tree()
     roots = []
-    for layer in range(8):
+    # layers 0 to 3 walk one tree in the lower bank and layers 4 to 7 one in the upper bank, which keeps
+    # the host load to a quarter of 1,024 nodes
+    for layer in (0, 7):
         base = 128 * layer
         heads = []
         for group in range(8):
@@ -304,11 +361,14 @@ def make_walk():
             heads.append(head)
         tree.chain(heads)
         roots.append(base)
-    program.updates(tree.load(full=False))
+    background = program.fork()
     for layer in range(8):
-        program.spi_write("LAYER_ROOT%d" % layer, roots[layer])
+        program.spi_write("LAYER_ROOT%d" % layer, roots[layer // 4])
     program.spi_write("LAYER_ENABLE", 0xFF)
     program.spi_write("CONTROL", 3)
+    program.fork_end(background)
+    program.updates(tree.load(full=False))
+    program.command(JOIN)
     program.frame()
     program.command(WALK_FIGURE, 1024)
 
@@ -358,14 +418,31 @@ def make_walk():
         program.update(make_update(OP_NODE_LO_A, 3, index, comb.low_word(index) & 0xFFFFFFFF))
         program.update(make_update(OP_NODE_LO_B, 3, index, comb.low_word(index) >> 32))
 
-    # visit limit reached in a later layer, the layers behind it skipped
-    program.spi_write("LAYER_ROOT5", 20)
+
+    # single low-half updates in the upper bank, each right after a write to another node
+    for index in sorted(comb.low)[2::5]:
+        comb.low[index].update(dy=comb.low[index]["dy"] - 1)
+        program.update(make_update(OP_NODE_LO_B, 3, index, comb.low_word(index) >> 32))
+    for index in sorted(comb.low)[3::5]:
+        comb.low[index].update(dx=comb.low[index]["dx"] ^ 1)
+        program.update(make_update(OP_NODE_LO_A, 3, index, comb.low_word(index) & 0xFFFFFFFF))
+
+    # visit limit reached in a later layer, one level down in a cycle, the layers behind it skipped
+    offset = Tree()
+    offset.node(112, 5, dx=100, dy=60, width=600, height=500)
+    offset.low[112].update(first_child=100, has_child=1)
+    program.updates(offset.load())
+    program.spi_write("LAYER_ROOT5", 112)
     program.spi_write("LAYER_ROOT6", 102)
     program.spi_write("LAYER_ENABLE", 0x68)
     program.frame()
     program.spi_read("WALK_VISITS")
     program.spi_read("STATUS", None, 0x1FF)
     program.spi_read("FRAME_COUNT")
+
+    # the next walk starts its root at depth 0 again
+    program.spi_write("LAYER_ENABLE", 0x40)
+    program.frame()
     return program
 
 
@@ -422,11 +499,14 @@ def make_ecc():
     tree.children(62, [63])
     tree.children(66, [67])
     tree.chain([60, 65, 66, 68])
-    program.updates(tree.load())
+    background = program.fork()
     program.spi_write("LAYER_ENABLE", 0x03)
     program.spi_write("LAYER_ROOT0", 20)
     program.spi_write("LAYER_ROOT1", 60)
     program.spi_write("CONTROL", 3)
+    program.fork_end(background)
+    program.updates(tree.load())
+    program.command(JOIN)
     program.frame()
 
     # single errors, one per half, over every field region and the check bits
@@ -505,6 +585,10 @@ def deferred_tree():
         chain.append(index)
     tree.node(122, 1, TYPE_BAR, dy=300, width=300, height=10, param_index=101, color=13)
     tree.chain(chain + [122])
+    # the walker of the held frame stops for queue room right after decoding node 108; as an empty group
+    # with a child it is culled while the walker waits
+    tree.node(108, 1, TYPE_GROUP, dx=240, dy=260, width=0, height=10)
+    tree.low[108].update(first_child=109, has_child=1, next_sibling=109, has_sibling=1)
     tree.node(2, 2, TYPE_BAR, dy=300, width=400, height=12, param_index=2, color=3)
     tree.node(3, 2, TYPE_DIAL, dx=500, dy=300, width=100, height=100, param_index=3, color=4)
     tree.chain([2, 3])
@@ -527,7 +611,15 @@ def deferred_tree():
 def make_deferred():
     rng = random.Random(7)
     program = Program("deferred")
-    program.start()
+    program.credits(16)
+    background = program.fork()
+    program.spi_read("ID")
+    program.spi_read("CONTROL")
+    for layer, root in enumerate([0, 100, 2, 4]):
+        program.spi_write("LAYER_ROOT%d" % layer, root)
+    program.spi_write("LAYER_ENABLE", 0x07)
+    program.spi_write("CONTROL", 3)
+    program.fork_end(background)
     tree = deferred_tree()
     program.updates(tree.load())
     values = {1: 50, 100: label_param(255, 4, 10), 102: label_param(60, 3, 8), 101: 15, 2: 60,
@@ -536,10 +628,7 @@ def make_deferred():
         program.update(param(0, index, value))
     for word in list(range(64)) + list(range(100, 115)) + list(range(200, 279)):
         program.update(string(3, word, rng.getrandbits(32)))
-    for layer, root in enumerate([0, 100, 2, 4]):
-        program.spi_write("LAYER_ROOT%d" % layer, root)
-    program.spi_write("LAYER_ENABLE", 0x07)
-    program.spi_write("CONTROL", 3)
+    program.command(JOIN)
 
     # frame 1 held in layer 1 by withheld credits
     program.log()
@@ -556,6 +645,9 @@ def make_deferred():
     program.update(param(2, 3, dial_param(900, 700, 2)))
     program.update(param(2, 2, 62))
     program.update(param(3, 4, 71))
+    # shorter labels from the next frame on, so that frame sends few records
+    program.update(param(1, 100, label_param(4, 4, 10)))
+    program.update(param(1, 102, label_param(3, 3, 8)))
     program.spi_read("QUEUE_LEVEL")
     program.command(FRAME_SYNC)
     program.chip.frame_sync()
@@ -603,6 +695,7 @@ def make_deferred():
         program.update(string(3, word, rng.getrandbits(32)))
     program.update(param(0, 1, 77))
     program.update(param(2, 2, 88))
+    program.update(param(3, 5, label_param(5, 3, 9)))
     program.spi_read("QUEUE_LEVEL")
     program.spi_read("STATUS", 1 << 16, 1 << 16 | 1 << 17)
     program.command(FRAME_SYNC)
@@ -718,7 +811,43 @@ def make_spi():
         program.command(SPI_CUT, 1 << 55 | edges << 48 | register_address("CONTROL") << 40)
     program.spi_read("ID")
     program.spi_read("LAYER_ENABLE", 0x42)
+
+    # bits after the 40th edge of a write are ignored
+    program.command(SPI_CUT, 60 << 48 | register_address("LAYER_ENABLE") << 40 | 0x99)
+    program.chip.register_write("LAYER_ENABLE", 0x99)
+    program.spi_read("LAYER_ENABLE", 0x99)
+    test_mode(program)
     return program
+
+
+def test_mode(program):
+    """A frame and a chip reset in test mode, with the scan outputs in place of raster_data[7:0]."""
+    program.log()
+    program.credits(8)
+    tree = Tree()
+    for k in range(3):
+        tree.node(900 + k, 0, TYPE_PANEL, dx=100 * k + 3, dy=50 * k + 5, width=90, height=40, color=0xA5 + k)
+    tree.chain([900, 901, 902])
+    program.updates(tree.load())
+    program.spi_write("LAYER_ROOT0", 900)
+    program.spi_write("LAYER_ENABLE", 0x01)
+    program.spi_write("CONTROL", 3)
+
+    # spi_cs_n no longer clears the spi bit counter here, so no transaction is made in test mode
+    program.command(TEST_MODE, 1)
+    program.command(FRAME_SYNC)
+    program.chip.frame_sync()
+    scan_byte = 0
+    for transfer in range(8):
+        scan_byte |= 0xFF << (112 - 16 * transfer)
+    program.expect([record & ~scan_byte for record in program.chip.end_frame()])
+    program.command(RESET_CHIP, 200)
+    program.command(WAIT_PIN, 2000 << 16 | PIN_HOST_BUSY << 8 | 0)
+    program.command(TEST_MODE, 0)
+    program.command(RESET_CHIP, 200)
+    program.chip.power_on()
+    program.spi_read("LAYER_ENABLE", 0)
+    program.spi_read("CONTROL", 2)
 
 
 # resets
@@ -764,15 +893,20 @@ def stream(round_number, layer=1, count=12, base=500):
 
 
 def reset_common(program):
-    program.start()
-    tree = traffic_tree()
-    program.updates(tree.load())
-    program.updates(traffic_data())
-    program.updates(stream(0))
+    program.credits(16)
+    background = program.fork()
+    program.spi_read("ID")
+    program.spi_read("CONTROL")
     program.spi_write("LAYER_ROOT0", 300)
     program.spi_write("LAYER_ROOT1", 500)
     program.spi_write("LAYER_ENABLE", 0x03)
     program.spi_write("CONTROL", 3)
+    program.fork_end(background)
+    tree = traffic_tree()
+    program.updates(tree.load())
+    program.updates(traffic_data())
+    program.updates(stream(0))
+    program.command(JOIN)
     program.frame()
     return tree
 
@@ -787,6 +921,12 @@ def credit_balance(program, credits=16):
     program.command(CHECK_SENT, credits)
     program.command(CREDIT_HOLD, 0)
     program.expect(program.chip.end_frame())
+
+
+def reset_done(program):
+    """Wait until a core reset requested just before has ended, which host_busy falling shows."""
+    program.wait(500)
+    program.command(WAIT_PIN, 12000 << 16 | PIN_HOST_BUSY << 8 | 0)
 
 
 def make_reset_core():
@@ -806,7 +946,7 @@ def make_reset_core():
         cut = trial.end_frame()
         program.wait(3000 + 1700 * attempt)
         program.spi_write("RESET_REQ", 1, fast=bool(attempt))
-        program.wait(11000)
+        reset_done(program)
         program.command(JOIN)
         program.expect(cut, EXPECT_PREFIX)
         program.chip.core_reset()
@@ -830,7 +970,7 @@ def make_reset_core():
         program.spi_write("RESET_REQ", 1, fast=True)
         program.wait(60 * offset)
         program.spi_read_either("CONTROL", ID_VALUE, program.chip.control)
-        program.wait(12000)
+        reset_done(program)
         program.chip.core_reset()
         program.spi_read("CONTROL")
         program.spi_read("FRAME_COUNT", 0)
@@ -879,6 +1019,14 @@ def make_reset_output():
     program.wait(3000)
     program.spi_read("DELAY_CTRL", 38 << 16 | 10, 0x3F000F)
     program.frame()
+
+    # a replica that passes 57 cells or more saturates the tap at 15; the long high phase
+    # stands in for fast delay cells
+    program.command(OUT_HIGH, 14600)
+    program.wait(500)
+    program.spi_write("RESET_REQ", 2)
+    program.wait(3000)
+    program.spi_read("DELAY_CTRL", 58 << 16 | 15, 0x3F000F)
     program.command(OUT_HIGH, 10100)
     program.wait(500)
     program.spi_write("RESET_REQ", 2)
@@ -972,11 +1120,14 @@ def make_reset_chip():
         program.spi_read("STATUS", 0, 0x3007F)
         program.command(CHECK_PIN, PIN_RASTER_VALID << 8 | 0)
         program.credits(16)
-        program.updates(updates)
+        background = program.fork()
         for layer in range(2):
             program.spi_write("LAYER_ROOT%d" % layer, roots[layer])
         program.spi_write("LAYER_ENABLE", 0x03)
         program.spi_write("CONTROL", 3)
+        program.fork_end(background)
+        program.updates(updates)
+        program.command(JOIN)
         program.frame()
     credit_balance(program)
     return program
@@ -984,6 +1135,7 @@ def make_reset_chip():
 
 def calibration(program):
     program.log()
+    program.spi_write("LAYER_ENABLE", 0x02)
     program.spi_read("DELAY_CTRL", 40 << 16 | 11, 0x3F100F)
     program.command(CHECK_DELAY, 11)
     program.frame()
@@ -991,10 +1143,9 @@ def calibration(program):
 
     # periodic measurement follows a change of the clock's high phase
     program.command(OUT_HIGH, 9600)
-    for repeat in range(3):
-        program.frame()
+    program.frame()
+    program.wait(21000)
     program.spi_read("DELAY_CTRL", 38 << 16 | 10, 0x3F100F)
-    program.spi_write("LAYER_ENABLE", 0x02)
     program.command(CHECK_DELAY, 10)
     program.frame()
     program.command(OUT_HIGH, 10100)

@@ -33,6 +33,7 @@ step views make THREADS="$threads" views
 step signoff signoff run signoff/wre_chip.toml -j "$threads" --out build/signoff/wre_chip
 step floorplan make check-floorplan-final
 step taps make check-taps
+step raster_window make check-raster-window
 step scan_shift make scan-shift
 step reset_x make check-reset-x
 step latency make check-latency

@@ -42,6 +42,21 @@ sdc = ["constraints/wre_chip_scan.sdc"]
 name = ["u_pad_raster_*/pad", "u_pad_host_busy/pad", "u_pad_spi_miso/pad", "u_pad_alarm/pad"]
 reason = "the board's 10 pF load exceeds the output pads' Liberty capacitance and slew limits, while their delay tables reach 10 pF"
 
+# scan flops, chain wiring and the enable buffers come in after synthesis;
+# with both inputs low every flop takes D and raster_data[7:0] carries data
+[[inserted]]
+hold = { scan_enable = 0, test_mode = 0 }
+ports = ["scan_enable", "test_mode"]
+stage = "layout"
+reason = "scan flops, chain wiring and the enable buffers are added between floorplan and placement"
+
+# test mode bypasses the reset synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["scan"]
+reason = "in test mode rst_n drives every asynchronous reset straight from its pad"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

@@ -38,6 +38,7 @@ module wre_tb;
     localparam logic [7:0] OpSpiReadEither = 8'd29;
     localparam logic [7:0] OpSpiCut = 8'd30;
     localparam logic [7:0] OpLog = 8'd31;
+    localparam logic [7:0] OpTestMode = 8'd32;
 
     localparam logic [6:0] AddressCreditInit = 7'h0C;
     localparam logic [6:0] AddressWalkCycles = 7'h11;
@@ -106,7 +107,8 @@ module wre_tb;
     // clocks
 
     real core_period = 8.6806;
-    real host_period = 20.03;
+    real host_high = 10.1;
+    real host_low = 9.9;
     real out_high = 10.1;
     real out_low = 9.9;
     real spi_half = 25.0;
@@ -133,13 +135,15 @@ module wre_tb;
         end
     end
 
+    // host_clk takes the edges of out_clk: the two domains never meet, and shared edges save the
+    // simulator a wake-up for each host edge
     initial begin
-        #7.37;
+        #3.71;
         forever begin
             host_clk = 1'b1;
-            #(host_period / 2.0);
+            #(host_high);
             host_clk = 1'b0;
-            #(host_period / 2.0);
+            #(host_low);
         end
     end
 
@@ -184,17 +188,28 @@ module wre_tb;
     int expected_tap = 0;
     real delay_base = -1.0;
 
+    logic last_edge_rising = 1'b0;
+    int sampled_edge = 0;
+
+    // an idle link is sampled only when a pin changes, which keeps the simulation from waking at
+    // every edge; a transfer is sampled 6 ns after its edge
     initial begin
         forever begin
             @(raster_clk);
             last_edge_time = $realtime;
+            last_edge_rising = raster_clk;
             edge_index++;
-            sample_transfer(raster_clk, edge_index);
+            if (in_record || raster_valid || raster_data != 16'h0000) begin
+                sampled_edge = edge_index;
+                fork
+                    sample_transfer(last_edge_rising, edge_index, last_edge_time);
+                join_none
+            end
         end
     end
 
-    task automatic sample_transfer(input logic rising, input int this_edge);
-        #6.0;
+    task automatic sample_transfer(input logic rising, input int this_edge, input real edge_time);
+        #(edge_time + 6.0 - $realtime);
         if (!link_check) begin
             in_record = 1'b0;
             return;
@@ -220,7 +235,7 @@ module wre_tb;
             transfer = 1;
             assembling = '0;
             assembling[127:112] = raster_data;
-            record_start[records_total % TimeSlots] = last_edge_time;
+            record_start[records_total % TimeSlots] = edge_time;
             window_minimum = 1.0e9;
             window_maximum = -1.0e9;
             if (pending_edge == this_edge) begin
@@ -267,6 +282,12 @@ module wre_tb;
         end else begin
             pending_delta = delta;
             pending_edge = edge_index;
+            if (sampled_edge != edge_index && (raster_valid || raster_data != 16'h0000)) begin
+                sampled_edge = edge_index;
+                fork
+                    sample_transfer(last_edge_rising, edge_index, last_edge_time);
+                join_none
+            end
         end
     end
 
@@ -368,7 +389,7 @@ module wre_tb;
         while (position < 6) begin
             host_strobe = 1'b1;
             host_data = update_byte(update, position);
-            #(host_period - 3.5);
+            #(host_high + host_low - 3.5);
             busy_seen = host_busy;
             @(posedge host_clk);
             if (reset_count != reset_seen) break;
@@ -745,6 +766,24 @@ module wre_tb;
                     for (int index = 0; index < 8; index++) alternative_seen[index] = 0;
                 end
                 OpLog: $display("step %0d at %0t ps", word[31:0], $time);
+                OpTestMode: begin
+                    test_mode = word[0];
+                    scan_enable = word[1];
+                    if (word[0]) begin
+                        core_period = 40.0;
+                        host_high = 20.0;
+                        host_low = 20.0;
+                        out_high = 20.0;
+                        out_low = 20.0;
+                    end else begin
+                        core_period = 8.6806;
+                        void'($value$plusargs("period_ns=%f", core_period));
+                        host_high = 10.1;
+                        host_low = 9.9;
+                        out_high = 10.1;
+                        out_low = 9.9;
+                    end
+                end
                 default: fail($sformatf("unknown command %h at word %0d", word, program_counter));
             endcase
             program_counter++;
