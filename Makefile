@@ -59,11 +59,13 @@ export ABC_PERIOD_PS := 8681
 
 # floorplan settings
 # the growth allowance covers scan flops, the clock tree and timing repair on
-# top of the cell area measured after synthesis.
+# top of the cell area measured after synthesis. The core height is fixed at
+# RTL freeze to the 1,549.8 um that 52% utilization gave for 460,543 um2 of
+# synthesized cells, so later netlists no longer move the outline.
 export CORE_UTILIZATION := 0.52
 export PLACE_GROWTH := 1.35
 export CORE_MARGIN := 50
-export CORE_HEIGHT ?=
+export CORE_HEIGHT ?= 1549.8
 
 # placement settings
 export PLACE_DENSITY := 0.60

@@ -83,7 +83,9 @@ report_clock_skew -digits 3 > $reports/cts_skew.txt
 report_clock_latency -digits 3 > $reports/cts_latency.txt
 
 # timing repair, setup at the slow corner and hold at both
+free_constant_nets
 repair_design
+hold_constant_nets
 repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
 detailed_placement

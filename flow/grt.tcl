@@ -39,7 +39,9 @@ check_antennas -report_file $reports/grt_antenna.txt
 set ddr_muxes [get_cells {u_core.u_output_link.g_ddr*u_ddr_mux}]
 set_disable_timing -from S -to X $ddr_muxes
 estimate_parasitics -global_routing
+free_constant_nets
 repair_design
+hold_constant_nets
 repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
 detailed_placement

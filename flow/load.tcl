@@ -75,3 +75,27 @@ proc check_constrained {report} {
         error "[llength $found] unconstrained endpoints or unclocked registers, see $report"
     }
 }
+
+# The tap select and the test inputs are constants under case analysis, so
+# repair_design would leave their nets unbuffered. They are released for
+# electrical repair and held again after it.
+proc free_constant_nets {} {
+    set ::held_constants {}
+    set pins [get_pins {u_core.u_output_link.tap_active*/Q}]
+    foreach port [get_ports {test_mode scan_enable}] {
+        lappend pins [sta::get_port_pin $port]
+    }
+    foreach pin $pins {
+        set value [sta::pin_sim_logic_value $pin]
+        if {$value in {0 1}} {
+            lappend ::held_constants [list $pin $value]
+            unset_case_analysis $pin
+        }
+    }
+}
+
+proc hold_constant_nets {} {
+    foreach held $::held_constants {
+        set_case_analysis [lindex $held 1] [lindex $held 0]
+    }
+}

@@ -70,7 +70,9 @@ repair_tie_fanout -separation 2.0 sg13g2_tiehi/L_HI
 
 # electrical repair
 estimate_parasitics -placement
+free_constant_nets
 repair_design
+hold_constant_nets
 source flow/supplies.tcl
 
 # detailed placement

@@ -11,7 +11,6 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose -report_file_name $reports/route_check.rpt
 source flow/supplies.tcl
 
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-    -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
+detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
     -droute_end_iter 64 -save_guide_updates -verbose 1
 write_db $stage_dir/5_2_route.odb
