@@ -46,7 +46,6 @@ endif
 export SDC_FUNC := constraints/wre_chip_func.sdc
 export SDC_SCAN := constraints/wre_chip_scan.sdc
 export PAD_TABLE := flow/pad_table.csv
-export ANALOG_PORTS := sensor_vdda sensor_vssa
 export STAGE_DIR := $(BUILD)
 export REPORT_DIR := $(BUILD)/reports
 
@@ -102,7 +101,7 @@ endef
 
 COMMON_TCL := flow/load.tcl flow/supplies.tcl $(TECH_LEF) $(CELL_LEFS) $(LIBS_SLOW) $(SDC_FUNC)
 
-.PHONY: synth floorplan pdn place cts grt route final check-floorplan-final check-taps check-raster-window signoff check-floorplan check-constraints ci-flow clean-flow
+.PHONY: synth floorplan pdn place cts grt route eco final check-floorplan-final check-taps check-raster-window signoff check-floorplan check-constraints ci-flow clean-flow
 
 synth:
 	@test -f $(DESIGN_JSON) || { echo "synth: $(DESIGN_JSON) is missing"; exit 1; }
@@ -128,19 +127,24 @@ place: pdn
 include flow/scan.mk
 
 cts: place
-	$(call stage,cts,place,flow/cts.tcl $(COMMON_TCL) $(LIBS_FAST) $(PLATFORM_DIR)/setRC.tcl,\
+	$(call stage,cts,place,flow/cts.tcl flow/reports.tcl $(COMMON_TCL) $(LIBS_FAST) $(PLATFORM_DIR)/setRC.tcl,\
 		$(THREADS),$(BUILD)/5_cts.odb,FLOW_CORNERS="slow fast" $(OPENROAD) flow/cts.tcl)
 
 grt: cts
-	$(call stage,grt,cts,flow/grt.tcl $(COMMON_TCL) $(LIBS_FAST) $(PLATFORM_DIR)/setRC.tcl,\
+	$(call stage,grt,cts,flow/grt.tcl flow/reports.tcl $(COMMON_TCL) $(LIBS_FAST) $(PLATFORM_DIR)/setRC.tcl,\
 		$(THREADS),$(BUILD)/5_1_grt.odb,FLOW_CORNERS="slow fast" $(OPENROAD) flow/grt.tcl)
 
 route: grt
 	$(call stage,route,grt,flow/route.tcl $(COMMON_TCL) $(PLATFORM_DIR)/setRC.tcl,\
 		$(THREADS),$(BUILD)/5_2_route.odb,$(OPENROAD) flow/route.tcl)
 
-final: route
-	$(call stage,final,route,flow/final.tcl $(COMMON_TCL) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/IHP_rcx_patterns.rules,,\
+# hold repair on the routed wires' own extraction
+eco: route
+	$(call stage,eco,route,flow/eco.tcl flow/reports.tcl $(COMMON_TCL) $(LIBS_FAST) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/IHP_rcx_patterns.rules,\
+		$(THREADS),$(BUILD)/5_3_eco.odb,FLOW_CORNERS="slow fast" $(OPENROAD) flow/eco.tcl)
+
+final: eco
+	$(call stage,final,eco,flow/final.tcl flow/reports.tcl $(COMMON_TCL) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/IHP_rcx_patterns.rules,,\
 		$(BUILD)/6_final.odb,$(OPENROAD) flow/final.tcl)
 
 FINISH_AFTER := final

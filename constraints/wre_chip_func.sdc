@@ -101,9 +101,19 @@ set host_inputs [get_ports {host_data[*] host_strobe}]
 set_input_delay -clock host_clk -max 9.0 $host_inputs
 set_input_delay -clock host_clk -min 2.0 $host_inputs
 
-# the chain heads take host_data only while scan_enable is high, which the
-# case analysis above holds low
-set_false_path -from [get_ports {host_data[*]}] -to [get_pins -quiet */SCD]
+# The scan chains' heads read host_data on their scan inputs only in shift,
+# which the case analysis above holds off, so those scan inputs are cut. A
+# false path would leave these crossings without a bound.
+set chain_heads {}
+foreach pin [get_pins -quiet -of_objects [get_nets -quiet {host_data_core[*]}]] {
+    if {[string match */SCD [get_full_name $pin]]} {
+        lappend chain_heads $pin
+    }
+}
+if {[llength $chain_heads]} {
+    # scan inputs of the chain heads, read only in shift
+    set_disable_timing $chain_heads
+}
 
 # host_busy must settle within 9 ns of the host_clk edge that launches it
 set_output_delay -clock host_clk -max [expr {$host_period - 9.0}] [get_ports host_busy]

@@ -34,14 +34,38 @@ set_max_fanout 8 [current_design]
 # tester ports
 # chain i enters on host_data[i] and leaves on raster_data[i], and the flow
 # picks each chain's clock domain, so every port is timed against each of the
-# four shift clocks from the mean arrival at that clock's registers
-source /opt/signoff/sdc.tcl
+# four shift clocks at its pin, as the tester sees them
 set tester_inputs [get_ports {host_data[*] host_strobe rst_n frame_sync spi_cs_n spi_mosi raster_credit}]
 set tester_outputs [get_ports {raster_data[*] raster_valid raster_clk host_busy spi_miso alarm}]
 foreach name $source_clocks {
-    set outside [at_mean_arrival $name]
-    set_input_delay {*}$outside -max 10.0 -add_delay $tester_inputs
-    set_input_delay {*}$outside -min 0.0 -add_delay $tester_inputs
-    set_output_delay {*}$outside -max 10.0 -add_delay $tester_outputs
-    set_output_delay {*}$outside -min 0.0 -add_delay $tester_outputs
+    set_input_delay -clock $name -max 10.0 -add_delay $tester_inputs
+    set_input_delay -clock $name -min 0.0 -add_delay $tester_inputs
+    set_output_delay -clock $name -max 10.0 -add_delay $tester_outputs
+    set_output_delay -clock $name -min 0.0 -add_delay $tester_outputs
 }
+
+# clock domain crossings
+# chains never cross between the four shift clocks, and the functional
+# crossings between them keep the bound of the func mode with the hold check
+# cut, as the tester's clocks have no fixed phase
+foreach launch $source_clocks {
+    foreach capture $source_clocks {
+        if {$launch eq $capture} {
+            continue
+        }
+        set_max_delay 8.0 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+        set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+    }
+}
+
+# calibration replica
+# each replica sample register beyond the count misses setup by design, as
+# in the func mode
+set_false_path -from [get_cells {u_core.u_output_link.replica_launch*}] \
+    -to [get_cells {u_core.u_output_link.replica_sample*}]
+
+# raster half-registers
+# a half-register reaches its pad only through its mux's select edge, so the
+# paths through the mux data inputs are no transfers, as in the func mode
+set_false_path -through [get_pins {u_core.u_output_link.g_ddr*u_ddr_mux/A*}] \
+    -to [get_ports {raster_data[*] raster_valid}]

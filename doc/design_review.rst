@@ -95,9 +95,10 @@ S6 come from a second reading of the plan and are handled the same way.
        push the data change past 4.5 ns.
      - medium
      - The measurement repeats every 1,024 ``out_clk`` cycles and a new tap takes effect only while no
-       record is sent. Timing the taps that the largest drift between two measurements can leave is
-       still open.
-     - ``test=reset_output`` (repeated measurement after a change of the clock phase); sign-off at the drift taps is listed as open.
+       record is sent. Temperature and supply move little in the 20 us between two measurements, so
+       each corner is also timed one tap either side of its calibrated tap to cover the drift.
+     - ``test=reset_output`` (repeated measurement after a change of the clock phase);
+       ``make check-raster-window`` at each corner's calibrated tap and its neighbours (run flow-07).
    * - S3
      - A core reset clears the core side of the SPI request crossing; on release the held toggle looks
        like a new request, and the reset repeats for ever.

@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/reports.tcl
 
 set stage_dir $::env(STAGE_DIR)
 set reports $::env(REPORT_DIR)
@@ -96,11 +97,4 @@ write_db $stage_dir/5_cts.odb
 
 # reports
 estimate_parasitics -placement
-tee -file $reports/cts_tns.txt -quiet {report_tns -digits 3}
-tee -file $reports/cts_wns.txt -quiet {report_worst_slack -max -digits 3}
-tee -file $reports/cts_wns.txt -append -quiet {report_worst_slack -min -digits 3}
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 3 > $reports/cts_setup_paths.txt
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 3 > $reports/cts_hold_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
+timing_reports cts

@@ -35,8 +35,11 @@ foreach inst [$block getInsts] {
 if {$delay_cells != 17 * 15 + 64} {
     error "expected [expr {17 * 15 + 64}] delay cells, found $delay_cells"
 }
+# the tap selects stay free, so that the tap nets can be buffered to them
 foreach inst $matched {
-    $inst setDoNotTouch 1
+    if {[[$inst getMaster] getName] ne "sg13g2_mux4_1"} {
+        $inst setDoNotTouch 1
+    }
     set net [[$inst findITerm X] getNet]
     if {$net ne "NULL"} {
         $net setDoNotTouch 1

@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/reports.tcl
 
 set stage_dir $::env(STAGE_DIR)
 set reports $::env(REPORT_DIR)
@@ -54,13 +55,6 @@ write_db $stage_dir/5_1_grt.odb
 
 # reports
 estimate_parasitics -global_routing
-tee -file $reports/grt_tns.txt -quiet {report_tns -digits 3}
-tee -file $reports/grt_wns.txt -quiet {report_worst_slack -max -digits 3}
-tee -file $reports/grt_wns.txt -append -quiet {report_worst_slack -min -digits 3}
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 3 > $reports/grt_setup_paths.txt
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 3 > $reports/grt_hold_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.txt
+timing_reports grt
 save_image -resolution 5 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {{Heat Maps/Routing Congestion} true} $reports/grt_congestion.png

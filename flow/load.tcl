@@ -48,9 +48,9 @@ proc read_stage {odb} {
 }
 
 # an endpoint or register without a timing check is an error. A port that is
-# the source of a clock, and the analog supply ports, carry no data.
+# the source of a clock carries no data.
 proc check_constrained {report} {
-    set exempt $::env(ANALOG_PORTS)
+    set exempt {}
     foreach clock [all_clocks] {
         foreach source [$clock sources] {
             lappend exempt [get_full_name $source]

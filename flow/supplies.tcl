@@ -12,6 +12,8 @@ add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
 add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
 
 # the sensor runs from its own pads only
+add_global_connection -net sensor_vdda -inst_pattern {^u_pad_sensor_vdda$} -pin_pattern {^pad$} -power
+add_global_connection -net sensor_vssa -inst_pattern {^u_pad_sensor_vssa$} -pin_pattern {^pad$} -ground
 add_global_connection -net sensor_vdda -inst_pattern {^u_sensor$} -pin_pattern {^vdda$} -power
 add_global_connection -net sensor_vssa -inst_pattern {^u_sensor$} -pin_pattern {^vssa$} -ground
 

@@ -17,9 +17,7 @@ module wre_chip (
     output wire        raster_clk,
     output wire        host_busy,
     output wire        spi_miso,
-    output wire        alarm,
-    inout  wire        sensor_vdda,
-    inout  wire        sensor_vssa
+    output wire        alarm
 );
 
     wire        core_clk_core;
@@ -288,14 +286,17 @@ module wre_chip (
         .c2p(alarm_core)
     );
 
-    // sensor supply, strapped to the sensor in the layout and never joined to the core grid
+    // Sensor supply pads. Like the other supply pads they have no port, and
+    // the layout joins their pad pins to the sensor's own supply nets.
+    (* keep *)
     sg13g2_IOPadAnalog u_pad_sensor_vdda (
-        .pad(sensor_vdda),
+        .pad(),
         .padres()
     );
 
+    (* keep *)
     sg13g2_IOPadAnalog u_pad_sensor_vssa (
-        .pad(sensor_vssa),
+        .pad(),
         .padres()
     );
 

@@ -376,6 +376,9 @@ foreach row $rows {
             foreach bterm [$net getBTerms] {
                 set port [$bterm getName]
             }
+            if {$port eq "" && [$net getSigType] in {POWER GROUND}} {
+                set port [$net getName]
+            }
         }
         if {$port ne $signal} {
             fail "$instance drives port '$port', the pad table says $signal"

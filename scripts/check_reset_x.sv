@@ -19,8 +19,6 @@ module check_reset_x;
     wire host_busy;
     wire spi_miso;
     wire alarm;
-    wire sensor_vdda;
-    wire sensor_vssa;
 
     wre_chip dut (
         .core_clk(core_clk),
@@ -41,9 +39,7 @@ module check_reset_x;
         .raster_clk(raster_clk),
         .host_busy(host_busy),
         .spi_miso(spi_miso),
-        .alarm(alarm),
-        .sensor_vdda(sensor_vdda),
-        .sensor_vssa(sensor_vssa)
+        .alarm(alarm)
     );
 
     // clocks, free running through the reset as the specification requires

@@ -19,8 +19,6 @@ module check_update_latency;
     wire host_busy;
     wire spi_miso;
     wire alarm;
-    wire sensor_vdda;
-    wire sensor_vssa;
 
     wre_chip dut (
         .core_clk(core_clk),
@@ -41,9 +39,7 @@ module check_update_latency;
         .raster_clk(raster_clk),
         .host_busy(host_busy),
         .spi_miso(spi_miso),
-        .alarm(alarm),
-        .sensor_vdda(sensor_vdda),
-        .sensor_vssa(sensor_vssa)
+        .alarm(alarm)
     );
 
     always #(CorePeriod / 2.0) core_clk = ~core_clk;

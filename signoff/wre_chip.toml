@@ -50,6 +50,34 @@ ports = ["scan_enable", "test_mode"]
 stage = "layout"
 reason = "scan flops, chain wiring and the enable buffers are added between floorplan and placement"
 
+# clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.host_reset_request", "u_core.output_reset_request"]
+modes = ["func"]
+reason = "the chip reset and the domain reset requests reach each domain through its reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["raster_credit", "frame_sync"]
+reason = "credit returns and frame sync come from the board, asynchronous to every clock of the chip"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.delay_override_enable", "u_core.delay_override_tap", "u_core.host_abort", "u_core.host_between_updates", "u_core.host_fifo_write_reset", "u_core.host_hold", "u_core.output_stop_request", "u_core.output_stopped", "u_core.queue_high", "u_core.reply_toggle", "u_core.request_toggle", "u_core.u_output_fifo.read_gray", "u_core.u_output_fifo.u_write_gray_sync.d", "u_core.u_output_link.load_toggle", "u_core.u_output_link.report_toggle", "u_core.u_update_fifo.read_gray", "u_core.u_update_fifo.u_write_pointer_sync.d"]
+reason = "toggles, Gray pointers and static settings, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.credit_init", "u_core.u_output_link.report_tap", "u_core.u_output_link.report_count", "u_core.reply_data", "u_core.request_address", "u_core.request_data", "u_core.request_write", "u_core.u_update_fifo.entry"]
+reason = "held words taken only after their toggle or the FIFO's Gray pointer has passed its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["host_data"]
+to = ["u_core.host_fifo_write_data"]
+reason = "host_data is timed against host_clk; its only false path goes to the scan inputs of the chain heads, which take it only in scan shift"
+
 # test mode bypasses the reset synchronizers
 [[crossing]]
 scheme = "other"

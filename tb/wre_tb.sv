@@ -65,11 +65,6 @@ module wre_tb;
     wire host_busy;
     wire spi_miso;
     wire alarm;
-    wire sensor_vdda;
-    wire sensor_vssa;
-
-    assign sensor_vdda = 1'b1;
-    assign sensor_vssa = 1'b0;
 
     // run_segment is recursive and so not inlined; verilator misses its writes as a process's and would not
     // re-evaluate logic that reads spi_mosi through gates, so this process drives the pin
@@ -99,9 +94,7 @@ module wre_tb;
         .raster_clk(raster_clk),
         .host_busy(host_busy),
         .spi_miso(spi_miso),
-        .alarm(alarm),
-        .sensor_vdda(sensor_vdda),
-        .sensor_vssa(sensor_vssa)
+        .alarm(alarm)
     );
 
     // clocks
