@@ -101,7 +101,7 @@ endef
 
 COMMON_TCL := flow/load.tcl flow/supplies.tcl $(TECH_LEF) $(CELL_LEFS) $(LIBS_SLOW) $(SDC_FUNC)
 
-.PHONY: synth floorplan pdn place cts grt route eco final check-floorplan-final check-taps check-raster-window signoff check-floorplan check-constraints ci-flow clean-flow
+.PHONY: synth floorplan pdn place cts grt route eco final layout-picture check-floorplan-final check-taps check-raster-window signoff check-floorplan check-constraints ci-flow clean-flow
 
 synth:
 	@test -f $(DESIGN_JSON) || { echo "synth: $(DESIGN_JSON) is missing"; exit 1; }
@@ -138,13 +138,14 @@ route: grt
 	$(call stage,route,grt,flow/route.tcl $(COMMON_TCL) $(PLATFORM_DIR)/setRC.tcl,\
 		$(THREADS),$(BUILD)/5_2_route.odb,$(OPENROAD) flow/route.tcl)
 
-# hold repair on the routed wires' own extraction
+# repair on the routed wires' own extraction; not yet in the chain, since
+# its incremental detailed route stops on wires left by the repair (flow-08)
 eco: route
 	$(call stage,eco,route,flow/eco.tcl flow/reports.tcl $(COMMON_TCL) $(LIBS_FAST) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/IHP_rcx_patterns.rules,\
 		$(THREADS),$(BUILD)/5_3_eco.odb,FLOW_CORNERS="slow fast" $(OPENROAD) flow/eco.tcl)
 
-final: eco
-	$(call stage,final,eco,flow/final.tcl flow/reports.tcl $(COMMON_TCL) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/IHP_rcx_patterns.rules,,\
+final: route
+	$(call stage,final,route,flow/final.tcl flow/reports.tcl $(COMMON_TCL) $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/IHP_rcx_patterns.rules,,\
 		$(BUILD)/6_final.odb,$(OPENROAD) flow/final.tcl)
 
 FINISH_AFTER := final
@@ -181,6 +182,10 @@ check-raster-window: final
 	WINDOW_CORNER=typ_1p20V_25C WINDOW_LIBS="$(LIBS_TYP)" WINDOW_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef $(WINDOW_CHECK) || status=1; \
 	WINDOW_CORNER=fast_1p32V_m40C WINDOW_LIBS="$(LIBS_FAST)" WINDOW_SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef $(WINDOW_CHECK) || status=1; \
 	exit $$status
+
+# the README's picture, made from the final stage's screenshot
+layout-picture: final
+	convert $(REPORT_DIR)/final.png -resize 900x -colors 128 doc/layout.png
 
 # rebuilds the chip to GDS and runs the sign-off command and the own checks
 signoff:

@@ -63,28 +63,9 @@ foreach net [dict values $touched] {
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 
-# antennas of the rerouted nets
-set held_nets {}
-foreach net [$block getNets] {
-    if {[$net isDoNotTouch]} {
-        lappend held_nets $net
-        $net setDoNotTouch 0
-    }
-}
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-foreach net $held_nets {
-    $net setDoNotTouch 1
-}
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 source flow/supplies.tcl
 
-# the resizer leaves some rebuilt nets with no wiring type, which the router
-# refuses
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWireType] eq "NONE"} {
-        $net setWireType ROUTED
-    }
-}
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 write_db $stage_dir/5_3_eco.odb
 check_antennas -report_file $reports/eco_antenna.txt

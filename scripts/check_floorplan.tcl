@@ -188,7 +188,9 @@ if {$sensor eq "NULL"} {
 } else {
     set keep_out [expr {40 * $dbu}]
     lassign [box [$sensor getBBox]] sx0 sy0 sx1 sy1
-    if {$sx0 - $core_x0 > $keep_out + $site_width || $core_y1 - $sy1 > $keep_out + $row_height} {
+    # the floorplan may move the sensor east by up to one 7.2 um routing cell
+    # to keep its pins off the cell borders
+    if {$sx0 - $core_x0 > $keep_out + round(7.2 * $dbu) + $site_width || $core_y1 - $sy1 > $keep_out + $row_height} {
         fail "u_sensor is not in the north-west corner of the core"
     }
     set zone [list [expr {max($core_x0, $sx0 - $keep_out)}] [expr {max($core_y0, $sy0 - $keep_out)}] \

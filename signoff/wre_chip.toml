@@ -51,6 +51,15 @@ stage = "layout"
 reason = "scan flops, chain wiring and the enable buffers are added between floorplan and placement"
 
 # clock domain crossings
+# spi_sclk runs only during a transfer, so rst_n clears the SPI target
+# directly, as the interface specification's domain resets say
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["spi_miso_core", "u_core.request_address", "u_core.request_data", "u_core.request_toggle", "u_core.request_write", "u_core.u_spi_target.*"]
+modes = ["func"]
+reason = "the SPI target has no free-running clock and leaves reset while spi_cs_n is high and spi_sclk idle, so no clock edge meets the release"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "u_core.host_reset_request", "u_core.output_reset_request"]
