@@ -98,7 +98,7 @@ S6 come from a second reading of the plan and are handled the same way.
        record is sent. Temperature and supply move little in the 20 us between two measurements, so
        each corner is also timed one tap either side of its calibrated tap to cover the drift.
      - ``test=reset_output`` (repeated measurement after a change of the clock phase);
-       ``make check-raster-window`` at each corner's calibrated tap and its neighbours (run flow-07).
+       ``make check-raster-window`` at each corner's calibrated tap and its neighbours (run own-01 on flow-08, a listed miss).
    * - S3
      - A core reset clears the core side of the SPI request crossing; on release the held toggle looks
        like a new request, and the reset repeats for ever.

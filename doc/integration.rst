@@ -16,7 +16,9 @@ Board
   that launched it; data changes 1.0 to 4.5 ns after that edge at the pads, at every corner, once the
   delay calibration has run after reset.
 * ``sensor_vdda`` and ``sensor_vssa`` feed only the sensor and must be supplied from the board's quiet
-  analog rail; they are not joined to VDD or VSS on the die. The sensor draws 2 mA.
+  analog rail; they are not joined to VDD or VSS on the die. The sensor draws 2 mA. Like the other
+  supply pads they are no ports of the netlist; the layout names their nets ``sensor_vdda`` and
+  ``sensor_vssa``.
 * ``frame_sync``, ``rst_n`` and ``raster_credit`` are asynchronous inputs and are synchronized on the die.
   ``alarm`` is driven from a register and may be read asynchronously.
 

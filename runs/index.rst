@@ -18,9 +18,18 @@ bench-02     RTL bench          pad input register n/a       n/a      n/a    n/a
 mutants-01   mutant check       first run          n/a       n/a      n/a    n/a      n/a   n/a
 mutants-02   mutant check       bench SPI driver   n/a       n/a      n/a    n/a      n/a   n/a
 mutants-03   mutant check       new bench cases    n/a       n/a      n/a    n/a      n/a   n/a
+bench-05     RTL bench          closure cases      n/a       n/a      n/a    n/a      n/a   n/a
+mutants-05   mutant check       closure cases      n/a       n/a      n/a    n/a      n/a   n/a
+flow-06      clock tree         delay line kept    +0.536    n/a      n/a    0        n/a   n/a
+flow-07      GDS, signoff-01    first routed chip  -2.701    -614.2   -0.934 0        n/a   691,141
+flow-08      GDS, signoff-02    signoff-01 fixes   -3.114    -840.8   -2.068 0        n/a   691,880
+own-01       own checks         flow-08            n/a       n/a      n/a    n/a      n/a   n/a
 ============ ================== ================== ========= ======== ====== ======== ===== ==============
 
-WNS is that of ``core_clk``. flow-05 is the flow step of ``.ci/run`` on a fresh clone of commit
+WNS is that of ``core_clk`` until flow-06, and from flow-07 the sign-off command's worst setup slack
+of the func mode at the slow corner, with its TNS; hold is the worst of both modes and all corners.
+flow-06 was judged at placement parasitics with both corners loaded. DRC is n/a where the kit's deck
+was not run on that layout (see flow-08). flow-05 is the flow step of ``.ci/run`` on a fresh clone of commit
 d844023 (12 min 45 s for the whole CI); it differs from flow-04 by the SDC's rounded uncertainty and the
 analog pad derate. Hold, DRC and the fast corner come with the clock tree and routing.
 
@@ -28,5 +37,9 @@ analog pad derate. Hold, DRC and the fast corner come with the clock tree and ro
 
    flow-01
    flow-04
+   flow-06
+   flow-07
+   flow-08
+   own-01
    bench-01
    mutants

@@ -43,6 +43,30 @@ proc box {rect} {
     return [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
 }
 
+# does any wire segment of a net lie over a box
+proc wire_crosses {wire zone} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous {}
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+            set previous {}
+        } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {[llength $previous]} {
+                lassign $previous x0 y0
+                lassign $point x1 y1
+                set segment [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+                if {[overlaps $zone $segment]} {
+                    return 1
+                }
+            }
+            set previous $point
+        }
+    }
+    return 0
+}
+
 # layer and box of a special wire, a via counting on both its metals
 proc shapes {sbox} {
     if {![$sbox isVia]} {
@@ -240,8 +264,7 @@ if {$sensor eq "NULL"} {
         }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
-            lassign [box [$wire getBBox]] wx0 wy0 wx1 wy1
-            if {[overlaps $zone [list $wx0 $wy0 $wx1 $wy1]] && ![string match *u_sensor* [$net getName]]} {
+            if {![string match *u_sensor* [$net getName]] && [wire_crosses $wire $zone]} {
                 set touches 0
                 foreach iterm [$net getITerms] {
                     if {[$iterm getInst] eq $sensor} {
