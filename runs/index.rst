@@ -33,6 +33,10 @@ was not run on that layout (see flow-08). flow-05 is the flow step of ``.ci/run`
 d844023 (12 min 45 s for the whole CI); it differs from flow-04 by the SDC's rounded uncertainty and the
 analog pad derate. Hold, DRC and the fast corner come with the clock tree and routing.
 
+``runs/signoff.csv`` holds the figures that the sign-off command's record check compares a run with. It is
+written by ``signoff run --record`` and was last written from flow-08 (its size, placement, parasitics,
+corners, slack and clocks checks, after signoff-02).
+
 .. toctree::
 
    flow-01

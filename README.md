@@ -15,9 +15,12 @@ and the sensor with its keep-out in the north-west corner.
 
 ## Status
 
-The chip is routed, filled and streamed to GDS with its seal ring, and `make signoff` reaches every check
-of the sign-off command in both modes. It is **not signed off**: the verdict of run signoff-02 is
-SIGNOFF FAIL, and every failing item stands in `signoff/pending` with its figure and below.
+The chip is routed, filled and streamed to GDS with its seal ring. `make signoff` runs every check of
+the sign-off command in both modes in one run; in this version's record the checks ran in parts:
+signoff-02 ran all but the decks on flow-08, LVS ran beside it, and the kit's DRC ran only on flow-07's
+layout, where it had not ended after 80 minutes. The design is **not signed off**: the verdict of
+signoff-02 is SIGNOFF FAIL, and every failing item stands in `signoff/pending` with its figure and
+below.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
@@ -28,21 +31,21 @@ SIGNOFF FAIL, and every failing item stands in `signoff/pending` with its figure
 | output 12.5 million records per second | 12.5 records per us | signoff-02 bench, `test=workload` |
 | walker one node every 2 core cycles | 2.0 cycles per node | signoff-02 bench, `test=walk` |
 | update to parameter memory within 12 core cycles | 5.35 to 6.17 core cycles over 48 clock phases | `make check-latency`, own-01 |
-| about 31,000 standard cells, `STACK_DEPTH` 12 to 24 | 25,429 after synthesis (23,281 without buffers and ties) at 24; 34,777 placed and routed | signoff-02 |
+| about 31,000 standard cells, `STACK_DEPTH` 12 to 24 | 25,388 after synthesis (23,600 without buffers and ties) at 24; 34,777 placed and routed | flow-08, signoff-02 |
 | core utilization 52% | 52.0% after placement, 53.7% routed | flow-08, signoff-02 |
 | core long side from the interface pads | core 2,620.8 x 1,549.8 um, die 3,361 x 2,291 um | flow-08 |
 | full scan, at most 8 chains, no mixed domains | 8 chains (5 core_clk of 1,033 to 1,034, out_clk 471, host_clk 268, spi_sclk 117); all shift | `make scan-shift`, own-01 |
 | scan mode timing | misses: rst_n recovery -10.573 ns, raster outputs -20.521 ns, chain-head hold -2.068 ns | signoff-02 |
 | signals on Metal1 to Metal5, power on TopMetal1 and TopMetal2 | routing on Metal2 to Metal5; 41 pad-to-bond-pad joins on TopMetal2 | signoff-02 |
-| seal ring and fill | in the GDS; the kit's density deck clean on a placed trial | flow-08 |
+| seal ring and fill | in the GDS of flow-08; the kit's density deck was clean on a trial fill of a placed database and has not run on flow-08's GDS | flow-08 |
 | static IR drop within 3% per rail | not measured: the activity run stops in the command's netlist flattening (a `tool:` row) | signoff-02 |
 | DRC, LVS | LVS passes on flow-07's layout (31 of 31); the kit's DRC on the whole die had not ended after 80 minutes and was not run on flow-08's layout | signoff-01 decks |
 | mutants 85% (70% in control logic), coverage 90% lines and branches | 28 of 30 and 19 of 20; lines 99.9%, branches 99.2% | signoff-02 |
 
 ## RTL freeze
 
-The RTL is frozen from this version on. Synthesis gives 25,466 cells (23,600 without buffers and ties)
-and 460,543 um2 of standard cells without buffers at `STACK_DEPTH` = 24. With 1,437,346 um2 of SRAM, the
+The RTL is frozen from this version on. Synthesis gives 25,388 standard cells (23,600 without buffers
+and ties, 6,025 flip-flops) and 460,543 um2 of standard cells without buffers at `STACK_DEPTH` = 24. With 1,437,346 um2 of SRAM, the
 50,000 um2 sensor and a growth allowance of 1.35 for scan, clock trees and repair, 52% utilization sets
 the core to 2,620.8 x 1,549.8 um, the long side from the 34 interface pads. The core height is now fixed
 in the Makefile (`CORE_HEIGHT`), so later netlists no longer move the outline. A later RTL change needs
@@ -57,7 +60,7 @@ Verilator, Icarus Verilog, KLayout with its Python module, and the IHP SG13G2 ki
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sensor view check; `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement with its constraint and floorplan checks; `signoff run --early` on the placed database |
-| `make signoff` | rebuilds the chip to GDS and the hand-off views, runs `signoff run` in full and the checks below; takes about two hours on 8 threads |
+| `make signoff` | rebuilds the chip to GDS and the hand-off views, runs `signoff run` in full and the checks below; the flow takes about an hour on 8 threads and the kit's DRC on the whole die over 80 minutes more |
 | `make final`, `make gds`, `make views` | the flow to the routed database, the GDS with seal ring and fill, the hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC) in `build/wre_chip/views/` |
 | `make check-floorplan-final` | keep-out, sensor supply, pad order against `flow/pad_table.csv`, macros, supplies, utilization and routing layers of the routed database |
 | `make scan-shift` | shifts a pattern through all eight scan chains of the placed netlist in Icarus |
