@@ -81,6 +81,8 @@ cal. -0.772      +0.624     -0.379      +0.931     +0.080     +0.855
 The calibrated taps are 4, 7 and 10; the table's first row is one tap below. At the slow corner no tap
 meets the window, and the formula's target of 2.75 ns sits a tap above the window's middle.
 
-The kit's DRC was not run on flow-08's layout. On flow-07's GDS the decks ran for over 80 minutes on 4
-threads without ending, while LVS passed there (31 of 31 items, 2,355 s).
+LVS, run beside signoff-02 on its own (``--only lvs``, 2 threads), passed on flow-08's layout: 31 of 31
+items in 1,328 s, with the SRAMs, pads and the sensor as black boxes. The kit's DRC was not run on
+flow-08's layout. On flow-07's GDS the decks ran for over 80 minutes on 4 threads without ending, while
+LVS passed there as well (31 of 31 items, 2,355 s).
 

@@ -39,7 +39,7 @@ below.
 | signals on Metal1 to Metal5, power on TopMetal1 and TopMetal2 | routing on Metal2 to Metal5; 41 pad-to-bond-pad joins on TopMetal2 | signoff-02 |
 | seal ring and fill | in the GDS of flow-08; the kit's density deck was clean on a trial fill of a placed database and has not run on flow-08's GDS | flow-08 |
 | static IR drop within 3% per rail | not measured: the activity run stops in the command's netlist flattening (a `tool:` row) | signoff-02 |
-| DRC, LVS | LVS passes on flow-07's layout (31 of 31); the kit's DRC on the whole die had not ended after 80 minutes and was not run on flow-08's layout | signoff-01 decks |
+| DRC, LVS | LVS passes on flow-08's layout (31 of 31 items, 22 minutes); the kit's DRC on the whole die had not ended after 80 minutes on flow-07's layout and was not run on flow-08's | signoff-02 (LVS), signoff-01 (decks) |
 | mutants 85% (70% in control logic), coverage 90% lines and branches | 28 of 30 and 19 of 20; lines 99.9%, branches 99.2% | signoff-02 |
 
 ## RTL freeze
@@ -116,7 +116,7 @@ as its run record says.
 - Antennas after detailed routing (16 nets), and the clock slew of the falling-edge output registers.
 - The sign-off command's gate-level, power and IR runs stop on its flattening of the kit's analog pad
   model (`tool:` rows); IR drop is not measured by an own script either.
-- The kit's DRC was not run on the final layout in this version's record; LVS passed on flow-07's.
+- The kit's DRC was not run on the final layout in this version's record; LVS passes on it.
 - Bench time is 54 s for all runs together against the 40 s that keeps gate-level and mutant runs
   short, and `host_clk` shares `out_clk`'s edges in the bench, so their phase is not varied.
 - Two coverage branches (the saturation of the CSR counters and of the record count) and three mutants
