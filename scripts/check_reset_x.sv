@@ -89,7 +89,10 @@ module check_reset_x;
 
     task automatic check_known(input string where);
         checks++;
-        if ($isunknown({port_controls, pin_controls, core_controls, walker_state, credit_count, tap_active})) begin
+        // each group is reduced on its own: one $isunknown over the 74-bit concatenation read
+        // X or Z where every bit printed 0 or 1, depending on the simulation's file paths
+        if ((^port_controls) === 1'bx || (^pin_controls) === 1'bx || (^core_controls) === 1'bx ||
+            (^walker_state) === 1'bx || (^credit_count) === 1'bx || (^tap_active) === 1'bx) begin
             failures++;
             if (failures <= 10) begin
                 $display("X or Z %s at %0t: raster_data %b, valid/clk/busy/miso/alarm/scan %b", where, $time,

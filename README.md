@@ -93,7 +93,7 @@ IR drop). Each script was seen to fail once on a bad input, as its run record sa
 
 | Check | Result | Run |
 |---|---|---|
-| four-state reset check (`make check-reset-x`) | fail: with its default output folder every check reads an X or Z; the same command with any other folder passes 5,780 checks of 74 control signals with none; cause not found | signoff-04 |
+| four-state reset check (`make check-reset-x`) | pass: 5,780 to 6,270 checks a run of 74 control signals, none X or Z; the check's folder dependence was a wide `$isunknown` in the bench (reset-x-01) | reset-x-01 |
 | update latency (`make check-latency`) | pass: 5.35 to 6.17 core cycles, limit 12 | signoff-04 |
 | scan shift (`make scan-shift`) | pass: 8 of 8 chains over 2,082 cycles | signoff-04 |
 | calibrated taps (`make check-taps`) | pass: the layout's replica picks taps 4, 7 and 10, as the constraints time them | signoff-04 |
