@@ -9,7 +9,7 @@ Cause
 
 The bench tested one ``$isunknown`` over the 74-bit concatenation of every control signal. Runs
 from the same sources, the same kit models and the same compile messages gave opposite results with
-output folders of different name lengths (Icarus 12, ``vvp -n``):
+output folders of different name lengths (Icarus Verilog 13.0, ``vvp -n``):
 
 ============================ ========================================================
 output folder                result of the old bench

@@ -138,8 +138,6 @@ IR drop). Each script was seen to fail once on a bad input, as its run record sa
   plan short of the slow corner as written, so it is not built yet.
 - The falling-edge register at the end of the `out_clk` scan chain is clocked 1.239 ns from the mean of
   that clock's port registers in scan mode, 1.2 ns allowed (signoff-04).
-- The four-state reset check fails with its default output folder and passes with any other; the
-  cause is not found (signoff-04).
 - `runs/signoff.csv` holds signoff-04's figures (written by its `--record`).
 - The sign-off command's gate-level, power and IR runs stop on its flattening of the kit's analog pad
   model, also in signoff 1.6d (`tool:` rows). `make power` stands in for the power figure, `check-ir`
