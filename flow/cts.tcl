@@ -37,8 +37,13 @@ foreach inst [$block getInsts] {
 # out_clk (flow-09, scan port skew 1.777 ns) and saw up to 172 ps of slew.
 # The inverter now drives two levels of buffers, eight loads each, placed
 # at the centre of what they drive.
+# An inv_4 there drove 0.3 pF of trunk wire in 0.365 ns at the slow corner
+# and clocked the register that ends out_clk's scan chain 1.239 ns from the
+# mean of out_clk (signoff-04, 1.2 ns allowed); an inv_16 takes 0.128 ns and
+# its sharper edge 0.055 ns off the trunk, and the calibration still picks
+# taps 4, 7 and 10 on that layout (inverter swapped in the timer alone).
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
-set inverter_master [[ord::get_db] findMaster sg13g2_inv_4]
+set inverter_master [[ord::get_db] findMaster sg13g2_inv_16]
 
 proc centre {insts} {
     set sum_x 0

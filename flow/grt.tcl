@@ -18,43 +18,84 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+
+# the output's loads move to a new net that a buffer at the output's pin
+# drives, when the farthest of them lies more than 150 um away; returns 1
+# for a buffer placed
+proc buffer_far_loads {iterm prefix index} {
+    global block units buffer_master
+    set net [$iterm getNet]
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set farthest 0
+    foreach load [$net getITerms] {
+        lassign [[$load getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        set farthest [expr {max($farthest, $distance)}]
+    }
+    if {$farthest <= 150 * $units || [llength [$net getBTerms]]} {
+        return 0
+    }
+    set buffer [odb::dbInst_create $block $buffer_master ${prefix}_buffer_$index]
+    set load_net [odb::dbNet_create $block ${prefix}_net_$index]
+    foreach load [$net getITerms] {
+        if {$load ne $iterm} {
+            $load disconnect
+            $load connect $load_net
+        }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $load_net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    return 1
+}
+
 set sram_buffers 0
 foreach inst [$block getInsts] {
     if {![string match "RM_IHPSG13_*" [[$inst getMaster] getName]]} {
         continue
     }
     foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {![$iterm isOutputSignal] || $net eq "NULL"} {
-            continue
-        }
-        set pin [$iterm getBBox]
-        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-        set farthest 0
-        foreach load [$net getITerms] {
-            lassign [[$load getInst] getLocation] x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            set farthest [expr {max($farthest, $distance)}]
-        }
-        if {$farthest > 150 * $units} {
-            incr sram_buffers
-            set buffer [odb::dbInst_create $block $buffer_master sram_output_buffer_$sram_buffers]
-            set load_net [odb::dbNet_create $block sram_output_net_$sram_buffers]
-            foreach load [$net getITerms] {
-                if {$load ne $iterm} {
-                    $load disconnect
-                    $load connect $load_net
-                }
-            }
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm X] connect $load_net
-            $buffer setLocation $pin_x $pin_y
-            $buffer setPlacementStatus PLACED
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            incr sram_buffers [buffer_far_loads $iterm sram_output [expr {$sram_buffers + 1}]]
         }
     }
 }
 puts "SRAM outputs buffered at their pins: $sram_buffers"
+
+# Gates that the kit has in one size only (o21ai, a22oi, a221oi, nand3,
+# nand3b, nand4, mux4, xor2, xnor2) can't be upsized, and the repair's
+# rebuffering failed on one of them (RSZ-0075): an o21ai_1 after an SRAM
+# output drove 104 fF across the node channel in 1.24 ns, the worst setup
+# path at the slow corner (signoff-04, -0.236 ns). Such a gate with loads
+# more than 150 um away drives them through a buffer beside it.
+set sizes [dict create]
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(sg13g2_[a-z0-9]+)_[0-9]+$} [$master getName] -> base]} {
+            dict lappend sizes $base [$master getName]
+        }
+    }
+}
+set gate_buffers 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^(sg13g2_[a-z0-9]+)_[0-9]+$} [$master getName] -> base] ||
+        [llength [dict get $sizes $base]] != 1 ||
+        [regexp {^sg13g2_(dly|dl|s?lgcp|sdf|sighold)} $base] ||
+        [$inst getPlacementStatus] eq "FIRM" || [$inst isDoNotTouch]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" &&
+            [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            incr gate_buffers [buffer_far_loads $iterm one_size_output [expr {$gate_buffers + 1}]]
+        }
+    }
+}
+puts "one-size gates buffered at their outputs: $gate_buffers"
 detailed_placement
 
 # Metal2 carries the pin access under the rows and is kept open
