@@ -3,7 +3,36 @@ Integration notes
 
 ``wre_chip`` is a complete die with its own pad ring, so integration means the board and the package
 rather than a parent layout. These notes collect what a board or package designer and a test engineer
-need beyond the interface specification.
+need beyond the interface specification. The figures come from the latest routed layout, flow-12, and
+its sign-off run, signoff-04, unless another run is named. The design is not signed off yet, and every
+figure that misses its limit is listed under Open items.
+
+Clocks
+------
+
+The four source clocks come from the board and are mutually asynchronous. ``raster_clk`` is no clock
+input: it is ``out_clk`` forwarded to the raster chip with the data.
+
+============== ===================== ======================= =================== ========================================== ====================
+Clock          Pad (edge, order)     Pad cell                Func mode           Clocks                                     Test mode
+============== ===================== ======================= =================== ========================================== ====================
+``core_clk``   ``u_pad_core_clk``    ``sg13g2_IOPadIn``      115.2 MHz,          all six units, the registers, every SRAM   25 MHz from its pad
+               (north 14)                                    8.6806 ns           port but the FIFO read port, the sensor
+``out_clk``    ``u_pad_out_clk``     ``sg13g2_IOPadIn``      50 MHz, 20 ns       output FIFO read port, serializer, credit  25 MHz from its pad
+               (north 15)                                                        counter, delay calibration
+``raster_clk`` ``u_pad_raster_clk``  ``sg13g2_IOPadOut30mA`` 50 MHz, 20 ns,      output, forwarded copy of ``out_clk``      follows ``out_clk``,
+               (south 24)                                    forwarded                                                      masked by the tester
+``host_clk``   ``u_pad_host_clk``    ``sg13g2_IOPadIn``      50 MHz, 20 ns       host byte capture and update assembly      25 MHz from its pad
+               (south 9)
+``spi_sclk``   ``u_pad_spi_sclk``    ``sg13g2_IOPadIn``      at most 20 MHz,     SPI shift register and bit counter, only   25 MHz from its pad
+               (north 4)                                     at least 50 ns      while ``spi_cs_n`` is low
+============== ===================== ======================= =================== ========================================== ====================
+
+The constraints time each clock with a 50% duty cycle and take 3% of its period as setup uncertainty
+and 50 ps as hold uncertainty. ``spi_sclk`` is timed at its shortest period, 50 ns. The DDR link uses
+both edges of ``out_clk``, and the specification gives no limit on the duty cycle or jitter of any
+clock at its pad. The scan constraints time the four source clocks at 40 ns, so the tester drives
+``spi_sclk`` faster than in operation.
 
 Board
 -----
@@ -12,38 +41,63 @@ Board
   host is unchanged. Every pad's cell, edge, order and supply is listed in the specification, section
   Pads, which is generated from the pad table that the floorplan reads.
 * Every output is specified into a 10 pF board load. ``raster_data``, ``raster_valid`` and ``raster_clk``
-  use the kit's 30 mA output pad, the other outputs the 16 mA pad.
+  use the kit's 30 mA output pad, the other outputs the 16 mA pad. The constraints model no trace
+  delay on the board.
 * ``raster_clk`` is forwarded with the data. The raster chip samples each transfer against the edge
-  that launched it; data changes 1.0 to 4.5 ns after that edge at the pads, at every corner, once the
-  delay calibration has run after reset.
+  that launched it, and the specification requires the data to change 1.0 to 4.5 ns after that edge at
+  the pads. The current layout meets this at the fast corner only (Open items).
 * ``sensor_vdda`` and ``sensor_vssa`` feed only the sensor and must be supplied from the board's quiet
-  analog rail; they are not joined to VDD or VSS on the die. The sensor draws 2 mA. Like the other
-  supply pads they are no ports of the netlist; the layout names their nets ``sensor_vdda`` and
+  analog rail. They are not joined to VDD or VSS on the die. The sensor draws 2 mA. Like the other
+  supply pads they are no ports of the netlist, and the layout names their nets ``sensor_vdda`` and
   ``sensor_vssa``.
 * ``frame_sync``, ``rst_n`` and ``raster_credit`` are asynchronous inputs and are synchronized on the die.
   ``alarm`` is driven from a register and may be read asynchronously.
+* ``test_mode`` and ``scan_enable`` must be held low on the board in operation.
 
 Supply currents
 ---------------
 
 The currents below are those of the bench's sustained workload, which sends 12.5 million records per
-second, on the routed layout with the sign-off extraction (run power-01). VDD feeds the standard cells,
-the clock trees and the SRAMs. IOVDD charges the 10 pF board load of each output at its toggle rate in
-the workload and feeds the pad cells themselves, whose power the kit's Liberty puts almost all on the
-pad supply. The sensor draws its specified 2 mA from ``sensor_vdda``.
+second, on flow-12's layout with the sign-off extraction (``make power`` in signoff-04). VDD feeds the
+standard cells, the clock trees and the SRAMs, 25.5 mW at the slow corner and 31.8 mW at the typical
+corner. IOVDD charges the 10 pF board load of each output at its toggle rate in the workload and feeds
+the pad cells themselves, whose power the kit's Liberty puts almost all on the pad supply. The sensor
+draws its specified 2 mA from ``sensor_vdda``. The returns are the five VSS, six IOVSS and one
+``sensor_vssa`` pads.
 
-=============== ========= ================================= ==========================
-Rail            Pads      Slow (1.08 V, I/O 3.0 V, 125 C)   Typical (1.20 V, I/O 3.3 V, 25 C)
-=============== ========= ================================= =================================
-VDD             5         23.3 mA                           26.2 mA
-IOVDD           6         14.0 mA, of which 9.9 mA loads    15.8 mA, of which 10.9 mA loads
-``sensor_vdda`` 1         2.0 mA                            2.0 mA
-=============== ========= ================================= =================================
+=============== ==== ================================= =================================
+Rail            Pads Slow (1.08 V, I/O 3.0 V, 125 C)   Typical (1.20 V, I/O 3.3 V, 25 C)
+=============== ==== ================================= =================================
+VDD             5    23.6 mA                           26.5 mA
+IOVDD           6    14.0 mA, of which 9.9 mA loads    15.8 mA, of which 10.9 mA loads
+``sensor_vdda`` 1    2.0 mA                            2.0 mA
+=============== ==== ================================= =================================
 
 In the workload each ``raster_data`` bit toggles on about a third of the transfers. If every bit
 toggled on every transfer, each of the 16 data outputs would draw 1.65 mA into its 10 pF at 3.3 V, as
-``raster_clk`` does, so the loads alone would take 28 mA from IOVDD.
-=======
+``raster_clk`` does, so the loads alone would take 28 mA from IOVDD. The figures leave out glitches,
+scan shift and dynamic drop (power-01).
+
+Static IR drop
+--------------
+
+``make check-ir`` runs the bench's workload on the RTL, gives every register and SRAM output its toggle
+rate from the run, propagates it through the logic and solves the core grid's VDD and VSS, each fed at
+the bond pads of its five supply pads. Figures of signoff-04 at the workload's activity and the slow
+corner (1.08 V), where the specification allows 3% on every rail (32.4 mV):
+
+==== ======= ================== ============ ===================
+Rail Sources Worst              Average      Grid power
+==== ======= ================== ============ ===================
+VDD  5       8.88 mV (0.82%)    4.86 mV      25.3 mW
+VSS  5       7.52 mV (0.70%)    3.03 mV      25.3 mW
+==== ======= ================== ============ ===================
+
+The worst cells are clock tree buffers of ``core_clk``. The check leaves out IOVDD and IOVSS, the
+sensor's own supply, the output pads' driver current, scan shift and dynamic drop, and the pad cells'
+own metal, which has no resistance in their LEF (own-02). With every source on the north pair alone the
+drop was 2.0% (own-02, on flow-08). The sign-off command's own IR check does not run (Open items).
+
 Port timing
 -----------
 
@@ -70,46 +124,169 @@ Ports                                        Budget at the pins                 
 
 The raster window is not met at the slow corner, where the calibrated tap and both taps beside it miss
 setup, and the fast corner's tap 11 misses by 0.227 ns (io-01). ``raster_clk`` is the reference of the
-window and is timed as a clock.
+window and is timed as a clock. The same report on flow-12 in signoff-04 gives the same picture: the
+raster outputs miss by 0.938 ns at the slow corner's tap 4 and meet at the fast corner's tap 10
+(+0.047 / +0.834 ns), and every other port group meets its budget in both modes.
 
-Start-up
---------
+Reset and start-up
+------------------
+
+``rst_n`` is asserted asynchronously and clears every register of the chip. No reset clears the SRAMs,
+which hold random words after power-up. The specification sets no order for bringing up VDD, IOVDD
+and ``sensor_vdda``.
 
 1. Hold ``rst_n`` low for at least 200 ns with ``core_clk``, ``out_clk`` and ``host_clk`` running.
-2. Over SPI write ``CREDIT_INIT`` with the raster chip's buffer count, then ``LAYER_ROOT*`` and
+   ``spi_sclk`` may be stopped, since the SPI domain needs no clock to leave reset.
+2. Release ``rst_n``. The core, output and host domains each leave reset two edges of their own clock
+   later, through their reset synchronizers.
+3. The output domain measures the delay line and sets its tap (Raster delay calibration). This takes
+   three ``out_clk`` cycles after the domain leaves reset, so the tap is in use from the fifth rising
+   edge of ``out_clk`` after ``rst_n`` rises, at most 100 ns at 50 MHz. The link starts no record before the
+   measurement is in.
+4. Over SPI write ``CREDIT_INIT`` with the raster chip's buffer count, then ``LAYER_ROOT*`` and
    ``LAYER_ENABLE``.
-3. Load every node that a layer reaches with ``NODE_INIT_LO`` and ``NODE_INIT_HI`` updates (the node
-   SRAMs power up random), then the remaining fields, the dynamic parameters and the strings.
-4. Set ``CONTROL.FRAME_ENABLE``. Each ``frame_sync`` rising edge then starts a frame.
+5. Load every node that a layer reaches with ``NODE_INIT_LO`` and ``NODE_INIT_HI`` updates, then the
+   remaining fields, the dynamic parameters and the strings.
+6. Set ``CONTROL.FRAME_ENABLE``. Each ``frame_sync`` rising edge then starts a frame.
+
+================= =========================================== ===============================================
+Domain (clock)    While ``rst_n`` is low                      After release
+================= =========================================== ===============================================
+core              every unit held, configuration registers    idle until ``CONTROL.FRAME_ENABLE`` is set,
+(``core_clk``)    at their reset values                       ``alarm`` 0 until the first sensor reading
+output            ``raster_valid`` low, ``raster_data`` 0,    delay calibration, then records once the credit
+(``out_clk``)     credit count 0, and ``raster_clk`` keeps    count is loaded, and a new measurement every
+                  following ``out_clk``                       1,024 cycles
+host              ``host_busy`` high                          ``host_busy`` falls when the receiver can take
+(``host_clk``)                                                byte 0
+SPI               ``spi_miso`` 0, bit counter clear           accesses are taken at once, and one that reaches
+(``spi_sclk``)                                                a core domain in reset is held until it ends
+================= =========================================== ===============================================
+
+``RESET_REQ`` resets the core, output or host domain alone. Each such reset holds its domain for the 16
+core cycles of the reset controller's sequence (139 ns), which is its minimum length, and completes
+within 1,200 core cycles (10.4 us). The bit reads 1 while its sequence runs. The interface
+specification, section Domain resets, gives each sequence. Configuration registers, the credit count
+and the SPI domain are cleared by ``rst_n`` alone. An output or core reset discards the records in the
+output FIFO and runs the delay calibration again before the next record. Other minimum lengths at the
+pins are 50 ns high and low on ``frame_sync``, 60 ns between changes of ``raster_credit`` and 50 ns high
+on ``spi_cs_n`` between transactions.
+
+Every reset is tested alone, in mid-traffic, at its minimum length, together with the others, from a
+random start and in each cycle of a clock crossing (chip specification, Reset tests). The bench runs are:
+
+============ ================================================================================
+Reset        Bench runs (``test=``)
+============ ================================================================================
+``rst_n``    every run (low for exactly 200 ns), ``sensor``, ``spi``, ``reset_start``,
+             ``reset_chip``
+core         ``reset_core``, ``reset_cycles``, ``reset_chip``
+output       ``reset_output``, ``reset_cycles``, ``reset_chip``
+host         ``reset_host``, ``reset_cycles``, ``reset_chip``
+SPI          ``sensor``, ``reset_start``
+============ ================================================================================
+
+``reset_core``, ``reset_output``, ``reset_host`` and ``reset_chip`` also pass on the synthesized and
+routed netlists (``make check-gatesim``, signoff-04). ``make check-reset-x`` finds no control output X
+or Z after ``rst_n`` in a four-state run from unknown registers (reset-x-01).
+
+Raster delay calibration
+------------------------
+
+The pads alone cannot hold the data change inside 1.0 to 4.5 ns at every corner, so ``raster_data`` and
+``raster_valid`` pass through a delay line of 16 taps. Tap *t* passes *t* ``sg13g2_dlygate4sd3_1``
+cells, and tap 0 none. ``raster_clk`` passes the same tap select muxes at tap 0, so clock and data
+differ by the delay cells alone. A replica of 64 delay cells measures the cell delay. A measurement
+launches an edge into the replica at a rising edge of ``out_clk`` and counts the cells that it has
+passed at the next falling edge, half a period (10 ns) later. From the count *c* (0 to 63) the tap is
+min(15, (35 *c* + 64) >> 7), which aims at 2.75 ns of line delay. The measurement runs after every
+release of the output domain from reset and then every 1,024 ``out_clk`` cycles (20.5 us). A new tap
+takes effect only in an ``out_clk`` cycle with no record on the line, so a record never changes tap.
+
+================================================ ======================== ======================== ========================
+Figure                                           Slow                     Typical                  Fast
+================================================ ======================== ======================== ========================
+calibrated tap, flow-12 (signoff-04)             4                        7                        10
+replica count, flow-10 (own-02)                  16                       25                       37
+tap step (window-01)                             0.607 ns                 0.381 ns                 0.258 ns
+setup slack at the tap below, calibrated, above  -0.292, -0.938, -1.553   -0.062, -0.453, -0.853   +0.321, +0.047, -0.222
+hold slack at the tap below, calibrated, above   +0.051, +0.606, +1.159   not recorded             +0.584, +0.834, +1.083
+balance: tap, slack each side (window-01)        2.70, -0.120             5.21, +0.247             8.47, +0.458
+================================================ ======================== ======================== ========================
+
+The slacks are those of ``make check-raster-window`` in signoff-04. The check times the calibrated tap
+and one tap either side, which covers drift between two measurements. The balance is where setup and
+hold slack meet between two taps, and so what a continuously adjustable delay would give.
+
+Software reads the tap in use and the last count, and can override the tap, through ``DELAY_CTRL``
+(address 0x0E, reset value 0):
+
+======= ======================= ==== ====================================================================
+Bits    Field                   Type Behaviour
+======= ======================= ==== ====================================================================
+[3:0]   tap in use              RO   the tap that the line uses, measured or overridden, copied to the
+                                     register every fourth ``out_clk`` cycle
+[11:8]  override tap            RW   tap used while ``OVERRIDE`` is 1
+[12]    ``OVERRIDE``            RW   1 replaces the measured tap with the override tap
+[21:16] last replica count      RO   count of the last measurement, 0 to 63, updated with ``OVERRIDE``
+                                     set as well
+======= ======================= ==== ====================================================================
+
+The override fields are configuration and are cleared by ``rst_n`` alone, so an override survives a core
+or output reset. A write reaches the register within 1 us of the 40th ``spi_sclk`` edge. The output
+domain takes the override tap and ``OVERRIDE`` through a two-flop synchronizer once they have been
+steady for one ``out_clk`` cycle, and the line changes tap at the next cycle without a record. Clearing
+``OVERRIDE`` returns to the measured tap in the same way. The next release adds a fine stage and moves
+the override's fine tap into bits [15:13], while the fields above keep their place and meaning
+(interface specification, Delay calibration).
+
+The window budget of window-01 (flow-10) bounds what an override can do. The calibration aims at
+2.75 ns, while setup and hold balance at 1.64, 1.99 and 2.19 ns of line delay, so it picks a tap 1.3
+to 1.8 taps too long at every corner. An override one or two taps below the measured tap moves the
+line toward the balance, which leaves +0.247 ns each side at the typical corner and +0.458 ns at the
+fast corner. Aimed at the balance with today's step and allowing one tap of drift either way, the fast
+corner meets (worst +0.102 ns), while the typical corner misses one tap below it (hold -0.200 ns at
+tap 4), as the chip specification's Planned output path shows. At the slow corner no tap meets the
+window, since even a continuously adjustable delay leaves -0.120 ns on each side. The largest item is
+the spread between bits, because the upper data bits' delay lines sit about 320 um from their pads,
+and the one tap that the override sets applies to every bit alike. An override is also fixed, while
+the cell delay changes 2.4 to 2.7 times between the slow and fast corners, so software that overrides
+has to follow the count that ``DELAY_CTRL`` still reports to track temperature and supply.
 
 Test
 ----
 
-With ``test_mode`` = 1 the four clocks come from their pads at 25 MHz, every asynchronous reset follows
-``rst_n``, and ``scan_enable`` shifts up to eight chains from ``host_data[7:0]`` to ``raster_data[7:0]``.
-Chains never mix clock domains. Each chain shifts on one clock:
+With ``test_mode`` = 1 the four source clocks come from their pads at 25 MHz, every asynchronous reset
+follows ``rst_n``, and ``scan_enable`` shifts eight chains from ``host_data[7:0]`` to
+``raster_data[7:0]``. Chains never mix clock domains. Each chain shifts on one clock (lengths of
+flow-12):
 
-====== ==================================== ============ ==============
-Chain  Ports                                Clock        Length
-====== ==================================== ============ ==============
-0 to 4 ``host_data[i]``, ``raster_data[i]`` ``core_clk`` 1,033 to 1,034
+====== ==================================== ============ ======================================
+Chain  Pins (in, out)                       Clock        Length
+====== ==================================== ============ ======================================
+0 to 4 ``host_data[i]``, ``raster_data[i]`` ``core_clk`` 1,033, 1,031, 1,037, 1,034, 1,034
 5      ``host_data[5]``, ``raster_data[5]`` ``host_clk`` 268
-6      ``host_data[6]``, ``raster_data[6]`` ``out_clk``  471
+6      ``host_data[6]``, ``raster_data[6]`` ``out_clk``  471 (81 on the falling edge)
 7      ``host_data[7]``, ``raster_data[7]`` ``spi_sclk`` 117
-====== ==================================== ============ ==============
+====== ==================================== ============ ======================================
 
-The scan mode's constraints assume the tester's timing at the pins: scan inputs change 0 to 10 ns after
-the edge of their chain's clock and scan outputs are strobed 10 ns before the next one. ``rst_n`` is held
-high during shift. The other outputs are masked during shift, and the other inputs may change 0 to 10 ns
-after any of the four clocks. Each chain's scan input reaches its first flip-flop through five delay
-cells, so the head meets hold against its clock's insertion delay. The chain lengths are those of run
-flow-08.
+``test_mode`` (north 10) and ``scan_enable`` (north 11) are plain ``sg13g2_IOPadIn`` inputs, held
+static in each mode. The scan mode's constraints assume the tester's timing at the pins: scan inputs
+change 0 to 10 ns after the edge of their chain's clock and scan outputs are strobed 10 ns before the
+next one. ``rst_n`` is held high during shift. The other outputs, ``raster_clk`` among them, are masked
+during shift, and the other inputs may change 0 to 10 ns after any of the four clocks. Each chain's
+scan input reaches its first flip-flop through five delay cells, so the head meets hold against its
+clock's insertion delay. In signoff-04 the scan inputs meet with +6.973 / +0.622 ns (setup / hold) at
+the slow corner and +8.051 / +0.263 ns at the fast corner, the scan outputs with +18.536 / +6.232 ns
+and +24.510 / +2.343 ns, and ``make scan-shift`` shifts all eight chains of the placed netlist over
+2,082 cycles.
 
 Hand-off views
 --------------
 
 ``make views`` writes the hand-off set of a build into ``views/`` under its build folder, and
 ``make check-views`` reads every view back with the tool that consumes it and fails on any mismatch.
+The set of flow-12 reads back without a message (signoff-04).
 
 =================================== ================================================================
 File                                Contents
@@ -165,8 +342,49 @@ supplies                           plain pins without arcs (IOVDD, IOVSS, VDD, V
 Setup and hold values are single numbers, measured from the port to the register with the clock
 from its own port. The forwarded clock is removed before the model is written, because with it the
 tool relates the ``raster_clk`` pin to itself. The other arcs do not change. The ``falling_edge`` arc
-of ``raster_clk`` has a negative rise delay (-9.7 to -6.8 ns over its load table at the slow corner),
-which pairs the rising output with the falling edge after the one that launched it, and should be
-ignored. The sign-off command extracts each corner on its own, scales capacitance by corner (1.12 at
-slow, 0.88 at fast in signoff-03's parasitics) and gives every via layer a resistance, so its I/O
+of ``raster_clk`` has a negative rise delay (-9.7 to -6.8 ns over its load table at the slow corner
+in views-02), which pairs the rising output with the falling edge after the one that launched it, and
+should be ignored. The sign-off command extracts each corner on its own, scales capacitance by corner (1.12 at
+slow, 0.88 at fast in signoff-04's parasitics) and gives every via layer a resistance, so its I/O
 timing reports will differ from these arcs by that much.
+
+Open items
+----------
+
+The verdict of signoff-04 on flow-12 is SIGNOFF FAIL, and no release has been made. Each item below is
+not met, or is checked by a stand-in, with its figure and the run that gave it.
+
+* Setup of ``core_clk`` at the slow corner misses by 0.236 ns on 3 of 12,789 endpoints, reads of the
+  first bank's lower node SRAM into the update hazard's read word and the walker's node word. The
+  typical and fast corners meet (signoff-04).
+* In the sign-off command the raster window misses at the calibrated taps by 0.889 ns at the slow
+  corner (tap 4) and 0.412 ns at the typical corner (tap 7). ``make check-raster-window`` finds no tap
+  that meets at either corner, and the fast corner's tap 11 misses setup by 0.222 ns (signoff-04).
+* At the slow corner even a continuously adjustable delay leaves -0.120 ns on each side of the window
+  (window-01), and the planned output path is not shown to close that corner (review-01, rows W1 to W7).
+* In scan mode the falling-edge register ``rise_hold[10]`` at the end of the ``out_clk`` chain is
+  clocked 1.239 ns from the mean of that clock's port registers, 1.2 ns allowed. Scan timing itself is
+  met at every corner (signoff-04).
+* The routed utilization is 54.5% against the 52% that the floorplan check allows (signoff-04). The
+  gated clock trees and shared SRAM ties that followed give 53.25% at global route (area-01b) and are
+  not routed yet.
+* The hold of the sensor's ``result[3]`` at the fast corner misses by 0.005 ns with both sensor views
+  read (``make sensor-arcs``, signoff-04). The sign-off command, which reads one view per corner,
+  reports +0.017 ns and times the hold of ``result`` and ``done`` at the slow corner and their setup at
+  the fast corner 4 ns too easily.
+* The sign-off command's gate-level runs on the routed netlist stop in its flattening of the kit's
+  analog pad model (a ``tool:`` row). ``make check-gatesim`` stands in and passes 96 of 96 runs on the
+  synthesized and routed netlists (signoff-04).
+* The command's power run stops on the same flattening (a ``tool:`` row). ``make power`` stands in with
+  VDD at 23.6 mA (25.5 mW) at the slow corner (signoff-04).
+* The command's IR check waits for that power run and does not run (a ``tool:`` row). ``make check-ir``
+  stands in with 8.88 mV on VDD and 7.52 mV on VSS against 32.4 mV (signoff-04).
+* The command counts the 41 signal ports, whose pins sit on the bond pads' TopMetal2, as routing above
+  Metal5 (a ``tool:`` row). No signal wire runs on TopMetal1 or TopMetal2, and the routing-layer check
+  of ``make check-floorplan-final`` stands in and passes (signoff-04).
+* The hand-off timing models and SPEF come from the flow's own extraction, the same at every corner,
+  while the sign-off command scales capacitance by 1.12 at the slow and 0.88 at the fast corner, and the
+  models leave out the 5% derate (views-02).
+* Two coverage branches (the saturation of the CSR counters and of the record count) and three mutants
+  have no test that a legal input reaches in a short run. Coverage is 99.9% of lines and 99.2% of
+  branches, and 28 of 30 and 19 of 20 mutants are caught (signoff-04).
