@@ -351,40 +351,34 @@ timing reports will differ from these arcs by that much.
 Open items
 ----------
 
-The verdict of signoff-04 on flow-12 is SIGNOFF FAIL, and no release has been made. Each item below is
-not met, or is checked by a stand-in, with its figure and the run that gave it.
+Release 1.0 is not signed off. The verdict of its closing run, signoff-05 on flow-13, is SIGNOFF OPEN,
+and ``signoff run --release`` on the same build (release-01) gives SIGNOFF FAIL, because it fails every
+open item. Each item below is not met, or is checked by a stand-in, with its figure and run.
 
-* Setup of ``core_clk`` at the slow corner misses by 0.236 ns on 3 of 12,789 endpoints, reads of the
-  first bank's lower node SRAM into the update hazard's read word and the walker's node word. The
-  typical and fast corners meet (signoff-04).
-* In the sign-off command the raster window misses at the calibrated taps by 0.889 ns at the slow
-  corner (tap 4) and 0.412 ns at the typical corner (tap 7). ``make check-raster-window`` finds no tap
-  that meets at either corner, and the fast corner's tap 11 misses setup by 0.222 ns (signoff-04).
+* The raster window misses at the calibrated taps by 0.965 ns at the slow corner (tap 4) and 0.454 ns at
+  the typical corner (tap 7), and is met at the fast corner (tap 10, +0.064 ns). ``make
+  check-raster-window`` finds no tap that meets at the slow corner, the typical corner misses by
+  0.104 ns at tap 6, and the fast corner's drift tap 11 misses setup by 0.242 ns (signoff-05).
 * At the slow corner even a continuously adjustable delay leaves -0.120 ns on each side of the window
   (window-01), and the planned output path is not shown to close that corner (review-01, rows W1 to W7).
-* In scan mode the falling-edge register ``rise_hold[10]`` at the end of the ``out_clk`` chain is
-  clocked 1.239 ns from the mean of that clock's port registers, 1.2 ns allowed. Scan timing itself is
-  met at every corner (signoff-04).
-* The routed utilization is 54.5% against the 52% that the floorplan check allows (signoff-04). The
-  gated clock trees and shared SRAM ties that followed give 53.25% at global route (area-01b) and are
-  not routed yet.
-* The hold of the sensor's ``result[3]`` at the fast corner misses by 0.005 ns with both sensor views
-  read (``make sensor-arcs``, signoff-04). The sign-off command, which reads one view per corner,
-  reports +0.017 ns and times the hold of ``result`` and ``done`` at the slow corner and their setup at
-  the fast corner 4 ns too easily.
+* One SRAM input, ``A_DIN[2]`` of the output FIFO's fourth word, has 0.696 ns of slew at the slow corner,
+  0.595 ns allowed; an ``sg13g2_buf_1`` from the timing ECO drives 83 fF to it (signoff-05).
+* One clock pin, ``replica_sample[6]``, has 154.5 ps of slew at the typical corner, 150 ps allowed; its
+  leaf in the falling-edge tree drives 219 fF along the replica line (signoff-05). Grouping that tree's
+  registers by area met it in a test build, flow-14a, which is not part of the release.
+* The routed utilization is 53.5% against the 52% that the floorplan check allows (signoff-05).
 * The sign-off command's gate-level runs on the routed netlist stop in its flattening of the kit's
-  analog pad model (a ``tool:`` row). ``make check-gatesim`` stands in and passes 96 of 96 runs on the
-  synthesized and routed netlists (signoff-04).
-* The command's power run stops on the same flattening (a ``tool:`` row). ``make power`` stands in with
-  VDD at 23.6 mA (25.5 mW) at the slow corner (signoff-04).
+  analog pad model (a ``tool:`` row). ``make check-gatesim`` stands in (GATESIM).
+* The command's power run stops on the same flattening (a ``tool:`` row). ``make power`` stands in
+  (POWER).
 * The command's IR check waits for that power run and does not run (a ``tool:`` row). ``make check-ir``
-  stands in with 8.88 mV on VDD and 7.52 mV on VSS against 32.4 mV (signoff-04).
+  stands in (IRDROP).
 * The command counts the 41 signal ports, whose pins sit on the bond pads' TopMetal2, as routing above
   Metal5 (a ``tool:`` row). No signal wire runs on TopMetal1 or TopMetal2, and the routing-layer check
-  of ``make check-floorplan-final`` stands in and passes (signoff-04).
+  of ``make check-floorplan-final`` stands in and passes (signoff-05).
 * The hand-off timing models and SPEF come from the flow's own extraction, the same at every corner,
   while the sign-off command scales capacitance by 1.12 at the slow and 0.88 at the fast corner, and the
   models leave out the 5% derate (views-02).
 * Two coverage branches (the saturation of the CSR counters and of the record count) and three mutants
   have no test that a legal input reaches in a short run. Coverage is 99.9% of lines and 99.2% of
-  branches, and 28 of 30 and 19 of 20 mutants are caught (signoff-04).
+  branches, and 28 of 30 and 19 of 20 mutants are caught (signoff-05).

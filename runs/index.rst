@@ -45,6 +45,11 @@ flow-12      final, signoff-04  SRAM buffers, skew -0.236    -0.33    +0.017 0  
 area-01a     global route       gated clock trees  -0.126    n/a      +0.075 0        n/a   691,749
 area-01b     global route       shared SRAM ties   -0.018    n/a      +0.060 0        n/a   675,401
 area-01c     global route       long wires 800 um  -0.252    n/a      +0.080 0        n/a   655,291
+reset-x-01   own check          reset X bench      n/a       n/a      n/a    n/a      n/a   n/a
+flow-13      GDS, signoff-05    release build      +0.061    0        +0.027 0        0     687,017
+timing-06    timing checks      flow-13            +0.061    0        +0.027 n/a      n/a   n/a
+release-01   release bars       flow-13            +0.061    0        +0.027 n/a      0     687,017
+flow-14a     final, timing      clock leaves, ECO  met       0        met    0        n/a   n/a
 ============ ================== ================== ========= ======== ====== ======== ===== ==============
 
 WNS is that of ``core_clk`` until flow-06, and from flow-07 the sign-off command's worst setup slack
@@ -56,8 +61,8 @@ d844023 (12 min 45 s for the whole CI); it differs from flow-04 by the SDC's rou
 analog pad derate. Hold, DRC and the fast corner come with the clock tree and routing.
 
 ``runs/signoff.csv`` holds the figures that the sign-off command's record check compares a run with. It is
-written by ``signoff run --record`` and was last written from flow-10 (record-03: its bench, size,
-placement, parasitics, corners, slack, clocks, exceptions and sdc checks, after signoff-03).
+written by ``signoff run --record`` and was last written from flow-13, by a run of every check but DRC
+and LVS on its build (see flow-13).
 
 .. toctree::
 
@@ -82,6 +87,9 @@ placement, parasitics, corners, slack, clocks, exceptions and sdc checks, after 
    review-01
    flow-11
    flow-12
+   reset-x-01
+   flow-13
+   flow-14a
    bench-01
    mutants
    bench-06
