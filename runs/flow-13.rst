@@ -140,7 +140,8 @@ check-gatesim            pass    96 of 96 runs: 12 bench runs on the synthesized
                                  from three random starts and all ones (1,204 s)
 ======================== ======= =========================================================================
 
-The sign-off lines are in ``runs/flow-13/signoff_checks.txt``, the port timing summary in
+The sign-off lines are in ``runs/flow-13/signoff_checks.txt``, the floorplan check in
+``runs/flow-13/floorplan_check.txt``, the port timing summary in
 ``runs/flow-13/io_summary.txt`` and the sensor table of the fast corner in
 ``runs/flow-13/sensor_arcs_fast.txt``.
 
