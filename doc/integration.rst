@@ -3,8 +3,8 @@ Integration notes
 
 ``wre_chip`` is a complete die with its own pad ring, so integration means the board and the package
 rather than a parent layout. These notes collect what a board or package designer and a test engineer
-need beyond the interface specification. The figures come from the latest routed layout, flow-12, and
-its sign-off run, signoff-04, unless another run is named. The design is not signed off yet, and every
+need beyond the interface specification. The figures come from the release build, flow-13, and its
+sign-off run, signoff-05, unless another run is named. The design is not signed off yet, and every
 figure that misses its limit is listed under Open items.
 
 Clocks
@@ -58,7 +58,7 @@ Supply currents
 ---------------
 
 The currents below are those of the bench's sustained workload, which sends 12.5 million records per
-second, on flow-12's layout with the sign-off extraction (``make power`` in signoff-04). VDD feeds the
+second, on flow-13's layout with the sign-off extraction (``make power`` in signoff-05). VDD feeds the
 standard cells, the clock trees and the SRAMs, 25.5 mW at the slow corner and 31.8 mW at the typical
 corner. IOVDD charges the 10 pF board load of each output at its toggle rate in the workload and feeds
 the pad cells themselves, whose power the kit's Liberty puts almost all on the pad supply. The sensor
@@ -83,17 +83,18 @@ Static IR drop
 
 ``make check-ir`` runs the bench's workload on the RTL, gives every register and SRAM output its toggle
 rate from the run, propagates it through the logic and solves the core grid's VDD and VSS, each fed at
-the bond pads of its five supply pads. Figures of signoff-04 at the workload's activity and the slow
+the bond pads of its five supply pads. Figures of signoff-05 at the workload's activity and the slow
 corner (1.08 V), where the specification allows 3% on every rail (32.4 mV):
 
 ==== ======= ================== ============ ===================
 Rail Sources Worst              Average      Grid power
 ==== ======= ================== ============ ===================
-VDD  5       8.88 mV (0.82%)    4.86 mV      25.3 mW
-VSS  5       7.52 mV (0.70%)    3.03 mV      25.3 mW
+VDD  5       8.89 mV (0.82%)    4.85 mV      25.2 mW
+VSS  5       7.20 mV (0.67%)    3.02 mV      25.2 mW
 ==== ======= ================== ============ ===================
 
-The worst cells are clock tree buffers of ``core_clk``. The check leaves out IOVDD and IOVSS, the
+The worst VDD terminal is that of a filler cell (at 2,475, 631 um), the worst VSS terminal that of a
+``core_clk`` clock tree buffer (at 2,011, 793 um). The check leaves out IOVDD and IOVSS, the
 sensor's own supply, the output pads' driver current, scan shift and dynamic drop, and the pad cells'
 own metal, which has no resistance in their LEF (own-02). With every source on the north pair alone the
 drop was 2.0% (own-02, on flow-08). The sign-off command's own IR check does not run (Open items).
@@ -103,30 +104,31 @@ Port timing
 
 Every port is timed at the slow and fast corners with the wiring extracted from the layout, in the func
 mode and, for the scan ports, in the scan mode. ``make io-timing`` writes one report per mode and corner
-and a summary. The slack below (ns, setup / hold) is that of run io-01 on flow-10. A dash marks a side
+and a summary. The slack below (ns, setup / hold) is that of signoff-05 on flow-13. A dash marks a side
 that the constraints leave untimed, and ``test_mode`` and ``scan_enable`` are held constant in each mode.
 In the constraints an ``sg13g2_buf_4`` drives every input.
 
 ============================================ ======================================================= ======================= ===== ================ ================
 Ports                                        Budget at the pins                                      Pad cell                Load  Slow             Fast
 ============================================ ======================================================= ======================= ===== ================ ================
-``raster_data[15:0]``, ``raster_valid``      change 1.0 to 4.5 ns after each ``raster_clk`` edge     ``sg13g2_IOPadOut30mA`` 10 pF -0.964 / +0.620  +0.043 / +0.838
-``host_data[7:0]``, ``host_strobe``          change 2 to 9 ns after ``host_clk`` rises               ``sg13g2_IOPadIn``            +9.570 / +1.193  +10.078 / +1.637
-``host_busy``                                changes 0 to 9 ns after ``host_clk`` rises              ``sg13g2_IOPadOut16mA`` 10 pF +1.132 / +6.151  +5.392 / +2.287
-``spi_mosi``, ``spi_cs_n``                   change 0 to 40% of the period after ``spi_sclk`` rises  ``sg13g2_IOPadIn``            +25.514 / +0.705 +27.346 / +0.238
-``spi_miso``                                 changes 0 to 40% of the period after ``spi_sclk`` rises ``sg13g2_IOPadOut16mA`` 10 pF +11.278 / +6.078 +15.506 / +2.264
-``rst_n``, ``frame_sync``, ``raster_credit`` asynchronous, 8.0 ns to the synchronizer                ``sg13g2_IOPadIn``            +4.101 / -       +6.505 / -
-``alarm``                                    asynchronous, 8.0 ns from its register                  ``sg13g2_IOPadOut16mA`` 10 pF +2.142 / -       +5.553 / -
-``host_data[7:0]``, scan                     change 0 to 10 ns after the chain's clock               ``sg13g2_IOPadIn``            +6.782 / +0.596  +7.963 / +0.254
-``raster_data[7:0]``, scan                   strobed 10 ns before the chain's clock                  ``sg13g2_IOPadOut30mA`` 10 pF +19.172 / +6.187 +24.761 / +2.324
+``raster_data[15:0]``, ``raster_valid``      change 1.0 to 4.5 ns after each ``raster_clk`` edge     ``sg13g2_IOPadOut30mA`` 10 pF -1.013 / +0.664  +0.028 / +0.861
+``host_data[7:0]``, ``host_strobe``          change 2 to 9 ns after ``host_clk`` rises               ``sg13g2_IOPadIn``            +9.563 / +1.202  +10.076 / +1.639
+``host_busy``                                changes 0 to 9 ns after ``host_clk`` rises              ``sg13g2_IOPadOut16mA`` 10 pF +1.286 / +6.026  +5.440 / +2.249
+``spi_mosi``, ``spi_cs_n``                   change 0 to 40% of the period after ``spi_sclk`` rises  ``sg13g2_IOPadIn``            +25.521 / +0.674 +27.346 / +0.223
+``spi_miso``                                 changes 0 to 40% of the period after ``spi_sclk`` rises ``sg13g2_IOPadOut16mA`` 10 pF +11.229 / +6.102 +15.488 / +2.274
+``rst_n``, ``frame_sync``, ``raster_credit`` asynchronous, 8.0 ns to the synchronizer                ``sg13g2_IOPadIn``            +4.206 / -       +6.542 / -
+``alarm``                                    asynchronous, 8.0 ns from its register                  ``sg13g2_IOPadOut16mA`` 10 pF +2.182 / -       +5.569 / -
+``host_data[7:0]``, scan                     change 0 to 10 ns after the chain's clock               ``sg13g2_IOPadIn``            +6.516 / +0.662  +7.898 / +0.279
+``raster_data[7:0]``, scan                   strobed 10 ns before the chain's clock                  ``sg13g2_IOPadOut30mA`` 10 pF +18.572 / +6.079 +24.533 / +2.290
 ``test_mode``, ``scan_enable``               static                                                  ``sg13g2_IOPadIn``            not timed        not timed
 ============================================ ======================================================= ======================= ===== ================ ================
 
-The raster window is not met at the slow corner, where the calibrated tap and both taps beside it miss
-setup, and the fast corner's tap 11 misses by 0.227 ns (io-01). ``raster_clk`` is the reference of the
-window and is timed as a clock. The same report on flow-12 in signoff-04 gives the same picture: the
-raster outputs miss by 0.938 ns at the slow corner's tap 4 and meet at the fast corner's tap 10
-(+0.047 / +0.834 ns), and every other port group meets its budget in both modes.
+The raster window is not met at the slow corner, where the calibrated tap 4 and both taps beside it
+miss setup, and 13 of the 17 raster outputs miss at tap 4. At the fast corner the calibrated tap 10
+meets, and tap 11 misses setup by 0.242 ns. ``raster_clk`` is the reference of the window and is timed
+as a clock. Every other port group meets its budget in both modes. In the scan mode ``host_strobe``,
+``spi_mosi``, ``spi_cs_n``, ``frame_sync`` and ``raster_credit`` are timed to an 8.0 ns maximum delay
+and meet it with at least +4.742 ns (``spi_mosi`` at the slow corner).
 
 Reset and start-up
 ------------------
@@ -187,8 +189,9 @@ SPI          ``sensor``, ``reset_start``
 ============ ================================================================================
 
 ``reset_core``, ``reset_output``, ``reset_host`` and ``reset_chip`` also pass on the synthesized and
-routed netlists (``make check-gatesim``, signoff-04). ``make check-reset-x`` finds no control output X
-or Z after ``rst_n`` in a four-state run from unknown registers (reset-x-01).
+routed netlists from every start (``make check-gatesim``, signoff-05). ``make check-reset-x`` finds no
+control output X or Z after ``rst_n`` in its three four-state runs from unknown registers, 5,780 to
+6,270 checks of 74 control signals each (signoff-05).
 
 Raster delay calibration
 ------------------------
@@ -203,20 +206,28 @@ min(15, (35 *c* + 64) >> 7), which aims at 2.75 ns of line delay. The measuremen
 release of the output domain from reset and then every 1,024 ``out_clk`` cycles (20.5 us). A new tap
 takes effect only in an ``out_clk`` cycle with no record on the line, so a record never changes tap.
 
+The table gives the replica count and calibrated tap from ``make check-taps`` and the raster window's
+slack (ns) at that tap and one tap either side from ``make check-raster-window``, all of signoff-05 on
+flow-13. The two neighbours cover drift between two measurements.
+
 ================================================ ======================== ======================== ========================
 Figure                                           Slow                     Typical                  Fast
 ================================================ ======================== ======================== ========================
-calibrated tap, flow-12 (signoff-04)             4                        7                        10
-replica count, flow-10 (own-02)                  16                       25                       37
-tap step (window-01)                             0.607 ns                 0.381 ns                 0.258 ns
-setup slack at the tap below, calibrated, above  -0.292, -0.938, -1.553   -0.062, -0.453, -0.853   +0.321, +0.047, -0.222
-hold slack at the tap below, calibrated, above   +0.051, +0.606, +1.159   not recorded             +0.584, +0.834, +1.083
-balance: tap, slack each side (window-01)        2.70, -0.120             5.21, +0.247             8.47, +0.458
+replica count                                    15                       25                       37
+calibrated tap                                   4                        7                        10
+setup slack at the tap below, calibrated, above  -0.323, -1.013, -1.631   -0.104, -0.495, -0.885   +0.302, +0.028, -0.242
+hold slack at the tap below, calibrated, above   +0.120, +0.664, +1.221   +0.566, +0.933, +1.291   +0.607, +0.861, +1.112
 ================================================ ======================== ======================== ========================
 
-The slacks are those of ``make check-raster-window`` in signoff-04. The check times the calibrated tap
-and one tap either side, which covers drift between two measurements. The balance is where setup and
-hold slack meet between two taps, and so what a continuously adjustable delay would give.
+The window budget of window-01 (flow-10) gives the step of one tap and the balance, where setup and
+hold slack meet between two taps, and so what a continuously adjustable delay would give:
+
+================================================ ======================== ======================== ========================
+Figure (window-01)                               Slow                     Typical                  Fast
+================================================ ======================== ======================== ========================
+tap step                                         0.607 ns                 0.381 ns                 0.258 ns
+balance: tap, slack each side                    2.70, -0.120 ns          5.21, +0.247 ns          8.47, +0.458 ns
+================================================ ======================== ======================== ========================
 
 Software reads the tap in use and the last count, and can override the tap, through ``DELAY_CTRL``
 (address 0x0E, reset value 0):
@@ -240,7 +251,7 @@ steady for one ``out_clk`` cycle, and the line changes tap at the next cycle wit
 the override's fine tap into bits [15:13], while the fields above keep their place and meaning
 (interface specification, Delay calibration).
 
-The window budget of window-01 (flow-10) bounds what an override can do. The calibration aims at
+The window budget of window-01 bounds what an override can do. The calibration aims at
 2.75 ns, while setup and hold balance at 1.64, 1.99 and 2.19 ns of line delay, so it picks a tap 1.3
 to 1.8 taps too long at every corner. An override one or two taps below the measured tap moves the
 line toward the balance, which leaves +0.247 ns each side at the typical corner and +0.458 ns at the
@@ -259,7 +270,7 @@ Test
 With ``test_mode`` = 1 the four source clocks come from their pads at 25 MHz, every asynchronous reset
 follows ``rst_n``, and ``scan_enable`` shifts eight chains from ``host_data[7:0]`` to
 ``raster_data[7:0]``. Chains never mix clock domains. Each chain shifts on one clock (lengths of
-flow-12):
+flow-13):
 
 ====== ==================================== ============ ======================================
 Chain  Pins (in, out)                       Clock        Length
@@ -276,17 +287,16 @@ change 0 to 10 ns after the edge of their chain's clock and scan outputs are str
 next one. ``rst_n`` is held high during shift. The other outputs, ``raster_clk`` among them, are masked
 during shift, and the other inputs may change 0 to 10 ns after any of the four clocks. Each chain's
 scan input reaches its first flip-flop through five delay cells, so the head meets hold against its
-clock's insertion delay. In signoff-04 the scan inputs meet with +6.973 / +0.622 ns (setup / hold) at
-the slow corner and +8.051 / +0.263 ns at the fast corner, the scan outputs with +18.536 / +6.232 ns
-and +24.510 / +2.343 ns, and ``make scan-shift`` shifts all eight chains of the placed netlist over
-2,082 cycles.
+clock's insertion delay. In signoff-05 the scan inputs and outputs meet at both corners (Port timing),
+and ``make scan-shift`` shifts all eight chains of the placed netlist over 2,082 cycles.
 
 Hand-off views
 --------------
 
 ``make views`` writes the hand-off set of a build into ``views/`` under its build folder, and
 ``make check-views`` reads every view back with the tool that consumes it and fails on any mismatch.
-The set of flow-12 reads back without a message (signoff-04).
+The set of flow-13 reads back without a message (signoff-05). Its netlist links with 33,542 instances
+and the 41 ports of the pad table at every corner, and each corner's model has 77 arcs.
 
 =================================== ================================================================
 File                                Contents
@@ -344,9 +354,9 @@ from its own port. The forwarded clock is removed before the model is written, b
 tool relates the ``raster_clk`` pin to itself. The other arcs do not change. The ``falling_edge`` arc
 of ``raster_clk`` has a negative rise delay (-9.7 to -6.8 ns over its load table at the slow corner
 in views-02), which pairs the rising output with the falling edge after the one that launched it, and
-should be ignored. The sign-off command extracts each corner on its own, scales capacitance by corner (1.12 at
-slow, 0.88 at fast in signoff-04's parasitics) and gives every via layer a resistance, so its I/O
-timing reports will differ from these arcs by that much.
+should be ignored. The sign-off command gives every via layer a resistance, extracts the layout once
+and scales its capacitance by corner (1.12 at slow, 0.88 at fast in signoff-05's parasitics), so its
+I/O timing reports will differ from these arcs by that much.
 
 Open items
 ----------
@@ -368,11 +378,12 @@ open item. Each item below is not met, or is checked by a stand-in, with its fig
   registers by area met it in a test build, flow-14a, which is not part of the release.
 * The routed utilization is 53.5% against the 52% that the floorplan check allows (signoff-05).
 * The sign-off command's gate-level runs on the routed netlist stop in its flattening of the kit's
-  analog pad model (a ``tool:`` row). ``make check-gatesim`` stands in (GATESIM).
+  analog pad model (a ``tool:`` row). ``make check-gatesim`` stands in (96 of 96 runs pass, the 12
+  bench runs on the synthesized and routed netlists from three random starts and all ones, signoff-05).
 * The command's power run stops on the same flattening (a ``tool:`` row). ``make power`` stands in
-  (POWER).
+  (VDD 23.6 mA and IOVDD 14.0 mA at the slow corner, signoff-05).
 * The command's IR check waits for that power run and does not run (a ``tool:`` row). ``make check-ir``
-  stands in (IRDROP).
+  stands in (worst drop 0.82% on VDD and 0.67% on VSS, 3% allowed, signoff-05).
 * The command counts the 41 signal ports, whose pins sit on the bond pads' TopMetal2, as routing above
   Metal5 (a ``tool:`` row). No signal wire runs on TopMetal1 or TopMetal2, and the routing-layer check
   of ``make check-floorplan-final`` stands in and passes (signoff-05).
