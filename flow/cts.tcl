@@ -42,6 +42,9 @@ foreach inst [$block getInsts] {
 # mean of out_clk (signoff-04, 1.2 ns allowed); an inv_16 takes 0.128 ns and
 # its sharper edge 0.055 ns off the trunk, and the calibration still picks
 # taps 4, 7 and 10 on that layout (inverter swapped in the timer alone).
+# Groups of eight in order of x ran one leaf along the replica line, 219 fF
+# and 154.5 ps of clock slew at the typical corner (timing-06), so the groups
+# are split by area like the gated trees'.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set inverter_master [[ord::get_db] findMaster sg13g2_inv_16]
 
@@ -134,7 +137,7 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} {
         continue
     }
-    set levels [clock_levels $inst $net falling [expr {$inverted + 1}] groups_by_x]
+    set levels [clock_levels $inst $net falling [expr {$inverted + 1}] {split_groups 8}]
     if {![llength $levels]} {
         continue
     }

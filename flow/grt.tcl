@@ -96,6 +96,67 @@ foreach inst [$block getInsts] {
     }
 }
 puts "one-size gates buffered at their outputs: $gate_buffers"
+
+# An SRAM input allows 0.595 ns of slew at the slow corner, and the repairs
+# below judge a net by its estimated wire, not by the route that it gets. A
+# buf_4 from this stage's repair drove A_DIN[0] of the upper node SRAM of
+# bank 0 and a buffer 325 um away over a route of about 1,700 um around the
+# node SRAMs (412 fF in the flow's extraction, 0.981 ns at sign-off), and a
+# buf_1 from placement drove an output FIFO word's A_DIN[22] 713 um away
+# (0.642 ns, flow-14a). Each input on a net that reaches more than 150 um
+# from the pin gets a buffer of its own beside the pin, and that short net
+# is kept from later repairs, so no route of the long net reaches the pin.
+set input_master [[ord::get_db] findMaster sg13g2_buf_2]
+proc buffer_far_input {iterm index} {
+    global block units input_master
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] ||
+        [llength [$net getBTerms]]} {
+        return 0
+    }
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set farthest 0
+    foreach other [$net getITerms] {
+        if {$other eq $iterm} {
+            continue
+        }
+        set inst [$other getInst]
+        if {[$other isOutputSignal] && [string match "sg13g2_tie*" [[$inst getMaster] getName]]} {
+            return 0
+        }
+        lassign [$inst getLocation] x y
+        set farthest [expr {max($farthest, abs($x - $pin_x) + abs($y - $pin_y))}]
+    }
+    if {$farthest <= 150 * $units} {
+        return 0
+    }
+    set buffer [odb::dbInst_create $block $input_master sram_input_buffer_$index]
+    set pin_net [odb::dbNet_create $block sram_input_net_$index]
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $pin_net
+    $pin_net setDoNotTouch 1
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    return 1
+}
+
+set input_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match "RM_IHPSG13_*" [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" &&
+            ![string match "*CLK*" [[$iterm getMTerm] getName]]} {
+            incr input_buffers [buffer_far_input $iterm [expr {$input_buffers + 1}]]
+        }
+    }
+}
+puts "SRAM inputs buffered at their pins: $input_buffers"
 detailed_placement
 
 # Metal2 carries the pin access under the rows and is kept open
