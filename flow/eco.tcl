@@ -32,6 +32,37 @@ foreach inst [$block getInsts] {
     }
 }
 
+# the changed cells alone are legalized, and their nets lose their wires;
+# returns the number of nets to route again
+proc legalize_and_unroute {changed placed} {
+    set block [ord::get_db_block]
+    foreach inst $changed {
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement -incremental
+    foreach name [dict keys $placed] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    set unrouted 0
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr unrouted
+            }
+        }
+    }
+    return $unrouted
+}
+
 global_route -start_incremental
 
 # The sign-off extraction reads SRAM pins about 10% slower and 15% more
@@ -40,6 +71,10 @@ global_route -start_incremental
 # the double-data-rate muxes' select arcs are cut, as in the repair stages
 set ddr_muxes [get_cells {u_core.u_output_link.g_ddr*u_ddr_mux}]
 set_disable_timing -from S -to X $ddr_muxes
+# An sg13g2_buf_1 from this repair drove 83 fF to an SRAM input (0.696 ns,
+# timing-06), and another added 0.35 ns to an SRAM read path (flow-15a), so
+# the repair starts at the next size.
+set_dont_use [get_lib_cells sg13g2_buf_1]
 free_constant_nets
 repair_design -slew_margin 15 -cap_margin 20
 hold_constant_nets
@@ -58,34 +93,8 @@ foreach inst [$block getInsts] {
         lappend changed $inst
     }
 }
-foreach inst $changed {
-    $inst setPlacementStatus PLACED
-}
-detailed_placement -incremental
-foreach name [dict keys $placed] {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-        $inst setPlacementStatus PLACED
-    }
-}
 puts "eco timing: [llength $changed] cells resized or added"
-
-# nets of the changed cells lose their wires and are routed again
-set rerouted 0
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted
-        }
-    }
-}
-puts "eco timing: $rerouted nets routed again"
+puts "eco timing: [legalize_and_unroute $changed $placed] nets routed again"
 source flow/supplies.tcl
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 if {[llength $changed]} {
@@ -101,6 +110,55 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     repair_antennas_released
     source flow/supplies.tcl
     detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
+# gates that the diodes leave exposed
+# The router can join the diodes to a gate over a higher metal than the long
+# wire that reaches it: three diodes on net14984 met its Metal2 trunk only
+# through Metal3, which left 220 against 200 on Metal2 (flow-15a). Such a
+# gate goes to its next size, whose larger gate area lowers the ratio, and
+# its nets are routed again.
+if {[check_antennas -report_file $reports/eco_antenna_left.txt]} {
+    set exposed {}
+    set pin ""
+    set report [open $reports/eco_antenna_left.txt]
+    while {[gets $report line] >= 0} {
+        if {[regexp {^\s*Pin:\s+(\S+)/[^/\s]+\s} $line -> name]} {
+            set pin $name
+        } elseif {[string match "*VIOLATED*" $line] && $pin ne "" && $pin ni $exposed} {
+            lappend exposed $pin
+        }
+    }
+    close $report
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            dict set placed [$inst getName] {}
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    global_route -start_incremental
+    set upsized {}
+    foreach name $exposed {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> base size]} {
+            continue
+        }
+        foreach larger {2 4 8 16} {
+            set larger_master [[ord::get_db] findMaster ${base}_$larger]
+            if {$larger > $size && $larger_master ne "NULL"} {
+                $inst swapMaster $larger_master
+                lappend upsized $inst
+                puts "eco antennas: $name from $master to ${base}_$larger"
+                break
+            }
+        }
+    }
+    puts "eco antennas: [legalize_and_unroute $upsized $placed] nets routed again"
+    source flow/supplies.tcl
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco_upsize_drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $reports/eco_antenna.txt
 

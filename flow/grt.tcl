@@ -14,7 +14,10 @@ set_propagated_clock [all_clocks]
 # SRAM outputs may drive 64 fF. The repair below left nets of up to 78.7 fF
 # on them in the sign-off extraction (signoff-03), and on the routed wires
 # (flow-11), so each output whose loads lie more than 150 um away drives a
-# buffer placed at its pin, before the nets are routed.
+# buffer placed at its pin, before the nets are routed. The short net to the
+# buffer is kept from later repairs: the setup repair took one such buffer
+# out again, and the SRAM then drove 58 fF across the node channel
+# (A_DOUT[55] of the upper node SRAM of bank 1, flow-15a).
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
@@ -47,6 +50,7 @@ proc buffer_far_loads {iterm prefix index} {
     }
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $load_net
+    $net setDoNotTouch 1
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
     return 1
