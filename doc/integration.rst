@@ -376,6 +376,8 @@ open item. Each item below is not met, or is checked by a stand-in, with its fig
 * One clock pin, ``replica_sample[6]``, has 154.5 ps of slew at the typical corner, 150 ps allowed; its
   leaf in the falling-edge tree drives 219 fF along the replica line (signoff-05). Grouping that tree's
   registers by area met it in a test build, flow-14a, which is not part of the release.
+* The flow after release 1.0 meets both pins, with buffers beside the SRAM inputs and the grouping by
+  area (flow-15d, a test build that no full sign-off run has judged yet).
 * The routed utilization is 53.5% against the 52% that the floorplan check allows (signoff-05).
 * The sign-off command's gate-level runs on the routed netlist stop in its flattening of the kit's
   analog pad model (a ``tool:`` row). ``make check-gatesim`` stands in (96 of 96 runs pass, the 12

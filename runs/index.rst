@@ -50,6 +50,9 @@ flow-13      GDS, signoff-05    release build      +0.061    0        +0.027 0  
 timing-06    timing checks      flow-13            +0.061    0        +0.027 n/a      n/a   n/a
 release-01   release bars       flow-13            +0.061    0        +0.027 n/a      0     687,017
 flow-14a     final, timing      clock leaves, ECO  met       0        met    0        n/a   n/a
+flow-15a     final, timing      SRAM input buffers -0.305    -0.40    +0.050 0        n/a   n/a
+flow-15c     final, timing      ECO upsizing, buf  -0.062    -0.12    +0.050 0        n/a   n/a
+flow-15d     final, timing      SRAM output nets   met       0        +0.047 0        n/a   691,827
 ============ ================== ================== ========= ======== ====== ======== ===== ==============
 
 WNS is that of ``core_clk`` until flow-06, and from flow-07 the sign-off command's worst setup slack
@@ -61,8 +64,8 @@ d844023 (12 min 45 s for the whole CI); it differs from flow-04 by the SDC's rou
 analog pad derate. Hold, DRC and the fast corner come with the clock tree and routing.
 
 ``runs/signoff.csv`` holds the figures that the sign-off command's record check compares a run with. It is
-written by ``signoff run --record`` and was last written from flow-13, by a run of every check but DRC
-and LVS on its build (see flow-13).
+written by ``signoff run --record`` and was last written from flow-15d, by a run of every check but DRC
+and LVS on its build (see flow-15); release 1.0's record was flow-13's.
 
 .. toctree::
 
@@ -90,6 +93,7 @@ and LVS on its build (see flow-13).
    reset-x-01
    flow-13
    flow-14a
+   flow-15
    bench-01
    mutants
    bench-06

@@ -21,8 +21,9 @@ with an empty build folder (flow-13 for the layout, signoff-05 for the sign-off 
 checks); the clone was made at commit 3dcacd1 and fast-forwarded to b7c29a1 before the sign-off step,
 which changes only the open-item list and the integration notes, so the flow's stage hashes are those
 of a clean build of b7c29a1. `signoff run --release` ran once on the same build (release-01). The
-commits after b7c29a1 change records, documents, the reasons of the open items and the figures record
-only; the flow, the constraints, the RTL and the checks are those of the release.
+commits after b7c29a1 up to 0aed896 change records, documents, the reasons of the open items and the
+figures record only. From 74fab56 on, the flow differs from the release's (flow-15, below), while the
+constraints, the RTL and the checks are those of the release.
 
 **The design is not signed off.** signoff-05's verdict is SIGNOFF OPEN: every check passes or has
 nothing to judge except seven, and every item that fails stands in `signoff/pending` with its figure.
@@ -31,7 +32,7 @@ power, ir, slack, clocks, electrical) and 22 checks passed, DRC and LVS among th
 `make signoff` itself ends with 15 of its 18 steps passed: the three own checks that fail
 (`check-floorplan-final`, `check-raster-window`, `io-timing`) are listed in `signoff/pending` and
 below. The whole run took 202 minutes on 8 threads, of which 42 in the flow and 100 in the sign-off
-command. `runs/signoff.csv` holds flow-13's figures.
+command. `runs/signoff.csv` held flow-13's figures for release 1.0 and now holds flow-15d's.
 
 | Passed in signoff-05 | Open in signoff-05 |
 |---|---|
@@ -150,15 +151,19 @@ IR drop). Each script was seen to fail once on a bad input, as its run record sa
   every corner (window-01). The specification plans output columns at the pads, a fine delay stage and a
   calibration aimed at the balance of setup and hold; its review (review-01, rows W1 to W7) shows that
   plan short of the slow corner as written, so it is not built yet.
-- One SRAM input (`A_DIN[2]` of the output FIFO's fourth word) has 0.696 ns of slew at the slow corner,
-  0.595 ns allowed, behind an `sg13g2_buf_1` from the timing ECO; and one clock pin (`replica_sample[6]`)
-  154.5 ps at the typical corner, 150 ps allowed (signoff-05). The test build flow-14a met the clock
-  pin by grouping the falling-edge tree by area, but two other SRAM inputs broke the slew limit there,
-  so neither change is in the release.
-- The routed utilization is 53.5% against the floorplan check's 52% (signoff-05), after the three
-  attempts of area-01; the rest of the growth is repair and clock buffering.
+- In release 1.0, one SRAM input (`A_DIN[2]` of the output FIFO's fourth word) has 0.696 ns of slew at
+  the slow corner, 0.595 ns allowed, and one clock pin (`replica_sample[6]`) 154.5 ps at the typical
+  corner, 150 ps allowed (signoff-05). The flow after the release fixes both (flow-15d): the falling-edge
+  tree is grouped by area, each SRAM input on a net that reaches over 150 um gets a buffer beside its
+  pin, the buffers at SRAM outputs stay through later repairs, the ECO's repair leaves out
+  `sg13g2_buf_1`, and a gate that the diodes leave exposed is upsized. On flow-15d the sign-off command's
+  slack, clock, electrical and antenna checks fail on nothing but the raster window rows (hold +0.047 ns).
+  flow-15d is a test build, so no full sign-off run has judged this flow yet, and its figures are in
+  `runs/signoff.csv` for the next one.
+- The routed utilization is 53.5% against the floorplan check's 52% (signoff-05; 53.7% on flow-15d),
+  after the three attempts of area-01; the rest of the growth is repair and clock buffering.
 - The sign-off command's gate-level, power and IR runs stop on its flattening of the kit's analog pad
-  model, also in signoff 1.6d (`tool:` rows). `make power` stands in for the power figure, `check-ir`
+  model, also in signoff 1.6d and again on flow-13's build after release 1.0 (`tool:` rows). `make power` stands in for the power figure, `check-ir`
   for IR drop, and `check-gatesim` for the gate-level runs on the routed netlist; the command's own runs
   on the synthesized netlist pass (gatesim-01).
 - The command counts the 41 signal ports on the bond pads' TopMetal2 as routing above Metal5 (a `tool:`
