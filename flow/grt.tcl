@@ -25,12 +25,25 @@ set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 # the output's loads move to a new net that a buffer at the output's pin
 # drives, when the farthest of them lies more than 150 um away; returns 1
 # for a buffer placed
+proc pin_center {iterm} {
+    set pin [$iterm getBBox]
+    return [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+}
+
+# the buffer goes between the two nets at the given point, and the net on
+# the pin's side is kept from later repairs
+proc place_buffer {buffer input output kept x y} {
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    $kept setDoNotTouch 1
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
 proc buffer_far_loads {iterm prefix index} {
     global block units buffer_master
     set net [$iterm getNet]
-    set pin [$iterm getBBox]
-    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lassign [pin_center $iterm] pin_x pin_y
     set farthest 0
     foreach load [$net getITerms] {
         lassign [[$load getInst] getLocation] x y
@@ -48,11 +61,7 @@ proc buffer_far_loads {iterm prefix index} {
             $load connect $load_net
         }
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $load_net
-    $net setDoNotTouch 1
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
+    place_buffer $buffer $net $load_net $net $pin_x $pin_y
     return 1
 }
 
@@ -118,9 +127,7 @@ proc buffer_far_input {iterm index} {
         [llength [$net getBTerms]]} {
         return 0
     }
-    set pin [$iterm getBBox]
-    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lassign [pin_center $iterm] pin_x pin_y
     set farthest 0
     foreach other [$net getITerms] {
         if {$other eq $iterm} {
@@ -140,11 +147,7 @@ proc buffer_far_input {iterm index} {
     set pin_net [odb::dbNet_create $block sram_input_net_$index]
     $iterm disconnect
     $iterm connect $pin_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $pin_net
-    $pin_net setDoNotTouch 1
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
+    place_buffer $buffer $net $pin_net $pin_net $pin_x $pin_y
     return 1
 }
 

@@ -92,3 +92,7 @@ route database of a fresh run at 74fab56 was identical to flow-15a's, byte for b
 
 ``runs/flow-15/layout.png`` is flow-15d's final layout, made from the final stage's picture by the
 command of ``make layout-picture``; the README's picture stays that of release 1.0.
+
+After flow-15d, the global route stage's two buffer procedures were given a shared pin centre and buffer
+placement. The stage run again with that script from flow-15d's clock tree database wrote a global route
+database identical to flow-15d's, byte for byte, so flow-15d stands for the committed flow.
