@@ -317,8 +317,8 @@ The pads alone cannot keep the data change inside 1.0 ns to 4.5 ns at both corne
 ``raster_valid`` pass through a delay line of 16 taps of one delay cell each, and a replica line of 64
 cells measures the cell delay. A measurement launches an edge into the replica at a rising edge of
 ``out_clk`` and counts the cells it has passed at the next falling edge (one half period, 10 ns). With
-count *c* (0 to 63), the chosen tap is min(15, (35*c - 124) >> 7), or 0 where 35*c is below 124: the
-tap nearest to where the raster window's setup and hold balance in the routed layout (chip
+count *c* (0 to 63), the chosen tap is min(15, (35*c - 124) >> 7), or 0 where 35*c is below 124. The
+tap follows where the raster window's setup and hold balance in the routed layout (chip
 specification, Raster window budget). A count of 3 or less gives tap 0, and a count of 59 or more
 tap 15.
 

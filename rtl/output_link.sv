@@ -204,9 +204,9 @@ module output_link (
 
     // The tap is (35 * count - 124) / 128, from 0 to 15: 35/128 taps a count
     // follows the balance of the raster window's setup and hold over the
-    // corners, and the offset puts each corner's tap on the tap nearest to
-    // that balance in the routed layout (chip specification, Raster window
-    // budget).
+    // corners, and the offset puts the slow and typical corners on the tap
+    // nearest to that balance in the routed layout and the fast corner just
+    // above it (chip specification, Raster window budget).
     assign tap_product = 12'd35 * {6'd0, replica_count};
     assign tap_scaled = tap_product - CALIBRATION_OFFSET;
     always_comb begin
