@@ -53,6 +53,7 @@ flow-14a     final, timing      clock leaves, ECO  met       0        met    0  
 flow-15a     final, timing      SRAM input buffers -0.305    -0.40    +0.050 0        n/a   n/a
 flow-15c     final, timing      ECO upsizing, buf  -0.062    -0.12    +0.050 0        n/a   n/a
 flow-15d     final, timing      SRAM output nets   met       0        +0.047 0        n/a   691,827
+window-03    raster budget      offset, flow-15d   n/a       n/a      n/a    n/a      n/a   n/a
 ============ ================== ================== ========= ======== ====== ======== ===== ==============
 
 WNS is that of ``core_clk`` until flow-06, and from flow-07 the sign-off command's worst setup slack
@@ -86,6 +87,7 @@ and LVS on its build (see flow-15); release 1.0's record was flow-13's.
    io-01
    window-01
    window-02
+   window-03
    gatesim-01
    review-01
    flow-11
