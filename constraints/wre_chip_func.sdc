@@ -98,7 +98,7 @@ set_false_path -hold -fall_from [get_clocks out_clk] -rise_to [get_clocks raster
 # The data delay line is timed at the tap that the replica calibration picks
 # at each corner in this layout, as scripts/calibrated_taps.tcl measures it.
 # The flow, which has no corner name, times the slow corner's tap.
-set calibrated_taps {slow_1p08V_125C 3 typ_1p20V_25C 5 fast_1p32V_m40C 9}
+set calibrated_taps {slow_1p08V_125C 4 typ_1p20V_25C 7 fast_1p32V_m40C 10}
 set tap [dict get $calibrated_taps slow_1p08V_125C]
 if {[info exists ::env(SIGNOFF_CORNER)]} {
     set tap [dict get $calibrated_taps $::env(SIGNOFF_CORNER)]

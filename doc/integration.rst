@@ -202,8 +202,7 @@ cells, and tap 0 none. ``raster_clk`` passes the same tap select muxes at tap 0,
 differ by the delay cells alone. A replica of 64 delay cells measures the cell delay. A measurement
 launches an edge into the replica at a rising edge of ``out_clk`` and counts the cells that it has
 passed at the next falling edge, half a period (10 ns) later. From the count *c* (0 to 63) the tap is
-min(15, (35 *c* - 124) >> 7), and 0 where 35 *c* is below 124, which follows the balance of the
-raster window's setup and hold in the routed layout (run window-03). The measurement runs after every
+min(15, (35 *c* + 64) >> 7), which aims at 2.75 ns of line delay. The measurement runs after every
 release of the output domain from reset and then every 1,024 ``out_clk`` cycles (20.5 us). A new tap
 takes effect only in an ``out_clk`` cycle with no record on the line, so a record never changes tap.
 
@@ -252,17 +251,18 @@ steady for one ``out_clk`` cycle, and the line changes tap at the next cycle wit
 the override's fine tap into bits [15:13], while the fields above keep their place and meaning
 (interface specification, Delay calibration).
 
-The window budgets of window-01 and window-03 bound what an override can do. The calibration puts the
-slow and typical corners on the tap nearest the balance of setup and hold, and the fast corner just
-above it, so an override gains nothing at the calibrated tap. With today's step and one tap of drift
-either way, the fast corner meets, while the typical corner misses one tap either side of its tap
-(window-03 on flow-15d: hold -0.170 ns at tap 4, setup -0.066 ns at tap 6), as the chip
-specification's Planned output path shows. At the slow corner no tap meets the window, since even a
-continuously adjustable delay leaves -0.062 ns on each side (flow-15d). The largest item is the spread
-between bits, because the upper data bits' delay lines sit about 320 um from their pads, and the one
-tap that the override sets applies to every bit alike. An override is also fixed, while the cell
-delay changes 2.4 to 2.7 times between the slow and fast corners, so software that overrides has to
-follow the count that ``DELAY_CTRL`` still reports to track temperature and supply.
+The window budget of window-01 bounds what an override can do. The calibration aims at
+2.75 ns, while setup and hold balance at 1.64, 1.99 and 2.19 ns of line delay, so it picks a tap 1.3
+to 1.8 taps too long at every corner. An override one or two taps below the measured tap moves the
+line toward the balance, which leaves +0.247 ns each side at the typical corner and +0.458 ns at the
+fast corner. Aimed at the balance with today's step and allowing one tap of drift either way, the fast
+corner meets (worst +0.102 ns), while the typical corner misses one tap below it (hold -0.200 ns at
+tap 4), as the chip specification's Planned output path shows. At the slow corner no tap meets the
+window, since even a continuously adjustable delay leaves -0.120 ns on each side. The largest item is
+the spread between bits, because the upper data bits' delay lines sit about 320 um from their pads,
+and the one tap that the override sets applies to every bit alike. An override is also fixed, while
+the cell delay changes 2.4 to 2.7 times between the slow and fast corners, so software that overrides
+has to follow the count that ``DELAY_CTRL`` still reports to track temperature and supply.
 
 Test
 ----

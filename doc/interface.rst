@@ -317,10 +317,7 @@ The pads alone cannot keep the data change inside 1.0 ns to 4.5 ns at both corne
 ``raster_valid`` pass through a delay line of 16 taps of one delay cell each, and a replica line of 64
 cells measures the cell delay. A measurement launches an edge into the replica at a rising edge of
 ``out_clk`` and counts the cells it has passed at the next falling edge (one half period, 10 ns). With
-count *c* (0 to 63), the chosen tap is min(15, (35*c - 124) >> 7), or 0 where 35*c is below 124. The
-tap follows where the raster window's setup and hold balance in the routed layout (chip
-specification, Raster window budget). A count of 3 or less gives tap 0, and a count of 59 or more
-tap 15.
+count *c* (0 to 63), the chosen tap is min(15, (35*c + 64) >> 7), about 2.75 ns of delay.
 
 A measurement runs after every release of the output domain from reset, before the first record, and
 then every 1,024 ``out_clk`` cycles. A new tap takes effect only while no record is being sent. With

@@ -240,9 +240,8 @@ at 10 pF (fast corner rise 1.83 ns and fall 1.46 ns, slow corner rise 4.11 ns an
 uncertainty, the data side needs at least 1.67 ns of extra delay at the fast corner and at most 3.14 ns
 at the slow corner, a ratio of 1.88, while the kit's delay cells vary 2.4 to 2.7 times between those
 corners. A fixed delay therefore cannot serve, and the data passes through a tapped delay line whose tap
-is chosen by a replica measurement against the half period of ``out_clk``, repeated every 1,024 cycles.
-The first releases aimed the tap at 2.75 ns of line delay; the tap now follows the balance of the
-window's setup and hold in the routed layout (Raster window budget, below).
+is chosen by a replica measurement against the half period of ``out_clk`` (target 2.75 ns), repeated
+every 1,024 cycles.
 
 The window is met only if the data and the clock differ by the delay cells alone. Every raster pad,
 the forwarded clock's included, is reached through the same chain of kit cells: a ``sg13g2_mux2_1``
@@ -324,13 +323,9 @@ the forwarded clock's pad and shares its tree leaf. The bits alone take 1.10, 0.
 setup slack of ``raster_data[6]`` less that of ``raster_data[14]``. The output pads' derate and the
 common path's are set by the pad at 10 pF and by the clock's route from the north edge.
 
-The calibration of flow-10 aimed at 2.75 ns of line delay, while setup and hold balance at 1.64, 1.99
-and 2.19 ns, so it picked a tap 1.3 to 1.8 taps too long at every corner. Its slope of 0.273 taps per
-count matches the balance's 0.275, and its offset was 1.7 taps too high. The calibration now takes the
-tap as (35c - 124) / 128, and 0 where 35c is below 124 (interface specification, Delay calibration).
-The offset is the middle of the range that puts the slow and typical corners of flow-15d on the tap
-nearest their balance (run window-03: balance at taps 2.69, 5.19 and 8.45, counts 15, 25 and 37, taps
-3, 5 and 9); the fast corner then lies 0.55 taps above its balance, where both sides are met.
+The calibration aims at 2.75 ns of line delay, while setup and hold balance at 1.64, 1.99 and 2.19 ns,
+so it picks a tap 1.3 to 1.8 taps too long at every corner. Its slope of 0.273 taps per count matches
+the balance's 0.275, and its offset is 1.7 taps too high.
 
 No delay-line resolution meets the slow corner. With a continuously adjustable delay, setup and hold
 balance at -0.120 ns each, so the non-common paths must shrink the spread by at least 0.24 ns, and by

@@ -1128,37 +1128,21 @@ def make_reset_output():
     program.wait(500)
     program.spi_write("RESET_REQ", 2)
     program.wait(3000)
-    program.spi_read("DELAY_CTRL", 38 << 16 | 9, 0x3F000F)
+    program.spi_read("DELAY_CTRL", 38 << 16 | 10, 0x3F000F)
     program.frame()
 
-    # the tap is (35 * count - 124) / 128 from 0 to 15: a replica that passes 59 cells or
-    # more saturates it at 15, and one that passes 3 or fewer gives tap 0; the long high
-    # phase stands in for fast delay cells, the short one for slow cells
+    # a replica that passes 57 cells or more saturates the tap at 15; the long high phase
+    # stands in for fast delay cells
     program.command(OUT_HIGH, 14600)
     program.wait(500)
     program.spi_write("RESET_REQ", 2)
     program.wait(3000)
-    program.spi_read("DELAY_CTRL", 58 << 16 | 14, 0x3F000F)
-    program.command(OUT_HIGH, 15100)
-    program.wait(500)
-    program.spi_write("RESET_REQ", 2)
-    program.wait(3000)
-    program.spi_read("DELAY_CTRL", 60 << 16 | 15, 0x3F000F)
-    program.command(OUT_HIGH, 850)
-    program.wait(500)
-    program.spi_write("RESET_REQ", 2)
-    program.wait(3000)
-    program.spi_read("DELAY_CTRL", 3 << 16 | 0, 0x3F000F)
-    program.command(OUT_HIGH, 1100)
-    program.wait(500)
-    program.spi_write("RESET_REQ", 2)
-    program.wait(3000)
-    program.spi_read("DELAY_CTRL", 4 << 16 | 0, 0x3F000F)
+    program.spi_read("DELAY_CTRL", 58 << 16 | 15, 0x3F000F)
     program.command(OUT_HIGH, 10100)
     program.wait(500)
     program.spi_write("RESET_REQ", 2)
     program.wait(3000)
-    program.spi_read("DELAY_CTRL", 40 << 16 | 9, 0x3F000F)
+    program.spi_read("DELAY_CTRL", 40 << 16 | 11, 0x3F000F)
     credit_balance(program)
     calibration(program)
     return program
@@ -1583,22 +1567,22 @@ def make_reset_start():
 def calibration(program):
     program.log()
     program.spi_write("LAYER_ENABLE", 0x02)
-    program.spi_read("DELAY_CTRL", 40 << 16 | 9, 0x3F100F)
-    program.command(CHECK_DELAY, 9)
+    program.spi_read("DELAY_CTRL", 40 << 16 | 11, 0x3F100F)
+    program.command(CHECK_DELAY, 11)
     program.frame()
     program.command(CHECK_DELAY, 0)
 
     # periodic measurement follows a change of the clock's high phase
-    program.command(OUT_HIGH, 9100)
+    program.command(OUT_HIGH, 9600)
     program.frame()
     program.wait(21000)
-    program.spi_read("DELAY_CTRL", 36 << 16 | 8, 0x3F100F)
-    program.command(CHECK_DELAY, 8)
+    program.spi_read("DELAY_CTRL", 38 << 16 | 10, 0x3F100F)
+    program.command(CHECK_DELAY, 10)
     program.frame()
     program.command(OUT_HIGH, 10100)
     program.wait(22000)
-    program.spi_read("DELAY_CTRL", 40 << 16 | 9, 0x3F100F)
-    program.command(CHECK_DELAY, 9)
+    program.spi_read("DELAY_CTRL", 40 << 16 | 11, 0x3F100F)
+    program.command(CHECK_DELAY, 11)
     program.frame()
 
     # override
@@ -1609,8 +1593,8 @@ def calibration(program):
     program.frame()
     program.spi_write("DELAY_CTRL", 6 << 8)
     program.wait(1000)
-    program.spi_read("DELAY_CTRL", 40 << 16 | 6 << 8 | 9, 0x3F1F0F)
-    program.command(CHECK_DELAY, 9)
+    program.spi_read("DELAY_CTRL", 40 << 16 | 6 << 8 | 11, 0x3F1F0F)
+    program.command(CHECK_DELAY, 11)
     program.frame()
 
 

@@ -27,8 +27,6 @@ module output_link (
     output logic         raster_clk_core
 );
 
-    localparam logic [11:0] CALIBRATION_OFFSET = 12'd124;
-
     logic         credit_synced;
     logic         credit_seen;
     logic         credit_returned;
@@ -49,7 +47,6 @@ module output_link (
     logic [5:0]   sample_count;
     logic [5:0]   replica_count;
     logic         count_valid;
-    logic [11:0]  tap_product;
     logic [11:0]  tap_scaled;
     logic [3:0]   tap_measured;
     logic [3:0]   tap_wanted;
@@ -202,22 +199,8 @@ module output_link (
         end
     end
 
-    // The tap is (35 * count - 124) / 128, from 0 to 15: 35/128 taps a count
-    // follows the balance of the raster window's setup and hold over the
-    // corners, and the offset puts the slow and typical corners on the tap
-    // nearest to that balance in the routed layout and the fast corner just
-    // above it (chip specification, Raster window budget).
-    assign tap_product = 12'd35 * {6'd0, replica_count};
-    assign tap_scaled = tap_product - CALIBRATION_OFFSET;
-    always_comb begin
-        if (tap_product < CALIBRATION_OFFSET) begin
-            tap_measured = 4'd0;
-        end else if (tap_scaled[11]) begin
-            tap_measured = 4'd15;
-        end else begin
-            tap_measured = tap_scaled[10:7];
-        end
-    end
+    assign tap_scaled = 12'd35 * {6'd0, replica_count} + 12'd64;
+    assign tap_measured = tap_scaled[11] ? 4'd15 : tap_scaled[10:7];
     assign tap_wanted = override_held[4] ? override_held[3:0] : tap_measured;
 
     // a tap changes only with no record on the line this cycle or the next

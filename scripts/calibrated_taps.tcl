@@ -49,9 +49,8 @@ for {set position 0} {$position < 64} {incr position} {
         set passed_run 0
     }
 }
-# the RTL's formula (output_link): (35 * count - 124) / 128, from 0 to 15
-set scaled [expr {35 * $count - 124}]
-set tap [expr {$scaled < 0 ? 0 : min(15, $scaled >> 7)}]
+set scaled [expr {35 * $count + 64}]
+set tap [expr {min(15, $scaled >> 7)}]
 puts "replica count $count"
 puts "calibrated tap $tap"
 
