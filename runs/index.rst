@@ -54,6 +54,10 @@ flow-15a     final, timing      SRAM input buffers -0.305    -0.40    +0.050 0  
 flow-15c     final, timing      ECO upsizing, buf  -0.062    -0.12    +0.050 0        n/a   n/a
 flow-15d     final, timing      SRAM output nets   met       0        +0.047 0        n/a   691,827
 window-03    raster budget      offset, flow-15d   n/a       n/a      n/a    n/a      n/a   n/a
+flow-16      GDS, signoff-06    clean 1af087f      +0.023    0        +0.047 0        0     691,827
+flow-17      GDS, signoff-07    clean, calib       -0.115    -0.32    +0.017 0        0     690,470
+flow-18      final, timing      columns, calib     -0.047    -0.12    -0.154 0        n/a   n/a
+columns-01   raster budget      flow-18, flow-19   n/a       n/a      n/a    n/a      n/a   n/a
 ============ ================== ================== ========= ======== ====== ======== ===== ==============
 
 WNS is that of ``core_clk`` until flow-06, and from flow-07 the sign-off command's worst setup slack
@@ -66,7 +70,10 @@ analog pad derate. Hold, DRC and the fast corner come with the clock tree and ro
 
 ``runs/signoff.csv`` holds the figures that the sign-off command's record check compares a run with. It is
 written by ``signoff run --record`` and was last written from flow-15d, by a run of every check but DRC
-and LVS on its build (see flow-15); release 1.0's record was flow-13's.
+and LVS on its build (see flow-15); release 1.0's record was flow-13's. flow-16 reproduces flow-15d's
+figures exactly (signoff-06's record check: 17 of 17). flow-17 is the clean-checkout run of branch
+``calib`` (window-03); flow-18 and flow-19 are test layouts of the output columns (columns-01), and
+flow-18's hold is the raster hold at tap 3.
 
 .. toctree::
 
@@ -88,6 +95,8 @@ and LVS on its build (see flow-15); release 1.0's record was flow-13's.
    window-01
    window-02
    window-03
+   flow-16
+   columns-01
    gatesim-01
    review-01
    flow-11

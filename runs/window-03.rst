@@ -1,11 +1,13 @@
 window-03: calibration offset from the routed layout's balance
 ===============================================================
 
-The delay calibration chose its tap from the replica count c as (35c + 64) / 128, which aims at
+The delay calibration chooses its tap from the replica count c as (35c + 64) / 128, which aims at
 2.75 ns of line delay (chip specification, Raster window budget). window-01 found on flow-10 that this
 picks a tap 1.3 to 1.8 taps above the balance of the raster window's setup and hold at every corner,
 while the formula's slope matches the balance's. window-03 repeats the budget on flow-15d, the layout of
-commit 1af087f, and sets the offset from it.
+commit 1af087f, sets the offset from it on branch ``calib`` (commit 7ff6408), and judges the change
+by a clean-checkout ``make signoff`` of that commit (flow-17, signoff-07). The change is not on main:
+see the last section.
 
 Runs
 ----
@@ -61,7 +63,7 @@ the position lies 0.46 to 0.49 counts inside the tap at the slow and typical cor
 (slow) or 24 (typical) keeps the tap, a count of 14 (slow) gives tap 2 and one of 26 (typical) gives
 tap 6. The fast corner then lies on tap 9, 0.55 taps above its balance, met by +0.326 ns.
 
-The RTL (``output_link``), the reference formula of ``scripts/calibrated_taps.tcl`` and the
+On the branch, the RTL (``output_link``), the reference formula of ``scripts/calibrated_taps.tcl`` and the
 constraints' table of calibrated taps (slow 3, typical 5, fast 9) change together; 35c below 124 gives
 tap 0 instead of wrapping. ``test=reset_output`` reads the tap at counts 58 (tap 14), 60 (15, the
 saturation), 3 (0, below the offset), 4 (0) and 40 (9), and the calibration case moves its second
@@ -77,8 +79,49 @@ What it leaves
 
 The sign-off command times each corner at its calibrated tap alone, so by this budget its raster rows
 pass at the typical and fast corners and miss setup by about 0.26 ns at the slow corner, against
--0.951 and -0.457 ns before. ``make check-raster-window`` also times the taps either side, for drift
+-0.951 and -0.457 ns before (the budget script reads about 0.05 ns below the sign-off command: tap 4 at
+the slow corner of flow-15d, -0.951 against -0.902 ns). ``make check-raster-window`` also times the taps either side, for drift
 between measurements: at the typical corner tap 4 misses hold by 0.170 ns and tap 6 setup by 0.066 ns,
 so it still fails there and at the slow corner. The new layout of the closing run moves these figures;
 its own run gives them. Closing the drift taps needs a finer step (chip specification, Planned output
 path), and the slow corner needs the spread between bits cut as well.
+
+Clean-checkout run of the change
+--------------------------------
+
+``make signoff`` on a fresh clone of 7ff6408 with an empty build folder and an empty HOME, 8 threads
+(flow-17 for the layout, signoff-07 for the sign-off step; log kept with the run's build). The new
+netlist gives a new layout. Its replica reads 15, 25 and 37 again, so the constraints' taps 3, 5 and 9
+are the calibrated ones (``scripts/calibrated_taps.tcl`` on signoff-07's extraction: ``ok`` at every
+corner). The sign-off command's timing, func mode:
+
+============================================ =============== =============== ===============
+Figure (ns)                                  slow            typical         fast
+============================================ =============== =============== ===============
+raster setup, worst bit                      -0.092 ([14])   met             met
+raster hold, worst bit                       +0.023 ([8])    met             met
+worst setup, all endpoints                   -0.115          +0.484          +0.401
+worst hold, all endpoints                    +0.023          +0.062          +0.017
+============================================ =============== =============== ===============
+
+The raster window is met at the typical and fast corners, and at the slow corner tap 3 misses setup by
+0.092 ns (flow-15d at tap 4: -0.902 ns). But the slow corner's ``core_clk`` setup, met in flow-15d,
+misses by 0.115 ns on 9 endpoints, all ``u_update_hazard.read_word`` bits from the node SRAMs'
+``A_DOUT`` (``u_bank1_hi`` and ``u_bank0_lo``), the read path that flow-12 to flow-15 closed with
+buffers beside the macros. Nothing in the change touches it: the new netlist moved the placement, and that path had little
+margin. The budget on flow-17 (same scripts) puts the balance at taps 2.91, 5.44 and 8.60, with -0.089,
++0.260 and +0.468 ns each side.
+
+The whole run: the sign-off command gives SIGNOFF FAIL, 24 checks passed, DRC (6,422 s) and LVS
+(1,923 s) among them; failed are slack (the read path above) and record (its figures differ from
+``runs/signoff.csv``, which holds flow-15d's); gatesim, routing, power and ir are open on their
+``tool:`` rows. Of the own checks, 13 pass and 5 fail: check-floorplan-final (53.6%), check-raster-window
+(slow taps 2 to 4 miss; typical tap 4 misses hold by 0.271 ns while taps 5 and 6 pass, +0.440 / +0.094
+and +0.030 / +0.472 ns; fast taps 8 to 10 pass), io-timing (the raster window alone), and
+sensor-arcs, where ``result[5]`` misses hold by 0.007 ns with both sensor views, a second arc that this
+layout moved and that flow-15d meets (+0.026 ns in signoff-06).
+
+The change stays on branch ``calib`` until a flow closes that read path and the sensor arc with margin;
+main keeps the release's calibration, whose clean-checkout run is signoff-06. columns-01 shows that
+with output columns the balance moves back up to where the release's formula aims, so the offset has
+to be set again from the layout that carries the columns.

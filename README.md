@@ -9,10 +9,62 @@ temperature and supply sensor and a ring of 65 pads. The interface, architecture
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed chip of run flow-13 (`make final`, written by `make layout-picture`): node SRAMs along the north edge, the
+The picture is the routed chip of run flow-16 (`make final` in the clean-checkout `make signoff` of commit 1af087f, written by `make layout-picture`): node SRAMs along the north edge, the
 lower row split to open the node channel to the south, parameter SRAMs on the west edge, the output
 FIFO behind the raster pads on the south (interface) edge, and the sensor with its keep-out in the
 north-west corner.
+
+## Closing run of the current flow (signoff-06)
+
+The current design is commit 1af087f: the RTL, constraints and checks of release 1.0 with the flow
+that followed it (flow-15). Its closing run is one `make signoff` on a fresh clone of 1af087f,
+with an empty build folder and an empty HOME, 8 threads (flow-16 for the layout, signoff-06
+for the sign-off command and the own checks; `runs/flow-16.rst`). It took 4 h 6 min, of which 86
+minutes in the flow (beside two other flows), 111 in the sign-off command and 42 in the own checks.
+The commits after 1af087f change only records, documents, the open items' reasons and this README: a
+calibration change was made and taken out again (below), so every file that the flow, the bench and the
+checks read is that of 1af087f.
+
+**The design is not signed off.** signoff-06's verdict is SIGNOFF OPEN: 25 checks pass, DRC and LVS
+among them, and every item that fails stands in `signoff/pending` with its figure: the raster window
+(two slack rows), and the gate-level, power, IR and top-layer items that the command cannot serve on
+this chip (`tool:` rows, each with its own stand-in). `make signoff` ends with 15 of its 18 steps
+passed; the three own checks that fail (`check-floorplan-final`, `check-raster-window`, `io-timing`) are
+listed there too. Against release 1.0 (signoff-05), the SRAM input slew and the clock pin slew are met.
+
+| Passed in signoff-06 | Open in signoff-06 |
+|---|---|
+| lock, design, size, structure, equivalence, bench, crossings, placement, coverage, antenna, parasitics, electrical, corners, grid, clocks, constrained, exceptions, SDC, macros, mutants, RTL, LVS, DRC, goals, record | raster window at the slow and typical corners (`slack`); gate-level, power and IR runs and the top-layer count, which the command cannot serve on this chip (`tool:` rows, with own stand-ins) |
+
+| Target (requirements) | Measured | Run |
+|---|---|---|
+| core clock 115.2 MHz (8.6806 ns), setup at the slow corner | met: +0.023 ns (the walker's node level into `A_ADDR[4]` of the upper node SRAM of bank 1); typical and fast met | signoff-06 |
+| hold at the fast corner, 50 ps uncertainty | met in both modes at every corner, worst +0.047 ns (sensor `result[4]` at the fast corner) | signoff-06 |
+| raster data 1.0 to 4.5 ns after each forwarded edge | fast corner met at its calibrated tap 10 (+0.088 ns); slow -0.902 ns at tap 4, typical -0.416 ns at tap 7 | signoff-06, `check-raster-window` |
+| host input delay 9 ns max, 2 ns min; SPI 40% each way | met at the slow and fast corners in both modes: host inputs +9.565 / +1.202 ns at the slow corner, SPI ports met by over 11 ns of setup | signoff-06, `make io-timing` |
+| sensor arcs closed at both corners against the team's Liberty | met: every arc of the 15 sensor pins at both corners in both modes, with both sensor views read; worst hold +0.026 ns (`result[4]`) | signoff-06, `make sensor-arcs` |
+| I/O timing reports | every port group met at the slow and fast corners in both modes but the raster outputs (slow -0.951 ns at tap 4 in the own script, fast drift tap 11 -0.219 ns) | signoff-06, `make io-timing` |
+| output 12.5 million records per second | 12.5 records per us, on the RTL and on the synthesized and routed netlists | signoff-06 bench, `check-gatesim` |
+| walker one node every 2 core cycles | 2.0 cycles per node | signoff-06 bench, `test=walk` |
+| update to parameter memory within 12 core cycles | 5.35 to 6.17 core cycles over 48 clock phases | `make check-latency`, signoff-06 |
+| about 31,000 standard cells, `STACK_DEPTH` 12 to 24 | 25,429 after synthesis (23,281 without buffers and ties) at 24; 33,995 placed and routed | signoff-06 |
+| core utilization 52% | 53.7% routed (53.5% in signoff-05); the floorplan check allows 52% | signoff-06 |
+| core long side from the interface pads | core 2,620.8 x 1,549.8 um, die 3,361 x 2,291 um (7.70 mm2, the locked outline) | signoff-06 |
+| full scan, at most 8 chains, no mixed domains | 8 chains (5 core_clk of 1,031 to 1,037, host_clk 268, out_clk 471, spi_sclk 117); all 8 shift over 2,082 cycles | `make scan-shift`, signoff-06 |
+| scan mode timing | setup and hold met at every corner (worst hold +0.047 ns at the fast corner); the scan port skew 0.965 ns, 1.2 ns allowed | signoff-06 |
+| signals on Metal1 to Metal5, power on TopMetal1 and TopMetal2 | signal wires on Metal2 to Metal5, none on TopMetal1 or TopMetal2; the command counts the 41 signal ports, which sit on the bond pads' TopMetal2, as routing (a `tool:` row) | signoff-06 |
+| seal ring and fill | in the GDS; the kit's density rules pass | signoff-06 |
+| static IR drop within 3% per rail | VDD 8.88 mV (0.82%), VSS 8.01 mV (0.74%) at the workload's activity and the slow corner by the own check; the command's IR check stops in its netlist flattening (a `tool:` row) | `make check-ir`, signoff-06 |
+| DRC, LVS | both pass on flow-16's layout: the kit's DRC with its extra and density rules (6,647 s), LVS 31 of 31 items (2,014 s) | signoff-06 |
+| mutants 85% (70% in control logic), coverage 90% lines and branches | 28 of 30 and 19 of 20 (93.3%, 95%); lines 99.9%, branches 99.2% | signoff-06 |
+
+Two attempts on the raster window since then are not part of the design yet. A calibration aimed at
+the balance of setup and hold (branch `calib`, run window-03) met the typical and fast corners in its
+own clean-checkout run (signoff-07) and left the slow corner 0.092 ns short, but that run's new layout
+missed `core_clk` setup by 0.115 ns on the node SRAM read path and one sensor arc's hold by 0.007 ns,
+so it was taken out of main again. Output columns at the pads (branches `columns` and `columns-rel`,
+run columns-01) gave the slow corner +0.336 ns each side at its balance in a test layout, the first
+layout where a tap meets the slow corner; it has had no full sign-off run.
 
 ## Release 1.0
 
@@ -22,8 +74,8 @@ checks); the clone was made at commit 3dcacd1 and fast-forwarded to b7c29a1 befo
 which changes only the open-item list and the integration notes, so the flow's stage hashes are those
 of a clean build of b7c29a1. `signoff run --release` ran once on the same build (release-01). The
 commits after b7c29a1 up to 0aed896 change records, documents, the reasons of the open items and the
-figures record only. From 74fab56 on, the flow differs from the release's (flow-15, below), while the
-constraints, the RTL and the checks are those of the release.
+figures record only. From 74fab56 on, the flow differs from the release's (flow-15; its closing run is signoff-06, above),
+while the constraints, the RTL and the checks are those of the release.
 
 **The design is not signed off.** signoff-05's verdict is SIGNOFF OPEN: every check passes or has
 nothing to judge except seven, and every item that fails stands in `signoff/pending` with its figure.
@@ -38,27 +90,8 @@ command. `runs/signoff.csv` held flow-13's figures for release 1.0 and now holds
 |---|---|
 | design, size, structure, placement, equivalence, crossings, antenna, grid, coverage, bench, mutants, macros, RTL, parasitics, corners, constrained, exceptions, SDC, goals, record, DRC, LVS | raster window at the slow and typical corners (`slack`); one SRAM input slew at the slow corner (`electrical`); one clock pin's slew at the typical corner (`clocks`); gate-level, power and IR runs and the top-layer count, which the command cannot serve on this chip (`tool:` rows, with own stand-ins) |
 
-| Target (requirements) | Measured | Run |
-|---|---|---|
-| core clock 115.2 MHz (8.6806 ns), setup at the slow corner | met: +0.061 ns (walker context write into the upper node SRAM's address); typical and fast met | signoff-05 |
-| hold at the fast corner, 50 ps uncertainty | met in both modes at every corner, worst +0.027 ns (sensor `result[9]` at the fast corner) | signoff-05 |
-| raster data 1.0 to 4.5 ns after each forwarded edge | fast corner met at its calibrated tap 10 (+0.064 ns); slow -0.965 ns at tap 4, typical -0.454 ns at tap 7 | signoff-05, `check-raster-window` |
-| host input delay 9 ns max, 2 ns min; SPI 40% each way | met at the slow and fast corners in both modes: host inputs +9.563 / +1.202 ns at the slow corner, SPI ports met by over 11 ns of setup | signoff-05, `make io-timing` |
-| sensor arcs closed at both corners against the team's Liberty | met: every arc of the 15 sensor pins at both corners in both modes, with both sensor views read; worst hold +0.006 ns (`result[9]`, fast corner) | signoff-05, `make sensor-arcs` |
-| I/O timing reports | every port group met at the slow and fast corners in both modes but the raster outputs (slow -1.013 ns at tap 4, fast drift tap 11 -0.242 ns) | signoff-05, `make io-timing` |
-| output 12.5 million records per second | 12.5 records per us, on the RTL and on the synthesized and routed netlists | signoff-05 bench, `check-gatesim` |
-| walker one node every 2 core cycles | 2.0 cycles per node | signoff-05 bench, `test=walk` |
-| update to parameter memory within 12 core cycles | 5.35 to 6.17 core cycles over 48 clock phases | `make check-latency`, signoff-05 |
-| about 31,000 standard cells, `STACK_DEPTH` 12 to 24 | 25,429 after synthesis (23,281 without buffers and ties) at 24; 33,464 placed and routed | signoff-05 |
-| core utilization 52% | 53.5% routed (54.5% in signoff-04); the floorplan check allows 52% | signoff-05 |
-| core long side from the interface pads | core 2,620.8 x 1,549.8 um, die 3,361 x 2,291 um (7.70 mm2, the locked outline) | signoff-05 |
-| full scan, at most 8 chains, no mixed domains | 8 chains (5 core_clk of 1,031 to 1,037, host_clk 268, out_clk 471, spi_sclk 117); all 8 shift over 2,082 cycles | `make scan-shift`, signoff-05 |
-| scan mode timing | setup and hold met at every corner (worst hold +0.027 ns at the fast corner); `out_clk`'s scan port skew 0.942 ns, 1.2 ns allowed | signoff-05 |
-| signals on Metal1 to Metal5, power on TopMetal1 and TopMetal2 | signal wires on Metal2 to Metal5, none on TopMetal1 or TopMetal2; the command counts the 41 signal ports, which sit on the bond pads' TopMetal2, as routing (a `tool:` row) | signoff-05 |
-| seal ring and fill | in the GDS; the kit's density rules pass | signoff-05 |
-| static IR drop within 3% per rail | VDD 8.89 mV (0.82%), VSS 7.20 mV (0.67%) at the workload's activity and the slow corner by the own check; the command's IR check stops in its netlist flattening (a `tool:` row) | `make check-ir`, signoff-05 |
-| DRC, LVS | both pass on flow-13's layout: the kit's DRC with its extra and density rules (6,002 s; 2,111 s in release-01), LVS 31 of 31 items (1,584 s) | signoff-05, release-01 |
-| mutants 85% (70% in control logic), coverage 90% lines and branches | 28 of 30 and 19 of 20 (93.3%, 95%); lines 99.9%, branches 99.2% | signoff-05 |
+Release 1.0's table of targets, from signoff-05, is kept in `runs/flow-13/targets.md`; the table above gives
+the current design's.
 
 The hand-off set of release 1.0 is built by `make signoff` (which runs `make views`) into
 `build/wre_chip/views/`: GDS with seal ring and fill, LEF abstract, Liberty and SPEF at three corners,
@@ -112,19 +145,19 @@ IR drop). Each script was seen to fail once on a bad input, as its run record sa
 
 | Check | Result | Run |
 |---|---|---|
-| four-state reset check (`make check-reset-x`) | pass: 5,780 to 6,270 checks a run of 74 control signals, none X or Z (its folder dependence was a wide `$isunknown` in the bench, reset-x-01) | signoff-05 |
-| update latency (`make check-latency`) | pass: 5.35 to 6.17 core cycles, limit 12 | signoff-05 |
-| scan shift (`make scan-shift`) | pass: 8 of 8 chains over 2,082 cycles | signoff-05 |
-| calibrated taps (`make check-taps`) | pass: the layout's replica counts 15, 25 and 37 pick taps 4, 7 and 10, as the constraints time them | signoff-05 |
-| raster window with drift (`make check-raster-window`) | fail: no tap meets the window at the slow and typical corners; fast taps 9 and 10 pass, tap 11 misses by 0.242 ns | signoff-05 |
-| floorplan (`make check-floorplan-final`) | fail on one of 21 checks: the routed utilization is 53.5% against the 52% that the check allows; keep-out, analog supply, pad order, macros, grid and routing layers pass | signoff-05 |
-| sensor arcs (`make sensor-arcs`) | pass: the 15 pins meet in both modes at both corners, worst hold +0.006 ns (`result[9]`, fast) | signoff-05 |
-| port timing (`make io-timing`) | fail on the raster window alone: slow taps 3 to 5 and fast tap 11; every other group met, every untimed port listed with its reason | signoff-05 |
-| pad table (`make check-pad-doc`) | pass: the 34 interface pads in the predecessor's order, the specification's table the same as the flow's | signoff-05 |
-| hand-off views (`make check-views`) | pass: netlist, Liberty, SPEF and SDC of both modes read without a message at three corners, LEF and GDS outlines and 65 pin shapes the same, sensor views pass | signoff-05 |
-| static IR drop (`make check-ir`) | pass: VDD 8.89 mV, VSS 7.20 mV at the workload's activity and the slow corner, limit 3%; leaves out the I/O supplies, the sensor's own supply and dynamic drop | signoff-05 |
-| power (`make power`) | core (VDD) 25.5 mW, 23.6 mA, at the workload's activity and the slow corner, 31.8 mW (26.5 mA) at typical; IOVDD 14.0 mA with the 10 pF board loads; sensor 2 mA | signoff-05 |
-| gate-level runs (`make check-gatesim`) | pass: 96 of 96 runs, the 12 bench runs on the synthesized and routed netlists from three random starts and all ones (1,204 s) | signoff-05 |
+| four-state reset check (`make check-reset-x`) | pass: 5,780 to 6,270 checks a run of 74 control signals, none X or Z (its folder dependence was a wide `$isunknown` in the bench, reset-x-01) | signoff-06 |
+| update latency (`make check-latency`) | pass: 5.35 to 6.17 core cycles, limit 12 | signoff-06 |
+| scan shift (`make scan-shift`) | pass: 8 of 8 chains over 2,082 cycles | signoff-06 |
+| calibrated taps (`make check-taps`) | pass: the layout's replica counts 15, 25 and 37 pick taps 4, 7 and 10, as the constraints time them | signoff-06 |
+| raster window with drift (`make check-raster-window`) | fail: no tap meets the window at the slow and typical corners (typical tap 6 misses setup by 0.066 ns); fast taps 9 and 10 pass, tap 11 misses by 0.219 ns | signoff-06 |
+| floorplan (`make check-floorplan-final`) | fail on one of 21 checks: the routed utilization is 53.7% against the 52% that the check allows; keep-out, analog supply, pad order, macros, grid and routing layers pass | signoff-06 |
+| sensor arcs (`make sensor-arcs`) | pass: the 15 pins meet in both modes at both corners, worst hold +0.026 ns (`result[4]`) | signoff-06 |
+| port timing (`make io-timing`) | fail on the raster window alone: slow taps 3 to 5 and fast tap 11; every other group met, every untimed port listed with its reason | signoff-06 |
+| pad table (`make check-pad-doc`) | pass: the 34 interface pads in the predecessor's order, the specification's table the same as the flow's | signoff-06 |
+| hand-off views (`make check-views`) | pass: netlist, Liberty, SPEF and SDC of both modes read without a message at three corners, LEF and GDS outlines and 65 pin shapes the same, sensor views pass | signoff-06 |
+| static IR drop (`make check-ir`) | pass: VDD 8.88 mV, VSS 8.01 mV at the workload's activity and the slow corner, limit 3%; leaves out the I/O supplies, the sensor's own supply and dynamic drop | signoff-06 |
+| power (`make power`) | core (VDD) 25.5 mW, 23.6 mA, at the workload's activity and the slow corner, 31.8 mW (26.5 mA) at typical; IOVDD 14.0 mA with the 10 pF board loads; sensor 2 mA | signoff-06 |
+| gate-level runs (`make check-gatesim`) | pass: 96 of 96 runs, the 12 bench runs on the synthesized and routed netlists from three random starts and all ones (1,263 s) | signoff-06 |
 
 ## Layout of the repository
 
@@ -143,27 +176,21 @@ IR drop). Each script was seen to fail once on a bad input, as its run record sa
 
 ## Open items
 
-- The raster window is missed at the slow and typical corners: -0.965 ns at tap 4 and -0.454 ns at
+- The raster window is missed at the slow and typical corners: -0.902 ns at tap 4 and -0.416 ns at
   tap 7 in the sign-off command, and no tap meets the slow corner in `check-raster-window`, while the
-  typical corner misses by 0.104 ns at tap 6 and the fast corner's drift tap 11 by 0.242 ns
-  (signoff-05). At the slow corner even a continuously adjustable delay would leave -0.120 ns on each
-  side, mostly from the spread between bits, and the calibration picks a tap 1.3 to 1.8 taps too long at
-  every corner (window-01). The specification plans output columns at the pads, a fine delay stage and a
-  calibration aimed at the balance of setup and hold; its review (review-01, rows W1 to W7) shows that
-  plan short of the slow corner as written, so it is not built yet.
-- In release 1.0, one SRAM input (`A_DIN[2]` of the output FIFO's fourth word) has 0.696 ns of slew at
-  the slow corner, 0.595 ns allowed, and one clock pin (`replica_sample[6]`) 154.5 ps at the typical
-  corner, 150 ps allowed (signoff-05). The flow after the release fixes both (flow-15d): the falling-edge
-  tree is grouped by area, each SRAM input on a net that reaches over 150 um gets a buffer beside its
-  pin, the buffers at SRAM outputs stay through later repairs, the ECO's repair leaves out
-  `sg13g2_buf_1`, and a gate that the diodes leave exposed is upsized. On flow-15d the sign-off command's
-  slack, clock, electrical and antenna checks fail on nothing but the raster window rows (hold +0.047 ns).
-  flow-15d is a test build, so no full sign-off run has judged this flow yet, and its figures are in
-  `runs/signoff.csv` for the next one.
-- The routed utilization is 53.5% against the floorplan check's 52% (signoff-05; 53.7% on flow-15d),
-  after the three attempts of area-01; the rest of the growth is repair and clock buffering.
+  typical corner misses by 0.066 ns at tap 6 and the fast corner's drift tap 11 by 0.219 ns
+  (signoff-06). In this layout setup and hold balance at -0.062 ns each side at the slow corner, mostly
+  from the spread between bits, and the calibration's tap lies 1.3 to 1.8 taps above the balance
+  (window-03). Three changes were tried: a calibration aimed at the balance (window-03: typical and fast
+  met in a full sign-off run, slow -0.092 ns, but that layout missed core setup by 0.115 ns and one
+  sensor arc by 0.007 ns, so it is not on main), output columns at the pads (columns-01: the slow
+  corner's balance +0.336 ns each side in a test layout, no full sign-off run yet), and the fine delay
+  stage of the planned output path (branches `outpath` and `outpath-tb`, RTL and bench only, whose
+  calibration offset the two branches still disagree on).
+- The routed utilization is 53.7% against the floorplan check's 52% (signoff-06), after the three
+  attempts of area-01; the rest of the growth is repair and clock buffering.
 - The sign-off command's gate-level, power and IR runs stop on its flattening of the kit's analog pad
-  model, also in signoff 1.6d and again on flow-13's build after release 1.0 (`tool:` rows). `make power` stands in for the power figure, `check-ir`
+  model, also in signoff 1.6d, on flow-13's build after release 1.0 and in signoff-06 (`tool:` rows). `make power` stands in for the power figure, `check-ir`
   for IR drop, and `check-gatesim` for the gate-level runs on the routed netlist; the command's own runs
   on the synthesized netlist pass (gatesim-01).
 - The command counts the 41 signal ports on the bond pads' TopMetal2 as routing above Metal5 (a `tool:`
@@ -174,6 +201,6 @@ IR drop). Each script was seen to fail once on a bad input, as its run record sa
 - The sensor's views carry its latest valid time in the slow view and its earliest change in the fast view.
   The sign-off command reads one view per corner, so it times the hold of `result` and `done` at the
   slow corner and their setup at the fast corner 4 ns too easily. `make sensor-arcs` reads both views at
-  each corner and meets every arc (worst hold +0.006 ns, signoff-05).
+  each corner and meets every arc (worst hold +0.026 ns, signoff-06).
 - Two coverage branches (the saturation of the CSR counters and of the record count) and three mutants
   (listed in runs/mutants.rst) have no test that a legal input can reach in a short run.
