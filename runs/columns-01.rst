@@ -81,3 +81,35 @@ and 10, and each meets the window. With a tap of drift either side, the fast cor
 11), the typical corner misses setup at tap 8 by 0.143 ns, and the slow corner misses at taps 3 and 5.
 
 Cell area at placement 605,765 um², utilization 51.5%, as without the columns.
+
+flow-19
+-------
+
+The same columns on the release's netlist and calibration (branch ``columns-rel``, a5fcf61, from
+flow-16's pdn stage). The sign-off command: antenna, electrical (19 of 19) and clocks (22 of 22) pass;
+slack passes 35 of 37 items and fails on ``setup/func/slow`` (-0.010 ns, one endpoint,
+``A_DOUT[63]`` of the upper node SRAM of bank 1 into ``u_update_hazard.read_word[63]``) and on the
+pending row for the raster setup, under which nothing fails any more (``remove the row``). Every raster
+setup and hold row is met at every corner; worst hold +0.047 ns in func at the fast corner.
+
+============================================ =============== =============== ===============
+Figure                                       slow            typical         fast
+============================================ =============== =============== ===============
+replica count; calibrated tap (check-taps)   15; 4 (``ok``)  25; 7 (``ok``)  37; 10 (``ok``)
+setup / hold at the calibrated tap (ns)      +0.402 / +0.322 +0.301 / +0.774 +0.474 / +0.769
+tap below: setup / hold                      +0.998 / -0.209 +0.697 / +0.400 +0.751 / +0.517
+tap above: setup / hold                      -0.259 / +0.872 -0.110 / +1.149 +0.205 / +1.017
+balance: tap, slack each side                4.07, +0.358    6.39, +0.544    9.44, +0.628
+balance in flow-16 (signoff-06's layout)     2.69, -0.062    5.19, +0.267    8.45, +0.474
+============================================ =============== =============== ===============
+
+So the columns alone meet the raster window at the calibrated tap of every corner, on the release's RTL
+and constraints, where signoff-06 misses by 0.902 and 0.416 ns. With a tap of drift either side
+(``check-raster-window``), the fast corner meets, while the typical corner misses setup at tap 8 by
+0.110 ns and the slow corner misses at taps 3 and 5: the coarse step is still wider than the window
+leaves for drift, which the fine stage of the planned output path addresses.
+
+Still to do before the columns can land: the node SRAM read into the update hazard has too little
+margin to survive a new placement (-0.010 ns here, -0.047 ns in flow-18, -0.115 ns in flow-17, +0.023
+ns in flow-16), so it needs margin at its cause before a full run; then the pending row of the raster
+setup comes out, and ``make signoff`` judges the whole chip.

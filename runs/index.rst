@@ -57,6 +57,7 @@ window-03    raster budget      offset, flow-15d   n/a       n/a      n/a    n/a
 flow-16      GDS, signoff-06    clean 1af087f      +0.023    0        +0.047 0        0     691,827
 flow-17      GDS, signoff-07    clean, calib       -0.115    -0.32    +0.017 0        0     690,470
 flow-18      final, timing      columns, calib     -0.047    -0.12    -0.154 0        n/a   n/a
+flow-19      final, timing      columns, release   -0.010    -0.01    +0.047 0        n/a   n/a
 columns-01   raster budget      flow-18, flow-19   n/a       n/a      n/a    n/a      n/a   n/a
 ============ ================== ================== ========= ======== ====== ======== ===== ==============
 

@@ -62,9 +62,11 @@ Two attempts on the raster window since then are not part of the design yet. A c
 the balance of setup and hold (branch `calib`, run window-03) met the typical and fast corners in its
 own clean-checkout run (signoff-07) and left the slow corner 0.092 ns short, but that run's new layout
 missed `core_clk` setup by 0.115 ns on the node SRAM read path and one sensor arc's hold by 0.007 ns,
-so it was taken out of main again. Output columns at the pads (branches `columns` and `columns-rel`,
-run columns-01) gave the slow corner +0.336 ns each side at its balance in a test layout, the first
-layout where a tap meets the slow corner; it has had no full sign-off run.
+so it was taken out of main again. Output columns at the pads, a placement change alone (branches `columns`
+and `columns-rel`, run columns-01), met every raster setup and hold row of the sign-off command at every
+corner in a test layout on the release's RTL and calibration (flow-19: slow tap 4 +0.402 / +0.322 ns),
+the first layout where a tap meets the slow corner; there the node SRAM read path missed `core_clk`
+setup by 0.010 ns, and it has had no full sign-off run.
 
 ## Release 1.0
 
@@ -183,8 +185,9 @@ IR drop). Each script was seen to fail once on a bad input, as its run record sa
   from the spread between bits, and the calibration's tap lies 1.3 to 1.8 taps above the balance
   (window-03). Three changes were tried: a calibration aimed at the balance (window-03: typical and fast
   met in a full sign-off run, slow -0.092 ns, but that layout missed core setup by 0.115 ns and one
-  sensor arc by 0.007 ns, so it is not on main), output columns at the pads (columns-01: the slow
-  corner's balance +0.336 ns each side in a test layout, no full sign-off run yet), and the fine delay
+  sensor arc by 0.007 ns, so it is not on main), output columns at the pads (columns-01: every raster row of
+  the sign-off command met in a test layout, flow-19, while the node SRAM read path missed by 0.010 ns;
+  no full sign-off run yet, and drift taps still miss at the slow and typical corners), and the fine delay
   stage of the planned output path (branches `outpath` and `outpath-tb`, RTL and bench only, whose
   calibration offset the two branches still disagree on).
 - The routed utilization is 53.7% against the floorplan check's 52% (signoff-06), after the three
