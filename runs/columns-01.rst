@@ -113,3 +113,20 @@ Still to do before the columns can land: the node SRAM read into the update haza
 margin to survive a new placement (-0.010 ns here, -0.047 ns in flow-18, -0.115 ns in flow-17, +0.023
 ns in flow-16), so it needs margin at its cause before a full run; then the pending row of the raster
 setup comes out, and ``make signoff`` judges the whole chip.
+
+flow-20
+-------
+
+The ECO stage's setup repair of branch ``columns-rel`` now aims 0.15 ns above zero
+(``repair_timing -setup_margin 0.15``, commit 41a393a), since flow-19's own final report read
++0.076 ns where the sign-off extraction read -0.010 ns. flow-20 reruns the ECO and final stages from
+flow-19's routed database (the earlier stages' hashes unchanged): the repair resized 4 cells and
+routed no net again. The sign-off command on flow-20: antenna, electrical (19 of 19), clocks (22 of 22)
+pass, and slack fails only on the pending row for the raster setup, under which nothing fails; with
+that row taken out on the branch, ``signoff run --only slack`` passes 36 of 36 items (setup +0.003 ns,
+the node SRAM read path; hold +0.047 ns). The margin is thin: the repair met the path but did not reach
+its 0.15 ns aim, so the next full run on the branch has to show it holds.
+
+Branch ``columns-rel`` (41a393a) is therefore the candidate for the next clean-checkout ``make
+signoff``; none has run on it yet, so DRC, LVS, the own checks and the drift taps of
+``check-raster-window`` (slow taps 3 and 5, typical tap 8 in flow-19) are still to be seen there.

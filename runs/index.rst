@@ -58,6 +58,7 @@ flow-16      GDS, signoff-06    clean 1af087f      +0.023    0        +0.047 0  
 flow-17      GDS, signoff-07    clean, calib       -0.115    -0.32    +0.017 0        0     690,470
 flow-18      final, timing      columns, calib     -0.047    -0.12    -0.154 0        n/a   n/a
 flow-19      final, timing      columns, release   -0.010    -0.01    +0.047 0        n/a   n/a
+flow-20      final, timing      ECO setup margin   +0.003    0        +0.047 0        n/a   n/a
 columns-01   raster budget      flow-18, flow-19   n/a       n/a      n/a    n/a      n/a   n/a
 ============ ================== ================== ========= ======== ====== ======== ===== ==============
 
@@ -73,7 +74,7 @@ analog pad derate. Hold, DRC and the fast corner come with the clock tree and ro
 written by ``signoff run --record`` and was last written from flow-15d, by a run of every check but DRC
 and LVS on its build (see flow-15); release 1.0's record was flow-13's. flow-16 reproduces flow-15d's
 figures exactly (signoff-06's record check: 17 of 17). flow-17 is the clean-checkout run of branch
-``calib`` (window-03); flow-18 and flow-19 are test layouts of the output columns (columns-01), and
+``calib`` (window-03); flow-18 to flow-20 are test layouts of the output columns (columns-01), and
 flow-18's hold is the raster hold at tap 3.
 
 .. toctree::

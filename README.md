@@ -66,7 +66,10 @@ so it was taken out of main again. Output columns at the pads, a placement chang
 and `columns-rel`, run columns-01), met every raster setup and hold row of the sign-off command at every
 corner in a test layout on the release's RTL and calibration (flow-19: slow tap 4 +0.402 / +0.322 ns),
 the first layout where a tap meets the slow corner; there the node SRAM read path missed `core_clk`
-setup by 0.010 ns, and it has had no full sign-off run.
+setup by 0.010 ns. With the ECO's setup repair aimed 0.15 ns above zero (flow-20), the command's slack,
+clock, electrical and antenna checks all pass on that layout (setup +0.003 ns, hold +0.047 ns) once the
+raster row leaves the open items. Branch `columns-rel` has had no full sign-off run yet, so it is not
+the design of record.
 
 ## Release 1.0
 
@@ -186,7 +189,7 @@ IR drop). Each script was seen to fail once on a bad input, as its run record sa
   (window-03). Three changes were tried: a calibration aimed at the balance (window-03: typical and fast
   met in a full sign-off run, slow -0.092 ns, but that layout missed core setup by 0.115 ns and one
   sensor arc by 0.007 ns, so it is not on main), output columns at the pads (columns-01: every raster row of
-  the sign-off command met in a test layout, flow-19, while the node SRAM read path missed by 0.010 ns;
+  the sign-off command met in a test layout, flow-19, and with the ECO's setup margin the slack check passes in flow-20;
   no full sign-off run yet, and drift taps still miss at the slow and typical corners), and the fine delay
   stage of the planned output path (branches `outpath` and `outpath-tb`, RTL and bench only, whose
   calibration offset the two branches still disagree on).
