@@ -55,6 +55,148 @@ if {$pad_drivers != 18} {
     error "expected 18 raster pads, found $pad_drivers"
 }
 
+# raster output columns
+# The cells from each raster pad's half registers to its driver (the two
+# half registers, the DDR mux, 15 delay cells and five tap select muxes of a
+# data bit, the forwarded clock's three muxes, and the test-mode mux) are
+# placed in the pad's own 80 um, in the four rows from its driver up, in the
+# same order for every pad, and fixed there. The placer had spread the upper
+# bits' lines up to 320 um west of their pads, so their wires to the pads set
+# the spread between bits that the raster window pays for (chip
+# specification, Raster window budget).
+set column_masters {sg13g2_mux2_1 sg13g2_mux4_1 sg13g2_dlygate4sd3_1}
+proc column_cells {driver} {
+    global column_masters
+    set cells {}
+    set queue [list [[$driver findITerm A] getNet]]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] ni $column_masters || [lsearch -exact $cells $inst] >= 0} {
+                continue
+            }
+            lappend cells $inst
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [[$input getMTerm] getName] in {A A0 A1 A2 A3}} {
+                    set source [$input getNet]
+                    if {$source ne "NULL"} {
+                        lappend queue $source
+                    }
+                }
+            }
+        }
+    }
+    return $cells
+}
+
+# cells in a row from x, left to right, on the site grid, fixed; level 0 is
+# the bottom row
+proc place_in_row {level x cells} {
+    global block row_x row_y site_width
+    set x [expr {$row_x + (($x - $row_x) / $site_width) * $site_width}]
+    set width [row_width $cells]
+    set y [expr {$row_y + $level * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+    set found ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] >= $x + $width} {
+            set found $row
+        }
+    }
+    if {$found eq ""} {
+        error "no row at $y holds [llength $cells] cells from $x"
+    }
+    foreach inst $cells {
+        $inst setOrient [$found getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + [[$inst getMaster] getWidth]}]
+    }
+}
+proc row_width {cells} {
+    set width 0
+    foreach inst $cells {
+        incr width [[$inst getMaster] getWidth]
+    }
+    return $width
+}
+
+set fixed 0
+foreach pad [$block getInsts] {
+    if {[[$pad getMaster] getName] ne "sg13g2_IOPadOut30mA"} {
+        continue
+    }
+    set driver [$block findInst "[$pad getName]_driver"]
+    set cells [column_cells $driver]
+    # by role: the test-mode mux drives the pad driver, the DDR mux has the
+    # clock on its select, then the tap select muxes and the delay cells in
+    # line order
+    set test_mux [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
+    set muxes {}
+    set delays {}
+    set ddr ""
+    foreach inst $cells {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {$inst eq $test_mux} {
+            continue
+        } elseif {$master eq "sg13g2_dlygate4sd3_1"} {
+            regexp {g_cell\\?\[([0-9]+)\\?\]} $name -> position
+            lappend delays [list $position $inst]
+        } elseif {$master eq "sg13g2_mux2_1"} {
+            set ddr $inst
+        } else {
+            lappend muxes [list $name $inst]
+        }
+        $inst setDoNotTouch [expr {$master ne "sg13g2_mux4_1"}]
+    }
+    set delays [lmap item [lsort -integer -index 0 $delays] {lindex $item 1}]
+    set muxes [lmap item [lsort -index 0 $muxes] {lindex $item 1}]
+    if {[llength $muxes] == 5} {
+        # the last select, fed by the four group selects, in the middle
+        set muxes [lmap index {0 1 4 2 3} {lindex $muxes $index}]
+    }
+    set is_clock [expr {[$pad getName] eq "u_pad_raster_clk"}]
+    if {[llength $cells] != ($is_clock ? 4 : 22) || $ddr eq "" || [llength $delays] != ($is_clock ? 0 : 15)} {
+        error "column of [$pad getName]: [llength $cells] cells, [llength $delays] delay cells, DDR mux '$ddr'"
+    }
+    set center [expr {([[$pad getBBox] xMin] + [[$pad getBBox] xMax]) / 2}]
+    # row 0: the test-mode mux left of the driver, one mux width away, since
+    # the repairs may size it up (its scan input net stays theirs to buffer);
+    # row 1: the muxes; row 2: the DDR mux and the delay cells
+    place_in_row 0 [expr {[[$driver getBBox] xMin] - 2 * [[$test_mux getMaster] getWidth]}] [list $test_mux]
+    if {$is_clock} {
+        set row1 [concat $muxes [list $ddr]]
+        place_in_row 1 [expr {$center - [row_width $row1] / 2}] $row1
+    } else {
+        place_in_row 1 [expr {$center - [row_width $muxes] / 2}] $muxes
+        set row2 [concat [list $ddr] $delays]
+        place_in_row 2 [expr {$center - [row_width $row2] / 2}] $row2
+        # row 3: the two half registers, whose nets into the DDR mux are
+        # kept from buffering with the mux
+        set halves {}
+        foreach pin {A0 A1} {
+            set half [[[[$ddr findITerm $pin] getNet] getFirstOutput] getInst]
+            if {![string match sg13g2_sdf* [[$half getMaster] getName]]} {
+                error "[$ddr getName] $pin comes from [$half getName], not a half register"
+            }
+            lappend halves $half
+        }
+        place_in_row 3 [expr {$center - [row_width $halves] / 2}] $halves
+        incr fixed 2
+    }
+    incr fixed [llength $cells]
+}
+if {$fixed != 17 * 24 + 4} {
+    error "raster columns: $fixed cells placed, expected [expr {17 * 24 + 4}]"
+}
+puts "raster columns: $fixed cells fixed above 18 pad drivers"
+
 # global placement
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 set placement_options [list -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]
