@@ -78,7 +78,11 @@ set_dont_use [get_lib_cells sg13g2_buf_1]
 free_constant_nets
 repair_design -slew_margin 15 -cap_margin 20
 hold_constant_nets
-repair_timing -setup -skip_gate_cloning -repair_tns 100 -max_passes 10
+# The setup repair aims 0.15 ns above zero: in flow-19 this stage's final
+# report read +0.076 ns where the sign-off extraction read -0.010 ns on the
+# node SRAM read into the update hazard, which new placements had left
+# between -0.115 and +0.023 ns (flow-16 to flow-19).
+repair_timing -setup -setup_margin 0.15 -skip_gate_cloning -repair_tns 100 -max_passes 10
 unset_disable_timing -from S -to X $ddr_muxes
 
 # resized cells and new buffers move, every other cell stays
