@@ -197,6 +197,114 @@ if {$fixed != 17 * 24 + 4} {
 }
 puts "raster columns: $fixed cells fixed above 18 pad drivers"
 
+# node read registers
+# The registers that take the node SRAMs' read data (the update hazard's read
+# word, the walker's low and high node halves) are placed in the channel
+# between the two node banks, each at the middle of the output pins that feed
+# it, found by query, and fixed there. The placer had put all 192 in one
+# cluster in the channel's middle, up to 1,077 um from the upper bank-1
+# macro's pins, and the read word's setup margin swung with each placement
+# (chip specification, Node memory read path).
+set node_macros [dict create]
+foreach side {lo hi} {
+    foreach bank {0 1} {
+        set macro [$block findInst "u_core.u_node_memory.u_bank${bank}_${side}.u_macro"]
+        if {$macro eq "NULL"} {
+            error "node read registers: no macro u_bank${bank}_${side}"
+        }
+        dict set node_macros $side$bank $macro
+    }
+}
+set node_reads {
+    {u_core.u_update_hazard.read_word   {lo0 lo1 hi0 hi1}}
+    {u_core.u_tree_walker.node_low      {lo0 lo1}}
+    {u_core.u_tree_walker.node_high     {hi0 hi1}}
+}
+set dbu [$block getDbUnitsPerMicron]
+set read_registers [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(.*)\\?\[([0-9]+)\\?\]\$_DFF} [$inst getName] -> prefix bit]} {
+        dict set read_registers [string trimright $prefix \\] $bit $inst
+    }
+}
+set anchored {}
+set pin_ys {}
+foreach item $node_reads {
+    lassign $item prefix sources
+    for {set bit 0} {$bit < 64} {incr bit} {
+        if {![dict exists $read_registers $prefix $bit]} {
+            error "node read registers: no register $prefix\[$bit\]"
+        }
+        set inst [dict get $read_registers $prefix $bit]
+        set xs {}
+        foreach source $sources {
+            set iterm [[dict get $node_macros $source] findITerm "A_DOUT\[$bit\]"]
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                error "node read registers: no pin A_DOUT\[$bit\] on $source"
+            }
+            lappend xs $x
+            lappend pin_ys $y
+        }
+        set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        lappend anchored [list [expr {$middle - [[$inst getMaster] getWidth] / 2}] $inst]
+    }
+}
+# rows of the channel, between the lower bank's top pins and the upper bank's
+# bottom pins, that span every register's point; the registers go to the ten
+# rows about its middle, each to the row where it lands nearest its point,
+# left to right with six sites between (room for the repairs to size one up)
+set channel_low [tcl::mathfunc::min {*}$pin_ys]
+set channel_high [tcl::mathfunc::max {*}$pin_ys]
+set channel_middle [expr {($channel_low + $channel_high) / 2}]
+set span_low [tcl::mathfunc::min {*}[lmap item $anchored {lindex $item 0}]]
+set span_high [expr {[tcl::mathfunc::max {*}[lmap item $anchored {lindex $item 0}]] + 20 * $dbu}]
+set channel_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] > $channel_low && [$box yMax] < $channel_high
+        && [$box xMin] <= $span_low && [$box xMax] >= $span_high} {
+        lappend channel_rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $channel_middle)}] $row]
+    }
+}
+set channel_rows [lmap item [lrange [lsort -integer -index 0 $channel_rows] 0 9] {lindex $item 1}]
+if {[llength $channel_rows] < 10} {
+    error "node read registers: [llength $channel_rows] rows in the node channel"
+}
+set row_end [dict create]
+foreach row $channel_rows {
+    dict set row_end $row [[$row getBBox] xMin]
+}
+set moved 0.0
+foreach item [lsort -integer -index 0 $anchored] {
+    lassign $item target inst
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    foreach row $channel_rows {
+        set box [$row getBBox]
+        set x [expr {max($target, [dict get $row_end $row])}]
+        set x [expr {[$box xMin] + (($x - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
+        if {$x + $width > [$box xMax]} {
+            continue
+        }
+        set cost [expr {abs($x - $target) + abs(([$box yMin] + [$box yMax]) / 2 - $channel_middle)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $row $x]
+        }
+    }
+    if {$best eq ""} {
+        error "node read registers: no room for [$inst getName]"
+    }
+    lassign $best cost row x
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    dict set row_end $row [expr {$x + $width + 6 * $site_width}]
+    set moved [expr {max($moved, abs($x - $target))}]
+}
+puts [format "node read registers: %d fixed in the node channel, at most %.1f um from their pins' middle" \
+    [llength $anchored] [expr {$moved / double($dbu)}]]
+
 # global placement
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 set placement_options [list -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]
