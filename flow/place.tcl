@@ -198,13 +198,14 @@ if {$fixed != 17 * 24 + 4} {
 puts "raster columns: $fixed cells fixed above 18 pad drivers"
 
 # node read registers
-# The registers that take the node SRAMs' read data (the update hazard's read
-# word, the walker's low and high node halves) are placed in the channel
-# between the two node banks, each at the middle of the output pins that feed
-# it, found by query, and fixed there. The placer had put all 192 in one
-# cluster in the channel's middle, up to 1,077 um from the upper bank-1
-# macro's pins, and the read word's setup margin swung with each placement
-# (chip specification, Node memory read path).
+# The update hazard's read word registers take the read data of all four
+# node SRAMs. Each is placed in the channel between the two node banks at the
+# middle of the four output pins that feed it, found by query, and fixed
+# there. The placer had put them in one cluster in the channel's middle, up
+# to 1,077 um from the upper bank-1 macro's pins, and their setup margin swung
+# with each placement (chip specification, Node loop). The walker's node word
+# registers stay with the placer: their second cycle runs from them to the
+# address pins of all four macros, and fixed at their pins it lost 0.15 ns.
 set node_macros [dict create]
 foreach side {lo hi} {
     foreach bank {0 1} {
@@ -217,8 +218,6 @@ foreach side {lo hi} {
 }
 set node_reads {
     {u_core.u_update_hazard.read_word   {lo0 lo1 hi0 hi1}}
-    {u_core.u_tree_walker.node_low      {lo0 lo1}}
-    {u_core.u_tree_walker.node_high     {hi0 hi1}}
 }
 set dbu [$block getDbUnitsPerMicron]
 set read_registers [dict create]
