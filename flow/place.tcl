@@ -127,6 +127,7 @@ proc row_width {cells} {
 }
 
 set fixed 0
+set half_buffers 0
 foreach pad [$block getInsts] {
     if {[[$pad getMaster] getName] ne "sg13g2_IOPadOut30mA"} {
         continue
@@ -178,13 +179,35 @@ foreach pad [$block getInsts] {
         set row2 [concat [list $ddr] $delays]
         place_in_row 2 [expr {$center - [row_width $row2] / 2}] $row2
         # row 3: the two half registers, whose nets into the DDR mux are
-        # kept from buffering with the mux
+        # kept from buffering with the mux: their other loads (the scan
+        # chain's next register, the link's own logic) move behind a buffer,
+        # and the net to the mux is left alone by the repairs (a global route
+        # repair failed on such a net with RSZ-3006)
         set halves {}
         foreach pin {A0 A1} {
-            set half [[[[$ddr findITerm $pin] getNet] getFirstOutput] getInst]
+            set held [[$ddr findITerm $pin] getNet]
+            set half [[$held getFirstOutput] getInst]
             if {![string match sg13g2_sdf* [[$half getMaster] getName]]} {
                 error "[$ddr getName] $pin comes from [$half getName], not a half register"
             }
+            set others [lmap iterm [$held getITerms] {
+                expr {[$iterm isInputSignal] && [$iterm getInst] ne $ddr ? $iterm : [continue]}
+            }]
+            if {[llength $others] > 0} {
+                incr half_buffers
+                set name "raster_half_fanout_$half_buffers"
+                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+                set branch [odb::dbNet_create $block "${name}_net"]
+                foreach iterm $others {
+                    $iterm disconnect
+                    $iterm connect $branch
+                }
+                [$buffer findITerm A] connect $held
+                [$buffer findITerm X] connect $branch
+                $buffer setLocation {*}[$half getLocation]
+                $buffer setPlacementStatus PLACED
+            }
+            $held setDoNotTouch 1
             lappend halves $half
         }
         place_in_row 3 [expr {$center - [row_width $halves] / 2}] $halves
@@ -195,7 +218,7 @@ foreach pad [$block getInsts] {
 if {$fixed != 17 * 24 + 4} {
     error "raster columns: $fixed cells placed, expected [expr {17 * 24 + 4}]"
 }
-puts "raster columns: $fixed cells fixed above 18 pad drivers"
+puts "raster columns: $fixed cells fixed above 18 pad drivers, $half_buffers half register nets given a buffer for their other loads"
 
 # node read registers
 # The update hazard's read word registers take the read data of all four
