@@ -127,7 +127,7 @@ proc row_width {cells} {
 }
 
 set fixed 0
-set half_buffers 0
+set ddr_muxes {}
 foreach pad [$block getInsts] {
     if {[[$pad getMaster] getName] ne "sg13g2_IOPadOut30mA"} {
         continue
@@ -179,38 +179,17 @@ foreach pad [$block getInsts] {
         set row2 [concat [list $ddr] $delays]
         place_in_row 2 [expr {$center - [row_width $row2] / 2}] $row2
         # row 3: the two half registers, whose nets into the DDR mux are
-        # kept from buffering with the mux: their other loads (the scan
-        # chain's next register, the link's own logic) move behind a buffer,
-        # and the net to the mux is left alone by the repairs (a global route
-        # repair failed on such a net with RSZ-3006)
+        # kept from buffering with the mux (after scan stitching, below)
         set halves {}
         foreach pin {A0 A1} {
-            set held [[$ddr findITerm $pin] getNet]
-            set half [[$held getFirstOutput] getInst]
+            set half [[[[$ddr findITerm $pin] getNet] getFirstOutput] getInst]
             if {![string match sg13g2_sdf* [[$half getMaster] getName]]} {
                 error "[$ddr getName] $pin comes from [$half getName], not a half register"
             }
-            set others [lmap iterm [$held getITerms] {
-                expr {[$iterm isInputSignal] && [$iterm getInst] ne $ddr ? $iterm : [continue]}
-            }]
-            if {[llength $others] > 0} {
-                incr half_buffers
-                set name "raster_half_fanout_$half_buffers"
-                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
-                set branch [odb::dbNet_create $block "${name}_net"]
-                foreach iterm $others {
-                    $iterm disconnect
-                    $iterm connect $branch
-                }
-                [$buffer findITerm A] connect $held
-                [$buffer findITerm X] connect $branch
-                $buffer setLocation {*}[$half getLocation]
-                $buffer setPlacementStatus PLACED
-            }
-            $held setDoNotTouch 1
             lappend halves $half
         }
         place_in_row 3 [expr {$center - [row_width $halves] / 2}] $halves
+        lappend ddr_muxes $ddr
         incr fixed 2
     }
     incr fixed [llength $cells]
@@ -218,7 +197,7 @@ foreach pad [$block getInsts] {
 if {$fixed != 17 * 24 + 4} {
     error "raster columns: $fixed cells placed, expected [expr {17 * 24 + 4}]"
 }
-puts "raster columns: $fixed cells fixed above 18 pad drivers, $half_buffers half register nets given a buffer for their other loads"
+puts "raster columns: $fixed cells fixed above 18 pad drivers"
 
 # node read registers
 # The update hazard's read word registers take the read data of all four
@@ -335,6 +314,42 @@ if {$::env(PLACE_ROUTABILITY)} {
 }
 global_placement {*}$placement_options
 source flow/scan_stitch.tcl
+
+# half register nets
+# Each raster column's two half registers drive its DDR mux, which is fixed
+# and kept as it is. Their other loads (the next register of the scan chain,
+# the link's own logic) move behind a buffer, and the net into the mux is
+# left alone by the repairs: a global route repair that tried to buffer such
+# a net stopped on the fixed mux (RSZ-3006).
+set half_buffers 0
+foreach ddr $ddr_muxes {
+    foreach pin {A0 A1} {
+        set held [[$ddr findITerm $pin] getNet]
+        set half [[$held getFirstOutput] getInst]
+        set others [lmap iterm [$held getITerms] {
+            expr {[$iterm isInputSignal] && [$iterm getInst] ne $ddr ? $iterm : [continue]}
+        }]
+        if {[llength $others] > 0} {
+            incr half_buffers
+            set name "raster_half_fanout_$half_buffers"
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+            set branch [odb::dbNet_create $block "${name}_net"]
+            foreach iterm $others {
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            [$buffer findITerm A] connect $held
+            [$buffer findITerm X] connect $branch
+            $buffer setLocation {*}[$half getLocation]
+            $buffer setPlacementStatus PLACED
+        }
+        $held setDoNotTouch 1
+    }
+}
+if {[llength $ddr_muxes] != 17} {
+    error "half register nets: [llength $ddr_muxes] DDR muxes, expected 17"
+}
+puts "half register nets: $half_buffers of 34 given a buffer for their other loads"
 
 # synthesis leaves one tie cell for each constant, each load gets its own here
 repair_tie_fanout -separation 2.0 sg13g2_tielo/L_LO
