@@ -351,6 +351,65 @@ if {[llength $ddr_muxes] != 17} {
 }
 puts "half register nets: $half_buffers of 34 given a buffer for their other loads"
 
+# reset trees
+# Each reset net (the core, output, host and power-on resets, thousands of
+# RESET_B pins in all) gets a tree of buffers by location, eight loads a
+# buffer. Timing-driven global placement had buffered the core reset as
+# chains, up to ten sg13g2_buf_1 in series to a register (release of
+# core_rst_n at 9.1 ns at the slow corner), and recovery was met only since
+# the clock reaches those registers late. Those buffers go first.
+proc reset_fanout {net} {
+    set resets 0
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+            incr resets
+        } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]
+                  && [$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            lappend buffers $inst
+            lassign [reset_fanout [[$inst findITerm X] getNet]] below below_buffers
+            incr resets $below
+            lappend buffers {*}$below_buffers
+        }
+    }
+    return [list $resets $buffers]
+}
+set reset_roots {}
+foreach net [$block getNets] {
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver eq "" || [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
+        || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    lassign [reset_fanout $net] resets buffers
+    if {$resets > 64} {
+        lappend reset_roots [list $driver $resets $buffers]
+    }
+}
+if {[llength $reset_roots] < 4} {
+    error "reset trees: [llength $reset_roots] reset nets found, expected the core, output, host and power-on resets"
+}
+set reset_buffers 0
+set removed_buffers 0
+foreach root $reset_roots {
+    lassign $root driver resets buffers
+    if {[llength $buffers] > 0} {
+        remove_buffers {*}[lmap inst $buffers {$inst getName}]
+        incr removed_buffers [llength $buffers]
+    }
+    set net [$driver getNet]
+    lassign [reset_fanout $net] direct left
+    if {$direct != $resets || [llength $left] > 0} {
+        error "reset trees: [$net getName] has $direct of $resets reset pins after its buffers went"
+    }
+    incr reset_buffers [scan_buffer_tree $net sg13g2_buf_2 sg13g2_buf_8 reset_tree]
+}
+puts "reset trees: $reset_buffers buffers on [llength $reset_roots] reset nets, $removed_buffers placement buffers removed"
+
 # synthesis leaves one tie cell for each constant, each load gets its own here
 repair_tie_fanout -separation 2.0 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2.0 sg13g2_tiehi/L_HI

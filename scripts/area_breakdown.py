@@ -30,6 +30,7 @@ ORIGINS = [
     (r"falling_(leaf|trunk)_", "clock buffers, falling edge"),
     (r"gated_(\d+_)?(leaf|trunk|root)_", "clock buffers, gated"),
     (r"scan_tree_", "scan enable and test mode trees"),
+    (r"reset_tree_", "reset trees"),
     (r"scan_head_delay_", "scan head delay cells"),
     (r"u_pad_raster_\w+_driver$", "raster pad drivers"),
     (r"ANTENNA_", "antenna diodes"),
