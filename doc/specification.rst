@@ -90,6 +90,15 @@ The SRAM inputs need 0.85 to 1.38 ns of hold at the slow corner and 0.34 to 0.64
 which is why every SRAM input is driven from a register and budgeted with hold padding. Both cycles
 close only if the node word register and the link select sit in the channel beside the data pins.
 
+The update hazard's read word register takes the same SRAM outputs when an update reads a node record,
+through the bank multiplexer and the half select, so each of its bits is fed by one pin on each of the
+four node macros. Because the upper east macro is offset from the lower one to open the node channel,
+the four pins of one bit lie up to 1,436 um apart along the channel. The placement stage therefore
+fixes each read word register in the node channel at the middle of its four pins, so that no pin is
+more than half that spread away, whatever the placer does with the rest of the core. The walker's
+node word registers are left to the placer, since their second cycle reaches the address pins of all
+four macros and a fixed place at their data pins lengthens it.
+
 Update path
 ~~~~~~~~~~~
 

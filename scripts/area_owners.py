@@ -13,10 +13,12 @@ ADDED = {
     "load_slew": r"load_slew\d",
     "wire": r"wire\d",
     "max_length": r"max_length\d",
+    "one_size": r"one_size_output_buffer_\d",
     "rebuffer": r"rebuffer\d",
     "split": r"split\d",
     "hold": r"hold\d",
     "scan_tree": r"scan_tree_",
+    "reset_tree": r"reset_tree_",
 }
 
 
