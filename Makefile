@@ -103,7 +103,7 @@ endef
 
 COMMON_TCL := flow/load.tcl flow/supplies.tcl $(TECH_LEF) $(CELL_LEFS) $(LIBS_SLOW) $(SDC_FUNC)
 
-.PHONY: synth floorplan pdn place cts grt route eco final fit-layer-rc layout-picture area-report check-floorplan-final check-taps check-raster-window raster-budget signoff check-floorplan check-constraints ci-flow clean-flow
+.PHONY: synth floorplan pdn place cts grt route eco final fit-layer-rc layout-picture area-report check-floorplan-final check-taps check-raster-window raster-budget node-paths signoff check-floorplan check-constraints ci-flow clean-flow
 
 synth:
 	@test -f $(DESIGN_JSON) || { echo "synth: $(DESIGN_JSON) is missing"; exit 1; }
@@ -193,6 +193,18 @@ raster-budget: final
 	@mkdir -p $(REPORT_DIR)
 	$(foreach corner,$(WINDOW_CORNERS),$(call window_corner,$(corner)) scripts/raster_budget.tcl \
 		> $(REPORT_DIR)/raster_budget_$(corner).txt &&) true
+
+# the worst core_clk path and the node SRAM read and address paths at the
+# slow corner on the sign-off extraction, with the Liberty files that the
+# sign-off command read there
+NODE_STA = $(SIGNOFF_OUT)/timing/func/slow_1p08V_125C/sta.tcl
+node-paths: final
+	@mkdir -p $(REPORT_DIR)
+	@test -f $(NODE_STA) || { echo "node-paths: $(NODE_STA) is missing"; exit 1; }
+	WINDOW_ODB=$(BUILD)/6_final.odb WINDOW_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+		WINDOW_LIBS="$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $(NODE_STA) | tr -d '"' \
+			| sed "s|$$(sed -n 's/^set ::so::root "\(.*\)"$$/\1/p' $(NODE_STA))/||g")" \
+		$(OPENROAD) scripts/node_paths.tcl > $(REPORT_DIR)/node_paths_slow.txt
 
 # the estimation stages' layer RC, fitted to the routed wires and the
 # extraction of the last final stage; writes flow/layer_rc.tcl, so every
