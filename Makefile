@@ -103,7 +103,7 @@ endef
 
 COMMON_TCL := flow/load.tcl flow/supplies.tcl $(TECH_LEF) $(CELL_LEFS) $(LIBS_SLOW) $(SDC_FUNC)
 
-.PHONY: synth floorplan pdn place cts grt route eco final fit-layer-rc layout-picture area-report check-floorplan-final check-taps check-raster-window raster-budget node-paths signoff check-floorplan check-constraints ci-flow clean-flow
+.PHONY: synth floorplan pdn place cts grt route eco final fit-layer-rc layout-picture area-report check-floorplan-final check-taps check-raster-window raster-budget node-paths path-excerpts signoff check-floorplan check-constraints ci-flow clean-flow
 
 synth:
 	@test -f $(DESIGN_JSON) || { echo "synth: $(DESIGN_JSON) is missing"; exit 1; }
@@ -205,6 +205,13 @@ node-paths: final
 		WINDOW_LIBS="$$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $(NODE_STA) | tr -d '"' \
 			| sed "s|$$(sed -n 's/^set ::so::root "\(.*\)"$$/\1/p' $(NODE_STA))/||g")" \
 		$(OPENROAD) scripts/node_paths.tcl > $(REPORT_DIR)/node_paths_slow.txt
+
+# the worst setup and hold path of every mode and corner in the sign-off
+# command's reports
+EXCERPT_RUN ?= signoff
+EXCERPT_OUT ?= $(REPORT_DIR)/paths
+path-excerpts:
+	EXCERPT_SIGNOFF=$(SIGNOFF_OUT) EXCERPT_OUT=$(EXCERPT_OUT) EXCERPT_RUN=$(EXCERPT_RUN) python3 scripts/path_excerpts.py
 
 # the estimation stages' layer RC, fitted to the routed wires and the
 # extraction of the last final stage; writes flow/layer_rc.tcl, so every
