@@ -37,3 +37,6 @@ dict for {name pins} $targets {
     puts "== worst setup path into the $name"
     report_checks -path_delay max -to $pins -format full_clock_expanded -digits 3
 }
+
+puts "== core_clk insertion delay"
+report_clock_latency -clock core_clk -digits 3
