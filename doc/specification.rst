@@ -93,11 +93,12 @@ close only if the node word register and the link select sit in the channel besi
 The update hazard's read word register takes the same SRAM outputs when an update reads a node record,
 through the bank multiplexer and the half select, so each of its bits is fed by one pin on each of the
 four node macros. Because the upper east macro is offset from the lower one to open the node channel,
-the four pins of one bit lie up to 1,436 um apart along the channel. The placement stage therefore
-fixes each read word register in the node channel at the middle of its four pins, so that no pin is
-more than half that spread away, whatever the placer does with the rest of the core. The walker's
-node word registers are left to the placer, since their second cycle reaches the address pins of all
-four macros and a fixed place at their data pins lengthens it.
+the four pins of one bit lie up to 1,436 um apart along the channel. The placer keeps the 64 registers
+together in the channel's middle, so their setup margin follows the placement of the whole core, from
+-0.115 to +0.038 ns in five layouts (flow-16 to flow-20, node-01) and +0.003 ns in flow-21. Fixing each
+register at the middle of its four pins held +0.052 and +0.087 ns in two layouts that differ elsewhere,
+and -0.059 ns in a third with the fine delay stage (node-01, fine-01), so the path's margin stays an
+open item.
 
 Update path
 ~~~~~~~~~~~
@@ -164,6 +165,24 @@ reset synchronizers are bypassed and clock gates are held open by ``scan_enable`
 domains; there are at most eight, from ``host_data[7:0]`` to ``raster_data[7:0]``.
 
 Setup uncertainty is 3% of each period and hold uncertainty 50 ps, with 5% on-chip variation.
+
+Clock and reset trees
+~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` reaches its registers 2.9 ns after its pad's input at the slow corner, through 14 levels
+of ``sg13g2_buf_8`` below the pad, and the SRAM macros 1.2 ns earlier on a branch of their own
+(flow-21, on the sign-off extraction). The depth follows from the core's size and the kit. Every net,
+the tree's included, may drive at most eight loads, so the 6,000 registers need a root, six levels of
+branching and a leaf level. Branches are buffered every 100 um, which adds five repeaters on the long
+branches of the first three levels. The macros' earlier clock leaves the node read path more of the
+period after their 6.9 ns clock to data, and the read word registers are clocked one leaf buffer
+later than the rest of their leaves.
+
+The reset nets are buffered by the timing-driven placement for the fanout limit. On the core reset
+(4,833 ``RESET_B`` pins) that gives chains of up to ten ``sg13g2_buf_1``, and recovery is met with
+1.7 ns to spare at the slow corner (flow-21) only because those registers are clocked late. Trees
+built by location, eight loads a buffer, take recovery to 3.9 ns and save 8,000 um² with smaller
+leaves on the scan enable and test mode trees (area-02, flow-22), but are not in this release.
 
 Reset tests
 ~~~~~~~~~~~
@@ -477,11 +496,28 @@ Macros carry a placement halo of 10 um on the pin edge and 5 um on the others, w
 usable node channel and 60 um in the output FIFO and parameter channels. The lower node row leaves a
 650 um gap below the upper row, so the node channel opens to the south there and the node loop's wires
 reach the logic below without running round the row's ends. Data flows from the host pads
-(south-west) through the hazard checker beside the deferred SRAM to the parameter block (west) and the
-node block (north). The walker lives in the node channel, the stack and resolver below the node block,
-the fetch east of the parameter block, the generators in the centre and the packer at the west end of the
-output FIFO channel. The output link sits in the FIFO channel and in a 60 um strip between the FIFO and
-the raster pads. The SPI target and sensor control sit south and east of the sensor, near the north pads.
+(south-west) through the update FIFO to the hazard checker and on to the parameter block (west) and the
+node block (north). The macros, the raster columns and the scan
+trees are placed by the scripts. The other logic is left to the timing-driven placer, which keeps each
+unit near the middle of the macro pins that it serves rather than in a region of its own. The units as
+built in flow-21, by the median place of their cells at global route:
+
+====================== ====== ============== ==========================================================
+Unit                   Cells  x, y (um)      Place
+====================== ====== ============== ==========================================================
+tree walker            10,363 1,553, 883     below the node channel's mouth, centre of the core
+generators             4,204  1,637, 565     centre, above the output FIFO block
+update hazard          2,144  1,263, 1,185   in the node channel's mouth
+output link            1,577  1,278, 232     output FIFO channel and the strip above the raster pads
+node memory            1,448  1,281, 1,283   in the node channel's mouth
+parameter fetch        1,003  1,500, 671     centre, beside the generators
+update FIFO            959    721, 274       above the deferred SRAM
+output packer          831    1,768, 497     above the east output FIFO macros
+SPI and sensor control 799    812, 605       centre-west, beside the CSR block
+====================== ====== ============== ==========================================================
+
+The SPI target and the sensor control sit about 950 um south-east of the sensor, beside the CSR
+block that they serve, and the sensor's pins are reached over that distance by buffered wires.
 
 Power
 ~~~~~

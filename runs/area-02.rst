@@ -40,20 +40,20 @@ Judged at global route
 Both from flow-19's power grid database with the node read registers of node-01b, 8 threads, global
 route stage's own figures (``make area-report AREA_LAST=grt``).
 
-=============================================== ============ ============
-Figure                                          node-01b     area-02
-=============================================== ============ ============
-reset trees: buffers, um2                       none         839, 9,165
-placement buffers ``place*``: count, um2        3,606, 30,012 2,659, 23,103
-scan enable and test mode trees, um2            20,639       9,535
-hold cells ``hold*``: count, um2                521, 8,508   513, 8,377
-all cells, um2                                  691,640      683,604
-utilization                                     53.65%       53.45%
-core_clk setup (ns)                             0.000        -0.018
-hold (ns)                                       +0.057       +0.080
-worst recovery (ns)                             +1.924       +3.707
-overflow                                        0            0
-=============================================== ============ ============
+=============================================== ============== ==============
+Figure                                          node-01b       area-02
+=============================================== ============== ==============
+reset trees: buffers, um2                       none           839, 9,165
+placement buffers ``place*``: count, um2        3,606, 30,012  2,659, 23,103
+scan enable and test mode trees, um2            20,639         9,535
+hold cells ``hold*``: count, um2                521, 8,508     513, 8,377
+all cells, um2                                  691,640        683,604
+utilization                                     53.65%         53.45%
+core_clk setup (ns)                             0.000          -0.018
+hold (ns)                                       +0.057         +0.080
+worst recovery (ns)                             +1.924         +3.707
+overflow                                        0              0
+=============================================== ============== ==============
 
 The trees save 8,036 um2, 0.20 points of utilization, and turn the reset's chains into a tree
 (recovery margin +1.8 ns). The worst ``core_clk`` path at global route moves to the walker's context
@@ -67,3 +67,11 @@ The rest of the growth over the synthesized netlist is structural. Scan replacem
 the long-wire repair at global route about 30,000 um2, the clock trees about 30,000 um2 and the
 placement's timing buffers 23,103 um2. To reach 52% the routed cells would have to lose about
 60,000 um2 more, a tenth of their area.
+
+Outcome
+-------
+
+flow-22, the clean-checkout run of the trees with node-01b, routed at 53.5% (683,882 um2 of cells)
+against flow-21's 53.7%, with recovery of the core reset at +3.878 ns against +1.671 ns. Its new
+placement broke one SRAM input's slew and two clock pins' slew, which flow-21 meets, so the trees are
+not in release 1.1 (flow-22).

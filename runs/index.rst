@@ -41,7 +41,7 @@ gatesim-01   gate-level runs    flow-10, 4 starts  n/a       n/a      n/a    n/a
 review-01    design review      planned output     n/a       n/a      n/a    n/a      n/a   n/a
 flow-11      final, timing-05   leaves, timing ECO -0.174    -0.62    +0.025 0        n/a   n/a
 timing-05    timing checks      flow-11            -0.174    -0.62    +0.025 n/a      n/a   n/a
-flow-12      final, signoff-04  SRAM buffers, skew -0.236    -0.33    +0.017 0        see rec. 725,878
+flow-12      final, signoff-04  SRAM buffers, skew -0.236    -0.33    +0.017 0        rec.  725,878
 area-01a     global route       gated clock trees  -0.126    n/a      +0.075 0        n/a   691,749
 area-01b     global route       shared SRAM ties   -0.018    n/a      +0.060 0        n/a   675,401
 area-01c     global route       long wires 800 um  -0.252    n/a      +0.080 0        n/a   655,291
@@ -60,6 +60,14 @@ flow-18      final, timing      columns, calib     -0.047    -0.12    -0.154 0  
 flow-19      final, timing      columns, release   -0.010    -0.01    +0.047 0        n/a   n/a
 flow-20      final, timing      ECO setup margin   +0.003    0        +0.047 0        n/a   n/a
 columns-01   raster budget      flow-18, flow-19   n/a       n/a      n/a    n/a      n/a   n/a
+node-01a     global route       read regs, walker  -0.061    n/a      +0.079 0        n/a   n/a
+node-01b     final, timing      read word fixed    +0.052    0        -0.009 0        n/a   691,640
+area-02      global route       reset trees        -0.018    n/a      +0.080 0        n/a   683,604
+flow-21      GDS, signoff-08    release 1.1        +0.003    0        +0.047 0        0     691,930
+flow-22      GDS, signoff-09    trees, read regs   +0.025    0        +0.005 0        0     683,882
+release-02   release bars       flow-21            +0.003    0        +0.047 n/a      0     691,930
+fine-01      final, timing      fine stage, cols.  -0.059    -0.27    +0.057 0        n/a   604,322
+sensor-01    final, timing      sensor delays      TBD       TBD      TBD    0        n/a   n/a
 ============ ================== ================== ========= ======== ====== ======== ===== ==============
 
 WNS is that of ``core_clk`` until flow-06, and from flow-07 the sign-off command's worst setup slack
@@ -71,11 +79,15 @@ d844023 (12 min 45 s for the whole CI); it differs from flow-04 by the SDC's rou
 analog pad derate. Hold, DRC and the fast corner come with the clock tree and routing.
 
 ``runs/signoff.csv`` holds the figures that the sign-off command's record check compares a run with. It is
-written by ``signoff run --record`` and was last written from flow-15d, by a run of every check but DRC
-and LVS on its build (see flow-15); release 1.0's record was flow-13's. flow-16 reproduces flow-15d's
+written by ``signoff run --record`` and was last written from flow-21, by a run of every check but DRC
+and LVS on its build (see flow-21); flow-15d's figures were in it before, and release 1.0's record was
+flow-13's. flow-16 reproduces flow-15d's
 figures exactly (signoff-06's record check: 17 of 17). flow-17 is the clean-checkout run of branch
 ``calib`` (window-03); flow-18 to flow-20 are test layouts of the output columns (columns-01), and
-flow-18's hold is the raster hold at tap 3.
+flow-18's hold is the raster hold at tap 3. flow-21 is release 1.1's clean-checkout run, and
+``runs/signoff.csv`` now holds its figures; release-02 is ``signoff run --release`` on its build.
+flow-22 is the clean-checkout run of the node read registers and trees, whose hold is the sensor's
+``result[5]``. node-01b, fine-01 and sensor-01 give the sign-off command's slack on their layouts.
 
 .. toctree::
 
@@ -99,6 +111,12 @@ flow-18's hold is the raster hold at tap 3.
    window-03
    flow-16
    columns-01
+   node-01
+   area-02
+   flow-21
+   flow-22
+   fine-01
+   sensor-01
    gatesim-01
    review-01
    flow-11

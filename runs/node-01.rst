@@ -65,4 +65,55 @@ A ">" figure is bounded by the stage's report, which lists the three worst paths
 node-01a the read word's own outgoing path, through the correction to the node write data, came next
 at -0.014 ns. Builds: flow-19 ``build/wre_chip_m``, node-01a ``build/wre_chip_p``, node-01b
 ``build/wre_chip_r``.
-node-01b is the change that went on, together with the trees of area-02.
+node-01b went onto main with the trees of area-02 (merge f26721a), see Outcome below.
+
+On the sign-off extraction
+--------------------------
+
+``make node-paths`` reports the worst ``core_clk`` setup path and the worst paths into the read word
+and into a node SRAM's address at the slow corner, on the sign-off command's extraction and with the
+Liberty files that the command read (it reproduces signoff-06's +0.023 and +0.038 ns). node-01b and
+flow-22 differ elsewhere: flow-22 carries the reset and enable trees of area-02 as well, and its
+placement differs throughout.
+
+============================================ ========== ========== ========== ==========
+Slack at the slow corner (ns)                flow-16    flow-21    node-01b   flow-22
+============================================ ========== ========== ========== ==========
+node SRAM read into the read word            +0.038     +0.003     +0.052     +0.087
+walker into a node SRAM's address            +0.023     +0.114     +0.233     +0.121
+worst ``core_clk`` path                      +0.023     +0.003     +0.052     +0.025
+read word registers fixed at their pins      no         no         yes        yes
+============================================ ========== ========== ========== ==========
+
+flow-16 is signoff-06's layout and flow-21 the output columns alone (signoff-08). With the read word
+registers at the middle of their pins the read path keeps +0.052 and +0.087 ns in two layouts, where
+the five layouts before ranged from -0.115 to +0.038 ns. flow-22's worst ``core_clk`` path is now the
+walker's context write into the upper east node macro (+0.025 ns), which the fix does not touch.
+
+node-01b's sign-off slack check (``signoff run --only slack``, 34 of 36 items) found a hold miss of
+0.009 ns at the fast corner from the sensor's ``result[0]`` to ``temp_reading[0]``, in both modes.
+flow-22 meets it by 0.005 ns (``supply_reading[5]``). The sensor is clocked from the macros' early
+branch, 0.41 ns before the readings' registers, and its fast view gives its outputs no delay, so the
+hold rests on 0.3 ns of wire and buffers. The flow repairs hold at the fast corner last at global
+route, on estimated wires, and its ECO stage times the slow corner alone, so a hold path that the
+routed wires make shorter is first seen at sign-off. A session of the flow with both corners loaded
+reads -0.030 ns on that path of node-01b's routed layout with the sign-off extraction, so the flow's
+own timing would see it once routed. This is a weakness of the flow, listed in the open items; one
+delay cell at each sensor output is on trial in sensor-01.
+
+Outcome
+-------
+
+flow-22, the clean-checkout ``make signoff`` of f26721a (node-01b with area-02's trees), met every
+slack item of the sign-off command, but its new placement broke two items that flow-21 meets: the
+slew at one output FIFO macro input (``u_word2`` ``A_DIN[26]``, 0.629 ns against 0.595 ns at the slow
+corner) and the clock slew at two replica sample registers (204 ps against 150 ps at the typical
+corner). A fresh clean-checkout run could not follow in the same working day, so main went back to the
+flow files of 1145456 (flow-21), and the change stays in main's history for the next release.
+
+fine-01, which builds the fine delay stage on top of f26721a, missed the read word by 0.059 ns at the
+slow corner (``read_word[29]`` from the lower west macro). Fixing the registers at the middle of their
+pins bounds the wire at 718 um but leaves the path with 6.9 ns of SRAM clock to data and about 1.5 ns
+of multiplexer and wire in an 8.68 ns period, so its margin stays within 0.09 ns of zero in
+all three layouts that fix the registers. The next step at its cause is a register stage at the macro outputs, which changes
+the update pipeline (chip specification, Update path) and needs a review of its own.

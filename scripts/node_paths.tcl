@@ -2,22 +2,11 @@
 # with WINDOW_ODB, WINDOW_LIBS and WINDOW_SPEF of one corner; reports the
 # worst core_clk setup path, the worst into the update hazard's read word
 # and the worst into a node SRAM's address
-read_lef $::env(TECH_LEF)
-foreach lef $::env(CELL_LEFS) {
-    read_lef $lef
-}
-foreach lib $::env(WINDOW_LIBS) {
-    read_liberty $lib
-}
-read_db $::env(WINDOW_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-set_propagated_clock [all_clocks]
-if {![file isfile $::env(WINDOW_SPEF)]} {
-    puts "FAIL: no extraction $::env(WINDOW_SPEF)"
+if {![info exists ::env(WINDOW_SPEF)] || ![file isfile $::env(WINDOW_SPEF)]} {
+    puts "FAIL: no sign-off extraction"
     exit 1
 }
-read_spef $::env(WINDOW_SPEF)
+source [file join [file dirname [info script]] raster_corner.tcl]
 
 set targets [dict create \
     "read word" [get_pins -quiet {u_core.u_update_hazard.read_word*/D}] \

@@ -1,0 +1,102 @@
+# Releases and closing runs
+
+The README gives the current release. This record keeps its accounts of release 1.0, the RTL freeze and
+the closing run signoff-06 as the README of commit 460d647 gave them, unchanged.
+
+## Release 1.0
+
+Release 1.0 is commit b7c29a1. Its closing run is `make signoff` on a fresh clone of the repository
+with an empty build folder (flow-13 for the layout, signoff-05 for the sign-off command and the own
+checks); the clone was made at commit 3dcacd1 and fast-forwarded to b7c29a1 before the sign-off step,
+which changes only the open-item list and the integration notes, so the flow's stage hashes are those
+of a clean build of b7c29a1. `signoff run --release` ran once on the same build (release-01). The
+commits after b7c29a1 up to 0aed896 change records, documents, the reasons of the open items and the
+figures record only. From 74fab56 on, the flow differs from the release's (flow-15; its closing run is signoff-06, above),
+while the constraints, the RTL and the checks are those of the release.
+
+**The design is not signed off.** signoff-05's verdict is SIGNOFF OPEN: every check passes or has
+nothing to judge except seven, and every item that fails stands in `signoff/pending` with its figure.
+release-01, which fails any open item, gives SIGNOFF FAIL with the same seven (gatesim, routing,
+power, ir, slack, clocks, electrical) and 22 checks passed, DRC and LVS among them.
+`make signoff` itself ends with 15 of its 18 steps passed: the three own checks that fail
+(`check-floorplan-final`, `check-raster-window`, `io-timing`) are listed in `signoff/pending` and
+below. The whole run took 202 minutes on 8 threads, of which 42 in the flow and 100 in the sign-off
+command. `runs/signoff.csv` held flow-13's figures for release 1.0 and now holds flow-15d's.
+
+| Passed in signoff-05 | Open in signoff-05 |
+|---|---|
+| design, size, structure, placement, equivalence, crossings, antenna, grid, coverage, bench, mutants, macros, RTL, parasitics, corners, constrained, exceptions, SDC, goals, record, DRC, LVS | raster window at the slow and typical corners (`slack`); one SRAM input slew at the slow corner (`electrical`); one clock pin's slew at the typical corner (`clocks`); gate-level, power and IR runs and the top-layer count, which the command cannot serve on this chip (`tool:` rows, with own stand-ins) |
+
+Release 1.0's table of targets, from signoff-05, is kept in `runs/flow-13/targets.md`; the table above gives
+the current design's.
+
+The hand-off set of release 1.0 is built by `make signoff` (which runs `make views`) into
+`build/wre_chip/views/`: GDS with seal ring and fill, LEF abstract, Liberty and SPEF at three corners,
+the final netlist, SDC of both modes at three corners, the sensor's views and the pad table; the
+integration notes (`doc/integration.rst`) describe them and the board-facing timing.
+
+## RTL freeze
+
+The RTL is frozen from this version on. Synthesis gives 25,388 standard cells (23,600 without buffers
+and ties, 6,025 flip-flops) and 460,543 um2 of standard cells without buffers at `STACK_DEPTH` = 24. With 1,437,346 um2 of SRAM, the
+50,000 um2 sensor and a growth allowance of 1.35 for scan, clock trees and repair, 52% utilization sets
+the core to 2,620.8 x 1,549.8 um, the long side from the 34 interface pads. The core height is now fixed
+in the Makefile (`CORE_HEIGHT`), so later netlists no longer move the outline. A later RTL change needs
+a reason from a report, a review or a failing test, and coverage is held to its bar in CI.
+
+## Closing run of the current flow (signoff-06)
+
+The current design is commit 1af087f: the RTL, constraints and checks of release 1.0 with the flow
+that followed it (flow-15). Its closing run is one `make signoff` on a fresh clone of 1af087f,
+with an empty build folder and an empty HOME, 8 threads (flow-16 for the layout, signoff-06
+for the sign-off command and the own checks; `runs/flow-16.rst`). It took 4 h 6 min, of which 86
+minutes in the flow (beside two other flows), 111 in the sign-off command and 42 in the own checks.
+The commits after 1af087f change only records, documents, the open items' reasons and this README: a
+calibration change was made and taken out again (below), so every file that the flow, the bench and the
+checks read is that of 1af087f.
+
+**The design is not signed off.** signoff-06's verdict is SIGNOFF OPEN: 25 checks pass, DRC and LVS
+among them, and every item that fails stands in `signoff/pending` with its figure: the raster window
+(two slack rows), and the gate-level, power, IR and top-layer items that the command cannot serve on
+this chip (`tool:` rows, each with its own stand-in). `make signoff` ends with 15 of its 18 steps
+passed; the three own checks that fail (`check-floorplan-final`, `check-raster-window`, `io-timing`) are
+listed there too. Against release 1.0 (signoff-05), the SRAM input slew and the clock pin slew are met.
+
+| Passed in signoff-06 | Open in signoff-06 |
+|---|---|
+| lock, design, size, structure, equivalence, bench, crossings, placement, coverage, antenna, parasitics, electrical, corners, grid, clocks, constrained, exceptions, SDC, macros, mutants, RTL, LVS, DRC, goals, record | raster window at the slow and typical corners (`slack`); gate-level, power and IR runs and the top-layer count, which the command cannot serve on this chip (`tool:` rows, with own stand-ins) |
+
+| Target (requirements) | Measured | Run |
+|---|---|---|
+| core clock 115.2 MHz (8.6806 ns), setup at the slow corner | met: +0.023 ns (the walker's node level into `A_ADDR[4]` of the upper node SRAM of bank 1); typical and fast met | signoff-06 |
+| hold at the fast corner, 50 ps uncertainty | met in both modes at every corner, worst +0.047 ns (sensor `result[4]` at the fast corner) | signoff-06 |
+| raster data 1.0 to 4.5 ns after each forwarded edge | fast corner met at its calibrated tap 10 (+0.088 ns); slow -0.902 ns at tap 4, typical -0.416 ns at tap 7 | signoff-06, `check-raster-window` |
+| host input delay 9 ns max, 2 ns min; SPI 40% each way | met at the slow and fast corners in both modes: host inputs +9.565 / +1.202 ns at the slow corner, SPI ports met by over 11 ns of setup | signoff-06, `make io-timing` |
+| sensor arcs closed at both corners against the team's Liberty | met: every arc of the 15 sensor pins at both corners in both modes, with both sensor views read; worst hold +0.026 ns (`result[4]`) | signoff-06, `make sensor-arcs` |
+| I/O timing reports | every port group met at the slow and fast corners in both modes but the raster outputs (slow -0.951 ns at tap 4 in the own script, fast drift tap 11 -0.219 ns) | signoff-06, `make io-timing` |
+| output 12.5 million records per second | 12.5 records per us, on the RTL and on the synthesized and routed netlists | signoff-06 bench, `check-gatesim` |
+| walker one node every 2 core cycles | 2.0 cycles per node | signoff-06 bench, `test=walk` |
+| update to parameter memory within 12 core cycles | 5.35 to 6.17 core cycles over 48 clock phases | `make check-latency`, signoff-06 |
+| about 31,000 standard cells, `STACK_DEPTH` 12 to 24 | 25,429 after synthesis (23,281 without buffers and ties) at 24; 33,995 placed and routed | signoff-06 |
+| core utilization 52% | 53.7% routed (53.5% in signoff-05); the floorplan check allows 52% | signoff-06 |
+| core long side from the interface pads | core 2,620.8 x 1,549.8 um, die 3,361 x 2,291 um (7.70 mm2, the locked outline) | signoff-06 |
+| full scan, at most 8 chains, no mixed domains | 8 chains (5 core_clk of 1,031 to 1,037, host_clk 268, out_clk 471, spi_sclk 117); all 8 shift over 2,082 cycles | `make scan-shift`, signoff-06 |
+| scan mode timing | setup and hold met at every corner (worst hold +0.047 ns at the fast corner); the scan port skew 0.965 ns, 1.2 ns allowed | signoff-06 |
+| signals on Metal1 to Metal5, power on TopMetal1 and TopMetal2 | signal wires on Metal2 to Metal5, none on TopMetal1 or TopMetal2; the command counts the 41 signal ports, which sit on the bond pads' TopMetal2, as routing (a `tool:` row) | signoff-06 |
+| seal ring and fill | in the GDS; the kit's density rules pass | signoff-06 |
+| static IR drop within 3% per rail | VDD 8.88 mV (0.82%), VSS 8.01 mV (0.74%) at the workload's activity and the slow corner by the own check; the command's IR check stops in its netlist flattening (a `tool:` row) | `make check-ir`, signoff-06 |
+| DRC, LVS | both pass on flow-16's layout: the kit's DRC with its extra and density rules (6,647 s), LVS 31 of 31 items (2,014 s) | signoff-06 |
+| mutants 85% (70% in control logic), coverage 90% lines and branches | 28 of 30 and 19 of 20 (93.3%, 95%); lines 99.9%, branches 99.2% | signoff-06 |
+
+Two attempts on the raster window since then are not part of the design yet. A calibration aimed at
+the balance of setup and hold (branch `calib`, run window-03) met the typical and fast corners in its
+own clean-checkout run (signoff-07) and left the slow corner 0.092 ns short, but that run's new layout
+missed `core_clk` setup by 0.115 ns on the node SRAM read path and one sensor arc's hold by 0.007 ns,
+so it was taken out of main again. Output columns at the pads, a placement change alone (branches `columns`
+and `columns-rel`, run columns-01), met every raster setup and hold row of the sign-off command at every
+corner in a test layout on the release's RTL and calibration (flow-19: slow tap 4 +0.402 / +0.322 ns),
+the first layout where a tap meets the slow corner; there the node SRAM read path missed `core_clk`
+setup by 0.010 ns. With the ECO's setup repair aimed 0.15 ns above zero (flow-20), the command's slack,
+clock, electrical and antenna checks all pass on that layout (setup +0.003 ns, hold +0.047 ns) once the
+raster row leaves the open items. Branch `columns-rel` has had no full sign-off run yet, so it is not
+the design of record.
