@@ -102,7 +102,9 @@ its RTL was written, with figures from run review-01, and their fixes are not ye
        record is sent. Temperature and supply move little in the 20 us between two measurements, so
        each corner is also timed one tap either side of its calibrated tap to cover the drift.
      - ``test=reset_output`` (repeated measurement after a change of the clock phase);
-       ``make check-raster-window`` at each corner's calibrated tap and its neighbours (signoff-06 on flow-16, a listed miss).
+       ``make check-raster-window`` at each corner's calibrated tap and its neighbours (flow-21, a listed
+       miss at the slow and typical corners); with the fine stage, at counts c - 1, c and c + 1 (fine-01, met
+       at every corner in a test layout that is not the design of record).
    * - S3
      - A core reset clears the core side of the SPI request crossing; on release the held toggle looks
        like a new request, and the reset repeats for ever.

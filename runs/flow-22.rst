@@ -39,7 +39,7 @@ node SRAM read into the read word (ns)           +0.003       +0.087
 walker into a node SRAM's address (ns)           +0.114       +0.121
 worst hold, fast corner (ns)                     +0.047       +0.005
 worst recovery of the core reset (ns)            +1.671       +3.878
-cell area, final (um²)                           691,930      683,882
+cell area, final (um²)                           691,932      683,882
 utilization, final                               53.7%        53.5%
 electrical, clocks                               pass         fail (above)
 ================================================ ============ ============

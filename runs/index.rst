@@ -63,9 +63,9 @@ columns-01   raster budget      flow-18, flow-19   n/a       n/a      n/a    n/a
 node-01a     global route       read regs, walker  -0.061    n/a      +0.079 0        n/a   n/a
 node-01b     final, timing      read word fixed    +0.052    0        -0.009 0        n/a   691,640
 area-02      global route       reset trees        -0.018    n/a      +0.080 0        n/a   683,604
-flow-21      GDS, signoff-08    release 1.1        +0.003    0        +0.047 0        0     691,930
+flow-21      GDS, signoff-08    release 1.1        +0.003    0        +0.047 0        0     691,932
 flow-22      GDS, signoff-09    trees, read regs   +0.025    0        +0.005 0        0     683,882
-release-02   release bars       flow-21            +0.003    0        +0.047 n/a      0     691,930
+release-02   release bars       flow-21            +0.003    0        +0.047 n/a      0     691,932
 fine-01      final, timing      fine stage, cols.  -0.059    -0.27    +0.057 0        n/a   604,322
 sensor-01    final, timing      sensor delays      TBD       TBD      TBD    0        n/a   n/a
 ============ ================== ================== ========= ======== ====== ======== ===== ==============

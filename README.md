@@ -60,7 +60,7 @@ own checks fail on listed items.
 - The command counts the 41 signal ports on the bond pads' TopMetal2 as routing above Metal5 (`tool:` row); no signal wire runs there.
 - The hand-off timing models and SPEF come from the flow's own extraction and leave out the 5% derate (views-02).
 - The command reads one sensor view per corner; `make sensor-arcs` reads both at each corner.
-- Two coverage branches and two mutants have no test that a legal input reaches in a short run (runs/mutants.rst).
+- Two coverage branches and three mutants have no test that a legal input reaches in a short run (runs/mutants.rst).
 - The units are placed by the timing-driven placer, not in the regions that the floorplan first planned; the specification's floorplan now gives the places as built (flow-21).
 
 ## Own checks
