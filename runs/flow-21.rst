@@ -45,11 +45,15 @@ Failed: ``record``, 16 of 17 figures, because ``runs/signoff.csv`` still held fl
 
 The raster window is met at every corner, so the worst setup slack is no longer the raster port's
 -0.902 ns but the node read path's +0.003 ns. ``signoff run --record`` on flow-21's build (every check
-but DRC and LVS) wrote ``runs/signoff.csv`` again, and ``signoff run --only record`` then passes
-RECORD_RESULT. With the figures record written from this build, the verdict of the command on
+but DRC and LVS) wrote ``runs/signoff.csv`` again, and a run of ``lock``, ``bench``, ``size``,
+``placement``, ``routing``, ``slack``, ``exceptions`` and ``record`` then passes the record, 15 of 15
+figures. With the figures record written from this build, the verdict of the command on
 flow-21 is SIGNOFF OPEN, open only on the four ``tool:`` rows.
 
-``signoff run --release`` on the same build (release-02) gives RELEASE_RESULT.
+``signoff run --release`` on the same build (release-02), which fails any open item, gives SIGNOFF FAIL
+with 25 checks passed, DRC (1,898 s) and LVS (1,957 s) among them, and five failed: the four
+``tool:`` rows (gatesim, routing, power, IR) and the record, since it started from the clone's old
+figures record before the new one was written. Nothing else fails.
 
 Own checks
 ----------

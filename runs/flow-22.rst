@@ -25,7 +25,17 @@ them, and fails on:
 - record, since ``runs/signoff.csv`` then held flow-15d's figures, and the four ``tool:`` rows
   (gatesim, power, IR, routing ``top_layer``), which ``--release`` counts as failures.
 
-Slack passes 36 of 36 items. Both failures are placement fallout that release 1.1's layout (flow-21)
+Slack passes 36 of 36 items. The sign-off step of ``make signoff`` (signoff-09) gives the same
+verdict with the ``tool:`` rows open, and ``make signoff`` ends with 13 of its 18 steps passed: besides
+the sign-off step and the listed floorplan (53.5%), raster window and port timing checks (the same
+drift taps as flow-21), ``make sensor-arcs`` fails on the sensor's hold at the fast corner, which it
+times with both sensor views::
+
+    FAIL: result[0] hold: slack -0.014 ns
+    FAIL: result[1] hold: slack -0.011 ns
+    FAIL: result[5] hold: slack -0.017 ns
+
+The run ended at 09:22 (3 h 13 min). Both failures are placement fallout that release 1.1's layout (flow-21)
 meets and flow-15 had closed once: the FIFO's write data net and the falling-edge ``out_clk`` leaf of
 the replica moved with the new placement. They need a flow change and a new clean-checkout run, which
 did not fit in the working day, so main went back to the flow files of release 1.1 and the change
@@ -42,6 +52,7 @@ worst recovery of the core reset (ns)            +1.671       +3.878
 cell area, final (um²)                           691,932      683,882
 utilization, final                               53.7%        53.5%
 electrical, clocks                               pass         fail (above)
+``make sensor-arcs``, worst hold (ns)            +0.025       -0.017
 ================================================ ============ ============
 
 The slack figures are ``make node-paths`` and ``make path-excerpts`` on each run's sign-off extraction;
