@@ -67,7 +67,7 @@ flow-21      GDS, signoff-08    release 1.1        +0.003    0        +0.047 0  
 flow-22      GDS, signoff-09    trees, read regs   +0.025    0        +0.005 0        0     683,882
 release-02   release bars       flow-21            +0.003    0        +0.047 n/a      0     691,932
 fine-01      final, timing      fine stage, cols.  -0.059    -0.27    +0.057 0        n/a   604,322
-sensor-01    final, timing      sensor delays      TBD       TBD      TBD    0        n/a   n/a
+sensor-01    final, timing      sensor delays      +0.052    0        +0.057 0        n/a   n/a
 ============ ================== ================== ========= ======== ====== ======== ===== ==============
 
 WNS is that of ``core_clk`` until flow-06, and from flow-07 the sign-off command's worst setup slack

@@ -54,7 +54,7 @@ own checks fail on listed items.
 - Raster window with drift (`check-raster-window`, `io-timing`): slow tap 3 hold -0.209 ns and tap 5 setup -0.259 ns, typical tap 8 setup -0.110 ns (flow-21); the fine delay stage meets every corner at counts c-1, c and c+1 in a test layout but misses `core_clk` setup there by 0.059 ns and needs its offset fitted again (fine-01, branch `fine`).
 - Routed utilization 53.7% against 52% (flow-21), after four attempts (area-01a to area-01c, area-02); scan replacement alone adds 87,454 um2.
 - Node SRAM read into the read word: +0.003 ns (flow-21); fixing its registers at their pins held +0.052 and +0.087 ns in two layouts and -0.059 ns in a third (node-01).
-- Sensor output hold at the fast corner: +0.047 ns here, -0.009 ns in one trial layout (node-01); a delay cell at each sensor output is on trial (sensor-01, branch `sensorhold`).
+- Sensor output hold at the fast corner: +0.047 ns here, -0.009 ns in one trial layout (node-01); a delay cell at each sensor output moved it off the worst list but left the sensor's `done` pin driving 194 fF (sensor-01, branch `sensorhold`).
 - The reset trees and smaller scan enable leaves (area-02) met every slack item in flow-22 but broke one SRAM input slew, two clock pin slews and the sensor arcs' hold there (-0.017 ns), so they are not in this release (flow-22).
 - Gate-level, power and IR runs of the sign-off command stop on its flattening of the kit's analog pad model (`tool:` rows); `check-gatesim`, `make power` and `check-ir` stand in.
 - The command counts the 41 signal ports on the bond pads' TopMetal2 as routing above Metal5 (`tool:` row); no signal wire runs there.
