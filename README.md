@@ -9,9 +9,10 @@ temperature and supply sensor and a ring of 65 pads. The interface, architecture
 
 ![Routed layout](doc/layout.png)
 
-The routed chip of release 1.1 (run flow-21, `make layout-picture`): node SRAMs along the north edge with the lower row split
-to open the node channel to the south, parameter SRAMs on the west edge, the output FIFO behind the
-raster pads on the south (interface) edge, and the sensor with its keep-out in the north-west corner.
+The routed chip of release 1.1 (run flow-21, `make layout-picture`): node SRAMs along the north edge
+with the lower row split to open the node channel to the south, parameter SRAMs on the west edge, the
+output FIFO behind the raster pads on the south (interface) edge, and the sensor with its keep-out in
+the north-west corner.
 
 ## Release 1.1
 
