@@ -7,6 +7,8 @@ and the test or run that covers it. Bench runs are named by their plusargs (``te
 S6 come from a second reading of the plan and are handled the same way. Row L1 comes from the routed
 layout and changed the floorplan. Rows W1 to W7 come from the review of the planned output path before
 its RTL was written, with figures from run review-01, and their fixes are not yet in the specification.
+Rows E1 to E9 come from the review of the fine delay stage's ECO plan (chip specification, Fine delay
+stage as an ECO), with figures from the kit's Liberty and release 1.1's routed database (run review-02).
 
 .. list-table::
    :header-rows: 1
@@ -227,3 +229,69 @@ its RTL was written, with figures from run review-01, and their fixes are not ye
        1,760 um² can be taken back from coarse taps 12 to 15 (68 delay cells and 17 mux4), which no
        corner's code reaches, since the columns balance at 3.6 to 9.2 taps.
      - ``check-floorplan-final`` (utilization, a listed miss).
+   * - E1
+     - The RTL patch alone leaves the frozen constraints, which hold only ``tap_active[3:0]`` at the old
+       half-period taps. Every fine tap is then timed at once (0 to 0.725 ns more line at the slow
+       corner), so setup fails by about 0.4 ns, and the replica cut stays setup and hold (row W6).
+     - high
+     - The ECO carries its constraints as a patch (``eco/fine_stage_constraints.patch``). They read S and
+       B from the tie cells, hold all seven code registers at S c - B, and cut the replica setup only.
+     - Sign-off ``sdc``, ``exceptions`` and ``slack`` on the ECO configuration; ``check-taps`` and
+       ``check-raster-window`` on the ECO database.
+   * - E2
+     - Two of the samples' falling-edge leaves also clock ``rise_hold[16]`` (``falling_leaf_1_5``) and
+       ``rise_hold[0]`` (``falling_leaf_1_8``). Removing every leaf that clocked a sample unclocks them.
+     - medium
+     - Only leaves left without sinks are removed, by the dead-logic sweep of the patch stage.
+     - Sign-off ``clocks`` and ``equiv`` on the ECO database; ``test=reset_output`` at gate level.
+   * - E3
+     - Each ``fine_tap_active`` bit drives 17 select pins and ``report_tap``, a fanout of 18 against 8
+       and about 410 fF against the flop's 0.30 pF if the register sits beside ``tap_active``.
+     - medium
+     - The repairs of the route stage run on the patched nets alone and buffer the select nets, as
+       release 1.1 did for ``tap_active``. The new registers are placed among the cells that they drive.
+     - Sign-off ``electrical`` on the ECO configuration.
+   * - E4
+     - The row above the half registers has no free 28.3 um at the same offset in any data column, and
+       nine columns have no such gap within their 80 um. The first row that fits every column centred on
+       its pad is five rows up, so fine-01's balance does not stand for this arrangement.
+     - medium
+     - Each fine line takes the lowest row, up to six above the half registers, with room within 30 um
+       of its pad's centre. The balance is taken from the ECO's own extraction.
+     - The ECO patch stage's placement; ``raster-budget`` on the ECO database.
+   * - E5
+     - ``swapMaster`` from ``sg13g2_tiehi`` to ``sg13g2_tielo`` fails (ODB-0046), because the pins are
+       named ``L_HI`` and ``L_LO`` and lie at different heights.
+     - low
+     - The fitted values go into the patch, and the ECO is made again from release 1.1's database. Only
+       the tie cells whose bit changed differ, and every other cell keeps its place.
+     - ``frozen`` placement of the refitted ECO against the first ECO database; LVS and ``equiv``.
+   * - E6
+     - The budget nets the drift of one count against the 5% mismatch of row W1, while the two are
+       independent and add: 2.45 counts (0.180 ns) at the slow corner, not 1.45. Timed at whole counts
+       (26 to 32 at count 29) the slow corner is left with -0.022 ns.
+     - medium
+     - The budget carries both items in full. The slow corner needs about 0.05 ns more gain and stays a
+       listed miss until it has it.
+     - ``check-raster-window`` at the codes of counts from 5% below less one to 5% above plus one.
+   * - E7
+     - A coarse step is 5.8 to 5.9 fine steps at the line's load (buffers 2, 4 and 6 drive one
+       ``sg13g2_buf_1`` each), not 5.5, and fine tap 5 is the ceiling, so a code falls short of its
+       position by up to 0.084, 0.057 and 0.040 ns at the three corners against half a fine step.
+     - medium
+     - The ratio constant follows the built line's steps, measured by ``raster-budget`` on the ECO
+       database, and the budget carries the worst code error.
+     - ``check-raster-window`` at every fine tap of each corner's coarse tap (row W3).
+   * - E8
+     - The interface specification still gives p = 35c - B with ratio 75, and the frozen bench expects
+       the half-period count (38), which the full-period replica does not give.
+     - medium
+     - Delay calibration in the interface specification follows the patch, and the bench patch
+       (``eco/fine_stage_bench.patch``) carries the model, bench and cases.
+     - ``signoff run`` ``--only design,bench`` on the ECO configuration; ``test=output_path``.
+   * - E9
+     - With S = 31 and B = -117 the position runs from 117 to 3,062 over counts 0 to 95, so the clamps at
+       p < 0 and p >= 4,096 are never reached.
+     - low
+     - A bench run with other tie values reaches both clamps.
+     - Coverage and mutants on the patched RTL.

@@ -466,6 +466,87 @@ cover rests on the estimate that the supply's static drop of 0.8% (own-02), appe
 the workload, moves the line by about 1%, 0.02 to 0.03 ns. The budget script confirms them on the first
 routed layout of the plan.
 
+Fine delay stage as an ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 builds the planned output path as a functional ECO on release 1.1's routed database, so
+that every cell and wire outside the output path keeps what release 1.1 signed off. The RTL change is
+``eco/fine_stage_rtl.patch``. It differs from the plan above in the calibration, which holds its slope S
+and offset B in kit tie cells (``calibration_setting``), and in the fine line's ratio constant (88, the
+kit's ratio of a coarse to a fine step at the line's load). The position is p = S c - B in 1/256 of a
+coarse tap, the coarse tap is p >> 8 and the fine tap is ((p mod 256) 88 + 2048) >> 12. A negative p
+gives code 0 and a p of 4,096 or more the longest code. The patch starts from S = 31 and B = -117.
+
+The patch changes the following, as counted by ``eco/netlist_patch.py`` between the two synthesized
+netlists:
+
+=================================== ========= ================================================
+Change                              Cells     Place
+=================================== ========= ================================================
+fine line, 17 data columns          153       the lowest of the six rows above the half
+                                              registers with room within 30 um of the pad's
+                                              centre, in line order
+fine muxes of the forwarded clock   2         the clock's column, in the same row
+replica, 32 more delay cells        32        with the 64 existing cells, in one row of the
+                                              strip above the fine lines
+replica sample registers, 32 more   32        with the 64 existing ones, beside their taps
+calibration and count logic         about 890 free sites nearest their pins
+other new registers                 28        among the cells that they connect
+calibration tie cells               18        beside the calibration logic
+=================================== ========= ================================================
+
+The 64 replica cells, their 64 sample registers and ``replica_launch`` move from where release 1.1's
+placer left them (x 1,297 to 1,536 um, y 775 to 855 um) into the strip among the columns (design review
+W1). Every other cell of release 1.1 keeps its place, and gates that the patch leaves without loads are
+removed. The sample registers change from the falling to the rising edge of ``out_clk``. They get
+thirteen leaf buffers of at most eight registers, ``replica_launch`` and ``replica_sampled``
+included, under two buffers on the ``out_clk`` tree net that feeds a column's half registers. Falling-edge
+leaves left without sinks are removed, while the two that also clock ``rise_hold[0]`` and
+``rise_hold[16]`` stay (design review E2). The other new registers join the nearest leaf of their clock
+that has fewer than eight sinks, and their select nets get buffer trees from the route stage's repairs,
+which run on the patched nets alone (E3).
+
+The sample registers keep their place in the ``out_clk`` chain, after the falling-edge half
+registers, so falling-edge registers still lead the chain. The new ``out_clk`` registers form a run
+after the last old sample register, and the new ``core_clk`` registers join the ``core_clk`` chain of
+their nearest neighbour, each synchronizer first stage right ahead of its second stage.
+
+The changed cells alone are legalized, with every other cell locked. Only nets whose pins changed
+or moved lose their wires, and the router then reroutes them with antenna repair. Fill, GDS, seal
+ring and the hand-off views are made from the ECO's database by the release's own stages. The ECO's
+sign-off configuration holds the result against release 1.1's database with a ``[frozen]`` table of
+pins, pin order, outline and placement, with the moved and removed cells listed.
+
+Slope and offset are fitted after the route, without a second layout. The balance of the data lines
+against the forwarded clock and the replica counts do not depend on S and B, because only the 18 tie
+cells carry them, and no step of the ECO places or repairs by the value of a tie. The tap check reads
+each corner's count c on the sign-off extraction, and ``raster-budget`` gives each corner's balance
+position. S and B are the integers that bring S c - B nearest the three balance positions. The two
+parameter defaults of the patch are then set to them and the ECO is made again from release 1.1's
+database. Its netlist differs only in the masters of the tie cells whose bit changed, so every other
+cell takes the same place, which the frozen check against the first ECO database confirms. A master
+swap in the routed database is no shortcut, because ``sg13g2_tiehi`` and ``sg13g2_tielo`` name their
+pins differently (design review E5).
+
+Budget of the ECO, each side of the window, from fine-01's layout, which built the same fine stage in
+a full placement. The code error is the largest shortfall of a code against its position with the
+kit's fine steps (design review E7). The drift of one count (S/256 of a coarse step) and the 5%
+mismatch between replica and line (W1) add (E6).
+
+=================================================== =============== =============== ===============
+Item, each side (ns)                                slow            typical         fast
+=================================================== =============== =============== ===============
+balance slack with the fine stage (fine-01)         +0.274          +0.545          +0.625
+code against position                               0.084           0.057           0.040
+one count of drift                                  0.074           0.046           0.031
+5% of the count                                     0.107           0.111           0.114
+fit residual, three corners (estimate)              0.020           0.020           0.020
+left                                                -0.010          +0.311          +0.420
+=================================================== =============== =============== ===============
+
+The slow corner does not close with both drift and mismatch carried in full, so it stays a listed miss
+of ``check-raster-window`` until about 0.05 ns more is gained there.
+
 Floorplan
 ---------
 

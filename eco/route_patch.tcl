@@ -1,0 +1,158 @@
+source flow/load.tcl
+source flow/reports.tcl
+
+set base $::env(ECO_BASE)
+set stage_dir $::env(STAGE_DIR)
+set reports $::env(REPORT_DIR)
+read_db $stage_dir/eco1_patch.odb
+read_constraints $::env(SDC_FUNC)
+source flow/layer_rc.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc read_list {path} {
+    set handle [open $path]
+    set items [split [string trim [read $handle]] \n]
+    close $handle
+    return $items
+}
+set touched [dict create]
+foreach name [read_list $reports/eco_touched_nets.txt] {
+    dict set touched $name 1
+}
+set added [dict create]
+foreach name [read_list $reports/eco_added_cells.txt] {
+    dict set added $name 1
+}
+
+global_route -start_incremental
+
+# repairs on the patched nets alone
+# Every other net keeps the buffers and sizes that release 1.1 signed off,
+# so it is held from the repairs, and every cell that was not added is
+# locked for the legalizer.
+set held [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [dict exists $touched [$net getName]]} {
+        continue
+    }
+    if {![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        dict set held $net 1
+    }
+}
+# the delay lines, the replica and the test-mode muxes keep their data nets
+# as drawn, while their select nets take buffer trees
+foreach inst [$block getInsts] {
+    if {![regexp {u_delay_line\.|^scan_select|^pad_match} [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getName] in {S S0 S1} || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            dict set held $net 1
+        }
+    }
+}
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+    if {![dict exists $added [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+estimate_parasitics -placement
+set ddr_muxes [get_cells {u_core.u_output_link.g_ddr*u_ddr_mux}]
+set_disable_timing -from S -to X $ddr_muxes
+set_dont_use [get_lib_cells sg13g2_buf_1]
+free_constant_nets
+repair_design -slew_margin 15 -cap_margin 20
+hold_constant_nets
+repair_timing -setup -setup_margin 0.15 -skip_gate_cloning -skip_buffer_removal -max_passes 10
+repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -max_passes 10
+unset_disable_timing -from S -to X $ddr_muxes
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+dict for {net value} $held {
+    $net setDoNotTouch 0
+}
+
+# cells that the repairs added or resized, and every cell that moved
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name] || [dict exists $added $name]} {
+        lappend changed $inst
+    } elseif {[lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+puts "eco route: [llength $changed] cells added or changed"
+
+# the touched nets lose their wires and are routed again
+set rerouted 0
+dict for {name value} $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set inst_kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $net
+        $inst setDoNotTouch $inst_kept
+    }
+    $net setDoNotTouch $kept
+    incr rerouted
+}
+puts "eco route: $rerouted nets routed again"
+set handle [open $reports/eco_rerouted_nets.txt w]
+puts $handle [join [lsort [dict keys $touched]] \n]
+close $handle
+
+source flow/supplies.tcl
+global_route -end_incremental -congestion_report_file $reports/eco1_congestion.rpt
+write_db $stage_dir/eco1_grt.odb
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose -report_file_name $reports/eco1_check.rpt
+source flow/supplies.tcl
+detailed_route -output_drc $reports/eco1_drc.rpt -droute_end_iter 64 -verbose 1
+
+# antennas after detailed routing
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    remove_fillers
+    repair_antennas_released
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    source flow/supplies.tcl
+    detailed_route -output_drc $reports/eco1_antenna_drc.rpt -droute_end_iter 64 -verbose 1
+}
+check_antennas -report_file $reports/eco1_antenna.txt
+source flow/supplies.tcl
+write_db $stage_dir/5_3_eco.odb
