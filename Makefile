@@ -288,3 +288,4 @@ include scripts/ir.mk
 include scripts/gatesim.mk
 include scripts/io.mk
 include eco/source.mk
+include eco/eco.mk

@@ -760,6 +760,22 @@ close $handle
 set handle [open $reports/eco_removed_cells.txt w]
 puts $handle [join [lsort $removed] \n]
 close $handle
+set moved {}
+set old_names [dict create]
+foreach item $patch_reclocked {
+    dict set old_names [db_name [lindex $item 2]] [db_name [lindex $item 0]]
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set start_name [expr {[dict exists $old_names $name] ? [dict get $old_names $name] : $name}]
+    if {[dict exists $start_place $start_name] && [lindex [dict get $start_place $start_name] 1] ne [$inst getLocation]} {
+        lappend moved $name
+    }
+}
+set handle [open $reports/eco_moved_cells.txt w]
+puts $handle [join [lsort $moved] \n]
+close $handle
+puts "eco place: [llength $moved] cells of release 1.1 moved"
 set handle [open $reports/eco_added_cells.txt w]
 puts $handle [join [lsort [concat [lmap inst $added {$inst getName}] [lmap inst $clock_cells {$inst getName}]]] \n]
 close $handle

@@ -6,33 +6,33 @@ ECO_BUILD ?= build/wre_chip_eco1
 ECO_SOURCE ?= build/eco/source
 ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD) DESIGN_JSON=$(ECO_SOURCE)/design.json \
 	SDC_FUNC=$(ECO_SOURCE)/constraints/wre_chip_func.sdc SDC_SCAN=$(ECO_SOURCE)/constraints/wre_chip_scan.sdc \
-	FINISH_AFTER=eco_final THREADS=$(THREADS)
+	FINISH_AFTER=eco1_final THREADS=$(THREADS)
 
-.PHONY: eco eco-final eco_netlist eco_patch eco_route eco_final
+.PHONY: eco1 eco1-final eco1_netlist eco1_patch eco1_route eco1_final
 
-eco: final eco-source
+eco1: final eco-source
 	$(ECO_MAKE) gds views
 
-eco-final: final eco-source
-	$(ECO_MAKE) eco_final
+eco1-final: final eco-source
+	$(ECO_MAKE) eco1_final
 
 ECO_LIBS := $(STDCELL_LIB_SLOW) $(IO_LIB_SLOW) $(SRAM_LIBS_SLOW) $(SENSOR_LIB_SLOW)
 
-eco_netlist: synth
-	$(call stage,eco_netlist,synth,eco/netlist_patch.py $(ECO_BASE)/1_synth.v $(ECO_BASE)/6_final.v $(BUILD)/1_synth.v $(ECO_LIBS),,\
+eco1_netlist: synth
+	$(call stage,eco1_netlist,synth,eco/netlist_patch.py $(ECO_BASE)/1_synth.v $(ECO_BASE)/6_final.v $(BUILD)/1_synth.v $(ECO_LIBS),,\
 		$(BUILD)/eco1_patch.tcl,python3 eco/netlist_patch.py --old $(ECO_BASE)/1_synth.v --new $(BUILD)/1_synth.v \
 		--routed $(ECO_BASE)/6_final.v --liberty $(ECO_LIBS) --stdcell $(STDCELL_LIB_SLOW) \
 		--out $(BUILD)/eco1_patch.tcl --summary $(REPORT_DIR)/eco1_patch_summary.txt)
 
-eco_patch: eco_netlist
-	$(call stage,eco_patch,eco_netlist,eco/apply_patch.tcl $(BUILD)/eco1_patch.tcl $(ECO_BASE)/6_final.odb \
+eco1_patch: eco1_netlist
+	$(call stage,eco1_patch,eco1_netlist,eco/apply_patch.tcl $(BUILD)/eco1_patch.tcl $(ECO_BASE)/6_final.odb \
 		$(ECO_BASE)/reports/scan_chains.txt $(COMMON_TCL),,\
 		$(BUILD)/eco1_patch.odb,ECO_BASE=$(ECO_BASE) ECO_PATCH=$(BUILD)/eco1_patch.tcl $(OPENROAD) eco/apply_patch.tcl)
 
-eco_route: eco_patch
-	$(call stage,eco_route,eco_patch,eco/route_patch.tcl flow/reports.tcl $(COMMON_TCL) $(LIBS_FAST) flow/layer_rc.tcl,\
+eco1_route: eco1_patch
+	$(call stage,eco1_route,eco1_patch,eco/route_patch.tcl flow/reports.tcl $(COMMON_TCL) $(LIBS_FAST) flow/layer_rc.tcl,\
 		$(THREADS),$(BUILD)/5_3_eco.odb,FLOW_CORNERS="slow fast" ECO_BASE=$(ECO_BASE) $(OPENROAD) eco/route_patch.tcl)
 
-eco_final: eco_route
-	$(call stage,eco_final,eco_route,flow/final.tcl flow/reports.tcl $(COMMON_TCL) flow/layer_rc.tcl $(PLATFORM_DIR)/IHP_rcx_patterns.rules,,\
+eco1_final: eco1_route
+	$(call stage,eco1_final,eco1_route,flow/final.tcl flow/reports.tcl $(COMMON_TCL) flow/layer_rc.tcl $(PLATFORM_DIR)/IHP_rcx_patterns.rules,,\
 		$(BUILD)/6_final.odb,$(OPENROAD) flow/final.tcl)

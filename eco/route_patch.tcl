@@ -24,8 +24,22 @@ foreach name [read_list $reports/eco_touched_nets.txt] {
     dict set touched $name 1
 }
 set added [dict create]
-foreach name [read_list $reports/eco_added_cells.txt] {
+foreach name [concat [read_list $reports/eco_added_cells.txt] [read_list $reports/eco_moved_cells.txt]] {
     dict set added $name 1
+}
+
+# every net of an added or moved cell counts as touched
+foreach name [dict keys $added] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set touched [$net getName] 1
+        }
+    }
 }
 
 global_route -start_incremental
