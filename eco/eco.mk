@@ -8,7 +8,7 @@ ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD) DESIGN_JSON=$(ECO_SOURCE
 	SDC_FUNC=$(ECO_SOURCE)/constraints/wre_chip_func.sdc SDC_SCAN=$(ECO_SOURCE)/constraints/wre_chip_scan.sdc \
 	FINISH_AFTER=eco1_final THREADS=$(THREADS)
 
-.PHONY: eco1 eco1-final eco1_netlist eco1_patch eco1_route eco1_final
+.PHONY: eco1 eco1-final eco1-frozen-table eco1_netlist eco1_patch eco1_route eco1_final
 
 eco1: final eco-source
 	$(ECO_MAKE) gds views
@@ -36,3 +36,8 @@ eco1_route: eco1_patch
 eco1_final: eco1_route
 	$(call stage,eco1_final,eco1_route,flow/final.tcl flow/reports.tcl $(COMMON_TCL) flow/layer_rc.tcl $(PLATFORM_DIR)/IHP_rcx_patterns.rules,,\
 		$(BUILD)/6_final.odb,$(OPENROAD) flow/final.tcl)
+
+# the ECO configuration's frozen table, from the patch stage's lists; the
+# committed table must equal the one that the build gives
+eco1-frozen-table:
+	python3 eco/frozen_table.py --reports $(ECO_BUILD)/reports --out signoff/wre_chip_eco1.frozen.toml

@@ -135,7 +135,7 @@ def constant(net):
     return re.fullmatch(r"1'h[01]|1'b[01]", net) is not None
 
 
-WIDTH = 4096
+WIDTH = 16384
 MASK = (1 << WIDTH) - 1
 
 
@@ -222,6 +222,30 @@ class Cones:
         return self.memo[net]
 
 
+def support(cones, net, memo):
+    """The cone inputs (leaves) that a net depends on through gates."""
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in memo:
+            stack.pop()
+            continue
+        leaf = cones.leaf(current)
+        if leaf is not None:
+            memo[current] = frozenset([leaf])
+            stack.pop()
+            continue
+        name, pin = cones.netlist.driver[current]
+        inputs = [n for p, n in cones.netlist.cells[name][1].items() if p != pin]
+        missing = [n for n in inputs if n not in memo]
+        if missing:
+            stack.extend(missing)
+            continue
+        memo[current] = frozenset().union(*(memo[n] for n in inputs)) if inputs else frozenset()
+        stack.pop()
+    return memo[net]
+
+
 def biased(value):
     ones = bin(value).count("1")
     return ones < WIDTH // 100 or ones > WIDTH - WIDTH // 100
@@ -267,10 +291,20 @@ def main():
     added = sorted(set(new_ends) - set(old_ends))
     removed = sorted(set(old_ends) - set(new_ends))
 
-    # endpoints whose inputs differ, clock pins apart
+    # endpoints whose inputs differ, clock pins apart. A cone that reads a
+    # register or cell which the old netlist lacks has changed, whatever the
+    # random patterns show.
+    new_leaves = set()
+    for key in added:
+        name, master, connections = new_ends[key]
+        for pin in connections:
+            if pin_direction(directions, master, pin) == "output":
+                new_leaves.add(f"register {key}/{pin}" if master in sequential else f"macro {name}/{pin}")
+    support_memo = {}
     changed = []
     reclocked = []
     biased_equal = []
+    reads_new = 0
     for key in sorted(set(new_ends) & set(old_ends)):
         new_name, new_master, new_pins = new_ends[key]
         old_name, old_master, old_pins = old_ends[key]
@@ -281,9 +315,13 @@ def main():
             old_net = old_pins.get(pin)
             old_value = old_cones.signature(old_net) if old_net else None
             if new_value == old_value:
-                if biased(new_value):
+                if support(new_cones, net, support_memo) & new_leaves:
+                    reads_new += 1
+                elif biased(new_value):
                     biased_equal.append((key, pin))
-                continue
+                    continue
+                else:
+                    continue
             if pin in clock_pins.get(new_master, ()):
                 reclocked.append((key, pin, net))
             else:
@@ -416,6 +454,7 @@ def main():
         summary.write(f"registers and macros removed: {len(removed)}\n")
         summary.write(f"clock pins changed: {len(reclocked)}\n")
         summary.write(f"equal by simulation with biased values: {len(biased_equal)}\n")
+        summary.write(f"equal by simulation but reading a new register or cell: {reads_new}\n")
         summary.write(f"gates created: {len(created) - len(added)}\n")
         summary.write(f"pins reconnected: {len(reconnected)}\n")
         by_module = defaultdict(int)

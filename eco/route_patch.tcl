@@ -47,7 +47,7 @@ global_route -start_incremental
 # repairs on the patched nets alone
 # Every other net keeps the buffers and sizes that release 1.1 signed off,
 # so it is held from the repairs, and every cell that was not added is
-# locked for the legalizer.
+# locked for the legalizer and the antenna repair, to the end of the stage.
 set held [dict create]
 foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK} || [dict exists $touched [$net getName]]} {
@@ -87,17 +87,19 @@ set ddr_muxes [get_cells {u_core.u_output_link.g_ddr*u_ddr_mux}]
 set_disable_timing -from S -to X $ddr_muxes
 set_dont_use [get_lib_cells sg13g2_buf_1]
 free_constant_nets
+foreach pin [get_pins {u_core.u_output_link.fine_tap_active*/Q}] {
+    set value [sta::pin_sim_logic_value $pin]
+    if {$value in {0 1}} {
+        lappend ::held_constants [list $pin $value]
+        unset_case_analysis $pin
+    }
+}
 repair_design -slew_margin 15 -cap_margin 20
 hold_constant_nets
 repair_timing -setup -setup_margin 0.15 -skip_gate_cloning -skip_buffer_removal -max_passes 10
 repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -max_passes 10
 unset_disable_timing -from S -to X $ddr_muxes
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
-}
 dict for {net value} $held {
     $net setDoNotTouch 0
 }
@@ -168,5 +170,10 @@ for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     detailed_route -output_drc $reports/eco1_antenna_drc.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $reports/eco1_antenna.txt
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
 source flow/supplies.tcl
 write_db $stage_dir/5_3_eco.odb

@@ -1,4 +1,4 @@
-include = "signoff/wre_chip.limits.toml"
+include = ["signoff/wre_chip.limits.toml", "signoff/wre_chip_eco1.frozen.toml"]
 design = "build/eco/source/design.json"
 patience = 4
 
@@ -10,6 +10,8 @@ size_ratio = 0.75
 # the ECO's folder; the copy of the sources that it judges comes from make eco-source
 [vars]
 build = "build/wre_chip_eco1"
+# release 1.1's build, the ECO's start
+base = "build/wre_chip"
 
 [files]
 synth = "$build/1_synth.v"
@@ -119,4 +121,14 @@ models = ["build/eco/source/tb/delay_cell_model.v", "build/eco/source/tb/buffer_
 [power]
 workload = "test=workload"
 
-# release 1.1's database that the ECO holds, and the ECO's own targets
+# the ECO's own targets: it moves only the replica, its samples and the
+# launch register, and routes again only the nets that it touched; the frozen
+# table against release 1.1's database is generated from the patch stage's
+# lists into wre_chip_eco1.frozen.toml
+[[goal]]
+figure = "cells_moved"
+max = 129
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1700
