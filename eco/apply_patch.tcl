@@ -583,6 +583,7 @@ proc nearest_with_room {inst nets limit} {
     return $best
 }
 set joined 0
+set moved_to_leaf 0
 foreach inst $added {
     if {![sequential $inst] || [dict exists $fixed_new $inst]} {
         continue
@@ -592,9 +593,17 @@ foreach inst $added {
     set leaf_nets [lmap net $leaf_nets {expr {[[$net getFirstOutput] getInst] ne "NULL" && [sinks $net] > 0 ? $net : [continue]}}]
     set net [nearest_with_room $inst $leaf_nets 8]
     connect_pin [find_iterm $inst CLK] $net
+    # a register far from the leaf moves beside it, since a long leaf wire
+    # breaks the clock slew limit and the data has the period to spare
+    lassign [location [[$net getFirstOutput] getInst]] leaf_x leaf_y
+    lassign [location $inst] x y
+    if {abs($leaf_x - $x) + abs($leaf_y - $y) > 40 * $dbu} {
+        $inst setLocation $leaf_x $leaf_y
+        incr moved_to_leaf
+    }
     incr joined
 }
-puts "eco clock: $joined registers joined leaves with room"
+puts "eco clock: $joined registers joined leaves with room, $moved_to_leaf of them moved beside their leaf"
 
 # reset and scan enable
 # A new register's reset and scan enable come from the nearest net with
@@ -731,11 +740,8 @@ foreach line [lrange $chain_lines 1 end] {
     set rising [expr {[llength $entries] - $falling}]
     regsub {falling \d+ rising \d+ length \d+} $line "falling $falling rising $rising length [llength $entries]" line
     puts $handle $line
-    set chain_entries($chain) $entries
-}
-foreach chain [lsort -integer [array names chain_entries]] {
     set position 0
-    foreach entry $chain_entries($chain) {
+    foreach entry $entries {
         puts $handle "$chain $position [lindex $entry 1] [lindex $entry 0]"
         incr position
     }

@@ -49,7 +49,7 @@ endef
 eco-source: export ECO_DESIGN = $(eco_design)
 eco-source:
 	@files=$$(git ls-files $(ECO_TRACKED)) && [ -n "$$files" ] || { echo "eco-source: git lists no design files"; exit 1; }; \
-	inputs=$$(sha256sum $$files $(ECO_PATCHES) eco/source.mk) || { echo "eco-source: missing input"; exit 1; }; \
+	inputs=$$(sha256sum $$files $(ECO_PATCHES) eco/source.mk eco/eco.mk) || { echo "eco-source: missing input"; exit 1; }; \
 	hash=$$(printf '%s\n' "$$inputs" | sha256sum | cut -c1-64); \
 	if [ -f $(ECO_SOURCE)/design.json ] && [ "$$(cat $(ECO_SOURCE).hash 2>/dev/null)" = "$$hash" ]; then \
 		echo "eco-source: up to date"; \
@@ -57,7 +57,7 @@ eco-source:
 		echo "eco-source: copying and patching"; \
 		rm -rf $(ECO_SOURCE) $(ECO_SOURCE).hash; \
 		mkdir -p $(ECO_SOURCE); \
-		printf '%s\n' $$files eco/source.mk | tar -cf - -T - | tar -xf - -C $(ECO_SOURCE) || exit 1; \
+		printf '%s\n' $$files eco/source.mk eco/eco.mk | tar -cf - -T - | tar -xf - -C $(ECO_SOURCE) || exit 1; \
 		for patch in $(ECO_PATCHES); do \
 			echo "eco-source: $$patch"; \
 			patch -p1 -s -d $(ECO_SOURCE) --batch --fuzz=0 --no-backup-if-mismatch < $$patch \
