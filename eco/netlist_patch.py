@@ -338,7 +338,7 @@ def main():
             continue
         value = old_cones.signature(net)
         if not biased(value):
-            reusable.setdefault(value, (name, pin))
+            reusable.setdefault(value, []).append((name, pin, net))
 
     # the cones to build, from the endpoints back to reusable nets and leaves
     created = {}
@@ -365,6 +365,20 @@ def main():
             return "net " + added_outputs[(name, pin)]
         return "pin " + text
 
+    # An old net stands for a new one only where both read the same cone
+    # inputs, none of them new, so that a pattern set that misses a rare
+    # difference cannot join the wrong net.
+    old_support_memo = {}
+
+    def reuse(net, value):
+        wanted = support(new_cones, net, support_memo)
+        if wanted & new_leaves:
+            return None
+        for name, pin, old_net in reusable.get(value, []):
+            if support(old_cones, old_net, old_support_memo) == wanted:
+                return name, pin
+        return None
+
     def realize(net):
         if net in realized:
             return realized[net]
@@ -386,8 +400,8 @@ def main():
                 reference = "port " + net
             else:
                 raise SystemExit(f"{leaf} in a patched cone")
-        elif value in reusable:
-            name, pin = reusable[value]
+        elif reuse(net, value) is not None:
+            name, pin = reuse(net, value)
             reference = routed_reference(f"{name}/{pin}")
         else:
             name, pin = new.driver[net]

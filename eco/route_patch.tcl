@@ -82,6 +82,11 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
+# The patched nets are repaired to tighter limits than Liberty's, because
+# their routed wires come out longer than the placement's estimate (eco4:
+# 6.0 ns on a nor4_1 whose estimate met 2.5 ns).
+set_max_transition 0.75 [current_design]
+set_max_capacitance 0.15 [current_design]
 estimate_parasitics -placement
 set ddr_muxes [get_cells {u_core.u_output_link.g_ddr*u_ddr_mux}]
 set_disable_timing -from S -to X $ddr_muxes
@@ -97,6 +102,31 @@ foreach pin [get_pins {u_core.u_output_link.fine_tap_active*/Q}] {
 repair_design -slew_margin 15 -cap_margin 20
 hold_constant_nets
 repair_timing -setup -setup_margin 0.15 -skip_gate_cloning -skip_buffer_removal -max_passes 10
+# Registers whose clock leaf gained sinks or wires see a new clock arrival,
+# so their data and scan inputs are free for the hold repair.
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] ne "CLK"} {
+            continue
+        }
+        foreach pin {D SCD} {
+            set input [[$iterm getInst] findITerm $pin]
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+                continue
+            }
+            set data [$input getNet]
+            if {[dict exists $held $data]} {
+                $data setDoNotTouch 0
+                dict unset held $data
+            }
+        }
+    }
+}
+
 repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -max_passes 10
 unset_disable_timing -from S -to X $ddr_muxes
 detailed_placement
