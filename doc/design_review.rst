@@ -279,8 +279,8 @@ stage as an ECO), with figures from the kit's Liberty and release 1.1's routed d
        ``sg13g2_buf_1`` each), not 5.5, and fine tap 5 is the ceiling, so a code falls short of its
        position by up to 0.084, 0.057 and 0.040 ns at the three corners against half a fine step.
      - medium
-     - The ratio constant follows the built line's steps, measured by ``raster-budget`` on the ECO
-       database, and the budget carries the worst code error.
+     - The ratio constant follows the built line's steps, six fine steps to a coarse step at every corner
+       of the first ECO database (eco2), so it is 96, and the budget carries the worst code error.
      - ``check-raster-window`` at every fine tap of each corner's coarse tap (row W3).
    * - E8
      - The interface specification still gives p = 35c - B with ratio 75, and the frozen bench expects

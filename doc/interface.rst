@@ -329,7 +329,7 @@ Release 1.2 adds a fine stage of 8 taps of one buffer each behind the line and m
 Fine delay stage as an ECO). The delay is then set by a coarse tap (0 to 15) and a fine tap (0 to 7),
 chosen from the count c (0 to 95) through the position p = S*c - B, where the slope S (0 to 63) and
 the offset B (-2,048 to 2,047) are constants of the release, held in tie cells and fitted to its
-layout. The coarse tap is p >> 8 and the fine tap is ((p mod 256)*88 + 2048) >> 12. A negative p
+layout. The coarse tap is p >> 8 and the fine tap is ((p mod 256)*96 + 2048) >> 12. A negative p
 gives coarse and fine tap 0, and a p of 4,096 or more gives coarse tap 15 and fine tap 7.
 ``DELAY_CTRL`` changes as follows, and the fields that keep their place keep their meaning:
 

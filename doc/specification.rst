@@ -472,9 +472,10 @@ Fine delay stage as an ECO
 Release 1.2 builds the planned output path as a functional ECO on release 1.1's routed database, so
 that every cell and wire outside the output path keeps what release 1.1 signed off. The RTL change is
 ``eco/fine_stage_rtl.patch``. It differs from the plan above in the calibration, which holds its slope S
-and offset B in kit tie cells (``calibration_setting``), and in the fine line's ratio constant (88, the
-kit's ratio of a coarse to a fine step at the line's load). The position is p = S c - B in 1/256 of a
-coarse tap, the coarse tap is p >> 8 and the fine tap is ((p mod 256) 88 + 2048) >> 12. A negative p
+and offset B in kit tie cells (``calibration_setting``), and in the fine line's ratio constant (96, six
+fine steps to a coarse step, as the built lines of the first ECO database measure at every corner,
+design review E7). The position is p = S c - B in 1/256 of a
+coarse tap, the coarse tap is p >> 8 and the fine tap is ((p mod 256) 96 + 2048) >> 12. A negative p
 gives code 0 and a p of 4,096 or more the longest code. The patch starts from S = 31 and B = -117.
 
 The patch changes the following, as counted by ``eco/netlist_patch.py`` between the two synthesized

@@ -62,7 +62,7 @@ index 3e64480..e761065 100644
 +set position [expr {[dict get $calibration slope] * $count - $offset}]
 +set code [dict create \
 +    tap_active [expr {$position < 0 ? 0 : ($position >= 4096 ? 15 : $position >> 8)}] \
-+    fine_tap_active [expr {$position < 0 ? 0 : ($position >= 4096 ? 7 : (($position & 255) * 88 + 2048) >> 12)}]]
++    fine_tap_active [expr {$position < 0 ? 0 : ($position >= 4096 ? 7 : (($position & 255) * 96 + 2048) >> 12)}]]
 +foreach {register width} {tap_active 4 fine_tap_active 3} {
 +    set code_pins [get_pins u_core.u_output_link.${register}*/Q]
 +    if {[llength $code_pins] != $width} {

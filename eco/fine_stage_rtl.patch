@@ -374,12 +374,12 @@ index fa473eb..306a52f 100644
 +    );
 +
 +    // Position p = slope * count - offset in 1/256 of a coarse tap, and the
-+    // code that it rounds to. A coarse step counts as 88/16 = 5.5 fine steps,
-+    // the kit's ratio of the two lines' steps, so the fine tap stays at 5 or
-+    // below. Below 0 the code is 0, and from 4,096 on it is the longest.
++    // code that it rounds to. A coarse step counts as 96/16 = 6 fine steps,
++    // as the built lines measure at every corner, so the fine tap stays at 6
++    // or below. Below 0 the code is 0, and from 4,096 on it is the longest.
 +    assign product = slope * replica_count;
 +    assign position = {2'b00, product} - {{3{offset[11]}}, offset};
-+    assign fine_scaled = 15'(position[7:0]) * 15'd88 + 15'd2048;
++    assign fine_scaled = 15'(position[7:0]) * 15'd96 + 15'd2048;
 +
 +    always_comb begin
 +        tap_measured = position[11:8];

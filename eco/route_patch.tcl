@@ -42,8 +42,6 @@ foreach name [dict keys $added] {
     }
 }
 
-global_route -start_incremental
-
 # repairs on the patched nets alone
 # Every other net keeps the buffers and sizes that release 1.1 signed off,
 # so it is held from the repairs, and every cell that was not added is
@@ -82,11 +80,10 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
-# The patched nets are repaired to tighter limits than Liberty's, because
-# their routed wires come out longer than the placement's estimate (eco4:
-# 6.0 ns on a nor4_1 whose estimate met 2.5 ns).
-set_max_transition 0.75 [current_design]
-set_max_capacitance 0.15 [current_design]
+# The patched nets are repaired with wide margins, because their routed
+# wires come out longer than the placement's estimate (eco4: 6.0 ns on a
+# nor4_1 whose estimate met 2.5 ns). Tighter limits set in the SDC crashed
+# the repeater insertion (eco6).
 estimate_parasitics -placement
 set ddr_muxes [get_cells {u_core.u_output_link.g_ddr*u_ddr_mux}]
 set_disable_timing -from S -to X $ddr_muxes
@@ -99,7 +96,7 @@ foreach pin [get_pins {u_core.u_output_link.fine_tap_active*/Q}] {
         unset_case_analysis $pin
     }
 }
-repair_design -slew_margin 15 -cap_margin 20
+repair_design -slew_margin 60 -cap_margin 60
 hold_constant_nets
 repair_timing -setup -setup_margin 0.15 -skip_gate_cloning -skip_buffer_removal -max_passes 10
 # Registers whose clock leaf gained sinks or wires see a new clock arrival,
@@ -155,6 +152,10 @@ foreach inst $changed {
 puts "eco route: [llength $changed] cells added or changed"
 
 # the touched nets lose their wires and are routed again
+# The incremental router starts after the repairs, which crashed inserting
+# repeaters while it watched (eco6), and every touched net is unhooked and
+# hooked again so that it counts as changed.
+global_route -start_incremental
 set rerouted 0
 dict for {name value} $touched {
     set net [$block findNet $name]
