@@ -476,7 +476,9 @@ and offset B in kit tie cells (``calibration_setting``), and in the fine line's 
 fine steps to a coarse step, as the built lines of the first ECO database measure at every corner,
 design review E7). The position is p = S c - B in 1/256 of a
 coarse tap, the coarse tap is p >> 8 and the fine tap is ((p mod 256) 96 + 2048) >> 12. A negative p
-gives code 0 and a p of 4,096 or more the longest code. The patch starts from S = 31 and B = -117.
+gives code 0 and a p of 4,096 or more the longest code. The first ECO database (eco2, with S = 31 and
+B = -117) gave replica counts of 27, 46 and 70 and balance positions of 1,021, 1,609 and 2,393 at the
+slow, typical and fast corners, to which S = 32 and B = -147 come within 10.3/256 of a coarse tap.
 
 The patch changes the following, as counted by ``eco/netlist_patch.py`` between the two synthesized
 netlists:

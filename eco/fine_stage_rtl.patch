@@ -17,8 +17,8 @@ index 0000000..dbeff22
 +++ b/rtl/calibration_setting.sv
 @@ -0,0 +1,39 @@
 +module calibration_setting #(
-+    parameter int SLOPE = 31,
-+    parameter int OFFSET = -117
++    parameter int SLOPE = 0,
++    parameter int OFFSET = 0
 +) (
 +    output logic [5:0]  slope,
 +    output logic [11:0] offset
@@ -217,8 +217,8 @@ index fa473eb..306a52f 100644
 @@ -1,4 +1,7 @@
 -module output_link (
 +module output_link #(
-+    parameter int CALIBRATION_SLOPE = 31,
-+    parameter int CALIBRATION_OFFSET = -117
++    parameter int CALIBRATION_SLOPE = 32,
++    parameter int CALIBRATION_OFFSET = -147
 +) (
      input  logic         out_clk,
      input  logic         out_rst_n,

@@ -126,6 +126,22 @@ foreach name [dict keys $touched] {
 
 repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -max_passes 10
 unset_disable_timing -from S -to X $ddr_muxes
+
+# a driver of a patched net that the repairs sized up may shift to fit
+# (eco6 overlapped its locked neighbours)
+set resized {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $start_cells $name]
+        && [lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+        lappend resized $name
+    }
+}
+set handle [open $reports/eco_resized_cells.txt w]
+puts $handle [join [lsort $resized] \n]
+close $handle
+puts "eco route: [llength $resized] cells of release 1.1 sized up"
 detailed_placement
 dict for {net value} $held {
     $net setDoNotTouch 0
