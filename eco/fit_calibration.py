@@ -1,0 +1,82 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from pathlib import Path
+
+CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
+COUNT = re.compile(r"^replica count (\d+)$", re.MULTILINE)
+SETTING = re.compile(r"^calibration slope (\d+), offset (-?\d+)$", re.MULTILINE)
+BALANCE = re.compile(r"^balance position (-?\d+\.\d+), coarse step (\d+\.\d+) ns$", re.MULTILINE)
+SLOPES = range(0, 64)
+OFFSETS = range(-2048, 2048)
+
+
+class InputError(Exception):
+    pass
+
+
+def read_one(path, pattern, what):
+    if not path.is_file():
+        raise InputError(f"{path} is missing")
+    found = pattern.findall(path.read_text())
+    if len(found) != 1:
+        raise InputError(f"{path}: expected one {what} line, found {len(found)}")
+    return found[0]
+
+
+def residuals(slope, offset, corners):
+    return [slope * corner["count"] - offset - corner["balance"] for corner in corners]
+
+
+# Residuals are weighed in ns, as the window budget counts them, so that a
+# slow corner's step of about 0.57 ns counts for more than a fast one's 0.26.
+def score(slope, offset, corners):
+    values = residuals(slope, offset, corners)
+    return (max(abs(value) / 256 * corner["step"] for value, corner in zip(values, corners)),
+            max(abs(value) for value in values))
+
+
+def report(title, slope, offset, corners):
+    print(f"{title}: S = {slope}, B = {offset}")
+    print(f"  {'corner':<18}{'count':>6}{'balance':>9}{'S c - B':>9}{'residual':>10}{'ns':>9}")
+    for corner, value in zip(corners, residuals(slope, offset, corners)):
+        print(f"  {corner['name']:<18}{corner['count']:>6}{corner['balance']:>9.1f}"
+              f"{slope * corner['count'] - offset:>9}{value:>+10.1f}{value / 256 * corner['step']:>+9.4f}")
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Fit the calibration's slope S and offset B to the balance of setup and hold, "
+                    "from the reports of make check-taps and make raster-budget.")
+    parser.add_argument("--reports", type=Path, required=True,
+                        help="folder with calibrated_taps_CORNER.txt and raster_budget_CORNER.txt")
+    options = parser.parse_args()
+
+    corners = []
+    settings = set()
+    for name in CORNERS:
+        taps = options.reports / f"calibrated_taps_{name}.txt"
+        budget = options.reports / f"raster_budget_{name}.txt"
+        count = int(read_one(taps, COUNT, "replica count"))
+        settings.add(tuple(int(value) for value in read_one(taps, SETTING, "calibration slope")))
+        balance, step = (float(value) for value in read_one(budget, BALANCE, "balance position"))
+        corners.append({"name": name, "count": count, "balance": balance, "step": step})
+    if len(settings) != 1:
+        raise InputError(f"the reports were made with different tie cells: {sorted(settings)}")
+
+    slope, offset = min(((slope, offset) for slope in SLOPES for offset in OFFSETS),
+                        key=lambda pair: score(*pair, corners))
+    report("tie cells of the layout", *settings.pop(), corners)
+    report("fitted", slope, offset, corners)
+    print(f"S {slope}")
+    print(f"B {offset}")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except InputError as problem:
+        print(f"FAIL: {problem}", file=sys.stderr)
+        sys.exit(1)
