@@ -211,10 +211,10 @@ index 2ef7627..65c9ec1 100644
 +puts "ok: replica count $count, code $coarse/$fine"
 diff --git a/scripts/calibration.tcl b/scripts/calibration.tcl
 new file mode 100644
-index 0000000..75b1ef6
+index 0000000..22a3f3d
 --- /dev/null
 +++ b/scripts/calibration.tcl
-@@ -0,0 +1,56 @@
+@@ -0,0 +1,60 @@
 +# slope and offset as the calibration's tie cells hold them, {slope offset}
 +proc calibration_setting {} {
 +    set setting [dict create slope 0 offset 0]
@@ -246,6 +246,10 @@ index 0000000..75b1ef6
 +    return [list [dict get $setting slope] $offset]
 +}
 +
++# the RTL's fine steps to a coarse step, times 16; the window and budget
++# checks stop where the constraints hold another code than this gives
++set fine_ratio 96
++
 +# position in 1/256 of a coarse tap and the code of one replica count,
 +# {position coarse fine}
 +proc calibration_code {count slope offset} {
@@ -256,7 +260,7 @@ index 0000000..75b1ef6
 +    if {$position >= 4096} {
 +        return [list $position 15 7]
 +    }
-+    return [list $position [expr {$position >> 8}] [expr {(($position & 255) * 96 + 2048) >> 12}]]
++    return [list $position [expr {$position >> 8}] [expr {(($position & 255) * $::fine_ratio + 2048) >> 12}]]
 +}
 +
 +# the replica count that the constraints give one corner
@@ -746,10 +750,10 @@ index 91f2313..0ad4f99 100644
      return $slacks
  }
 diff --git a/scripts/raster_window.tcl b/scripts/raster_window.tcl
-index e3dbbbf..284b775 100644
+index e3dbbbf..c9c1fec 100644
 --- a/scripts/raster_window.tcl
 +++ b/scripts/raster_window.tcl
-@@ -1,34 +1,93 @@
+@@ -1,34 +1,115 @@
  # usage: openroad -exit -no_init scripts/raster_window.tcl
  # with WINDOW_ODB, WINDOW_LIBS (one corner's Liberty files), WINDOW_CORNER
 -# or WINDOW_TAPS, optionally WINDOW_SPEF; times the raster outputs at each
@@ -759,8 +763,10 @@ index e3dbbbf..284b775 100644
 +# or WINDOW_CODES (coarse/fine), optionally WINDOW_SPEF; fails if any code
 +# misses the raster window. With WINDOW_CORNER the codes are those of every
 +# replica count from 5% below the constraints' count less one to 5% above it
-+# plus one, for drift and for a replica 5% apart from the lines, and every
-+# fine tap at the coarse tap of the count itself.
++# plus one, for drift and for a replica 5% apart from the lines. Every fine
++# tap at the coarse tap of the count itself is timed too and held to its
++# place on the line, within half a fine step of what the ratio constant
++# gives, since eight fine taps span more than the window.
  source [file join [file dirname [info script]] raster_corner.tcl]
  
 -if {[info exists ::env(WINDOW_TAPS)]} {
@@ -811,19 +817,40 @@ index e3dbbbf..284b775 100644
 -foreach tap $taps {
 -    lassign [tap_slacks $tap] setup_slack hold_slack
 -    puts [format "%-4d %10.3f %10.3f" $tap $setup_slack $hold_slack]
+-    if {$setup_slack < 0 || $hold_slack < 0} {
+-        incr misses
 +set misses [dict create]
 +puts [format "%-5s %-6s %10s %10s  %s" count code setup_ns hold_ns case]
 +foreach row $rows {
 +    lassign $row count code name
 +    lassign [code_slacks {*}[split $code /]] setup_slack hold_slack
 +    puts [format "%-5s %-6s %10.3f %10.3f  %s" $count $code $setup_slack $hold_slack $name]
-     if {$setup_slack < 0 || $hold_slack < 0} {
--        incr misses
++    if {$name ne "fine tap" && ($setup_slack < 0 || $hold_slack < 0)} {
 +        dict incr misses $name
      }
  }
 -if {$misses} {
 -    puts "FAIL: $misses of [llength $taps] taps miss the raster window"
++
++# fine taps against the ratio constant
++# The line delay of each fine tap, from the setup slack at fine tap 0, is
++# compared with its share of the coarse step to the next coarse tap.
++if {![info exists ::env(WINDOW_CODES)]} {
++    set base_setup [lindex [code_slacks $calibrated 0] 0]
++    set coarse_step [expr {$base_setup - [lindex [code_slacks [expr {$calibrated + 1}] 0] 0]}]
++    set fine_step [expr {$coarse_step * 16.0 / $fine_ratio}]
++    puts ""
++    puts [format "coarse step %.3f ns, fine step by the ratio constant %.3f ns" $coarse_step $fine_step]
++    puts [format "%-6s %10s %10s %10s" code line_ns ratio_ns error_ns]
++    for {set fine 0} {$fine < 8} {incr fine} {
++        set line [expr {$base_setup - [lindex [code_slacks $calibrated $fine] 0]}]
++        set error [expr {$line - $fine * $fine_step}]
++        puts [format "%-6s %10.3f %10.3f %+10.3f" $calibrated/$fine $line [expr {$fine * $fine_step}] $error]
++        if {abs($error) > $fine_step / 2} {
++            dict incr misses "fine tap"
++        }
++    }
++}
 +
 +# worst of each case
 +proc print_worst {label slacks} {

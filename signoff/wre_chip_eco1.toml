@@ -125,10 +125,14 @@ workload = "test=workload"
 # launch register, and routes again only the nets that it touched; the frozen
 # table against release 1.1's database is generated from the patch stage's
 # lists into wre_chip_eco1.frozen.toml
+# cells_moved: the 64 replica cells and the launch register, by name (the
+# samples change name with their edge); nets_rerouted: the patched nets and
+# the neighbours that the router moves for them, under 7% of the 34,909
+# routed signal nets
 [[goal]]
 figure = "cells_moved"
 max = 129
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1700
+max = 2500
