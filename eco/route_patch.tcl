@@ -127,21 +127,23 @@ foreach name [dict keys $touched] {
 repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -max_passes 10
 unset_disable_timing -from S -to X $ddr_muxes
 
-# a driver of a patched net that the repairs sized up may shift to fit
-# (eco6 overlapped its locked neighbours)
-set resized {}
+# Cells of release 1.1 keep their size. A driver that the repairs sized up
+# grew over its locked neighbours (eco6), and the wires around the ones that
+# shifted to fit left the router 257 violations after 14 passes (eco7), so
+# each goes back to its master and the buffers that the repairs added carry
+# its new loads.
+set restored 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $start_cells $name]
-        && [lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
-        $inst setPlacementStatus PLACED
-        lappend resized $name
+    if {[dict exists $start_cells $name] && [dict exists $added $name] == 0} {
+        set master [lindex [dict get $start_cells $name] 0]
+        if {$master ne [[$inst getMaster] getName]} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            incr restored
+        }
     }
 }
-set handle [open $reports/eco_resized_cells.txt w]
-puts $handle [join [lsort $resized] \n]
-close $handle
-puts "eco route: [llength $resized] cells of release 1.1 sized up"
+puts "eco route: $restored cells of release 1.1 back at their own size"
 detailed_placement
 dict for {net value} $held {
     $net setDoNotTouch 0

@@ -10,7 +10,7 @@ cd "$(dirname "$0")/.."
 # hashes, so that no check rebuilds a stage. The release's sign-off and the
 # ECO run side by side, each at its own count.
 threads="${THREADS:-8}"
-eco_threads="${ECO_THREADS:-4}"
+eco_threads="${ECO_THREADS:-8}"
 build="${BUILD:-build/wre_chip}"
 eco_build="${ECO_BUILD:-build/wre_chip_eco1}"
 eco_source=build/eco/source
