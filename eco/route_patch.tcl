@@ -42,6 +42,8 @@ foreach name [dict keys $added] {
     }
 }
 
+global_route -start_incremental
+
 # repairs on the patched nets alone
 # Every other net keeps the buffers and sizes that release 1.1 signed off,
 # so it is held from the repairs, and every cell that was not added is
@@ -170,10 +172,8 @@ foreach inst $changed {
 puts "eco route: [llength $changed] cells added or changed"
 
 # the touched nets lose their wires and are routed again
-# The incremental router starts after the repairs, which crashed inserting
-# repeaters while it watched (eco6), and every touched net is unhooked and
-# hooked again so that it counts as changed.
-global_route -start_incremental
+# Every touched net is unhooked and hooked again, so that the incremental
+# router counts it as changed.
 set rerouted 0
 dict for {name value} $touched {
     set net [$block findNet $name]
