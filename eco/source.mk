@@ -6,7 +6,9 @@ ECO_TRACKED := rtl tb tests model views constraints scripts flow design.json Mak
 
 # The copy's design file names the copy's files, and adds the output path run
 # with the slope and offset that the patched output_link holds as parameter
-# defaults, so that the bench reads them from the RTL alone.
+# defaults, so that the bench reads them from the RTL alone. It names them
+# from the project's root, so a link from the copy's build folder to the
+# root's lets the copy's own scripts, which run inside the copy, find them.
 define eco_design
 import json, re, sys
 
@@ -64,5 +66,6 @@ eco-source:
 				|| { echo "eco-source: $$patch does not apply"; exit 1; }; \
 		done; \
 		python3 -c "$$ECO_DESIGN" $(ECO_SOURCE) || exit 1; \
+		ln -s ../.. $(ECO_SOURCE)/build || exit 1; \
 		echo "$$hash" > $(ECO_SOURCE).hash; \
 	fi
