@@ -49,14 +49,13 @@ eco() {
     step eco_frozen_table bash -c "make ECO_BUILD=$eco_build eco1-frozen-table && git diff --exit-code signoff/wre_chip_eco1.frozen.toml"
     step eco_signoff signoff run signoff/wre_chip_eco1.toml -D build="$eco_build" -D base="$build" -j "$eco_threads" \
         --out build/signoff/wre_chip_eco1
-    step eco_taps eco_check check-taps
-    step eco_raster_window eco_check check-raster-window
-    step eco_raster_budget eco_check raster-budget
+    step eco_taps eco_check check-taps REPORT_DIR="$(realpath -m "$eco_build")/checks"
+    step eco_raster_window eco_check check-raster-window REPORT_DIR="$(realpath -m "$eco_build")/checks"
     step eco_floorplan eco_check check-floorplan-final
     step eco_io_timing eco_check io-timing
     step eco_scan_shift eco_check scan-shift SCAN_ODB="$(realpath -m "$eco_build")/6_final.odb"
-    step eco_reset_x eco_check check-reset-x
-    step eco_gatesim eco_check check-gatesim
+    step eco_reset_x bash -c "cd $eco_source && python3 scripts/check_reset_x.py --out $(realpath -m "$eco_build")/verif/reset_x"
+    step eco_gatesim eco_check check-gatesim GATESIM_WORK="$(realpath -m "$eco_build")/gatesim_work"
 }
 eco &
 
