@@ -442,16 +442,23 @@ if {[llength $unplaced]} {
 }
 
 # clock
-# The replica launch and sample registers get thirteen leaves of at most
-# eight under two trunk buffers, on the out_clk tree net that feeds the leaf
-# of the nearest rising-edge column register. The samples' falling-edge
-# leaves went with the dead logic above.
+# The replica's launch, sample and sampled registers get thirteen leaves of
+# at most eight under two trunk buffers on the out_clk tree. The samples'
+# falling-edge leaves go with the dead logic at the end of the stage.
 set buffer [$db findMaster sg13g2_buf_8]
-set replica_flops [concat [list $launch] $samples [list [find_inst {u_core.u_output_link.replica_sampled$_DFF_PN0_}]]]
-dict set fixed_new [lindex $replica_flops end] 1
+set sampled [find_inst {u_core.u_output_link.replica_sampled$_DFF_PN0_}]
+place_run $replica_level [expr {$replica_x - 2 * $sample_width - 8 * $site_width}] [list $sampled] PLACED
+set replica_flops [concat [list $launch] $samples [list $sampled]]
+dict set fixed_new $sampled 1
+
+# The trunks hang one level above the column register's leaf, where the
+# leaves' own parents hang, so that the replica's registers are clocked with
+# the others: one level lower they came 1.7 ns late at the slow corner, and
+# paths into them missed hold (eco9).
 set column_register [find_inst {u_core.u_output_link.fall_hold[8]$_DFF_PN0_}]
 set column_leaf [[[[find_iterm $column_register CLK] getNet] getFirstOutput] getInst]
-set trunk_net [[find_iterm $column_leaf A] getNet]
+set leaf_parent [[[[find_iterm $column_leaf A] getNet] getFirstOutput] getInst]
+set trunk_net [[find_iterm $leaf_parent A] getNet]
 set leaves {}
 set clock_cells {}
 for {set first 0} {$first < [llength $replica_flops]} {incr first 8} {

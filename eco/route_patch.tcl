@@ -172,12 +172,13 @@ foreach inst $changed {
 puts "eco route: [llength $changed] cells added or changed"
 
 # the touched nets lose their wires and are routed again
-# Every touched net is unhooked and hooked again, so that the incremental
-# router counts it as changed.
+# Each touched net is made anew under its own name, since the incremental
+# router routed no net that the patch stage had made and that was only
+# unhooked and hooked again (eco9: 224 opens).
 set rerouted 0
 dict for {name value} $touched {
     set net [$block findNet $name]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
     }
     set wire [$net getWire]
@@ -185,16 +186,24 @@ dict for {name value} $touched {
         odb::dbWire_destroy $wire
     }
     set kept [$net isDoNotTouch]
+    set fresh [odb::dbNet_create $block "${name}_eco_remade"]
+    $fresh setSigType [$net getSigType]
     $net setDoNotTouch 0
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set inst_kept [$inst isDoNotTouch]
         $inst setDoNotTouch 0
         $iterm disconnect
-        $iterm connect $net
+        $iterm connect $fresh
         $inst setDoNotTouch $inst_kept
     }
-    $net setDoNotTouch $kept
+    foreach bterm [$net getBTerms] {
+        $bterm disconnect
+        $bterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    $fresh rename $name
+    $fresh setDoNotTouch $kept
     incr rerouted
 }
 puts "eco route: $rerouted nets routed again"
