@@ -531,6 +531,11 @@ cell takes the same place, which the frozen check against the first ECO database
 swap in the routed database is no shortcut, because ``sg13g2_tiehi`` and ``sg13g2_tielo`` name their
 pins differently (design review E5).
 
+The ECO's bench checks ``DELAY_CTRL`` against the formula at counts 0 to 95 and the line delay of every
+fine tap at the pads in ``test=output_path``, which starts with the program of ``test=reset_output`` and
+takes that run's place, because the sign-off command allows twelve runs. The ECO's builds and their
+sign-off runs are recorded in run eco-01.
+
 Budget of the ECO, each side of the window, from fine-01's layout, which built the same fine stage in
 a full placement. The code error is the largest shortfall of a code against its position with the
 kit's fine steps (design review E7). The drift of one count (S/256 of a coarse step) and the 5%

@@ -68,6 +68,8 @@ flow-22      GDS, signoff-09    trees, read regs   +0.025    0        +0.005 0  
 release-02   release bars       flow-21            +0.003    0        +0.047 n/a      0     691,932
 fine-01      final, timing      fine stage, cols.  -0.059    -0.27    +0.057 0        n/a   604,322
 sensor-01    final, timing      sensor delays      +0.052    0        +0.057 0        n/a   n/a
+eco-01 eco4  ECO final, timing  fine stage ECO     +0.003    0        -0.075 0        n/a   705,340
+eco-01 eco9  ECO final, signoff fine stage ECO     +0.003    0        -0.365 0        n/a   704,994
 ============ ================== ================== ========= ======== ====== ======== ===== ==============
 
 WNS is that of ``core_clk`` until flow-06, and from flow-07 the sign-off command's worst setup slack
@@ -88,6 +90,8 @@ flow-18's hold is the raster hold at tap 3. flow-21 is release 1.1's clean-check
 ``runs/signoff.csv`` now holds its figures; release-02 is ``signoff run --release`` on its build.
 flow-22 is the clean-checkout run of the node read registers and trees, whose hold is the sensor's
 ``result[5]``. node-01b, fine-01 and sensor-01 give the sign-off command's slack on their layouts.
+The eco-01 rows are ECO builds on flow-21's routed database, judged by the sign-off command on the ECO
+configuration; eco9 left 224 nets open, which its overflow column does not show.
 
 .. toctree::
 
@@ -117,6 +121,7 @@ flow-22 is the clean-checkout run of the node read registers and trees, whose ho
    flow-22
    fine-01
    sensor-01
+   eco-01
    gatesim-01
    review-01
    flow-11

@@ -1,0 +1,134 @@
+eco-01: fine delay stage as an ECO on release 1.1's routed database
+=====================================================================
+
+Release 1.2 adds the fine delay stage to release 1.1 as a functional ECO (chip specification, Fine
+delay stage as an ECO). Every ECO build below starts from flow-21's routed database, the clean-checkout
+build of release 1.1, and was made by ``make eco1-final`` (``make eco1`` for GDS and views) from the
+committed files of its day with ``BUILD`` at that build and 8 threads (eco7 used 4). The builds were
+judged by the sign-off command on the ECO configuration, ``signoff/wre_chip_eco1.toml``, and each
+miss became the fix of the next build. None is a clean-checkout run.
+
+The stages
+----------
+
+``eco/netlist_patch.py`` compares the synthesized netlists of release 1.1 and of the patched RTL.
+Registers, macros, pads and the cells that the RTL instantiates end the cones. Each net gets a
+signature from simulating its cone on 16,384 random patterns, the same at each cone input in both
+netlists. An endpoint whose signature differs, or whose cone reads a register that release 1.1 lacks,
+is patched. Its cone is rebuilt from the new netlist, reusing an old gate wherever one gives the same
+signature from the same cone inputs and the routed netlist still holds it. On the netlist of
+``fcbb056``::
+
+    endpoints changed: 52
+    registers added: 60, other cells added with them: 205
+    clock pins changed: 64
+    gates created: 881
+    pins reconnected: 52
+
+The patch stage (``eco/apply_patch.tcl``) makes these changes in the routed database. It removes what
+has no loads left (319 cells, the samples' seven falling-edge leaves among them), places each column's
+fine line in the lowest free row above its half registers, moves the replica and its samples into the
+strip among the columns, and places the calibration logic among its neighbours. It hangs the replica's
+registers on 13 leaves under two trunks, joins the other new registers to leaves with room, and
+stitches them into the scan chains (out_clk chain 471 to 524 long, core chain 1 from 1,033 to
+1,040). The route stage (``eco/route_patch.tcl``) locks every other cell, repairs the patched nets
+alone, legalizes, reroutes the touched nets (1,743) with antenna repair, and places fill. The release's
+own stages then write the final database, GDS and views.
+
+Builds
+------
+
+======= =============================================== ===============================================
+Build   Sign-off findings                               Fix in the next build
+======= =============================================== ===============================================
+eco2    equivalence: DELAY_CTRL read bits 6, 15 and 22  a cone that reads a new register is patched;
+        differ; 7 old cells moved by antenna repair;    16,384 patterns; old cells locked to the end
+        slew up to 7.7 ns on nets held from repair;     of the stage; repairs on every net of a moved
+        fine code nets unbuffered (held constant)       or added cell; fine code registers released
+eco4    equivalence: bit 15 joined to the old read net; reuse only on equal cone inputs; repairs with
+        hold -0.075 ns (next_record to pending, scan);  60% margins; data and scan inputs of registers
+        slew 6.0 ns on a nor4_1 whose estimate met;     on touched leaves freed for hold repair; new
+        ``report_tap[4]`` clock pin 197 ps              registers beside their clock leaf
+eco6    repeater insertion crashed under limits set in  margins in place of SDC limits
+        the SDC; sized-up drivers overlapped neighbours
+eco7    router at 257 violations after 14 passes        sized-up drivers of release 1.1 back to their
+                                                        own masters
+eco8    router at 275 violations after 12 passes        incremental global route started before the
+                                                        repairs again, as in eco4
+eco9    see below                                       touched nets made anew; replica trunks one
+                                                        level higher; ``replica_sampled`` placed
+eco11   route stage of the fixes above, judged on its   (open)
+        routing in the closing note
+======= =============================================== ===============================================
+
+Between eco7 and eco8 the repairs did not change, but the router did not converge (eco4: 2,820
+violations, 4 passes to 0; eco8: 9,218, still 275 after 12). Starting the incremental global route
+after the repairs, which had been moved there for the crash of eco6, was the cause. Started before
+them (eco9), 5,451 violations fell to 0 in 4 passes. The crash itself came from ``set_max_transition``
+and ``set_max_capacitance`` in the repair session; margins on Liberty's limits repair the same nets.
+
+eco9
+----
+
+``signoff run signoff/wre_chip_eco1.toml -D build=... -D base=<flow-21 build> -j 6``, every check but
+DRC and LVS (their run was stopped when the opens below were found)::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       6 of 6 items passed
+    PASS  bench        18 of 18 items passed
+    PASS  mutants      2 of 2 items passed
+    FAIL  parasitics   0 of 3 items passed
+            fail slow_1p08V_125C: 224 of 35110 loaded nets have no or partial parasitics
+    FAIL  slack        30 of 36 items passed
+            fail hold/func/slow_1p08V_125C: -0.36512 ns, u_core.u_output_link.replica_count[6]$_DFFE_PN0P_/Q
+            to u_core.u_output_link.replica_sampled$_DFF_PN0_/SCD
+
+=================================== ====================== ===========================================
+Check                               eco9                   Note
+=================================== ====================== ===========================================
+lock, design, size, structure,      pass
+crossings, corners, sdc,
+constrained, exceptions, macros,
+grid, placement, antenna
+equiv                               pass, 6 of 6           the ECO netlist against the patched RTL's
+                                                           synthesized netlist
+rtl                                 pass, 6 of 6
+frozen                              pass, 6 of 6           against flow-21: pins, pin order, outline,
+                                                           placement and clock tree, with the listed
+                                                           cells
+goals                               pass                   cells_moved 65, nets_rerouted 2,298
+bench, coverage, mutants            pass                   18 of 18; 93.3% and 95% of mutants
+setup, slow corner                  +0.003 ns              the node SRAM read, as release 1.1
+hold                                -0.365 ns (slow)       paths into the replica's registers, clocked
+                                                           1.7 ns late one level below the leaves'
+                                                           parents
+routing, parasitics                 224 nets open          nets that the patch stage made, which the
+                                                           incremental global route did not route
+clocks                              213 ps (typical)       ``replica_sampled`` left where placement put
+                                                           it, far from its leaf
+electrical                          74 pins over slew      new nets' routed wires far longer than the
+                                    (slow), 24 over cap    estimate that the repairs used (5.8 ns on
+                                                           ``eco1_cell_867/B1``)
+gatesim                             synthesized netlist's  the fine line's buffer stand-in took every
+                                    runs fail              ``sg13g2_buf_1`` of the netlist; it now
+                                                           delays only the fine line
+cell area                           704,994 um2            flow-21: 691,932
+=================================== ====================== ===========================================
+
+``make scan-shift`` on eco9's database: 8 of 8 chains shift over 2,088 cycles. The four-state reset
+check on the patched RTL passes (6,270 checks of 74 control signals, none X or Z).
+``check-floorplan-final`` fails only on utilization, 54.0% (design review W7). ``check-taps`` measured
+counts of 27, 46 and 70 at the three corners, which the constraints time, and code 3/6 at the slow
+corner lies +13.0/256 of a coarse tap (0.029 ns) from the calibration's position, where the check
+allows 0.020 ns.
+
+What failed or was not checked
+------------------------------
+
+- No ECO build has yet passed routing and parasitics; eco11 carries the fix for the opens.
+- Electrical: the patched nets' routed wires are longer than the placement estimate that the repairs
+  use. A repair on the global route's parasitics is the next step.
+- DRC and LVS were not run to the end on any ECO build.
+- The slope and offset (S = 32, B = -147) were fitted to eco2's balance, not to the final build's.
+- ``make signoff`` on a clean checkout, ``signoff run --release`` and ``--record`` on the ECO
+  configuration were not run.

@@ -50,9 +50,26 @@ own checks fail on listed items.
 | DRC, LVS | both pass: the kit's DRC with its extra and density rules (6,351 s), LVS 31 of 31 items (1,720 s) | signoff-08 |
 | mutants 85% (70% in control logic), coverage 90% lines and branches | 28 of 30 and 19 of 20 (93.3%, 95%); lines 99.9%, branches 99.2% | signoff-08 |
 
+## Release 1.2, in progress
+
+Release 1.2 adds the fine delay stage to the output path as a functional ECO on release 1.1's routed
+database (chip specification, Fine delay stage as an ECO). Release 1.1's RTL, constraints and flow
+stay as they are. The RTL, bench, constraints and check changes are patches in `eco/`, which
+`make eco-source` applies to a copy in `build/eco/source`, and `make eco1` runs the ECO's stages on
+the routed database of `BUILD`: the functional patch between the two synthesized netlists, placement
+of the new cells by query, clock and scan joins, and a reroute of the touched nets alone. The ECO has
+its own sign-off configuration, `signoff/wre_chip_eco1.toml`, with the same locked limits, a frozen
+table against release 1.1's database and its own goals, and CI runs its lock, design and bench checks.
+
+It is not signed off. On the latest fully judged build (eco9, `runs/eco-01.rst`) equivalence with the
+patched RTL, the frozen table, the bench, coverage, mutants and the goals pass, while routing (224
+nets left open by the incremental route), hold into the replica's registers (-0.365 ns), the clock
+slew of one of them and the slew and capacitance of new long nets fail. The fixes for the first three
+are in the ECO's scripts and are still to be judged on a full run.
+
 ## Open items
 
-- Raster window with drift (`check-raster-window`, `io-timing`): slow tap 3 hold -0.209 ns and tap 5 setup -0.259 ns, typical tap 8 setup -0.110 ns (flow-21); the fine delay stage meets every corner at counts c-1, c and c+1 in a test layout but misses `core_clk` setup there by 0.059 ns and needs its offset fitted again (fine-01, branch `fine`).
+- Raster window with drift (`check-raster-window`, `io-timing`): slow tap 3 hold -0.209 ns and tap 5 setup -0.259 ns, typical tap 8 setup -0.110 ns (flow-21); the fine delay stage that closes it is the ECO of release 1.2, not yet signed off (eco-01).
 - Routed utilization 53.7% against 52% (flow-21), after four attempts (area-01a to area-01c, area-02); scan replacement alone adds 87,454 um2.
 - Node SRAM read into the read word: +0.003 ns (flow-21); fixing its registers at their pins held +0.052 and +0.087 ns in two layouts and -0.059 ns in a third (node-01).
 - Sensor output hold at the fast corner: +0.047 ns here, -0.009 ns in one trial layout (node-01); a delay cell at each sensor output moved it off the worst list but left the sensor's `done` pin driving 194 fF (sensor-01, branch `sensorhold`).
@@ -105,6 +122,8 @@ Verilator, Icarus Verilog, KLayout with its Python module, and the IHP SG13G2 ki
 | `make area-report` | cell area by kind and stage, and where the buffers, long nets and hold cells come from |
 | `make node-paths`, `make path-excerpts` | the node SRAM read and address paths and `core_clk`'s insertion delay on the sign-off extraction; the worst setup and hold path of each mode and corner from the sign-off command's reports |
 | `make model` | the two Murphi models of the update ordering rules |
+| `make eco-source`, `make eco1`, `make eco1-final` | the ECO's patched copy, and the ECO on the routed database of `BUILD` into `ECO_BUILD` (GDS and views, or the final database only) |
+| `make eco1-frozen-table` | the ECO configuration's frozen table, from the ECO build's lists of removed and moved cells |
 
 The flow's stages rerun when the content of their inputs or settings changes, thread count included, so
 the flow is run with `THREADS=8` to repeat a result. `BUILD=` selects another build folder, and
@@ -119,6 +138,7 @@ the flow is run with `THREADS=8` to repeat a result. `BUILD=` selects another bu
 | `views/` | the sensor's LEF, Liberty, Verilog stub and model |
 | `constraints/`, `flow/` | SDC of the `func` and `scan` modes; the flow's scripts by stage and the pad table |
 | `scripts/` | the own checks and the CI and sign-off drivers |
-| `signoff/` | sign-off configuration, the specification's limits, open items |
+| `signoff/` | sign-off configurations of release 1.1 and of the ECO, the specification's limits, open items |
+| `eco/` | the fine delay stage ECO: RTL, bench, constraints and check patches, and the ECO's stage scripts |
 | `doc/` | specification, interface, integration notes, design review, update ordering |
 | `runs/` | run table (`runs/index.rst`), run records, earlier releases (`runs/releases.md`) |
