@@ -57,8 +57,7 @@ eco8    router at 275 violations after 12 passes        incremental global route
                                                         repairs again, as in eco4
 eco9    see below                                       touched nets made anew; replica trunks one
                                                         level higher; ``replica_sampled`` placed
-eco11   route stage of the fixes above, judged on its   (open)
-        routing in the closing note
+eco11   see below                                       (open)
 ======= =============================================== ===============================================
 
 Between eco7 and eco8 the repairs did not change, but the router did not converge (eco4: 2,820
@@ -122,13 +121,60 @@ counts of 27, 46 and 70 at the three corners, which the constraints time, and co
 corner lies +13.0/256 of a coarse tap (0.029 ns) from the calibration's position, where the check
 allows 0.020 ns.
 
+eco11
+-----
+
+eco11 makes every touched net anew before the incremental route, hangs the replica's trunks one level
+higher and places ``replica_sampled`` beside ``replica_launch``. The router reached 0 violations in 5
+passes and every antenna round ended clean. The sign-off command, with ``--only`` the logic, layout and
+timing checks (result lines in ``runs/eco-01/signoff_eco11.txt``, picture in ``runs/eco-01/layout.png``)::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  frozen       6 of 6 items passed
+    PASS  clocks       22 of 22 items passed
+    OPEN  routing      5 of 6 items passed
+    FAIL  slack        29 of 36 items passed
+            fail hold/func/fast_1p32V_m40C: -0.13345 ns, u_core.output_fifo_write_data[92]$_DFFE_PP_/Q
+            to u_core.output_fifo_write_data[31]$_DFFE_PP_/SCD; 9 of 12884 endpoints miss
+            fail setup/func/slow_1p08V_125C: -0.000385 ns, u_core.u_node_memory.u_bank1_hi.u_macro/A_DOUT[61]
+            to u_core.u_update_hazard.read_word[61]$_DFFE_PN0P_/D
+    FAIL  electrical   9 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 78 pins over; worst eco1_cell_874/B1 5.878 ns (at most 2.507)
+    FAIL  goals        nets_rerouted 2531 (at most 2500)
+
+======================================= =================== =================== ===================
+Figure                                  flow-21 (release)   eco9                eco11
+======================================= =================== =================== ===================
+setup, slow corner (ns)                 +0.003              +0.003              -0.0004
+hold, worst corner (ns)                 +0.047              -0.365              -0.133
+open nets                               0                   224                 0
+clock pins over slew                    0                   1                   0
+pins over slew, slow corner             0                   74                  78
+cells moved, removed, added             n/a                 65, 383, 1,273      65, 383, 1,273
+nets routed again                       n/a                 2,298               2,531
+cell area (um2)                         691,932             704,994             704,983
+======================================= =================== =================== ===================
+
+The routing check's remaining item is the ports on the bond pads' TopMetal2, a ``tool:`` row as in
+release 1.1. The hold misses lie on scan and data paths of release 1.1's core registers whose clock
+leaves gained sinks or wires. The setup miss is the node SRAM read, 0.0034 ns below release 1.1's.
+
 What failed or was not checked
 ------------------------------
 
-- No ECO build has yet passed routing and parasitics; eco11 carries the fix for the opens.
-- Electrical: the patched nets' routed wires are longer than the placement estimate that the repairs
-  use. A repair on the global route's parasitics is the next step.
-- DRC and LVS were not run to the end on any ECO build.
+- Electrical: the patched nets' routed wires are longer than the placement estimate that the route
+  stage's repairs use (78 pins over slew, 27 over capacitance at the slow corner in eco11). A repair on
+  the global route's parasitics is the next step.
+- Hold on 9 endpoints (-0.133 ns at the fast corner) and setup on the read word (-0.0004 ns) in
+  eco11; nets_rerouted 2,531 against the goal of 2,500.
+- DRC and LVS were not run to the end on any ECO build, nor gatesim, power and IR on eco11. On eco9's
+  netlists, after the buffer stand-in was limited to the fine line, the synthesized netlist's 12 runs
+  pass at gate level from four starts; the final netlist stops on the analog pad model (``tool:``).
+- The own checks on eco11 (``check-taps``, ``check-raster-window``, ``raster-budget``, ``io-timing``)
+  were not run. On eco9 ``check-taps`` measured counts 27, 46 and 70 and put the slow code 0.029 ns
+  from the balance against the 0.020 ns it allows; its window check stopped when the copy was made
+  anew under it.
 - The slope and offset (S = 32, B = -147) were fitted to eco2's balance, not to the final build's.
 - ``make signoff`` on a clean checkout, ``signoff run --release`` and ``--record`` on the ECO
   configuration were not run.

@@ -61,11 +61,13 @@ of the new cells by query, clock and scan joins, and a reroute of the touched ne
 its own sign-off configuration, `signoff/wre_chip_eco1.toml`, with the same locked limits, a frozen
 table against release 1.1's database and its own goals, and CI runs its lock, design and bench checks.
 
-It is not signed off. On the latest fully judged build (eco9, `runs/eco-01.rst`) equivalence with the
-patched RTL, the frozen table, the bench, coverage, mutants and the goals pass, while routing (224
-nets left open by the incremental route), hold into the replica's registers (-0.365 ns), the clock
-slew of one of them and the slew and capacitance of new long nets fail. The fixes for the first three
-are in the ECO's scripts and are still to be judged on a full run.
+It is not signed off. On the latest build (eco11, `runs/eco-01.rst`) equivalence with the patched
+RTL, the frozen table against release 1.1, parasitics, clocks, placement, antennas and crossings pass,
+and routing is open only on the `tool:` row of release 1.1. Hold misses by 0.133 ns on 9 endpoints at
+the fast corner, the node SRAM read by 0.0004 ns, new long nets break the slew and capacitance limits,
+and 2,531 nets were routed again against a goal of 2,500. The bench, coverage and mutants pass on the
+patched RTL (eco9), DRC and LVS have not run on an ECO build, and the clean-checkout run is still to
+come.
 
 ## Open items
 
