@@ -421,6 +421,87 @@ proc neighbours {inst} {
     }
     return $points
 }
+# Macros that face each other across a channel narrower than 80 um form one
+# keep-out with the channel. A new cell whose spot falls in one goes to the
+# keep-out's nearest edge, on the side nearest its cells: in eco11, 221 new
+# cells sat in the channel between the output FIFO's SRAMs, whose wires can
+# leave only by its ends. Their nets came out up to seven times their span
+# (eco1_net_880: 407 fF over 0.32 mm, 5.9 ns slew), and the router pushed
+# release 1.1's clock net there (clknet_6_32_0_core_clk_core_regs, 159 to
+# 353 fF), whose registers then missed hold by 0.133 ns.
+set channel_limit [expr {80 * $dbu}]
+set keep_outs {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc facing {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+    set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+    return [expr {($gap_x < $::channel_limit && $gap_y < 0) || ($gap_y < $::channel_limit && $gap_x < 0)
+        || ($gap_x < $::channel_limit && $gap_y < $::channel_limit)}]
+}
+set merged 1
+while {$merged} {
+    set merged 0
+    for {set i 0} {$i < [llength $keep_outs] && !$merged} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < [llength $keep_outs]} {incr j} {
+            set a [lindex $keep_outs $i]
+            set b [lindex $keep_outs $j]
+            if {[facing $a $b]} {
+                set box [list [expr {min([lindex $a 0], [lindex $b 0])}] [expr {min([lindex $a 1], [lindex $b 1])}] \
+                    [expr {max([lindex $a 2], [lindex $b 2])}] [expr {max([lindex $a 3], [lindex $b 3])}]]
+                set keep_outs [lreplace [lreplace $keep_outs $j $j] $i $i $box]
+                set merged 1
+                break
+            }
+        }
+    }
+}
+set core [$block getCoreArea]
+proc inside_keep_out {x y} {
+    foreach box $::keep_outs {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return $box
+        }
+    }
+    return ""
+}
+proc out_of_keep_outs {x y points} {
+    set box [inside_keep_out $x $y]
+    if {$box eq ""} {
+        return [list $x $y]
+    }
+    lassign $box x0 y0 x1 y1
+    set margin [expr {2 * $::row_height}]
+    set best ""
+    foreach candidate [list [list $x [expr {$y0 - $margin}]] [list $x [expr {$y1 + $margin}]] \
+            [list [expr {$x0 - $margin}] $y] [list [expr {$x1 + $margin}] $y]] {
+        lassign $candidate cx cy
+        if {$cx <= [$::core xMin] || $cx >= [$::core xMax] || $cy <= [$::core yMin] || $cy >= [$::core yMax]
+                || [inside_keep_out $cx $cy] ne ""} {
+            continue
+        }
+        set cost 0
+        foreach point $points {
+            set cost [expr {$cost + abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}]
+        }
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $cx $cy]
+        }
+    }
+    if {$best eq ""} {
+        return [list $x $y]
+    }
+    return [lrange $best 1 2]
+}
+puts "eco place: [llength $keep_outs] macro keep-outs"
+
 set floating [lmap inst $added {expr {[dict exists $fixed_new $inst] || [$inst getPlacementStatus] eq "FIRM" ? [continue] : $inst}}]
 for {set pass 0} {$pass < 6} {incr pass} {
     foreach inst $floating {
@@ -432,6 +513,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
         set ys [lmap point $points {lindex $point 1}]
         set x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
         set y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+        lassign [out_of_keep_outs $x $y $points] x y
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
     }

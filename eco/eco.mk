@@ -8,7 +8,7 @@ ECO_MAKE = $(MAKE) BUILD=$(ECO_BUILD) ECO_BASE=$(BUILD) DESIGN_JSON=$(ECO_SOURCE
 	SDC_FUNC=$(ECO_SOURCE)/constraints/wre_chip_func.sdc SDC_SCAN=$(ECO_SOURCE)/constraints/wre_chip_scan.sdc \
 	FINISH_AFTER=eco1_final THREADS=$(THREADS)
 
-.PHONY: eco1 eco1-final eco1-frozen-table eco1_netlist eco1_patch eco1_route eco1_final
+.PHONY: eco1 eco1-final eco1-frozen-table eco1_netlist eco1_patch eco1_route eco1_repair eco1_final
 
 eco1: final eco-source
 	$(ECO_MAKE) gds views
@@ -30,11 +30,24 @@ eco1_patch: eco1_netlist
 		$(BUILD)/eco1_patch.odb,ECO_BASE=$(ECO_BASE) ECO_PATCH=$(BUILD)/eco1_patch.tcl $(OPENROAD) eco/apply_patch.tcl)
 
 eco1_route: eco1_patch
-	$(call stage,eco1_route,eco1_patch,eco/route_patch.tcl flow/reports.tcl $(COMMON_TCL) $(LIBS_FAST) flow/layer_rc.tcl,\
-		$(THREADS),$(BUILD)/5_3_eco.odb,FLOW_CORNERS="slow fast" ECO_BASE=$(ECO_BASE) $(OPENROAD) eco/route_patch.tcl)
+	$(call stage,eco1_route,eco1_patch,eco/route_patch.tcl eco/route_common.tcl flow/reports.tcl $(COMMON_TCL) \
+		$(LIBS_FAST) flow/layer_rc.tcl,$(THREADS),$(BUILD)/eco1_route.odb,\
+		FLOW_CORNERS="slow fast" ECO_BASE=$(ECO_BASE) $(OPENROAD) eco/route_patch.tcl)
 
-eco1_final: eco1_route
-	$(call stage,eco1_final,eco1_route,flow/final.tcl flow/reports.tcl $(COMMON_TCL) flow/layer_rc.tcl $(PLATFORM_DIR)/IHP_rcx_patterns.rules,,\
+# a repair round on the routed patch's own extraction, beside the release's
+ECO_RCX_RULES := $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+eco1_repair: eco1_route
+	$(call stage,eco1_repair,eco1_route,eco/repair_patch.tcl eco/net_caps.tcl eco/route_common.tcl flow/reports.tcl \
+		$(COMMON_TCL) $(LIBS_FAST) flow/layer_rc.tcl $(ECO_RCX_RULES) $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.spef,\
+		$(THREADS),$(BUILD)/5_3_eco.odb,{ \
+		NET_CAPS_ODB=$(ECO_BASE)/6_final.odb NET_CAPS_SPEF=$(ECO_BASE)/6_final.spef \
+		NET_CAPS_OUT=$(BUILD)/eco1_base_net_caps.txt $(OPENROAD) eco/net_caps.tcl && \
+		NET_CAPS_ODB=$(BUILD)/eco1_route.odb NET_CAPS_SPEF=$(BUILD)/eco1_route.spef NET_CAPS_RULES=$(ECO_RCX_RULES) \
+		NET_CAPS_OUT=$(BUILD)/eco1_route_net_caps.txt $(OPENROAD) eco/net_caps.tcl && \
+		FLOW_CORNERS="slow fast" $(OPENROAD) eco/repair_patch.tcl; })
+
+eco1_final: eco1_repair
+	$(call stage,eco1_final,eco1_repair,flow/final.tcl flow/reports.tcl $(COMMON_TCL) flow/layer_rc.tcl $(PLATFORM_DIR)/IHP_rcx_patterns.rules,,\
 		$(BUILD)/6_final.odb,$(OPENROAD) flow/final.tcl)
 
 # the ECO configuration's frozen table, from the patch stage's lists; the

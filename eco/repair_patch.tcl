@@ -1,0 +1,143 @@
+# ECO repair round on the routed patch, timed on its own extraction
+# The route stage repairs the patched nets on placement estimates, and
+# their routed wires came out up to seven times longer (eco11: 78 pins over
+# slew, worst 5.9 ns, and 27 over capacitance, at the sign-off command's
+# extraction). This round extracts the routed database, repairs slew and
+# capacitance of the patched nets and hold at endpoints under the margin,
+# and routes again the nets that it changed, together with release 1.1's
+# nets that the detailed router drew far longer than release 1.1 did.
+source flow/load.tcl
+source flow/reports.tcl
+source eco/route_common.tcl
+
+set stage_dir $::env(STAGE_DIR)
+set reports $::env(REPORT_DIR)
+set block [open_routed $stage_dir/eco1_route.odb]
+
+# The kit ships one extraction model, so both corners read one SPEF.
+foreach corner {slow fast} {
+    read_spef -corner $corner $stage_dir/eco1_route.spef
+}
+timing_reports eco1_repair_start
+
+# Release 1.1's nets that the router drew again and far longer: more than
+# 20 fF and half again over release 1.1's own wire. eco11 had 118 such nets
+# over 20 fF, among them the clock net whose late leaves broke hold.
+set touched [dict create]
+foreach name [read_list $reports/eco_rerouted_nets.txt] {
+    dict set touched $name 1
+}
+set base_caps [dict create]
+# names keep their escapes, so the lines are split, not read as lists
+foreach line [read_list $stage_dir/eco1_base_net_caps.txt] {
+    lassign [split $line " "] name cap
+    dict set base_caps $name $cap
+}
+set detoured {}
+set handle [open $reports/eco1_repair_detoured.txt w]
+foreach line [read_list $stage_dir/eco1_route_net_caps.txt] {
+    lassign [split $line " "] name cap
+    if {[dict exists $touched $name] || ![dict exists $base_caps $name]} {
+        continue
+    }
+    set base_cap [dict get $base_caps $name]
+    if {$cap > $base_cap + 20 && $cap > 1.5 * $base_cap} {
+        lappend detoured $name
+        puts $handle "$name $base_cap $cap"
+    }
+}
+close $handle
+puts "eco repair: [llength $detoured] nets of release 1.1 drawn longer by the router"
+
+# Those nets are made anew as soon as the incremental route starts: a net
+# that the route stage had routed and that the repairs then changed is
+# marked for routing by the router itself, and making it anew after the
+# repairs left the incremental route a destroyed net, which stopped it
+# (segmentation fault in GlobalRouter::updateDirtyRoutes, eco11's repair).
+remove_fillers
+global_route -start_incremental
+set remade [remake_nets $block $detoured]
+
+# the patched nets are free for the repairs, every other net is held, and
+# every cell but the patch's own is locked
+set added [dict create]
+foreach name [concat [read_list $reports/eco_added_cells.txt] [read_list $reports/eco_moved_cells.txt]] {
+    dict set added $name 1
+}
+set held [hold_untouched $block $touched]
+set start_cells [lock_start_cells $block $added]
+
+# A patched net whose driver is a cell of release 1.1, which keeps its size,
+# and whose slew there exceeds 2.0 ns on the routed wires (the repairs' 20%
+# margin under the limit) gets a buffer beside that driver. The nets that
+# the repairs make carry no extraction here, and a buffer that the repair
+# put at the far end of such a net left 3.57 ns at its input (eco12:
+# _26407_, a nor4_1, to wire16733/A); an estimate beside the extraction is
+# refused (EST-0104).
+set dbu [$block getDbUnitsPerMicron]
+set drive_buffers 0
+foreach name [lsort [dict keys $touched]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} {
+        continue
+    }
+    set output [$net getFirstOutput]
+    set driver [$output getInst]
+    if {[dict exists $added [$driver getName]]} {
+        continue
+    }
+    set slew [get_property [get_pins [$driver getName]/[[$output getMTerm] getName]] slew_max]
+    if {$slew <= 2.0} {
+        continue
+    }
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco1_drive_buffer_$drive_buffers -net_name eco1_drive_net_$drive_buffers
+    puts "eco repair: [$driver getName] ([[$driver getMaster] getName], $slew ns) drives $name through eco1_drive_buffer_$drive_buffers"
+    incr drive_buffers
+}
+
+set ddr_muxes [begin_repairs]
+repair_patched_design 20
+
+# Endpoints under the hold margin at either corner get their data net free
+# for the hold repair. In eco11 these were release 1.1's scan and data paths
+# into registers on the late clock leaves.
+set released 0
+foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.05] {
+    set pin [$path_end pin]
+    set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$db_net ne "NULL" && [dict exists $held $db_net]} {
+        $db_net setDoNotTouch 0
+        dict unset held $db_net
+        incr released
+    }
+}
+puts "eco repair: $released data nets of endpoints under the hold margin released"
+# The raster outputs' hold is timed here without the DDR muxes' select arcs
+# and reads -4.9 ns in this view alone (eco11's route stage too), and the
+# repair then stops on the column registers' nets (RSZ-3009), so the hold
+# repair leaves them out. The sign-off command and check-raster-window time
+# them in full.
+set_false_path -hold -to [get_ports {raster_data[*] raster_valid}]
+repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -max_passes 10
+settle_repairs $block $start_cells $added $held $ddr_muxes "eco repair"
+
+# the changed cells' nets lose their wires
+set changed [changed_cells $block $start_cells]
+puts "eco repair: [llength $changed] cells added, resized or moved"
+set unwired 0
+foreach name [signal_nets_of $changed] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unwired
+    }
+}
+set again [lsort -unique [concat [signal_nets_of $changed] $detoured]]
+puts "eco repair: [llength $again] nets routed again, $remade of them made anew, $unwired unwired"
+write_list $reports/eco_repair_rerouted_nets.txt $again
+
+finish_route $block $reports eco1_repair
+write_db $stage_dir/5_3_eco.odb
