@@ -493,7 +493,9 @@ fine muxes of the forwarded clock   2         the clock's column, in the same ro
 replica, 32 more delay cells        32        with the 64 existing cells, in one row of the
                                               strip above the fine lines
 replica sample registers, 32 more   32        with the 64 existing ones, beside their taps
-calibration and count logic         about 890 free sites nearest their pins
+calibration and count logic         about 890 free sites nearest their pins, outside the
+                                              macros and the channels under 80 um between
+                                              them
 other new registers                 28        among the cells that they connect
 calibration tie cells               18        beside the calibration logic
 =================================== ========= ================================================
@@ -513,9 +515,20 @@ The sample registers keep their place in the ``out_clk`` chain, after the fallin
 registers, so falling-edge registers still lead the chain. The new ``out_clk`` registers form a run
 after the last old sample register, and the new ``core_clk`` registers join the ``core_clk`` chain of
 their nearest neighbour, each synchronizer first stage right ahead of its second stage.
+``replica_sampled`` follows ``replica_launch`` in the chain, so that the launch register's output
+drives only the replica's first cell and the register beside it; release 1.1 had chained the launch
+register to a register 0.8 mm away, and that wire moved the replica counts by one from build to build.
 
 The changed cells alone are legalized, with every other cell locked. Only nets whose pins changed
-or moved lose their wires, and the router then reroutes them with antenna repair. Fill, GDS, seal
+or moved lose their wires, and the router then reroutes them with antenna repair. A new cell whose
+place by query falls on a macro, or in a channel under 80 um between two macros, goes to the nearest
+edge outside it: the output FIFO's SRAMs stand 40 and 78 um apart above the columns, and nets from
+cells in those channels could leave only by the channel's ends. A repair round then times the routed
+database on its own extraction. It repairs slew and capacitance of the patched nets, gives a patched
+net whose release 1.1 driver (which keeps its size) is over 2.0 ns a buffer beside that driver,
+repairs hold at endpoints within 0.05 ns of the limit, and routes again the nets that it changed
+together with the nets of release 1.1 that the router drew more than 20 fF and half again longer than
+release 1.1 did. Fill, GDS, seal
 ring and the hand-off views are made from the ECO's database by the release's own stages. The ECO's
 sign-off configuration holds the result against release 1.1's database with a ``[frozen]`` table of
 pins, pin order, outline and placement, with the moved and removed cells listed.
@@ -525,8 +538,8 @@ against the forwarded clock and the replica counts do not depend on S and B, bec
 cells carry them, and no step of the ECO places or repairs by the value of a tie. The tap check reads
 each corner's count c on the sign-off extraction, and ``raster-budget`` gives each corner's balance
 position. S and B are the integers that bring S c - B nearest the three balance positions. The two
-parameter defaults of the patch are then set to them and the ECO is made again from release 1.1's
-database. Its netlist differs only in the masters of the tie cells whose bit changed, so every other
+parameter defaults of the patch are then set to them, the constraints' calibrated counts to the
+measured counts, and the ECO is made again from release 1.1's database. Its netlist differs only in the masters of the tie cells whose bit changed, so every other
 cell takes the same place, which the frozen check against the first ECO database confirms. A master
 swap in the routed database is no shortcut, because ``sg13g2_tiehi`` and ``sg13g2_tielo`` name their
 pins differently (design review E5).

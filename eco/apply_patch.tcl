@@ -781,6 +781,16 @@ foreach inst $out_run {
     }
     lappend ordered $inst
 }
+# The launch register, which release 1.1 had chained to a register 0.8 mm
+# away, gets the sampled register beside it as its scan successor, so that
+# its output drives only the replica's first cell and that register. The
+# long scan hop made its net 180 to 214 fF, routed differently in each
+# build, and moved the replica's counts by one between eco12 and eco12b
+# (27 and 70 to 28 and 71).
+if {[lsearch -exact $ordered $sampled] < 0} {
+    error "eco scan: the replica's sampled register is not in the out_clk run"
+}
+set ordered [lsearch -all -inline -exact -not $ordered $sampled]
 set last_sample [lindex [lmap item [dict get $order 6] {expr {[string match *replica_sample* [lindex $item 0]] ? [lindex $item 0] : [continue]}}] end]
 foreach item $patch_reclocked {
     if {[lindex $item 0] eq $last_sample} {
@@ -793,6 +803,9 @@ dict for {twin run} $core_runs {
     chain_insert $twin $run
     incr scan_added [llength $run]
 }
+set launch_name [string map {\\ ""} [$launch getName]]
+chain_insert $launch_name [list $sampled]
+incr scan_added
 puts "eco scan: $scan_added registers stitched"
 
 # the chain list for the scan shift check, in the stitch stage's format
@@ -807,6 +820,7 @@ set runs [dict create $last_sample [lmap inst $ordered {list [plain $inst] risin
 dict for {twin run} $core_runs {
     dict set runs $twin [lmap inst $run {list [plain $inst] rising}]
 }
+dict set runs $launch_name [list [list [plain $sampled] rising]]
 set handle [open $reports/scan_chains.txt w]
 puts $handle [lindex $chain_lines 0]
 foreach line [lrange $chain_lines 1 end] {

@@ -30,7 +30,7 @@ index 3e64480..e761065 100644
 +# scripts/calibrated_taps.tcl measures. Slope and offset are read from the
 +# calibration's tie cells, so the code follows the netlist. The flow, which
 +# has no corner name, times the slow corner's code.
-+set calibrated_counts {slow_1p08V_125C 27 typ_1p20V_25C 46 fast_1p32V_m40C 70}
++set calibrated_counts {slow_1p08V_125C 29 typ_1p20V_25C 47 fast_1p32V_m40C 72}
 +set count [dict get $calibrated_counts slow_1p08V_125C]
  if {[info exists ::env(SIGNOFF_CORNER)]} {
 -    set tap [dict get $calibrated_taps $::env(SIGNOFF_CORNER)]

@@ -218,7 +218,7 @@ index fa473eb..306a52f 100644
 -module output_link (
 +module output_link #(
 +    parameter int CALIBRATION_SLOPE = 32,
-+    parameter int CALIBRATION_OFFSET = -147
++    parameter int CALIBRATION_OFFSET = -87
 +) (
      input  logic         out_clk,
      input  logic         out_rst_n,

@@ -68,8 +68,9 @@ set held [hold_untouched $block $touched]
 set start_cells [lock_start_cells $block $added]
 
 # A patched net whose driver is a cell of release 1.1, which keeps its size,
-# and whose slew there exceeds 2.0 ns on the routed wires (the repairs' 20%
-# margin under the limit) gets a buffer beside that driver. The nets that
+# and whose slew there exceeds 2.0 ns or whose load exceeds 240 fF on the
+# routed wires (the repairs' 20% margin under the limits of 2.5 ns and of
+# 300 fF on the smallest cells) gets a buffer beside that driver. The nets that
 # the repairs make carry no extraction here, and a buffer that the repair
 # put at the far end of such a net left 3.57 ns at its input (eco12:
 # _26407_, a nor4_1, to wire16733/A); an estimate beside the extraction is
@@ -87,14 +88,16 @@ foreach name [lsort [dict keys $touched]] {
         continue
     }
     set slew [get_property [get_pins [$driver getName]/[[$output getMTerm] getName]] slew_max]
-    if {$slew <= 2.0} {
+    set load [expr {[[get_nets $name] capacitance [sta::cmd_scene] max] * 1e15}]
+    if {$slew <= 2.0 && $load <= 240} {
         continue
     }
     lassign [$driver getLocation] x y
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $name] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name eco1_drive_buffer_$drive_buffers -net_name eco1_drive_net_$drive_buffers
-    puts "eco repair: [$driver getName] ([[$driver getMaster] getName], $slew ns) drives $name through eco1_drive_buffer_$drive_buffers"
+    puts [format "eco repair: %s (%s, %.2f ns, %.0f fF) drives %s through eco1_drive_buffer_%d" [$driver getName] \
+        [[$driver getMaster] getName] $slew $load $name $drive_buffers]
     incr drive_buffers
 }
 
