@@ -478,7 +478,10 @@ design review E7). The position is p = S c - B in 1/256 of a
 coarse tap, the coarse tap is p >> 8 and the fine tap is ((p mod 256) 96 + 2048) >> 12. A negative p
 gives code 0 and a p of 4,096 or more the longest code. The first ECO database (eco2, with S = 31 and
 B = -117) gave replica counts of 27, 46 and 70 and balance positions of 1,021, 1,609 and 2,393 at the
-slow, typical and fast corners, to which S = 32 and B = -147 come within 10.3/256 of a coarse tap.
+slow, typical and fast corners, to which S = 32 and B = -147 came within 10.3/256 of a coarse tap. With
+the launch register's scan successor beside it (eco13) the counts are 29, 47 and 72 and the balance
+positions 1,009, 1,600 and 2,386; S = 32 and B = -87 come within 8.5/256 of a coarse tap of them,
+0.014 ns at the slow corner, and are the patch's defaults.
 
 The patch changes the following, as counted by ``eco/netlist_patch.py`` between the two synthesized
 netlists:

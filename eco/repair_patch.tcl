@@ -68,9 +68,12 @@ set held [hold_untouched $block $touched]
 set start_cells [lock_start_cells $block $added]
 
 # A patched net whose driver is a cell of release 1.1, which keeps its size,
-# and whose slew there exceeds 2.0 ns or whose load exceeds 240 fF on the
-# routed wires (the repairs' 20% margin under the limits of 2.5 ns and of
-# 300 fF on the smallest cells) gets a buffer beside that driver. The nets that
+# and whose slew there exceeds 2.0 ns, or a cell of the smallest drive
+# whose load exceeds 240 fF, on the routed wires (the repairs' 20% margin
+# under the limits of 2.5 ns and of 300 fF) gets a buffer beside that
+# driver. Larger drivers have larger limits: buffering the scan enable
+# tree's buf_8 outputs at 245 to 309 fF as well was followed by a crash of
+# the hold repair's buffer insertion (eco14's first repair round). The nets that
 # the repairs make carry no extraction here, and a buffer that the repair
 # put at the far end of such a net left 3.57 ns at its input (eco12:
 # _26407_, a nor4_1, to wire16733/A); an estimate beside the extraction is
@@ -89,7 +92,7 @@ foreach name [lsort [dict keys $touched]] {
     }
     set slew [get_property [get_pins [$driver getName]/[[$output getMTerm] getName]] slew_max]
     set load [expr {[[get_nets $name] capacitance [sta::cmd_scene] max] * 1e15}]
-    if {$slew <= 2.0 && $load <= 240} {
+    if {$slew <= 2.0 && ($load <= 240 || ![string match *_1 [[$driver getMaster] getName]])} {
         continue
     }
     lassign [$driver getLocation] x y
@@ -107,17 +110,34 @@ repair_patched_design 20
 # Endpoints under the hold margin at either corner get their data net free
 # for the hold repair. In eco11 these were release 1.1's scan and data paths
 # into registers on the late clock leaves.
+# Only register data and scan inputs count, and not the nets made anew
+# above: releasing an SRAM enable's net that had just been made anew was
+# followed by a crash of the hold repair's buffer insertion (eco14).
 set released 0
+set remade_nets [dict create]
+foreach name $detoured {
+    dict set remade_nets $name 1
+}
+# The other endpoints under the margin keep release 1.1's nets and are left
+# out of the hold repair here; the sign-off command times them in full.
+set left_out {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.05] {
     set pin [$path_end pin]
     set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-    if {$db_net ne "NULL" && [dict exists $held $db_net]} {
+    if {[get_property $pin lib_pin_name] ni {D SCD} || $db_net eq "NULL" || [dict exists $remade_nets [$db_net getName]]} {
+        lappend left_out $pin
+        continue
+    }
+    if {[dict exists $held $db_net]} {
         $db_net setDoNotTouch 0
         dict unset held $db_net
         incr released
     }
 }
-puts "eco repair: $released data nets of endpoints under the hold margin released"
+if {[llength $left_out]} {
+    set_false_path -hold -to $left_out
+}
+puts "eco repair: $released data nets of endpoints under the hold margin released, [llength $left_out] endpoints left out"
 # The raster outputs' hold is timed here without the DDR muxes' select arcs
 # and reads -4.9 ns in this view alone (eco11's route stage too), and the
 # repair then stops on the column registers' nets (RSZ-3009), so the hold

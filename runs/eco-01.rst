@@ -6,7 +6,9 @@ delay stage as an ECO). Every ECO build below starts from flow-21's routed datab
 build of release 1.1, and was made by ``make eco1-final`` (``make eco1`` for GDS and views) from the
 committed files of its day with ``BUILD`` at that build and 8 threads (eco7 used 4). The builds were
 judged by the sign-off command on the ECO configuration, ``signoff/wre_chip_eco1.toml``, and each
-miss became the fix of the next build. None is a clean-checkout run.
+miss became the fix of the next build. eco12b and eco14 ran their repair round again on their own
+build's routed stage (``make -o eco1_route``), after a change to the round alone. None is a
+clean-checkout run.
 
 The stages
 ----------
@@ -57,7 +59,15 @@ eco8    router at 275 violations after 12 passes        incremental global route
                                                         repairs again, as in eco4
 eco9    see below                                       touched nets made anew; replica trunks one
                                                         level higher; ``replica_sampled`` placed
-eco11   see below                                       (open)
+eco11   see below                                       new cells out of macros and narrow channels;
+                                                        repair round on the routed extraction
+eco12   see below                                       a buffer beside each release 1.1 driver over
+                                                        2.0 ns (eco12b, repair round only)
+eco12b  replica counts 28 and 71 against the            ``replica_sampled`` after ``replica_launch`` in
+        constraints' 27 and 70                          the chain; drivers over 240 fF buffered too
+eco13   counts 29, 47 and 72; two buf_1 outputs at 304  calibration refitted (S = 32, B = -87) and the
+        and 309 fF                                      constraints' counts set to 29, 47 and 72
+eco14   see below                                       (open)
 ======= =============================================== ===============================================
 
 Between eco7 and eco8 the repairs did not change, but the router did not converge (eco4: 2,820
@@ -160,21 +170,105 @@ The routing check's remaining item is the ports on the bond pads' TopMetal2, a `
 release 1.1. The hold misses lie on scan and data paths of release 1.1's core registers whose clock
 leaves gained sinks or wires. The setup miss is the node SRAM read, 0.0034 ns below release 1.1's.
 
+eco12 and eco12b
+----------------
+
+eco11's misses had two causes in the layout. The placement by query had put 221 new cells in the
+channel between the output FIFO's SRAMs, whose wires can leave only by the channel's ends: a two-pin
+net of 0.32 mm came out at 407 fF (``eco1_net_880``, 5.9 ns of slew). The router then drew 118 of
+release 1.1's nets more than 20 fF longer, among them the clock net ``clknet_6_32_0_core_clk_core_regs``
+(159 to 353 fF), whose two leaves came 0.31 ns late; that is the hold miss. And the route stage's
+repairs rely on the placement estimate. eco12 keeps new cells out of the macros and of the channels
+under 80 um between them (none in the channel, from 221), and adds a repair round
+(``eco/repair_patch.tcl``) that extracts the routed database, repairs the patched nets and hold on it,
+and routes release 1.1's nets that were drawn more than 20 fF and half again longer anew (20 nets, from
+150 in a trial on eco11). The first trial of the round stopped the incremental router with a
+segmentation fault: nets made anew after the repairs had been marked for routing under their old
+objects; they are now made anew before the repairs, and the changed nets only lose their wires.
+
+eco12, ``signoff run --only`` the logic, layout and timing checks: slack passes at every corner
+(setup +0.003 ns, hold +0.063 ns), so do equivalence, frozen, clocks, parasitics and placement;
+2,389 nets were routed again (goal 2,500). Two pins stayed over slew: ``_26407_``, a nor4_1 of release
+1.1 that keeps its size, drove a buffer that the repair had put at the far end of its new net, at
+3.57 ns, because the nets that the repairs make carry no extraction in that session (an estimate
+beside the extraction is refused, EST-0104). eco12b, the repair round again with a buffer beside each
+release 1.1 driver over 2.0 ns, passes electrical too, and its full sign-off run passes LVS, bench,
+coverage, mutants, RTL and the synthesized netlist's gate-level runs (``tool:`` rows aside). Its
+replica counted 28 and 71 at the slow and fast corners, where the constraints time 27 and 70: the
+launch register's net, which release 1.1 had chained to a scan register 0.8 mm away, came out 180 fF
+in eco12b and 214 fF in eco12, and its delay decides the count.
+
+eco13
+-----
+
+``replica_sampled`` now follows ``replica_launch`` in the scan chain, so the launch register drives
+only the replica's first cell and the register beside it. The counts rose to 29, 47 and 72, and the
+balance positions stayed within 2.5/256 of a coarse tap of eco12's (1,009, 1,600 and 2,386). Slack
+passes (setup +0.003 ns, hold +0.062 ns); two buf_1 outputs of release 1.1 were at 304 and 309 fF
+against 300, so the round now buffers a driver over 240 fF as well. ``eco/fit_calibration.py`` on
+eco13's reports gives S = 32, B = -87, within 8.5/256 of a coarse tap of all three balances (0.014 ns
+at the slow corner), and the constraints' counts became 29, 47 and 72 for eco14.
+
+eco14
+-----
+
+eco14 is made from the committed files with S = 32, B = -87 and counts 29, 47 and 72 in the
+constraints, ``BUILD`` at flow-21's build and 8 threads; its repair round left out of the hold repair
+the endpoints other than register inputs and the nets that it had just made anew, after two crashes
+of the hold repair's buffer insertion in its first tries (an SRAM enable's net, made anew, was being
+buffered). ``signoff run`` with every check but coverage, mutants, RTL, gate level, power, IR, DRC, LVS
+and record (result lines in ``runs/eco-01/signoff_eco14.txt``, picture in ``runs/eco-01/layout.png``)::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       6 of 6 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       22 of 22 items passed
+    PASS  bench        18 of 18 items passed
+    PASS  goals        5 of 5 items passed
+    OPEN  routing      5 of 6 items passed     (the tool: row of release 1.1's bond pad ports)
+    SIGNOFF PARTIAL wre_chip_eco1: 21 passed; open: routing
+
+``check-taps`` on eco14 passes: counts 29, 47 and 72, as eco13 gave and the constraints time, and
+the calibration lies +0.0197, -0.0104 and +0.0076 ns from the balance at the slow, typical and fast
+corners (0.020 ns allowed).
+
+======================================= =========== =========== =========== =========== ===========
+Figure                                  flow-21     eco11       eco12b      eco13       eco14
+======================================= =========== =========== =========== =========== ===========
+setup, slow corner (ns)                 +0.003      -0.0004     +0.003      +0.003      +0.003
+hold, worst corner (ns)                 +0.047      -0.133      +0.063      +0.062      +0.055
+pins over slew, capacitance             0           78, 27      0           0, 2        0
+cells moved, removed, added             n/a         65, 383,    65, 383,    65, 383,    65, 383,
+                                                    1,273       1,309       1,308       1,309
+nets routed again (goal 2,500)          n/a         2,531       2,400       2,364       2,342
+replica counts, slow/typ/fast           27/46/70    n/a         28/46/71    29/47/72    29/47/72
+cell area (um2)                         691,932     704,983     705,856     n/a         705,745
+DRC, LVS                                pass        pass        pass        not run     not run
+======================================= =========== =========== =========== =========== ===========
+
+eco11's DRC (5,349 s) and LVS (1,520 s, 31 of 31) ran after its record was written, and eco12b's
+full run passed both (5,127 s and 1,362 s; ``runs/eco-01/signoff_eco12b.txt``), with bench 18 of 18,
+coverage, mutants (2 of 2 items) and RTL passing and gate level open only on its ``tool:`` row.
+eco12b's run still carried eco11's open-item rows for slack, electrical and nets_rerouted, which
+named no miss any more, so the command failed them until they were removed.
+
 What failed or was not checked
 ------------------------------
 
-- Electrical: the patched nets' routed wires are longer than the placement estimate that the route
-  stage's repairs use (78 pins over slew, 27 over capacitance at the slow corner in eco11). A repair on
-  the global route's parasitics is the next step.
-- Hold on 9 endpoints (-0.133 ns at the fast corner) and setup on the read word (-0.0004 ns) in
-  eco11; nets_rerouted 2,531 against the goal of 2,500.
-- DRC and LVS were not run to the end on any ECO build, nor gatesim, power and IR on eco11. On eco9's
-  netlists, after the buffer stand-in was limited to the fine line, the synthesized netlist's 12 runs
-  pass at gate level from four starts; the final netlist stops on the analog pad model (``tool:``).
-- The own checks on eco11 (``check-taps``, ``check-raster-window``, ``raster-budget``, ``io-timing``)
-  were not run. On eco9 ``check-taps`` measured counts 27, 46 and 70 and put the slow code 0.029 ns
-  from the balance against the 0.020 ns it allows; its window check stopped when the copy was made
-  anew under it.
-- The slope and offset (S = 32, B = -147) were fitted to eco2's balance, not to the final build's.
+- ``check-raster-window`` on eco14 misses at the slow corner only. Counts c - 1 to c + 1 (28 to 30)
+  leave +0.105 ns setup and +0.263 ns hold, and 5% of the count (27 to 31) +0.105 and +0.169 ns, but
+  5% with one count of drift (26 to 32) misses setup by 0.012 ns, as the specification's budget of the
+  ECO foresaw (-0.010 ns). Fine taps 0 to 2 at coarse tap 3 miss hold (-0.234, -0.143 and -0.043 ns);
+  at that corner the fine line runs slower than a sixth of the coarse step (fine tap 5 0.060 ns behind
+  the ratio constant), so the ratio of 96 that the fast corner measures does not hold there. The
+  typical and fast corners meet every case.
+- Not run on eco14: DRC, LVS, coverage, mutants, RTL and the command's gate-level, power and IR runs.
+  The same RTL passed coverage, mutants and RTL on eco12b, whose layout passed DRC and LVS; eco14
+  differs from it in the scan order of two registers, the tie cells of B and the repair round.
 - ``make signoff`` on a clean checkout, ``signoff run --release`` and ``--record`` on the ECO
-  configuration were not run.
+  configuration were not run; the command's record check fails until ``--record`` writes the ECO's
+  row.
+- The own gate-level check ran every output path test at gate level without the fine line's buffer
+  stand-in until eco14 (output_path failed in all 8 runs on eco9 and eco12b); ``eco/fine_stage_gatesim.patch``
+  adds it.

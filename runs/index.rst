@@ -5,72 +5,75 @@ Every run that decided something has a record in this folder. Figures are at the
 (1.08 V, 125 C) with 5% derate and the specification's uncertainty; placement runs use ideal clocks and
 placement parasitics. Flow runs used 4 threads up to flow-05 and 8 from flow-06 on.
 
-============ ================== ================== ========= ======== ====== ======== ===== ==============
-Run          Stage reached      Change             WNS (ns)  TNS (ns) Hold   Overflow DRC   Cell area um2
-============ ================== ================== ========= ======== ====== ======== ===== ==============
-flow-01      synthesis          first real RTL     n/a       n/a      n/a    n/a      n/a   432,972 (wrong)
-flow-02      placement          flops mapped       -0.332    n/a      n/a    2        n/a   n/a
-flow-03      placement          routability off    -0.046    n/a      n/a    1        n/a   n/a
-flow-04      placement          CI configuration   -0.081    -84.2    n/a    1        n/a   509,855
-flow-05      placement          clean-clone CI     -0.106    n/a      n/a    n/a      n/a   509,721
-bench-01     RTL bench          first integration  n/a       n/a      n/a    n/a      n/a   n/a
-bench-02     RTL bench          pad input register n/a       n/a      n/a    n/a      n/a   n/a
-mutants-01   mutant check       first run          n/a       n/a      n/a    n/a      n/a   n/a
-mutants-02   mutant check       bench SPI driver   n/a       n/a      n/a    n/a      n/a   n/a
-mutants-03   mutant check       new bench cases    n/a       n/a      n/a    n/a      n/a   n/a
-bench-05     RTL bench          closure cases      n/a       n/a      n/a    n/a      n/a   n/a
-mutants-05   mutant check       closure cases      n/a       n/a      n/a    n/a      n/a   n/a
-flow-06      clock tree         delay line kept    +0.536    n/a      n/a    0        n/a   n/a
-flow-07      GDS, signoff-01    first routed chip  -2.701    -614.2   -0.934 0        n/a   691,141
-flow-08      GDS, signoff-02    signoff-01 fixes   -3.114    -840.8   -2.068 0        n/a   691,880
-own-01       own checks         flow-08            n/a       n/a      n/a    n/a      n/a   n/a
-flow-09      detailed route     node row, layer RC -0.744    -1.9     -1.802 0        n/a   687,600
-flow-10      GDS, signoff-03    antenna ECO        -0.210    -0.99    -0.414 0        0     718,065
-own-02       own checks         flow-10            n/a       n/a      n/a    n/a      n/a   n/a
-crossings-03 crossings          flow-10, list      n/a       n/a      n/a    n/a      n/a   n/a
-record-03    figures record     flow-10            n/a       n/a      n/a    n/a      n/a   n/a
-timing-04    timing checks      scan hold cut      -0.210    -0.99    +0.031 n/a      n/a   n/a
-power-01     power, routing     flow-10, 1.6d      n/a       n/a      n/a    n/a      n/a   n/a
-views-01     floorplan check    flow-10, pad table n/a       n/a      n/a    n/a      n/a   718,065
-views-02     hand-off views     flow-10, read-back n/a       n/a      n/a    n/a      n/a   n/a
-io-01        I/O, sensor arcs   flow-10, reports   n/a       n/a      n/a    n/a      n/a   n/a
-bench-06     RTL bench          reset sweeps       n/a       n/a      n/a    n/a      n/a   n/a
-window-01    raster budget      flow-10, by stage  n/a       n/a      n/a    n/a      n/a   n/a
-window-02    sdc, exceptions    DDR data check     n/a       n/a      n/a    n/a      n/a   n/a
-gatesim-01   gate-level runs    flow-10, 4 starts  n/a       n/a      n/a    n/a      n/a   n/a
-review-01    design review      planned output     n/a       n/a      n/a    n/a      n/a   n/a
-flow-11      final, timing-05   leaves, timing ECO -0.174    -0.62    +0.025 0        n/a   n/a
-timing-05    timing checks      flow-11            -0.174    -0.62    +0.025 n/a      n/a   n/a
-flow-12      final, signoff-04  SRAM buffers, skew -0.236    -0.33    +0.017 0        rec.  725,878
-area-01a     global route       gated clock trees  -0.126    n/a      +0.075 0        n/a   691,749
-area-01b     global route       shared SRAM ties   -0.018    n/a      +0.060 0        n/a   675,401
-area-01c     global route       long wires 800 um  -0.252    n/a      +0.080 0        n/a   655,291
-reset-x-01   own check          reset X bench      n/a       n/a      n/a    n/a      n/a   n/a
-flow-13      GDS, signoff-05    release build      +0.061    0        +0.027 0        0     687,017
-timing-06    timing checks      flow-13            +0.061    0        +0.027 n/a      n/a   n/a
-release-01   release bars       flow-13            +0.061    0        +0.027 n/a      0     687,017
-flow-14a     final, timing      clock leaves, ECO  met       0        met    0        n/a   n/a
-flow-15a     final, timing      SRAM input buffers -0.305    -0.40    +0.050 0        n/a   n/a
-flow-15c     final, timing      ECO upsizing, buf  -0.062    -0.12    +0.050 0        n/a   n/a
-flow-15d     final, timing      SRAM output nets   met       0        +0.047 0        n/a   691,827
-window-03    raster budget      offset, flow-15d   n/a       n/a      n/a    n/a      n/a   n/a
-flow-16      GDS, signoff-06    clean 1af087f      +0.023    0        +0.047 0        0     691,827
-flow-17      GDS, signoff-07    clean, calib       -0.115    -0.32    +0.017 0        0     690,470
-flow-18      final, timing      columns, calib     -0.047    -0.12    -0.154 0        n/a   n/a
-flow-19      final, timing      columns, release   -0.010    -0.01    +0.047 0        n/a   n/a
-flow-20      final, timing      ECO setup margin   +0.003    0        +0.047 0        n/a   n/a
-columns-01   raster budget      flow-18, flow-19   n/a       n/a      n/a    n/a      n/a   n/a
-node-01a     global route       read regs, walker  -0.061    n/a      +0.079 0        n/a   n/a
-node-01b     final, timing      read word fixed    +0.052    0        -0.009 0        n/a   691,640
-area-02      global route       reset trees        -0.018    n/a      +0.080 0        n/a   683,604
-flow-21      GDS, signoff-08    release 1.1        +0.003    0        +0.047 0        0     691,932
-flow-22      GDS, signoff-09    trees, read regs   +0.025    0        +0.005 0        0     683,882
-release-02   release bars       flow-21            +0.003    0        +0.047 n/a      0     691,932
-fine-01      final, timing      fine stage, cols.  -0.059    -0.27    +0.057 0        n/a   604,322
-sensor-01    final, timing      sensor delays      +0.052    0        +0.057 0        n/a   n/a
-eco-01 eco4  ECO final, timing  fine stage ECO     +0.003    0        -0.075 0        n/a   705,340
-eco-01 eco9  ECO final, signoff fine stage ECO     +0.003    0        -0.365 0        n/a   704,994
-============ ================== ================== ========= ======== ====== ======== ===== ==============
+============= ================== ================== ========= ======== ====== ======== ===== ==============
+Run           Stage reached      Change             WNS (ns)  TNS (ns) Hold   Overflow DRC   Cell area um2
+============= ================== ================== ========= ======== ====== ======== ===== ==============
+flow-01       synthesis          first real RTL     n/a       n/a      n/a    n/a      n/a   432,972 (wrong)
+flow-02       placement          flops mapped       -0.332    n/a      n/a    2        n/a   n/a
+flow-03       placement          routability off    -0.046    n/a      n/a    1        n/a   n/a
+flow-04       placement          CI configuration   -0.081    -84.2    n/a    1        n/a   509,855
+flow-05       placement          clean-clone CI     -0.106    n/a      n/a    n/a      n/a   509,721
+bench-01      RTL bench          first integration  n/a       n/a      n/a    n/a      n/a   n/a
+bench-02      RTL bench          pad input register n/a       n/a      n/a    n/a      n/a   n/a
+mutants-01    mutant check       first run          n/a       n/a      n/a    n/a      n/a   n/a
+mutants-02    mutant check       bench SPI driver   n/a       n/a      n/a    n/a      n/a   n/a
+mutants-03    mutant check       new bench cases    n/a       n/a      n/a    n/a      n/a   n/a
+bench-05      RTL bench          closure cases      n/a       n/a      n/a    n/a      n/a   n/a
+mutants-05    mutant check       closure cases      n/a       n/a      n/a    n/a      n/a   n/a
+flow-06       clock tree         delay line kept    +0.536    n/a      n/a    0        n/a   n/a
+flow-07       GDS, signoff-01    first routed chip  -2.701    -614.2   -0.934 0        n/a   691,141
+flow-08       GDS, signoff-02    signoff-01 fixes   -3.114    -840.8   -2.068 0        n/a   691,880
+own-01        own checks         flow-08            n/a       n/a      n/a    n/a      n/a   n/a
+flow-09       detailed route     node row, layer RC -0.744    -1.9     -1.802 0        n/a   687,600
+flow-10       GDS, signoff-03    antenna ECO        -0.210    -0.99    -0.414 0        0     718,065
+own-02        own checks         flow-10            n/a       n/a      n/a    n/a      n/a   n/a
+crossings-03  crossings          flow-10, list      n/a       n/a      n/a    n/a      n/a   n/a
+record-03     figures record     flow-10            n/a       n/a      n/a    n/a      n/a   n/a
+timing-04     timing checks      scan hold cut      -0.210    -0.99    +0.031 n/a      n/a   n/a
+power-01      power, routing     flow-10, 1.6d      n/a       n/a      n/a    n/a      n/a   n/a
+views-01      floorplan check    flow-10, pad table n/a       n/a      n/a    n/a      n/a   718,065
+views-02      hand-off views     flow-10, read-back n/a       n/a      n/a    n/a      n/a   n/a
+io-01         I/O, sensor arcs   flow-10, reports   n/a       n/a      n/a    n/a      n/a   n/a
+bench-06      RTL bench          reset sweeps       n/a       n/a      n/a    n/a      n/a   n/a
+window-01     raster budget      flow-10, by stage  n/a       n/a      n/a    n/a      n/a   n/a
+window-02     sdc, exceptions    DDR data check     n/a       n/a      n/a    n/a      n/a   n/a
+gatesim-01    gate-level runs    flow-10, 4 starts  n/a       n/a      n/a    n/a      n/a   n/a
+review-01     design review      planned output     n/a       n/a      n/a    n/a      n/a   n/a
+flow-11       final, timing-05   leaves, timing ECO -0.174    -0.62    +0.025 0        n/a   n/a
+timing-05     timing checks      flow-11            -0.174    -0.62    +0.025 n/a      n/a   n/a
+flow-12       final, signoff-04  SRAM buffers, skew -0.236    -0.33    +0.017 0        rec.  725,878
+area-01a      global route       gated clock trees  -0.126    n/a      +0.075 0        n/a   691,749
+area-01b      global route       shared SRAM ties   -0.018    n/a      +0.060 0        n/a   675,401
+area-01c      global route       long wires 800 um  -0.252    n/a      +0.080 0        n/a   655,291
+reset-x-01    own check          reset X bench      n/a       n/a      n/a    n/a      n/a   n/a
+flow-13       GDS, signoff-05    release build      +0.061    0        +0.027 0        0     687,017
+timing-06     timing checks      flow-13            +0.061    0        +0.027 n/a      n/a   n/a
+release-01    release bars       flow-13            +0.061    0        +0.027 n/a      0     687,017
+flow-14a      final, timing      clock leaves, ECO  met       0        met    0        n/a   n/a
+flow-15a      final, timing      SRAM input buffers -0.305    -0.40    +0.050 0        n/a   n/a
+flow-15c      final, timing      ECO upsizing, buf  -0.062    -0.12    +0.050 0        n/a   n/a
+flow-15d      final, timing      SRAM output nets   met       0        +0.047 0        n/a   691,827
+window-03     raster budget      offset, flow-15d   n/a       n/a      n/a    n/a      n/a   n/a
+flow-16       GDS, signoff-06    clean 1af087f      +0.023    0        +0.047 0        0     691,827
+flow-17       GDS, signoff-07    clean, calib       -0.115    -0.32    +0.017 0        0     690,470
+flow-18       final, timing      columns, calib     -0.047    -0.12    -0.154 0        n/a   n/a
+flow-19       final, timing      columns, release   -0.010    -0.01    +0.047 0        n/a   n/a
+flow-20       final, timing      ECO setup margin   +0.003    0        +0.047 0        n/a   n/a
+columns-01    raster budget      flow-18, flow-19   n/a       n/a      n/a    n/a      n/a   n/a
+node-01a      global route       read regs, walker  -0.061    n/a      +0.079 0        n/a   n/a
+node-01b      final, timing      read word fixed    +0.052    0        -0.009 0        n/a   691,640
+area-02       global route       reset trees        -0.018    n/a      +0.080 0        n/a   683,604
+flow-21       GDS, signoff-08    release 1.1        +0.003    0        +0.047 0        0     691,932
+flow-22       GDS, signoff-09    trees, read regs   +0.025    0        +0.005 0        0     683,882
+release-02    release bars       flow-21            +0.003    0        +0.047 n/a      0     691,932
+fine-01       final, timing      fine stage, cols.  -0.059    -0.27    +0.057 0        n/a   604,322
+sensor-01     final, timing      sensor delays      +0.052    0        +0.057 0        n/a   n/a
+eco-01 eco4   ECO final, timing  fine stage ECO     +0.003    0        -0.075 0        n/a   705,340
+eco-01 eco9   ECO final, signoff fine stage ECO     +0.003    0        -0.365 0        n/a   704,994
+eco-01 eco11  ECO GDS, signoff   fine stage ECO     -0.0004   -0.0004  -0.133 0        0     704,983
+eco-01 eco12b ECO GDS, signoff   repair round       +0.003    0        +0.063 0        0     705,856
+eco-01 eco14  ECO GDS, signoff   refitted, B = -87  +0.003    0        +0.055 0        n/a   705,745
+============= ================== ================== ========= ======== ====== ======== ===== ==============
 
 WNS is that of ``core_clk`` until flow-06, and from flow-07 the sign-off command's worst setup slack
 of the func mode at the slow corner, raster window aside, with its TNS; hold is the worst of both modes and all corners.
@@ -91,7 +94,8 @@ flow-18's hold is the raster hold at tap 3. flow-21 is release 1.1's clean-check
 flow-22 is the clean-checkout run of the node read registers and trees, whose hold is the sensor's
 ``result[5]``. node-01b, fine-01 and sensor-01 give the sign-off command's slack on their layouts.
 The eco-01 rows are ECO builds on flow-21's routed database, judged by the sign-off command on the ECO
-configuration; eco9 left 224 nets open, which its overflow column does not show.
+configuration; eco9 left 224 nets open, which its overflow column does not show. eco11's DRC and LVS
+ran after its record; eco14's sign-off run left out DRC and LVS.
 
 .. toctree::
 

@@ -57,21 +57,25 @@ database (chip specification, Fine delay stage as an ECO). Release 1.1's RTL, co
 stay as they are. The RTL, bench, constraints and check changes are patches in `eco/`, which
 `make eco-source` applies to a copy in `build/eco/source`, and `make eco1` runs the ECO's stages on
 the routed database of `BUILD`: the functional patch between the two synthesized netlists, placement
-of the new cells by query, clock and scan joins, and a reroute of the touched nets alone. The ECO has
+of the new cells by query, clock and scan joins, a reroute of the touched nets alone and a repair round
+on the routed extraction. The ECO has
 its own sign-off configuration, `signoff/wre_chip_eco1.toml`, with the same locked limits, a frozen
 table against release 1.1's database and its own goals, and CI runs its lock, design and bench checks.
 
-It is not signed off. On the latest build (eco11, `runs/eco-01.rst`) equivalence with the patched
-RTL, the frozen table against release 1.1, parasitics, clocks, placement, antennas and crossings pass,
-and routing is open only on the `tool:` row of release 1.1. Hold misses by 0.133 ns on 9 endpoints at
-the fast corner, the node SRAM read by 0.0004 ns, new long nets break the slew and capacitance limits,
-and 2,531 nets were routed again against a goal of 2,500. The bench, coverage and mutants pass on the
-patched RTL (eco9), DRC and LVS have not run on an ECO build, and the clean-checkout run is still to
-come.
+It is not signed off. The latest build, eco14 (`runs/eco-01.rst`), passes every check of the sign-off
+command that it ran: equivalence with the patched RTL, the frozen table against release 1.1, slack
+at every corner (setup +0.003 ns, hold +0.055 ns), slew and capacitance, clocks, bench 18 of 18 and
+the goals (65 cells moved, 2,342 nets routed again against 2,500); routing is open only on release
+1.1's `tool:` row. Its replica counts 29, 47 and 72 and the calibration (S = 32, B = -87) lies within
+0.020 ns of the balance at each corner (`check-taps`). `check-raster-window` meets every case at the
+typical and fast corners; at the slow corner 5% mismatch with one count of drift misses setup by
+0.012 ns and fine taps 0 to 2 of coarse tap 3 miss hold. DRC and LVS passed on eco11 and eco12b but
+were not run on eco14, and the clean-checkout run, `--release` and `--record` on the ECO
+configuration are still to come.
 
 ## Open items
 
-- Raster window with drift (`check-raster-window`, `io-timing`): slow tap 3 hold -0.209 ns and tap 5 setup -0.259 ns, typical tap 8 setup -0.110 ns (flow-21); the fine delay stage that closes it is the ECO of release 1.2, not yet signed off (eco-01).
+- Raster window with drift (`check-raster-window`, `io-timing`): slow tap 3 hold -0.209 ns and tap 5 setup -0.259 ns, typical tap 8 setup -0.110 ns (flow-21); the fine delay stage that closes it is the ECO of release 1.2, not yet signed off; its build eco14 meets every case at the typical and fast corners and misses at the slow corner by 0.012 ns with 5% and drift, and on fine taps 0 to 2 of the calibrated coarse tap (eco-01).
 - Routed utilization 53.7% against 52% (flow-21), after four attempts (area-01a to area-01c, area-02); scan replacement alone adds 87,454 um2.
 - Node SRAM read into the read word: +0.003 ns (flow-21); fixing its registers at their pins held +0.052 and +0.087 ns in two layouts and -0.059 ns in a third (node-01).
 - Sensor output hold at the fast corner: +0.047 ns here, -0.009 ns in one trial layout (node-01); a delay cell at each sensor output moved it off the worst list but left the sensor's `done` pin driving 194 fF (sensor-01, branch `sensorhold`).
