@@ -231,7 +231,10 @@ and record (result lines in ``runs/eco-01/signoff_eco14.txt``, picture in ``runs
 
 ``check-taps`` on eco14 passes: counts 29, 47 and 72, as eco13 gave and the constraints time, and
 the calibration lies +0.0197, -0.0104 and +0.0076 ns from the balance at the slow, typical and fast
-corners (0.020 ns allowed).
+corners (0.020 ns allowed). The other own checks on eco14: ``scan-shift`` shifts 8 of 8 chains
+over 2,088 cycles (out_clk chain 524 long), the four-state reset check passes (6,270 checks),
+``io-timing`` fails on the raster window's slow-corner rows alone (below), and
+``check-floorplan-final`` gives the utilization as 54.0% against the planned 52%.
 
 ======================================= =========== =========== =========== =========== ===========
 Figure                                  flow-21     eco11       eco12b      eco13       eco14
