@@ -6,9 +6,11 @@ row below is a fault that they showed with a concrete case, the fix that the spe
 and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``). Rows S1 to
 S6 come from a second reading of the plan and are handled the same way. Row L1 comes from the routed
 layout and changed the floorplan. Rows W1 to W7 come from the review of the planned output path before
-its RTL was written, with figures from run review-01, and their fixes are not yet in the specification.
-Rows E1 to E9 come from the review of the fine delay stage's ECO plan (chip specification, Fine delay
-stage as an ECO), with figures from the kit's Liberty and release 1.1's routed database (run review-02).
+its RTL was written, with figures from run review-01; their fixes are in the specification's Output
+path and Fine delay stage as an ECO, and release 1.2 builds them (run eco-02). Rows E1 to E9 come from
+the review of the fine delay stage's ECO plan (chip specification, Fine delay stage as an ECO), with
+figures from the kit's Liberty and release 1.1's routed database (flow-21) as each row gives them; that
+review has no run record of its own.
 
 .. list-table::
    :header-rows: 1

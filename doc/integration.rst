@@ -3,9 +3,13 @@ Integration notes
 
 ``wre_chip`` is a complete die with its own pad ring, so integration means the board and the package
 rather than a parent layout. These notes collect what a board or package designer and a test engineer
-need beyond the interface specification. The figures come from the build of release 1.1 (commit
-1145456), flow-21, and its sign-off run, signoff-08, unless another run is named. The design is not
-signed off yet, and every figure that misses its limit is listed under Open items.
+need beyond the interface specification. Release 1.2 is release 1.1's routed chip with the fine delay
+stage added to the output path as a functional ECO; every other cell and wire is release 1.1's. Where
+the ECO changes a figure (raster delay calibration, raster port timing, scan chains, supply currents,
+hand-off views), the figure comes from release 1.2's closing run, eco-02; the others come from the
+build of release 1.1 (commit 1145456), flow-21, and its sign-off run, signoff-08, unless another run is
+named. The design is not signed off, and every figure that misses its limit is listed under Open
+items.
 
 Clocks
 ------
@@ -45,8 +49,9 @@ Board
   delay on the board.
 * ``raster_clk`` is forwarded with the data. The raster chip samples each transfer against the edge
   that launched it, and the specification requires the data to change 1.0 to 4.5 ns after that edge at
-  the pads. The current layout meets this at each corner's calibrated tap, but not after one tap of
-  drift at the slow and typical corners (Open items).
+  the pads. Release 1.2 meets this at each corner's calibrated code, one count of drift either way and
+  5% of the count either way, and misses it by 0.012 ns at the slow corner when 5% and one count of
+  drift add up (Raster delay calibration, Open items).
 * ``sensor_vdda`` and ``sensor_vssa`` feed only the sensor and must be supplied from the board's quiet
   analog rail. They are not joined to VDD or VSS on the die. The sensor draws 2 mA. Like the other
   supply pads they are no ports of the netlist, and the layout names their nets ``sensor_vdda`` and
@@ -59,9 +64,10 @@ Supply currents
 ---------------
 
 The currents below are those of the bench's sustained workload, which sends 12.5 million records per
-second, on flow-21's layout with the sign-off extraction (``make power`` in signoff-08). VDD feeds the
-standard cells, the clock trees and the SRAMs, 25.3 mW at the slow corner and 31.6 mW at the typical
-corner. IOVDD charges the 10 pF board load of each output at its toggle rate in the workload and feeds
+second, on release 1.2's layout with the sign-off extraction (``make power`` on eco-02's build). VDD
+feeds the standard cells, the clock trees and the SRAMs, 25.9 mW at the slow corner and 32.4 mW at the
+typical corner, against 25.3 and 31.6 mW in release 1.1 (signoff-08): the fine stage, the longer
+replica and the calibration add about 0.5 mA. IOVDD charges the 10 pF board load of each output at its toggle rate in the workload and feeds
 the pad cells themselves, whose power the kit's Liberty puts almost all on the pad supply. The sensor
 draws its specified 2 mA from ``sensor_vdda``. The returns are the five VSS, six IOVSS and one
 ``sensor_vssa`` pads.
@@ -69,7 +75,7 @@ draws its specified 2 mA from ``sensor_vdda``. The returns are the five VSS, six
 =============== ==== ================================= =================================
 Rail            Pads Slow (1.08 V, I/O 3.0 V, 125 C)   Typical (1.20 V, I/O 3.3 V, 25 C)
 =============== ==== ================================= =================================
-VDD             5    23.5 mA                           26.4 mA
+VDD             5    24.0 mA                           27.0 mA
 IOVDD           6    14.0 mA, of which 9.9 mA loads    15.8 mA, of which 10.9 mA loads
 ``sensor_vdda`` 1    2.0 mA                            2.0 mA
 =============== ==== ================================= =================================
@@ -84,15 +90,16 @@ Static IR drop
 
 ``make check-ir`` runs the bench's workload on the RTL, gives every register and SRAM output its toggle
 rate from the run, propagates it through the logic and solves the core grid's VDD and VSS, each fed at
-the bond pads of its five supply pads. Figures of signoff-08 at the workload's activity and the slow
-corner (1.08 V), where the specification allows 3% on every rail (32.4 mV):
+the bond pads of its five supply pads. Figures of release 1.2 (eco-02's build) at the workload's
+activity and the slow corner (1.08 V), where the specification allows 3% on every rail (32.4 mV), with
+release 1.1's (signoff-08) beside them:
 
-==== ======= ================== ============ ===================
-Rail Sources Worst              Average      Grid power
-==== ======= ================== ============ ===================
-VDD  5       8.31 mV (0.77%)    4.76 mV      25.1 mW
-VSS  5       6.80 mV (0.63%)    2.95 mV      25.1 mW
-==== ======= ================== ============ ===================
+==== ======= ================== ============ =========== ==================
+Rail Sources Worst              Average      Grid power  Worst, release 1.1
+==== ======= ================== ============ =========== ==================
+VDD  5       8.45 mV (0.78%)    4.84 mV      25.7 mW     8.31 mV (0.77%)
+VSS  5       6.89 mV (0.64%)    3.00 mV      25.7 mW     6.80 mV (0.63%)
+==== ======= ================== ============ =========== ==================
 
 The worst VDD terminal is that of an ``out_clk`` clock tree leaf buffer (at 2,206, 617 um), the worst
 VSS terminal that of a filler cell (at 1,777, 794 um). The check leaves out IOVDD and IOVSS, the
@@ -105,32 +112,35 @@ Port timing
 
 Every port is timed at the slow and fast corners with the wiring extracted from the layout, in the func
 mode and, for the scan ports, in the scan mode. ``make io-timing`` writes one report per mode and corner
-and a summary. The slack below (ns, setup / hold) is that of signoff-08 on flow-21. A dash marks a side
+and a summary. The slack below (ns, setup / hold) is that of release 1.2, eco-02. A dash marks a side
 that the constraints leave untimed, and ``test_mode`` and ``scan_enable`` are held constant in each mode.
 In the constraints an ``sg13g2_buf_4`` drives every input.
 
 ============================================ ======================================================= ======================= ===== ================ ================
 Ports                                        Budget at the pins                                      Pad cell                Load  Slow             Fast
 ============================================ ======================================================= ======================= ===== ================ ================
-``raster_data[15:0]``, ``raster_valid``      change 1.0 to 4.5 ns after each ``raster_clk`` edge     ``sg13g2_IOPadOut30mA`` 10 pF +0.402 / +0.322  +0.474 / +0.769
+``raster_data[15:0]``, ``raster_valid``      change 1.0 to 4.5 ns after each ``raster_clk`` edge     ``sg13g2_IOPadOut30mA`` 10 pF +0.164 / +0.337  +0.610 / +0.619
 ``host_data[7:0]``, ``host_strobe``          change 2 to 9 ns after ``host_clk`` rises               ``sg13g2_IOPadIn``            +9.726 / +1.169  +10.144 / +1.630
-``host_busy``                                changes 0 to 9 ns after ``host_clk`` rises              ``sg13g2_IOPadOut16mA`` 10 pF +1.151 / +6.090  +5.383 / +2.278
-``spi_mosi``, ``spi_cs_n``                   change 0 to 40% of the period after ``spi_sclk`` rises  ``sg13g2_IOPadIn``            +24.874 / +0.727 +27.117 / +0.244
-``spi_miso``                                 changes 0 to 40% of the period after ``spi_sclk`` rises ``sg13g2_IOPadOut16mA`` 10 pF +11.318 / +6.042 +15.517 / +2.255
-``rst_n``, ``frame_sync``, ``raster_credit`` asynchronous, 8.0 ns to the synchronizer                ``sg13g2_IOPadIn``            +3.954 / -       +6.445 / -
+``host_busy``                                changes 0 to 9 ns after ``host_clk`` rises              ``sg13g2_IOPadOut16mA`` 10 pF +1.150 / +6.090  +5.383 / +2.278
+``spi_mosi``, ``spi_cs_n``                   change 0 to 40% of the period after ``spi_sclk`` rises  ``sg13g2_IOPadIn``            +24.872 / +0.727 +27.116 / +0.244
+``spi_miso``                                 changes 0 to 40% of the period after ``spi_sclk`` rises ``sg13g2_IOPadOut16mA`` 10 pF +11.319 / +6.041 +15.517 / +2.255
+``rst_n``, ``frame_sync``, ``raster_credit`` asynchronous, 8.0 ns to the synchronizer                ``sg13g2_IOPadIn``            +3.950 / -       +6.444 / -
 ``alarm``                                    asynchronous, 8.0 ns from its register                  ``sg13g2_IOPadOut16mA`` 10 pF +2.192 / -       +5.572 / -
-``host_data[7:0]``, scan                     change 0 to 10 ns after the chain's clock               ``sg13g2_IOPadIn``            +7.273 / +0.666  +8.217 / +0.275
-``raster_data[7:0]``, scan                   strobed 10 ns before the chain's clock                  ``sg13g2_IOPadOut30mA`` 10 pF +18.489 / +5.994 +24.504 / +2.265
+``host_data[7:0]``, scan                     change 0 to 10 ns after the chain's clock               ``sg13g2_IOPadIn``            +7.253 / +0.671  +8.212 / +0.277
+``raster_data[7:0]``, scan                   strobed 10 ns before the chain's clock                  ``sg13g2_IOPadOut30mA`` 10 pF +18.443 / +6.106 +24.487 / +2.302
 ``test_mode``, ``scan_enable``               static                                                  ``sg13g2_IOPadIn``            not timed        not timed
 ============================================ ======================================================= ======================= ===== ================ ================
 
-The raster window is met at the calibrated tap of both corners, tap 4 at the slow corner and tap 10 at
-the fast corner. One tap of drift misses at the slow corner, where tap 3 misses hold by 0.209 ns and
-tap 5 misses setup by 0.259 ns. At the fast corner taps 9 and 11 meet, with at least +0.205 ns (setup
-at tap 11). ``raster_clk`` is the reference of the window and is timed as a clock. Every other port
+The raster row gives the slack at each corner's calibrated code, 3/6 at the slow corner and 9/2 at
+the fast corner. At the fast corner every code of the counts within 5% and one count of drift, and
+every fine tap of coarse tap 9, meets with at least +0.384 ns (setup at 9/7). At the slow corner count
+32 (code 4/2, 5% and drift) misses setup by 0.012 ns, and fine taps 0 to 2 of coarse tap 3 miss hold
+(Raster delay calibration). In release 1.1 (signoff-08) the calibrated taps gave +0.402 / +0.322 ns at
+the slow corner (tap 4) and +0.474 / +0.769 ns at the fast corner (tap 10), and one tap of drift
+missed at the slow corner. ``raster_clk`` is the reference of the window and is timed as a clock. Every other port
 group meets its budget in both modes. In the scan mode ``host_strobe``, ``spi_mosi``, ``spi_cs_n``,
 ``frame_sync`` and ``raster_credit`` are timed to an 8.0 ns maximum delay and meet it with at least
-+4.581 ns (``spi_mosi`` at the slow corner).
++4.582 ns (``spi_mosi`` at the slow corner).
 
 Reset and start-up
 ------------------
@@ -143,10 +153,11 @@ and ``sensor_vdda``.
    ``spi_sclk`` may be stopped, since the SPI domain needs no clock to leave reset.
 2. Release ``rst_n``. The core, output and host domains each leave reset two edges of their own clock
    later, through their reset synchronizers.
-3. The output domain measures the delay line and sets its tap (Raster delay calibration). This takes
-   three ``out_clk`` cycles after the domain leaves reset, so the tap is in use from the fifth rising
-   edge of ``out_clk`` after ``rst_n`` rises, at most 100 ns at 50 MHz. The link starts no record before the
-   measurement is in.
+3. The output domain measures the delay line and sets its code (Raster delay calibration). Release
+   1.2 samples the replica a full period after the launch, one ``out_clk`` cycle later than release
+   1.1's half period, so the code is in use from the sixth rising edge of ``out_clk`` after ``rst_n``
+   rises, at most 120 ns at 50 MHz (the fifth, 100 ns, in release 1.1). The link starts no record
+   before the measurement is in.
 4. Over SPI write ``CREDIT_INIT`` with the raster chip's buffer count, then ``LAYER_ROOT*`` and
    ``LAYER_ENABLE``.
 5. Load every node that a layer reaches with ``NODE_INIT_LO`` and ``NODE_INIT_HI`` updates, then the
@@ -191,7 +202,10 @@ SPI          ``sensor``, ``reset_start``
 ============ ================================================================================
 
 ``reset_core``, ``reset_output``, ``reset_host`` and ``reset_chip`` also pass on the synthesized and
-routed netlists from every start (``make check-gatesim``, signoff-08). ``make check-reset-x`` finds no
+routed netlists from every start (``make check-gatesim``, signoff-08). In release 1.2 ``test=output_path``
+takes ``reset_output``'s place and carries its checks; it and the other reset runs pass on release
+1.2's synthesized and routed netlists from every start (eco-02, and gatesim-02 for the routed runs of
+``output_path`` and ``reset_cycles``, which hit eco-02's time limit). ``make check-reset-x`` finds no
 control output X or Z after ``rst_n`` in its three four-state runs from unknown registers, 5,780 to
 6,270 checks of 74 control signals each (signoff-08).
 
@@ -199,76 +213,78 @@ Raster delay calibration
 ------------------------
 
 The pads alone cannot hold the data change inside 1.0 to 4.5 ns at every corner, so ``raster_data`` and
-``raster_valid`` pass through a delay line of 16 taps. Tap *t* passes *t* ``sg13g2_dlygate4sd3_1``
-cells, and tap 0 none. ``raster_clk`` passes the same tap select muxes at tap 0, so clock and data
-differ by the delay cells alone. A replica of 64 delay cells measures the cell delay. A measurement
-launches an edge into the replica at a rising edge of ``out_clk`` and counts the cells that it has
-passed at the next falling edge, half a period (10 ns) later. From the count *c* (0 to 63) the tap is
-min(15, (35 *c* + 64) >> 7), which aims at 2.75 ns of line delay. The measurement runs after every
-release of the output domain from reset and then every 1,024 ``out_clk`` cycles (20.5 us). A new tap
-takes effect only in an ``out_clk`` cycle with no record on the line, so a record never changes tap.
+``raster_valid`` pass through a delay line, and ``raster_clk`` passes the same select muxes at code 0, so
+clock and data differ by the delay cells alone. Release 1.2 gives each raster pad's column a coarse line
+of 16 taps (*t* ``sg13g2_dlygate4sd3_1`` cells at tap *t*) followed by a fine line of 8 taps (*f*
+``sg13g2_buf_1`` cells at fine tap *f*), both in the column beside the pad (chip specification, Output
+path and Fine delay stage as an ECO). A replica of 96 delay cells measures the cell delay: a
+measurement launches an edge into the replica at a rising edge of ``out_clk`` and counts the cells that
+it has passed at the next rising edge, one period (20 ns) later. From the count *c* (0 to 95) the
+position is *p* = S *c* - B in 1/256 of a coarse tap, with S = 32 and B = -87 held in tie cells and
+fitted to the layout. The coarse tap is *p* >> 8 and the fine tap ((*p* mod 256) 96 + 2048) >> 12, so a
+coarse step counts as six fine steps; a negative *p* gives code 0/0 and a *p* of 4,096 or more 15/7. The
+measurement runs after every release of the output domain from reset and then every 1,024 ``out_clk``
+cycles (20.5 us). A new code takes effect only in an ``out_clk`` cycle with no record on the line, so a
+record never changes code.
 
-The table gives the replica count and calibrated tap from ``make check-taps`` and the raster window's
-slack (ns) at that tap and one tap either side from ``make check-raster-window``, all of signoff-08 on
-flow-21. The two neighbours cover drift between two measurements.
+The table gives each corner's replica count and calibrated code (coarse/fine) from ``make
+check-taps``, and the raster window's slack (ns, setup / hold) from ``make check-raster-window``, all
+of eco-02. The counts one either side cover drift between two measurements, and 5% of the count
+either side the mismatch between the replica and the lines. Every fine tap of the calibrated coarse
+tap is timed as well, which is what an override of the fine tap alone can reach.
 
 ================================================ ======================== ======================== ========================
 Figure                                           Slow                     Typical                  Fast
 ================================================ ======================== ======================== ========================
-replica count                                    15                       25                       37
-calibrated tap                                   4                        7                        10
-setup slack at the tap below, calibrated, above  +0.998, +0.402, -0.259   +0.697, +0.301, -0.110   +0.751, +0.474, +0.205
-hold slack at the tap below, calibrated, above   -0.209, +0.322, +0.872   +0.400, +0.774, +1.149   +0.517, +0.769, +1.017
+replica count *c*                                29                       47                       72
+calibrated code (position)                       3/6 (1,015)              6/1 (1,591)              9/2 (2,391)
+fit residual to the balance (``check-taps``)     +0.020 ns                -0.010 ns                +0.008 ns
+slack at the calibrated code                     +0.164 / +0.337          +0.565 / +0.500          +0.610 / +0.619
+counts *c* - 1 to *c* + 1, worst                 +0.105 / +0.263          +0.490 / +0.500          +0.565 / +0.575
+5% of *c* either side, worst                     +0.105 / +0.169          +0.339 / +0.373          +0.466 / +0.496
+5% and one count of drift, worst                 **-0.012** / +0.169      +0.339 / +0.316          +0.429 / +0.458
+every fine tap of the calibrated coarse tap      +0.055 / **-0.234**      +0.156 / +0.442          +0.384 / +0.537
+one coarse step, one fine step (ns)              0.617, 0.103             0.399, 0.066             0.276, 0.046
 ================================================ ======================== ======================== ========================
 
-The window budget of window-01, on flow-10's layout before the output columns, gives the step of one
-tap and the balance, where setup and hold slack meet between two taps, and so what a continuously
-adjustable delay would give:
+At the slow corner the window is met at the calibrated code, at one count of drift and at 5% of the
+count, and misses setup by 0.012 ns at count 32 (code 4/2), where 5% and one count of drift add up.
+Fine taps 0 to 2 of coarse tap 3 miss hold there (-0.234, -0.143 and -0.043 ns); no count that the
+replica gives at that corner reaches them, but an override can. The window at the slow corner is
+0.60 ns wide between its setup and hold edges, less than one coarse step (0.617 ns), and the fine line
+runs up to 0.060 ns behind the ratio of six fine steps to a coarse step there (Open items). The
+typical and fast corners meet every case.
 
-================================================ ======================== ======================== ========================
-Figure (window-01)                               Slow                     Typical                  Fast
-================================================ ======================== ======================== ========================
-tap step                                         0.607 ns                 0.381 ns                 0.258 ns
-balance: tap, slack each side                    2.70, -0.120 ns          5.21, +0.247 ns          8.47, +0.458 ns
-================================================ ======================== ======================== ========================
-
-Software reads the tap in use and the last count, and can override the tap, through ``DELAY_CTRL``
+Software reads the code in use and the last count, and can override both taps, through ``DELAY_CTRL``
 (address 0x0E, reset value 0):
 
 ======= ======================= ==== ====================================================================
 Bits    Field                   Type Behaviour
 ======= ======================= ==== ====================================================================
-[3:0]   tap in use              RO   the tap that the line uses, measured or overridden, copied to the
-                                     register every fourth ``out_clk`` cycle
-[11:8]  override tap            RW   tap used while ``OVERRIDE`` is 1
-[12]    ``OVERRIDE``            RW   1 replaces the measured tap with the override tap
-[21:16] last replica count      RO   count of the last measurement, 0 to 63, updated with ``OVERRIDE``
-                                     set as well
+[3:0]   coarse tap in use       RO   the coarse tap that the line uses, measured or overridden, copied
+                                     to the register every fourth ``out_clk`` cycle
+[6:4]   fine tap in use         RO   the fine tap that the line uses, copied with the coarse tap
+[11:8]  override coarse tap     RW   coarse tap used while ``OVERRIDE`` is 1
+[12]    ``OVERRIDE``            RW   1 replaces the measured code with the override taps
+[15:13] override fine tap       RW   fine tap used while ``OVERRIDE`` is 1
+[21:16] last replica count      RO   bits 5:0 of the count of the last measurement, updated with
+                                     ``OVERRIDE`` set as well
+[22]    last replica count      RO   bit 6 of the count (0 to 95)
 ======= ======================= ==== ====================================================================
 
 The override fields are configuration and are cleared by ``rst_n`` alone, so an override survives a core
 or output reset. A write reaches the register within 1 us of the 40th ``spi_sclk`` edge. The output
-domain takes the override tap and ``OVERRIDE`` through a two-flop synchronizer once they have been
-steady for one ``out_clk`` cycle, and the line changes tap at the next cycle without a record. Clearing
-``OVERRIDE`` returns to the measured tap in the same way. The next release adds a fine stage and moves
-the override's fine tap into bits [15:13], while the fields above keep their place and meaning
-(interface specification, Delay calibration).
+domain takes the override taps and ``OVERRIDE`` through a two-flop synchronizer once they have been
+steady for one ``out_clk`` cycle, and the line changes code at the next cycle without a record. Clearing
+``OVERRIDE`` returns to the measured code in the same way. An override is fixed, while the cell delay
+changes 2.2 times between the slow and fast corners (coarse step 0.617 and 0.276 ns), so software that
+overrides has to follow the count that ``DELAY_CTRL`` still reports to track temperature and supply.
 
-On flow-10's layout the window budget of window-01 bounds what an override can do. The calibration aims
-at 2.75 ns, while setup and hold balance at 1.64, 1.99 and 2.19 ns of line delay, so it picks a tap 1.3
-to 1.8 taps too long at every corner. An override one or two taps below the measured tap moves the line
-toward the balance, which leaves +0.247 ns each side at the typical corner and +0.458 ns at the fast
-corner. Aimed at the balance with today's step and allowing one tap of drift either way, the fast
-corner meets (worst +0.102 ns), while the typical corner misses one tap below it (hold -0.200 ns at
-tap 4), as the chip specification's Planned output path shows. At the slow corner no tap meets the
-window, since even a continuously adjustable delay leaves -0.120 ns on each side. The largest item is the
-spread between bits, because the upper data bits' delay lines sit about 320 um from their pads, and the
-one tap that the override sets applies to every bit alike. An override is also fixed, while the cell
-delay changes 2.4 to 2.7 times between the slow and fast corners, so software that overrides has to
-follow the count that ``DELAY_CTRL`` still reports to track temperature and supply. Release 1.1 adds
-the output columns, which fix every raster pad's cells in its own 80 um beside the pad. In flow-21 the
-calibrated tap meets the window at every corner, and one tap of drift misses at the slow and typical
-corners (Open items).
+Release 1.1 has the coarse line alone and a replica of 64 cells counted over half a period, with the
+tap min(15, (35 *c* + 64) >> 7). Its calibrated taps 4, 7 and 10 meet the window at every corner, and
+one tap of drift misses at the slow corner (tap 3 hold -0.209 ns, tap 5 setup -0.259 ns) and the
+typical corner (tap 8 setup -0.110 ns) (signoff-08 on flow-21). Its ``DELAY_CTRL`` has bits [3:0],
+[11:8], [12] and [21:16] alone, with the same meaning.
 
 Test
 ----
@@ -276,16 +292,20 @@ Test
 With ``test_mode`` = 1 the four source clocks come from their pads at 25 MHz, every asynchronous reset
 follows ``rst_n``, and ``scan_enable`` shifts eight chains from ``host_data[7:0]`` to
 ``raster_data[7:0]``. Chains never mix clock domains. Each chain shifts on one clock (lengths of
-flow-21):
+release 1.2, eco-02, and of release 1.1, flow-21):
 
-====== ==================================== ============ ======================================
-Chain  Pins (in, out)                       Clock        Length
-====== ==================================== ============ ======================================
-0 to 4 ``host_data[i]``, ``raster_data[i]`` ``core_clk`` 1,033, 1,033, 1,035, 1,034, 1,034
-5      ``host_data[5]``, ``raster_data[5]`` ``host_clk`` 268
-6      ``host_data[6]``, ``raster_data[6]`` ``out_clk``  471 (81 on the falling edge)
-7      ``host_data[7]``, ``raster_data[7]`` ``spi_sclk`` 117
-====== ==================================== ============ ======================================
+====== ==================================== ============ ====================================== ======================================
+Chain  Pins (in, out)                       Clock        Length, release 1.2                    Length, release 1.1
+====== ==================================== ============ ====================================== ======================================
+0 to 4 ``host_data[i]``, ``raster_data[i]`` ``core_clk`` 1,033, 1,040, 1,035, 1,034, 1,034      1,033, 1,033, 1,035, 1,034, 1,034
+5      ``host_data[5]``, ``raster_data[5]`` ``host_clk`` 268                                    268
+6      ``host_data[6]``, ``raster_data[6]`` ``out_clk``  524 (17 on the falling edge)           471 (81 on the falling edge)
+7      ``host_data[7]``, ``raster_data[7]`` ``spi_sclk`` 117                                    117
+====== ==================================== ============ ====================================== ======================================
+
+The ECO moves the replica's sample registers to the rising edge and adds the fine stage's and the
+calibration's registers, so chain 6 has 64 fewer falling-edge registers and chain 1 seven more
+registers.
 
 ``test_mode`` (north 10) and ``scan_enable`` (north 11) are plain ``sg13g2_IOPadIn`` inputs, held
 static in each mode. The scan mode's constraints assume the tester's timing at the pins: scan inputs
@@ -294,15 +314,19 @@ next one. ``rst_n`` is held high during shift. The other outputs, ``raster_clk``
 during shift, and the other inputs may change 0 to 10 ns after any of the four clocks. Each chain's
 scan input reaches its first flip-flop through five delay cells, so the head meets hold against its
 clock's insertion delay. In signoff-08 the scan inputs and outputs meet at both corners (Port timing),
-and ``make scan-shift`` shifts all eight chains of the placed netlist over 2,078 cycles.
+and ``make scan-shift`` shifts all eight chains of the placed netlist over 2,078 cycles; on release
+1.2's routed netlist it shifts all eight over 2,088 cycles (eco-02).
 
 Hand-off views
 --------------
 
 ``make views`` writes the hand-off set of a build into ``views/`` under its build folder, and
 ``make check-views`` reads every view back with the tool that consumes it and fails on any mismatch.
-The set of flow-21 reads back without a message (signoff-08). Its netlist links with 34,099 instances
-and the 41 ports of the pad table at every corner, and each corner's model has 77 arcs.
+Release 1.2's set is written from the ECO's routed database by ``make eco1`` into
+``build/wre_chip_eco1/views/``, with the same files and the same stages as release 1.1's. It reads back
+without a message (views-03, on eco-02's build): its netlist links with 35,129 instances and the 41 ports of the
+pad table at every corner, and each corner's model has 77 arcs. Release 1.1's set of flow-21
+reads back without a message too (signoff-08), with 34,099 instances and 77 arcs.
 
 =================================== ================================================================
 File                                Contents
@@ -332,8 +356,8 @@ Each corner's model is written by OpenSTA (``write_timing_model``) in a session 
 routed database with the parasitics that the session extracts and writes as the SPEF view. The
 extraction uses the kit's one OpenRCX rules file at every corner, and via resistance only where the
 kit's technology LEF gives one (Via1), so the three SPEF files are the same but for their header. The
-session reads the ``func`` constraints with the delay line at that corner's calibrated tap (4, 7 and
-10) and propagates the clocks, so every arc contains the routed clock tree. The slews at the inputs
+session reads the ``func`` constraints with the delay line at that corner's calibrated code (3/6, 6/1
+and 9/2 in release 1.2; taps 4, 7 and 10 in release 1.1) and propagates the clocks, so every arc contains the routed clock tree. The slews at the inputs
 come from the SDC's driving cell (``sg13g2_buf_4``). The SDC's 5% derate, the board load (10 pF) and
 the input and output delays do not enter the model.
 
@@ -367,35 +391,39 @@ I/O timing reports will differ from these arcs by that much.
 Open items
 ----------
 
-Release 1.1 is not signed off. Its closing run, signoff-08 on flow-21, failed only its record check,
-which compared it with the figures of an earlier build (flow-15d). With the figures record written
-from flow-21's build, the verdict is SIGNOFF OPEN, open only on the four ``tool:`` rows below.
-``signoff run --release``, in which nothing may be open, fails on the same four rows on the same
-build (release-02). The SRAM input slew and the clock pin slew that release 1.0 missed are met in
-signoff-08 (electrical 19 of 19 items, clocks 22 of 22). Each item below is not met, or is checked by
-a stand-in, with its figure and run.
+Release 1.2 is not signed off. Its closing run, eco-02, gives SIGNOFF OPEN on the ECO's
+configuration, open only on the four ``tool:`` rows below, and ``signoff run --release`` on the same
+build (release-03), in which nothing may be open, fails on those four rows alone, with 27 checks
+passed, DRC and LVS among them. Each item below is not met,
+or is checked by a stand-in, with its figure and run.
 
-* The raster window is met at the calibrated taps, by +0.322 ns at the slow corner (tap 4, hold),
-  +0.301 ns at the typical corner (tap 7, setup) and +0.474 ns at the fast corner (tap 10, setup).
-  ``make check-raster-window`` and ``make io-timing`` fail because one tap of drift misses. Slow
-  tap 3 misses hold by 0.209 ns, slow tap 5 misses setup by 0.259 ns and typical tap 8 misses setup by
-  0.110 ns, while fast taps 9 to 11 meet (signoff-08). The coarse step is wider than the window
-  leaves for drift (window-03, columns-01). A fine delay stage meets every corner one count either
-  side of the measured one in a test layout that misses ``core_clk`` setup by 0.059 ns (fine-01).
-* The routed utilization is 53.7% against the 52% that the floorplan check allows (signoff-08).
+* The raster window is met at every corner's calibrated code, at one count of drift and at 5% of the
+  count. At the slow corner 5% and one count of drift together miss setup by 0.012 ns (count 32,
+  code 4/2), and fine taps 0 to 2 of the calibrated coarse tap miss hold (-0.234, -0.143 and
+  -0.043 ns), which only an override reaches (eco-02). At that corner the window is narrower than one
+  coarse step, and the fine line runs up to 0.060 ns behind the ratio of six fine steps to a coarse
+  step. On this layout no slope and offset meet both the window with 5% and drift and the fit
+  residual of 0.020 ns that the tap check allows: the window needs a residual of 0.044 ns
+  (``eco/calibration_scan.py``, eco-02). ``make check-raster-window`` and ``make io-timing`` fail on
+  these rows alone. Release 1.1 missed by 0.259 ns at one tap of drift (signoff-08).
+* The routed utilization is 54.0% against the 52% that the floorplan check allows (eco-02; 53.7% in
+  release 1.1).
 * The sign-off command's gate-level runs on the routed netlist stop in its flattening of the kit's
-  analog pad model (a ``tool:`` row). ``make check-gatesim`` stands in (96 of 96 runs pass, the 12
-  bench runs on the synthesized and routed netlists from three random starts and all ones, signoff-08).
+  analog pad model (a ``tool:`` row). ``make check-gatesim`` stands in: in eco-02 its 48 runs on the synthesized netlist and 41 of 48 on
+  the routed netlist pass, and the 7 others (``output_path`` and ``reset_cycles``) stopped at the
+  check's 300 s limit; the same 8 runs pass on the routed netlist in 334 to 423 s (gatesim-02).
 * The command's power run stops on the same flattening (a ``tool:`` row). ``make power`` stands in
-  (VDD 23.5 mA and IOVDD 14.0 mA at the slow corner, signoff-08).
+  (VDD 24.0 mA and IOVDD 14.0 mA at the slow corner, eco-02).
 * The command's IR check waits for that power run and does not run (a ``tool:`` row). ``make check-ir``
-  stands in (worst drop 0.77% on VDD and 0.63% on VSS, 3% allowed, signoff-08).
+  stands in (worst drop 0.78% on VDD and 0.64% on VSS, 3% allowed, eco-02).
 * The command counts the 41 signal ports, whose pins sit on the bond pads' TopMetal2, as routing above
   Metal5 (a ``tool:`` row). No signal wire runs on TopMetal1 or TopMetal2, and the routing-layer check
-  of ``make check-floorplan-final`` stands in and passes (signoff-08).
+  of ``make check-floorplan-final`` stands in and passes (eco-02).
 * The hand-off timing models and SPEF come from the flow's own extraction, the same at every corner,
   while the sign-off command scales capacitance by 1.12 at the slow and 0.88 at the fast corner, and the
   models leave out the 5% derate (views-02).
 * Two coverage branches (the saturation of the CSR counters and of the record count) and three mutants
-  have no test that a legal input reaches in a short run. Coverage is 99.9% of lines and 99.2% of
-  branches, and 28 of 30 and 19 of 20 mutants are caught (signoff-08).
+  have no test that a legal input reaches in a short run (signoff-08). Release 1.2 adds the two clamps
+  of the calibration's position, which its S = 32 and B = -87 never reach for a count of 0 to 95:
+  99.5% of lines and 98.9% of branches are covered, and 28 of 30 and 19 of 20 mutants are caught
+  (eco-02).

@@ -330,9 +330,11 @@ Fine delay stage as an ECO). The delay is then set by a coarse tap (0 to 15) and
 chosen from the count c (0 to 95) through the position p = S*c - B, where the slope S (0 to 63) and
 the offset B (-2,048 to 2,047) are constants of the release, held in tie cells and fitted to its
 layout. The coarse tap is p >> 8 and the fine tap is ((p mod 256)*96 + 2048) >> 12. A negative p
-gives coarse and fine tap 0, and a p of 4,096 or more gives coarse tap 15 and fine tap 7. The ECO
-build eco14 holds S = 32 and B = -87, fitted to its counts of 29, 47 and 72 at the slow, typical and
-fast corners (run eco-01); release 1.2 keeps the figures of its own signed-off build.
+gives coarse and fine tap 0, and a p of 4,096 or more gives coarse tap 15 and fine tap 7. Release 1.2
+holds S = 32 and B = -87, fitted to its counts of 29, 47 and 72 at the slow, typical and fast corners
+(runs eco-01 and eco-02), so the position runs from 87 to 3,127 over the counts 0 to 95. A measurement
+in release 1.2 takes one ``out_clk`` cycle longer than in release 1.1, since the replica is sampled a
+full period after the launch.
 ``DELAY_CTRL`` changes as follows, and the fields that keep their place keep their meaning:
 
 ======= ============================ ============================================

@@ -361,11 +361,18 @@ balance at -0.120 ns each, so the non-common paths must shrink the spread by at 
 ns at today's step). The typical corner is met by any step up to 0.16 ns and the fast corner by today's
 step, provided that the calibration aims at the balance.
 
-Planned output path
-~~~~~~~~~~~~~~~~~~~
+Output path
+~~~~~~~~~~~
 
-The budget leads to the output path below. It is planned for the next RTL release and not built yet, so
-the RTL, the flow and the constraints still carry the path described above.
+The budget leads to the output path below, which is built in two steps. Release 1.1 builds the columns,
+the select tree and the forwarded clock's tree with the coarse line and the half-period replica of the
+sections above (run columns-01). Release 1.2 adds the fine line, the full-period replica of 96 cells and
+the calibration by position as a functional ECO on release 1.1's routed database (Fine delay stage as an
+ECO). Where the built path differs from this plan, the next section gives the built figures: the ratio
+constant is 96 rather than 75, and the slope S and offset B are held in tie cells and fitted to the ECO's
+own layout rather than set to 35 and a B of the first layout. The window check of the built path times
+the codes of counts c - 1 to c + 1, 5% either side and 5% with one count of drift, and every fine tap
+at each corner's coarse tap.
 
 Each of the 18 raster pads gets a column of its own in the rows between the pad and the output FIFO,
 centred on the pad, with the same cells in the same places in every column:
@@ -469,7 +476,7 @@ routed layout of the plan.
 Fine delay stage as an ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 builds the planned output path as a functional ECO on release 1.1's routed database, so
+Release 1.2 builds the fine stage of the output path as a functional ECO on release 1.1's routed database, so
 that every cell and wire outside the output path keeps what release 1.1 signed off. The RTL change is
 ``eco/fine_stage_rtl.patch``. It differs from the plan above in the calibration, which holds its slope S
 and offset B in kit tie cells (``calibration_setting``), and in the fine line's ratio constant (96, six
@@ -570,6 +577,21 @@ left                                                -0.010          +0.311      
 
 The slow corner does not close with both drift and mismatch carried in full, so it stays a listed miss
 of ``check-raster-window`` until about 0.05 ns more is gained there.
+
+Release 1.2's build (run eco-02) bears this out. The typical and fast corners meet every case with at
+least +0.156 ns. At the slow corner the calibrated code 3/6 leaves +0.164 ns setup and +0.337 ns hold,
+one count of drift +0.105 ns and 5% of the count +0.105 ns, while 5% with one count of drift misses
+setup by 0.012 ns at count 32 (code 4/2). Two causes add there. The fine line at the slow corner runs
+up to 0.060 ns behind the ratio of six fine steps to a coarse step (fine tap 5: 0.575 ns against
+0.515), so a code lies later than its position; and the window between the setup and hold edges,
+0.60 ns, is narrower than one coarse step (0.617 ns), so fine taps 0 to 2 of the calibrated coarse
+tap miss hold (-0.234, -0.143 and -0.043 ns), although no count within 5% and drift reaches them.
+Slope and offset cannot trade one check for the other on this layout: with every S from 24 to 40 and
+B from -400 to 400, no pair meets both the window with 5% and drift and the tap check's residual of
+0.020 ns, and the pair nearest the window's needs a residual of 0.044 ns (S = 33, B = -31;
+``eco/calibration_scan.py`` on eco-02's window and tap reports). Closing the slow corner needs a fine
+step matched to the slow corner's line, or a coarse step within the window, that is a change of the
+column's cells, and release 1.2 keeps the miss listed.
 
 Floorplan
 ---------

@@ -275,3 +275,8 @@ What failed or was not checked
 - The own gate-level check ran every output path test at gate level without the fine line's buffer
   stand-in until eco14 (output_path failed in all 8 runs on eco9 and eco12b); ``eco/fine_stage_gatesim.patch``
   adds it.
+
+The clean-checkout run of release 1.2, eco-02, made eco14's layout again to the last digit and ran
+every check that is not run here: DRC, LVS, coverage, mutants, RTL, the command's gate-level, power and
+IR runs (open only on their ``tool:`` rows), ``signoff run --release`` (release-03) and the record check
+against eco14's figures (17 of 17).

@@ -18,7 +18,7 @@ row W4, and 457 in the bench, from window-01's balance before the columns. Neith
 Fitted to flow-19's balance taps (4.07, 6.39, 9.44) at the full-period counts that flow-19's replica
 gives when continued past its 64 cells (31, 50, 74), slope 35/256 needs B of 43, 114 and 173, and
 slope 32/256 needs -50, -36 and -49. The branch takes p = 32c + 45 in the RTL, the reference model,
-the bench and the constraints (chip specification, Planned output path). The bench also took p mod 256
+the bench and the constraints (chip specification, Output path). The bench also took p mod 256
 for a negative p where the RTL gives fine tap 0; it now gives 0 as the specification says.
 
 The placement stage's columns now hold each pad's fine line in a row of its own between the test-mode

@@ -73,6 +73,8 @@ eco-01 eco9   ECO final, signoff fine stage ECO     +0.003    0        -0.365 0 
 eco-01 eco11  ECO GDS, signoff   fine stage ECO     -0.0004   -0.0004  -0.133 0        0     704,983
 eco-01 eco12b ECO GDS, signoff   repair round       +0.003    0        +0.063 0        0     705,856
 eco-01 eco14  ECO GDS, signoff   refitted, B = -87  +0.003    0        +0.055 0        n/a   705,745
+eco-02        GDS, ECO, signoff  release 1.2        +0.003    0        +0.055 0        0     705,745
+release-03    release bars       eco-02             +0.003    0        +0.055 n/a      0     705,745
 ============= ================== ================== ========= ======== ====== ======== ===== ==============
 
 WNS is that of ``core_clk`` until flow-06, and from flow-07 the sign-off command's worst setup slack
@@ -95,7 +97,12 @@ flow-22 is the clean-checkout run of the node read registers and trees, whose ho
 ``result[5]``. node-01b, fine-01 and sensor-01 give the sign-off command's slack on their layouts.
 The eco-01 rows are ECO builds on flow-21's routed database, judged by the sign-off command on the ECO
 configuration; eco9 left 224 nets open, which its overflow column does not show. eco11's DRC and LVS
-ran after its record; eco14's sign-off run left out DRC and LVS.
+ran after its record; eco14's sign-off run left out DRC and LVS. eco-02 is release 1.2's clean-checkout
+run, which rebuilt flow-21 to the last digit and made eco14's layout again, to the last digit;
+release-03 is ``signoff run --release`` on its ECO build, views-03 the hand-off view check on it and
+gatesim-02 a rerun of its 7 timed-out gate-level runs (all in eco-02's record). ``runs/signoff.csv`` holds eco14's figures for the ECO configuration,
+written by ``signoff run --record`` with the checks that give them (eco-01), and eco-02's record check
+finds all 17 within 2%.
 
 .. toctree::
 
@@ -126,6 +133,7 @@ ran after its record; eco14's sign-off run left out DRC and LVS.
    fine-01
    sensor-01
    eco-01
+   eco-02
    gatesim-01
    review-01
    flow-11

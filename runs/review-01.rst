@@ -1,7 +1,7 @@
 review-01: figures for the review of the planned output path
 =============================================================
 
-The planned output path (chip specification, Planned output path) has no RTL or layout yet, so its
+The planned output path (chip specification, Output path) has no RTL or layout yet, so its
 figures were checked with the kit's Liberty at the slow, typical and fast corners, one corner per
 OpenROAD session, on small netlists of the planned cells, and against flow-10's placement and
 window-01's budget. The results are rows W1 to W7 of the design review.

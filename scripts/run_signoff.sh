@@ -55,7 +55,17 @@ eco() {
     step eco_io_timing eco_check io-timing
     step eco_scan_shift eco_check scan-shift SCAN_ODB="$(realpath -m "$eco_build")/6_final.odb"
     step eco_reset_x bash -c "cd $eco_source && python3 scripts/check_reset_x.py --out $(realpath -m "$eco_build")/verif/reset_x"
-    step eco_gatesim eco_check check-gatesim GATESIM_WORK="$(realpath -m "$eco_build")/gatesim_work"
+    # output_path and reset_cycles take 334 to 423 s a run on the ECO's routed netlist with eight side
+    # by side (gatesim-02), over the default limit of 300 s
+    step eco_gatesim eco_check check-gatesim GATESIM_WORK="$(realpath -m "$eco_build")/gatesim_work" \
+        GATESIM_ARGS="--timeout 900"
+    step eco_check_views eco_check check-views
+    step eco_sensor_arcs eco_check sensor-arcs SENSOR_ARCS_DIR="$(realpath -m "$eco_build")/reports/sensor_arcs"
+    step eco_latency bash -c "cd $eco_source && python3 scripts/check_update_latency.py --out $(realpath -m "$eco_build")/verif/update_latency"
+    # the copy has no signoff/ folder, so the IR limit comes from here
+    step eco_ir eco_check check-ir IR_OUT="$(realpath -m "$eco_build")/ir" \
+        IR_LIMIT_PCT="$(sed -n 's/^ir_drop_pct *= *//p' signoff/wre_chip.limits.toml)"
+    step eco_power eco_check power POWER_OUT="$(realpath -m "$eco_build")/power"
 }
 eco &
 

@@ -1,7 +1,8 @@
 # Releases and closing runs
 
 The README gives the current release. This record keeps its accounts of release 1.0, the RTL freeze and
-the closing run signoff-06 as the README of commit 460d647 gave them, unchanged.
+the closing run signoff-06 as the README of commit 460d647 gave them, and of release 1.1 as the README
+of commit 53097fb gave it, unchanged.
 
 ## Release 1.0
 
@@ -100,3 +101,39 @@ setup by 0.010 ns. With the ECO's setup repair aimed 0.15 ns above zero (flow-20
 clock, electrical and antenna checks all pass on that layout (setup +0.003 ns, hold +0.047 ns) once the
 raster row leaves the open items. Branch `columns-rel` has had no full sign-off run yet, so it is not
 the design of record.
+
+## Release 1.1
+
+Release 1.1 is commit 1145456: release 1.0's RTL, constraints and checks with the output columns at
+the raster pads (columns-01). Its closing run is one `make signoff` on a fresh clone with an empty build
+folder and an empty HOME, 8 threads: flow-21 for the layout and signoff-08 for the sign-off command and
+the own checks (`runs/flow-21.rst`), with `signoff run --release` on the same build (release-02). The
+commits after it change records, documents, report scripts and the open items' reasons, and carry a
+flow change that was taken out again (flow-22), so every file that the flow, the bench and the checks
+read is that of 1145456. Earlier releases and closing runs are kept in `runs/releases.md`.
+
+**Verdict: SIGNOFF OPEN**, open only on the four `tool:` rows, after `runs/signoff.csv` was written
+from flow-21's build (signoff-08 itself failed only its record check against the old figures). Three
+own checks fail on listed items.
+
+| Target (requirements) | Measured | Run |
+|---|---|---|
+| core clock 115.2 MHz (8.6806 ns), setup at the slow corner | met: +0.003 ns (node SRAM read into the update hazard's read word); typical and fast met | signoff-08 |
+| hold at the fast corner, 50 ps uncertainty | met in both modes at every corner, worst +0.047 ns (sensor `result` into `temp_reading[8]`) | signoff-08 |
+| raster data 1.0 to 4.5 ns after each forwarded edge | met at every corner's calibrated tap: slow tap 4 +0.402 / +0.322 ns, typical tap 7 +0.301 / +0.774, fast tap 10 +0.474 / +0.769; one tap of drift misses at the slow and typical corners | signoff-08, `check-raster-window` |
+| host input delay 9 ns max, 2 ns min; SPI 40% each way | met at the slow and fast corners in both modes: host inputs +9.726 / +1.169 ns at the slow corner, SPI inputs +24.874 / +0.727 | `make io-timing`, flow-21 |
+| sensor arcs closed at both corners against the team's Liberty | met: every arc of the 15 sensor pins in both modes, both sensor views read; worst hold +0.025 ns (`result[8]`, fast corner) | `make sensor-arcs`, flow-21 |
+| I/O timing reports | every port group met at the slow and fast corners in both modes, but the raster window's drift taps | `make io-timing`, flow-21 |
+| output 12.5 million records per second | 12.5 records per us, on the RTL and on the synthesized and routed netlists | signoff-08 bench, `check-gatesim` |
+| walker one node every 2 core cycles | 2.0 cycles per node | signoff-08 bench, `test=walk` |
+| update to parameter memory within 12 core cycles | 5.35 to 6.17 core cycles over 48 clock phases | `make check-latency`, flow-21 |
+| about 31,000 standard cells, `STACK_DEPTH` 12 to 24 | 25,429 after synthesis at 24 (23,281 without buffers and ties); 34,021 placed and routed | signoff-08 |
+| core utilization 52% | 53.7% routed; the floorplan check allows 52% | `check-floorplan-final`, flow-21 |
+| core long side from the interface pads | core 2,620.8 x 1,549.8 um, die 3,361 x 2,291 um (7.70 mm2, the locked outline) | signoff-08 |
+| full scan, at most 8 chains, no mixed domains | 8 chains (5 core_clk of 1,033 to 1,035, host_clk 268, out_clk 471, spi_sclk 117); all 8 shift over 2,078 cycles | `make scan-shift`, flow-21 |
+| scan mode timing | setup and hold met at every corner, worst hold +0.047 ns | signoff-08 |
+| signals on Metal1 to Metal5, power on TopMetal1 and TopMetal2 | signal wires on Metal2 to Metal5; the command counts the 41 signal ports on the bond pads' TopMetal2 as routing (a `tool:` row) | signoff-08 |
+| seal ring and fill | in the GDS; the kit's density rules pass | signoff-08 |
+| static IR drop within 3% per rail | VDD 8.31 mV (0.77%), VSS 6.80 mV (0.63%) at the workload's activity, slow corner | `make check-ir`, flow-21 |
+| DRC, LVS | both pass: the kit's DRC with its extra and density rules (6,351 s), LVS 31 of 31 items (1,720 s) | signoff-08 |
+| mutants 85% (70% in control logic), coverage 90% lines and branches | 28 of 30 and 19 of 20 (93.3%, 95%); lines 99.9%, branches 99.2% | signoff-08 |
