@@ -165,18 +165,30 @@ check-floorplan: place
 check-floorplan-final: final
 	CHECK_ODB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-# the constraints time each corner at the tap that the calibration picks in
-# the routed layout, with the sign-off command's own extraction
+# the constraints time each corner at the replica count that the routed
+# layout gives on the sign-off command's own extraction, and the calibration
+# must put each corner's position within the specification's fit residual of
+# the balance that the raster budget finds
 SIGNOFF_OUT ?= build/signoff/wre_chip
-TAP_CHECK = TAP_ODB=$(BUILD)/6_final.odb TAP_SDC=$(SDC_FUNC) $(OPENROAD) scripts/calibrated_taps.tcl
-check-taps: final
-	TAP_CORNER=slow_1p08V_125C TAP_LIBS="$(LIBS_SLOW)" TAP_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(TAP_CHECK)
-	TAP_CORNER=typ_1p20V_25C TAP_LIBS="$(LIBS_TYP)" TAP_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef $(TAP_CHECK)
-	TAP_CORNER=fast_1p32V_m40C TAP_LIBS="$(LIBS_FAST)" TAP_SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef $(TAP_CHECK)
+TAP_RESIDUAL_NS := 0.020
+TAP_CHECK = TAP_ODB=$(BUILD)/6_final.odb TAP_SDC=$(SDC_FUNC) TAP_RESIDUAL_NS=$(TAP_RESIDUAL_NS) \
+	$(OPENROAD) scripts/calibrated_taps.tcl
+check-taps: final raster-budget
+	status=0; \
+	$(foreach corner,$(WINDOW_CORNERS),TAP_CORNER=$(corner) TAP_LIBS="$(LIBS_$(corner))" \
+		TAP_SPEF=$(SIGNOFF_OUT)/parasitics/$(corner).spef TAP_BUDGET=$(REPORT_DIR)/raster_budget_$(corner).txt \
+		$(TAP_CHECK) | tee $(REPORT_DIR)/calibrated_taps_$(corner).txt || status=1;) \
+	counts=""; \
+	for corner in $(WINDOW_CORNERS); do \
+		count=$$(sed -n 's/^replica count //p' $(REPORT_DIR)/calibrated_taps_$$corner.txt); \
+		counts="$$counts $$corner $${count:-none}"; \
+	done; \
+	echo "measured: set calibrated_counts {$${counts# }}"; \
+	exit $$status
 
-# the raster window at each corner's calibrated tap and the taps on either
-# side, where drift between two measurements can leave the line, one corner
-# a session
+# the raster window at the codes of every replica count from 5% below each
+# corner's calibrated count less one to 5% above it plus one, and at every
+# fine tap of its coarse tap, one corner a session
 WINDOW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 LIBS_slow_1p08V_125C = $(LIBS_SLOW)
 LIBS_typ_1p20V_25C = $(LIBS_TYP)
@@ -184,15 +196,21 @@ LIBS_fast_1p32V_m40C = $(LIBS_FAST)
 window_corner = WINDOW_ODB=$(BUILD)/6_final.odb WINDOW_CORNER=$(1) WINDOW_LIBS="$(LIBS_$(1))" \
 	WINDOW_SPEF=$(SIGNOFF_OUT)/parasitics/$(1).spef $(OPENROAD)
 check-raster-window: final
+	@mkdir -p $(REPORT_DIR)
 	status=0; \
-	$(foreach corner,$(WINDOW_CORNERS),$(call window_corner,$(corner)) scripts/raster_window.tcl || status=1;) \
+	$(foreach corner,$(WINDOW_CORNERS),$(call window_corner,$(corner)) scripts/raster_window.tcl \
+		| tee $(REPORT_DIR)/raster_window_$(corner).txt || status=1;) \
 	exit $$status
 
-# the stages of the worst raster paths at each calibrated tap
+# the stages of the worst raster paths at each calibrated code, the balance
+# of setup and hold and the fine taps' steps
 raster-budget: final
 	@mkdir -p $(REPORT_DIR)
+	status=0; \
 	$(foreach corner,$(WINDOW_CORNERS),$(call window_corner,$(corner)) scripts/raster_budget.tcl \
-		> $(REPORT_DIR)/raster_budget_$(corner).txt &&) true
+		> $(REPORT_DIR)/raster_budget_$(corner).txt || status=1; \
+		grep -E '^(FAIL|$(corner):|balance|mean fine step|code [0-9])' $(REPORT_DIR)/raster_budget_$(corner).txt;) \
+	exit $$status
 
 # the worst core_clk path and the node SRAM read and address paths at the
 # slow corner on the sign-off extraction, with the Liberty files that the

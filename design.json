@@ -20,6 +20,7 @@
     "rtl/node_memory.sv",
     "rtl/sram_2p_256x32.sv",
     "rtl/output_fifo.sv",
+    "rtl/calibration_setting.sv",
     "rtl/output_link.sv",
     "rtl/output_packer.sv",
     "rtl/param_fetch.sv",
@@ -91,12 +92,12 @@
       "+test=deferred",
       "+test=spi",
       "+test=reset_core",
-      "+test=reset_output",
       "+test=reset_host",
       "+test=reset_chip",
       "+test=sensor",
       "+test=reset_cycles +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=reset_start +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=reset_start +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=output_path +calibration_slope=32 +calibration_offset=-87"
     ]
   },
   "spec": "doc/interface.rst",

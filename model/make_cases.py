@@ -27,14 +27,25 @@ EXPECT_ALT, EXPECT_CUT, EXPECT_PREFIX, SENSOR, RESET_CHIP, FSYNC_AT, SPI_WRITE_A
 CHECK_PIN, WAIT_PIN, OUT_HIGH, CHECK_DELAY, CREDITS, MARK, CHECK_SENT, SPI_READ_RANGE = range(16, 24)
 FORK, JOIN, FIGURE_RATE, WALK_FIGURE, ALT_SUMMARY, SPI_READ_EITHER, SPI_CUT, LOG = range(24, 32)
 TEST_MODE, SWEEP_MARK, SWEEP_POINT, SWEEP_CHECK, EXPECT_EITHER, ALIGN_HOST = range(32, 38)
+CELL_DELAY, CHECK_CODE, LINE_MARK, EXPECT_LINE, WINDOW_CHECK = range(38, 43)
 
 PIN_HOST_BUSY, PIN_ALARM, PIN_RASTER_VALID = range(3)
+
+# the testbench's delay cells take 252 ps, so an edge passes 79 of them in the 20 ns out_clk period
+BENCH_REPLICA_COUNT = 79
+
+# DELAY_CTRL: count and code in use. Only the output path run is given S and B, so the other runs leave
+# the calibrated code out of their reads and take the coarse tap at the pads from the register.
+DELAY_READ_ONLY = 0x007F007F
+DELAY_WRITABLE = 0xFFFFFFFF & ~DELAY_READ_ONLY
+DELAY_UNCALIBRATED = 0xFFFFFFFF & ~0x7F
+TAP_IN_USE = 1 << 8
 
 
 class Program:
     def __init__(self, name):
         self.name = name
-        self.chip = Chip()
+        self.chip = Chip(BENCH_REPLICA_COUNT)
         self.words = []
         self.records = []
         self.step = 0
@@ -851,7 +862,7 @@ def read_reset_values(program):
     program.spi_read("SENSOR_SUPPLY", 0)
     for name, value in RESET_VALUES.items():
         program.spi_read(name, value)
-    program.spi_read("DELAY_CTRL", 0, 0x1F00)
+    program.spi_read("DELAY_CTRL", 0, DELAY_WRITABLE)
 
 
 def make_spi():
@@ -877,9 +888,9 @@ def make_spi():
     program.spi_write("SENSOR_PERIOD", 0)
     program.spi_write("ALARM_LIMITS", 0x06000C00)
     program.spi_write("DELAY_CTRL", 0xFFFFFFFF, chip=False)
-    program.spi_read("DELAY_CTRL", 0x1F00, 0x1F00)
-    program.spi_write("DELAY_CTRL", 0x00000500, chip=False)
-    program.spi_read("DELAY_CTRL", 0x0500, 0xFFFFFFF0 & ~0x3F0000)
+    program.spi_read("DELAY_CTRL", 0xFF00, DELAY_WRITABLE)
+    program.spi_write("DELAY_CTRL", 0x0000A500, chip=False)
+    program.spi_read("DELAY_CTRL", 0xA500, DELAY_WRITABLE)
     program.spi_write("DELAY_CTRL", 0, chip=False)
     program.spi_write("CREDIT_INIT", 0x1234, chip=False)
     program.spi_read("CREDIT_INIT", 0x34)
@@ -1109,8 +1120,7 @@ def make_reset_core():
     return program
 
 
-def make_reset_output():
-    program = Program("reset_output")
+def output_reset(program):
     reset_common(program)
     for attempt in range(2):
         program.log()
@@ -1122,30 +1132,27 @@ def make_reset_output():
         program.spi_read("RESET_REQ", 0)
     credit_balance(program)
 
-    # calibration reruns after the release
+    # calibration reruns after the release; measured over a full period, the count does not
+    # follow the high phase
     program.log()
     program.command(OUT_HIGH, 9600)
     program.wait(500)
     program.spi_write("RESET_REQ", 2)
     program.wait(3000)
-    program.spi_read("DELAY_CTRL", 38 << 16 | 10, 0x3F000F)
+    program.spi_read("DELAY_CTRL", mask=DELAY_UNCALIBRATED)
     program.frame()
-
-    # a replica that passes 57 cells or more saturates the tap at 15; the long high phase
-    # stands in for fast delay cells
     program.command(OUT_HIGH, 14600)
     program.wait(500)
     program.spi_write("RESET_REQ", 2)
     program.wait(3000)
-    program.spi_read("DELAY_CTRL", 58 << 16 | 15, 0x3F000F)
+    program.spi_read("DELAY_CTRL", mask=DELAY_UNCALIBRATED)
     program.command(OUT_HIGH, 10100)
     program.wait(500)
     program.spi_write("RESET_REQ", 2)
     program.wait(3000)
-    program.spi_read("DELAY_CTRL", 40 << 16 | 11, 0x3F000F)
+    program.spi_read("DELAY_CTRL", mask=DELAY_UNCALIBRATED)
     credit_balance(program)
     calibration(program)
-    return program
 
 
 def make_reset_host():
@@ -1565,37 +1572,187 @@ def make_reset_start():
 
 
 def calibration(program):
+    """Only the coarse tap moves the pads here, because the bench's buffers have no delay."""
     program.log()
     program.spi_write("LAYER_ENABLE", 0x02)
-    program.spi_read("DELAY_CTRL", 40 << 16 | 11, 0x3F100F)
-    program.command(CHECK_DELAY, 11)
+    program.spi_read("DELAY_CTRL", mask=DELAY_UNCALIBRATED)
+    program.command(CHECK_DELAY, TAP_IN_USE)
     program.frame()
     program.command(CHECK_DELAY, 0)
 
-    # periodic measurement follows a change of the clock's high phase
+    # periodic measurements while the clock's high phase changes
     program.command(OUT_HIGH, 9600)
     program.frame()
     program.wait(21000)
-    program.spi_read("DELAY_CTRL", 38 << 16 | 10, 0x3F100F)
-    program.command(CHECK_DELAY, 10)
+    program.spi_read("DELAY_CTRL", mask=DELAY_UNCALIBRATED)
+    program.command(CHECK_DELAY, TAP_IN_USE)
     program.frame()
     program.command(OUT_HIGH, 10100)
     program.wait(22000)
-    program.spi_read("DELAY_CTRL", 40 << 16 | 11, 0x3F100F)
-    program.command(CHECK_DELAY, 11)
+    program.spi_read("DELAY_CTRL", mask=DELAY_UNCALIBRATED)
+    program.command(CHECK_DELAY, TAP_IN_USE)
     program.frame()
 
-    # override
-    program.spi_write("DELAY_CTRL", 0x1000 | 6 << 8)
+    # override of both taps
+    program.spi_write("DELAY_CTRL", 3 << 13 | 0x1000 | 6 << 8)
     program.wait(1000)
-    program.spi_read("DELAY_CTRL", 40 << 16 | 0x1000 | 6 << 8 | 6, 0x3F1F0F)
+    program.spi_read("DELAY_CTRL")
     program.command(CHECK_DELAY, 6)
     program.frame()
-    program.spi_write("DELAY_CTRL", 6 << 8)
+    program.spi_write("DELAY_CTRL", 3 << 13 | 6 << 8)
     program.wait(1000)
-    program.spi_read("DELAY_CTRL", 40 << 16 | 6 << 8 | 11, 0x3F1F0F)
-    program.command(CHECK_DELAY, 11)
+    program.spi_read("DELAY_CTRL", mask=DELAY_UNCALIBRATED)
+    program.command(CHECK_DELAY, TAP_IN_USE)
     program.frame()
+
+    # every coarse tap, each with another fine tap, so that every select input of
+    # every bit's line carries records; taps below 4 leave the window at the
+    # bench's cell delay
+    program.command(WINDOW_CHECK, 0)
+    for tap in range(16):
+        program.spi_write("DELAY_CTRL", delay_override(tap, tap % 8))
+        program.wait(1000)
+        program.command(CHECK_DELAY, tap)
+        program.frame()
+    program.command(WINDOW_CHECK, 1)
+    program.spi_write("DELAY_CTRL", 0)
+    program.wait(1000)
+    program.command(CHECK_DELAY, TAP_IN_USE)
+    program.frame()
+
+
+# output path with the fine stage
+
+BUFFER_PS = 55
+OUT_PERIOD_PS = 20000
+
+
+def replica_cell_ps(count):
+    """A cell delay at which an edge passes count replica cells in one out_clk period, and not one more."""
+    return round(OUT_PERIOD_PS / (count + 0.5))
+
+
+def calibrated(count):
+    return 0x80 | count
+
+
+def code(coarse, fine):
+    return fine << 4 | coarse
+
+
+def output_path_tree():
+    tree = Tree()
+    updates = []
+    rng = random.Random(96)
+    panels = [tree.node(1 + k, 0, TYPE_PANEL, dx=100 * k, dy=30, width=90, height=40, color=k) for k in range(6)]
+    tree.node(0, 0, width=1024, height=768)
+    tree.children(0, panels)
+
+    # one label for the frame whose records wait for credits, two for the back-to-back frame
+    string_word = 0
+    for index, layer, count in ((10, 1, 70), (20, 2, 200), (21, 2, 200)):
+        tree.node(index, layer, TYPE_LABEL, dx=10, dy=10 * index, width=1000, height=12, param_index=index,
+                  string_base=string_word, color=index)
+        updates.append(param(layer, index, label_param(count, 4, 10)))
+        for word in range((count + 3) // 4):
+            updates.append(string(layer, string_word + word, rng.getrandbits(32)))
+        string_word += (count + 3) // 4
+    tree.chain([20, 21])
+    return tree, updates
+
+
+def delay_override(coarse, fine, enable=True, other=0):
+    return other | fine << 13 | int(enable) << 12 | coarse << 8
+
+
+def expect_code(program, count, coarse=0, fine=0, enable=False):
+    program.command(CHECK_CODE, fine << 12 | coarse << 8 | int(enable) << 7 | count)
+
+
+def measure(program, count, cell_ps=None):
+    """An output reset, whose calibration then counts count replica cells."""
+    program.command(CELL_DELAY, BUFFER_PS << 24 | (cell_ps or replica_cell_ps(count)))
+    program.spi_write("RESET_REQ", 2)
+    expect_code(program, count)
+
+
+def line_frame(program, layers, first, second=None, change=False):
+    """A frame whose records leave at the delay of code first, or of first and then second."""
+    program.spi_write("LAYER_ENABLE", layers)
+    program.command(LINE_MARK)
+    program.frame()
+    program.command(EXPECT_LINE, int(change) << 17 | int(second is not None) << 16 | (second or 0) << 8 | first)
+
+
+def make_output_path():
+    """The output reset's checks and then the fine stage's, in one run, so that the bench keeps to twelve runs."""
+    program = Program("output_path")
+    output_reset(program)
+    program.command(CHECK_DELAY, 0)
+    program.command(CELL_DELAY, BUFFER_PS << 24 | 252)
+    program.start(credits=16)
+    tree, updates = output_path_tree()
+    background = program.fork()
+    program.spi_write("LAYER_ROOT0", 0)
+    program.spi_write("LAYER_ROOT1", 10)
+    program.spi_write("LAYER_ROOT2", 20)
+    program.spi_write("CONTROL", 3)
+    program.fork_end(background)
+    program.updates(tree.load())
+    program.updates(updates)
+    program.command(JOIN)
+
+    # The bench's cells make any delay, so the window at the pads is not judged; each record's delay is
+    # checked against its code instead.
+    program.command(WINDOW_CHECK, 0)
+
+    # calibration formula from count 0 to 95, every third count to keep the run short
+    program.log()
+    for count in list(range(0, 95, 3)) + [95]:
+        measure(program, count)
+
+    # an edge that passes all 96 cells reads as 95
+    measure(program, 95, cell_ps=180)
+
+    # fields of DELAY_CTRL; the read-only ones take no write
+    program.log()
+    typical = 80
+    measure(program, typical)
+    for other in (0xFFFFFFFF, 0):
+        program.spi_write("DELAY_CTRL", delay_override(10, 5, False, other & ~0xFF00), chip=False)
+        expect_code(program, typical, 10, 5)
+
+    # line delay of overridden codes at the pads, code 0 first for the constant, then every fine tap
+    program.log()
+    for coarse, fine in ((0, 0), (0, 1), (2, 2), (5, 3), (7, 4), (12, 5), (3, 6), (0, 7), (1, 0), (15, 7)):
+        program.spi_write("DELAY_CTRL", delay_override(coarse, fine), chip=False)
+        expect_code(program, typical, coarse, fine, True)
+        line_frame(program, 0x01, code(coarse, fine))
+    program.spi_write("DELAY_CTRL", delay_override(10, 5, False), chip=False)
+    expect_code(program, typical, 10, 5)
+    line_frame(program, 0x01, calibrated(typical))
+    program.spi_write("DELAY_CTRL", 0xFFFFFFFF, chip=False)
+    expect_code(program, typical, 15, 7, True)
+    program.spi_write("DELAY_CTRL", 0, chip=False)
+    expect_code(program, typical)
+
+    # A measurement 20.48 us after the output reset finds other cells in mid-frame. With one credit
+    # every record is followed by idle transfers and the new code follows at once; back to back it
+    # waits for a gap, which the bench's raster_valid check holds to.
+    program.log()
+    slow = 70
+    program.credits(1)
+    measure(program, typical)
+    program.command(CELL_DELAY, BUFFER_PS << 24 | replica_cell_ps(slow))
+    line_frame(program, 0x02, calibrated(typical), calibrated(slow), change=True)
+    expect_code(program, slow)
+    program.credits(16)
+    measure(program, slow)
+    program.command(CELL_DELAY, BUFFER_PS << 24 | replica_cell_ps(typical))
+    line_frame(program, 0x04, calibrated(slow), calibrated(typical))
+    expect_code(program, typical)
+    line_frame(program, 0x01, calibrated(typical))
+    return program
 
 
 def make_sensor():
@@ -1654,8 +1811,9 @@ def make_sensor():
 
 def main():
     os.makedirs(CASE_FOLDER, exist_ok=True)
-    makers = [make_workload, make_walk, make_ecc, make_deferred, make_spi, make_reset_core, make_reset_output,
-              make_reset_host, make_reset_chip, make_sensor, make_reset_cycles, make_reset_start]
+    makers = [make_workload, make_walk, make_ecc, make_deferred, make_spi, make_reset_core,
+              make_reset_host, make_reset_chip, make_sensor, make_reset_cycles, make_reset_start,
+              make_output_path]
     for maker in makers:
         program = maker()
         words, records = program.write_files()

@@ -59,7 +59,6 @@ REGISTER = {
 
 ID_VALUE = 0x57524501
 
-
 def wrap12(value):
     value &= 0xFFF
     return value - 0x1000 if value & 0x800 else value
@@ -188,6 +187,31 @@ def describe_record(record):
             % tuple([kind] + fields))
 
 
+# delay calibration
+
+def delay_code(count, slope, offset):
+    """Coarse and fine tap for a replica count, from p = slope * count - offset in 1/256 of a coarse tap."""
+    position = slope * count - offset
+    if position < 0:
+        return 0, 0
+    if position >= 4096:
+        return 15, 7
+    return position >> 8, ((position % 256) * 96 + 2048) >> 12
+
+
+def delay_ctrl_value(count, override):
+    """DELAY_CTRL as read: the count, the override fields and the overriding code.
+
+    The calibrated code in use depends on S and B, which only the output path run is given, so it reads
+    as 0 here and the other runs leave it out of their checks.
+    """
+    override &= 0xFF00
+    code = 0
+    if override & 0x1000:
+        code = (override >> 13 & 0x7) << 4 | (override >> 8 & 0xF)
+    return count << 16 | override | code
+
+
 class ModelError(Exception):
     pass
 
@@ -195,7 +219,9 @@ class ModelError(Exception):
 class Chip:
     """State that the ports and registers can show, updated event by event."""
 
-    def __init__(self):
+    def __init__(self, replica_count=0):
+        # the count that every delay measurement gives, set by the clock and the delay cells
+        self.replica_count = replica_count
         self.node_low = [None] * 1024
         self.node_high = [None] * 1024
         self.param = [None] * 1024
@@ -248,6 +274,7 @@ class Chip:
             "OVERRUN_COUNT": min(self.overrun_count, 0xFFFF),
             "ALARM_LIMITS": self.alarm_limits, "SENSOR_PERIOD": self.sensor_period,
             "INJECT": self.inject,
+            "DELAY_CTRL": delay_ctrl_value(self.replica_count, self.delay_override),
         }
         if name.startswith("LAYER_ROOT"):
             return self.layer_root[int(name[10:])]
@@ -268,7 +295,9 @@ class Chip:
             self.alarm_limits = value & 0x0FFF0FFF
         elif name == "SENSOR_PERIOD":
             self.sensor_period = value & 0xFFFF
-        elif name in ("CREDIT_INIT", "RESET_REQ", "DELAY_CTRL"):
+        elif name == "DELAY_CTRL":
+            self.delay_override = value & 0xFF00
+        elif name in ("CREDIT_INIT", "RESET_REQ"):
             pass
         else:
             raise ModelError("write to %s not modelled" % name)

@@ -1,4 +1,7 @@
-module output_link (
+module output_link #(
+    parameter int CALIBRATION_SLOPE = 32,
+    parameter int CALIBRATION_OFFSET = -87
+) (
     input  logic         out_clk,
     input  logic         out_rst_n,
     input  logic         out_por_n,
@@ -18,9 +21,9 @@ module output_link (
     output logic         output_stopped,
 
     input  logic         delay_override_enable,
-    input  logic [3:0]   delay_override_tap,
-    output logic [3:0]   delay_tap_core,
-    output logic [5:0]   delay_count_core,
+    input  logic [6:0]   delay_override_tap,
+    output logic [6:0]   delay_tap_core,
+    output logic [6:0]   delay_count_core,
 
     output logic [15:0]  raster_data_core,
     output logic         raster_valid_core,
@@ -37,20 +40,28 @@ module output_link (
     logic [7:0]   credit_count;
     logic         stop_synced;
 
-    logic [4:0]   override_synced;
-    logic [4:0]   override_previous;
-    logic [4:0]   override_held;
+    logic [7:0]   override_synced;
+    logic [7:0]   override_previous;
+    logic [7:0]   override_held;
     logic [9:0]   calibration_timer;
     logic         replica_launch;
-    logic [63:0]  replica_taps;
-    logic [63:0]  replica_sample;
-    logic [5:0]   sample_count;
-    logic [5:0]   replica_count;
+    logic         replica_sampled;
+    logic [95:0]  replica_taps;
+    logic [95:0]  replica_sample;
+    logic [6:0]   sample_count;
+    logic [6:0]   replica_count;
     logic         count_valid;
-    logic [11:0]  tap_scaled;
+    logic [5:0]   slope;
+    logic [11:0]  offset;
+    logic [12:0]  product;
+    logic [14:0]  position;
+    logic [14:0]  fine_scaled;
     logic [3:0]   tap_measured;
+    logic [2:0]   fine_measured;
     logic [3:0]   tap_wanted;
+    logic [2:0]   fine_wanted;
     logic [3:0]   tap_active;
+    logic [2:0]   fine_tap_active;
 
     logic [127:0] next_record;
     logic         next_valid;
@@ -67,8 +78,8 @@ module output_link (
     logic         quiet;
 
     logic         report_toggle;
-    logic [3:0]   report_tap;
-    logic [5:0]   report_count;
+    logic [6:0]   report_tap;
+    logic [6:0]   report_count;
     logic         report_synced;
     logic         report_seen;
 
@@ -125,7 +136,7 @@ module output_link (
     );
 
     // override, taken once it has been steady for a cycle
-    sync_2ff #(.WIDTH(5)) u_override_sync (
+    sync_2ff #(.WIDTH(8)) u_override_sync (
         .clk(out_clk),
         .rst_n(out_rst_n),
         .d({delay_override_enable, delay_override_tap}),
@@ -149,15 +160,18 @@ module output_link (
         if (!out_rst_n) begin
             calibration_timer <= '0;
             replica_launch <= 1'b0;
+            replica_sampled <= 1'b0;
         end else begin
             calibration_timer <= calibration_timer + 10'd1;
             replica_launch <= (calibration_timer == 10'd0);
+            replica_sampled <= replica_launch;
         end
     end
 
     delay_line u_delay_line (
         .data_in(ddr_out),
         .tap(tap_active),
+        .fine_tap(fine_tap_active),
         .data_out({raster_valid_core, raster_data_core}),
         .clock_in(forwarded_clock),
         .clock_out(raster_clk_core),
@@ -165,10 +179,10 @@ module output_link (
         .replica_taps(replica_taps)
     );
 
-    // The replica is sampled on the falling edge because the measurement is
-    // defined against the half period. These flops drive only the count,
-    // which is taken at the next rising edge.
-    always_ff @(negedge out_clk or negedge out_rst_n) begin
+    // The replica's edge leaves at the rising edge that raises replica_launch
+    // and is sampled one full period later. These flops drive only the count,
+    // which is taken at the rising edge after that.
+    always_ff @(posedge out_clk or negedge out_rst_n) begin
         if (!out_rst_n) begin
             replica_sample <= '0;
         end else begin
@@ -176,16 +190,16 @@ module output_link (
         end
     end
 
-    // thermometer to count, 64 cells passed reads as 63
+    // thermometer to count, 96 cells passed reads as 95
     always_comb begin
-        sample_count = 6'd0;
-        for (int position = 0; position < 63; position++) begin
-            if (replica_sample[position] & ~replica_sample[position+1]) begin
-                sample_count = sample_count | 6'(position + 1);
+        sample_count = 7'd0;
+        for (int index = 0; index < 95; index++) begin
+            if (replica_sample[index] & ~replica_sample[index+1]) begin
+                sample_count = sample_count | 7'(index + 1);
             end
         end
-        if (replica_sample[63]) begin
-            sample_count = 6'd63;
+        if (replica_sample[95]) begin
+            sample_count = 7'd95;
         end
     end
 
@@ -193,24 +207,53 @@ module output_link (
         if (!out_rst_n) begin
             replica_count <= '0;
             count_valid <= 1'b0;
-        end else if (replica_launch) begin
+        end else if (replica_sampled) begin
             replica_count <= sample_count;
             count_valid <= 1'b1;
         end
     end
 
-    assign tap_scaled = 12'd35 * {6'd0, replica_count} + 12'd64;
-    assign tap_measured = tap_scaled[11] ? 4'd15 : tap_scaled[10:7];
-    assign tap_wanted = override_held[4] ? override_held[3:0] : tap_measured;
+    calibration_setting #(
+        .SLOPE(CALIBRATION_SLOPE),
+        .OFFSET(CALIBRATION_OFFSET)
+    ) u_calibration_setting (
+        .slope(slope),
+        .offset(offset)
+    );
 
-    // a tap changes only with no record on the line this cycle or the next
+    // Position p = slope * count - offset in 1/256 of a coarse tap, and the
+    // code that it rounds to. A coarse step counts as 96/16 = 6 fine steps,
+    // as the built lines measure at every corner, so the fine tap stays at 6
+    // or below. Below 0 the code is 0, and from 4,096 on it is the longest.
+    assign product = slope * replica_count;
+    assign position = {2'b00, product} - {{3{offset[11]}}, offset};
+    assign fine_scaled = 15'(position[7:0]) * 15'd96 + 15'd2048;
+
+    always_comb begin
+        tap_measured = position[11:8];
+        fine_measured = fine_scaled[14:12];
+        if (position[14]) begin
+            tap_measured = 4'd0;
+            fine_measured = 3'd0;
+        end else if (position[13:12] != 2'b00) begin
+            tap_measured = 4'd15;
+            fine_measured = 3'd7;
+        end
+    end
+
+    assign tap_wanted = override_held[7] ? override_held[3:0] : tap_measured;
+    assign fine_wanted = override_held[7] ? override_held[6:4] : fine_measured;
+
+    // a code changes only with no record on the line this cycle or the next
     assign quiet = ~rise_stage[16] & ~fall_hold[16];
 
     always_ff @(posedge out_clk or negedge out_rst_n) begin
         if (!out_rst_n) begin
             tap_active <= '0;
+            fine_tap_active <= '0;
         end else if (quiet) begin
             tap_active <= tap_wanted;
+            fine_tap_active <= fine_wanted;
         end
     end
 
@@ -298,7 +341,7 @@ module output_link (
             report_count <= '0;
         end else if (calibration_timer[1:0] == 2'd3) begin
             report_toggle <= ~report_toggle;
-            report_tap <= tap_active;
+            report_tap <= {fine_tap_active, tap_active};
             report_count <= replica_count;
         end
     end

@@ -1,7 +1,11 @@
 # usage: openroad -exit -no_init scripts/calibrated_taps.tcl
 # with TAP_ODB, TAP_LIBS (one corner's Liberty files), optionally TAP_SPEF;
 # with TAP_CORNER and TAP_SDC it fails unless the constraints time that
-# corner at the tap that the calibration chooses in this layout
+# corner at the replica count that this layout gives, and with TAP_BUDGET
+# (that corner's raster budget) and TAP_RESIDUAL_NS unless the calibration's
+# position lies that close to the balance of setup and hold
+source [file join [file dirname [info script]] calibration.tcl]
+
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
     read_lef $lef
@@ -13,6 +17,10 @@ read_db $::env(TAP_ODB)
 create_clock -name out_clk -period 20.0 [get_ports out_clk]
 set_propagated_clock [all_clocks]
 if {[info exists ::env(TAP_SPEF)] && $::env(TAP_SPEF) ne ""} {
+    if {![file isfile $::env(TAP_SPEF)]} {
+        puts "FAIL: no extraction at $::env(TAP_SPEF)"
+        exit 1
+    }
     read_spef $::env(TAP_SPEF)
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
@@ -20,56 +28,85 @@ if {[info exists ::env(TAP_SPEF)] && $::env(TAP_SPEF) ne ""} {
 }
 
 # the replica's edge leaves replica_launch at a rising edge and is sampled
-# by replica_sample[k] at the next falling edge, so tap k has passed when
-# its half-cycle path has setup slack
+# by replica_sample[k] at the next rising edge, so cell k has passed when
+# its one-period path has setup slack; an edge that passes all 96 counts 95
 set launch [get_cells {u_core.u_output_link.replica_launch*}]
 if {[llength $launch] != 1} {
-    error "replica launch register not found"
+    puts "FAIL: replica launch register not found"
+    exit 1
 }
 set samples [dict create]
 foreach cell [get_cells {u_core.u_output_link.replica_sample*}] {
-    if {[regexp {replica_sample\\?\[([0-9]+)\\?\]} [get_full_name $cell] -> position]} {
-        dict set samples $position $cell
+    if {[regexp {replica_sample\\?\[([0-9]+)\\?\]} [get_full_name $cell] -> index]} {
+        dict set samples $index $cell
     }
 }
 set count 0
 set passed_run 1
-for {set position 0} {$position < 64} {incr position} {
-    if {![dict exists $samples $position]} {
-        error "replica sample register $position not found"
+for {set index 0} {$index < 96} {incr index} {
+    if {![dict exists $samples $index]} {
+        puts "FAIL: replica sample register $index not found"
+        exit 1
     }
-    set path [lindex [find_timing_paths -from $launch -to [dict get $samples $position] -path_delay max] 0]
+    set path [lindex [find_timing_paths -from $launch -to [dict get $samples $index] -path_delay max] 0]
     if {$path eq ""} {
-        error "no path to replica sample register $position"
+        puts "FAIL: no path to replica sample register $index"
+        exit 1
     }
-    set slack [$path slack]
-    if {$slack >= 0 && $passed_run} {
+    if {[$path slack] >= 0 && $passed_run} {
         incr count
     } else {
         set passed_run 0
     }
 }
-set scaled [expr {35 * $count + 64}]
-set tap [expr {min(15, $scaled >> 7)}]
+set count [expr {min(95, $count)}]
+lassign [calibration_setting] slope offset
+lassign [calibration_code $count $slope $offset] position coarse fine
 puts "replica count $count"
-puts "calibrated tap $tap"
+puts "calibration slope $slope, offset $offset"
+puts "calibrated code $coarse/$fine at position $position"
 
+set failures {}
 if {[info exists ::env(TAP_SDC)]} {
-    set handle [open $::env(TAP_SDC)]
+    set timed [calibrated_count $::env(TAP_SDC) $::env(TAP_CORNER)]
+    if {$timed != $count} {
+        lassign [calibration_code $timed $slope $offset] - timed_coarse timed_fine
+        lappend failures "$::env(TAP_CORNER) is timed at count $timed (code $timed_coarse/$timed_fine),\
+            the replica counts $count (code $coarse/$fine)"
+    }
+}
+
+# balance from the raster budget, in 1/256 of a coarse tap
+if {[info exists ::env(TAP_BUDGET)]} {
+    if {![info exists ::env(TAP_RESIDUAL_NS)]} {
+        puts "FAIL: TAP_BUDGET needs TAP_RESIDUAL_NS"
+        exit 1
+    }
+    if {![file isfile $::env(TAP_BUDGET)]} {
+        puts "FAIL: no raster budget at $::env(TAP_BUDGET)"
+        exit 1
+    }
+    set handle [open $::env(TAP_BUDGET)]
     set text [read $handle]
     close $handle
-    if {![regexp -line {^set calibrated_taps \{(.*)\}$} $text -> table]} {
-        puts "FAIL: no calibrated_taps table in $::env(TAP_SDC)"
+    set number {(-?[0-9]+\.[0-9]+)}
+    if {![regexp -line "^balance position $number, coarse step $number ns\$" $text -> balance step]} {
+        puts "FAIL: $::env(TAP_BUDGET) gives no balance position"
         exit 1
     }
-    if {![dict exists $table $::env(TAP_CORNER)]} {
-        puts "FAIL: $::env(TAP_SDC) gives no tap for $::env(TAP_CORNER)"
-        exit 1
+    set residual [expr {$position - $balance}]
+    set residual_ns [expr {$residual / 256.0 * $step}]
+    puts [format "balance position %.1f, residual %+.1f/256 of a coarse tap, %+.4f ns" $balance $residual $residual_ns]
+    if {abs($residual_ns) > $::env(TAP_RESIDUAL_NS)} {
+        lappend failures [format "position %d lies %+.4f ns from the balance, %.3f ns allowed" \
+            $position $residual_ns $::env(TAP_RESIDUAL_NS)]
     }
-    set timed [dict get $table $::env(TAP_CORNER)]
-    if {$timed != $tap} {
-        puts "FAIL: $::env(TAP_CORNER) is timed at tap $timed, the calibration picks $tap"
-        exit 1
-    }
-    puts "ok: $::env(TAP_CORNER) is timed at the calibrated tap $tap"
 }
+
+foreach failure $failures {
+    puts "FAIL: $failure"
+}
+if {[llength $failures]} {
+    exit 1
+}
+puts "ok: replica count $count, code $coarse/$fine"

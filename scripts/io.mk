@@ -29,8 +29,8 @@ sensor-arcs:
 	tail -n 24 $(SENSOR_ARCS_DIR)/$(mode)_$(corner).log;)) \
 	exit $$status
 
-# raster window at each corner's calibrated tap and the taps either side,
-# then every port in both modes; the summary fails on any miss
+# raster window at the codes around each corner's calibrated count and at
+# every fine tap, then every port in both modes; the summary fails on any miss
 IO_RUN = IO_ODB=$(BUILD)/6_final.odb $(OPENROAD) scripts/io_timing.tcl
 io-timing:
 	@mkdir -p $(IO_DIR)

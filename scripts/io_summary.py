@@ -6,8 +6,9 @@ from pathlib import Path
 
 GROUP_ROW = re.compile(r"^(?P<group>[a-z][a-z ]*?)\s+(?P<ports>\d+)\s+(?P<setup_count>\d+)\s+(?P<hold_count>\d+)"
                        r"\s+(?P<setup>-?\d+\.\d+|-)\s+(?P<hold>-?\d+\.\d+|-)$")
-TAP_HEADER = re.compile(r"^tap\s+setup_ns\s+hold_ns$")
-TAP_ROW = re.compile(r"^(?P<tap>\d+)\s+(?P<setup>-?\d+\.\d+)\s+(?P<hold>-?\d+\.\d+)$")
+CODE_HEADER = re.compile(r"^count\s+code\s+setup_ns\s+hold_ns\s+case$")
+CODE_ROW = re.compile(r"^(?P<count>\d+|-)\s+(?P<code>\d+/\d)\s+(?P<setup>-?\d+\.\d+)\s+(?P<hold>-?\d+\.\d+)"
+                      r"\s+(?P<case>\S.*)$")
 SLACK_MISS = re.compile(r"^(?P<port>\S+) (?P<side>setup|hold) slack (?P<slack>-\d+\.\d+) ns$")
 
 
@@ -39,22 +40,22 @@ def read_groups(path):
     return groups, misses
 
 
-def read_taps(path):
+def read_codes(path):
     if not path.is_file():
         raise ReportError(f"{path} is missing")
     lines = [line.strip() for line in path.read_text().splitlines()]
-    headers = [number for number, line in enumerate(lines) if TAP_HEADER.match(line)]
+    headers = [number for number, line in enumerate(lines) if CODE_HEADER.match(line)]
     if len(headers) != 1:
-        raise ReportError(f"{path.name}: no tap table")
-    taps = []
+        raise ReportError(f"{path.name}: no code table")
+    codes = []
     for line in lines[headers[0] + 1:]:
-        match = TAP_ROW.match(line)
+        match = CODE_ROW.match(line)
         if not match:
             break
-        taps.append((int(match["tap"]), float(match["setup"]), float(match["hold"])))
-    if not taps:
-        raise ReportError(f"{path.name}: the tap table is empty")
-    return taps
+        codes.append((match["count"], match["code"], float(match["setup"]), float(match["hold"]), match["case"]))
+    if not codes:
+        raise ReportError(f"{path.name}: the code table is empty")
+    return codes
 
 
 def main():
@@ -77,11 +78,12 @@ def main():
             worst = min(slacks, key=lambda match: float(match["slack"]))
             misses.append(f"{name}: {len(slacks)} port sides miss, worst {worst['port']} {worst['side']} "
                           f"{worst['slack']} ns")
-    windows = {corner: read_taps(options.dir / f"raster_window_{corner}.log") for corner in options.corners}
-    for corner, taps in windows.items():
-        for tap, setup, hold in taps:
+    windows = {corner: read_codes(options.dir / f"raster_window_{corner}.log") for corner in options.corners}
+    for corner, codes in windows.items():
+        for count, code, setup, hold, case in codes:
             if setup < 0 or hold < 0:
-                misses.append(f"raster window {corner}: tap {tap} setup {setup:.3f} ns, hold {hold:.3f} ns")
+                misses.append(f"raster window {corner}: count {count}, code {code} ({case}) setup {setup:.3f} ns, "
+                              f"hold {hold:.3f} ns")
 
     order = []
     for groups in results.values():
@@ -100,11 +102,12 @@ def main():
             cells.append("untimed" if setup == hold == "-" else f"{setup} / {hold}")
         lines.append(f"{group:<20}" + "".join(f"{cell:>{width}}" for cell in cells))
 
-    lines += ["", "raster window at the calibrated tap and the taps either side, func mode", ""]
-    lines.append(f"{'corner':<18}{'tap':>5}{'setup':>9}{'hold':>9}")
-    for corner, taps in windows.items():
-        for tap, setup, hold in taps:
-            lines.append(f"{corner:<18}{tap:>5}{setup:>9.3f}{hold:>9.3f}")
+    lines += ["", "raster window at the codes of the counts around each calibrated count and at every fine tap,",
+              "func mode", ""]
+    lines.append(f"{'corner':<18}{'count':>6}{'code':>6}{'setup':>9}{'hold':>9}  case")
+    for corner, codes in windows.items():
+        for count, code, setup, hold, case in codes:
+            lines.append(f"{corner:<18}{count:>6}{code:>6}{setup:>9.3f}{hold:>9.3f}  {case}")
 
     lines.append("")
     if misses:

@@ -1,9 +1,9 @@
 # usage: openroad -exit -no_init scripts/raster_budget.tcl
 # with WINDOW_ODB, WINDOW_LIBS, WINDOW_CORNER, optionally WINDOW_SPEF and
 # WINDOW_PORTS (some raster ports alone); breaks the worst setup and hold
-# paths to the raster pads at the corner's calibrated tap into their stages,
-# splits the window into what each takes, and finds where setup and hold
-# balance over the taps
+# paths to the raster pads at the corner's calibrated code into their stages,
+# splits the window into what each takes, finds where setup and hold balance
+# over the coarse taps at fine tap 0, and measures the fine taps' steps
 source [file join [file dirname [info script]] raster_corner.tcl]
 
 # the constraints derate every cell and net of these paths by 5%
@@ -14,6 +14,9 @@ proc fail {message} {
     exit 1
 }
 
+# the select tree is every out_clk buffer ahead of the DDR muxes' and the
+# clock mux's selects, numbered from the pad by read_path; the wires into
+# it and into the selects are stages of their own
 proc stage_of {pin cell} {
     if {$cell eq "in"} {
         return "out_clk port"
@@ -22,24 +25,33 @@ proc stage_of {pin cell} {
     if {[llength $lib_pin] != 1} {
         fail "no Liberty pin for $pin ($cell)"
     }
+    set inst [file dirname $pin]
+    set stage ""
+    switch -glob -- $inst {
+        u_pad_out_clk { set stage "out_clk pad" }
+        *u_ddr_mux - *u_clock_mux { set stage "DDR mux select" }
+        *u_delay_line.*g_fine_cell* { set stage "fine line" }
+        *u_delay_line.*g_cell* { set stage "delay cells" }
+        *u_delay_line.*fine_* { set stage "fine muxes" }
+        *u_delay_line.* { set stage "tap muxes" }
+        scan_select* - pad_match* { set stage "test-mode mux" }
+        *.rise_hold* - *.fall_hold* { set stage "half register" }
+        u_pad_raster*_driver { set stage "pad driver" }
+        u_pad_raster* { set stage "output pad" }
+    }
+    if {$stage eq "" && ([string match {sg13g2_buf_*} $cell] || [string match {sg13g2_inv_*} $cell])} {
+        set stage "select tree"
+    }
+    if {$stage eq ""} {
+        fail "no stage for $pin ($cell)"
+    }
     if {[get_property $lib_pin direction] eq "input"} {
+        if {$stage eq "select tree" || ($stage eq "DDR mux select" && [file tail $pin] eq "S")} {
+            return "select tree wires"
+        }
         return routing
     }
-    set inst [file dirname $pin]
-    switch -glob -- $inst {
-        u_pad_out_clk { return "out_clk pad" }
-        *u_ddr_mux - *u_clock_mux { return "DDR mux select" }
-        *u_delay_line.*g_cell* { return "delay cells" }
-        *u_delay_line.* { return "tap muxes" }
-        scan_select* - pad_match* { return "test-mode mux" }
-        *.rise_hold* - *.fall_hold* { return "half register" }
-        u_pad_raster*_driver { return "pad driver" }
-        u_pad_raster* { return "output pad" }
-    }
-    if {[string match {sg13g2_buf_*} $cell] || [string match {sg13g2_inv_*} $cell]} {
-        return "clock tree"
-    }
-    fail "no stage for $pin ($cell)"
+    return $stage
 }
 
 # worst path of one side, as the timer reports it
@@ -50,6 +62,7 @@ proc read_path {side} {
     set text [sta::redirect_string_end]
 
     set path [dict create data {} clock {} terms {}]
+    set levels [dict create data 0 clock 0]
     set part ""
     set number {(-?[0-9]+\.[0-9]+)}
     foreach line [split $text \n] {
@@ -63,7 +76,12 @@ proc read_path {side} {
                 dict set path $part.edge [expr {$edge eq "^" ? "rise" : "fall"}]
                 continue
             }
-            dict lappend path $part [list $pin $edge [stage_of $pin $cell] $delay]
+            set stage [stage_of $pin $cell]
+            if {$stage eq "select tree"} {
+                dict incr levels $part
+                set stage "select tree [dict get $levels $part]"
+            }
+            dict lappend path $part [list $pin $edge $stage $delay]
         } elseif {[regexp "^$number $number clock (\\S+) \\((rise|fall) edge\\)\$" $line -> delay time clock edge]} {
             set part [expr {$clock eq "raster_clk" ? "clock" : "data"}]
         } elseif {[regexp "^$number $number (clock uncertainty|clock reconvergence pessimism|output external delay)\$" $line -> delay time term]} {
@@ -79,6 +97,7 @@ proc read_path {side} {
             fail "unparsed report line: $line"
         }
     }
+    dict set path levels [tcl::mathfunc::max {*}[dict values $levels]]
     foreach key {data clock data.port clock.port slack} {
         if {![dict exists $path $key] || [dict get $path $key] eq ""} {
             fail "the $side report has no $key"
@@ -141,9 +160,10 @@ proc derate_group {place stage} {
     if {$place eq "common"} {
         return common
     }
-    switch -- $stage {
+    switch -glob -- $stage {
         "output pad" { return pads }
-        "delay cells" { return line }
+        "delay cells" - "fine line" { return line }
+        "select tree*" { return select }
     }
     return other
 }
@@ -161,23 +181,30 @@ if {[info exists ::env(WINDOW_PORTS)]} {
 }
 
 set corner $::env(WINDOW_CORNER)
-set calibrated [calibrated_tap $corner]
-set_tap $calibrated
+set count [calibrated_count $::env(SDC_FUNC) $corner]
+lassign [count_code $count] position calibrated calibrated_fine
+set code $calibrated/$calibrated_fine
+puts "$corner: count $count, slope $slope, offset $offset, position $position, code $code"
+set_code $calibrated $calibrated_fine
 
-set stages {"out_clk port" "out_clk pad" "clock tree" "half register" "DDR mux select" "delay cells"
-    "tap muxes" "test-mode mux" "pad driver" "output pad" routing}
 set results [dict create]
 foreach side {max min} {
     set path [read_path $side]
+    set stages [list "out_clk port" "out_clk pad"]
+    for {set level 1} {$level <= [dict get $path levels]} {incr level} {
+        lappend stages "select tree $level"
+    }
+    lappend stages "select tree wires" "half register" "DDR mux select" "delay cells" "tap muxes" \
+        "fine line" "fine muxes" "test-mode mux" "pad driver" "output pad" routing
     set sums [budget $side $path]
     dict set results $side $sums
     set name [expr {$side eq "max" ? "setup" : "hold"}]
 
-    puts [format "%s at tap %d: %s %s against %s %s, common point %s, slack %.3f ns" $name $calibrated \
+    puts [format "%s at code %s: %s %s against %s %s, common point %s, slack %.3f ns" $name $code \
         [dict get $path data.port] [dict get $path data.edge] \
         [dict get $path clock.port] [dict get $path clock.edge] \
         [dict get $sums common_point] [dict get $path slack]]
-    puts [format "  %-8s %-16s %9s %9s %9s %9s" part stage data_nom derate clock_nom derate]
+    puts [format "  %-8s %-18s %9s %9s %9s %9s" part stage data_nom derate clock_nom derate]
     foreach place {common data clock} {
         foreach stage $stages {
             set row {}
@@ -189,7 +216,7 @@ foreach side {max min} {
             if {[tcl::mathop::+ {*}$row] == 0} {
                 continue
             }
-            puts [format "  %-8s %-16s %9.4f %9.4f %9.4f %9.4f" $place $stage {*}$row]
+            puts [format "  %-8s %-18s %9.4f %9.4f %9.4f %9.4f" $place $stage {*}$row]
         }
     }
 
@@ -223,12 +250,13 @@ set offset_spread [expr {[dict get $results max.offset_nominal] - [dict get $res
 set pad_spread [expr {[dict get $results max.pads_nominal] - [dict get $results min.pads_nominal]}]
 set items [list \
     "derate, common path" [expr {[value $setup derate|common] + [value $hold derate|common]}] \
+    "derate, select tree after it" [expr {[value $setup derate|select] + [value $hold derate|select]}] \
     "derate, output pads" [expr {[value $setup derate|pads] + [value $hold derate|pads]}] \
-    "derate, delay cells" [expr {[value $setup derate|line] + [value $hold derate|line]}] \
+    "derate, delay and fine lines" [expr {[value $setup derate|line] + [value $hold derate|line]}] \
     "derate, other stages" [expr {[value $setup derate|other] + [value $hold derate|other]}] \
     "output pads, rise and fall" $pad_spread \
     "other stages, bits and edges" [expr {$offset_spread - $pad_spread}]]
-puts [format "window at tap %d" $calibrated]
+puts "window at code $code"
 puts [format "  %-32s %8.3f" "window after uncertainty" $window]
 set left $window
 foreach {item amount} $items {
@@ -251,27 +279,57 @@ foreach side {max min} name {setup hold} {
     }
 }
 
-# every tap, for the balance of setup and hold
-puts [format "%-4s %10s %10s" tap setup_ns hold_ns]
-set sweep {}
+# every coarse tap at fine tap 0 for the balance of setup and hold. Their
+# difference moves by twice the nominal step, since the data is derated
+# late for setup and early for hold.
+puts [format "%-6s %10s %10s" code setup_ns hold_ns]
+set gaps {}
+set setups {}
 for {set tap 0} {$tap < 16} {incr tap} {
-    set slacks [tap_slacks $tap]
-    lappend sweep $slacks
-    puts [format "%-4d %10.3f %10.3f" $tap {*}$slacks]
+    lassign [code_slacks $tap 0] setup_slack hold_slack
+    lappend gaps [expr {$setup_slack - $hold_slack}]
+    lappend setups $setup_slack
+    puts [format "%-6s %10.3f %10.3f" $tap/0 $setup_slack $hold_slack]
 }
 set balance ""
 for {set tap 0} {$tap < 15} {incr tap} {
-    lassign [lindex $sweep $tap] setup_here hold_here
-    lassign [lindex $sweep [expr {$tap + 1}]] setup_next hold_next
-    set gap_here [expr {$setup_here - $hold_here}]
-    set gap_next [expr {$setup_next - $hold_next}]
+    set gap_here [lindex $gaps $tap]
+    set gap_next [lindex $gaps [expr {$tap + 1}]]
     if {$gap_here >= 0 && $gap_next < 0} {
         set fraction [expr {$gap_here / ($gap_here - $gap_next)}]
         set balance [expr {$tap + $fraction}]
-        set margin [expr {$setup_here + $fraction * ($setup_next - $setup_here)}]
+        set step [expr {($gap_here - $gap_next) / 2}]
+        set setup_here [lindex $setups $tap]
+        set margin [expr {$setup_here + $fraction * ([lindex $setups [expr {$tap + 1}]] - $setup_here)}]
     }
 }
 if {$balance eq ""} {
     fail "setup and hold slack do not cross between taps 0 and 15"
 }
-puts [format "balance at tap %.2f, %.3f ns of setup and hold slack each" $balance $margin]
+puts [format "balance at tap %.3f, %.3f ns of setup and hold slack each" $balance $margin]
+puts [format "balance position %.1f, coarse step %.4f ns" [expr {256 * $balance}] $step]
+
+# every fine tap at the calibrated coarse tap; the calibration's ratio
+# constant is 16 times the coarse step in fine steps
+if {$calibrated < 15} {
+    set coarse_step [expr {([lindex $gaps $calibrated] - [lindex $gaps [expr {$calibrated + 1}]]) / 2}]
+} else {
+    set coarse_step [expr {([lindex $gaps 14] - [lindex $gaps 15]) / 2}]
+}
+puts [format "fine taps at coarse tap %d, coarse step %.4f ns" $calibrated $coarse_step]
+puts [format "%-6s %10s %10s %10s %10s" code setup_ns hold_ns line_ns step_ns]
+set line_delays {}
+for {set fine 0} {$fine < 8} {incr fine} {
+    lassign [code_slacks $calibrated $fine] setup_slack hold_slack
+    set line [expr {([lindex $gaps $calibrated] - ($setup_slack - $hold_slack)) / 2}]
+    set fine_step [expr {$fine == 0 ? 0.0 : $line - [lindex $line_delays end]}]
+    lappend line_delays $line
+    puts [format "%-6s %10.3f %10.3f %10.4f %10.4f" $calibrated/$fine $setup_slack $hold_slack $line $fine_step]
+}
+set mean_step [expr {[lindex $line_delays 7] / 7}]
+puts [format "mean fine step %.4f ns, a coarse step is %.2f fine steps (ratio constant %.1f)" \
+    $mean_step [expr {$coarse_step / $mean_step}] [expr {16 * $coarse_step / $mean_step}]]
+set code_position [expr {256 * ($calibrated + [lindex $line_delays $calibrated_fine] / $coarse_step)}]
+puts [format "code %s lies at position %.1f, %+.1f/256 of a coarse tap from the calibration's %d, %+.4f ns" \
+    $code $code_position [expr {$code_position - $position}] $position \
+    [expr {($code_position - $position) / 256 * $coarse_step}]]

@@ -1,34 +1,115 @@
 # usage: openroad -exit -no_init scripts/raster_window.tcl
 # with WINDOW_ODB, WINDOW_LIBS (one corner's Liberty files), WINDOW_CORNER
-# or WINDOW_TAPS, optionally WINDOW_SPEF; times the raster outputs at each
-# tap in turn and fails if any tap misses its setup or hold budget. With
-# WINDOW_CORNER the taps are the constraints' calibrated tap and the taps on
-# either side of it, where drift between two measurements can leave the line.
+# or WINDOW_CODES (coarse/fine), optionally WINDOW_SPEF; fails if any code
+# misses the raster window. With WINDOW_CORNER the codes are those of every
+# replica count from 5% below the constraints' count less one to 5% above it
+# plus one, for drift and for a replica 5% apart from the lines. Every fine
+# tap at the coarse tap of the count itself is timed too and held to its
+# place on the line, within half a fine step of what the ratio constant
+# gives, since eight fine taps span more than the window.
 source [file join [file dirname [info script]] raster_corner.tcl]
 
-if {[info exists ::env(WINDOW_TAPS)]} {
-    set taps $::env(WINDOW_TAPS)
+# rows are {count code case}
+set rows {}
+if {[info exists ::env(WINDOW_CODES)]} {
+    foreach code $::env(WINDOW_CODES) {
+        lappend rows [list - $code given]
+    }
 } else {
-    set calibrated [calibrated_tap $::env(WINDOW_CORNER)]
-    set taps {}
-    foreach tap [list [expr {$calibrated - 1}] $calibrated [expr {$calibrated + 1}]] {
-        if {$tap >= 0 && $tap <= 15} {
-            lappend taps $tap
+    set count [calibrated_count $::env(SDC_FUNC) $::env(WINDOW_CORNER)]
+    set low [expr {max(0, int(floor(0.95 * $count)))}]
+    set high [expr {min(95, int(ceil(1.05 * $count)))}]
+    set first [expr {max(0, $low - 1)}]
+    set last [expr {min(95, $high + 1)}]
+    set cases [list \
+        "c - 1 to c + 1" [expr {max(0, $count - 1)}] [expr {min(95, $count + 1)}] \
+        "5%" $low $high \
+        "5% and drift" $first $last]
+    for {set drifted $first} {$drifted <= $last} {incr drifted} {
+        if {$drifted == $count} {
+            set name c
+        } elseif {abs($drifted - $count) == 1} {
+            set name drift
+        } elseif {$drifted >= $low && $drifted <= $high} {
+            set name 5%
+        } else {
+            set name "5% and drift"
+        }
+        lassign [count_code $drifted] - coarse fine
+        lappend rows [list $drifted $coarse/$fine $name]
+    }
+    lassign [count_code $count] position calibrated
+    for {set fine 0} {$fine < 8} {incr fine} {
+        lappend rows [list - $calibrated/$fine "fine tap"]
+    }
+    puts "$::env(WINDOW_CORNER): count c $count, position $position, slope $slope, offset $offset"
+}
+
+set misses [dict create]
+puts [format "%-5s %-6s %10s %10s  %s" count code setup_ns hold_ns case]
+foreach row $rows {
+    lassign $row count code name
+    lassign [code_slacks {*}[split $code /]] setup_slack hold_slack
+    puts [format "%-5s %-6s %10.3f %10.3f  %s" $count $code $setup_slack $hold_slack $name]
+    if {$name ne "fine tap" && ($setup_slack < 0 || $hold_slack < 0)} {
+        dict incr misses $name
+    }
+}
+
+# fine taps against the ratio constant
+# The line delay of each fine tap, from the setup slack at fine tap 0, is
+# compared with its share of the coarse step to the next coarse tap.
+if {![info exists ::env(WINDOW_CODES)]} {
+    set base_setup [lindex [code_slacks $calibrated 0] 0]
+    set coarse_step [expr {$base_setup - [lindex [code_slacks [expr {$calibrated + 1}] 0] 0]}]
+    set fine_step [expr {$coarse_step * 16.0 / $fine_ratio}]
+    puts ""
+    puts [format "coarse step %.3f ns, fine step by the ratio constant %.3f ns" $coarse_step $fine_step]
+    puts [format "%-6s %10s %10s %10s" code line_ns ratio_ns error_ns]
+    for {set fine 0} {$fine < 8} {incr fine} {
+        set line [expr {$base_setup - [lindex [code_slacks $calibrated $fine] 0]}]
+        set error [expr {$line - $fine * $fine_step}]
+        puts [format "%-6s %10.3f %10.3f %+10.3f" $calibrated/$fine $line [expr {$fine * $fine_step}] $error]
+        if {abs($error) > $fine_step / 2} {
+            dict incr misses "fine tap"
         }
     }
 }
 
-set misses 0
-puts [format "%-4s %10s %10s" tap setup_ns hold_ns]
-foreach tap $taps {
-    lassign [tap_slacks $tap] setup_slack hold_slack
-    puts [format "%-4d %10.3f %10.3f" $tap $setup_slack $hold_slack]
-    if {$setup_slack < 0 || $hold_slack < 0} {
-        incr misses
-    }
+# worst of each case
+proc print_worst {label slacks} {
+    set setups [lmap pair $slacks {lindex $pair 0}]
+    set holds [lmap pair $slacks {lindex $pair 1}]
+    puts [format "%-26s %10.3f %10.3f" $label [tcl::mathfunc::min {*}$setups] [tcl::mathfunc::min {*}$holds]]
 }
-if {$misses} {
-    puts "FAIL: $misses of [llength $taps] taps miss the raster window"
+
+if {![info exists ::env(WINDOW_CODES)]} {
+    puts ""
+    puts [format "%-26s %10s %10s" case setup_ns hold_ns]
+    foreach {name first last} $cases {
+        set slacks [lmap row $rows {
+            lassign $row count code
+            if {$count eq "-" || $count < $first || $count > $last} {
+                continue
+            }
+            code_slacks {*}[split $code /]
+        }]
+        print_worst "$name ($first to $last)" $slacks
+    }
+    set slacks [lmap row $rows {
+        lassign $row count code
+        if {$count ne "-"} {
+            continue
+        }
+        code_slacks {*}[split $code /]
+    }]
+    print_worst "fine taps at coarse $calibrated" $slacks
+}
+
+if {[dict size $misses]} {
+    set total [tcl::mathop::+ {*}[dict values $misses]]
+    set parts [lmap {name number} $misses {string cat "$number $name"}]
+    puts "FAIL: $total of [llength $rows] rows miss the raster window ([join $parts {, }])"
     exit 1
 }
-puts "ok: every tap meets the raster window"
+puts "ok: every code meets the raster window"

@@ -1,5 +1,10 @@
 `timescale 1ns / 1ps
 
+// a copy of the design with its own cases defines their folder
+`ifndef CASE_FOLDER
+`define CASE_FOLDER "tests/cases"
+`endif
+
 module wre_tb;
 
     localparam int ProgramWords = 8192;
@@ -44,8 +49,14 @@ module wre_tb;
     localparam logic [7:0] OpSweepCheck = 8'd35;
     localparam logic [7:0] OpExpectEither = 8'd36;
     localparam logic [7:0] OpAlignHost = 8'd37;
+    localparam logic [7:0] OpCellDelay = 8'd38;
+    localparam logic [7:0] OpCheckCode = 8'd39;
+    localparam logic [7:0] OpLineMark = 8'd40;
+    localparam logic [7:0] OpExpectLine = 8'd41;
+    localparam logic [7:0] OpWindowCheck = 8'd42;
 
     localparam logic [6:0] AddressCreditInit = 7'h0C;
+    localparam logic [6:0] AddressDelayControl = 7'h0E;
     localparam logic [6:0] AddressWalkCycles = 7'h11;
     localparam logic [6:0] AddressWalkVisits = 7'h12;
 
@@ -184,10 +195,17 @@ module wre_tb;
     real window_minimum = 1.0e9;
     real window_maximum = -1.0e9;
     int expected_tap = 0;
-    real delay_base = -1.0;
+    real delay_base = 0.0;
+    bit delay_base_known = 1'b0;
 
     logic last_edge_rising = 1'b0;
     int sampled_edge = 0;
+
+    bit window_check = 1'b1;
+    int record_first_edge = 0;
+    int previous_first_edge = -100;
+    real line_delays [$];
+    bit line_joined [$];
 
     // in test mode raster_data[7:0] carry the scan chain outputs, which are no part of a record
     wire [15:0] raster_record_data = test_mode ? {raster_data[15:8], 8'h00} : raster_data;
@@ -237,6 +255,7 @@ module wre_tb;
             assembling = '0;
             assembling[127:112] = raster_record_data;
             record_start[records_total % TimeSlots] = edge_time;
+            record_first_edge = this_edge;
             window_minimum = 1.0e9;
             window_maximum = -1.0e9;
             if (pending_edge == this_edge) begin
@@ -255,41 +274,85 @@ module wre_tb;
         records_total++;
         last_activity = $realtime;
         received.push_back(assembling);
+        line_delays.push_back(window_maximum >= 0.0 ? window_minimum : -1.0);
+        line_joined.push_back(record_first_edge == previous_first_edge + 8);
+        previous_first_edge = record_first_edge;
         if (window_maximum >= 0.0) begin
             if (window_maximum - window_minimum > 0.02) begin
                 fail($sformatf("output delay changed inside a record (%0.3f to %0.3f ns)",
                                window_minimum, window_maximum));
             end
-            if (window_minimum < 1.0 || window_maximum > 4.5) begin
+            if (window_check && (window_minimum < 1.0 || window_maximum > 4.5)) begin
                 fail($sformatf("raster output changed %0.3f ns after the clock edge", window_minimum));
             end
             if (expected_tap != 0) begin
-                if (delay_base < 0.0) begin
-                    delay_base = window_minimum - 0.25 * expected_tap;
+                if (!delay_base_known) begin
+                    delay_base = window_minimum - delay_cells::cell_ns * expected_tap;
+                    delay_base_known = 1'b1;
                     $display("output delay %0.3f ns at tap %0d", window_minimum, expected_tap);
-                end else if (window_minimum - (delay_base + 0.25 * expected_tap) > 0.02
-                             || (delay_base + 0.25 * expected_tap) - window_minimum > 0.02) begin
+                end else if (window_minimum - (delay_base + delay_cells::cell_ns * expected_tap) > 0.02
+                             || (delay_base + delay_cells::cell_ns * expected_tap) - window_minimum > 0.02) begin
                     fail($sformatf("output delay %0.3f ns does not match tap %0d", window_minimum, expected_tap));
                 end
             end
         end
     endtask
 
+    // a pin that changes in the time step of a raster_clk edge may be seen before the edge process runs
+    function automatic real edge_offset(output int this_edge);
+        if (raster_clk !== last_edge_rising) begin
+            this_edge = edge_index + 1;
+            return 0.0;
+        end
+        this_edge = edge_index;
+        return $realtime - last_edge_time;
+    endfunction
+
     always @(raster_record_data or raster_valid) begin
         real delta;
-        delta = $realtime - last_edge_time;
+        int this_edge;
+        delta = edge_offset(this_edge);
         if (in_record) begin
             if (delta < window_minimum) window_minimum = delta;
             if (delta > window_maximum) window_maximum = delta;
         end else begin
             pending_delta = delta;
-            pending_edge = edge_index;
-            if (sampled_edge != edge_index && (raster_valid || raster_data != 16'h0000)) begin
+            pending_edge = this_edge;
+            if (this_edge == edge_index && sampled_edge != edge_index && (raster_valid || raster_data != 16'h0000)) begin
                 sampled_edge = edge_index;
                 fork
                     sample_transfer(last_edge_rising, edge_index, last_edge_time);
                 join_none
             end
+        end
+    end
+
+    // raster_valid spans whole records and falls at the offset from raster_clk at which it rose, so a
+    // new delay code never takes effect inside a record or between records sent back to back
+    real valid_rise_offset = 0.0;
+    int valid_rise_edge = -1;
+    int valid_rise_reset = 0;
+
+    always @(raster_valid) begin
+        real delta;
+        int this_edge;
+        int transfers;
+        delta = edge_offset(this_edge);
+        if (raster_valid === 1'b1) begin
+            valid_rise_offset = delta;
+            valid_rise_edge = this_edge;
+            valid_rise_reset = reset_count;
+        end else if (raster_valid === 1'b0 && valid_rise_edge >= 0 && link_check && !test_mode
+                     && reset_count == valid_rise_reset) begin
+            transfers = this_edge - valid_rise_edge;
+            if (transfers == 0 || transfers % 8 != 0) begin
+                fail($sformatf("raster_valid was high for %0d transfers", transfers));
+            end
+            if (delta - valid_rise_offset > 0.002 || valid_rise_offset - delta > 0.002) begin
+                fail($sformatf("raster_valid rose %0.3f ns and fell %0.3f ns after its raster_clk edge",
+                               valid_rise_offset, delta));
+            end
+            valid_rise_edge = -1;
         end
     end
 
@@ -656,6 +719,116 @@ module wre_tb;
         end
     endtask
 
+    // delay codes, {fine, coarse}
+
+    int calibration_slope = 0;
+    int calibration_offset = 0;
+    bit calibration_given = 1'b0;
+    bit line_constant_known = 1'b0;
+    real line_constant = 0.0;
+
+    // p = S c - B in 1/256 of a coarse tap, with a coarse step counted as 96/16 fine steps
+    function automatic logic [6:0] calibrated_code(input int count);
+        int position;
+        position = calibration_slope * count - calibration_offset;
+        if (position < 0) return 7'd0;
+        if (position >= 4096) return {3'd7, 4'd15};
+        return {3'(((position % 256) * 96 + 2048) >> 12), 4'(position / 256)};
+    endfunction
+
+    // bit 7 set: the calibrated code of the count in bits 6:0; clear: the code itself
+    function automatic logic [6:0] code_of(input logic [7:0] code_spec);
+        return code_spec[7] ? calibrated_code(int'(code_spec[6:0])) : code_spec[6:0];
+    endfunction
+
+    function automatic real line_delay(input logic [6:0] code);
+        return line_constant + real'(code[3:0]) * delay_cells::cell_ns + real'(code[6:4]) * delay_cells::buffer_ns;
+    endfunction
+
+    task automatic need_calibration();
+        if (!calibration_given) fail("no +calibration_slope and +calibration_offset given for the calibration's S and B");
+    endtask
+
+    // DELAY_CTRL until it shows the count, the override fields and the code in use
+    task automatic check_code(input logic [63:0] word);
+        logic [6:0] count;
+        logic [6:0] in_use;
+        logic [31:0] expected;
+        logic [31:0] value;
+        real deadline;
+        need_calibration();
+        count = word[6:0];
+        in_use = word[7] ? {word[14:12], word[11:8]} : calibrated_code(int'(count));
+        expected = {9'd0, count, word[14:12], word[7], word[11:8], 1'b0, in_use};
+        deadline = $realtime + 15000.0;
+        forever begin
+            spi_read(AddressDelayControl, value);
+            if (value === expected) break;
+            if ($realtime > deadline) begin
+                fail($sformatf("DELAY_CTRL reads %h, expected %h (count %0d, coarse %0d, fine %0d)", value,
+                               expected, count, in_use[3:0], in_use[6:4]));
+            end
+        end
+        $display("count %0d: coarse %0d, fine %0d%s", count, in_use[3:0], in_use[6:4],
+                 word[7] ? " by override" : "");
+    endtask
+
+    // the records since the last mark at one line delay, or at one and then at the other, changing only
+    // after an idle transfer
+    task automatic expect_line(input logic [63:0] word);
+        logic [6:0] codes [2];
+        real delays [2];
+        int seen [2];
+        int phase;
+        int run;
+        int longest;
+        if (word[7] || word[15]) need_calibration();
+        codes[0] = code_of(word[7:0]);
+        codes[1] = code_of(word[15:8]);
+        if (word[17] && codes[0] == codes[1]) begin
+            fail($sformatf("both counts give coarse %0d, fine %0d under this S and B, so no change of code can be seen",
+                           codes[0][3:0], codes[0][6:4]));
+        end
+        if (line_delays.size() == 0) fail("no records to measure the line delay on");
+        if (!line_constant_known) begin
+            if (word[7:0] != 8'h00) fail("the line delay's constant is taken at code 0, which no check has sent yet");
+            line_constant = line_delays[0];
+            line_constant_known = 1'b1;
+            $display("line delay at code 0: %0.3f ns", line_constant);
+            if (line_constant > 0.5 * delay_cells::buffer_ns) fail("code 0 passes a cell of the line");
+        end
+        for (int index = 0; index < 2; index++) begin
+            delays[index] = line_delay(codes[index]);
+            seen[index] = 0;
+        end
+        phase = 0;
+        run = 0;
+        longest = 0;
+        foreach (line_delays[index]) begin
+            real delay;
+            delay = line_delays[index];
+            run = line_joined[index] ? run + 1 : 1;
+            if (run > longest) longest = run;
+            if (delay < 0.0) continue;
+            if (phase == 0 && word[16] && (delay - delays[1]) * (delay - delays[1]) < 1.0e-6) begin
+                if (line_joined[index]) fail($sformatf("line delay changed at record %0d, sent back to back", index));
+                phase = 1;
+            end
+            if ((delay - delays[phase]) * (delay - delays[phase]) >= 1.0e-6) begin
+                fail($sformatf("record %0d leaves %0.3f ns after its edge, expected %0.3f ns (coarse %0d, fine %0d)",
+                               index, delay, delays[phase], codes[phase][3:0], codes[phase][6:4]));
+            end
+            seen[phase]++;
+        end
+        $display("line delay: %0d records at %0.3f ns (coarse %0d, fine %0d)%s; up to %0d records back to back",
+                 seen[0], delays[0], codes[0][3:0], codes[0][6:4],
+                 word[16] ? $sformatf(", then %0d at %0.3f ns (coarse %0d, fine %0d)", seen[1], delays[1],
+                                      codes[1][3:0], codes[1][6:4]) : "", longest);
+        if (word[17] && (seen[0] == 0 || seen[1] == 0)) fail("the line delay did not change within the frame");
+        line_delays = {};
+        line_joined = {};
+    endtask
+
     task automatic run_segment(input int first, input int last, input bit background);
         int program_counter;
         int reset_seen;
@@ -795,7 +968,16 @@ module wre_tb;
                     out_high = real'(word[31:0]) / 1000.0;
                     out_low = 20.0 - out_high;
                 end
-                OpCheckDelay: expected_tap = int'(word[7:0]);
+                OpCheckDelay: begin
+                    // with bit 8 the coarse tap that DELAY_CTRL shows in use
+                    if (word[8]) begin
+                        spi_read(AddressDelayControl, value);
+                        expected_tap = int'(value[3:0]);
+                        $display("coarse tap %0d in use at count %0d", value[3:0], value[22:16]);
+                    end else begin
+                        expected_tap = int'(word[7:0]);
+                    end
+                end
                 OpMark: mark_count = records_total;
                 OpCheckSent: begin
                     if (records_total - mark_count != int'(word[31:0])) begin
@@ -899,6 +1081,17 @@ module wre_tb;
                         out_low = 9.9;
                     end
                 end
+                OpCellDelay: begin
+                    delay_cells::cell_ns = real'(word[23:0]) / 1000.0;
+                    delay_cells::buffer_ns = real'(word[47:24]) / 1000.0;
+                end
+                OpCheckCode: check_code(word);
+                OpLineMark: begin
+                    line_delays = {};
+                    line_joined = {};
+                end
+                OpExpectLine: expect_line(word);
+                OpWindowCheck: window_check = word[0];
                 default: fail($sformatf("unknown command %h at word %0d", word, program_counter));
             endcase
             program_counter++;
@@ -916,12 +1109,14 @@ module wre_tb;
         string program_file;
         string frame_file;
         for (int index = 0; index < 8; index++) alternative_seen[index] = 0;
+        calibration_given = $value$plusargs("calibration_slope=%d", calibration_slope)
+                            && $value$plusargs("calibration_offset=%d", calibration_offset);
         if (!$value$plusargs("test=%s", test_name)) begin
             $display("BENCH FAIL no +test given");
             $finish;
         end
-        program_file = {"tests/cases/", test_name, ".prog"};
-        frame_file = {"tests/cases/", test_name, ".frames"};
+        program_file = {`CASE_FOLDER, "/", test_name, ".prog"};
+        frame_file = {`CASE_FOLDER, "/", test_name, ".frames"};
         for (int index = 0; index < ProgramWords; index++) program_words[index] = '0;
         $readmemh(program_file, program_words);
         $readmemh(frame_file, frame_words);
