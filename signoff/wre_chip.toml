@@ -113,7 +113,8 @@ lib = { slow = "views/temp_supply_sensor_slow_1p08V_125C.lib", typical = "views/
 model = ["tb/sensor_stimulus.sv", "views/temp_supply_sensor_model.sv"]
 
 [sim]
-models = ["tb/delay_cell_model.v"]
+# the line's delay cells and buffers and the calibration's tie cells have stand-ins
+models = ["tb/delay_cell_model.v", "tb/buffer_model.v", "tb/tie_cell_model.v"]
 
 [power]
 workload = "test=workload"
