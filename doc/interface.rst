@@ -313,41 +313,46 @@ chip, normally once after ``rst_n``. The count saturates at 255.
 Delay calibration
 ~~~~~~~~~~~~~~~~~
 
-The pads alone cannot keep the data change inside 1.0 ns to 4.5 ns at both corners, so the data and
-``raster_valid`` pass through a delay line of 16 taps of one delay cell each, and a replica line of 64
-cells measures the cell delay. A measurement launches an edge into the replica at a rising edge of
-``out_clk`` and counts the cells it has passed at the next falling edge (one half period, 10 ns). With
-count *c* (0 to 63), the chosen tap is min(15, (35*c + 64) >> 7), about 2.75 ns of delay.
+The pads alone cannot keep the data change inside 1.0 ns to 4.5 ns at every corner, so the data and
+``raster_valid`` pass through a delay line, and a replica line measures the cell delay. The line has a
+coarse stage of 32 taps, tap *t* passing *t* short delay cells, and behind it a fine stage that passes
+one buffer or none, about half a coarse step. The code is the pair (coarse tap 0 to 31, fine tap 0 or 1),
+and code (0, 0) passes neither.
 
-A measurement runs after every release of the output domain from reset, before the first record, and
-then every 1,024 ``out_clk`` cycles. A new tap takes effect only while no record is being sent. With
-``DELAY_CTRL.OVERRIDE`` set the override tap is used instead. ``DELAY_CTRL`` shows the last count and the
-tap in use.
+The replica is a chain of 96 delay cells of the longer kind. A measurement launches an edge into it at a
+rising edge of ``out_clk`` and samples it at the next rising edge (one period, 20 ns), which gives the
+count *c* (0 to 95) of cells that the edge has passed. A saturated replica reads 95. From the count the
+calibration computes a position p = S*c - B in 1/256 of a coarse step, where the slope S (0 to 255) and
+the offset B (-8,192 to 8,191) are constants of the release, held in tie cells and fitted to its layout.
+The position is rounded to the nearest half step, h = (p + 64) >> 7, and the code is
 
-Release 1.2 adds a fine stage of 8 taps of one buffer each behind the line and measures the replica,
-96 cells long, over a full period, from a rising edge of ``out_clk`` to the next (chip specification,
-Fine delay stage as an ECO). The delay is then set by a coarse tap (0 to 15) and a fine tap (0 to 7),
-chosen from the count c (0 to 95) through the position p = S*c - B, where the slope S (0 to 63) and
-the offset B (-2,048 to 2,047) are constants of the release, held in tie cells and fitted to its
-layout. The coarse tap is p >> 8 and the fine tap is ((p mod 256)*96 + 2048) >> 12. A negative p
-gives coarse and fine tap 0, and a p of 4,096 or more gives coarse tap 15 and fine tap 7. Release 1.2
-holds S = 32 and B = -87, fitted to its counts of 29, 47 and 72 at the slow, typical and fast corners
-(runs eco-01 and eco-02), so the position runs from 87 to 3,127 over the counts 0 to 95. A measurement
-in release 1.2 takes one ``out_clk`` cycle longer than in release 1.1, since the replica is sampled a
-full period after the launch.
-``DELAY_CTRL`` changes as follows, and the fields that keep their place keep their meaning:
+- coarse tap h >> 1 and fine tap h mod 2, for 0 <= p < 8,128;
+- (0, 0) for a negative p;
+- (31, 1) for p of 8,128 or more.
 
-======= ============================ ============================================
-Bits    Now                          With the fine stage
-======= ============================ ============================================
-[3:0]   tap in use (RO)              coarse tap in use (RO)
-[6:4]   0                            fine tap in use (RO)
-[11:8]  override tap                 override coarse tap
-[12]    OVERRIDE                     OVERRIDE, for both taps
-[15:13] 0                            override fine tap
-[21:16] last replica count (RO)      last replica count, bits 5:0 (RO)
-[22]    0                            last replica count, bit 6 (RO)
-======= ============================ ============================================
+Release 2.0 holds S = 85 and B = -190 (chip specification, Output path).
+
+A measurement runs after every release of the output domain from reset and then every 1,024 ``out_clk``
+cycles. The first record waits for the first count, which is taken two ``out_clk`` cycles after the
+launch. A new code takes effect only at an ``out_clk`` edge at which no record is on the line in that
+cycle or the next, so a record is always sent with one code. With ``DELAY_CTRL.OVERRIDE`` set, the
+override code is used instead of the calibrated one, under the same rule. An override that changes is
+taken once it has been steady for one ``out_clk`` cycle after its synchronizer.
+
+``DELAY_CTRL`` shows the code in use and the last count, refreshed every fourth ``out_clk`` cycle and
+passed to the core clock through a synchronizer, so a read may lag the code in use by a few
+``out_clk`` cycles:
+
+======= ====== ==========================================
+Bits    Access Field
+======= ====== ==========================================
+[4:0]   RO     coarse tap in use
+[5]     RO     fine tap in use
+[12:8]  RW     override coarse tap
+[13]    RW     override fine tap
+[15]    RW     OVERRIDE, use the override code
+[22:16] RO     last replica count
+======= ====== ==========================================
 
 SPI control port
 ----------------
@@ -396,8 +401,8 @@ Address Name                   Type  Reset        Contents
 0x0C    ``CREDIT_INIT``        RW    0            [7:0] credit count to load; a write loads it
 0x0D    ``RESET_REQ``          RW    0            write 1: [0] core, [1] output, [2] host; reads 1 while that
                                                   sequence runs
-0x0E    ``DELAY_CTRL``         RW    0            [3:0] tap in use (RO), [11:8] override tap, [12] OVERRIDE,
-                                                  [21:16] last replica count (RO)
+0x0E    ``DELAY_CTRL``         RW    0            [5:0] code in use (RO), [13:8] override code, [15] OVERRIDE,
+                                                  [22:16] last replica count (RO)
 0x0F    ``INJECT``             RW    0            [5:0] bit A, [6] enable A, [13:8] bit B, [14] enable B
 0x10    ``FRAME_COUNT``        RO    0            frames started
 0x11    ``WALK_CYCLES``        RO    0            visiting cycles of the last walk

@@ -18,8 +18,8 @@ module csr (
     output logic [2:0]       reset_request,
     input  logic [2:0]       reset_busy,
     output logic             delay_override_enable,
-    output logic [6:0]       delay_override_tap,
-    input  logic [6:0]       delay_tap_core,
+    output logic [5:0]       delay_override_tap,
+    input  logic [5:0]       delay_tap_core,
     input  logic [6:0]       delay_count_core,
     output logic [5:0]       inject_bit_a,
     output logic             inject_enable_a,
@@ -125,8 +125,8 @@ module csr (
                 layer_root[layer_select] <= access_write_data[9:0];
             end
             if (access_address == ADDRESS_DELAY_CTRL) begin
-                delay_override_tap <= {access_write_data[15:13], access_write_data[11:8]};
-                delay_override_enable <= access_write_data[12];
+                delay_override_tap <= access_write_data[13:8];
+                delay_override_enable <= access_write_data[15];
             end
             if (access_address == ADDRESS_ALARM_LIMITS) begin
                 temp_limit <= access_write_data[11:0];
@@ -229,7 +229,7 @@ module csr (
             ADDRESS_LAYER_ENABLE: access_read_data[7:0] = layer_enable;
             ADDRESS_CREDIT_INIT: access_read_data[7:0] = credit_init;
             ADDRESS_RESET_REQ: access_read_data[2:0] = reset_busy;
-            ADDRESS_DELAY_CTRL: access_read_data = {9'd0, delay_count_core, delay_override_tap[6:4], delay_override_enable, delay_override_tap[3:0], 1'b0, delay_tap_core};
+            ADDRESS_DELAY_CTRL: access_read_data = {9'd0, delay_count_core, delay_override_enable, 1'b0, delay_override_tap, 2'd0, delay_tap_core};
             ADDRESS_INJECT: access_read_data = {17'd0, inject_enable_b, inject_bit_b, 1'b0, inject_enable_a, inject_bit_a};
             ADDRESS_FRAME_COUNT: access_read_data = frame_count;
             ADDRESS_WALK_CYCLES: access_read_data = walk_cycles;

@@ -1,6 +1,6 @@
 module output_link #(
-    parameter int CALIBRATION_SLOPE = 32,
-    parameter int CALIBRATION_OFFSET = -87
+    parameter int CALIBRATION_SLOPE = 85,
+    parameter int CALIBRATION_OFFSET = -190
 ) (
     input  logic         out_clk,
     input  logic         out_rst_n,
@@ -21,8 +21,8 @@ module output_link #(
     output logic         output_stopped,
 
     input  logic         delay_override_enable,
-    input  logic [6:0]   delay_override_tap,
-    output logic [6:0]   delay_tap_core,
+    input  logic [5:0]   delay_override_tap,
+    output logic [5:0]   delay_tap_core,
     output logic [6:0]   delay_count_core,
 
     output logic [15:0]  raster_data_core,
@@ -40,9 +40,9 @@ module output_link #(
     logic [7:0]   credit_count;
     logic         stop_synced;
 
-    logic [7:0]   override_synced;
-    logic [7:0]   override_previous;
-    logic [7:0]   override_held;
+    logic [6:0]   override_synced;
+    logic [6:0]   override_previous;
+    logic [6:0]   override_held;
     logic [9:0]   calibration_timer;
     logic         replica_launch;
     logic         replica_sampled;
@@ -51,17 +51,17 @@ module output_link #(
     logic [6:0]   sample_count;
     logic [6:0]   replica_count;
     logic         count_valid;
-    logic [5:0]   slope;
-    logic [11:0]  offset;
-    logic [12:0]  product;
-    logic [14:0]  position;
-    logic [14:0]  fine_scaled;
-    logic [3:0]   tap_measured;
-    logic [2:0]   fine_measured;
-    logic [3:0]   tap_wanted;
-    logic [2:0]   fine_wanted;
-    logic [3:0]   tap_active;
-    logic [2:0]   fine_tap_active;
+    logic [7:0]   slope;
+    logic [13:0]  offset;
+    logic [14:0]  product;
+    logic [15:0]  position;
+    logic [15:0]  half_steps;
+    logic [4:0]   tap_measured;
+    logic         fine_measured;
+    logic [4:0]   tap_wanted;
+    logic         fine_wanted;
+    logic [4:0]   tap_active;
+    logic         fine_tap_active;
 
     logic [127:0] next_record;
     logic         next_valid;
@@ -78,7 +78,7 @@ module output_link #(
     logic         quiet;
 
     logic         report_toggle;
-    logic [6:0]   report_tap;
+    logic [5:0]   report_tap;
     logic [6:0]   report_count;
     logic         report_synced;
     logic         report_seen;
@@ -136,7 +136,7 @@ module output_link #(
     );
 
     // override, taken once it has been steady for a cycle
-    sync_2ff #(.WIDTH(8)) u_override_sync (
+    sync_2ff #(.WIDTH(7)) u_override_sync (
         .clk(out_clk),
         .rst_n(out_rst_n),
         .d({delay_override_enable, delay_override_tap}),
@@ -221,28 +221,27 @@ module output_link #(
         .offset(offset)
     );
 
-    // Position p = slope * count - offset in 1/256 of a coarse tap, and the
-    // code that it rounds to. A coarse step counts as 96/16 = 6 fine steps,
-    // as the built lines measure at every corner, so the fine tap stays at 6
-    // or below. Below 0 the code is 0, and from 4,096 on it is the longest.
+    // Position p = slope * count - offset in 1/256 of a coarse tap, rounded to
+    // the nearest half step, since the fine buffer is about half a coarse
+    // step. Below 0 the code is 0, and from 8,128 on it is the longest.
     assign product = slope * replica_count;
-    assign position = {2'b00, product} - {{3{offset[11]}}, offset};
-    assign fine_scaled = 15'(position[7:0]) * 15'd96 + 15'd2048;
+    assign position = {1'b0, product} - {{2{offset[13]}}, offset};
+    assign half_steps = position + 16'd64;
 
     always_comb begin
-        tap_measured = position[11:8];
-        fine_measured = fine_scaled[14:12];
-        if (position[14]) begin
-            tap_measured = 4'd0;
-            fine_measured = 3'd0;
-        end else if (position[13:12] != 2'b00) begin
-            tap_measured = 4'd15;
-            fine_measured = 3'd7;
+        tap_measured = half_steps[12:8];
+        fine_measured = half_steps[7];
+        if (position[15]) begin
+            tap_measured = 5'd0;
+            fine_measured = 1'b0;
+        end else if (half_steps[15:13] != 3'b000) begin
+            tap_measured = 5'd31;
+            fine_measured = 1'b1;
         end
     end
 
-    assign tap_wanted = override_held[7] ? override_held[3:0] : tap_measured;
-    assign fine_wanted = override_held[7] ? override_held[6:4] : fine_measured;
+    assign tap_wanted = override_held[6] ? override_held[4:0] : tap_measured;
+    assign fine_wanted = override_held[6] ? override_held[5] : fine_measured;
 
     // a code changes only with no record on the line this cycle or the next
     assign quiet = ~rise_stage[16] & ~fall_hold[16];

@@ -149,8 +149,8 @@ module wre_core
     logic          credit_load;
     logic [7:0]    credit_init;
     logic          delay_override_enable;
-    logic [6:0]    delay_override_tap;
-    logic [6:0]    delay_tap_core;
+    logic [5:0]    delay_override_tap;
+    logic [5:0]    delay_tap_core;
     logic [6:0]    delay_count_core;
 
     // status events
