@@ -111,7 +111,7 @@ if {[info exists ::env(SIGNOFF_CORNER)]} {
     set count [dict get $calibrated_counts $::env(SIGNOFF_CORNER)]
 }
 set calibration [dict create slope 0 offset 0]
-foreach {field width} {slope 6 offset 12} {
+foreach {field width} {slope 8 offset 14} {
     set ties [get_cells u_core.u_output_link.u_calibration_setting.g_${field}*]
     if {[llength $ties] != $width} {
         error "expected $width $field tie cells, found [llength $ties]"
@@ -124,20 +124,23 @@ foreach {field width} {slope 6 offset 12} {
     }
 }
 set offset [dict get $calibration offset]
-if {$offset >= 2048} {
-    set offset [expr {$offset - 4096}]
+if {$offset >= 8192} {
+    set offset [expr {$offset - 16384}]
 }
+# position in 1/256 of a coarse tap, rounded to half steps
 set position [expr {[dict get $calibration slope] * $count - $offset}]
+set half_steps [expr {($position + 64) >> 7}]
 set code [dict create \
-    tap_active [expr {$position < 0 ? 0 : ($position >= 4096 ? 15 : $position >> 8)}] \
-    fine_tap_active [expr {$position < 0 ? 0 : ($position >= 4096 ? 7 : (($position & 255) * 96 + 2048) >> 12)}]]
-foreach {register width} {tap_active 4 fine_tap_active 3} {
+    tap_active [expr {$position < 0 ? 0 : ($half_steps >= 64 ? 31 : $half_steps >> 1)}] \
+    fine_tap_active [expr {$position < 0 ? 0 : ($half_steps >= 64 ? 1 : $half_steps & 1)}]]
+foreach {register width} {tap_active 5 fine_tap_active 1} {
     set code_pins [get_pins u_core.u_output_link.${register}*/Q]
     if {[llength $code_pins] != $width} {
         error "expected $width $register outputs, found [llength $code_pins]"
     }
     foreach pin $code_pins {
-        if {![regexp {_active\\?\[([0-9])\\?\]} [get_full_name $pin] -> bit]} {
+        set bit 0
+        if {$width > 1 && ![regexp {_active\\?\[([0-9])\\?\]} [get_full_name $pin] -> bit]} {
             error "code register output [get_full_name $pin] has no bit index"
         }
         # the code registers hold the calibrated code through every record
@@ -149,7 +152,7 @@ foreach {register width} {tap_active 4 fine_tap_active 3} {
 # The replica measures how far an edge travels in one out_clk period, so each
 # sample register beyond the count misses setup by design. Only the count
 # register reads the samples, a period later, and the testbench's
-# calibration run (test=reset_output) checks the count and code that follow.
+# calibration run (test=output_path) checks the count and code that follow.
 # Hold stays timed: the launch pulse ends at the sampling edge.
 set_false_path -setup -from [get_cells {u_core.u_output_link.replica_launch*}] \
     -to [get_cells {u_core.u_output_link.replica_sample*}]

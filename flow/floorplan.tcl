@@ -19,7 +19,8 @@ proc dbu {value} {
 # The raster output path is built from kit cells whose delays are matched
 # between the data bits and the forwarded clock, so its cells and the nets
 # that they drive are kept from every later removal, resizing and buffering.
-set delay_cells 0
+set replica_cells 0
+set line_cells 0
 set matched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -28,16 +29,18 @@ foreach inst [$block getInsts] {
         $name eq "u_core.u_output_link.u_clock_mux"} {
         lappend matched $inst
     }
-    if {[[$inst getMaster] getName] eq "sg13g2_dlygate4sd3_1"} {
-        incr delay_cells
+    switch [[$inst getMaster] getName] {
+        sg13g2_dlygate4sd3_1 {incr replica_cells}
+        sg13g2_dlygate4sd1_1 {incr line_cells}
     }
 }
-if {$delay_cells != 17 * 15 + 64} {
-    error "expected [expr {17 * 15 + 64}] delay cells, found $delay_cells"
+if {$replica_cells != 96 || $line_cells != 17 * 31} {
+    error "expected 96 replica and [expr {17 * 31}] line delay cells, found $replica_cells and $line_cells"
 }
-# the tap selects stay free, so that the tap nets can be buffered to them
+# the line's tap and fine selects stay free, so that the code nets can be
+# buffered to them
 foreach inst $matched {
-    if {[[$inst getMaster] getName] ne "sg13g2_mux4_1"} {
+    if {![string match "*u_delay_line*" [$inst getName]] || [[$inst getMaster] getName] ni {sg13g2_mux4_1 sg13g2_mux2_1}} {
         $inst setDoNotTouch 1
     }
     set net [[$inst findITerm X] getNet]

@@ -57,14 +57,14 @@ if {$pad_drivers != 18} {
 
 # raster output columns
 # The cells from each raster pad's half registers to its driver (the two
-# half registers, the DDR mux, 15 delay cells and five tap select muxes of a
-# data bit, the forwarded clock's three muxes, and the test-mode mux) are
-# placed in the pad's own 80 um, in the four rows from its driver up, in the
-# same order for every pad, and fixed there. The placer had spread the upper
-# bits' lines up to 320 um west of their pads, so their wires to the pads set
-# the spread between bits that the raster window pays for (chip
-# specification, Raster window budget).
-set column_masters {sg13g2_mux2_1 sg13g2_mux4_1 sg13g2_dlygate4sd3_1}
+# half registers, the DDR mux, 31 delay cells, eleven tap select muxes, the
+# fine buffer and its mux of a data bit, the forwarded clock's five muxes,
+# and the test-mode mux) are placed in the pad's own 80 um, in the seven
+# rows from its driver up, in the same order for every pad, and fixed there.
+# The placer had spread the upper bits' lines up to 320 um west of their
+# pads, so their wires to the pads set the spread between bits that the
+# raster window pays for (chip specification, Raster window budget).
+set column_masters {sg13g2_mux2_1 sg13g2_mux4_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 proc column_cells {driver} {
     global column_masters
     set cells {}
@@ -126,6 +126,22 @@ proc row_width {cells} {
     return $width
 }
 
+# a row centred on the column
+proc place_centred {level center cells} {
+    place_in_row $level [expr {$center - [row_width $cells] / 2}] $cells
+}
+
+# instances of a column by the index in their name, e.g. g_cell[5]
+proc by_index {cells key} {
+    set items {}
+    foreach inst $cells {
+        if {[regexp [string cat $key {\\?\[([0-9]+)\\?\]}] [$inst getName] -> index]} {
+            lappend items [list $index $inst]
+        }
+    }
+    return [lmap item [lsort -integer -index 0 $items] {lindex $item 1}]
+}
+
 set fixed 0
 foreach pad [$block getInsts] {
     if {[[$pad getMaster] getName] ne "sg13g2_IOPadOut30mA"} {
@@ -133,69 +149,123 @@ foreach pad [$block getInsts] {
     }
     set driver [$block findInst "[$pad getName]_driver"]
     set cells [column_cells $driver]
-    # by role: the test-mode mux drives the pad driver, the DDR mux has the
-    # clock on its select, then the tap select muxes and the delay cells in
-    # line order
     set test_mux [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
-    set muxes {}
-    set delays {}
-    set ddr ""
-    foreach inst $cells {
-        set name [$inst getName]
-        set master [[$inst getMaster] getName]
-        if {$inst eq $test_mux} {
-            continue
-        } elseif {$master eq "sg13g2_dlygate4sd3_1"} {
-            regexp {g_cell\\?\[([0-9]+)\\?\]} $name -> position
-            lappend delays [list $position $inst]
-        } elseif {$master eq "sg13g2_mux2_1"} {
-            set ddr $inst
-        } else {
-            lappend muxes [list $name $inst]
-        }
-        $inst setDoNotTouch [expr {$master ne "sg13g2_mux4_1"}]
-    }
-    set delays [lmap item [lsort -integer -index 0 $delays] {lindex $item 1}]
-    set muxes [lmap item [lsort -index 0 $muxes] {lindex $item 1}]
-    if {[llength $muxes] == 5} {
-        # the last select, fed by the four group selects, in the middle
-        set muxes [lmap index {0 1 4 2 3} {lindex $muxes $index}]
-    }
     set is_clock [expr {[$pad getName] eq "u_pad_raster_clk"}]
-    if {[llength $cells] != ($is_clock ? 4 : 22) || $ddr eq "" || [llength $delays] != ($is_clock ? 0 : 15)} {
-        error "column of [$pad getName]: [llength $cells] cells, [llength $delays] delay cells, DDR mux '$ddr'"
-    }
     set center [expr {([[$pad getBBox] xMin] + [[$pad getBBox] xMax]) / 2}]
+    foreach inst $cells {
+        set master [[$inst getMaster] getName]
+        $inst setDoNotTouch [expr {$master ni {sg13g2_mux2_1 sg13g2_mux4_1} || ![string match "*u_delay_line*" [$inst getName]]}]
+    }
+
     # row 0: the test-mode mux left of the driver, one mux width away, since
-    # the repairs may size it up (its scan input net stays theirs to buffer);
-    # row 1: the muxes; row 2: the DDR mux and the delay cells
+    # the repairs may size it up (its scan input net stays theirs to buffer)
     place_in_row 0 [expr {[[$driver getBBox] xMin] - 2 * [[$test_mux getMaster] getWidth]}] [list $test_mux]
     if {$is_clock} {
-        set row1 [concat $muxes [list $ddr]]
-        place_in_row 1 [expr {$center - [row_width $row1] / 2}] $row1
-    } else {
-        place_in_row 1 [expr {$center - [row_width $muxes] / 2}] $muxes
-        set row2 [concat [list $ddr] $delays]
-        place_in_row 2 [expr {$center - [row_width $row2] / 2}] $row2
-        # row 3: the two half registers, whose nets into the DDR mux are
-        # kept from buffering with the mux
-        set halves {}
-        foreach pin {A0 A1} {
-            set half [[[[$ddr findITerm $pin] getNet] getFirstOutput] getInst]
-            if {![string match sg13g2_sdf* [[$half getMaster] getName]]} {
-                error "[$ddr getName] $pin comes from [$half getName], not a half register"
-            }
-            lappend halves $half
+        # row 1: the clock's four select muxes in path order and its DDR mux
+        set row1 {}
+        foreach name {u_clock_fine_select u_clock_select u_clock_half u_clock_group} {
+            lappend row1 [$block findInst "u_core.u_output_link.u_delay_line.$name"]
         }
-        place_in_row 3 [expr {$center - [row_width $halves] / 2}] $halves
-        incr fixed 2
+        lappend row1 [$block findInst "u_core.u_output_link.u_clock_mux"]
+        foreach inst $row1 {
+            if {$inst eq "NULL" || $inst ni $cells} {
+                error "column of [$pad getName]: the clock's select muxes are not all on its path"
+            }
+        }
+        if {[llength $cells] != 6} {
+            error "column of [$pad getName]: [llength $cells] cells, not the clock's six"
+        }
+        place_centred 1 $center $row1
+        incr fixed 6
+        continue
     }
-    incr fixed [llength $cells]
+
+    # by role, from the names under the line's bit
+    set prefix ""
+    foreach inst $cells {
+        if {[regexp {^(.*u_delay_line\.g_bit\\?\[[0-9]+\\?\])\.} [$inst getName] -> prefix]} {
+            break
+        }
+    }
+    set delays [by_index $cells g_cell]
+    set groups [by_index $cells g_group]
+    set halves [by_index $cells g_half]
+    set coarse [$block findInst "$prefix.u_select"]
+    set fine_cell [$block findInst "$prefix.u_fine_cell"]
+    set fine_select [$block findInst "$prefix.u_fine_select"]
+    set ddr [lsearch -all -inline -glob [lmap inst $cells {$inst getName}] *g_ddr*]
+    if {[llength $cells] != 46 || [llength $delays] != 31 || [llength $groups] != 8 || [llength $halves] != 2 ||
+        $coarse eq "NULL" || $fine_cell eq "NULL" || $fine_select eq "NULL" || [llength $ddr] != 1} {
+        error "column of [$pad getName]: [llength $cells] cells, [llength $delays] delay cells, [llength $groups] group and [llength $halves] half selects, DDR mux '$ddr'"
+    }
+    set ddr [$block findInst [lindex $ddr 0]]
+
+    # row 1: the output selects; row 2: the groups of taps 0 to 15 below
+    # their cells in row 3, which start at the DDR mux; row 4: cells 16 to 31
+    # from right to left, so the line turns above its end, and row 5 their
+    # groups in the same order
+    place_centred 1 $center [list $fine_select $fine_cell $coarse {*}$halves]
+    place_centred 2 $center [lrange $groups 0 3]
+    place_centred 3 $center [list $ddr {*}[lrange $delays 0 14]]
+    place_centred 4 $center [lreverse [lrange $delays 15 end]]
+    place_centred 5 $center [lreverse [lrange $groups 4 end]]
+
+    # row 6: the two half registers, whose nets into the DDR mux are kept
+    # from buffering with the mux
+    set registers {}
+    foreach pin {A0 A1} {
+        set register [[[[$ddr findITerm $pin] getNet] getFirstOutput] getInst]
+        if {![string match sg13g2_sdf* [[$register getMaster] getName]]} {
+            error "[$ddr getName] $pin comes from [$register getName], not a half register"
+        }
+        lappend registers $register
+    }
+    place_centred 6 $center $registers
+    incr fixed [expr {[llength $cells] + 2}]
 }
-if {$fixed != 17 * 24 + 4} {
-    error "raster columns: $fixed cells placed, expected [expr {17 * 24 + 4}]"
+if {$fixed != 17 * 48 + 6} {
+    error "raster columns: $fixed cells placed, expected [expr {17 * 48 + 6}]"
 }
 puts "raster columns: $fixed cells fixed above 18 pad drivers"
+
+# replica
+# The 96 replica cells lie in one row of the strip centred among the columns,
+# above them, with each sample register beside its tap in the two rows below
+# and the two above, four registers for each register width, and the launch
+# register at the line's start. They are placed, not fixed, so the legalizer
+# may shift them along their rows.
+set replica {}
+set samples {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp {^u_core\.u_output_link\.u_delay_line\.g_replica\[([0-9]+)\]\.} $name -> position]} {
+        lappend replica [list $position $inst]
+    } elseif {[regexp {^u_core\.u_output_link\.replica_sample\[([0-9]+)\]} $name -> position]} {
+        lappend samples [list $position $inst]
+    } elseif {[string match {u_core.u_output_link.replica_launch*} $name]} {
+        set launch $inst
+    }
+}
+set replica [lmap item [lsort -integer -index 0 $replica] {lindex $item 1}]
+set samples [lmap item [lsort -integer -index 0 $samples] {lindex $item 1}]
+if {[llength $replica] != 96 || [llength $samples] != 96 || ![info exists launch]} {
+    error "replica: [llength $replica] cells and [llength $samples] sample registers, expected 96 of each and the launch register"
+}
+set strip_left [[[$block findInst u_pad_raster_valid] getBBox] xMin]
+set strip_right [[[$block findInst u_pad_raster_data_15] getBBox] xMax]
+set replica_level 9
+set replica_x [expr {($strip_left + $strip_right) / 2 - [row_width $replica] / 2}]
+set sample_width [tcl::mathfunc::max {*}[lmap inst $samples {[$inst getMaster] getWidth}]]
+place_in_row $replica_level [expr {$replica_x - [[$launch getMaster] getWidth] - 4 * $site_width}] [list $launch]
+place_in_row $replica_level $replica_x $replica
+for {set position 0} {$position < 96} {incr position} {
+    set level [lindex {7 8 10 11} [expr {$position % 4}]]
+    place_in_row $level [expr {$replica_x + ($position / 4) * $sample_width}] [list [lindex $samples $position]]
+}
+foreach inst [concat $replica $samples [list $launch]] {
+    $inst setPlacementStatus PLACED
+}
+puts "replica: 96 cells at level $replica_level from x [expr {$replica_x / double([[ord::get_db_tech] getDbUnitsPerMicron])}] um"
 
 # global placement
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
