@@ -1,6 +1,7 @@
 source flow/load.tcl
 
 set base $::env(ECO_BASE)
+set prefix $::env(ECO_PREFIX)
 set stage_dir $::env(STAGE_DIR)
 set reports $::env(REPORT_DIR)
 read_db $base/6_final.odb
@@ -98,7 +99,7 @@ foreach inst [$block getInsts] {
         dict set dead_at_start [$inst getName] 1
     }
 }
-puts "eco patch: [dict size $dead_at_start] cells had no loads before the patch"
+puts "change patch: [dict size $dead_at_start] cells had no loads before the patch"
 
 # references to the database's nets, resolved before any pin moves
 set new_nets [dict create]
@@ -123,7 +124,7 @@ proc resolve {reference} {
             set iterm [find_iterm [find_inst [string range $where 0 $slash-1]] [string range $where $slash+1 end]]
             set net [$iterm getNet]
             if {$net eq "NULL"} {
-                set net [odb::dbNet_create $::block "eco1_open_[llength [dict keys $::new_nets]]"]
+                set net [odb::dbNet_create $::block "${::prefix}_open_[llength [dict keys $::new_nets]]"]
                 $iterm connect $net
             }
             return $net
@@ -158,9 +159,9 @@ foreach item $patch_reconnect {
 foreach item $connections {
     connect_pin {*}$item
 }
-puts "eco patch: [llength $added] cells added, [llength $patch_reconnect] pins reconnected"
+puts "change patch: [llength $added] cells added, [llength $patch_reconnect] pins reconnected"
 
-# sample registers now clocked on the rising edge take the new netlist's names
+# registers that change clock edge take the new netlist's names
 set reclocked {}
 foreach item $patch_reclocked {
     lassign $item old_name pin new_name
@@ -168,7 +169,7 @@ foreach item $patch_reclocked {
     $inst rename [db_name $new_name]
     lappend reclocked $inst
 }
-puts "eco patch: [llength $reclocked] registers reclocked"
+puts "change patch: [llength $reclocked] registers reclocked"
 
 # dead logic
 # A gate, buffer or tie whose outputs reach no cell input and no port is
@@ -235,176 +236,34 @@ proc forget {inst} {
     odb::dbInst_destroy $inst
 }
 sweep
-puts "eco patch: [llength $removed] dead cells removed ($removed_masters)"
+puts "change patch: [llength $removed] dead cells removed ($removed_masters)"
 set added [lmap name $added_names {expr {[$block findInst $name] ne "NULL" ? [$block findInst $name] : [continue]}}]
-puts "eco patch: [expr {[llength $added_names] - [llength $added]}] added cells had no loads"
+puts "change patch: [expr {[llength $added_names] - [llength $added]}] added cells had no loads"
 
 # rows
 set rows [$block getRows]
 set row_height [[[lindex $rows 0] getSite] getHeight]
-set site_width [[[lindex $rows 0] getSite] getWidth]
-set row_bottom [[[lindex $rows 0] getBBox] yMin]
-foreach row $rows {
-    set row_bottom [expr {min($row_bottom, [[$row getBBox] yMin])}]
-}
 
-# occupied spans of one row, from every placed cell but the ones to place
-proc row_spans {level skip} {
-    set y [expr {$::row_bottom + $level * $::row_height}]
-    set spans {}
-    foreach inst [$::block getInsts] {
-        if {[dict exists $skip $inst] || [$inst getPlacementStatus] eq "NONE"} {
-            continue
-        }
-        set box [$inst getBBox]
-        if {[$box yMin] < $y + $::row_height && [$box yMax] > $y} {
-            lappend spans [list [$box xMin] [$box xMax]]
+# cells with a place of their own
+# Cells whose place the netlist cannot tell, such as a delay line that must
+# sit by its pad, are placed by the ECO's own script (ECO_PLACE), which runs
+# here with every procedure of this stage at hand. Cells that it places keep
+# their places, and the rest go by their connections below.
+set fixed_new [dict create]
+if {$::env(ECO_PLACE) ne ""} {
+    source $::env(ECO_PLACE)
+    foreach inst $added {
+        if {[$inst getPlacementStatus] ne "NONE"} {
+            dict set fixed_new $inst 1
         }
     }
-    return $spans
+    puts "change place: [dict size $fixed_new] cells placed by $::env(ECO_PLACE)"
 }
 
-# first free stretch of a row for the width, nearest x, within reach
-proc free_x {level x width skip reach} {
-    set spans [row_spans $level $skip]
-    set x [expr {$::row_x + (($x - $::row_x) / $::site_width) * $::site_width}]
-    for {set step 0} {$step * $::site_width <= $reach} {incr step} {
-        foreach candidate [list [expr {$x + $step * $::site_width}] [expr {$x - $step * $::site_width}]] {
-            set clear 1
-            foreach span $spans {
-                if {[lindex $span 0] < $candidate + $width && [lindex $span 1] > $candidate} {
-                    set clear 0
-                    break
-                }
-            }
-            if {$clear && [row_at $level $candidate $width] ne ""} {
-                return $candidate
-            }
-        }
-    }
-    return ""
-}
-
-proc row_at {level x width} {
-    set y [expr {$::row_bottom + $level * $::row_height}]
-    foreach row $::rows {
-        set box [$row getBBox]
-        if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] >= $x + $width} {
-            return $row
-        }
-    }
-    return ""
-}
-
-proc place_run {level x cells {status FIRM}} {
-    set row [row_at $level $x [row_width $cells]]
-    if {$row eq ""} {
-        error "eco: no row at level $level holds [llength $cells] cells from $x"
-    }
-    set y [expr {$::row_bottom + $level * $::row_height}]
-    foreach inst $cells {
-        $inst setOrient [$row getOrient]
-        $inst setLocation $x $y
-        $inst setPlacementStatus $status
-        set x [expr {$x + [[$inst getMaster] getWidth]}]
-    }
-}
-
-proc row_width {cells} {
-    set width 0
-    foreach inst $cells {
-        incr width [[$inst getMaster] getWidth]
-    }
-    return $width
-}
-
-set row_x [[[lindex $rows 0] getBBox] xMin]
-foreach row $rows {
-    set row_x [expr {min($row_x, [[$row getBBox] xMin])}]
-}
-
-# fine lines
-# Each column's fine line goes in line order into the lowest row above the
-# column's four rows that is free for its width at the pad's centre.
-set driver_y [lindex [[find_inst u_pad_raster_valid_driver] getLocation] 1]
-set first_level [expr {($driver_y - $row_bottom) / $row_height + 4}]
-set fine_cells 0
-for {set bit 0} {$bit <= 17} {incr bit} {
-    if {$bit == 17} {
-        set pad u_pad_raster_clk
-        set line [list [find_inst u_core.u_output_link.u_delay_line.u_clock_fine_group] \
-            [find_inst u_core.u_output_link.u_delay_line.u_clock_fine_select]]
-    } else {
-        set pad [expr {$bit == 16 ? "u_pad_raster_valid" : "u_pad_raster_data_$bit"}]
-        set prefix "u_core.u_output_link.u_delay_line.g_bit\[$bit\]"
-        set line [list [find_inst $prefix.u_fine_group]]
-        for {set position 1} {$position < 8} {incr position} {
-            lappend line [find_inst "$prefix.g_fine_cell\[$position\].u_cell"]
-        }
-        lappend line [find_inst $prefix.u_fine_select]
-    }
-    set box [[find_inst $pad] getBBox]
-    set center [expr {([$box xMin] + [$box xMax]) / 2}]
-    set width [row_width $line]
-    set skip [dict create]
-    foreach inst $line {
-        dict set skip $inst 1
-    }
-    set placed 0
-    for {set level $first_level} {$level < $first_level + 6 && !$placed} {incr level} {
-        set x [free_x $level [expr {$center - $width / 2}] $width $skip [expr {30 * $dbu}]]
-        if {$x ne ""} {
-            place_run $level $x $line
-            set placed 1
-        }
-    }
-    if {!$placed} {
-        error "eco: no free row above $pad for its fine line"
-    }
-    incr fine_cells [llength $line]
-}
-puts "eco place: $fine_cells fine line cells fixed above 18 pads"
-
-# replica
-# The 96 delay cells lie in one row of the strip centred among the columns,
-# above the fine lines, with each sample register beside its tap in the two
-# rows below and the two above, four registers for each 16.8 um. The
-# legalizer may shift them along their rows.
-set replica {}
-for {set position 0} {$position < 96} {incr position} {
-    set group [expr {$position == 0 ? "g_first" : "g_next"}]
-    lappend replica [find_inst "u_core.u_output_link.u_delay_line.g_replica\[$position\].$group.u_cell"]
-}
-set samples {}
-for {set position 0} {$position < 96} {incr position} {
-    lappend samples [find_inst "u_core.u_output_link.replica_sample\[$position\]\$_DFF_PN0_"]
-}
-set launch [find_inst {u_core.u_output_link.replica_launch$_DFF_PN0_}]
-set left_box [[find_inst u_pad_raster_valid] getBBox]
-set right_box [[find_inst u_pad_raster_data_15] getBBox]
-set strip_center [expr {([$left_box xMin] + [$right_box xMax]) / 2}]
-set replica_level [expr {$first_level + 8}]
-set replica_width [row_width $replica]
-set replica_x [expr {$row_x + (($strip_center - $replica_width / 2 - $row_x) / $site_width) * $site_width}]
-place_run $replica_level $replica_x $replica PLACED
-set sample_width [[[lindex $samples 0] getMaster] getWidth]
-set sample_levels [list [expr {$replica_level - 2}] [expr {$replica_level - 1}] [expr {$replica_level + 1}] [expr {$replica_level + 2}]]
-for {set position 0} {$position < 96} {incr position} {
-    set level [lindex $sample_levels [expr {$position % 4}]]
-    set x [expr {$replica_x + ($position / 4) * $sample_width}]
-    place_run $level $x [list [lindex $samples $position]] PLACED
-}
-place_run $replica_level [expr {$replica_x - $sample_width - 4 * $site_width}] [list $launch] PLACED
-puts "eco place: replica of 96 cells at level $replica_level from x [expr {$replica_x / double($dbu)}] um"
-
-# calibration logic and the other new cells
+# other new cells
 # Each goes to the middle of the cells that it connects to, nets of the
 # clock, reset and scan enable aside, over a few passes so that chains of new
 # gates settle between their ends; the legalizer then finds free sites.
-set fixed_new [dict create]
-foreach inst [concat $replica $samples [list $launch]] {
-    dict set fixed_new $inst 1
-}
 proc neighbours {inst} {
     set points {}
     foreach iterm [$inst getITerms] {
@@ -426,9 +285,9 @@ proc neighbours {inst} {
 # keep-out's nearest edge, on the side nearest its cells: in eco11, 221 new
 # cells sat in the channel between the output FIFO's SRAMs, whose wires can
 # leave only by its ends. Their nets came out up to seven times their span
-# (eco1_net_880: 407 fF over 0.32 mm, 5.9 ns slew), and the router pushed
-# release 1.1's clock net there (clknet_6_32_0_core_clk_core_regs, 159 to
-# 353 fF), whose registers then missed hold by 0.133 ns.
+# (407 fF over 0.32 mm, 5.9 ns slew), and the router pushed a clock net of
+# the base there (clknet_6_32_0_core_clk_core_regs, 159 to 353 fF), whose
+# registers then missed hold by 0.133 ns.
 set channel_limit [expr {80 * $dbu}]
 set keep_outs {}
 foreach inst [$block getInsts] {
@@ -500,7 +359,7 @@ proc out_of_keep_outs {x y points} {
     }
     return [lrange $best 1 2]
 }
-puts "eco place: [llength $keep_outs] macro keep-outs"
+puts "change place: [llength $keep_outs] macro keep-outs"
 
 set floating [lmap inst $added {expr {[dict exists $fixed_new $inst] || [$inst getPlacementStatus] eq "FIRM" ? [continue] : $inst}}]
 for {set pass 0} {$pass < 6} {incr pass} {
@@ -520,89 +379,36 @@ for {set pass 0} {$pass < 6} {incr pass} {
 }
 set unplaced [lmap inst $floating {expr {[$inst getPlacementStatus] eq "NONE" ? [$inst getName] : [continue]}}]
 if {[llength $unplaced]} {
-    error "eco place: no neighbour placed for [join $unplaced {, }]"
+    error "change place: no neighbour placed for [join $unplaced {, }]"
 }
 
 # clock
-# The replica's launch, sample and sampled registers get thirteen leaves of
-# at most eight under two trunk buffers on the out_clk tree. The samples'
-# falling-edge leaves go with the dead logic at the end of the stage.
-set buffer [$db findMaster sg13g2_buf_8]
-set sampled [find_inst {u_core.u_output_link.replica_sampled$_DFF_PN0_}]
-place_run $replica_level [expr {$replica_x - 2 * $sample_width - 8 * $site_width}] [list $sampled] PLACED
-set replica_flops [concat [list $launch] $samples [list $sampled]]
-dict set fixed_new $sampled 1
-
-# The trunks hang one level above the column register's leaf, where the
-# leaves' own parents hang, so that the replica's registers are clocked with
-# the others: one level lower they came 1.7 ns late at the slow corner, and
-# paths into them missed hold (eco9).
-set column_register [find_inst {u_core.u_output_link.fall_hold[8]$_DFF_PN0_}]
-set column_leaf [[[[find_iterm $column_register CLK] getNet] getFirstOutput] getInst]
-set leaf_parent [[[[find_iterm $column_leaf A] getNet] getFirstOutput] getInst]
-set trunk_net [[find_iterm $leaf_parent A] getNet]
-set leaves {}
-set clock_cells {}
-for {set first 0} {$first < [llength $replica_flops]} {incr first 8} {
-    set group [lrange $replica_flops $first [expr {$first + 7}]]
-    set index [llength $leaves]
-    set leaf [odb::dbInst_create $block $buffer "replica_clock_leaf_$index"]
-    set net [odb::dbNet_create $block "replica_clock_leaf_${index}_x"]
-    $net setSigType CLOCK
-    [find_iterm $leaf X] connect $net
-    set xs {}
-    set ys {}
-    foreach flop $group {
-        connect_pin [find_iterm $flop CLK] $net
-        lassign [location $flop] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    $leaf setLocation [expr {round([tcl::mathfunc::max {*}$xs] / 2.0 + [tcl::mathfunc::min {*}$xs] / 2.0)}] \
-        [expr {$row_bottom + ($replica_level + 3) * $row_height}]
-    $leaf setPlacementStatus PLACED
-    lappend leaves $leaf
-    lappend clock_cells $leaf
-    dict set touched_nets [$net getName] 1
-}
-set half [expr {([llength $leaves] + 1) / 2}]
-foreach part [list [lrange $leaves 0 $half-1] [lrange $leaves $half end]] index {0 1} {
-    set trunk [odb::dbInst_create $block $buffer "replica_clock_trunk_$index"]
-    set net [odb::dbNet_create $block "replica_clock_trunk_${index}_x"]
-    $net setSigType CLOCK
-    [find_iterm $trunk X] connect $net
-    connect_pin [find_iterm $trunk A] $trunk_net
-    set xs [lmap leaf $part {lindex [location $leaf] 0}]
-    foreach leaf $part {
-        [find_iterm $leaf A] connect $net
-    }
-    $trunk setLocation [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
-        [expr {$row_bottom + ($replica_level + 4) * $row_height}]
-    $trunk setPlacementStatus PLACED
-    lappend clock_cells $trunk
-    dict set touched_nets [$net getName] 1
-}
-dict set touched_nets [$trunk_net getName] 1
-puts "eco clock: [llength $leaves] replica leaves under 2 trunks on [$trunk_net getName]"
-
-# the other new registers join the nearest leaf of their clock and edge
-# with room, found from the register of the same name and another index
+# A new register joins the nearest leaf with room of its clock and edge,
+# found from a register of the base with the same name and another index.
+# ECO_SIBLINGS maps the stem of a new register that has none to the stem
+# of one that it belongs with (a Tcl string map list).
 proc sibling {inst} {
     set name [string map {\\ ""} [$inst getName]]
     if {![regexp {^(.*)\[([0-9]+)\](\$.*)$} $name -> stem index suffix]} {
-        error "eco: no sibling register for $name"
+        set stem $name
+        set suffix ""
     }
-    # the fine code registers sit with the coarse ones
-    set stems [list $stem [string map {fine_tap_active tap_active} $stem]]
-    foreach stem $stems {
-        for {set other 0} {$other < 16} {incr other} {
-            set found [$::block findInst [db_name "$stem\[$other\]$suffix"]]
+    foreach candidate [lsort -unique [list $stem [string map $::env(ECO_SIBLINGS) $stem]]] {
+        if {$suffix eq ""} {
+            set found [$::block findInst [db_name $candidate]]
+            if {$found ne "NULL" && [dict exists $::start_place [$found getName]]} {
+                return $found
+            }
+            continue
+        }
+        for {set other 0} {$other < 64} {incr other} {
+            set found [$::block findInst [db_name "$candidate\[$other\]$suffix"]]
             if {$found ne "NULL" && [dict exists $::start_place [$found getName]]} {
                 return $found
             }
         }
     }
-    error "eco: no sibling register for $name"
+    error "eco: no sibling register for $name, see ECO_SIBLINGS"
 }
 proc sinks {net} {
     set count 0
@@ -674,7 +480,7 @@ proc nearest_with_room {inst nets limit} {
 set joined 0
 set moved_to_leaf 0
 foreach inst $added {
-    if {![sequential $inst] || [dict exists $fixed_new $inst]} {
+    if {![sequential $inst]} {
         continue
     }
     set twin [sibling $inst]
@@ -686,13 +492,13 @@ foreach inst $added {
     # breaks the clock slew limit and the data has the period to spare
     lassign [location [[$net getFirstOutput] getInst]] leaf_x leaf_y
     lassign [location $inst] x y
-    if {abs($leaf_x - $x) + abs($leaf_y - $y) > 40 * $dbu} {
+    if {![dict exists $fixed_new $inst] && abs($leaf_x - $x) + abs($leaf_y - $y) > 40 * $dbu} {
         $inst setLocation $leaf_x $leaf_y
         incr moved_to_leaf
     }
     incr joined
 }
-puts "eco clock: $joined registers joined leaves with room, $moved_to_leaf of them moved beside their leaf"
+puts "change clock: $joined registers joined leaves with room, $moved_to_leaf of them moved beside their leaf"
 
 # reset and scan enable
 # A new register's reset and scan enable come from the nearest net with
@@ -701,7 +507,7 @@ foreach inst $added {
     if {![sequential $inst]} {
         continue
     }
-    set twin [expr {[dict exists $fixed_new $inst] ? [find_inst {u_core.u_output_link.tap_active[0]$_DFFE_PN0P_}] : [sibling $inst]}]
+    set twin [sibling $inst]
     foreach pin {RESET_B SCE} {
         set iterm [find_iterm $inst $pin]
         set nets [same_signal [signal_root [[find_iterm $twin $pin] getNet]]]
@@ -716,19 +522,24 @@ foreach inst $added {
 }
 
 # scan
-# The new out_clk registers run after the last old replica sample in its
-# chain, ordered by place with each synchronizer first stage ahead of the
-# flop that it feeds, and the new core_clk registers after their sibling.
+# New registers follow their sibling in its chain and take its edge, with
+# a register that feeds another one of the same run ahead of it, so that a
+# synchronizer's first stage precedes its second.
 set chains_file [open $base/reports/scan_chains.txt]
 set chain_lines [split [string trim [read $chains_file]] \n]
 close $chains_file
 set chain_of [dict create]
+set edge_of [dict create]
 set order [dict create]
 foreach line $chain_lines {
     if {[regexp {^(\d+) (\d+) (\S+) (.+)$} $line -> chain position edge name]} {
         dict set chain_of $name $chain
+        dict set edge_of $name $edge
         dict lappend order $chain [list $name $edge]
     }
+}
+proc plain {inst} {
+    return [string map {\\ ""} [$inst getName]]
 }
 proc chain_insert {after run} {
     set previous [[find_iterm [find_inst $after] Q] getNet]
@@ -749,78 +560,46 @@ proc chain_insert {after run} {
     }
     connect_pin $next $previous
 }
-set out_run [lrange $samples 64 end]
-set core_runs [dict create]
-set synchronizer [dict create]
-foreach inst $added {
-    if {![sequential $inst] || [lsearch -exact $samples $inst] >= 0} {
-        continue
-    }
-    set name [string map {\\ ""} [$inst getName]]
-    if {[dict exists $fixed_new $inst]} {
-        lappend out_run $inst
-        continue
-    }
-    set twin [string map {\\ ""} [[sibling $inst] getName]]
-    set chain [dict get $chain_of $twin]
-    if {$chain == 6} {
-        if {[regexp {\.meta\[} $name]} {
-            continue
-        }
-        lappend out_run $inst
-    } else {
-        dict lappend core_runs $twin $inst
-    }
-}
-# first stages ahead of their second
-set ordered {}
-foreach inst $out_run {
-    set driver [[[find_iterm $inst D] getNet] getFirstOutput]
-    if {$driver ne "NULL" && [regexp {\.meta\\?\[} [[$driver getInst] getName]] && [lsearch -exact $added [$driver getInst]] >= 0} {
-        lappend ordered [$driver getInst]
-    }
-    lappend ordered $inst
-}
-# The launch register, which release 1.1 had chained to a register 0.8 mm
-# away, gets the sampled register beside it as its scan successor, so that
-# its output drives only the replica's first cell and that register. The
-# long scan hop made its net 180 to 214 fF, routed differently in each
-# build, and moved the replica's counts by one between eco12 and eco12b
-# (27 and 70 to 28 and 71).
-if {[lsearch -exact $ordered $sampled] < 0} {
-    error "eco scan: the replica's sampled register is not in the out_clk run"
-}
-set ordered [lsearch -all -inline -exact -not $ordered $sampled]
-set last_sample [lindex [lmap item [dict get $order 6] {expr {[string match *replica_sample* [lindex $item 0]] ? [lindex $item 0] : [continue]}}] end]
-foreach item $patch_reclocked {
-    if {[lindex $item 0] eq $last_sample} {
-        set last_sample [lindex $item 2]
-    }
-}
-chain_insert $last_sample $ordered
-set scan_added [llength $ordered]
-dict for {twin run} $core_runs {
-    chain_insert $twin $run
-    incr scan_added [llength $run]
-}
-set launch_name [string map {\\ ""} [$launch getName]]
-chain_insert $launch_name [list $sampled]
-incr scan_added
-puts "eco scan: $scan_added registers stitched"
-
-# the chain list for the scan shift check, in the stitch stage's format
 set renamed [dict create]
+set base_names [dict create]
 foreach item $patch_reclocked {
     dict set renamed [lindex $item 0] [lindex $item 2]
+    dict set base_names [lindex $item 2] [lindex $item 0]
 }
-proc plain {inst} {
-    return [string map {\\ ""} [$inst getName]]
+set runs [dict create]
+foreach inst $added {
+    if {[sequential $inst] && [$inst findITerm SCD] ne "NULL"} {
+        dict lappend runs [plain [sibling $inst]] $inst
+    }
 }
-set runs [dict create $last_sample [lmap inst $ordered {list [plain $inst] rising}]]
-dict for {twin run} $core_runs {
-    dict set runs $twin [lmap inst $run {list [plain $inst] rising}]
+set scan_added 0
+set run_entries [dict create]
+dict for {twin run} $runs {
+    set ordered {}
+    foreach inst $run {
+        set driver [[[find_iterm $inst D] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [lsearch -exact $run [$driver getInst]] >= 0 && [lsearch -exact $ordered [$driver getInst]] < 0} {
+            lappend ordered [$driver getInst]
+        }
+        if {[lsearch -exact $ordered $inst] < 0} {
+            lappend ordered $inst
+        }
+    }
+    set base_twin [expr {[dict exists $base_names $twin] ? [dict get $base_names $twin] : $twin}]
+    if {![dict exists $chain_of $base_twin]} {
+        error "eco scan: $twin is in no chain of the base"
+    }
+    set edge [dict get $edge_of $base_twin]
+    if {[dict exists $renamed $base_twin]} {
+        set edge rising
+    }
+    chain_insert $twin $ordered
+    dict set run_entries $twin [lmap inst $ordered {list [plain $inst] $edge}]
+    incr scan_added [llength $ordered]
 }
-dict set runs $launch_name [list [list [plain $sampled] rising]]
+puts "change scan: $scan_added registers stitched after [dict size $runs] registers of the base"
+
+# the chain list for the scan shift check, in the stitch stage's format
 set handle [open $reports/scan_chains.txt w]
 puts $handle [lindex $chain_lines 0]
 foreach line [lrange $chain_lines 1 end] {
@@ -835,8 +614,8 @@ foreach line [lrange $chain_lines 1 end] {
             set edge rising
         }
         lappend entries [list $name $edge]
-        if {[dict exists $runs $name]} {
-            set entries [concat $entries [dict get $runs $name]]
+        if {[dict exists $run_entries $name]} {
+            set entries [concat $entries [dict get $run_entries $name]]
         }
     }
     set falling [llength [lsearch -all -index 1 $entries falling]]
@@ -851,9 +630,9 @@ foreach line [lrange $chain_lines 1 end] {
 }
 close $handle
 
-# the samples' falling-edge leaves and the scan buffers left without loads
+# clock and scan buffers left without loads
 sweep
-puts "eco patch: [llength $removed] cells removed in all ($removed_masters)"
+puts "change patch: [llength $removed] cells removed in all ($removed_masters)"
 
 dict for {object value} $held {
     if {![catch {$object getName}]} {
@@ -884,8 +663,8 @@ foreach inst [$block getInsts] {
 set handle [open $reports/eco_moved_cells.txt w]
 puts $handle [join [lsort $moved] \n]
 close $handle
-puts "eco place: [llength $moved] cells of release 1.1 moved"
+puts "change place: [llength $moved] cells of the base moved"
 set handle [open $reports/eco_added_cells.txt w]
-puts $handle [join [lsort [concat [lmap inst $added {$inst getName}] [lmap inst $clock_cells {$inst getName}]]] \n]
+puts $handle [join [lsort [lmap inst $added {$inst getName}]] \n]
 close $handle
-write_db $stage_dir/eco1_patch.odb
+write_db $stage_dir/change_patch.odb

@@ -262,7 +262,7 @@ def main():
     parser.add_argument("--routed", required=True, help="routed database's netlist")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--stdcell", required=True, help="the standard-cell Liberty")
-    parser.add_argument("--prefix", default="eco1")
+    parser.add_argument("--prefix", default="eco", help="name prefix of the cells and nets that the patch makes")
     parser.add_argument("--out", required=True)
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
@@ -273,6 +273,12 @@ def main():
     old = Netlist(args.old, directions)
     new = Netlist(args.new, directions)
     routed = Netlist(args.routed, directions, strict=False)
+    # the prefix must be new to the routed netlist, or a second ECO would
+    # reuse the names of the first one's cells and nets
+    routed_nets = {net for _, pins in routed.cells.values() for net in pins.values()}
+    taken = [name for name in list(routed.cells) + sorted(routed_nets) if name.startswith(args.prefix + "_")]
+    if taken:
+        raise SystemExit(f"prefix {args.prefix} is taken in {args.routed} ({taken[0]}), choose another")
     old_cones = Cones(old, sequential, stdcell, functions)
     new_cones = Cones(new, sequential, stdcell, functions)
 
@@ -349,7 +355,6 @@ def main():
     new_nets = []
 
     # outputs of added cells get nets of the new netlist's names
-    routed_nets = {net for _, pins in routed.cells.values() for net in pins.values()}
     added_outputs = {}
     for key in added:
         name, master, connections = new_ends[key]
@@ -406,8 +411,8 @@ def main():
         else:
             name, pin = new.driver[net]
             master, connections = new.cells[name]
-            named = not re.match(r"^_\d+_$", name) and "$" not in name
-            if named and name in routed.cells:
+            kept_name = named(name)
+            if kept_name and name in routed.cells:
                 # a cell that the RTL names keeps its place and takes new inputs
                 instance = name
                 for input_pin, input_net in sorted(connections.items()):
@@ -415,7 +420,7 @@ def main():
                         reconnected.append((instance, input_pin, realize(input_net)))
                 reference = routed_reference(f"{instance}/{pin}")
             else:
-                instance = name if named else f"{args.prefix}_cell_{next(cell_numbers)}"
+                instance = name if kept_name else f"{args.prefix}_cell_{next(cell_numbers)}"
                 output_net = f"{args.prefix}_net_{next(net_numbers)}"
                 new_nets.append(output_net)
                 pins = {pin: "net " + output_net}

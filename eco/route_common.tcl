@@ -26,10 +26,12 @@ proc write_list {path items} {
     close $handle
 }
 
-# Every net but the ones given keeps the buffers and sizes that release 1.1
-# signed off, so it is held from the repairs. The delay lines, the replica
-# and the test-mode muxes keep their data nets as drawn, while their select
-# nets take buffer trees. The nets held here come back as a dictionary.
+# Every net but the ones given keeps the buffers and sizes that the base
+# signed off, so it is held from the repairs. Cells whose names match
+# ECO_MATCHED_CELLS (a regular expression, such as the matched delay cells
+# and muxes of an output path) keep their data nets as drawn, while their
+# select nets take buffer trees. The nets held here come back as a
+# dictionary.
 proc hold_untouched {block touched} {
     set held [dict create]
     foreach net [$block getNets] {
@@ -41,8 +43,9 @@ proc hold_untouched {block touched} {
             dict set held $net 1
         }
     }
+    set matched $::env(ECO_MATCHED_CELLS)
     foreach inst [$block getInsts] {
-        if {![regexp {u_delay_line\.|^scan_select|^pad_match} [$inst getName]]} {
+        if {$matched eq "" || ![regexp $matched [$inst getName]]} {
             continue
         }
         foreach iterm [$inst getITerms] {
@@ -65,8 +68,8 @@ proc release_held {held} {
     }
 }
 
-# The DDR muxes' select arcs stay out of the repairs, and sg13g2_buf_1 is
-# kept for the fine lines.
+# The DDR muxes' select arcs stay out of the repairs, and the repairs start
+# at the buffer of the next size, as in the flow's own repair stages.
 proc begin_repairs {} {
     set ddr_muxes [get_cells {u_core.u_output_link.g_ddr*u_ddr_mux}]
     set_disable_timing -from S -to X $ddr_muxes
@@ -79,20 +82,23 @@ proc begin_repairs {} {
 proc settle_repairs {block start_cells free held ddr_muxes tag} {
     unset_disable_timing -from S -to X $ddr_muxes
     set restored [restore_masters $block $start_cells $free]
-    puts "$tag: $restored cells of release 1.1 back at their own size"
+    puts "$tag: $restored cells of the base back at their own size"
     detailed_placement
     release_held $held
 }
 
 # slew, capacitance and fanout repair of the nets that are not held, with
-# the constant nets and the fine code registers' case values free meanwhile
+# the constant nets free meanwhile, and so the case values of the pins in
+# ECO_CASE_PINS (patterns of get_pins) that the flow's own list lacks
 proc repair_patched_design {margin} {
     free_constant_nets
-    foreach pin [get_pins {u_core.u_output_link.fine_tap_active*/Q}] {
-        set value [sta::pin_sim_logic_value $pin]
-        if {$value in {0 1}} {
-            lappend ::held_constants [list $pin $value]
-            unset_case_analysis $pin
+    if {$::env(ECO_CASE_PINS) ne ""} {
+        foreach pin [get_pins $::env(ECO_CASE_PINS)] {
+            set value [sta::pin_sim_logic_value $pin]
+            if {$value in {0 1}} {
+                lappend ::held_constants [list $pin $value]
+                unset_case_analysis $pin
+            }
         }
     }
     repair_design -slew_margin $margin -cap_margin $margin

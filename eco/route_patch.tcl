@@ -2,10 +2,9 @@ source flow/load.tcl
 source flow/reports.tcl
 source eco/route_common.tcl
 
-set base $::env(ECO_BASE)
 set stage_dir $::env(STAGE_DIR)
 set reports $::env(REPORT_DIR)
-set block [open_routed $stage_dir/eco1_patch.odb]
+set block [open_routed $stage_dir/change_patch.odb]
 
 set touched [dict create]
 foreach name [read_list $reports/eco_touched_nets.txt] {
@@ -33,7 +32,7 @@ foreach name [dict keys $added] {
 global_route -start_incremental
 
 # repairs on the patched nets alone
-# Every other net keeps the buffers and sizes that release 1.1 signed off,
+# Every other net keeps the buffers and sizes that the base signed off,
 # so it is held from the repairs, and every cell that was not added is
 # locked for the legalizer and the antenna repair, to the end of the stage.
 set held [hold_untouched $block $touched]
@@ -72,19 +71,19 @@ foreach name [dict keys $touched] {
 }
 
 repair_timing -hold -hold_margin 0.05 -skip_buffer_removal -max_passes 10
-settle_repairs $block $start_cells $added $held $ddr_muxes "eco route"
+settle_repairs $block $start_cells $added $held $ddr_muxes "change route"
 
 # cells that the repairs added, resized or moved
 set changed [changed_cells $block $start_cells]
 foreach name [signal_nets_of $changed] {
     dict set touched $name 1
 }
-puts "eco route: [llength $changed] cells added or changed"
+puts "change route: [llength $changed] cells added or changed"
 
 # the touched nets lose their wires and are routed again
 set rerouted [remake_nets $block [dict keys $touched]]
-puts "eco route: $rerouted nets routed again"
+puts "change route: $rerouted nets routed again"
 write_list $reports/eco_rerouted_nets.txt [dict keys $touched]
 
-finish_route $block $reports eco1
-write_db $stage_dir/eco1_route.odb
+finish_route $block $reports change_route
+write_db $stage_dir/change_route.odb
