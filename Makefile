@@ -305,5 +305,4 @@ include scripts/checks.mk
 include scripts/ir.mk
 include scripts/gatesim.mk
 include scripts/io.mk
-include eco/source.mk
 include eco/eco.mk

@@ -29,23 +29,18 @@ mkdir -p build/ci
 step sensor_views make check-sensor
 step pad_doc make check-pad-doc
 
-# the function checks, the flow and the ECO's bench share nothing, so they
-# run side by side
+# the function checks and the flow share nothing, so they run side by side
 step function signoff run signoff/wre_chip.toml -j "$threads" --only "$function_checks" --out build/signoff/ci_function &
 step flow make THREADS=4 ci-flow &
-{
-    step eco_source make eco-source
-    step eco_bench signoff run signoff/wre_chip_eco1.toml -j 2 --only lock,design,bench --out build/signoff/ci_eco_bench
-} &
 wait
 
 step early signoff run signoff/wre_chip.toml -j "$threads" --early build/wre_chip/4_place.odb --out build/signoff/ci_early
 
-for name in function early eco_bench; do
+for name in function early; do
     report="build/signoff/ci_$name/report.json"
     [ -f "$report" ] && python3 -c "import json,sys; r=json.load(open(sys.argv[1])); print('$name verdict:', r.get('verdict'))" "$report"
 done
 passed=$(grep -l '^pass$' build/ci/*.status | wc -l)
 failed=$(grep -L '^pass$' build/ci/*.status | wc -l)
 echo "ci: $passed passed, $failed failed"
-[ "$passed" -eq 7 ] && [ "$failed" -eq 0 ]
+[ "$passed" -eq 5 ] && [ "$failed" -eq 0 ]

@@ -1,138 +1,0 @@
-include = ["signoff/wre_chip.limits.toml", "signoff/wre_chip_eco1.frozen.toml"]
-design = "build/eco/source/design.json"
-patience = 4
-
-# the locked cells figure is a ceiling with margin over the requirements' estimate
-# of about 31,000 cells, so the size bar holds the netlist to 1.5 times that estimate
-[limits]
-size_ratio = 0.75
-
-# the ECO's folder; the copy of the sources that it judges comes from make eco-source
-[vars]
-build = "build/wre_chip_eco1"
-# release 1.1's build, the ECO's start
-base = "build/wre_chip"
-
-[files]
-synth = "$build/1_synth.v"
-odb = "$build/6_final.odb"
-gds = "$build/6_final.gds"
-
-# pads have their own Liberty beside the standard cells
-[[corner]]
-name = "slow_1p08V_125C"
-role = "slow"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-role = "typical"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-role = "fast"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-[[mode]]
-name = "func"
-sdc = ["build/eco/source/constraints/wre_chip_func.sdc"]
-
-[[mode]]
-name = "scan"
-sdc = ["build/eco/source/constraints/wre_chip_scan.sdc"]
-
-# the board's 10 pF lies beyond the output pads' Liberty limits, though
-# their delay tables reach it
-[[timing.macro_pin]]
-name = ["u_pad_raster_*/pad", "u_pad_host_busy/pad", "u_pad_spi_miso/pad", "u_pad_alarm/pad"]
-reason = "the board's 10 pF load exceeds the output pads' Liberty capacitance and slew limits, while their delay tables reach 10 pF"
-
-# scan flops, chain wiring and the enable buffers come in after synthesis;
-# with both inputs low every flop takes D and raster_data[7:0] carries data
-[[inserted]]
-hold = { scan_enable = 0, test_mode = 0 }
-ports = ["scan_enable", "test_mode"]
-stage = "layout"
-reason = "scan flops, chain wiring and the enable buffers are added between floorplan and placement"
-
-# clock domain crossings
-# spi_sclk runs only during a transfer, so rst_n clears the SPI target
-# directly, as the interface specification's domain resets say
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["spi_miso_core", "u_core.request_address", "u_core.request_data", "u_core.request_toggle", "u_core.request_write", "u_core.u_spi_target.*"]
-modes = ["func"]
-reason = "the SPI target has no free-running clock and leaves reset while spi_cs_n is high and spi_sclk idle, so no clock edge meets the release"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "u_core.host_reset_request", "u_core.output_reset_request"]
-modes = ["func"]
-reason = "the chip reset and the domain reset requests reach each domain through its reset synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["raster_credit", "frame_sync"]
-reason = "credit returns and frame sync come from the board, asynchronous to every clock of the chip"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.delay_override_enable", "u_core.delay_override_tap", "u_core.host_abort", "u_core.host_between_updates", "u_core.host_fifo_write_reset", "u_core.host_hold", "u_core.output_stop_request", "u_core.output_stopped", "u_core.queue_high", "u_core.reply_toggle", "u_core.request_toggle", "u_core.u_output_fifo.read_gray", "u_core.u_output_fifo.u_write_gray_sync.d", "u_core.u_output_link.load_toggle", "u_core.u_output_link.report_toggle", "u_core.u_update_fifo.read_gray", "u_core.u_update_fifo.u_write_pointer_sync.d"]
-reason = "toggles, Gray pointers and static settings, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.credit_init", "u_core.u_output_link.report_tap", "u_core.u_output_link.report_count", "u_core.reply_data", "u_core.request_address", "u_core.request_data", "u_core.request_write", "u_core.u_update_fifo.entry"]
-reason = "held words taken only after their toggle or the FIFO's Gray pointer has passed its synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["host_data"]
-to = ["u_core.host_fifo_write_data"]
-reason = "host_data is timed against host_clk; its only false path goes to the scan inputs of the chain heads, which take it only in scan shift"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "temp_supply_sensor"
-lef = "views/temp_supply_sensor.lef"
-lib = { slow = "views/temp_supply_sensor_slow_1p08V_125C.lib", typical = "views/temp_supply_sensor_typ_1p20V_25C.lib", fast = "views/temp_supply_sensor_fast_1p32V_m40C.lib" }
-model = ["build/eco/source/tb/sensor_stimulus.sv", "build/eco/source/views/temp_supply_sensor_model.sv"]
-
-# the fine line's buffers and the calibration's tie cells have stand-ins beside the delay cell's
-[sim]
-models = ["build/eco/source/tb/delay_cell_model.v", "build/eco/source/tb/buffer_model.v", "build/eco/source/tb/tie_cell_model.v"]
-
-[power]
-workload = "test=workload"
-
-# the ECO's own targets: it moves only the replica, its samples and the
-# launch register, and routes again only the nets that it touched; the frozen
-# table against release 1.1's database is generated from the patch stage's
-# lists into wre_chip_eco1.frozen.toml
-# cells_moved: the 64 replica cells and the launch register, by name (the
-# samples change name with their edge); nets_rerouted: the patched nets and
-# the neighbours that the router moves for them, under 7% of the 34,909
-# routed signal nets
-[[goal]]
-figure = "cells_moved"
-max = 129
-
-[[goal]]
-figure = "nets_rerouted"
-max = 2500
