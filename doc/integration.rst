@@ -322,10 +322,10 @@ Hand-off views
 
 ``make views`` writes the hand-off set of a build into ``views/`` under its build folder, and
 ``make check-views`` reads every view back with the tool that consumes it and fails on any mismatch.
-Release 1.2's set is written from the ECO's routed database by ``make eco1`` into
-``build/wre_chip_eco1/views/``, with the same files and the same stages as release 1.1's. It reads back
-without a message (views-03, on eco-02's build): its netlist links with 35,129 instances and the 41 ports of the
-pad table at every corner, and each corner's model has 77 arcs. Release 1.1's set of flow-21
+Release 1.2's set was written from the ECO's routed database in eco-02, with the same files and the
+same stages as release 1.1's, and ``make eco-change`` writes an ECO's set into ``views/`` under its
+build folder in the same way. Release 1.2's set reads back without a message (views-03, on eco-02's
+build): its netlist links with 35,129 instances and the 41 ports of the pad table at every corner, and each corner's model has 77 arcs. Release 1.1's set of flow-21
 reads back without a message too (signoff-08), with 34,099 instances and 77 arcs.
 
 =================================== ================================================================

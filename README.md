@@ -18,13 +18,11 @@ the north-west corner.
 
 Release 1.2 is commit 4afd069: release 1.1's RTL, constraints and flow, unchanged, with the fine delay
 stage added to the output path as a functional ECO on release 1.1's routed database (chip
-specification, Fine delay stage as an ECO). The RTL, bench, constraints and check changes are patches
-in `eco/`, which `make eco-source` applies to a copy in `build/eco/source`; `make eco1` runs the ECO's
-stages on the routed database of `BUILD` into `build/wre_chip_eco1`: the functional patch between the
-two synthesized netlists, placement of the new cells by query, clock and scan joins, a reroute of the
-touched nets alone, a repair round on the routed extraction, then fill, GDS, seal ring and the
-hand-off views. The ECO has its own sign-off configuration, `signoff/wre_chip_eco1.toml`, with the same
-locked limits, a frozen table against release 1.1's database and its own goals.
+specification, Fine delay stage as an ECO). At that commit the RTL, bench, constraints and check
+changes were patches in `eco/`, applied to a copy of the sources, and the ECO's stages ran on release
+1.1's routed database with a sign-off configuration of their own (same locked limits, a frozen table
+against release 1.1's database, own goals). The patches are now applied to the sources, and
+`runs/releases.md` gives the commands that rebuild release 1.2 from its own commit.
 
 Its closing run, eco-02 (`runs/eco-02.rst`), is one `make signoff` on a fresh clone of 4afd069 with an
 empty build folder and an empty HOME: release 1.1 rebuilt to the last digit (flow-21's layout) and
@@ -110,7 +108,7 @@ Verilator, Icarus Verilog, KLayout with its Python module, and the IHP SG13G2 ki
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sensor view check, pad table, `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement with its constraint and floorplan checks, `signoff run --early` on the placed database |
-| `make signoff` | release 1.1's chip to GDS and its hand-off views, then its `signoff run` and own checks beside the ECO, the ECO's `signoff run` and its own checks (3 h 52 min on 8 threads a side in eco-02, most of it in the kit's DRC) |
+| `make signoff` | the chip to GDS and its hand-off views, then its `signoff run` and own checks (eco-02, which also ran release 1.2's ECO beside release 1.1, took 3 h 52 min on 8 threads a side, most of it in the kit's DRC) |
 | `make final`, `make gds`, `make views` | the routed database, the GDS with seal ring and fill, and the hand-off views in `build/wre_chip/views/` (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both modes at three corners, the sensor's views, the pad table), described in `doc/integration.rst` |
 | `make check-views` | reads every hand-off view back in the tool that consumes it |
 | `make pad-doc`, `make check-pad-doc` | writes the specification's pad table from `flow/pad_table.csv`, or checks the two agree |
@@ -122,8 +120,8 @@ Verilator, Icarus Verilog, KLayout with its Python module, and the IHP SG13G2 ki
 | `make area-report` | cell area by kind and stage, and where the buffers, long nets and hold cells come from |
 | `make node-paths`, `make path-excerpts` | the node SRAM read and address paths and `core_clk`'s insertion delay on the sign-off extraction; the worst setup and hold path of each mode and corner from the sign-off command's reports |
 | `make model` | the two Murphi models of the update ordering rules |
-| `make eco-source`, `make eco1`, `make eco1-final` | the ECO's patched copy, and the ECO on the routed database of `BUILD` into `ECO_BUILD` (GDS and views, or the final database only) |
-| `make eco1-frozen-table` | the ECO configuration's frozen table, from the ECO build's lists of removed and moved cells |
+| `make eco-change`, `make eco-change-final` | a functional ECO of this checkout's synthesized netlist on the routed build `ECO_BASE` of a released commit, into `ECO_BUILD` (GDS and views, or the final database only) |
+| `make eco-frozen-table` | an ECO configuration's frozen table, from the ECO build's lists of removed and moved cells |
 
 The flow's stages rerun when the content of their inputs or settings changes, thread count included, so
 the flow is run with `THREADS=8` to repeat a result. `BUILD=` selects another build folder, and
@@ -138,7 +136,7 @@ the flow is run with `THREADS=8` to repeat a result. `BUILD=` selects another bu
 | `views/` | the sensor's LEF, Liberty, Verilog stub and model |
 | `constraints/`, `flow/` | SDC of the `func` and `scan` modes; the flow's scripts by stage and the pad table |
 | `scripts/` | the own checks and the CI and sign-off drivers |
-| `signoff/` | sign-off configurations of release 1.1 and of the ECO, the specification's limits, open items |
-| `eco/` | the fine delay stage ECO: RTL, bench, constraints and check patches, the ECO's stage scripts, the calibration fit and the slope and offset scan |
+| `signoff/` | the chip's sign-off configuration, the specification's limits, open items |
+| `eco/` | the ECO stages for a change on a released routed database: netlist difference, placement by query, incremental route, repair round and frozen table |
 | `doc/` | specification, interface, integration notes, design review, update ordering |
 | `runs/` | run table (`runs/index.rst`), run records, earlier releases (`runs/releases.md`) |

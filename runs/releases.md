@@ -2,7 +2,8 @@
 
 The README gives the current release. This record keeps its accounts of release 1.0, the RTL freeze and
 the closing run signoff-06 as the README of commit 460d647 gave them, and of release 1.1 as the README
-of commit 53097fb gave it, unchanged.
+of commit 53097fb gave it, unchanged, and of release 1.2 as the README of commit f84e951 gave it, with
+the commands that rebuild it.
 
 ## Release 1.0
 
@@ -137,3 +138,64 @@ own checks fail on listed items.
 | static IR drop within 3% per rail | VDD 8.31 mV (0.77%), VSS 6.80 mV (0.63%) at the workload's activity, slow corner | `make check-ir`, flow-21 |
 | DRC, LVS | both pass: the kit's DRC with its extra and density rules (6,351 s), LVS 31 of 31 items (1,720 s) | signoff-08 |
 | mutants 85% (70% in control logic), coverage 90% lines and branches | 28 of 30 and 19 of 20 (93.3%, 95%); lines 99.9%, branches 99.2% | signoff-08 |
+
+## Release 1.2
+
+Release 1.2 is commit 4afd069: release 1.1's RTL, constraints and flow, unchanged, with the fine delay
+stage added to the output path as a functional ECO on release 1.1's routed database (chip
+specification, Fine delay stage as an ECO). At that commit the RTL, bench, constraints and check
+changes were patches in `eco/`, which `make eco-source` applied to a copy of the sources, and
+`make eco1` ran the ECO's stages on release 1.1's routed database: the functional patch between the two
+synthesized netlists, placement of the new cells by query, clock and scan joins, a reroute of the
+touched nets alone, a repair round on the routed extraction, then fill, GDS, seal ring and the hand-off
+views. The ECO had its own sign-off configuration, `wre_chip_eco1`, with the same locked limits, a
+frozen table against release 1.1's database and its own goals. Later commits apply the patches to the
+sources and keep the ECO's stages as general scripts, so release 1.2 is rebuilt from its own commit.
+
+Its closing run, eco-02 (`runs/eco-02.rst`), is one `make signoff` on a fresh clone of 4afd069 with an
+empty build folder and an empty HOME, with the sign-off driver's default of 8 threads for release 1.1
+and for the ECO beside it; it took 3 h 52 min, most of it in the kit's DRC. These commands repeat it,
+where a fresh clone has no build folder yet:
+
+```
+git clone <repository> wre
+cd wre
+git checkout 4afd069
+HOME=$(mktemp -d) make signoff
+```
+
+Release 1.1's database comes out as flow-21's and the ECO's as eco14's, to the last digit.
+`signoff run --release` ran once on the same ECO build (release-03). The ECO's view, sensor arc,
+latency, IR and power checks ran on eco-02's build as separate steps with the commands that later
+commits added to `make signoff` (views-03 and eco-02), and the 7 gate-level runs that hit their 300 s
+limit were run again with a longer one (gatesim-02).
+
+**Verdict: SIGNOFF OPEN** on the ECO configuration, open only on the four `tool:` rows (gatesim, power,
+IR, routing top_layer), with record 17 of 17 figures within 2% of eco14's. release-03 gives SIGNOFF
+FAIL on those four rows alone, 27 checks passed, DRC and LVS among them. Release 1.1's configuration in
+the same run: SIGNOFF OPEN, 26 checks passed, the same four `tool:` rows open. Three own checks fail on
+listed items: `check-raster-window` and `io-timing` (the slow corner's drift and fine-tap rows) and
+`check-floorplan-final` (utilization 54.0%); the ECO's `check-gatesim` failed on 7 runs that hit their
+time limit, which pass with a longer one (gatesim-02).
+
+| Target (requirements) | Measured | Run |
+|---|---|---|
+| core clock 115.2 MHz (8.6806 ns), setup at the slow corner | met: +0.003 ns (node SRAM read into the update hazard's read word, as in release 1.1); typical and fast met | eco-02 |
+| hold at the fast corner, 50 ps uncertainty | met in both modes at every corner, worst +0.055 ns | eco-02 |
+| raster data 1.0 to 4.5 ns after each forwarded edge | met at every corner's calibrated code (slow 3/6 +0.164 / +0.337 ns, typical 6/1 +0.565 / +0.500, fast 9/2 +0.610 / +0.619), one count of drift and 5% of the count; at the slow corner 5% with one count of drift misses setup by 0.012 ns and fine taps 0 to 2 of coarse tap 3 miss hold (-0.234 ns worst) | eco-02, `check-raster-window` |
+| host input delay 9 ns max, 2 ns min; SPI 40% each way | met at the slow and fast corners in both modes: host inputs +9.726 / +1.169 ns at the slow corner, SPI inputs +24.872 / +0.727 | `make io-timing`, eco-02 |
+| sensor arcs closed at both corners against the team's Liberty | met: every arc of the 15 sensor pins in both modes, both sensor views read; worst hold +0.040 ns (`result[3]`) | `make sensor-arcs`, eco-02 |
+| I/O timing reports | every port group met at the slow and fast corners in both modes, but the raster window's slow rows above | `make io-timing`, eco-02 |
+| output 12.5 million records per second | 12.5 records per us, on the RTL and on the synthesized and routed netlists | eco-02 bench, `check-gatesim` |
+| walker one node every 2 core cycles | 2.0 cycles per node | eco-02 bench, `test=walk` |
+| update to parameter memory within 12 core cycles | 5.35 to 6.17 core cycles over 48 clock phases | `make check-latency`, eco-02 |
+| about 31,000 standard cells, `STACK_DEPTH` 12 to 24 | 26,213 after synthesis at 24; 35,051 placed and routed | eco-02 |
+| core utilization 52% | 54.0% routed; the floorplan check allows 52% | `check-floorplan-final`, eco-02 |
+| core long side from the interface pads | core 2,620.8 x 1,549.8 um, die 3,361 x 2,291 um (7.70 mm2, the locked outline) | eco-02 |
+| full scan, at most 8 chains, no mixed domains | 8 chains (5 core_clk of 1,033 to 1,040, host_clk 268, out_clk 524, spi_sclk 117); all 8 shift over 2,088 cycles | `make scan-shift`, eco-02 |
+| scan mode timing | setup and hold met at every corner, worst hold +0.055 ns | eco-02 |
+| signals on Metal1 to Metal5, power on TopMetal1 and TopMetal2 | signal wires on Metal2 to Metal5; the command counts the 41 signal ports on the bond pads' TopMetal2 as routing (a `tool:` row) | eco-02 |
+| seal ring and fill | in the GDS; the kit's density rules pass | eco-02 |
+| static IR drop within 3% per rail | VDD 8.45 mV (0.78%), VSS 6.89 mV (0.64%) at the workload's activity, slow corner | `make check-ir`, eco-02 |
+| DRC, LVS | both pass: the kit's DRC with its extra and density rules, LVS 31 of 31 items | eco-02, release-03 |
+| mutants 85% (70% in control logic), coverage 90% lines and branches | 28 of 30 and 19 of 20 (93.3%, 95%); lines 99.5%, branches 98.9% (the calibration position's two clamps, which the release's S and B never reach, are new among the uncovered) | eco-02 |
