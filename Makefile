@@ -103,7 +103,7 @@ endef
 
 COMMON_TCL := flow/load.tcl flow/supplies.tcl $(TECH_LEF) $(CELL_LEFS) $(LIBS_SLOW) $(SDC_FUNC)
 
-.PHONY: synth floorplan pdn place cts grt route eco final fit-layer-rc layout-picture area-report check-floorplan-final check-taps check-raster-window raster-budget node-paths path-excerpts signoff check-floorplan check-constraints ci-flow clean-flow
+.PHONY: synth floorplan pdn place cts grt route eco final fit-layer-rc layout-picture area-report check-floorplan-final check-columns check-taps check-raster-window raster-budget node-paths path-excerpts signoff check-floorplan check-constraints ci-flow clean-flow
 
 synth:
 	@test -f $(DESIGN_JSON) || { echo "synth: $(DESIGN_JSON) is missing"; exit 1; }
@@ -164,6 +164,10 @@ check-floorplan: place
 
 check-floorplan-final: final
 	CHECK_ODB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# the raster data columns alike in cells, masters and placement
+check-columns: final
+	COLUMNS_ODB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_columns.tcl
 
 # the constraints time each corner at the replica count that the routed
 # layout gives on the sign-off command's own extraction, and the calibration
@@ -265,6 +269,7 @@ signoff:
 	BUILD=$(BUILD) bash scripts/run_signoff.sh
 
 ci-flow: check-constraints place check-floorplan
+	COLUMNS_ODB=$(BUILD)/4_place.odb $(OPENROAD) scripts/check_columns.tcl
 	@cat $(REPORT_DIR)/*_runtime.txt
 
 clean-flow:

@@ -10,7 +10,9 @@ its RTL was written, with figures from run review-01; their fixes are in the spe
 path and Fine delay stage as an ECO, and release 1.2 builds them (run eco-02). Rows E1 to E9 come from
 the review of the fine delay stage's ECO plan (chip specification, Fine delay stage as an ECO), with
 figures from the kit's Liberty and release 1.1's routed database (flow-21) as each row gives them; that
-review has no run record of its own.
+review has no run record of its own. Rows V1 to V8 come from a reading of the release 2.0 plan against
+the requirements and the records of release 1.2, before its first full run, with figures from the kit's
+Liberty and eco-02.
 
 .. list-table::
    :header-rows: 1
@@ -297,3 +299,60 @@ review has no run record of its own.
      - low
      - A bench run with other tie values reaches both clamps.
      - Coverage and mutants on the patched RTL.
+   * - V1
+     - The placement stage's tie fanout repair gives every load of a tie cell a tie of its own, named
+       after the load, and deletes the original. The calibration's slope and offset ties would lose their
+       names, and the constraints, which read S and B from them, would stop at the next stage.
+     - high
+     - The floorplan stage keeps the 22 calibration ties and their nets from every repair and fails
+       unless it finds all 22.
+     - The clock tree stage, which loads the constraints after placement; ``check-taps``.
+   * - V2
+     - The replica, its sample registers and the launch register were placed but not fixed before global
+       placement, which then moves them freely (193 instances), so the replica would not lie among the
+       columns as row W1 requires.
+     - high
+     - They are fixed in their rows in the strip above the columns.
+     - The placed database (replica row at level 9 of the strip); ``raster-budget`` and ``check-taps``.
+   * - V3
+     - The line is built from ``sg13g2_dlygate4sd1_1`` and the replica from ``sg13g2_dlygate4sd3_1``,
+       whose delay ratio at the line's load is 0.383, 0.378 and 0.366 at the slow, typical and fast
+       corners. The 5% item of row W1 covers cells of one kind and not how two kinds track.
+     - medium
+     - The fit of S and B to the three corners carries the tracking of the two kinds, and the tap check
+       bounds what is left at each corner. A replica of the short cell would need about 220 cells and
+       sample registers, 124 more than now.
+     - ``check-taps`` (residual 0.020 ns) and ``check-raster-window`` at the three corners.
+   * - V4
+     - With the plan's cell delays (0.22, 0.15 and 0.10 ns) the three corners' balance positions do not
+       lie on one line: the best S and B leave 0.28 of a coarse step, 0.062 ns at the slow corner, above
+       the tap check's 0.020 ns. With Liberty delays at the line's load the residual is 0.018 ns.
+     - medium
+     - S and B are fitted to the first routed layout, and the budget carries the residual that it gives.
+     - ``check-taps`` and ``scripts/calibration_scan.py`` on the routed layout.
+   * - V5
+     - Spare cells reported apart from the utilization figure would hide them from the listed
+       utilization miss.
+     - medium
+     - The utilization figure includes the spares, and their area is given beside it.
+     - ``check-floorplan-final``.
+   * - V6
+     - A data column has 910.8 um² of cells against 578.8 um² in release 1.2, so the columns add about
+       5,625 um², not 4,600, about 0.44 points of utilization.
+     - low
+     - The figure is corrected, and the utilization item carries the built figure.
+     - ``make area-report`` on the routed layout.
+   * - V7
+     - The short cell's mean delay at the line's load is 0.235 ns at the slow corner and the balance line
+       2.425 ns, so 5% is 0.113 ns, a count 0.078 ns and rounding 0.071 ns, which with the 0.020 ns residual
+       leave about 0.018 ns of the 0.30 ns side rather than 0.035 ns.
+     - low
+     - The budget is taken from the built steps of the routed layout.
+     - ``raster-budget`` and ``check-raster-window`` on the routed layout.
+   * - V8
+     - The test-mode mux and the tap selects stay free to be resized, and no check compares the columns,
+       whose equality the budget assumes.
+     - low
+     - The column check compares the cell masters and relative placement of all 17 data columns in the
+       routed database and fails on any difference.
+     - ``check-raster-window``, which runs the column comparison first.

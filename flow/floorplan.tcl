@@ -48,6 +48,24 @@ foreach inst $matched {
         $net setDoNotTouch 1
     }
 }
+
+# The calibration's slope and offset are read from its tie cells by name, so
+# they keep their names and nets through the tie fanout repair.
+set calibration_ties 0
+foreach inst [$block getInsts] {
+    if {[string match "u_core.u_output_link.u_calibration_setting.*" [$inst getName]]} {
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                [$iterm getNet] setDoNotTouch 1
+            }
+        }
+        incr calibration_ties
+    }
+}
+if {$calibration_ties != 22} {
+    error "expected 22 calibration tie cells, found $calibration_ties"
+}
 remove_buffers
 
 set report [open $reports/floorplan.txt w]

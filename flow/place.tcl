@@ -152,9 +152,13 @@ foreach pad [$block getInsts] {
     set test_mux [[[[$driver findITerm A] getNet] getFirstOutput] getInst]
     set is_clock [expr {[$pad getName] eq "u_pad_raster_clk"}]
     set center [expr {([[$pad getBBox] xMin] + [[$pad getBBox] xMax]) / 2}]
+    # the line's cells, the DDR mux and the clock's DDR mux are kept, the
+    # selects and the test-mode mux stay free for the code and scan nets
     foreach inst $cells {
         set master [[$inst getMaster] getName]
-        $inst setDoNotTouch [expr {$master ni {sg13g2_mux2_1 sg13g2_mux4_1} || ![string match "*u_delay_line*" [$inst getName]]}]
+        if {$inst ne $test_mux} {
+            $inst setDoNotTouch [expr {$master ni {sg13g2_mux2_1 sg13g2_mux4_1} || ![string match "*u_delay_line*" [$inst getName]]}]
+        }
     }
 
     # row 0: the test-mode mux left of the driver, one mux width away, since
@@ -232,8 +236,8 @@ puts "raster columns: $fixed cells fixed above 18 pad drivers"
 # The 96 replica cells lie in one row of the strip centred among the columns,
 # above them, with each sample register beside its tap in the two rows below
 # and the two above, four registers for each register width, and the launch
-# register at the line's start. They are placed, not fixed, so the legalizer
-# may shift them along their rows.
+# register at the line's start. They are fixed there, since the global
+# placer otherwise moves them away from the columns.
 set replica {}
 set samples {}
 foreach inst [$block getInsts] {
@@ -261,9 +265,6 @@ place_in_row $replica_level $replica_x $replica
 for {set position 0} {$position < 96} {incr position} {
     set level [lindex {7 8 10 11} [expr {$position % 4}]]
     place_in_row $level [expr {$replica_x + ($position / 4) * $sample_width}] [list [lindex $samples $position]]
-}
-foreach inst [concat $replica $samples [list $launch]] {
-    $inst setPlacementStatus PLACED
 }
 puts "replica: 96 cells at level $replica_level from x [expr {$replica_x / double([[ord::get_db_tech] getDbUnitsPerMicron])}] um"
 

@@ -37,6 +37,7 @@ step check_views make BUILD="$build" THREADS="$threads" check-views
 step pad_doc make check-pad-doc
 step signoff signoff run signoff/wre_chip.toml -D build="$build" -j "$threads" --out build/signoff/wre_chip
 step floorplan make BUILD="$build" THREADS="$threads" check-floorplan-final
+step columns make BUILD="$build" THREADS="$threads" check-columns
 step taps make BUILD="$build" THREADS="$threads" check-taps
 step raster_window make BUILD="$build" THREADS="$threads" check-raster-window
 step sensor_arcs make BUILD="$build" THREADS="$threads" sensor-arcs
