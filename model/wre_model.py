@@ -189,14 +189,30 @@ def describe_record(record):
 
 # delay calibration
 
+SLOPE_RANGE = range(0, 256)
+OFFSET_RANGE = range(-8192, 8192)
+POSITION_LIMIT = 8128
+DELAY_OVERRIDE_FIELDS = 0xBF00
+DELAY_OVERRIDE_ENABLE = 0x8000
+
+
 def delay_code(count, slope, offset):
-    """Coarse and fine tap for a replica count, from p = slope * count - offset in 1/256 of a coarse tap."""
+    """Coarse and fine tap for a replica count, from p = slope * count - offset in 1/256 of a coarse step,
+    rounded to the nearest half step."""
+    if slope not in SLOPE_RANGE or offset not in OFFSET_RANGE:
+        raise ModelError("slope %d or offset %d outside the tie cells' range" % (slope, offset))
     position = slope * count - offset
     if position < 0:
         return 0, 0
-    if position >= 4096:
-        return 15, 7
-    return position >> 8, ((position % 256) * 96 + 2048) >> 12
+    if position >= POSITION_LIMIT:
+        return 31, 1
+    half_steps = (position + 64) >> 7
+    return half_steps >> 1, half_steps & 1
+
+
+def code_bits(coarse, fine):
+    """A code as DELAY_CTRL holds it, fine tap above the coarse tap."""
+    return (fine & 1) << 5 | (coarse & 0x1F)
 
 
 def delay_ctrl_value(count, override):
@@ -205,10 +221,10 @@ def delay_ctrl_value(count, override):
     The calibrated code in use depends on S and B, which only the output path run is given, so it reads
     as 0 here and the other runs leave it out of their checks.
     """
-    override &= 0xFF00
+    override &= DELAY_OVERRIDE_FIELDS
     code = 0
-    if override & 0x1000:
-        code = (override >> 13 & 0x7) << 4 | (override >> 8 & 0xF)
+    if override & DELAY_OVERRIDE_ENABLE:
+        code = override >> 8 & 0x3F
     return count << 16 | override | code
 
 
@@ -296,7 +312,7 @@ class Chip:
         elif name == "SENSOR_PERIOD":
             self.sensor_period = value & 0xFFFF
         elif name == "DELAY_CTRL":
-            self.delay_override = value & 0xFF00
+            self.delay_override = value & DELAY_OVERRIDE_FIELDS
         elif name in ("CREDIT_INIT", "RESET_REQ"):
             pass
         else:
