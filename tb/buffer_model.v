@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
 
-// simulation stand-in for the kit buffer of the fine delay line, with no delay until a run sets one.
+// simulation stand-in for the kit buffer of the fine delay stage, found by its instance name.
 // A netlist's other buffers of this cell pass their input straight through, as the kit's model does:
 // a process, or a delay on a clock buffer alone, races the clock against the data at gate level.
 module sg13g2_buf_1 (
@@ -12,7 +12,7 @@ module sg13g2_buf_1 (
     logic delayed;
 
     function automatic bit in_fine_line(string path);
-        string key = "g_fine_cell";
+        string key = "u_fine_cell";
         for (int index = 0; index + key.len() <= path.len(); index++) begin
             if (path.substr(index, index + key.len() - 1) == key) begin
                 return 1'b1;
