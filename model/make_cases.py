@@ -7,6 +7,7 @@ python3 model/make_cases.py
 """
 
 import copy
+import json
 import os
 import random
 import sys
@@ -16,7 +17,8 @@ from wre_model import (Chip, REGISTER, STACK_DEPTH, ID_VALUE, make_update, pack_
                        OP_PARAM, OP_STRING, OP_NODE_LO_A, OP_NODE_LO_B, OP_NODE_HI_A, OP_NODE_HI_B,
                        OP_NODE_INIT_LO, OP_NODE_INIT_HI, TYPE_GROUP, TYPE_PANEL, TYPE_LABEL, TYPE_POLYLINE,
                        TYPE_BAR, TYPE_DIAL, STATUS_QUEUE_FULL,
-                       STATUS_ALARM_TEMP, STATUS_ALARM_SUPPLY, SCREEN_WIDTH, SCREEN_HEIGHT)
+                       STATUS_ALARM_TEMP, STATUS_ALARM_SUPPLY, SCREEN_WIDTH, SCREEN_HEIGHT, delay_code, code_bits,
+                       POSITION_LIMIT)
 
 CASE_FOLDER = "tests/cases"
 COMMAND = "python3 model/make_cases.py"
@@ -31,15 +33,16 @@ CELL_DELAY, CHECK_CODE, LINE_MARK, EXPECT_LINE, WINDOW_CHECK = range(38, 43)
 
 PIN_HOST_BUSY, PIN_ALARM, PIN_RASTER_VALID = range(3)
 
-# the testbench's delay cells take 252 ps, so an edge passes 79 of them in the 20 ns out_clk period
+# the testbench's replica cells take 252 ps, so an edge passes 79 of them in the 20 ns out_clk period
 BENCH_REPLICA_COUNT = 79
 
 # DELAY_CTRL: count and code in use. Only the output path run is given S and B, so the other runs leave
-# the calibrated code out of their reads and take the coarse tap at the pads from the register.
-DELAY_READ_ONLY = 0x007F007F
+# the calibrated code out of their reads and take the code at the pads from the register.
+DELAY_READ_ONLY = 0x007F003F
 DELAY_WRITABLE = 0xFFFFFFFF & ~DELAY_READ_ONLY
-DELAY_UNCALIBRATED = 0xFFFFFFFF & ~0x7F
+DELAY_UNCALIBRATED = 0xFFFFFFFF & ~0x3F
 TAP_IN_USE = 1 << 8
+DELAY_CHECKED = 1 << 9
 
 
 class Program:
@@ -888,7 +891,7 @@ def make_spi():
     program.spi_write("SENSOR_PERIOD", 0)
     program.spi_write("ALARM_LIMITS", 0x06000C00)
     program.spi_write("DELAY_CTRL", 0xFFFFFFFF, chip=False)
-    program.spi_read("DELAY_CTRL", 0xFF00, DELAY_WRITABLE)
+    program.spi_read("DELAY_CTRL", 0xBF00, DELAY_WRITABLE)
     program.spi_write("DELAY_CTRL", 0x0000A500, chip=False)
     program.spi_read("DELAY_CTRL", 0xA500, DELAY_WRITABLE)
     program.spi_write("DELAY_CTRL", 0, chip=False)
@@ -1572,11 +1575,11 @@ def make_reset_start():
 
 
 def calibration(program):
-    """Only the coarse tap moves the pads here, because the bench's buffers have no delay."""
+    """The code at the pads follows DELAY_CTRL, whichever code is in use."""
     program.log()
     program.spi_write("LAYER_ENABLE", 0x02)
     program.spi_read("DELAY_CTRL", mask=DELAY_UNCALIBRATED)
-    program.command(CHECK_DELAY, TAP_IN_USE)
+    program.command(CHECK_DELAY, DELAY_CHECKED | TAP_IN_USE)
     program.frame()
     program.command(CHECK_DELAY, 0)
 
@@ -1585,46 +1588,64 @@ def calibration(program):
     program.frame()
     program.wait(21000)
     program.spi_read("DELAY_CTRL", mask=DELAY_UNCALIBRATED)
-    program.command(CHECK_DELAY, TAP_IN_USE)
+    program.command(CHECK_DELAY, DELAY_CHECKED | TAP_IN_USE)
     program.frame()
     program.command(OUT_HIGH, 10100)
     program.wait(22000)
     program.spi_read("DELAY_CTRL", mask=DELAY_UNCALIBRATED)
-    program.command(CHECK_DELAY, TAP_IN_USE)
+    program.command(CHECK_DELAY, DELAY_CHECKED | TAP_IN_USE)
     program.frame()
 
-    # override of both taps
-    program.spi_write("DELAY_CTRL", 3 << 13 | 0x1000 | 6 << 8)
+    # override of both taps, then the override fields kept with OVERRIDE clear
+    program.spi_write("DELAY_CTRL", delay_override(14, 1))
     program.wait(1000)
     program.spi_read("DELAY_CTRL")
-    program.command(CHECK_DELAY, 6)
+    program.command(CHECK_DELAY, DELAY_CHECKED | code_bits(14, 1))
     program.frame()
-    program.spi_write("DELAY_CTRL", 3 << 13 | 6 << 8)
+    program.spi_write("DELAY_CTRL", delay_override(14, 1, False))
     program.wait(1000)
     program.spi_read("DELAY_CTRL", mask=DELAY_UNCALIBRATED)
-    program.command(CHECK_DELAY, TAP_IN_USE)
+    program.command(CHECK_DELAY, DELAY_CHECKED | TAP_IN_USE)
     program.frame()
 
-    # every coarse tap, each with another fine tap, so that every select input of
-    # every bit's line carries records; taps below 4 leave the window at the
-    # bench's cell delay
+    # every coarse tap, the fine tap alternating, so that every select input of every bit's line
+    # carries records; the output path run sends the other fine tap of each. Taps below 10 leave the
+    # window at the bench's cell delay.
     program.command(WINDOW_CHECK, 0)
-    for tap in range(16):
-        program.spi_write("DELAY_CTRL", delay_override(tap, tap % 8))
+    for tap in range(32):
+        program.spi_write("DELAY_CTRL", delay_override(tap, tap % 2))
         program.wait(1000)
-        program.command(CHECK_DELAY, tap)
+        program.command(CHECK_DELAY, DELAY_CHECKED | code_bits(tap, tap % 2))
         program.frame()
     program.command(WINDOW_CHECK, 1)
     program.spi_write("DELAY_CTRL", 0)
     program.wait(1000)
-    program.command(CHECK_DELAY, TAP_IN_USE)
+    program.command(CHECK_DELAY, DELAY_CHECKED | TAP_IN_USE)
     program.frame()
 
 
 # output path with the fine stage
 
-BUFFER_PS = 55
+REPLICA_PS = 252
+LINE_PS = 100
+BUFFER_PS = 50
 OUT_PERIOD_PS = 20000
+REPLICA_CELLS = 96
+
+
+def release_calibration():
+    """S and B of the release, as the design file's output path run passes them to the bench."""
+    with open("design.json") as handle:
+        bench = json.load(handle)["bench"]
+    for line in bench["plusargs"]:
+        words = dict(word.lstrip("+").split("=", 1) for word in line.split() if "=" in word)
+        if words.get("test") == "output_path":
+            return int(words["calibration_slope"]), int(words["calibration_offset"])
+    raise SystemExit("make_cases: design.json has no output_path run with +calibration_slope and +calibration_offset")
+
+
+def cell_delays(replica_ps, line_ps=LINE_PS, buffer_ps=BUFFER_PS):
+    return buffer_ps << 32 | line_ps << 16 | replica_ps
 
 
 def replica_cell_ps(count):
@@ -1634,10 +1655,6 @@ def replica_cell_ps(count):
 
 def calibrated(count):
     return 0x80 | count
-
-
-def code(coarse, fine):
-    return fine << 4 | coarse
 
 
 def output_path_tree():
@@ -1662,34 +1679,63 @@ def output_path_tree():
 
 
 def delay_override(coarse, fine, enable=True, other=0):
-    return other | fine << 13 | int(enable) << 12 | coarse << 8
+    return other | int(enable) << 15 | code_bits(coarse, fine) << 8
 
 
 def expect_code(program, count, coarse=0, fine=0, enable=False):
-    program.command(CHECK_CODE, fine << 12 | coarse << 8 | int(enable) << 7 | count)
+    program.command(CHECK_CODE, code_bits(coarse, fine) << 8 | int(enable) << 7 | count)
 
 
-def measure(program, count, cell_ps=None):
+def measure(program, count, replica_ps=None):
     """An output reset, whose calibration then counts count replica cells."""
-    program.command(CELL_DELAY, BUFFER_PS << 24 | (cell_ps or replica_cell_ps(count)))
+    program.command(CELL_DELAY, cell_delays(replica_ps or replica_cell_ps(count)))
     program.spi_write("RESET_REQ", 2)
     expect_code(program, count)
 
 
 def line_frame(program, layers, first, second=None, change=False):
     """A frame whose records leave at the delay of code first, or of first and then second."""
-    program.spi_write("LAYER_ENABLE", layers)
+    if program.chip.layer_enable != layers:
+        program.spi_write("LAYER_ENABLE", layers)
     program.command(LINE_MARK)
     program.frame()
     program.command(EXPECT_LINE, int(change) << 17 | int(second is not None) << 16 | (second or 0) << 8 | first)
 
 
+def calibration_counts(slope, offset):
+    """A count for every coarse tap, the fine tap alternating where the count allows, the last count
+    before each clamp and the first count in it, and both ends of the count's range."""
+    counts = {0, REPLICA_CELLS - 1}
+    first = {}
+    for count in range(REPLICA_CELLS):
+        first.setdefault(delay_code(count, slope, offset), count)
+    for tap in range(32):
+        for fine in (tap % 2, 1 - tap % 2):
+            if (tap, fine) in first:
+                counts.add(first[(tap, fine)])
+                break
+    positions = [slope * count - offset for count in range(REPLICA_CELLS)]
+    for count in range(1, REPLICA_CELLS):
+        before = positions[count - 1] < 0, positions[count - 1] >= POSITION_LIMIT
+        here = positions[count] < 0, positions[count] >= POSITION_LIMIT
+        if before != here:
+            counts.update((count - 1, count))
+    return sorted(counts)
+
+
 def make_output_path():
     """The output reset's checks and then the fine stage's, in one run, so that the bench keeps to twelve runs."""
+    slope, offset = release_calibration()
+    positions = [slope * count - offset for count in range(REPLICA_CELLS)]
+    lower = [count for count in range(REPLICA_CELLS) if positions[count] < 0]
+    upper = [count for count in range(REPLICA_CELLS) if positions[count] >= POSITION_LIMIT]
+    print("output_path: S = %d, B = %d, p = %d to %d over counts 0 to 95; p < 0 at counts %s, p >= %d at counts %s"
+          % (slope, offset, positions[0], positions[-1], lower or "none", POSITION_LIMIT, upper or "none"))
+
     program = Program("output_path")
     output_reset(program)
     program.command(CHECK_DELAY, 0)
-    program.command(CELL_DELAY, BUFFER_PS << 24 | 252)
+    program.command(CELL_DELAY, cell_delays(REPLICA_PS))
     program.start(credits=16)
     tree, updates = output_path_tree()
     background = program.fork()
@@ -1706,33 +1752,41 @@ def make_output_path():
     # checked against its code instead.
     program.command(WINDOW_CHECK, 0)
 
-    # calibration formula from count 0 to 95, every third count to keep the run short
+    # calibration formula: the first count of every code, and the counts on both sides of each clamp
+    # that a count can reach
     program.log()
-    for count in list(range(0, 95, 3)) + [95]:
+    for count in calibration_counts(slope, offset):
         measure(program, count)
 
     # an edge that passes all 96 cells reads as 95
-    measure(program, 95, cell_ps=180)
+    measure(program, REPLICA_CELLS - 1, replica_ps=180)
 
-    # fields of DELAY_CTRL; the read-only ones take no write
+    # fields of DELAY_CTRL; the read-only ones and bits 7:6 and 14 take no write
     program.log()
     typical = 80
     measure(program, typical)
     for other in (0xFFFFFFFF, 0):
-        program.spi_write("DELAY_CTRL", delay_override(10, 5, False, other & ~0xFF00), chip=False)
-        expect_code(program, typical, 10, 5)
+        program.spi_write("DELAY_CTRL", delay_override(21, 1, False, other & ~0xBF00), chip=False)
+        expect_code(program, typical, 21, 1)
 
-    # line delay of overridden codes at the pads, code 0 first for the constant, then every fine tap
+    # line delay of overridden codes at the pads: code 0 first for the constant, then every coarse tap
+    # with the fine tap that the output reset's sweep left out. DELAY_CTRL is read back for the codes
+    # that set and clear every bit of both code fields.
     program.log()
-    for coarse, fine in ((0, 0), (0, 1), (2, 2), (5, 3), (7, 4), (12, 5), (3, 6), (0, 7), (1, 0), (15, 7)):
+    read_back = {(0, 0), (21, 0), (10, 1), (31, 0)}
+    for coarse, fine in [(0, 0)] + [(tap, 1 - tap % 2) for tap in range(32)]:
         program.spi_write("DELAY_CTRL", delay_override(coarse, fine), chip=False)
-        expect_code(program, typical, coarse, fine, True)
-        line_frame(program, 0x01, code(coarse, fine))
-    program.spi_write("DELAY_CTRL", delay_override(10, 5, False), chip=False)
-    expect_code(program, typical, 10, 5)
+        if (coarse, fine) in read_back:
+            expect_code(program, typical, coarse, fine, True)
+        else:
+            program.wait(1000)
+        line_frame(program, 0x01, code_bits(coarse, fine))
+    program.spi_write("DELAY_CTRL", delay_override(21, 1, False), chip=False)
+    expect_code(program, typical, 21, 1)
     line_frame(program, 0x01, calibrated(typical))
     program.spi_write("DELAY_CTRL", 0xFFFFFFFF, chip=False)
-    expect_code(program, typical, 15, 7, True)
+    expect_code(program, typical, 31, 1, True)
+    line_frame(program, 0x01, code_bits(31, 1))
     program.spi_write("DELAY_CTRL", 0, chip=False)
     expect_code(program, typical)
 
@@ -1741,17 +1795,29 @@ def make_output_path():
     # waits for a gap, which the bench's raster_valid check holds to.
     program.log()
     slow = 70
+    if delay_code(slow, slope, offset) == delay_code(typical, slope, offset):
+        raise SystemExit("make_cases: counts %d and %d give one code under S = %d, B = %d" % (slow, typical, slope, offset))
     program.credits(1)
     measure(program, typical)
-    program.command(CELL_DELAY, BUFFER_PS << 24 | replica_cell_ps(slow))
+    program.command(CELL_DELAY, cell_delays(replica_cell_ps(slow)))
     line_frame(program, 0x02, calibrated(typical), calibrated(slow), change=True)
     expect_code(program, slow)
     program.credits(16)
     measure(program, slow)
-    program.command(CELL_DELAY, BUFFER_PS << 24 | replica_cell_ps(typical))
+    program.command(CELL_DELAY, cell_delays(replica_cell_ps(typical)))
     line_frame(program, 0x04, calibrated(slow), calibrated(typical))
     expect_code(program, typical)
     line_frame(program, 0x01, calibrated(typical))
+
+    # a saturated replica in mid-frame: the clamped code follows between records
+    program.log()
+    saturated = REPLICA_CELLS - 1
+    program.credits(1)
+    measure(program, typical)
+    program.command(CELL_DELAY, cell_delays(180))
+    line_frame(program, 0x02, calibrated(typical), calibrated(saturated), change=True)
+    expect_code(program, saturated)
+    program.credits(16)
     return program
 
 

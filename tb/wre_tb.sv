@@ -194,7 +194,8 @@ module wre_tb;
     int pending_edge = -1;
     real window_minimum = 1.0e9;
     real window_maximum = -1.0e9;
-    int expected_tap = 0;
+    bit delay_check = 1'b0;
+    logic [5:0] expected_code = '0;
     real delay_base = 0.0;
     bit delay_base_known = 1'b0;
 
@@ -268,6 +269,11 @@ module wre_tb;
         end
     endtask
 
+    // delay of a code {fine, coarse} through the line's stand-in cells, over that of code 0
+    function automatic real code_delay(input logic [5:0] code);
+        return real'(code[4:0]) * delay_cells::line_ns + real'(code[5]) * delay_cells::buffer_ns;
+    endfunction
+
     task automatic finish_record();
         in_record = 1'b0;
         record_done[records_total % TimeSlots] = $realtime;
@@ -285,14 +291,16 @@ module wre_tb;
             if (window_check && (window_minimum < 1.0 || window_maximum > 4.5)) begin
                 fail($sformatf("raster output changed %0.3f ns after the clock edge", window_minimum));
             end
-            if (expected_tap != 0) begin
+            if (delay_check) begin
                 if (!delay_base_known) begin
-                    delay_base = window_minimum - delay_cells::cell_ns * expected_tap;
+                    delay_base = window_minimum - code_delay(expected_code);
                     delay_base_known = 1'b1;
-                    $display("output delay %0.3f ns at tap %0d", window_minimum, expected_tap);
-                end else if (window_minimum - (delay_base + delay_cells::cell_ns * expected_tap) > 0.02
-                             || (delay_base + delay_cells::cell_ns * expected_tap) - window_minimum > 0.02) begin
-                    fail($sformatf("output delay %0.3f ns does not match tap %0d", window_minimum, expected_tap));
+                    $display("output delay %0.3f ns at coarse %0d, fine %0d", window_minimum, expected_code[4:0],
+                             expected_code[5]);
+                end else if (window_minimum - (delay_base + code_delay(expected_code)) > 0.02
+                             || (delay_base + code_delay(expected_code)) - window_minimum > 0.02) begin
+                    fail($sformatf("output delay %0.3f ns does not match coarse %0d, fine %0d", window_minimum,
+                                   expected_code[4:0], expected_code[5]));
                 end
             end
         end
@@ -727,56 +735,62 @@ module wre_tb;
     bit line_constant_known = 1'b0;
     real line_constant = 0.0;
 
-    // p = S c - B in 1/256 of a coarse tap, with a coarse step counted as 96/16 fine steps
-    function automatic logic [6:0] calibrated_code(input int count);
+    // p = S c - B in 1/256 of a coarse step, rounded to the nearest half step
+    function automatic logic [5:0] calibrated_code(input int count);
         int position;
+        int half_steps;
         position = calibration_slope * count - calibration_offset;
-        if (position < 0) return 7'd0;
-        if (position >= 4096) return {3'd7, 4'd15};
-        return {3'(((position % 256) * 96 + 2048) >> 12), 4'(position / 256)};
+        if (position < 0) return 6'd0;
+        if (position >= 8128) return {1'b1, 5'd31};
+        half_steps = (position + 64) >>> 7;
+        return {1'(half_steps % 2), 5'(half_steps / 2)};
     endfunction
 
     // bit 7 set: the calibrated code of the count in bits 6:0; clear: the code itself
-    function automatic logic [6:0] code_of(input logic [7:0] code_spec);
-        return code_spec[7] ? calibrated_code(int'(code_spec[6:0])) : code_spec[6:0];
+    function automatic logic [5:0] code_of(input logic [7:0] code_spec);
+        return code_spec[7] ? calibrated_code(int'(code_spec[6:0])) : code_spec[5:0];
     endfunction
 
-    function automatic real line_delay(input logic [6:0] code);
-        return line_constant + real'(code[3:0]) * delay_cells::cell_ns + real'(code[6:4]) * delay_cells::buffer_ns;
+    function automatic real line_delay(input logic [5:0] code);
+        return line_constant + code_delay(code);
     endfunction
 
     task automatic need_calibration();
         if (!calibration_given) fail("no +calibration_slope and +calibration_offset given for the calibration's S and B");
+        if (calibration_slope < 0 || calibration_slope > 255 || calibration_offset < -8192 || calibration_offset > 8191) begin
+            fail($sformatf("slope %0d or offset %0d outside the tie cells' range", calibration_slope,
+                           calibration_offset));
+        end
     endtask
 
     // DELAY_CTRL until it shows the count, the override fields and the code in use
     task automatic check_code(input logic [63:0] word);
         logic [6:0] count;
-        logic [6:0] in_use;
+        logic [5:0] in_use;
         logic [31:0] expected;
         logic [31:0] value;
         real deadline;
         need_calibration();
         count = word[6:0];
-        in_use = word[7] ? {word[14:12], word[11:8]} : calibrated_code(int'(count));
-        expected = {9'd0, count, word[14:12], word[7], word[11:8], 1'b0, in_use};
+        in_use = word[7] ? word[13:8] : calibrated_code(int'(count));
+        expected = {9'd0, count, word[7], 1'b0, word[13:8], 2'd0, in_use};
         deadline = $realtime + 15000.0;
         forever begin
             spi_read(AddressDelayControl, value);
             if (value === expected) break;
             if ($realtime > deadline) begin
                 fail($sformatf("DELAY_CTRL reads %h, expected %h (count %0d, coarse %0d, fine %0d)", value,
-                               expected, count, in_use[3:0], in_use[6:4]));
+                               expected, count, in_use[4:0], in_use[5]));
             end
         end
-        $display("count %0d: coarse %0d, fine %0d%s", count, in_use[3:0], in_use[6:4],
+        $display("count %0d: coarse %0d, fine %0d%s", count, in_use[4:0], in_use[5],
                  word[7] ? " by override" : "");
     endtask
 
     // the records since the last mark at one line delay, or at one and then at the other, changing only
     // after an idle transfer
     task automatic expect_line(input logic [63:0] word);
-        logic [6:0] codes [2];
+        logic [5:0] codes [2];
         real delays [2];
         int seen [2];
         int phase;
@@ -787,7 +801,7 @@ module wre_tb;
         codes[1] = code_of(word[15:8]);
         if (word[17] && codes[0] == codes[1]) begin
             fail($sformatf("both counts give coarse %0d, fine %0d under this S and B, so no change of code can be seen",
-                           codes[0][3:0], codes[0][6:4]));
+                           codes[0][4:0], codes[0][5]));
         end
         if (line_delays.size() == 0) fail("no records to measure the line delay on");
         if (!line_constant_known) begin
@@ -795,7 +809,9 @@ module wre_tb;
             line_constant = line_delays[0];
             line_constant_known = 1'b1;
             $display("line delay at code 0: %0.3f ns", line_constant);
-            if (line_constant > 0.5 * delay_cells::buffer_ns) fail("code 0 passes a cell of the line");
+            if (line_constant > 0.5 * delay_cells::buffer_ns || line_constant > 0.5 * delay_cells::line_ns) begin
+                fail("code 0 passes a cell of the line");
+            end
         end
         for (int index = 0; index < 2; index++) begin
             delays[index] = line_delay(codes[index]);
@@ -816,14 +832,14 @@ module wre_tb;
             end
             if ((delay - delays[phase]) * (delay - delays[phase]) >= 1.0e-6) begin
                 fail($sformatf("record %0d leaves %0.3f ns after its edge, expected %0.3f ns (coarse %0d, fine %0d)",
-                               index, delay, delays[phase], codes[phase][3:0], codes[phase][6:4]));
+                               index, delay, delays[phase], codes[phase][4:0], codes[phase][5]));
             end
             seen[phase]++;
         end
         $display("line delay: %0d records at %0.3f ns (coarse %0d, fine %0d)%s; up to %0d records back to back",
-                 seen[0], delays[0], codes[0][3:0], codes[0][6:4],
+                 seen[0], delays[0], codes[0][4:0], codes[0][5],
                  word[16] ? $sformatf(", then %0d at %0.3f ns (coarse %0d, fine %0d)", seen[1], delays[1],
-                                      codes[1][3:0], codes[1][6:4]) : "", longest);
+                                      codes[1][4:0], codes[1][5]) : "", longest);
         if (word[17] && (seen[0] == 0 || seen[1] == 0)) fail("the line delay did not change within the frame");
         line_delays = {};
         line_joined = {};
@@ -969,13 +985,14 @@ module wre_tb;
                     out_low = 20.0 - out_high;
                 end
                 OpCheckDelay: begin
-                    // with bit 8 the coarse tap that DELAY_CTRL shows in use
+                    // bit 9 turns the check on, and with bit 8 it takes the code that DELAY_CTRL shows in use
+                    delay_check = word[9];
                     if (word[8]) begin
                         spi_read(AddressDelayControl, value);
-                        expected_tap = int'(value[3:0]);
-                        $display("coarse tap %0d in use at count %0d", value[3:0], value[22:16]);
+                        expected_code = value[5:0];
+                        $display("coarse %0d, fine %0d in use at count %0d", value[4:0], value[5], value[22:16]);
                     end else begin
-                        expected_tap = int'(word[7:0]);
+                        expected_code = word[5:0];
                     end
                 end
                 OpMark: mark_count = records_total;
@@ -1082,8 +1099,9 @@ module wre_tb;
                     end
                 end
                 OpCellDelay: begin
-                    delay_cells::cell_ns = real'(word[23:0]) / 1000.0;
-                    delay_cells::buffer_ns = real'(word[47:24]) / 1000.0;
+                    delay_cells::replica_ns = real'(word[15:0]) / 1000.0;
+                    delay_cells::line_ns = real'(word[31:16]) / 1000.0;
+                    delay_cells::buffer_ns = real'(word[47:32]) / 1000.0;
                 end
                 OpCheckCode: check_code(word);
                 OpLineMark: begin
@@ -1111,6 +1129,10 @@ module wre_tb;
         for (int index = 0; index < 8; index++) alternative_seen[index] = 0;
         calibration_given = $value$plusargs("calibration_slope=%d", calibration_slope)
                             && $value$plusargs("calibration_offset=%d", calibration_offset);
+        if (calibration_given) begin
+            $display("calibration: S %0d, B %0d, p from %0d at count 0 to %0d at count 95", calibration_slope,
+                     calibration_offset, -calibration_offset, 95 * calibration_slope - calibration_offset);
+        end
         if (!$value$plusargs("test=%s", test_name)) begin
             $display("BENCH FAIL no +test given");
             $finish;
