@@ -76,12 +76,12 @@ proc check_constrained {report} {
     }
 }
 
-# The tap select and the test inputs are constants under case analysis, so
+# The code registers and the test inputs are constants under case analysis, so
 # repair_design would leave their nets unbuffered. They are released for
 # electrical repair and held again after it.
 proc free_constant_nets {} {
     set ::held_constants {}
-    set pins [get_pins {u_core.u_output_link.tap_active*/Q}]
+    set pins [get_pins {u_core.u_output_link.tap_active*/Q u_core.u_output_link.fine_tap_active*/Q}]
     foreach port [get_ports {test_mode scan_enable}] {
         lappend pins [sta::get_port_pin $port]
     }
