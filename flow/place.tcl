@@ -57,14 +57,14 @@ if {$pad_drivers != 18} {
 
 # raster output columns
 # The cells from each raster pad's half registers to its driver (the two
-# half registers, the DDR mux, 31 delay cells, eleven tap select muxes, the
+# half registers, the DDR mux, 62 line buffers, eleven tap select muxes, the
 # fine buffer and its mux of a data bit, the forwarded clock's five muxes,
 # and the test-mode mux) are placed in the pad's own 80 um, in the seven
 # rows from its driver up, in the same order for every pad, and fixed there.
 # The placer had spread the upper bits' lines up to 320 um west of their
 # pads, so their wires to the pads set the spread between bits that the
 # raster window pays for (chip specification, Raster window budget).
-set column_masters {sg13g2_mux2_1 sg13g2_mux4_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+set column_masters {sg13g2_mux2_1 sg13g2_mux4_1 sg13g2_buf_1}
 proc column_cells {driver} {
     global column_masters
     set cells {}
@@ -198,20 +198,20 @@ foreach pad [$block getInsts] {
     set fine_cell [$block findInst "$prefix.u_fine_cell"]
     set fine_select [$block findInst "$prefix.u_fine_select"]
     set ddr [lsearch -all -inline -glob [lmap inst $cells {$inst getName}] *g_ddr*]
-    if {[llength $cells] != 46 || [llength $delays] != 31 || [llength $groups] != 8 || [llength $halves] != 2 ||
+    if {[llength $cells] != 77 || [llength $delays] != 62 || [llength $groups] != 8 || [llength $halves] != 2 ||
         $coarse eq "NULL" || $fine_cell eq "NULL" || $fine_select eq "NULL" || [llength $ddr] != 1} {
-        error "column of [$pad getName]: [llength $cells] cells, [llength $delays] delay cells, [llength $groups] group and [llength $halves] half selects, DDR mux '$ddr'"
+        error "column of [$pad getName]: [llength $cells] cells, [llength $delays] line buffers, [llength $groups] group and [llength $halves] half selects, DDR mux '$ddr'"
     }
     set ddr [$block findInst [lindex $ddr 0]]
 
     # row 1: the output selects; row 2: the groups of taps 0 to 15 below
-    # their cells in row 3, which start at the DDR mux; row 4: cells 16 to 31
-    # from right to left, so the line turns above its end, and row 5 their
-    # groups in the same order
+    # their buffers in row 3, which start at the DDR mux; row 4: buffers 32
+    # to 62 from right to left, so the line turns above its end, and row 5
+    # their groups in the same order
     place_centred 1 $center [list $fine_select $fine_cell $coarse {*}$halves]
     place_centred 2 $center [lrange $groups 0 3]
-    place_centred 3 $center [list $ddr {*}[lrange $delays 0 14]]
-    place_centred 4 $center [lreverse [lrange $delays 15 end]]
+    place_centred 3 $center [list $ddr {*}[lrange $delays 0 30]]
+    place_centred 4 $center [lreverse [lrange $delays 31 end]]
     place_centred 5 $center [lreverse [lrange $groups 4 end]]
 
     # row 6: the two half registers, whose nets into the DDR mux are kept
@@ -227,8 +227,8 @@ foreach pad [$block getInsts] {
     place_centred 6 $center $registers
     incr fixed [expr {[llength $cells] + 2}]
 }
-if {$fixed != 17 * 48 + 6} {
-    error "raster columns: $fixed cells placed, expected [expr {17 * 48 + 6}]"
+if {$fixed != 17 * 79 + 6} {
+    error "raster columns: $fixed cells placed, expected [expr {17 * 79 + 6}]"
 }
 puts "raster columns: $fixed cells fixed above 18 pad drivers"
 

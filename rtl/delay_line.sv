@@ -9,10 +9,12 @@ module delay_line (
     output logic [95:0] replica_taps
 );
 
-    // coarse tap t passes t short delay cells and the fine tap one buffer,
-    // so code 0 is the undelayed signal
+    // coarse tap t passes 2t buffers and the fine tap one more, so code 0 is
+    // the undelayed signal. The kit's buffer rises and falls alike, where its
+    // delay cells fall up to 12% slower, which would spread the two edges of
+    // a bit by up to 0.28 ns at the slow corner over a line this long.
     for (genvar bit_index = 0; bit_index < 17; bit_index++) begin : g_bit
-        logic [31:0] line;
+        logic [62:0] line;
         logic [7:0]  group;
         logic [1:0]  half;
         logic        coarse;
@@ -20,8 +22,8 @@ module delay_line (
 
         assign line[0] = data_in[bit_index];
 
-        for (genvar position = 1; position < 32; position++) begin : g_cell
-            sg13g2_dlygate4sd1_1 u_cell (
+        for (genvar position = 1; position < 63; position++) begin : g_cell
+            sg13g2_buf_1 u_cell (
                 .A(line[position-1]),
                 .X(line[position])
             );
@@ -30,10 +32,10 @@ module delay_line (
         // tap select as a fixed tree of kit muxes, alike for every bit
         for (genvar eighth = 0; eighth < 8; eighth++) begin : g_group
             sg13g2_mux4_1 u_select (
-                .A0(line[4*eighth]),
-                .A1(line[4*eighth+1]),
-                .A2(line[4*eighth+2]),
-                .A3(line[4*eighth+3]),
+                .A0(line[8*eighth]),
+                .A1(line[8*eighth+2]),
+                .A2(line[8*eighth+4]),
+                .A3(line[8*eighth+6]),
                 .S0(tap[0]),
                 .S1(tap[1]),
                 .X(group[eighth])
@@ -59,7 +61,7 @@ module delay_line (
             .X(coarse)
         );
 
-        // fine stage: one buffer, about half a coarse step at every corner
+        // fine stage: one buffer, half a coarse step
         sg13g2_buf_1 u_fine_cell (
             .A(coarse),
             .X(fine_cell)
@@ -74,7 +76,7 @@ module delay_line (
     end
 
     // The forwarded clock passes the same four mux levels at code 0, so the
-    // clock and the data differ by the delay cells and the buffer alone.
+    // clock and the data differ by the line's buffers alone.
     logic clock_group;
     logic clock_half;
     logic clock_coarse;

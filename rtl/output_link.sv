@@ -1,6 +1,6 @@
 module output_link #(
-    parameter int CALIBRATION_SLOPE = 85,
-    parameter int CALIBRATION_OFFSET = -190
+    parameter int CALIBRATION_SLOPE = 80,
+    parameter int CALIBRATION_OFFSET = -388
 ) (
     input  logic         out_clk,
     input  logic         out_rst_n,
@@ -222,8 +222,7 @@ module output_link #(
     );
 
     // Position p = slope * count - offset in 1/256 of a coarse tap, rounded to
-    // the nearest half step, since the fine buffer is about half a coarse
-    // step. Below 0 the code is 0, and from 8,128 on it is the longest.
+    // the nearest half step, since the fine buffer is half a coarse step. Below 0 the code is 0, and from 8,128 on it is the longest.
     assign product = slope * replica_count;
     assign position = {1'b0, product} - {{2{offset[13]}}, offset};
     assign half_steps = position + 16'd64;

@@ -64,8 +64,8 @@ proc placement {inst center} {
 }
 
 set reference [column 0]
-if {[llength $reference] != 48} {
-    puts "FAIL: column 0 holds [llength $reference] cells, expected 48"
+if {[llength $reference] != 79} {
+    puts "FAIL: column 0 holds [llength $reference] cells, expected 79"
     exit 1
 }
 for {set bit 1} {$bit <= 16} {incr bit} {
