@@ -43,7 +43,7 @@ foreach cell [get_cells {u_core.u_output_link.replica_sample*}] {
 }
 set count 0
 set passed_run 1
-for {set index 0} {$index < 96} {incr index} {
+for {set index 0} {$index < $replica_cells} {incr index} {
     if {![dict exists $samples $index]} {
         puts "FAIL: replica sample register $index not found"
         exit 1
@@ -59,7 +59,7 @@ for {set index 0} {$index < 96} {incr index} {
         set passed_run 0
     }
 }
-set count [expr {min(95, $count)}]
+set count [expr {min($longest_count, $count)}]
 lassign [calibration_setting] slope offset
 lassign [calibration_code $count $slope $offset] position coarse fine
 puts "replica count $count"

@@ -1,7 +1,7 @@
 # slope and offset as the calibration's tie cells hold them, {slope offset}
 proc calibration_setting {} {
     set setting [dict create slope 0 offset 0]
-    foreach {field width} {slope 6 offset 12} {
+    foreach {field width} {slope 8 offset 14} {
         set ties [get_cells -quiet u_core.u_output_link.u_calibration_setting.g_${field}*]
         if {[llength $ties] != $width} {
             puts "FAIL: expected $width $field tie cells, found [llength $ties]"
@@ -23,27 +23,31 @@ proc calibration_setting {} {
         }
     }
     set offset [dict get $setting offset]
-    if {$offset >= 2048} {
-        set offset [expr {$offset - 4096}]
+    if {$offset >= 8192} {
+        set offset [expr {$offset - 16384}]
     }
     return [list [dict get $setting slope] $offset]
 }
 
-# the RTL's fine steps to a coarse step, times 16; the window and budget
-# checks stop where the constraints hold another code than this gives
-set fine_ratio 96
+# line and replica sizes of the output path
+set coarse_taps 32
+set fine_taps 2
+set replica_cells 96
+set longest_count [expr {$replica_cells - 1}]
 
 # position in 1/256 of a coarse tap and the code of one replica count,
-# {position coarse fine}
+# {position coarse fine}. The position is rounded to the nearest half step,
+# since the fine tap adds about half a coarse step.
 proc calibration_code {count slope offset} {
     set position [expr {$slope * $count - $offset}]
     if {$position < 0} {
         return [list $position 0 0]
     }
-    if {$position >= 4096} {
-        return [list $position 15 7]
+    if {$position >= 8128} {
+        return [list $position [expr {$::coarse_taps - 1}] [expr {$::fine_taps - 1}]]
     }
-    return [list $position [expr {$position >> 8}] [expr {(($position & 255) * $::fine_ratio + 2048) >> 12}]]
+    set half_steps [expr {($position + 64) >> 7}]
+    return [list $position [expr {$half_steps >> 1}] [expr {$half_steps & 1}]]
 }
 
 # the replica count that the constraints give one corner
