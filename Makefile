@@ -187,8 +187,8 @@ check-taps: final raster-budget
 	exit $$status
 
 # the raster window at the codes of every replica count from 5% below each
-# corner's calibrated count less one to 5% above it plus one, and at every
-# fine tap of its coarse tap, one corner a session
+# corner's calibrated count less one to 5% above it plus one, and at both
+# fine taps of its coarse tap, one corner a session
 WINDOW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 LIBS_slow_1p08V_125C = $(LIBS_SLOW)
 LIBS_typ_1p20V_25C = $(LIBS_TYP)
@@ -203,13 +203,13 @@ check-raster-window: final
 	exit $$status
 
 # the stages of the worst raster paths at each calibrated code, the balance
-# of setup and hold and the fine taps' steps
+# of setup and hold and the coarse and fine steps
 raster-budget: final
 	@mkdir -p $(REPORT_DIR)
 	status=0; \
 	$(foreach corner,$(WINDOW_CORNERS),$(call window_corner,$(corner)) scripts/raster_budget.tcl \
 		> $(REPORT_DIR)/raster_budget_$(corner).txt || status=1; \
-		grep -E '^(FAIL|$(corner):|balance|mean fine step|code [0-9])' $(REPORT_DIR)/raster_budget_$(corner).txt;) \
+		grep -E '^(FAIL|$(corner):|balance|fine step|code [0-9])' $(REPORT_DIR)/raster_budget_$(corner).txt;) \
 	exit $$status
 
 # the worst core_clk path and the node SRAM read and address paths at the

@@ -3,7 +3,7 @@
 # WINDOW_PORTS (some raster ports alone); breaks the worst setup and hold
 # paths to the raster pads at the corner's calibrated code into their stages,
 # splits the window into what each takes, finds where setup and hold balance
-# over the coarse taps at fine tap 0, and measures the fine taps' steps
+# over the coarse taps at fine tap 0, and measures the fine tap's step
 source [file join [file dirname [info script]] raster_corner.tcl]
 
 # the constraints derate every cell and net of these paths by 5%
@@ -16,7 +16,8 @@ proc fail {message} {
 
 # the select tree is every out_clk buffer ahead of the DDR muxes' and the
 # clock mux's selects, numbered from the pad by read_path; the wires into
-# it and into the selects are stages of their own
+# it and into the selects are stages of their own. The line's tap select has
+# one stage a level, the forwarded clock's muxes included.
 proc stage_of {pin cell} {
     if {$cell eq "in"} {
         return "out_clk port"
@@ -30,10 +31,12 @@ proc stage_of {pin cell} {
     switch -glob -- $inst {
         u_pad_out_clk { set stage "out_clk pad" }
         *u_ddr_mux - *u_clock_mux { set stage "DDR mux select" }
-        *u_delay_line.*g_fine_cell* { set stage "fine line" }
         *u_delay_line.*g_cell* { set stage "delay cells" }
-        *u_delay_line.*fine_* { set stage "fine muxes" }
-        *u_delay_line.* { set stage "tap muxes" }
+        *u_delay_line.*g_group* - *u_delay_line.u_clock_group { set stage "group mux4" }
+        *u_delay_line.*g_half* - *u_delay_line.u_clock_half { set stage "half mux4" }
+        *u_delay_line.*u_fine_cell { set stage "fine buffer" }
+        *u_delay_line.*u_fine_select - *u_delay_line.u_clock_fine_select { set stage "fine mux2" }
+        *u_delay_line.*u_select - *u_delay_line.u_clock_select { set stage "coarse mux2" }
         scan_select* - pad_match* { set stage "test-mode mux" }
         *.rise_hold* - *.fall_hold* { set stage "half register" }
         u_pad_raster*_driver { set stage "pad driver" }
@@ -162,7 +165,7 @@ proc derate_group {place stage} {
     }
     switch -glob -- $stage {
         "output pad" { return pads }
-        "delay cells" - "fine line" { return line }
+        "delay cells" - "fine buffer" { return line }
         "select tree*" { return select }
     }
     return other
@@ -194,8 +197,8 @@ foreach side {max min} {
     for {set level 1} {$level <= [dict get $path levels]} {incr level} {
         lappend stages "select tree $level"
     }
-    lappend stages "select tree wires" "half register" "DDR mux select" "delay cells" "tap muxes" \
-        "fine line" "fine muxes" "test-mode mux" "pad driver" "output pad" routing
+    lappend stages "select tree wires" "half register" "DDR mux select" "delay cells" "group mux4" \
+        "half mux4" "coarse mux2" "fine buffer" "fine mux2" "test-mode mux" "pad driver" "output pad" routing
     set sums [budget $side $path]
     dict set results $side $sums
     set name [expr {$side eq "max" ? "setup" : "hold"}]
@@ -252,7 +255,7 @@ set items [list \
     "derate, common path" [expr {[value $setup derate|common] + [value $hold derate|common]}] \
     "derate, select tree after it" [expr {[value $setup derate|select] + [value $hold derate|select]}] \
     "derate, output pads" [expr {[value $setup derate|pads] + [value $hold derate|pads]}] \
-    "derate, delay and fine lines" [expr {[value $setup derate|line] + [value $hold derate|line]}] \
+    "derate, delay cells and buffer" [expr {[value $setup derate|line] + [value $hold derate|line]}] \
     "derate, other stages" [expr {[value $setup derate|other] + [value $hold derate|other]}] \
     "output pads, rise and fall" $pad_spread \
     "other stages, bits and edges" [expr {$offset_spread - $pad_spread}]]
@@ -285,14 +288,14 @@ foreach side {max min} name {setup hold} {
 puts [format "%-6s %10s %10s" code setup_ns hold_ns]
 set gaps {}
 set setups {}
-for {set tap 0} {$tap < 16} {incr tap} {
+for {set tap 0} {$tap < $coarse_taps} {incr tap} {
     lassign [code_slacks $tap 0] setup_slack hold_slack
     lappend gaps [expr {$setup_slack - $hold_slack}]
     lappend setups $setup_slack
     puts [format "%-6s %10.3f %10.3f" $tap/0 $setup_slack $hold_slack]
 }
 set balance ""
-for {set tap 0} {$tap < 15} {incr tap} {
+for {set tap 0} {$tap < $coarse_taps - 1} {incr tap} {
     set gap_here [lindex $gaps $tap]
     set gap_next [lindex $gaps [expr {$tap + 1}]]
     if {$gap_here >= 0 && $gap_next < 0} {
@@ -304,31 +307,25 @@ for {set tap 0} {$tap < 15} {incr tap} {
     }
 }
 if {$balance eq ""} {
-    fail "setup and hold slack do not cross between taps 0 and 15"
+    fail "setup and hold slack do not cross between taps 0 and [expr {$coarse_taps - 1}]"
 }
 puts [format "balance at tap %.3f, %.3f ns of setup and hold slack each" $balance $margin]
 puts [format "balance position %.1f, coarse step %.4f ns" [expr {256 * $balance}] $step]
 
-# every fine tap at the calibrated coarse tap; the calibration's ratio
-# constant is 16 times the coarse step in fine steps
-if {$calibrated < 15} {
-    set coarse_step [expr {([lindex $gaps $calibrated] - [lindex $gaps [expr {$calibrated + 1}]]) / 2}]
-} else {
-    set coarse_step [expr {([lindex $gaps 14] - [lindex $gaps 15]) / 2}]
-}
+# both fine taps at the calibrated coarse tap
+set next [expr {min($calibrated + 1, $coarse_taps - 1)}]
+set coarse_step [expr {([lindex $gaps [expr {$next - 1}]] - [lindex $gaps $next]) / 2}]
 puts [format "fine taps at coarse tap %d, coarse step %.4f ns" $calibrated $coarse_step]
-puts [format "%-6s %10s %10s %10s %10s" code setup_ns hold_ns line_ns step_ns]
+puts [format "%-6s %10s %10s %10s" code setup_ns hold_ns line_ns]
 set line_delays {}
-for {set fine 0} {$fine < 8} {incr fine} {
+for {set fine 0} {$fine < $fine_taps} {incr fine} {
     lassign [code_slacks $calibrated $fine] setup_slack hold_slack
     set line [expr {([lindex $gaps $calibrated] - ($setup_slack - $hold_slack)) / 2}]
-    set fine_step [expr {$fine == 0 ? 0.0 : $line - [lindex $line_delays end]}]
     lappend line_delays $line
-    puts [format "%-6s %10.3f %10.3f %10.4f %10.4f" $calibrated/$fine $setup_slack $hold_slack $line $fine_step]
+    puts [format "%-6s %10.3f %10.3f %10.4f" $calibrated/$fine $setup_slack $hold_slack $line]
 }
-set mean_step [expr {[lindex $line_delays 7] / 7}]
-puts [format "mean fine step %.4f ns, a coarse step is %.2f fine steps (ratio constant %.1f)" \
-    $mean_step [expr {$coarse_step / $mean_step}] [expr {16 * $coarse_step / $mean_step}]]
+set fine_step [lindex $line_delays 1]
+puts [format "fine step %.4f ns, %.3f of a coarse step" $fine_step [expr {$fine_step / $coarse_step}]]
 set code_position [expr {256 * ($calibrated + [lindex $line_delays $calibrated_fine] / $coarse_step)}]
 puts [format "code %s lies at position %.1f, %+.1f/256 of a coarse tap from the calibration's %d, %+.4f ns" \
     $code $code_position [expr {$code_position - $position}] $position \

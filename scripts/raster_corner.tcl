@@ -31,11 +31,24 @@ set raster_ports [get_ports {raster_data[*] raster_valid}]
 set code_pins [dict create \
     coarse [get_pins {u_core.u_output_link.tap_active*/Q}] \
     fine [get_pins {u_core.u_output_link.fine_tap_active*/Q}]]
-if {[llength [dict get $code_pins coarse]] != 4 || [llength [dict get $code_pins fine]] != 3} {
-    puts "FAIL: expected four coarse and three fine tap register outputs,\
+if {[llength [dict get $code_pins coarse]] != 5 || [llength [dict get $code_pins fine]] != 1} {
+    puts "FAIL: expected five coarse and one fine tap register output,\
         found [llength [dict get $code_pins coarse]] and [llength [dict get $code_pins fine]]"
     exit 1
 }
+
+# bit of a code register output; the fine tap is one register without an index
+proc code_bit {part pin} {
+    if {$part eq "fine"} {
+        return 0
+    }
+    if {![regexp {tap_active\\?\[([0-4])\\?\]} [get_full_name $pin] -> bit]} {
+        puts "FAIL: code register output [get_full_name $pin] has no bit index"
+        exit 1
+    }
+    return $bit
+}
+
 lassign [calibration_setting] slope offset
 
 # the constraints compute the code of their own count; it must be the one
@@ -43,7 +56,7 @@ lassign [calibration_setting] slope offset
 proc held_value {part} {
     set value 0
     foreach pin [dict get $::code_pins $part] {
-        regexp {_active\\?\[([0-3])\\?\]} [get_full_name $pin] -> bit
+        set bit [code_bit $part $pin]
         set bit_value [sta::pin_case_logic_value $pin]
         if {$bit_value ni {0 1}} {
             puts "FAIL: the constraints hold no value on [get_full_name $pin]"
@@ -67,8 +80,7 @@ if {[info exists ::env(WINDOW_CORNER)]} {
 proc set_code {coarse fine} {
     foreach {part value} [list coarse $coarse fine $fine] {
         foreach pin [dict get $::code_pins $part] {
-            regexp {_active\\?\[([0-3])\\?\]} [get_full_name $pin] -> bit
-            set_case_analysis [expr {($value >> $bit) & 1}] $pin
+            set_case_analysis [expr {($value >> [code_bit $part $pin]) & 1}] $pin
         }
     }
 }

@@ -3,10 +3,8 @@
 # or WINDOW_CODES (coarse/fine), optionally WINDOW_SPEF; fails if any code
 # misses the raster window. With WINDOW_CORNER the codes are those of every
 # replica count from 5% below the constraints' count less one to 5% above it
-# plus one, for drift and for a replica 5% apart from the lines. Every fine
-# tap at the coarse tap of the count itself is timed too and held to its
-# place on the line, within half a fine step of what the ratio constant
-# gives, since eight fine taps span more than the window.
+# plus one, for drift and for a replica 5% apart from the lines, and both
+# fine taps of the coarse tap of the count itself.
 source [file join [file dirname [info script]] raster_corner.tcl]
 
 # rows are {count code case}
@@ -18,11 +16,11 @@ if {[info exists ::env(WINDOW_CODES)]} {
 } else {
     set count [calibrated_count $::env(SDC_FUNC) $::env(WINDOW_CORNER)]
     set low [expr {max(0, int(floor(0.95 * $count)))}]
-    set high [expr {min(95, int(ceil(1.05 * $count)))}]
+    set high [expr {min($longest_count, int(ceil(1.05 * $count)))}]
     set first [expr {max(0, $low - 1)}]
-    set last [expr {min(95, $high + 1)}]
+    set last [expr {min($longest_count, $high + 1)}]
     set cases [list \
-        "c - 1 to c + 1" [expr {max(0, $count - 1)}] [expr {min(95, $count + 1)}] \
+        "c - 1 to c + 1" [expr {max(0, $count - 1)}] [expr {min($longest_count, $count + 1)}] \
         "5%" $low $high \
         "5% and drift" $first $last]
     for {set drifted $first} {$drifted <= $last} {incr drifted} {
@@ -39,7 +37,7 @@ if {[info exists ::env(WINDOW_CODES)]} {
         lappend rows [list $drifted $coarse/$fine $name]
     }
     lassign [count_code $count] position calibrated
-    for {set fine 0} {$fine < 8} {incr fine} {
+    for {set fine 0} {$fine < $fine_taps} {incr fine} {
         lappend rows [list - $calibrated/$fine "fine tap"]
     }
     puts "$::env(WINDOW_CORNER): count c $count, position $position, slope $slope, offset $offset"
@@ -51,29 +49,24 @@ foreach row $rows {
     lassign $row count code name
     lassign [code_slacks {*}[split $code /]] setup_slack hold_slack
     puts [format "%-5s %-6s %10.3f %10.3f  %s" $count $code $setup_slack $hold_slack $name]
-    if {$name ne "fine tap" && ($setup_slack < 0 || $hold_slack < 0)} {
+    if {$setup_slack < 0 || $hold_slack < 0} {
         dict incr misses $name
     }
 }
 
-# fine taps against the ratio constant
-# The line delay of each fine tap, from the setup slack at fine tap 0, is
-# compared with its share of the coarse step to the next coarse tap.
+# fine step against the coarse step at the calibrated coarse tap, from the
+# setup slacks
 if {![info exists ::env(WINDOW_CODES)]} {
     set base_setup [lindex [code_slacks $calibrated 0] 0]
-    set coarse_step [expr {$base_setup - [lindex [code_slacks [expr {$calibrated + 1}] 0] 0]}]
-    set fine_step [expr {$coarse_step * 16.0 / $fine_ratio}]
-    puts ""
-    puts [format "coarse step %.3f ns, fine step by the ratio constant %.3f ns" $coarse_step $fine_step]
-    puts [format "%-6s %10s %10s %10s" code line_ns ratio_ns error_ns]
-    for {set fine 0} {$fine < 8} {incr fine} {
-        set line [expr {$base_setup - [lindex [code_slacks $calibrated $fine] 0]}]
-        set error [expr {$line - $fine * $fine_step}]
-        puts [format "%-6s %10.3f %10.3f %+10.3f" $calibrated/$fine $line [expr {$fine * $fine_step}] $error]
-        if {abs($error) > $fine_step / 2} {
-            dict incr misses "fine tap"
-        }
+    if {$calibrated < $coarse_taps - 1} {
+        set coarse_step [expr {$base_setup - [lindex [code_slacks [expr {$calibrated + 1}] 0] 0]}]
+    } else {
+        set coarse_step [expr {[lindex [code_slacks [expr {$calibrated - 1}] 0] 0] - $base_setup}]
     }
+    set fine_step [expr {$base_setup - [lindex [code_slacks $calibrated 1] 0]}]
+    puts ""
+    puts [format "coarse step %.3f ns, fine step %.3f ns, %.2f of a coarse step" \
+        $coarse_step $fine_step [expr {$fine_step / $coarse_step}]]
 }
 
 # worst of each case
