@@ -30,7 +30,8 @@ sensor-arcs:
 	exit $$status
 
 # raster window at the codes around each corner's calibrated count and at
-# every fine tap, then every port in both modes; the summary fails on any miss
+# both fine taps of its coarse tap, then every port in both modes; the summary
+# fails on any miss and on a window report without its fine taps or verdict
 IO_RUN = IO_ODB=$(BUILD)/6_final.odb $(OPENROAD) scripts/io_timing.tcl
 io-timing:
 	@mkdir -p $(IO_DIR)

@@ -55,7 +55,12 @@ def read_codes(path):
         codes.append((match["count"], match["code"], float(match["setup"]), float(match["hold"]), match["case"]))
     if not codes:
         raise ReportError(f"{path.name}: the code table is empty")
-    return codes
+    if not any(case == "fine tap" for *_, case in codes):
+        raise ReportError(f"{path.name}: the code table has no fine tap row")
+    failed = [line[6:] for line in lines if line.startswith("FAIL: ")]
+    if not failed and "ok: every code meets the raster window" not in lines:
+        raise ReportError(f"{path.name}: no verdict line")
+    return codes, failed
 
 
 def main():
@@ -78,12 +83,16 @@ def main():
             worst = min(slacks, key=lambda match: float(match["slack"]))
             misses.append(f"{name}: {len(slacks)} port sides miss, worst {worst['port']} {worst['side']} "
                           f"{worst['slack']} ns")
-    windows = {corner: read_codes(options.dir / f"raster_window_{corner}.log") for corner in options.corners}
-    for corner, codes in windows.items():
+    windows = {}
+    for corner in options.corners:
+        codes, failed = read_codes(options.dir / f"raster_window_{corner}.log")
+        windows[corner] = codes
         for count, code, setup, hold, case in codes:
             if setup < 0 or hold < 0:
                 misses.append(f"raster window {corner}: count {count}, code {code} ({case}) setup {setup:.3f} ns, "
                               f"hold {hold:.3f} ns")
+        if failed and not any(setup < 0 or hold < 0 for _, _, setup, hold, _ in codes):
+            misses += [f"raster window {corner}: {text}" for text in failed]
 
     order = []
     for groups in results.values():
@@ -102,8 +111,8 @@ def main():
             cells.append("untimed" if setup == hold == "-" else f"{setup} / {hold}")
         lines.append(f"{group:<20}" + "".join(f"{cell:>{width}}" for cell in cells))
 
-    lines += ["", "raster window at the codes of the counts around each calibrated count and at every fine tap,",
-              "func mode", ""]
+    lines += ["", "raster window at the codes of the counts around each calibrated count and at both fine taps",
+              "of its coarse tap, func mode", ""]
     lines.append(f"{'corner':<18}{'count':>6}{'code':>6}{'setup':>9}{'hold':>9}  case")
     for corner, codes in windows.items():
         for count, code, setup, hold, case in codes:
