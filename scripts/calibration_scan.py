@@ -1,130 +1,138 @@
 #!/usr/bin/env python3
-"""Slope and offset of the delay calibration against the raster window and the tap check.
-
-Reads an ECO build's check-raster-window and check-taps reports, and for every slope S and
-offset B in a range computes, at each corner:
-
-- the tap check's residual: |S c - B - balance| / 256 of the corner's coarse step (ns);
-- the worst raster window slack over the counts that the window check times (c with 5% and one
-  count of drift), with the code that S c - B gives for each count.
-
-A code's slack is the window check's own figure where the report times that code; for another
-code it is the nearest timed code's slack, moved by the difference of their line delays (coarse
-step and the measured fine line delays of the report's coarse tap). The counts and the balance do
-not depend on S and B (chip specification, Fine delay stage as an ECO), so one build serves.
-
-Prints the best window slack that keeps the residual within the allowed figure, and the smallest
-residual that meets the window. Exits 1 if a report or a section of one is missing or unread.
-"""
 import argparse
 import math
 import re
 import sys
 from pathlib import Path
 
-CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
+import fit_calibration
+
+CORNERS = fit_calibration.CORNERS
+NUMBER = r"(-?\d+\.\d+)"
+COUNT_LINE = re.compile(r"^(\S+): count c (\d+), position (-?\d+), slope (\d+), offset (-?\d+)$")
+CODE_ROW = re.compile(rf"^(\d+|-)\s+(\d+)/(\d)\s+{NUMBER}\s+{NUMBER}\s+\S")
+STEP_LINE = re.compile(rf"^coarse step {NUMBER} ns, fine step {NUMBER} ns, ")
+BALANCE_LINE = re.compile(rf"^balance position {NUMBER}, ")
 
 
-def fail(msg):
-    print(f"calibration_scan: {msg}", file=sys.stderr)
-    sys.exit(1)
+class ReportError(Exception):
+    pass
 
 
-def code_of(p):
-    if p < 0:
-        return (0, 0)
-    if p >= 4096:
-        return (15, 7)
-    return (p >> 8, min(7, ((p % 256) * 96 + 2048) >> 12))
-
-
-def read_corner(report_dir, corner):
-    window = report_dir / f"raster_window_{corner}.txt"
-    taps = report_dir / f"calibrated_taps_{corner}.txt"
-    for f in (window, taps):
-        if not f.is_file():
-            fail(f"no report {f}")
-    counts, slacks, fine = [], {}, {}
-    count_c = step = balance = None
+def read_corner(folder, corner):
+    window = folder / f"raster_window_{corner}.txt"
+    taps = folder / f"calibrated_taps_{corner}.txt"
+    for path in (window, taps):
+        if not path.is_file():
+            raise ReportError(f"{path} is missing")
+    count = steps = balance = setting = None
+    counts, slacks = [], {}
     for line in window.read_text().splitlines():
-        m = re.match(rf"^{corner}: count c (\d+), position (-?\d+)", line)
-        if m:
-            count_c = int(m[1])
-        m = re.match(r"^(\d+|-)\s+(\d+)/(\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+\S", line)
-        if m:
-            code = (int(m[2]), int(m[3]))
-            slacks[code] = (float(m[4]), float(m[5]))
-            if m[1] != "-":
-                counts.append(int(m[1]))
-        m = re.match(r"^coarse step (\d+\.\d+) ns", line)
-        if m:
-            step = float(m[1])
-        m = re.match(r"^(\d+)/(\d+)\s+(\d+\.\d+)\s+(\d+\.\d+)\s+[+-]\d+\.\d+$", line)
-        if m:
-            fine[int(m[2])] = float(m[3])
+        if match := COUNT_LINE.match(line):
+            if match[1] != corner:
+                raise ReportError(f"{window.name} is a report of {match[1]}")
+            count = int(match[2])
+            setting = (int(match[4]), int(match[5]))
+        elif match := CODE_ROW.match(line):
+            slacks[(int(match[2]), int(match[3]))] = (float(match[4]), float(match[5]))
+            if match[1] != "-":
+                counts.append(int(match[1]))
+        elif match := STEP_LINE.match(line):
+            steps = (float(match[1]), float(match[2]))
     for line in taps.read_text().splitlines():
-        m = re.match(r"^balance position (-?\d+(?:\.\d+)?)", line)
-        if m:
-            balance = float(m[1])
-    if count_c is None or step is None or balance is None or not counts or len(fine) != 8:
-        fail(f"{corner}: count, coarse step, balance, timed counts or fine line table missing")
-    return {"c": count_c, "step": step, "balance": balance, "counts": counts, "slacks": slacks,
-            "fine": [fine[i] for i in range(8)]}
+        if match := BALANCE_LINE.match(line):
+            balance = float(match[1])
+    missing = [name for name, value in (("count line", count), ("step line", steps), ("code rows", counts or None),
+                                        ("balance position", balance)) if value is None]
+    if missing:
+        raise ReportError(f"{corner}: no {', '.join(missing)}")
+    return {"name": corner, "count": count, "step": steps[0], "fine_step": steps[1],
+            "balance": balance, "counts": counts, "slacks": slacks, "setting": setting}
 
 
-def slack(cor, code):
-    if code in cor["slacks"]:
-        return cor["slacks"][code]
+# A code that the report did not time takes the slacks of the nearest timed
+# code, moved by the difference of their line delays.
+def code_slacks(corner, code):
+    if code in corner["slacks"]:
+        return corner["slacks"][code]
 
-    def delay(x):
-        return x[0] * cor["step"] + cor["fine"][x[1]]
+    def delay(pair):
+        return pair[0] * corner["step"] + pair[1] * corner["fine_step"]
 
-    near = min(cor["slacks"], key=lambda x: abs(delay(x) - delay(code)))
-    s, h = cor["slacks"][near]
-    moved = delay(code) - delay(near)
-    return (s - moved, h + moved)
+    nearest = min(corner["slacks"], key=lambda pair: abs(delay(pair) - delay(code)))
+    setup, hold = corner["slacks"][nearest]
+    moved = delay(code) - delay(nearest)
+    return setup - moved, hold + moved
+
+
+def judge(slope, offset, corners):
+    worst = math.inf
+    residual = 0.0
+    for corner in corners:
+        position = slope * corner["count"] - offset
+        residual = max(residual, abs(position - corner["balance"]) / 256 * corner["step"])
+        for count in corner["counts"]:
+            worst = min(worst, *code_slacks(corner, fit_calibration.code(slope * count - offset)))
+    return worst, residual
+
+
+def span(text, low, high):
+    first, last = (int(value) for value in text.split(":"))
+    return range(max(low, first), min(high, last) + 1)
 
 
 def main():
-    ap = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    ap.add_argument("--reports", required=True, type=Path, help="folder of the window and tap reports")
-    ap.add_argument("--residual", type=float, default=0.020, help="tap check's allowed residual (ns)")
-    ap.add_argument("--slopes", default="24:40")
-    ap.add_argument("--offsets", default="-400:400")
-    args = ap.parse_args()
-    corners = {c: read_corner(args.reports, c) for c in CORNERS}
-    s_lo, s_hi = map(int, args.slopes.split(":"))
-    b_lo, b_hi = map(int, args.offsets.split(":"))
-    rows = []
-    for s in range(s_lo, s_hi + 1):
-        for b in range(b_lo, b_hi + 1):
-            worst, residual = math.inf, 0.0
-            for cor in corners.values():
-                residual = max(residual, abs((s * cor["c"] - b - cor["balance"]) / 256 * cor["step"]))
-                for n in cor["counts"]:
-                    worst = min(worst, *slack(cor, code_of(s * n - b)))
-            rows.append((worst, residual, s, b))
-    for name, cor in corners.items():
-        print(f"{name}: count {cor['c']}, counts timed {min(cor['counts'])} to {max(cor['counts'])}, "
-              f"balance {cor['balance']}, coarse step {cor['step']:.3f} ns")
-    within = [r for r in rows if r[1] <= args.residual]
-    met = [r for r in rows if r[0] >= 0]
+    parser = argparse.ArgumentParser(
+        description="Slope and offset of the delay calibration against the raster window and the tap check, "
+                    "from the reports of make check-raster-window and make check-taps.")
+    parser.add_argument("--reports", required=True, type=Path, help="folder of the window and tap reports")
+    parser.add_argument("--residual", type=float, default=0.020, help="the tap check's allowed residual in ns")
+    parser.add_argument("--slopes", help="first:last, by default 16 either side of the fit")
+    parser.add_argument("--offsets", help="first:last, by default 512 either side of the fit")
+    options = parser.parse_args()
+
+    corners = [read_corner(options.reports, name) for name in CORNERS]
+    settings = {corner["setting"] for corner in corners}
+    if len(settings) != 1:
+        raise ReportError(f"the reports were made with different tie cells: {sorted(settings)}")
+    fit = min(((slope, offset) for slope in fit_calibration.SLOPES
+               for offset in fit_calibration.offsets(slope, corners)),
+              key=lambda pair: fit_calibration.score(*pair, corners))
+    slopes = span(options.slopes or f"{fit[0] - 16}:{fit[0] + 16}", 0, 255)
+    offsets = span(options.offsets or f"{fit[1] - 512}:{fit[1] + 512}", fit_calibration.OFFSET_LOW,
+                   fit_calibration.OFFSET_HIGH)
+
+    for corner in corners:
+        print(f"{corner['name']}: count {corner['count']}, counts timed {min(corner['counts'])} to "
+              f"{max(corner['counts'])}, balance {corner['balance']}, coarse step {corner['step']:.3f} ns, "
+              f"fine step {corner['fine_step']:.3f} ns")
+    print(f"S {slopes.start} to {slopes.stop - 1}, B {offsets.start} to {offsets.stop - 1}")
+    for title, (slope, offset) in (("tie cells", settings.pop()), ("fit", fit)):
+        worst, residual = judge(slope, offset, corners)
+        print(f"{title}: S {slope}, B {offset}, window {worst:+.3f} ns, residual {residual:.4f} ns")
+
+    rows = [(*judge(slope, offset, corners), slope, offset) for slope in slopes for offset in offsets]
+    within = [row for row in rows if row[1] <= options.residual]
+    met = [row for row in rows if row[0] >= 0]
     if within:
-        w = max(within)
-        print(f"best window slack with residual <= {args.residual:.3f} ns: {w[0]:+.3f} ns "
-              f"(S {w[2]}, B {w[3]}, residual {w[1]:.4f} ns)")
+        worst, residual, slope, offset = max(within)
+        print(f"best window slack with residual <= {options.residual:.3f} ns: {worst:+.3f} ns "
+              f"(S {slope}, B {offset}, residual {residual:.4f} ns)")
     else:
-        print(f"no S and B keep the residual within {args.residual:.3f} ns")
+        print(f"no S and B keep the residual within {options.residual:.3f} ns")
     if met:
-        m = min(met, key=lambda r: (r[1], -r[0]))
-        print(f"smallest residual with the window met: {m[1]:.4f} ns (S {m[2]}, B {m[3]}, "
-              f"window {m[0]:+.3f} ns)")
+        worst, residual, slope, offset = min(met, key=lambda row: (row[1], -row[0]))
+        print(f"smallest residual with the window met: {residual:.4f} ns (S {slope}, B {offset}, "
+              f"window {worst:+.3f} ns)")
     else:
         print("no S and B meet the window")
-    both = [r for r in within if r[0] >= 0]
-    print(f"S and B that meet both: {len(both)}")
+    print(f"S and B that meet both: {sum(1 for row in within if row[0] >= 0)}")
     return 0
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except ReportError as problem:
+        print(f"FAIL: {problem}", file=sys.stderr)
+        sys.exit(1)

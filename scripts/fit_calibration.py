@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
@@ -8,8 +9,9 @@ CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 COUNT = re.compile(r"^replica count (\d+)$", re.MULTILINE)
 SETTING = re.compile(r"^calibration slope (\d+), offset (-?\d+)$", re.MULTILINE)
 BALANCE = re.compile(r"^balance position (-?\d+\.\d+), coarse step (\d+\.\d+) ns$", re.MULTILINE)
-SLOPES = range(0, 64)
-OFFSETS = range(-2048, 2048)
+SLOPES = range(0, 256)
+OFFSET_LOW = -8192
+OFFSET_HIGH = 8191
 
 
 class InputError(Exception):
@@ -30,19 +32,42 @@ def residuals(slope, offset, corners):
 
 
 # Residuals are weighed in ns, as the window budget counts them, so that a
-# slow corner's step of about 0.57 ns counts for more than a fast one's 0.26.
+# slow corner's coarse step counts for more than a fast one's.
 def score(slope, offset, corners):
     values = residuals(slope, offset, corners)
     return (max(abs(value) / 256 * corner["step"] for value, corner in zip(values, corners)),
             max(abs(value) for value in values))
 
 
+# the offsets worth trying for one slope; the best lies between the lowest
+# and the highest S c - balance, or at the end of the range nearest them
+def offsets(slope, corners):
+    targets = [slope * corner["count"] - corner["balance"] for corner in corners]
+    low = max(OFFSET_LOW, min(OFFSET_HIGH, math.floor(min(targets))))
+    high = min(OFFSET_HIGH, max(OFFSET_LOW, math.ceil(max(targets))))
+    return range(low, high + 1)
+
+
+# the code that the calibration logic derives from a position, rounded to
+# half a coarse step
+def code(position):
+    if position < 0:
+        return 0, 0
+    if position >= 8128:
+        return 31, 1
+    half_steps = (position + 64) >> 7
+    return half_steps >> 1, half_steps & 1
+
+
 def report(title, slope, offset, corners):
     print(f"{title}: S = {slope}, B = {offset}")
-    print(f"  {'corner':<18}{'count':>6}{'balance':>9}{'S c - B':>9}{'residual':>10}{'ns':>9}")
+    print(f"  {'corner':<18}{'count':>6}{'balance':>9}{'S c - B':>9}{'code':>6}{'residual':>10}{'ns':>9}"
+          f"{'step ns':>9}")
     for corner, value in zip(corners, residuals(slope, offset, corners)):
-        print(f"  {corner['name']:<18}{corner['count']:>6}{corner['balance']:>9.1f}"
-              f"{slope * corner['count'] - offset:>9}{value:>+10.1f}{value / 256 * corner['step']:>+9.4f}")
+        position = slope * corner["count"] - offset
+        coarse, fine = code(position)
+        print(f"  {corner['name']:<18}{corner['count']:>6}{corner['balance']:>9.1f}{position:>9}"
+              f"{f'{coarse}/{fine}':>6}{value:>+10.1f}{value / 256 * corner['step']:>+9.4f}{corner['step']:>9.4f}")
 
 
 def main():
@@ -65,12 +90,13 @@ def main():
     if len(settings) != 1:
         raise InputError(f"the reports were made with different tie cells: {sorted(settings)}")
 
-    slope, offset = min(((slope, offset) for slope in SLOPES for offset in OFFSETS),
+    slope, offset = min(((slope, offset) for slope in SLOPES for offset in offsets(slope, corners)),
                         key=lambda pair: score(*pair, corners))
     report("tie cells of the layout", *settings.pop(), corners)
     report("fitted", slope, offset, corners)
     print(f"S {slope}")
     print(f"B {offset}")
+    print(f"largest residual {score(slope, offset, corners)[0]:.4f} ns")
     return 0
 
 
