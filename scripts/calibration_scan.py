@@ -6,58 +6,45 @@ import sys
 from pathlib import Path
 
 import fit_calibration
+from fit_calibration import InputError
 
-CORNERS = fit_calibration.CORNERS
 NUMBER = r"(-?\d+\.\d+)"
 COUNT_LINE = re.compile(r"^(\S+): count c (\d+), position (-?\d+), slope (\d+), offset (-?\d+)$")
 CODE_ROW = re.compile(rf"^(\d+|-)\s+(\d+)/(\d)\s+{NUMBER}\s+{NUMBER}\s+\S")
 STEP_LINE = re.compile(rf"^coarse step {NUMBER} ns, fine step {NUMBER} ns, ")
-BALANCE_LINE = re.compile(rf"^balance position {NUMBER}, ")
 
 
-class ReportError(Exception):
-    pass
-
-
-def read_corner(folder, corner):
-    window = folder / f"raster_window_{corner}.txt"
-    taps = folder / f"calibrated_taps_{corner}.txt"
-    for path in (window, taps):
-        if not path.is_file():
-            raise ReportError(f"{path} is missing")
-    count = steps = balance = setting = None
-    counts, slacks = [], {}
-    for line in window.read_text().splitlines():
+# slacks of the codes that the window check timed, and its steps on the line
+def read_window(folder, corner, setting):
+    path = folder / f"raster_window_{corner['name']}.txt"
+    if not path.is_file():
+        raise InputError(f"{path} is missing")
+    heading = steps = None
+    slacks = {}
+    for line in path.read_text().splitlines():
         if match := COUNT_LINE.match(line):
-            if match[1] != corner:
-                raise ReportError(f"{window.name} is a report of {match[1]}")
-            count = int(match[2])
-            setting = (int(match[4]), int(match[5]))
+            heading = match
         elif match := CODE_ROW.match(line):
             slacks[(int(match[2]), int(match[3]))] = (float(match[4]), float(match[5]))
-            if match[1] != "-":
-                counts.append(int(match[1]))
         elif match := STEP_LINE.match(line):
             steps = (float(match[1]), float(match[2]))
-    for line in taps.read_text().splitlines():
-        if match := BALANCE_LINE.match(line):
-            balance = float(match[1])
-    missing = [name for name, value in (("count line", count), ("step line", steps), ("code rows", counts or None),
-                                        ("balance position", balance)) if value is None]
-    if missing:
-        raise ReportError(f"{corner}: no {', '.join(missing)}")
-    return {"name": corner, "count": count, "step": steps[0], "fine_step": steps[1],
-            "balance": balance, "counts": counts, "slacks": slacks, "setting": setting}
+    if heading is None or steps is None or not slacks:
+        raise InputError(f"{path.name}: no count line, step line or code rows")
+    if heading[1] != corner["name"] or (int(heading[4]), int(heading[5])) != setting:
+        raise InputError(f"{path.name} is a report of {heading[1]} with S {heading[4]} and B {heading[5]}")
+    if int(heading[2]) != corner["count"]:
+        print(f"note: {path.name} times count {heading[2]}, the replica counts {corner['count']}")
+    corner.update(slacks=slacks, line_coarse=steps[0], line_fine=steps[1])
 
 
-# A code that the report did not time takes the slacks of the nearest timed
-# code, moved by the difference of their line delays.
+# A code that the window check did not time takes the slacks of the nearest
+# timed code, moved by the difference of their line delays.
 def code_slacks(corner, code):
     if code in corner["slacks"]:
         return corner["slacks"][code]
 
     def delay(pair):
-        return pair[0] * corner["step"] + pair[1] * corner["fine_step"]
+        return pair[0] * corner["line_coarse"] + pair[1] * corner["line_fine"]
 
     nearest = min(corner["slacks"], key=lambda pair: abs(delay(pair) - delay(code)))
     setup, hold = corner["slacks"][nearest]
@@ -65,15 +52,18 @@ def code_slacks(corner, code):
     return setup - moved, hold + moved
 
 
+# the counts of the window check: 5% either side of the replica count and
+# one count of drift beyond
+def window_counts(count):
+    return range(max(0, math.floor(0.95 * count) - 1), min(95, math.ceil(1.05 * count) + 1) + 1)
+
+
 def judge(slope, offset, corners):
     worst = math.inf
-    residual = 0.0
     for corner in corners:
-        position = slope * corner["count"] - offset
-        residual = max(residual, abs(position - corner["balance"]) / 256 * corner["step"])
-        for count in corner["counts"]:
+        for count in window_counts(corner["count"]):
             worst = min(worst, *code_slacks(corner, fit_calibration.code(slope * count - offset)))
-    return worst, residual
+    return worst, fit_calibration.score(slope, offset, corners)[0]
 
 
 def span(text, low, high):
@@ -84,30 +74,28 @@ def span(text, low, high):
 def main():
     parser = argparse.ArgumentParser(
         description="Slope and offset of the delay calibration against the raster window and the tap check, "
-                    "from the reports of make check-raster-window and make check-taps.")
-    parser.add_argument("--reports", required=True, type=Path, help="folder of the window and tap reports")
+                    "from the reports of make check-raster-window, make check-taps and make raster-budget.")
+    parser.add_argument("--reports", required=True, type=Path, help="folder of the window, tap and budget reports")
     parser.add_argument("--residual", type=float, default=0.020, help="the tap check's allowed residual in ns")
     parser.add_argument("--slopes", help="first:last, by default 16 either side of the fit")
     parser.add_argument("--offsets", help="first:last, by default 512 either side of the fit")
     options = parser.parse_args()
 
-    corners = [read_corner(options.reports, name) for name in CORNERS]
-    settings = {corner["setting"] for corner in corners}
-    if len(settings) != 1:
-        raise ReportError(f"the reports were made with different tie cells: {sorted(settings)}")
-    fit = min(((slope, offset) for slope in fit_calibration.SLOPES
-               for offset in fit_calibration.offsets(slope, corners)),
-              key=lambda pair: fit_calibration.score(*pair, corners))
+    corners, setting = fit_calibration.read_corners(options.reports)
+    for corner in corners:
+        read_window(options.reports, corner, setting)
+    fit = fit_calibration.fit(corners)
     slopes = span(options.slopes or f"{fit[0] - 16}:{fit[0] + 16}", 0, 255)
     offsets = span(options.offsets or f"{fit[1] - 512}:{fit[1] + 512}", fit_calibration.OFFSET_LOW,
                    fit_calibration.OFFSET_HIGH)
 
     for corner in corners:
-        print(f"{corner['name']}: count {corner['count']}, counts timed {min(corner['counts'])} to "
-              f"{max(corner['counts'])}, balance {corner['balance']}, coarse step {corner['step']:.3f} ns, "
-              f"fine step {corner['fine_step']:.3f} ns")
+        counts = window_counts(corner["count"])
+        print(f"{corner['name']}: count {corner['count']}, counts {counts.start} to {counts.stop - 1}, "
+              f"balance {corner['balance']}, coarse step {corner['step']:.4f} ns, "
+              f"fine step {corner['line_fine']:.3f} ns")
     print(f"S {slopes.start} to {slopes.stop - 1}, B {offsets.start} to {offsets.stop - 1}")
-    for title, (slope, offset) in (("tie cells", settings.pop()), ("fit", fit)):
+    for title, (slope, offset) in (("tie cells", setting), ("fit", fit)):
         worst, residual = judge(slope, offset, corners)
         print(f"{title}: S {slope}, B {offset}, window {worst:+.3f} ns, residual {residual:.4f} ns")
 
@@ -133,6 +121,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except ReportError as problem:
+    except InputError as problem:
         print(f"FAIL: {problem}", file=sys.stderr)
         sys.exit(1)

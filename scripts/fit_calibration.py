@@ -70,6 +70,28 @@ def report(title, slope, offset, corners):
               f"{f'{coarse}/{fine}':>6}{value:>+10.1f}{value / 256 * corner['step']:>+9.4f}{corner['step']:>9.4f}")
 
 
+# count, balance and coarse step of each corner, from the reports of make
+# check-taps and make raster-budget in one folder
+def read_corners(folder):
+    corners = []
+    settings = set()
+    for name in CORNERS:
+        taps = folder / f"calibrated_taps_{name}.txt"
+        budget = folder / f"raster_budget_{name}.txt"
+        count = int(read_one(taps, COUNT, "replica count"))
+        settings.add(tuple(int(value) for value in read_one(taps, SETTING, "calibration slope")))
+        balance, step = (float(value) for value in read_one(budget, BALANCE, "balance position"))
+        corners.append({"name": name, "count": count, "balance": balance, "step": step})
+    if len(settings) != 1:
+        raise InputError(f"the reports were made with different tie cells: {sorted(settings)}")
+    return corners, settings.pop()
+
+
+def fit(corners):
+    return min(((slope, offset) for slope in SLOPES for offset in offsets(slope, corners)),
+               key=lambda pair: score(*pair, corners))
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Fit the calibration's slope S and offset B to the balance of setup and hold, "
@@ -78,21 +100,9 @@ def main():
                         help="folder with calibrated_taps_CORNER.txt and raster_budget_CORNER.txt")
     options = parser.parse_args()
 
-    corners = []
-    settings = set()
-    for name in CORNERS:
-        taps = options.reports / f"calibrated_taps_{name}.txt"
-        budget = options.reports / f"raster_budget_{name}.txt"
-        count = int(read_one(taps, COUNT, "replica count"))
-        settings.add(tuple(int(value) for value in read_one(taps, SETTING, "calibration slope")))
-        balance, step = (float(value) for value in read_one(budget, BALANCE, "balance position"))
-        corners.append({"name": name, "count": count, "balance": balance, "step": step})
-    if len(settings) != 1:
-        raise InputError(f"the reports were made with different tie cells: {sorted(settings)}")
-
-    slope, offset = min(((slope, offset) for slope in SLOPES for offset in offsets(slope, corners)),
-                        key=lambda pair: score(*pair, corners))
-    report("tie cells of the layout", *settings.pop(), corners)
+    corners, setting = read_corners(options.reports)
+    slope, offset = fit(corners)
+    report("tie cells of the layout", *setting, corners)
     report("fitted", slope, offset, corners)
     print(f"S {slope}")
     print(f"B {offset}")
