@@ -37,6 +37,11 @@ set_case_analysis 0 [get_ports scan_enable]
 # board
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
+# The kit's standard-cell Liberty sets default_max_fanout 8 on every cell,
+# and sign-off holds every net to it, clock nets too. This line gives the
+# flow's repairs the same limit; slew and capacitance limits are the
+# Liberty's own. The reset, scan enable and test mode nets get trees by
+# location in the placement stage, eight loads a buffer.
 set_max_fanout 8 [current_design]
 
 # raster link

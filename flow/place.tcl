@@ -127,6 +127,7 @@ proc row_width {cells} {
 }
 
 set fixed 0
+set ddr_muxes {}
 foreach pad [$block getInsts] {
     if {[[$pad getMaster] getName] ne "sg13g2_IOPadOut30mA"} {
         continue
@@ -178,7 +179,7 @@ foreach pad [$block getInsts] {
         set row2 [concat [list $ddr] $delays]
         place_in_row 2 [expr {$center - [row_width $row2] / 2}] $row2
         # row 3: the two half registers, whose nets into the DDR mux are
-        # kept from buffering with the mux
+        # kept from buffering with the mux (after scan stitching, below)
         set halves {}
         foreach pin {A0 A1} {
             set half [[[[$ddr findITerm $pin] getNet] getFirstOutput] getInst]
@@ -188,6 +189,7 @@ foreach pad [$block getInsts] {
             lappend halves $half
         }
         place_in_row 3 [expr {$center - [row_width $halves] / 2}] $halves
+        lappend ddr_muxes $ddr
         incr fixed 2
     }
     incr fixed [llength $cells]
@@ -197,6 +199,113 @@ if {$fixed != 17 * 24 + 4} {
 }
 puts "raster columns: $fixed cells fixed above 18 pad drivers"
 
+# node read registers
+# The update hazard's read word registers take the read data of all four
+# node SRAMs. Each is placed in the channel between the two node banks at the
+# middle of the four output pins that feed it, found by query, and fixed
+# there. The placer had put them in one cluster in the channel's middle, up
+# to 1,077 um from the upper bank-1 macro's pins, and their setup margin swung
+# with each placement (chip specification, Node loop). The walker's node word
+# registers stay with the placer: their second cycle runs from them to the
+# address pins of all four macros, and fixed at their pins it lost 0.15 ns.
+set node_macros [dict create]
+foreach side {lo hi} {
+    foreach bank {0 1} {
+        set macro [$block findInst "u_core.u_node_memory.u_bank${bank}_${side}.u_macro"]
+        if {$macro eq "NULL"} {
+            error "node read registers: no macro u_bank${bank}_${side}"
+        }
+        dict set node_macros $side$bank $macro
+    }
+}
+set node_reads {
+    {u_core.u_update_hazard.read_word   {lo0 lo1 hi0 hi1}}
+}
+set dbu [$block getDbUnitsPerMicron]
+set read_registers [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(.*)\\?\[([0-9]+)\\?\]\$_DFF} [$inst getName] -> prefix bit]} {
+        dict set read_registers [string trimright $prefix \\] $bit $inst
+    }
+}
+set anchored {}
+set pin_ys {}
+foreach item $node_reads {
+    lassign $item prefix sources
+    for {set bit 0} {$bit < 64} {incr bit} {
+        if {![dict exists $read_registers $prefix $bit]} {
+            error "node read registers: no register $prefix\[$bit\]"
+        }
+        set inst [dict get $read_registers $prefix $bit]
+        set xs {}
+        foreach source $sources {
+            set iterm [[dict get $node_macros $source] findITerm "A_DOUT\[$bit\]"]
+            lassign [$iterm getAvgXY] found x y
+            if {!$found} {
+                error "node read registers: no pin A_DOUT\[$bit\] on $source"
+            }
+            lappend xs $x
+            lappend pin_ys $y
+        }
+        set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+        lappend anchored [list [expr {$middle - [[$inst getMaster] getWidth] / 2}] $inst]
+    }
+}
+# rows of the channel, between the lower bank's top pins and the upper bank's
+# bottom pins, that span every register's point; the registers go to the ten
+# rows about its middle, each to the row where it lands nearest its point,
+# left to right with six sites between (room for the repairs to size one up)
+set channel_low [tcl::mathfunc::min {*}$pin_ys]
+set channel_high [tcl::mathfunc::max {*}$pin_ys]
+set channel_middle [expr {($channel_low + $channel_high) / 2}]
+set span_low [tcl::mathfunc::min {*}[lmap item $anchored {lindex $item 0}]]
+set span_high [expr {[tcl::mathfunc::max {*}[lmap item $anchored {lindex $item 0}]] + 20 * $dbu}]
+set channel_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] > $channel_low && [$box yMax] < $channel_high
+        && [$box xMin] <= $span_low && [$box xMax] >= $span_high} {
+        lappend channel_rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2 - $channel_middle)}] $row]
+    }
+}
+set channel_rows [lmap item [lrange [lsort -integer -index 0 $channel_rows] 0 9] {lindex $item 1}]
+if {[llength $channel_rows] < 10} {
+    error "node read registers: [llength $channel_rows] rows in the node channel"
+}
+set row_end [dict create]
+foreach row $channel_rows {
+    dict set row_end $row [[$row getBBox] xMin]
+}
+set moved 0.0
+foreach item [lsort -integer -index 0 $anchored] {
+    lassign $item target inst
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    foreach row $channel_rows {
+        set box [$row getBBox]
+        set x [expr {max($target, [dict get $row_end $row])}]
+        set x [expr {[$box xMin] + (($x - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
+        if {$x + $width > [$box xMax]} {
+            continue
+        }
+        set cost [expr {abs($x - $target) + abs(([$box yMin] + [$box yMax]) / 2 - $channel_middle)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $row $x]
+        }
+    }
+    if {$best eq ""} {
+        error "node read registers: no room for [$inst getName]"
+    }
+    lassign $best cost row x
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    dict set row_end $row [expr {$x + $width + 6 * $site_width}]
+    set moved [expr {max($moved, abs($x - $target))}]
+}
+puts [format "node read registers: %d fixed in the node channel, at most %.1f um from their pins' middle" \
+    [llength $anchored] [expr {$moved / double($dbu)}]]
+
 # global placement
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 set placement_options [list -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]
@@ -205,6 +314,101 @@ if {$::env(PLACE_ROUTABILITY)} {
 }
 global_placement {*}$placement_options
 source flow/scan_stitch.tcl
+
+# half register nets
+# Each raster column's two half registers drive its DDR mux, which is fixed
+# and kept as it is. Their other loads (the next register of the scan chain,
+# the link's own logic) move behind a buffer, and the net into the mux is
+# left alone by the repairs: a global route repair that tried to buffer such
+# a net stopped on the fixed mux (RSZ-3006).
+set half_buffers 0
+foreach ddr $ddr_muxes {
+    foreach pin {A0 A1} {
+        set held [[$ddr findITerm $pin] getNet]
+        set half [[$held getFirstOutput] getInst]
+        set others [lmap iterm [$held getITerms] {
+            expr {[$iterm isInputSignal] && [$iterm getInst] ne $ddr ? $iterm : [continue]}
+        }]
+        if {[llength $others] > 0} {
+            incr half_buffers
+            set name "raster_half_fanout_$half_buffers"
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+            set branch [odb::dbNet_create $block "${name}_net"]
+            foreach iterm $others {
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            [$buffer findITerm A] connect $held
+            [$buffer findITerm X] connect $branch
+            $buffer setLocation {*}[$half getLocation]
+            $buffer setPlacementStatus PLACED
+        }
+        $held setDoNotTouch 1
+    }
+}
+if {[llength $ddr_muxes] != 17} {
+    error "half register nets: [llength $ddr_muxes] DDR muxes, expected 17"
+}
+puts "half register nets: $half_buffers of 34 given a buffer for their other loads"
+
+# reset trees
+# Each reset net (the core, output, host and power-on resets, thousands of
+# RESET_B pins in all) gets a tree of buffers by location, eight loads a
+# buffer. Timing-driven global placement had buffered the core reset as
+# chains, up to ten sg13g2_buf_1 in series to a register (release of
+# core_rst_n at 9.1 ns at the slow corner), and recovery was met only since
+# the clock reaches those registers late. Those buffers go first.
+proc reset_fanout {net} {
+    set resets 0
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+            incr resets
+        } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]
+                  && [$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            lappend buffers $inst
+            lassign [reset_fanout [[$inst findITerm X] getNet]] below below_buffers
+            incr resets $below
+            lappend buffers {*}$below_buffers
+        }
+    }
+    return [list $resets $buffers]
+}
+set reset_roots {}
+foreach net [$block getNets] {
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver eq "" || [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]
+        || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    lassign [reset_fanout $net] resets buffers
+    if {$resets > 64} {
+        lappend reset_roots [list $driver $resets $buffers]
+    }
+}
+if {[llength $reset_roots] < 4} {
+    error "reset trees: [llength $reset_roots] reset nets found, expected the core, output, host and power-on resets"
+}
+set reset_buffers 0
+set removed_buffers 0
+foreach root $reset_roots {
+    lassign $root driver resets buffers
+    if {[llength $buffers] > 0} {
+        remove_buffers {*}[lmap inst $buffers {$inst getName}]
+        incr removed_buffers [llength $buffers]
+    }
+    set net [$driver getNet]
+    lassign [reset_fanout $net] direct left
+    if {$direct != $resets || [llength $left] > 0} {
+        error "reset trees: [$net getName] has $direct of $resets reset pins after its buffers went"
+    }
+    incr reset_buffers [scan_buffer_tree $net sg13g2_buf_2 sg13g2_buf_8 reset_tree]
+}
+puts "reset trees: $reset_buffers buffers on [llength $reset_roots] reset nets, $removed_buffers placement buffers removed"
 
 # synthesis leaves one tie cell for each constant, each load gets its own here
 repair_tie_fanout -separation 2.0 sg13g2_tielo/L_LO

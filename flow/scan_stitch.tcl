@@ -338,8 +338,11 @@ foreach chain $scan_chains {
 # enable trees
 # the flow holds scan_enable and test_mode by case analysis, so repair_design
 # sees constant nets and leaves their fanout alone. Each gets a tree of
-# buffers here, eight loads a buffer as the kit's fanout limit asks.
-proc scan_buffer_tree {net master} {
+# buffers here, eight loads a buffer as the kit's Liberty limits every net
+# (default_max_fanout 8). The leaves drive eight neighbouring pins and take
+# the small sg13g2_buf_2; the levels above drive wires across the core and
+# take sg13g2_buf_8. The same builder makes the reset trees (placement stage).
+proc scan_buffer_tree {net leaf_master master {prefix scan_tree}} {
     set base [regsub -all {[^A-Za-z0-9_]} [scan_plain [$net getName]] _]
     set loads {}
     foreach iterm [$net getITerms] {
@@ -355,8 +358,8 @@ proc scan_buffer_tree {net master} {
         set next {}
         for {set first 0} {$first < [llength $ordered]} {incr first 8} {
             set group [lrange $ordered $first [expr {$first + 7}]]
-            set name "scan_tree_${base}_${level}_[expr {$first / 8}]"
-            set buffer [odb::dbInst_create $::scan_block [[ord::get_db] findMaster $master] $name]
+            set name "${prefix}_${base}_${level}_[expr {$first / 8}]"
+            set buffer [odb::dbInst_create $::scan_block [[ord::get_db] findMaster [expr {$level == 0 ? $leaf_master : $master}]] $name]
             set branch [odb::dbNet_create $::scan_block "${name}_net"]
             set xs [lmap iterm $group {lindex [scan_location [$iterm getInst]] 0}]
             set ys [lmap iterm $group {lindex [scan_location [$iterm getInst]] 1}]
@@ -390,7 +393,7 @@ proc scan_tree_root {net} {
 
 set scan_buffers 0
 foreach net [list $scan_enable_net $test_mode_net] {
-    incr scan_buffers [scan_buffer_tree $net sg13g2_buf_8]
+    incr scan_buffers [scan_buffer_tree $net sg13g2_buf_2 sg13g2_buf_8]
 }
 source flow/supplies.tcl
 foreach chain $scan_chains {
