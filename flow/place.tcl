@@ -306,6 +306,132 @@ foreach item [lsort -integer -index 0 $anchored] {
 puts [format "node read registers: %d fixed in the node channel, at most %.1f um from their pins' middle" \
     [llength $anchored] [expr {$moved / double($dbu)}]]
 
+# sensor output delays
+# The sensor is clocked from the macros' early branch of core_clk and its
+# fast view gives result and done no delay after the clock, so the readings'
+# hold at the fast corner rests on the wire to their registers (-0.017 ns on
+# result[5] in flow-22). Each output pin drives one delay cell, fixed in the
+# free site nearest to where the pin's corridor leaves the keep-out. The
+# cells and their pin nets are kept from the repairs: the timing-driven
+# placement removes buffers, delay cells among them, and a delay cell left
+# to the placer moved toward its loads, so the pin drove 194 fF (sensor-01).
+set sensor [$block findInst u_sensor]
+set sensor_box [$sensor getBBox]
+set keep_out ""
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= [$sensor_box xMin] && [$box yMin] <= [$sensor_box yMin]
+        && [$box xMax] >= [$sensor_box xMax] && [$box yMax] >= [$sensor_box yMax]} {
+        set keep_out $box
+    }
+}
+if {$keep_out eq ""} {
+    error "sensor output delays: no placement blockage around u_sensor"
+}
+
+# sites taken before global placement: blockages, fixed cells and the delay
+# cells placed here
+set taken {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED} && [[$inst getMaster] isCore]} {
+        set box [$inst getBBox]
+        lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc site_free {x0 y0 x1 y1} {
+    foreach box $::taken {
+        lassign $box a b c d
+        if {$x0 < $c && $x1 > $a && $y0 < $d && $y1 > $b} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# the legal site nearest to a point, searched in the rows within 40 um of it
+proc nearest_free_site {master point_x point_y} {
+    global block dbu
+    set width [$master getWidth]
+    set best ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {abs($middle - $point_y) > 40 * $dbu} {
+            continue
+        }
+        set step [[$row getSite] getWidth]
+        set start [expr {[$box xMin] + round(($point_x - $width / 2 - [$box xMin]) / double($step)) * $step}]
+        for {set offset 0} {$offset < 100 * $dbu} {incr offset $step} {
+            foreach x [list [expr {$start - $offset}] [expr {$start + $offset}]] {
+                if {$x < [$box xMin] || $x + $width > [$box xMax]} {
+                    continue
+                }
+                set cost [expr {abs($x + $width / 2 - $point_x) + abs($middle - $point_y)}]
+                if {$best ne "" && $cost >= [lindex $best 0]} {
+                    continue
+                }
+                if {[site_free $x [$box yMin] [expr {$x + $width}] [$box yMax]]} {
+                    set best [list $cost $row $x]
+                }
+            }
+        }
+    }
+    return $best
+}
+
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set sensor_delays {}
+foreach iterm [$sensor getITerms] {
+    if {![$iterm isOutputSignal]} {
+        continue
+    }
+    set pin_net [$iterm getNet]
+    set name [regsub -all {[^A-Za-z0-9]+} [string trimright [[$iterm getMTerm] getName] "\]"] _]
+    if {$pin_net eq "NULL"} {
+        error "sensor output delays: u_sensor/[[$iterm getMTerm] getName] is unconnected"
+    }
+    set pin [$iterm getBBox]
+    if {[$pin yMin] <= [$sensor_box yMin]} {
+        set point [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [$keep_out yMin]]
+    } elseif {[$pin xMax] >= [$sensor_box xMax]} {
+        set point [list [$keep_out xMax] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    } else {
+        error "sensor output delays: u_sensor/[[$iterm getMTerm] getName] is on neither its south nor its east edge"
+    }
+    set best [nearest_free_site $delay_master {*}$point]
+    if {$best eq ""} {
+        error "sensor output delays: no free site near u_sensor/[[$iterm getMTerm] getName]"
+    }
+    lassign $best cost row x
+    set cell [odb::dbInst_create $block $delay_master sensor_hold_$name]
+    set load_net [odb::dbNet_create $block sensor_hold_${name}_x]
+    foreach load [$pin_net getITerms] {
+        if {$load ne $iterm} {
+            $load disconnect
+            $load connect $load_net
+        }
+    }
+    [$cell findITerm A] connect $pin_net
+    [$cell findITerm X] connect $load_net
+    $cell setOrient [$row getOrient]
+    $cell setLocation $x [[$row getBBox] yMin]
+    $cell setPlacementStatus FIRM
+    $cell setDoNotTouch 1
+    $pin_net setDoNotTouch 1
+    set box [$cell getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend sensor_delays [list [$cell getName] $x [[$row getBBox] yMin] [expr {$cost / double($dbu)}]]
+}
+if {[llength $sensor_delays] != 13} {
+    error "sensor output delays: [llength $sensor_delays] sensor outputs, expected result\[11:0\] and done"
+}
+puts [format "sensor output delays: %d fixed, at most %.1f um from their corridors' ends" [llength $sensor_delays] \
+    [tcl::mathfunc::max {*}[lmap item $sensor_delays {lindex $item 3}]]]
+
 # global placement
 set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
 set placement_options [list -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1]
@@ -471,6 +597,14 @@ source flow/supplies.tcl
 # detailed placement
 detailed_placement
 check_placement -verbose -report_file_name $reports/place_check.rpt
+foreach item $sensor_delays {
+    lassign $item name x y
+    set cell [$block findInst $name]
+    if {$cell eq "NULL" || [$cell getLocation] ne [list $x $y]
+        || [llength [[[$cell findITerm A] getNet] getITerms]] != 2} {
+        error "sensor output delays: $name left its site or its pin net"
+    }
+}
 write_db $stage_dir/4_place.odb
 
 # timing at the slow corner
