@@ -60,32 +60,45 @@ proc centre {insts} {
 }
 
 # loads split in halves across the longer side of their box until each
-# part fits one buffer, so that every group is compact
+# part fits one buffer. A leaf group is also split at its widest gap while
+# its box is more than span um wide and high together (0 for no limit).
+# Split by count alone, a falling-edge leaf can take replica sample
+# registers and raster half registers 450 um south of them: replica_sample[5]
+# saw 204 ps of clock slew at the typical corner, where 150 ps is allowed
+# (flow-22), and in flow-23's first placement its leaf spanned 1,082 um and
+# read 124 ps at placement, the widest gated leaves (300 to 414 um) 68 to
+# 79 ps. With leaves held to 300 um, no leaf reads more than 65 ps there.
 # items are {object x y}
-proc split_groups {size items} {
+set leaf_span 300
+proc split_groups {size span items} {
     set count [llength $items]
-    if {$count <= $size} {
+    if {$count < 2} {
         return [list $items]
     }
     set xs [lmap item $items {lindex $item 1}]
     set ys [lmap item $items {lindex $item 2}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
-    set groups [expr {($count + $size - 1) / $size}]
-    set first [expr {round($count * double($groups / 2) / $groups)}]
-    return [concat [split_groups $size [lrange $sorted 0 [expr {$first - 1}]]] \
-        [split_groups $size [lrange $sorted $first end]]]
-}
-
-# groups of eight loads in order of x
-proc groups_by_x {items} {
-    set sorted [lsort -integer -index 1 $items]
-    set groups {}
-    for {set first 0} {$first < [llength $sorted]} {incr first 8} {
-        lappend groups [lrange $sorted $first [expr {$first + 7}]]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $items]
+    if {$count > $size} {
+        set groups [expr {($count + $size - 1) / $size}]
+        set first [expr {round($count * double($groups / 2) / $groups)}]
+    } elseif {$span > 0 && $width + $height > $span * [[ord::get_db_block] getDbUnitsPerMicron]} {
+        set first 1
+        set widest -1
+        for {set index 1} {$index < $count} {incr index} {
+            set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted $index-1 $axis]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set first $index
+            }
+        }
+    } else {
+        return [list $items]
     }
-    return $groups
+    return [concat [split_groups $size $span [lrange $sorted 0 [expr {$first - 1}]]] \
+        [split_groups $size $span [lrange $sorted $first end]]]
 }
 
 # each group of loads of one net goes to a new buffer, which the net then
@@ -113,8 +126,10 @@ proc buffer_groups {net pins name grouping} {
 }
 
 # the clock pins on a net get leaf buffers and the leaves trunk buffers,
-# eight loads a buffer, and the driver moves to the centre of its trunks
-proc clock_levels {driver net kind index grouping} {
+# eight loads a buffer and as many trunk levels as that takes, and the
+# driver moves to the centre of the top level
+proc clock_levels {driver net kind index} {
+    global leaf_span
     set sinks [lmap iterm [$net getITerms] {expr {[[$iterm getMTerm] getName] eq "CLK" ? $iterm : [continue]}}]
     if {![llength $sinks]} {
         return {}
@@ -122,10 +137,17 @@ proc clock_levels {driver net kind index grouping} {
     if {[llength $sinks] != [llength [$net getITerms]] - 1} {
         error "[$driver getName] drives clock pins and other loads"
     }
-    set leaves [buffer_groups $net $sinks ${kind}_leaf_$index $grouping]
-    set trunks [buffer_groups $net [lmap buffer $leaves {$buffer findITerm A}] ${kind}_trunk_$index $grouping]
-    $driver setLocation {*}[centre $trunks]
-    return [list $sinks $leaves $trunks]
+    set leaves [buffer_groups $net $sinks ${kind}_leaf_$index [list split_groups 8 $leaf_span]]
+    set top $leaves
+    set trunks {}
+    set level 0
+    while {$level == 0 || [llength $top] > 8} {
+        set top [buffer_groups $net [lmap buffer $top {$buffer findITerm A}] ${kind}_trunk_${index}_$level {split_groups 8 0}]
+        lappend trunks {*}$top
+        incr level
+    }
+    $driver setLocation {*}[centre $top]
+    return [list $sinks $leaves $trunks $top]
 }
 
 set inverted 0
@@ -137,7 +159,7 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} {
         continue
     }
-    set levels [clock_levels $inst $net falling [expr {$inverted + 1}] {split_groups 8}]
+    set levels [clock_levels $inst $net falling [expr {$inverted + 1}]]
     if {![llength $levels]} {
         continue
     }
@@ -146,8 +168,8 @@ foreach inst [$block getInsts] {
     $inst swapMaster $inverter_master
     puts "falling-edge tree $inverted: [llength $sinks] registers, [llength $leaves] leaf and [llength $trunks] trunk buffers"
 }
-if {$inverted != 1} {
-    error "expected one inverter for the falling-edge registers, found $inverted"
+if {$inverted > 1} {
+    error "expected at most one inverter for the falling-edge registers, found $inverted"
 }
 
 # gated clock trees
@@ -167,10 +189,11 @@ foreach inst [$block getInsts] {
     }
     incr gated
     set net [[$inst findITerm GCLK] getNet]
-    lassign [clock_levels $inst $net gated $gated {split_groups 8}] sinks leaves trunks
-    if {[llength $trunks] > 1} {
-        lappend trunks {*}[buffer_groups $net [lmap buffer $trunks {$buffer findITerm A}] gated_root_$gated {split_groups 8}]
-        $inst setLocation {*}[centre [lrange $trunks end end]]
+    lassign [clock_levels $inst $net gated $gated] sinks leaves trunks top
+    if {[llength $top] > 1} {
+        set root [buffer_groups $net [lmap buffer $top {$buffer findITerm A}] gated_root_$gated {split_groups 8 0}]
+        lappend trunks {*}$root
+        $inst setLocation {*}[centre $root]
     }
     lappend built_nets $net
     foreach buffer [concat $leaves $trunks] {
@@ -220,7 +243,7 @@ foreach net [$block getNets] {
 set lone 0
 foreach item $lone_nets {
     incr lone
-    buffer_groups {*}$item clkbuf_lone_$lone groups_by_x
+    buffer_groups {*}$item clkbuf_lone_$lone [list split_groups 8 $leaf_span]
 }
 puts "registers on branch nets: $lone nets given leaf buffers"
 
@@ -242,7 +265,7 @@ if {[dict size $skewed] == 0} {
 set group 0
 dict for {name pins} $skewed {
     incr group
-    buffer_groups [$block findNet $name] $pins clkbuf_skew_$group {split_groups 8}
+    buffer_groups [$block findNet $name] $pins clkbuf_skew_$group [list split_groups 8 $leaf_span]
 }
 puts "planned skew: [llength [concat {*}[dict values $skewed]]] read word registers behind $group buffers"
 
