@@ -30,6 +30,39 @@ proc pin_center {iterm} {
     return [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
 }
 
+# distance from a pin to a cell as the route runs. A cell behind the pin's
+# own macro, across it from the pin's edge, is reached round the nearer end
+# of that edge. The upper output FIFO macro of word 2 saw 0.629 ns of slew
+# against 0.595 ns on A_DIN[26] at sign-off (flow-22), and in flow-23's
+# first placement that pin's driver was a hold delay cell behind the macro,
+# 146 um away in a straight line and 340 um round the macro's east end.
+proc route_distance {iterm inst} {
+    global units
+    lassign [pin_center $iterm] pin_x pin_y
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set macro [$iterm getInst]
+    if {![$macro isBlock]} {
+        return $distance
+    }
+    set box [$macro getBBox]
+    set pin [$iterm getBBox]
+    set south [expr {[$pin yMin] - [$box yMin] < $units}]
+    set north [expr {[$box yMax] - [$pin yMax] < $units}]
+    set west [expr {[$pin xMin] - [$box xMin] < $units}]
+    set east [expr {[$box xMax] - [$pin xMax] < $units}]
+    if {($south && $y > [$box yMin] || $north && $y < [$box yMax]) && $x > [$box xMin] && $x < [$box xMax]} {
+        set around [expr {min(abs($pin_x - [$box xMin]) + abs($x - [$box xMin]),
+                              abs([$box xMax] - $pin_x) + abs([$box xMax] - $x))}]
+        set distance [expr {$around + abs($y - $pin_y)}]
+    } elseif {($west && $x > [$box xMin] || $east && $x < [$box xMax]) && $y > [$box yMin] && $y < [$box yMax]} {
+        set around [expr {min(abs($pin_y - [$box yMin]) + abs($y - [$box yMin]),
+                              abs([$box yMax] - $pin_y) + abs([$box yMax] - $y))}]
+        set distance [expr {$around + abs($x - $pin_x)}]
+    }
+    return $distance
+}
+
 # the buffer goes between the two nets at the given point, and the net on
 # the pin's side is kept from later repairs
 proc place_buffer {buffer input output kept x y} {
@@ -46,9 +79,7 @@ proc buffer_far_loads {iterm prefix index} {
     lassign [pin_center $iterm] pin_x pin_y
     set farthest 0
     foreach load [$net getITerms] {
-        lassign [[$load getInst] getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        set farthest [expr {max($farthest, $distance)}]
+        set farthest [expr {max($farthest, [route_distance $iterm [$load getInst]])}]
     }
     if {$farthest <= 150 * $units || [llength [$net getBTerms]]} {
         return 0
@@ -137,8 +168,7 @@ proc buffer_far_input {iterm index} {
         if {[$other isOutputSignal] && [string match "sg13g2_tie*" [[$inst getMaster] getName]]} {
             return 0
         }
-        lassign [$inst getLocation] x y
-        set farthest [expr {max($farthest, abs($x - $pin_x) + abs($y - $pin_y))}]
+        set farthest [expr {max($farthest, [route_distance $iterm $inst])}]
     }
     if {$farthest <= 150 * $units} {
         return 0
