@@ -36,6 +36,7 @@ ORIGINS = [
     (r"sram_input_buffer_", "SRAM input buffers"),
     (r"sram_output_buffer_", "SRAM output buffers"),
     (r"scan_head_delay_", "scan head delay cells"),
+    (r"sensor_hold_", "sensor output delay cells"),
     (r"u_pad_raster_\w+_driver$", "raster pad drivers"),
     (r"ANTENNA_", "antenna diodes"),
 ]
