@@ -93,12 +93,15 @@ close only if the node word register and the link select sit in the channel besi
 The update hazard's read word register takes the same SRAM outputs when an update reads a node record,
 through the bank multiplexer and the half select, so each of its bits is fed by one pin on each of the
 four node macros. Because the upper east macro is offset from the lower one to open the node channel,
-the four pins of one bit lie up to 1,436 um apart along the channel. The placer keeps the 64 registers
-together in the channel's middle, so their setup margin follows the placement of the whole core, from
--0.115 to +0.038 ns in five layouts (flow-16 to flow-20, node-01) and +0.003 ns in flow-21. Fixing each
-register at the middle of its four pins held +0.052 and +0.087 ns in two layouts that differ elsewhere,
-and -0.059 ns in a third with the fine delay stage (node-01, fine-01), so the path's margin stays an
-open item.
+the four pins of one bit lie up to 1,436 um apart along the channel. Each of the 64 registers is placed
+and fixed in the node channel at the middle of its four pins, so its longest wire is half their spread
+(718 um) whatever the placement of the rest of the core. Left to the placer, the registers sat together
+in the channel's middle and their setup margin ranged from -0.115 to +0.038 ns in five layouts (flow-16
+to flow-20, node-01), +0.003 ns in release 1.1 (flow-21). Fixed, they held +0.052, +0.087 and +0.094 ns
+(node-01, flow-22, flow-23), and -0.059 ns in a layout with the fine delay stage (fine-01). The path is
+6.9 ns of SRAM clock to data and about 1.5 ns of multiplexer and wire in the 8.68 ns period, so its
+margin stays within about 0.1 ns of zero and remains an open item. A register stage at the macro outputs
+would remove the cause.
 
 Update path
 ~~~~~~~~~~~
@@ -178,11 +181,16 @@ branches of the first three levels. The macros' earlier clock leaves the node re
 period after their 6.9 ns clock to data, and the read word registers are clocked one leaf buffer
 later than the rest of their leaves.
 
-The reset nets are buffered by the timing-driven placement for the fanout limit. On the core reset
-(4,833 ``RESET_B`` pins) that gives chains of up to ten ``sg13g2_buf_1``, and recovery is met with
-1.7 ns to spare at the slow corner (flow-21) only because those registers are clocked late. Trees
-built by location, eight loads a buffer, take recovery to 3.9 ns and save 8,000 um² with smaller
-leaves on the scan enable and test mode trees (area-02, flow-22), but are not in this release.
+Every net whose loads reach more than 64 ``RESET_B`` pins (the core, output, host and power-on resets
+among them, five nets in this netlist) gets a tree of buffers built by location in the placement stage,
+eight loads a buffer, after the buffers that timing-driven placement put on it are removed. Those
+buffers had formed chains of up to ten ``sg13g2_buf_1`` on the core reset (4,833 ``RESET_B`` pins), and
+recovery was met with 1.7 ns to spare at the slow corner (flow-21) only because those registers are
+clocked late. The ``scan_enable`` and ``test_mode`` trees are built the same way after scan stitching.
+The leaves of all these trees are ``sg13g2_buf_2`` and the levels above ``sg13g2_buf_8``, and together
+with the smaller leaves the trees save 8,000 um² of cells (area-02). In flow-23 the reset trees have 839
+buffers and the enable trees 875, every load meets its slew limit at sign-off, and recovery of the core
+reset is met with 4.0 ns to spare at the slow corner.
 
 Reset tests
 ~~~~~~~~~~~
@@ -643,8 +651,15 @@ output packer          831    1,768, 497     above the east output FIFO macros
 SPI and sensor control 799    812, 605       centre-west, beside the CSR block
 ====================== ====== ============== ==========================================================
 
-The SPI target and the sensor control sit about 950 um south-east of the sensor, beside the CSR
-block that they serve, and the sensor's pins are reached over that distance by buffered wires.
+The SPI target and the sensor control sit about 950 um south-east of the sensor, beside the CSR block
+that they serve, and the sensor's pins are reached over that distance by buffered wires. Each of the 13
+sensor outputs (``result[11:0]`` and ``done``) drives one ``sg13g2_dlygate4sd3_1``, placed and fixed
+before global placement in the free site nearest to where the pin's corridor leaves the keep-out, about
+45 um from the pin. The net from the pin to that cell is kept from the repairs, so the pin drives only
+the cell. The sensor is clocked from the macros' early branch of ``core_clk`` and its fast view gives
+its outputs no delay, so without the cells the readings' hold at the fast corner rested on the wire to
+their registers (-0.017 ns in flow-22). With them the worst hold of a sensor output is +0.202 ns at the
+fast corner, and each pin drives about 4 fF of wire and one cell input (flow-23).
 
 Power
 ~~~~~

@@ -65,6 +65,7 @@ node-01b      final, timing      read word fixed    +0.052    0        -0.009 0 
 area-02       global route       reset trees        -0.018    n/a      +0.080 0        n/a   683,604
 flow-21       GDS, signoff-08    release 1.1        +0.003    0        +0.047 0        0     691,932
 flow-22       GDS, signoff-09    trees, read regs   +0.025    0        +0.005 0        0     683,882
+flow-23       final, timing      sensor, leaves     -0.035    -0.035   +0.055 0        n/a   686,585
 release-02    release bars       flow-21            +0.003    0        +0.047 n/a      0     691,932
 fine-01       final, timing      fine stage, cols.  -0.059    -0.27    +0.057 0        n/a   604,322
 sensor-01     final, timing      sensor delays      +0.052    0        +0.057 0        n/a   n/a
@@ -130,6 +131,7 @@ finds all 17 within 2%.
    area-02
    flow-21
    flow-22
+   flow-23
    fine-01
    sensor-01
    eco-01
