@@ -122,7 +122,7 @@ pdn: scan
 		$(BUILD)/3_pdn.odb,$(OPENROAD) flow/pdn.tcl)
 
 place: pdn
-	$(call stage,place,pdn,flow/place.tcl flow/scan_stitch.tcl $(COMMON_TCL) flow/layer_rc.tcl,\
+	$(call stage,place,pdn,flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(COMMON_TCL) flow/layer_rc.tcl,\
 		$(PLACE_DENSITY) $(PLACE_ROUTABILITY) $(THREADS),\
 		$(BUILD)/4_place.odb,$(OPENROAD) flow/place.tcl)
 
@@ -284,6 +284,7 @@ ci:
 	THREADS=$(THREADS) scripts/run_ci.sh
 
 include scripts/checks.mk
+include scripts/spares.mk
 include scripts/ir.mk
 include scripts/gatesim.mk
 include scripts/io.mk

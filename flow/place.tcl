@@ -256,6 +256,7 @@ foreach macro [$block getInsts] {
     }
 }
 puts "ties: $shared_ties tie cells shared by SRAM pins, $removed_ties removed"
+source flow/spares.tcl
 
 # electrical repair
 estimate_parasitics -placement
