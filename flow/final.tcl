@@ -21,5 +21,7 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 write_spef $stage_dir/6_final.spef
 read_spef $stage_dir/6_final.spef
 timing_reports final
-save_image -resolution 2 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $reports/final.png
+set die [[ord::get_db_block] getDieArea]
+save_image -resolution 2 -area [lmap edge [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $edge}] \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} $reports/final.png
+mark_spares $reports/final.png 2

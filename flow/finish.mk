@@ -88,6 +88,9 @@ views: gds
 	$(call stage,views_netlist,final_def,flow/views.tcl $(FINAL_ODB),$(PHYSICAL_CELLS),\
 		$(VIEW_DIR)/$(TOP).v,VIEW=netlist VIEW_PHYSICAL_CELLS="$(PHYSICAL_CELLS)" VIEW_LIBS= VIEW_DIR=$(VIEW_DIR) \
 		$(OPENROAD) flow/views.tcl)
+	$(call stage,views_spares,final_def,scripts/spare_list.tcl $(FINAL_ODB),,\
+		$(VIEW_DIR)/$(TOP)_spares.csv,SPARE_ODB=$(FINAL_ODB) SPARE_OUT=$(VIEW_DIR)/$(TOP)_spares.csv \
+		$(OPENROAD) scripts/spare_list.tcl)
 	$(call mode_view,func,$(SDC_FUNC),slow_1p08V_125C)
 	$(call mode_view,func,$(SDC_FUNC),typ_1p20V_25C)
 	$(call mode_view,func,$(SDC_FUNC),fast_1p32V_m40C)

@@ -10,3 +10,26 @@ proc timing_reports {stage} {
         -fields {slew cap fanout} -digits 3 > $reports/${stage}_hold_paths.txt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
 }
+
+# Spare cells drawn over a layout picture of the die, which the picture
+# must cover at the given microns a pixel. The viewer's highlights are not
+# drawn in a batch session, so the boxes are painted onto the file.
+proc mark_spares {picture resolution} {
+    set block [ord::get_db_block]
+    set scale [expr {double([$block getDbUnitsPerMicron]) * $resolution}]
+    set top [[$block getDieArea] yMax]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        lappend boxes [format "rectangle %d,%d %d,%d" \
+            [expr {int([$box xMin] / $scale) - 1}] [expr {int(($top - [$box yMax]) / $scale) - 1}] \
+            [expr {int([$box xMax] / $scale) + 1}] [expr {int(($top - [$box yMin]) / $scale) + 1}]]
+    }
+    if {![llength $boxes]} {
+        error "no spare cells to draw"
+    }
+    exec convert $picture -fill white -stroke white -draw [join $boxes " "] $picture
+}

@@ -38,6 +38,7 @@ ORIGINS = [
     (r"scan_head_delay_", "scan head delay cells"),
     (r"u_pad_raster_\w+_driver$", "raster pad drivers"),
     (r"ANTENNA_", "antenna diodes"),
+    (r"spare_", "spare cells and their ties"),
 ]
 
 KINDS = [
@@ -63,7 +64,7 @@ def synthesis_kind(master):
 
 
 def added_kind(name, master):
-    if master.startswith("sg13g2_tie"):
+    if master.startswith("sg13g2_tie") and not name.startswith("spare_"):
         return "ties"
     for pattern, label in ORIGINS:
         if re.match(pattern, name):
@@ -91,6 +92,7 @@ for stage, file in STAGES:
     core_area = core.dx() * core.dy() / dbu**2
     counts = {kind: [0, 0.0] for kind in KINDS}
     macro_area = 0.0
+    spare_area = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
         area = master.getWidth() * master.getHeight() / dbu**2
@@ -108,12 +110,15 @@ for stage, file in STAGES:
             kind = added_kind(name, master.getName())
         counts[kind][0] += 1
         counts[kind][1] += area
+        if name.startswith("spare_"):
+            spare_area += area
     if first_names is None:
         first_names = {inst.getName() for inst in block.getInsts()}
     for kind in KINDS:
         rows[kind][stage] = counts[kind]
     cells = sum(area for _, area in counts.values())
-    totals[stage] = (sum(count for count, _ in counts.values()), cells, 100 * (cells + macro_area) / core_area)
+    totals[stage] = (sum(count for count, _ in counts.values()), cells, 100 * (cells + macro_area) / core_area,
+                     100 * (cells - spare_area + macro_area) / core_area)
     odb.dbDatabase.destroy(db)
 
 stages = [stage for stage, _ in STAGES]
@@ -127,3 +132,4 @@ with open(os.environ["AREA_OUT"], "w") as out:
         out.write(line + f"{rows[kind][stages[-1]][0]:8d}\n")
     out.write(f"{'cells':36s}" + "".join(f"{totals[stage][1]:9.0f}" for stage in stages) + f"{totals[stages[-1]][0]:8d}\n")
     out.write(f"{'utilization %':36s}" + "".join(f"{totals[stage][2]:9.2f}" for stage in stages) + "\n")
+    out.write(f"{'utilization % without spare cells':36s}" + "".join(f"{totals[stage][3]:9.2f}" for stage in stages) + "\n")

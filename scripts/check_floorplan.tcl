@@ -471,7 +471,10 @@ foreach net {VDD VSS} {
 }
 
 # utilization against the plan
+# Spare cells take sites like any other cell, so the check counts them. The
+# figure without them is printed beside it.
 set area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "CORE_SPACER"} {
@@ -479,14 +482,20 @@ foreach inst [$block getInsts] {
     }
     if {[$master isCore] || [$master isBlock]} {
         set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+        if {[string match spare_* [$inst getName]]} {
+            set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
+        }
     }
 }
-set utilization [expr {$area / (double($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
+set core_area [expr {double($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set utilization [expr {$area / $core_area}]
+set without_spares [format "%.1f%% without the %.0f um2 of spare cells and their ties" \
+    [expr {100 * ($area - $spare_area) / $core_area}] [expr {$spare_area / ($dbu * $dbu)}]]
 set target $::env(CORE_UTILIZATION)
 if {$utilization > $target} {
-    fail [format "utilization %.1f%% is above the planned %.0f%%" [expr {100 * $utilization}] [expr {100 * $target}]]
+    fail [format "utilization %.1f%% is above the planned %.0f%% (%s)" [expr {100 * $utilization}] [expr {100 * $target}] $without_spares]
 } else {
-    pass [format "utilization %.1f%% (planned %.0f%% with growth)" [expr {100 * $utilization}] [expr {100 * $target}]]
+    pass [format "utilization %.1f%% (planned %.0f%% with growth, %s)" [expr {100 * $utilization}] [expr {100 * $target}] $without_spares]
 }
 
 # routing layers
