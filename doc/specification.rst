@@ -657,6 +657,110 @@ reach the sensor on TopMetal1 straps that cross the ring's TopMetal2 north side 
 IR drop must stay within 3% of the slow corner's 1.08 V (32.4 mV) on every rail. Signals use Metal1 to
 Metal5.
 
+Spare cells
+-----------
+
+The chip carries spare cells so that a later fix can be made in the metal layers alone. The placement
+stage adds them after global placement, ahead of electrical repair, and every later stage keeps them.
+Their instance names begin with ``spare_``.
+
+========================== ============ ========== ======== ==================================
+Cell                       Clock        A cluster  Cells    Place
+========================== ============ ========== ======== ==================================
+``sg13g2_nand2_1``                      2          56       28 clusters over the core
+``sg13g2_nor2_1``                       2          56       28 clusters over the core
+``sg13g2_and2_1``                       1          28       28 clusters over the core
+``sg13g2_or2_1``                        1          28       28 clusters over the core
+``sg13g2_a21oi_1``                      1          28       28 clusters over the core
+``sg13g2_mux2_1``                       1          28       28 clusters over the core
+``sg13g2_inv_2``                        2          56       28 clusters over the core
+``sg13g2_buf_4``                        1          28       28 clusters over the core
+``sg13g2_sdfrbpq_1``       ``core_clk`` 2          56       28 clusters over the core
+``sg13g2_sdfrbpq_1``       ``out_clk``             4        one group among its registers
+``sg13g2_sdfrbpq_1``       ``host_clk``            4        one group among its registers
+``sg13g2_sdfrbpq_1``       ``spi_sclk``            4        one group among its registers
+total                                              376
+========================== ============ ========== ======== ==================================
+
+The 376 spare cells are 1.0% of the about 36,000 cells of the routed chip, of which 308 are gates and
+68 registers. The gates give the usual repairs of a wrong condition or a missing term: an inverted or
+gated signal, a new select, and a buffer of drive 4 for a rewired net that runs far. Each register is
+the kit's scan flip-flop that the design's own registers use, so a spare register does exactly what a
+design register does, and a change can also join it to a scan chain. The spare cells take 7,214 um²
+and their 149 tie cells 1,081 um², 0.20 points of the core's utilization. This is kept small because
+the routed utilization is already over the floorplan's 52%.
+
+Placement
+~~~~~~~~~
+
+A cluster takes about 40 x 8 um (two rows) and is placed by query after global placement. Candidate
+centres lie on a 20 um grid over the core. A candidate is dropped when its 60 um square comes within
+40 um of a macro, of a placement blockage (the macro halos and the sensor keep-out) or of the four
+rows of raster output columns above the raster pads. It is also dropped when placed cells fill less
+than 40% of the 100 um square around it, because a spare cell serves only near logic, and a spare
+register far from other registers would lengthen the clock tree. From the candidate nearest the
+core's centre, the candidate farthest from every cluster picked so far becomes the next cluster, 28
+times. This spreads the clusters evenly over the logic, whatever shape the macros leave it, and no
+candidate lies more than 161 um from a cluster's centre. The registers of ``out_clk``, ``host_clk``
+and ``spi_sclk`` form a group at the candidate nearest the mean place of their domain's registers, at
+least 60 um from any cluster, so that a spare register does not stretch its domain's clock tree across
+the core. The detailed placer then moves every spare cell to a legal site beside its centre.
+
+Tie-offs and clocks
+~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare cell is tied low through ``sg13g2_tielo``, except a register's ``RESET_B``,
+which is tied high through ``sg13g2_tiehi``, and its ``CLK``. Each group has its own tie cells, eight
+loads a cell because of the kit's fanout limit, so the change that uses a spare cuts a short wire
+inside its cluster. The outputs are left unconnected. The gates, the tie cells and their nets are
+marked do-not-touch, so that no repair resizes, buffers or removes them.
+
+A spare register's ``CLK`` is connected to the root net of its clock at its pad, and the clock tree
+builder treats it as one more sink. A register that is used later is then already clocked and
+balanced, because a metal-only change cannot add a branch to the tree. The registers are not marked
+do-not-touch, because the tree builder stops on a do-not-touch sink. With ``D``, ``SCD`` and ``SCE``
+low and ``RESET_B`` high, a spare register holds 0 after its first clock edge and leaves the reset
+trees as they are. A change that needs the reset connects ``RESET_B`` to the nearest register's reset
+net.
+
+Spare cells in the checks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Scan
+    The spare cells are added after the chains are stitched, and no spare register is on a chain.
+    With ``SCE`` tied low a spare register loads 0 in shift too. The chain list and the scan shift
+    check (``make scan-shift``) do not change.
+
+Structure
+    A spare cell's inputs are driven by tie cells and its outputs have no net, so the netlist has no
+    unread input, undriven net or constant output on their account, and the sign-off configuration
+    needs no ``[[allow]]`` entry.
+
+Equivalence
+    The synthesized netlist has no spare cells. A spare register drives nothing, so it is no point of
+    the comparison, and no ``[[inserted]]`` entry is needed.
+
+LVS
+    Spare cells and tie cells are placed and routed instances like any other, in the database and in
+    the GDS.
+
+Frozen
+    An ECO that uses spare cells keeps ``base_layers``, ``placement``, ``pins`` and ``outline`` of its
+    start, which the rewiring of a spare cell leaves as they are. Its netlist differs by design, and
+    its equivalence is proved against the resynthesized RTL.
+
+Hand-off
+    The netlist view contains the spare and tie cells. The timing model has no arc through them. The
+    views folder also holds the list of spare cells (integration notes, Spare cells).
+
+Utilization
+~~~~~~~~~~~
+
+The floorplan check counts spare cells and their ties in the utilization that it holds to 52%,
+because they take sites and routing like any other cell, and prints the figure without them beside
+it. The area report (``make area-report``) gives the spare cells and their ties as a row of their own
+and the utilization with and without them.
+
 Pads
 ----
 

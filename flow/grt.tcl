@@ -164,6 +164,51 @@ foreach inst [$block getInsts] {
     }
 }
 puts "SRAM inputs buffered at their pins: $input_buffers"
+
+# The repair below stops (RSZ-3006) when it would buffer a net in front of
+# all its loads and one of them is do-not-touch, as the DDR muxes are on the
+# half registers' nets. Where such a net's other loads reach more than
+# 400 um, they move behind a buffer beside the driver, and the net to the
+# held load is kept from the repairs.
+set held_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} {
+        continue
+    }
+    set driver ""
+    set held 0
+    set others {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[[$iterm getInst] isDoNotTouch]} {
+            set held 1
+        } else {
+            lappend others $iterm
+        }
+    }
+    if {$driver eq "" || !$held || ![llength $others]} {
+        continue
+    }
+    lassign [pin_center $driver] pin_x pin_y
+    set farthest 0
+    foreach iterm $others {
+        lassign [[$iterm getInst] getLocation] x y
+        set farthest [expr {max($farthest, abs($x - $pin_x) + abs($y - $pin_y))}]
+    }
+    if {$farthest <= 400 * $units} {
+        continue
+    }
+    incr held_buffers
+    set buffer [odb::dbInst_create $block $buffer_master held_net_buffer_$held_buffers]
+    set load_net [odb::dbNet_create $block held_net_loads_$held_buffers]
+    foreach iterm $others {
+        $iterm disconnect
+        $iterm connect $load_net
+    }
+    place_buffer $buffer $net $load_net $net $pin_x $pin_y
+}
+puts "nets with a held load buffered for their far loads: $held_buffers"
 detailed_placement
 
 # Metal2 carries the pin access under the rows and is kept open

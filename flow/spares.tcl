@@ -1,7 +1,6 @@
 # spare cells
-# Clusters of spare gates and core_clk registers are spread evenly over the
-# free standard-cell area. The other clocks' spare registers stand in one
-# group at the middle of their own domain, so that their trees stay short.
+# The other clocks' spare registers stand in one group among their own
+# registers, so that their small trees are not spread over the core.
 set spare_block [ord::get_db_block]
 set spare_dbu [$spare_block getDbUnitsPerMicron]
 set spare_clusters 28
@@ -66,8 +65,43 @@ for {set x [expr {[$spare_core xMin] + $spare_half}]} {$x <= [$spare_core xMax] 
     }
 }
 
+# A spare cell serves only near logic, and a spare register far from other
+# registers would stretch the clock tree, so a candidate goes when placed
+# cells fill less than 40% of the 100 um square around it.
+set spare_density 0.40
+set bin [expr {20 * $spare_dbu}]
+array set bin_area {}
+foreach inst [$spare_block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [string match spare_* [$inst getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set key [expr {($x - [$spare_core xMin]) / $bin}],[expr {($y - [$spare_core yMin]) / $bin}]
+    if {![info exists bin_area($key)]} {
+        set bin_area($key) 0.0
+    }
+    set bin_area($key) [expr {$bin_area($key) + double([$master getWidth]) * [$master getHeight]}]
+}
+set window [expr {100 * $spare_dbu}]
+set spare_candidates [lmap point $spare_candidates {
+    lassign $point x y
+    set area 0.0
+    for {set column [expr {($x - $window / 2 - [$spare_core xMin]) / $bin}]} {$column < ($x + $window / 2 - [$spare_core xMin]) / $bin} {incr column} {
+        for {set row [expr {($y - $window / 2 - [$spare_core yMin]) / $bin}]} {$row < ($y + $window / 2 - [$spare_core yMin]) / $bin} {incr row} {
+            if {[info exists bin_area($column,$row)]} {
+                set area [expr {$area + $bin_area($column,$row)}]
+            }
+        }
+    }
+    expr {$area >= $spare_density * $window * $window ? $point : [continue]}
+}]
+if {[llength $spare_candidates] < $spare_clusters} {
+    error "spares: [llength $spare_candidates] candidate places for $spare_clusters clusters"
+}
+
 # Farthest-point picking from the core's centre spreads the clusters evenly
-# over the free area, whatever shape the macros leave it.
+# over the logic, whatever shape the macros leave it.
 proc spare_distance {point others} {
     lassign $point x y
     set nearest Inf
@@ -239,5 +273,8 @@ foreach inst [$spare_block getInsts] {
         set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / ($spare_dbu * $spare_dbu)}]
     }
 }
+set spread [tcl::mathfunc::max {*}[lmap point $spare_candidates {spare_distance $point $spare_centres}]]
 puts [format "spares: %d cells in %d clusters and 3 domain groups, %.0f um2 without their tie cells" \
     $spare_cells $spare_clusters $spare_area]
+puts [format "spares: %d candidate places, none more than %.0f um from a cluster" \
+    [llength $spare_candidates] [expr {$spread / $spare_dbu}]]

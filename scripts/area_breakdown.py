@@ -38,6 +38,7 @@ ORIGINS = [
     (r"scan_head_delay_", "scan head delay cells"),
     (r"u_pad_raster_\w+_driver$", "raster pad drivers"),
     (r"ANTENNA_", "antenna diodes"),
+    (r"held_net_buffer_", "buffers for far loads of held nets"),
     (r"spare_", "spare cells and their ties"),
 ]
 
