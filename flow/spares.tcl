@@ -14,8 +14,8 @@ set spare_domain_flops 4
 set spare_tie_loads 8
 
 # obstacles
-# A cluster keeps 40 um from macros, placement blockages and the raster
-# output columns, whose rows are fixed before global placement.
+# A cluster keeps 40 um from macros, placement blockages and the twelve
+# rows of raster output columns and replica, fixed before global placement.
 set spare_clearance [expr {40 * $spare_dbu}]
 set spare_half [expr {30 * $spare_dbu}]
 set spare_obstacles {}
@@ -43,7 +43,7 @@ foreach pad [$spare_block getInsts] {
     }
 }
 set row_height [[[lindex [$spare_block getRows] 0] getSite] getHeight]
-lappend spare_obstacles [list [lindex $strip 0] [$spare_core yMin] [lindex $strip 1] [expr {[$spare_core yMin] + 4 * $row_height}]]
+lappend spare_obstacles [list [lindex $strip 0] [$spare_core yMin] [lindex $strip 1] [expr {[$spare_core yMin] + 12 * $row_height}]]
 
 # candidate centres on a 20 um grid
 set spare_candidates {}
