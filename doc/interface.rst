@@ -315,9 +315,9 @@ Delay calibration
 
 The pads alone cannot keep the data change inside 1.0 ns to 4.5 ns at every corner, so the data and
 ``raster_valid`` pass through a delay line, and a replica line measures the cell delay. The line has a
-coarse stage of 32 taps, tap *t* passing *t* short delay cells, and behind it a fine stage that passes
-one buffer or none, about half a coarse step. The code is the pair (coarse tap 0 to 31, fine tap 0 or 1),
-and code (0, 0) passes neither.
+coarse stage of 32 taps, tap *t* passing 2\ *t* buffers, and behind it a fine stage that passes one
+buffer or none, half a coarse step. The code is the pair (coarse tap 0 to 31, fine tap 0 or 1), and code
+(0, 0) passes neither, so code (*t*, *f*) passes 2\ *t* + *f* buffers.
 
 The replica is a chain of 96 delay cells of the longer kind. A measurement launches an edge into it at a
 rising edge of ``out_clk`` and samples it at the next rising edge (one period, 20 ns), which gives the
@@ -330,7 +330,7 @@ The position is rounded to the nearest half step, h = (p + 64) >> 7, and the cod
 - (0, 0) for a negative p;
 - (31, 1) for p of 8,128 or more.
 
-Release 2.0 holds S = 85 and B = -190 (chip specification, Output path).
+Release 2.0 holds S = 80 and B = -388 (chip specification, Output path).
 
 A measurement runs after every release of the output domain from reset and then every 1,024 ``out_clk``
 cycles. The first record waits for the first count, which is taken two ``out_clk`` cycles after the
