@@ -388,6 +388,37 @@ should be ignored. The sign-off command gives every via layer a resistance, extr
 and scales its capacitance by corner (1.12 at slow, 0.88 at fast in signoff-08's parasitics), so its
 I/O timing reports will differ from these arcs by that much.
 
+Spare cells
+-----------
+
+Release 2.0 carries 376 spare cells in 28 clusters over the core and three groups of spare registers
+for ``out_clk``, ``host_clk`` and ``spi_sclk`` (chip specification, Spare cells). ``make views`` writes
+their list from the routed database into the views folder as ``wre_chip_spares.csv``, one line a
+spare cell, and ``make check-spares`` compares a list (``SPARE_LIST``) with a database (``SPARE_ODB``,
+by default the build's ``6_final.odb``) and fails on any difference.
+
+=========== ==========================================================================================
+Column      Contents
+=========== ==========================================================================================
+instance    instance name, beginning with ``spare_``
+master      kit cell
+x_um, y_um  lower left corner of the cell in die coordinates (um)
+orient      orientation in its row
+clock       the clock port of a register, traced through its tree, empty for a gate
+state       ``free`` while every input but the clock comes from a tie cell and the output drives
+            nothing, ``used`` otherwise
+=========== ==========================================================================================
+
+A metal-only change picks the free spare cells nearest the logic that it mends. In the routed
+database it disconnects each input that it needs from the cluster's tie net, connects the input and
+the output to their new nets, and removes the wires of every net whose pins changed. It then routes
+those nets again incrementally (``global_route -start_incremental`` and ``-end_incremental``,
+``detailed_route``), repairs antennas and writes the layout, with every cell in its place. A spare
+register is already on its clock's tree. Its ``RESET_B`` is tied high and joins a reset net only where
+the change needs it. The change's sign-off configuration keeps the start's base layers, placement,
+pins and outline in its ``[frozen]`` table, and ``make views`` then writes the list again, with the
+used cells marked.
+
 Open items
 ----------
 

@@ -665,7 +665,7 @@ stage adds them after global placement, ahead of electrical repair, and every la
 Their instance names begin with ``spare_``.
 
 ========================== ============ ========== ======== ==================================
-Cell                       Clock        A cluster  Cells    Place
+Cell                       Clock        Cluster    Cells    Place
 ========================== ============ ========== ======== ==================================
 ``sg13g2_nand2_1``                      2          56       28 clusters over the core
 ``sg13g2_nor2_1``                       2          56       28 clusters over the core
@@ -682,13 +682,14 @@ Cell                       Clock        A cluster  Cells    Place
 total                                              376
 ========================== ============ ========== ======== ==================================
 
-The 376 spare cells are 1.0% of the about 36,000 cells of the routed chip, of which 308 are gates and
-68 registers. The gates give the usual repairs of a wrong condition or a missing term: an inverted or
-gated signal, a new select, and a buffer of drive 4 for a rewired net that runs far. Each register is
-the kit's scan flip-flop that the design's own registers use, so a spare register does exactly what a
-design register does, and a change can also join it to a scan chain. The spare cells take 7,214 um²
-and their 149 tie cells 1,081 um², 0.20 points of the core's utilization. This is kept small because
-the routed utilization is already over the floorplan's 52%.
+The 376 spare cells, 308 gates and 68 registers, are 1.1% of the 34,574 standard cells of the routed
+chip (spares-01). The gates cover the common repairs of a wrong condition or a missing term: an
+inverted or gated signal, a new select, and a buffer of drive 4 for a rewired net that runs far. Each
+register is
+the kit's scan flip-flop that the design's own registers use, so a spare register does what a design
+register does, and a change can also join it to a scan chain. The spare cells take 7,214 um²
+and their 149 tie cells 1,081 um², 0.20 points of the core's utilization (spares-01). The count is
+kept near 1% because the routed utilization is already over the floorplan's 52%.
 
 Placement
 ~~~~~~~~~
@@ -701,10 +702,10 @@ than 40% of the 100 um square around it, because a spare cell serves only near l
 register far from other registers would lengthen the clock tree. From the candidate nearest the
 core's centre, the candidate farthest from every cluster picked so far becomes the next cluster, 28
 times. This spreads the clusters evenly over the logic, whatever shape the macros leave it, and no
-candidate lies more than 161 um from a cluster's centre. The registers of ``out_clk``, ``host_clk``
-and ``spi_sclk`` form a group at the candidate nearest the mean place of their domain's registers, at
-least 60 um from any cluster, so that a spare register does not stretch its domain's clock tree across
-the core. The detailed placer then moves every spare cell to a legal site beside its centre.
+candidate lies more than 160 um from a cluster's centre (spares-01). The registers of ``out_clk``,
+``host_clk`` and ``spi_sclk`` form a group at the candidate nearest the mean place of their domain's
+registers, at least 60 um from any cluster, so that a spare register does not stretch its domain's
+clock tree across the core. The detailed placer then moves every spare cell to a legal site beside its centre.
 
 Tie-offs and clocks
 ~~~~~~~~~~~~~~~~~~~
@@ -729,16 +730,22 @@ Spare cells in the checks
 Scan
     The spare cells are added after the chains are stitched, and no spare register is on a chain.
     With ``SCE`` tied low a spare register loads 0 in shift too. The chain list and the scan shift
-    check (``make scan-shift``) do not change.
+    check's report (``make scan-shift``, 8 of 8 chains) are those of release 1.1 (spares-01).
+
+Clocks
+    The 68 spare registers are sinks of the built trees. The latest ``core_clk`` register is reached
+    2.822 ns after the pad at the clock tree stage (2.840 ns in release 1.1), and the clocks check
+    passes with 6,112 clock pins (spares-01).
 
 Structure
     A spare cell's inputs are driven by tie cells and its outputs have no net, so the netlist has no
-    unread input, undriven net or constant output on their account, and the sign-off configuration
-    needs no ``[[allow]]`` entry.
+    unread input, undriven net or constant output on their account. The structure check passes with
+    no ``[[allow]]`` entry (spares-01).
 
 Equivalence
     The synthesized netlist has no spare cells. A spare register drives nothing, so it is no point of
-    the comparison, and no ``[[inserted]]`` entry is needed.
+    the comparison, and no ``[[inserted]]`` entry is needed: equiv proves 6,025 of 6,025 registers
+    (spares-01).
 
 LVS
     Spare cells and tie cells are placed and routed instances like any other, in the database and in
@@ -758,8 +765,8 @@ Utilization
 
 The floorplan check counts spare cells and their ties in the utilization that it holds to 52%,
 because they take sites and routing like any other cell, and prints the figure without them beside
-it. The area report (``make area-report``) gives the spare cells and their ties as a row of their own
-and the utilization with and without them.
+it: 53.9% and 53.7% on the routed chip (spares-01). The area report (``make area-report``) gives the
+spare cells and their ties as a row of their own and the utilization with and without them.
 
 Pads
 ----
