@@ -75,6 +75,7 @@ eco-01 eco12b ECO GDS, signoff   repair round       +0.003    0        +0.063 0 
 eco-01 eco14  ECO GDS, signoff   refitted, B = -87  +0.003    0        +0.055 0        n/a   705,745
 eco-02        GDS, ECO, signoff  release 1.2        +0.003    0        +0.055 0        0     705,745
 release-03    release bars       eco-02             +0.003    0        +0.055 n/a      0     705,745
+spares-01     GDS, signoff       spare cells        +0.025    0        +0.027 0        n/a   700,843
 ============= ================== ================== ========= ======== ====== ======== ===== ==============
 
 WNS is that of ``core_clk`` until flow-06, and from flow-07 the sign-off command's worst setup slack
@@ -134,6 +135,7 @@ finds all 17 within 2%.
    sensor-01
    eco-01
    eco-02
+   spares-01
    gatesim-01
    review-01
    flow-11
