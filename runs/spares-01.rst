@@ -84,7 +84,9 @@ each other clock traced to their own pads. ``make check-spares`` passes on it an
 with one cell moved by 4.8 um and one left out (3 differences), and on a copy of the database in
 which one spare inverter's input was moved from its tie net to a design net (``runs/spares-01/
 check_spares.txt``). The final stage's picture shows the spare cells in white
-(``runs/spares-01/layout.png``).
+(``runs/spares-01/layout.png``). ``make check-views`` reads the hand-off set back without a message: the
+netlist links with 34,652 instances (34,099 in release 1.1) and each corner's model has 77 arcs, as
+before.
 
 LVS
 ---
@@ -98,4 +100,3 @@ Not run
 
 DRC, antenna, routing, crossings, gatesim, power and IR were not run on this build, nor the raster
 window, tap and I/O timing checks, whose slow-corner misses of release 1.1 stand in the open items.
-The hand-off views other than the spare list were written but not read back (``make check-views``).
