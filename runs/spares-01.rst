@@ -82,8 +82,8 @@ report is the same as release 1.1's, line for line. ``make views`` writes
 ``wre_chip_spares.csv``: 376 spare cells, all free, with the 56 ``core_clk`` registers and the 4 of
 each other clock traced to their own pads. ``make check-spares`` passes on it and fails on a list
 with one cell moved by 4.8 um and one left out (3 differences), and on a copy of the database in
-which one spare inverter's input was moved from its tie net to a design net (``runs/spares-01/
-check_spares.txt``). The final stage's picture shows the spare cells in white
+which one spare inverter's input was moved from its tie net to a design net
+(``runs/spares-01/check_spares.txt``). The final stage's picture shows the spare cells in white
 (``runs/spares-01/layout.png``). ``make check-views`` reads the hand-off set back without a message: the
 netlist links with 34,652 instances (34,099 in release 1.1) and each corner's model has 77 arcs, as
 before.
