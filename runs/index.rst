@@ -78,6 +78,7 @@ eco-02        GDS, ECO, signoff  release 1.2        +0.003    0        +0.055 0 
 release-03    release bars       eco-02             +0.003    0        +0.055 n/a      0     705,745
 bench-08      RTL bench          release 2.0 output n/a       n/a      n/a    n/a      n/a   n/a
 flow-24       final, timing      2.0, short cells   -0.105    -0.11    +0.023 0        n/a   n/a
+spares-01     GDS, signoff       spare cells        +0.025    0        +0.027 0        n/a   700,843
 ============= ================== ================== ========= ======== ====== ======== ===== ==============
 
 WNS is that of ``core_clk`` until flow-06, and from flow-07 the sign-off command's worst setup slack
@@ -139,6 +140,7 @@ finds all 17 within 2%.
    sensor-01
    eco-01
    eco-02
+   spares-01
    gatesim-01
    review-01
    flow-11
