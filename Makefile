@@ -103,7 +103,7 @@ endef
 
 COMMON_TCL := flow/load.tcl flow/supplies.tcl $(TECH_LEF) $(CELL_LEFS) $(LIBS_SLOW) $(SDC_FUNC)
 
-.PHONY: synth floorplan pdn place cts grt route eco final fit-layer-rc layout-picture area-report check-floorplan-final check-columns check-taps check-raster-window raster-budget node-paths path-excerpts signoff check-floorplan check-constraints ci-flow clean-flow
+.PHONY: synth floorplan pdn place cts grt route eco final fit-layer-rc layout-picture area-report check-floorplan-final check-columns check-taps check-raster-window raster-codes raster-budget node-paths path-excerpts signoff check-floorplan check-constraints ci-flow clean-flow
 
 synth:
 	@test -f $(DESIGN_JSON) || { echo "synth: $(DESIGN_JSON) is missing"; exit 1; }
@@ -205,6 +205,17 @@ check-raster-window: final
 	$(foreach corner,$(WINDOW_CORNERS),$(call window_corner,$(corner)) scripts/raster_window.tcl \
 		| tee $(REPORT_DIR)/raster_window_$(corner).txt || status=1;) \
 	exit $$status
+
+# every code's setup and hold at the raster pads, and the codes inside the
+# window at each corner, for the override table of the integration notes
+ALL_CODES := $(foreach coarse,$(shell seq 0 31),$(coarse)/0 $(coarse)/1)
+raster-codes: final
+	@mkdir -p $(REPORT_DIR)
+	$(foreach corner,$(WINDOW_CORNERS),WINDOW_ODB=$(BUILD)/6_final.odb WINDOW_CORNER=$(corner) WINDOW_CODES="$(ALL_CODES)" \
+		WINDOW_LIBS="$(LIBS_$(corner))" WINDOW_SPEF=$(SIGNOFF_OUT)/parasitics/$(corner).spef \
+		$(OPENROAD) scripts/raster_window.tcl > $(REPORT_DIR)/raster_codes_$(corner).txt || true;)
+	python3 scripts/raster_codes.py --out $(REPORT_DIR)/raster_codes.txt \
+		$(foreach corner,$(WINDOW_CORNERS),$(corner)=$(REPORT_DIR)/raster_codes_$(corner).txt)
 
 # the stages of the worst raster paths at each calibrated code, the balance
 # of setup and hold and the coarse and fine steps
