@@ -1627,7 +1627,6 @@ def calibration(program):
 # output path with the fine stage
 
 REPLICA_PS = 252
-LINE_PS = 100
 BUFFER_PS = 50
 OUT_PERIOD_PS = 20000
 REPLICA_CELLS = 96
@@ -1644,8 +1643,8 @@ def release_calibration():
     raise SystemExit("make_cases: design.json has no output_path run with +calibration_slope and +calibration_offset")
 
 
-def cell_delays(replica_ps, line_ps=LINE_PS, buffer_ps=BUFFER_PS):
-    return buffer_ps << 32 | line_ps << 16 | replica_ps
+def cell_delays(replica_ps, buffer_ps=BUFFER_PS):
+    return buffer_ps << 16 | replica_ps
 
 
 def replica_cell_ps(count):

@@ -1,34 +1,32 @@
 `timescale 1ns / 1ps
 
-// simulation stand-in for the kit buffer of the fine delay stage, found by its instance name.
-// A netlist's other buffers of this cell pass their input straight through, as the kit's model does:
-// a process, or a delay on a clock buffer alone, races the clock against the data at gate level.
+// simulation stand-in for the kit buffer. The output delay line's buffers (its g_cell chain and
+// u_fine_cell under u_delay_line) take the stand-in delay and are found by instance name. A netlist's
+// other buffers of this cell pass their input straight through, as the kit's model does.
+// Each cell's process writes X itself: a continuous assignment that chooses between the delayed and the
+// direct input is evaluated at every time step of the simulation and ran the bench three times slower.
+// The straight-through process has no delay, so a clock buffer still switches in the time step of its
+// input, ahead of the flops that it clocks.
 module sg13g2_buf_1 (
     output logic X,
     input  logic A
 );
 
-    logic fine_line;
-    logic delayed;
-
-    function automatic bit in_fine_line(string path);
-        string key = "u_fine_cell";
-        for (int index = 0; index + key.len() <= path.len(); index++) begin
-            if (path.substr(index, index + key.len() - 1) == key) begin
-                return 1'b1;
+    initial begin
+        if (delay_cells::contains($sformatf("%m"), "u_delay_line")
+            && (delay_cells::contains($sformatf("%m"), "g_cell[")
+                || delay_cells::contains($sformatf("%m"), "u_fine_cell"))) begin
+            forever begin
+                #(delay_cells::buffer_ns);
+                X = A;
+                @(A);
+            end
+        end else begin
+            forever begin
+                X = A;
+                @(A);
             end
         end
-        return 1'b0;
-    endfunction
-
-    initial fine_line = in_fine_line($sformatf("%m"));
-
-    always begin
-        #(delay_cells::buffer_ns);
-        delayed = A;
-        @(A);
     end
-
-    assign X = fine_line ? delayed : A;
 
 endmodule

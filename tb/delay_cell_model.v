@@ -2,17 +2,27 @@
 
 // cell delays of the simulation stand-ins, which a run may change. At 252 ps an edge passes 79 replica
 // cells in the 20 ns out_clk period and reaches the 80th 160 ps after the sampling edge, clear of a race
-// with it. The line cell and the fine buffer take 100 ps and 50 ps, so the code (27, 0) that count 79
-// gives under the release's slope and offset leaves the data 2.7 ns after the clock, inside the window.
+// with it. The line's buffers take 50 ps, so the code (26, 0) that count 79 gives under the release's
+// slope and offset passes 52 of them and leaves the data 2.6 ns after the clock, inside the window.
 package delay_cells;
 
     real replica_ns = 0.252;
-    real line_ns = 0.100;
     real buffer_ns = 0.050;
+
+    function automatic bit contains(string path, string key);
+        for (int index = 0; index + key.len() <= path.len(); index++) begin
+            if (path.substr(index, index + key.len() - 1) == key) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
 
 endpackage
 
-// Stand-ins for the kit delay cells: the longer cell of the replica and the shorter cell of the line.
+// stand-in for the longer kit delay cell of the replica, found by instance name. The flow also inserts
+// this cell for hold, and those instances pass their input straight through, as the kit's model does
+// without delays, so a hold cell never holds back data at gate level.
 // A process that waits on its input runs about three times faster in Verilator than a continuous
 // assignment with a delay, which is checked at every wake-up of the simulation. A second change within
 // the delay shows at the end of the first.
@@ -21,23 +31,20 @@ module sg13g2_dlygate4sd3_1 (
     input  logic A
 );
 
-    always begin
-        #(delay_cells::replica_ns);
-        X = A;
-        @(A);
-    end
-
-endmodule
-
-module sg13g2_dlygate4sd1_1 (
-    output logic X,
-    input  logic A
-);
-
-    always begin
-        #(delay_cells::line_ns);
-        X = A;
-        @(A);
+    initial begin
+        if (delay_cells::contains($sformatf("%m"), "u_delay_line")
+            && delay_cells::contains($sformatf("%m"), "g_replica[")) begin
+            forever begin
+                #(delay_cells::replica_ns);
+                X = A;
+                @(A);
+            end
+        end else begin
+            forever begin
+                X = A;
+                @(A);
+            end
+        end
     end
 
 endmodule

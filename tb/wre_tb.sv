@@ -269,9 +269,10 @@ module wre_tb;
         end
     endtask
 
-    // delay of a code {fine, coarse} through the line's stand-in cells, over that of code 0
+    // delay of a code {fine, coarse} through the line's stand-in buffers, over that of code 0: coarse tap
+    // t passes 2t buffers and the fine tap one more
     function automatic real code_delay(input logic [5:0] code);
-        return real'(code[4:0]) * delay_cells::line_ns + real'(code[5]) * delay_cells::buffer_ns;
+        return real'(2 * int'(code[4:0]) + int'(code[5])) * delay_cells::buffer_ns;
     endfunction
 
     task automatic finish_record();
@@ -809,8 +810,8 @@ module wre_tb;
             line_constant = line_delays[0];
             line_constant_known = 1'b1;
             $display("line delay at code 0: %0.3f ns", line_constant);
-            if (line_constant > 0.5 * delay_cells::buffer_ns || line_constant > 0.5 * delay_cells::line_ns) begin
-                fail("code 0 passes a cell of the line");
+            if (line_constant > 0.5 * delay_cells::buffer_ns) begin
+                fail("code 0 passes a buffer of the line");
             end
         end
         for (int index = 0; index < 2; index++) begin
@@ -1100,8 +1101,7 @@ module wre_tb;
                 end
                 OpCellDelay: begin
                     delay_cells::replica_ns = real'(word[15:0]) / 1000.0;
-                    delay_cells::line_ns = real'(word[31:16]) / 1000.0;
-                    delay_cells::buffer_ns = real'(word[47:32]) / 1000.0;
+                    delay_cells::buffer_ns = real'(word[31:16]) / 1000.0;
                 end
                 OpCheckCode: check_code(word);
                 OpLineMark: begin
