@@ -1730,6 +1730,8 @@ def make_output_path():
     upper = [count for count in range(REPLICA_CELLS) if positions[count] >= POSITION_LIMIT]
     print("output_path: S = %d, B = %d, p = %d to %d over counts 0 to 95; p < 0 at counts %s, p >= %d at counts %s"
           % (slope, offset, positions[0], positions[-1], lower or "none", POSITION_LIMIT, upper or "none"))
+    if not lower and not upper:
+        print("output_path: no count reaches either clamp; counts 0 and 95 and the saturated replica come closest")
 
     program = Program("output_path")
     output_reset(program)
@@ -1808,7 +1810,7 @@ def make_output_path():
     expect_code(program, typical)
     line_frame(program, 0x01, calibrated(typical))
 
-    # a saturated replica in mid-frame: the clamped code follows between records
+    # a saturated replica in mid-frame: the code of count 95 follows between records
     program.log()
     saturated = REPLICA_CELLS - 1
     program.credits(1)
