@@ -31,20 +31,15 @@ module sg13g2_dlygate4sd3_1 (
     input  logic A
 );
 
-    initial begin
-        if (delay_cells::contains($sformatf("%m"), "u_delay_line")
-            && delay_cells::contains($sformatf("%m"), "g_replica[")) begin
-            forever begin
-                #(delay_cells::replica_ns);
-                X = A;
-                @(A);
-            end
-        end else begin
-            forever begin
-                X = A;
-                @(A);
-            end
-        end
+    bit replica_cell;
+
+    initial replica_cell = delay_cells::contains($sformatf("%m"), "u_delay_line")
+                           && delay_cells::contains($sformatf("%m"), "g_replica[");
+
+    always begin
+        if (replica_cell) #(delay_cells::replica_ns);
+        X = A;
+        @(A);
     end
 
 endmodule
