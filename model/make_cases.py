@@ -1627,7 +1627,6 @@ def calibration(program):
 # output path with the fine stage
 
 REPLICA_PS = 252
-LINE_PS = 100
 BUFFER_PS = 50
 OUT_PERIOD_PS = 20000
 REPLICA_CELLS = 96
@@ -1644,8 +1643,8 @@ def release_calibration():
     raise SystemExit("make_cases: design.json has no output_path run with +calibration_slope and +calibration_offset")
 
 
-def cell_delays(replica_ps, line_ps=LINE_PS, buffer_ps=BUFFER_PS):
-    return buffer_ps << 32 | line_ps << 16 | replica_ps
+def cell_delays(replica_ps, buffer_ps=BUFFER_PS):
+    return buffer_ps << 16 | replica_ps
 
 
 def replica_cell_ps(count):
@@ -1731,6 +1730,8 @@ def make_output_path():
     upper = [count for count in range(REPLICA_CELLS) if positions[count] >= POSITION_LIMIT]
     print("output_path: S = %d, B = %d, p = %d to %d over counts 0 to 95; p < 0 at counts %s, p >= %d at counts %s"
           % (slope, offset, positions[0], positions[-1], lower or "none", POSITION_LIMIT, upper or "none"))
+    if not lower and not upper:
+        print("output_path: no count reaches either clamp; counts 0 and 95 and the saturated replica come closest")
 
     program = Program("output_path")
     output_reset(program)
@@ -1809,7 +1810,7 @@ def make_output_path():
     expect_code(program, typical)
     line_frame(program, 0x01, calibrated(typical))
 
-    # a saturated replica in mid-frame: the clamped code follows between records
+    # a saturated replica in mid-frame: the code of count 95 follows between records
     program.log()
     saturated = REPLICA_CELLS - 1
     program.credits(1)

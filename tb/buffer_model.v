@@ -1,34 +1,28 @@
 `timescale 1ns / 1ps
 
-// simulation stand-in for the kit buffer of the fine delay stage, found by its instance name.
-// A netlist's other buffers of this cell pass their input straight through, as the kit's model does:
-// a process, or a delay on a clock buffer alone, races the clock against the data at gate level.
+// simulation stand-in for the kit buffer. The output delay line's buffers (its g_cell chain and
+// u_fine_cell under u_delay_line) take the stand-in delay and are found by instance name. A netlist's
+// other buffers of this cell pass their input straight through, as the kit's model does.
+// The process writes X itself: a continuous assignment that chooses between a delayed copy and the
+// input is evaluated at every time step of the simulation and ran the bench three times slower.
+// Without the delay, a clock buffer still switches in the time step of its input, ahead of the flops
+// that it clocks. The first pass at time 0 may run before the instance name is read, which only
+// delays the start value.
 module sg13g2_buf_1 (
     output logic X,
     input  logic A
 );
 
-    logic fine_line;
-    logic delayed;
+    bit line_cell;
 
-    function automatic bit in_fine_line(string path);
-        string key = "u_fine_cell";
-        for (int index = 0; index + key.len() <= path.len(); index++) begin
-            if (path.substr(index, index + key.len() - 1) == key) begin
-                return 1'b1;
-            end
-        end
-        return 1'b0;
-    endfunction
-
-    initial fine_line = in_fine_line($sformatf("%m"));
+    initial line_cell = delay_cells::contains($sformatf("%m"), "u_delay_line")
+                        && (delay_cells::contains($sformatf("%m"), "g_cell[")
+                            || delay_cells::contains($sformatf("%m"), "u_fine_cell"));
 
     always begin
-        #(delay_cells::buffer_ns);
-        delayed = A;
+        if (line_cell) #(delay_cells::buffer_ns);
+        X = A;
         @(A);
     end
-
-    assign X = fine_line ? delayed : A;
 
 endmodule
