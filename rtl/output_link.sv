@@ -1,6 +1,6 @@
 module output_link #(
-    parameter int CALIBRATION_SLOPE = 80,
-    parameter int CALIBRATION_OFFSET = -388
+    parameter int CALIBRATION_SLOPE = 96,
+    parameter int CALIBRATION_OFFSET = -163
 ) (
     input  logic         out_clk,
     input  logic         out_rst_n,

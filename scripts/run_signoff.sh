@@ -31,26 +31,34 @@ mkdir -p build/signoff_steps
 step sensor_views make check-sensor
 step flow make BUILD="$build" THREADS="$threads" final
 
+# the gate-level runs and the netlist checks need no sign-off extraction, so
+# they run beside the sign-off command on cores of their own. output_path and
+# reset_cycles took 334 to 423 s a run on the routed netlist of release 1.2
+# (gatesim-02), and the release 2.0 line has three times the stand-in cells.
+{
+    step gatesim make BUILD="$build" THREADS="$threads" check-gatesim GATESIM_JOBS=3 GATESIM_THREADS=2 \
+        GATESIM_ARGS="--timeout 1800"
+    step scan_shift make BUILD="$build" THREADS="$threads" scan-shift
+    step reset_x make BUILD="$build" THREADS="$threads" check-reset-x
+    step latency make BUILD="$build" THREADS="$threads" check-latency
+} &
+
 step gds make BUILD="$build" THREADS="$threads" gds
 step views make BUILD="$build" THREADS="$threads" views
 step check_views make BUILD="$build" THREADS="$threads" check-views
+step spares make BUILD="$build" THREADS="$threads" check-spares
 step pad_doc make check-pad-doc
 step signoff signoff run signoff/wre_chip.toml -D build="$build" -j "$threads" --out build/signoff/wre_chip
 step floorplan make BUILD="$build" THREADS="$threads" check-floorplan-final
 step columns make BUILD="$build" THREADS="$threads" check-columns
 step taps make BUILD="$build" THREADS="$threads" check-taps
 step raster_window make BUILD="$build" THREADS="$threads" check-raster-window
+step raster_codes make BUILD="$build" THREADS="$threads" raster-codes
 step sensor_arcs make BUILD="$build" THREADS="$threads" sensor-arcs
 step io_timing make BUILD="$build" THREADS="$threads" io-timing
-step scan_shift make BUILD="$build" THREADS="$threads" scan-shift
-step reset_x make BUILD="$build" THREADS="$threads" check-reset-x
-step latency make BUILD="$build" THREADS="$threads" check-latency
 step ir make BUILD="$build" THREADS="$threads" check-ir
 step power make BUILD="$build" THREADS="$threads" power
-# output_path and reset_cycles take 334 to 423 s a run on the routed netlist
-# with the fine delay stage, eight side by side (gatesim-02), over the default
-# limit of 300 s
-step gatesim make BUILD="$build" THREADS="$threads" check-gatesim GATESIM_ARGS="--timeout 900"
+wait
 
 report=build/signoff/wre_chip/report.json
 if [ -f "$report" ]; then
