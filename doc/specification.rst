@@ -372,15 +372,11 @@ step, provided that the calibration aims at the balance.
 Output path
 ~~~~~~~~~~~
 
-The budget leads to the output path below, which is built in two steps. Release 1.1 builds the columns,
-the select tree and the forwarded clock's tree with the coarse line and the half-period replica of the
-sections above (run columns-01). Release 1.2 adds the fine line, the full-period replica of 96 cells and
-the calibration by position as a functional ECO on release 1.1's routed database (Fine delay stage as an
-ECO). Where the built path differs from this plan, the next section gives the built figures: the ratio
-constant is 96 rather than 75, and the slope S and offset B are held in tie cells and fitted to the ECO's
-own layout rather than set to 35 and a B of the first layout. The window check of the built path times
-the codes of counts c - 1 to c + 1, 5% either side and 5% with one count of drift, and every fine tap
-at each corner's coarse tap.
+The budget leads to the output path below. Release 1.1 built the columns, the select tree and the
+forwarded clock's tree with a coarse line of ``sg13g2_dlygate4sd3_1`` (columns-01), and release 1.2 added a
+fine line and a full-period replica as an ECO (eco-01, eco-02). Both missed the slow corner, because a
+coarse step of that cell (0.617 ns) is wider than the window there. Release 2.0 builds a new line whose
+coarse step fits the window at every corner (flow-24, flow-25).
 
 Each of the 18 raster pads gets a column of its own in the rows between the pad and the output FIFO,
 centred on the pad, with the same cells in the same places in every column:
@@ -390,216 +386,85 @@ Stage           Cells in a data column                                    Forwar
 =============== ========================================================= ===========================
 half registers  ``rise_hold``, ``fall_hold``                              none, the mux takes 1 and 0
 DDR mux         ``sg13g2_mux2_1``, select from the select tree            the same
-coarse line     15 ``sg13g2_dlygate4sd3_1``, 16 taps, two levels of       selects held at 0
-                ``sg13g2_mux4_1``
-fine line       7 ``sg13g2_buf_1``, 8 taps, an ``sg13g2_mux4_1`` and an   selects held at 0
+coarse line     62 ``sg13g2_buf_1``, a tap after every second one, 32     selects held at 0
+                taps, eight and two ``sg13g2_mux4_1`` and an
                 ``sg13g2_mux2_1``
+fine stage      one ``sg13g2_buf_1`` and an ``sg13g2_mux2_1``             select held at 0
 test-mode mux   ``sg13g2_mux2_1``                                         the same
 pad driver      ``sg13g2_buf_8`` in the row below the pad                 the same
 =============== ========================================================= ===========================
 
-A column holds about 770 um² of cells in its 80 um width, so it fits the 60 um strip at under half
-density. The floorplan script places the columns by query and fixes them, and the flow keeps their
-cells and nets from resizing and buffering as it does now. Every bit then sees the wires that
-``raster_data[6]`` sees today.
+The line is built from buffers, two to a coarse step, because the kit's buffer rises and falls alike
+while its delay cells fall 2 to 13% slower than they rise. A window must hold both edges of every bit,
+and in flow-24 a line of ``sg13g2_dlygate4sd1_1``, the kit's shortest delay cell, spread them by about
+0.28 ns at the slow corner and left 0.207 ns each side of the window. The fine stage's buffer is the
+line's own cell, so a fine step is half a coarse step at every corner.
+
+The placement stage fixes each data column's 79 cells in seven rows of its pad's 80 um, from the pad
+driver up: the test-mode mux; the fine mux, fine buffer, coarse mux2 and the two second-level mux4;
+the first four group mux4 below their taps; the DDR mux and buffers 1 to 31; buffers 32 to 62 from right
+to left, so the line turns above its end; the last four group mux4 in the same order; and the two half
+registers. ``check-columns`` compares the 17 data columns cell by cell in the routed database (design
+review V8). The flow keeps the line's buffers, the DDR muxes and their nets from resizing and
+buffering, while the selects stay free, so that the code nets can be buffered to them.
 
 ``out_clk`` reaches the columns through one ``sg13g2_buf_8`` root at the forwarded clock's column and
-three ``sg13g2_buf_8`` leaves, each at the centre of six columns (``raster_valid`` and data 0 to 4;
-data 5 to 7, the clock and data 8 and 9; data 10 to 15), which keeps every driver within the kit's
-fanout of 8. The clock tree stage builds this tree before the tree builder runs, as it builds the
-falling-edge tree, so the root's output is the point common to data and clock and only a leaf and its
-wire differ between columns.
+three ``sg13g2_buf_8`` leaves, each at the centre of six columns, so the root's output is the point
+common to data and clock and only a leaf and its wire differ between columns.
 
-The tap code has seven bits, a coarse tap (0 to 15) and a fine tap (0 to 7). The line delay is that of
-the coarse tap's delay cells and the fine tap's buffers, and code 0 passes neither.
+The replica is 96 ``sg13g2_dlygate4sd3_1``, launched at a rising edge of ``out_clk`` and sampled at the
+next rising edge. Its cells lie in one row of the strip centred among the columns, with each sample
+register beside its tap, and are fixed there (design review W1, V2). From the count c the calibration
+computes the position p = S c - B in 1/256 of a coarse step and rounds it to the nearest half step
+(interface specification, Delay calibration). S and B are held in kit tie cells, which the flow keeps
+from its tie repair by name (V1), and are fitted to the routed layout: the tap check reads each
+corner's count on the sign-off extraction, ``raster-budget`` gives each corner's balance position, and
+``scripts/fit_calibration.py`` gives the S and B that bring S c - B nearest the three balances.
+Because only the tie cells carry S and B, a refit changes their masters and nothing else. On flow-25
+the counts are 30, 48 and 73 and the balance positions 3,040, 4,775 and 7,172, and S = 96 and B = -163
+come within 2.7/256 of a coarse step of them (0.0022 ns).
 
-The replica grows to 96 ``sg13g2_dlygate4sd3_1`` cells, launched at a rising edge of ``out_clk`` and
-sampled at the next rising edge. Measured over a full period, the count doubles (about 33, 51 and 75 at
-the slow, typical and fast corners) and one count moves the code by half as much. From the count c the
-calibration computes a position p = 35c - B in 1/256 of a coarse tap, and from it the code:
+The replica is built from the longer delay cell, whose delay tracks the buffer's by 5.3, 5.0 and 4.9
+times at the slow, typical and fast corners (kit Liberty). The fit absorbs that difference at the three
+corners, and the tap check bounds what is left there (V3). A buffer replica would need about 370 cells
+and sample registers for a full period at the fast corner.
 
-- coarse tap = min(15, p >> 8), and 0 for a negative p;
-- fine tap = min(7, ((p mod 256) * 75 + 2048) >> 12), which counts a coarse step as 4.69 fine steps.
+The constraints hold the five coarse and one fine code registers at the code of each corner's count by
+case analysis. ``check-raster-window`` times the codes of every count from 5% below the count less one
+to 5% above it plus one (design review W1, W5, E6), and both fine taps of the calibrated coarse tap
+(W3). ``check-taps`` fails where a corner's position lies more than 0.020 ns from its balance (W4).
 
-The slope 35/256 is the balance's 0.275 taps per half-period count, halved for the full period. B is set
-from the balance taps of the first routed layout at the three corners, so that the code follows the
-balance rather than a fixed delay. ``sg13g2_dlygate4sd3_1`` is 4.9, 4.5 and 4.4 times ``sg13g2_buf_1``
-at the three corners (kit Liberty at the line's load), so the fixed ratio misplaces the fine tap by at
-most 0.3 fine steps. A new code takes effect only while no record is sent, and the measurement repeats
-every 1,024 cycles as now. Over SPI, ``DELAY_CTRL`` shows both taps in use and the count, and overrides
-both taps (interface specification, Delay calibration).
-
-The constraints keep the code that the calibration picks at each corner in the layout, which the tap
-check computes from the replica's count with the formula above, and hold the seven code register
-outputs at it by case analysis. The window check times that code and the codes one fine step either
-side. One fine step (0.125, 0.089 and 0.063 ns) is more than the change that one count brings (0.083,
-0.052 and 0.035 ns), so these codes cover drift between two measurements and a count that reads either
-way at a cell boundary. The data check at the DDR muxes and the cut from the replica to its sample
-registers stay as they are.
-
-Budget of the plan, each side of the window, from the figures of window-01 and the kit's Liberty:
+Budget at the balance, each side of the window, from flow-25 with S = 96 and B = -163. A count moves
+the position by S/256 of a coarse step, and 5% of the count by 0.05 S c/256. The code lies within a
+quarter of a coarse step of its position when the fine buffer is half a step; the built fine step is
+0.42, 0.43 and 0.48 of a coarse step, so the code may fall short by up to 0.33 of a step.
 
 =================================================== =============== =============== ===============
 Item, each side (ns)                                slow            typical         fast
 =================================================== =============== =============== ===============
-today, balance slack                                -0.120          +0.247          +0.458
-columns at the pads, bits as ``raster_data[6]``     +0.511          +0.305          +0.180
-select tree, leaf derate and skew (estimate)        -0.020          -0.013          -0.009
-fine stage, two more select levels (estimate)       -0.060          -0.040          -0.030
-expected balance slack                              +0.311          +0.499          +0.599
-half a fine step of rounding                        0.063           0.045           0.032
-one fine step of drift                              0.125           0.089           0.063
-fixed coarse-to-fine ratio                          0.025           0.018           0.019
-left                                                +0.098          +0.347          +0.485
+balance slack (raster-budget)                       +0.263          +0.452          +0.551
+coarse step at the balance                          0.208           0.126           0.087
+5% of the count                                     0.117           0.113           0.119
+one count of drift                                  0.078           0.047           0.033
+code against position, at most                      0.069           0.042           0.029
+fit residual                                        0.002           0.002           0.000
+left                                                -0.003          +0.248          +0.370
 =================================================== =============== =============== ===============
 
-Each part alone, with the codes or taps either side:
+The typical and fast corners close with room, and the slow corner closes by the width of a rounding.
+Timed at the codes that S = 96 and B = -163 give for counts 27 to 33 (``make raster-codes`` on flow-25,
+every code at every corner), the slow corner's worst case is count 33 (5% and one count of drift), code
+13/0, with +0.007 ns of setup, and count 27, code 11/0, keeps +0.110 ns of hold. The codes inside the
+window are 10/1 to 13/0 at the slow corner, 15/0 to 21/1 at the typical corner and 21/1 to 31/1 at the
+fast corner. ``scripts/calibration_scan.py``, which interpolates the codes from the coarse and fine
+steps, puts that case at -0.007 ns, so the slow corner has no margin to spare: a replica of a shorter
+cell would gain about 0.05 ns there, because its counts are finer, at about 7,000 um² more of replica
+and sample registers.
 
-============================================ ================== ================== ==================
-Change                                       slow               typical            fast
-============================================ ================== ================== ==================
-calibrated to the balance, coarse step       misses (tap 3      misses (tap 4 hold meets (taps 7 to 9,
-                                             setup -0.313)      -0.200)            worst +0.102)
-and the fine stage, today's placement        misses (balance    meets (+0.055)     meets (+0.314)
-                                             -0.180)
-columns and calibration, coarse step         misses (0.371      misses (0.539      meets (+0.242)
-                                             against 0.911)     against 0.572)
-the whole plan                               meets (+0.098)     meets (+0.347)     meets (+0.485)
-============================================ ================== ================== ==================
-
-Two further changes were weighed and left out. Taking the test-mode mux out of both paths would gain
-about 0.025 ns each side at the slow corner, but the scan outputs would then enter ahead of the DDR
-mux, inside its data check. A buffer beside the ``out_clk`` pad would take the 381 fF trunk off the pad
-and shorten its falling delay from 1.03 ns to about 0.75 ns, worth about 0.015 ns, because only the
-derate of the common path counts.
-
-The plan adds about 2,600 um² to the columns and 2,550 um² to the replica (32 cells and their sample
-registers), 0.7% of flow-10's 718,065 um² of cells, while the routed utilization is already 54.3%
-against 52%. The column gain is taken from ``raster_data[6]``, which today shares the clock's tree leaf
-and lies 160 um from the clock's pad. The select tree and the fine stage are estimates, and the drift
-cover rests on the estimate that the supply's static drop of 0.8% (own-02), appearing or vanishing with
-the workload, moves the line by about 1%, 0.02 to 0.03 ns. The budget script confirms them on the first
-routed layout of the plan.
-
-Fine delay stage as an ECO
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.2 builds the fine stage of the output path as a functional ECO on release 1.1's routed database, so
-that every cell and wire outside the output path keeps what release 1.1 signed off. The RTL change is
-``eco/fine_stage_rtl.patch``. It differs from the plan above in the calibration, which holds its slope S
-and offset B in kit tie cells (``calibration_setting``), and in the fine line's ratio constant (96, six
-fine steps to a coarse step, as the built lines of the first ECO database measure at every corner,
-design review E7). The position is p = S c - B in 1/256 of a
-coarse tap, the coarse tap is p >> 8 and the fine tap is ((p mod 256) 96 + 2048) >> 12. A negative p
-gives code 0 and a p of 4,096 or more the longest code. The first ECO database (eco2, with S = 31 and
-B = -117) gave replica counts of 27, 46 and 70 and balance positions of 1,021, 1,609 and 2,393 at the
-slow, typical and fast corners, to which S = 32 and B = -147 came within 10.3/256 of a coarse tap. With
-the launch register's scan successor beside it (eco13) the counts are 29, 47 and 72 and the balance
-positions 1,009, 1,600 and 2,386; S = 32 and B = -87 come within 8.5/256 of a coarse tap of them,
-0.014 ns at the slow corner, and are the patch's defaults.
-
-The patch changes the following, as counted by ``eco/netlist_patch.py`` between the two synthesized
-netlists:
-
-=================================== ========= ================================================
-Change                              Cells     Place
-=================================== ========= ================================================
-fine line, 17 data columns          153       the lowest of the six rows above the half
-                                              registers with room within 30 um of the pad's
-                                              centre, in line order
-fine muxes of the forwarded clock   2         the clock's column, in the same row
-replica, 32 more delay cells        32        with the 64 existing cells, in one row of the
-                                              strip above the fine lines
-replica sample registers, 32 more   32        with the 64 existing ones, beside their taps
-calibration and count logic         about 890 free sites nearest their pins, outside the
-                                              macros and the channels under 80 um between
-                                              them
-other new registers                 28        among the cells that they connect
-calibration tie cells               18        beside the calibration logic
-=================================== ========= ================================================
-
-The 64 replica cells, their 64 sample registers and ``replica_launch`` move from where release 1.1's
-placer left them (x 1,297 to 1,536 um, y 775 to 855 um) into the strip among the columns (design review
-W1). Every other cell of release 1.1 keeps its place, and gates that the patch leaves without loads are
-removed. The sample registers change from the falling to the rising edge of ``out_clk``. They get
-thirteen leaf buffers of at most eight registers, ``replica_launch`` and ``replica_sampled``
-included, under two buffers on the ``out_clk`` tree net that feeds a column's half registers. Falling-edge
-leaves left without sinks are removed, while the two that also clock ``rise_hold[0]`` and
-``rise_hold[16]`` stay (design review E2). The other new registers join the nearest leaf of their clock
-that has fewer than eight sinks, and their select nets get buffer trees from the route stage's repairs,
-which run on the patched nets alone (E3).
-
-The sample registers keep their place in the ``out_clk`` chain, after the falling-edge half
-registers, so falling-edge registers still lead the chain. The new ``out_clk`` registers form a run
-after the last old sample register, and the new ``core_clk`` registers join the ``core_clk`` chain of
-their nearest neighbour, each synchronizer first stage right ahead of its second stage.
-``replica_sampled`` follows ``replica_launch`` in the chain, so that the launch register's output
-drives only the replica's first cell and the register beside it; release 1.1 had chained the launch
-register to a register 0.8 mm away, and that wire moved the replica counts by one from build to build.
-
-The changed cells alone are legalized, with every other cell locked. Only nets whose pins changed
-or moved lose their wires, and the router then reroutes them with antenna repair. A new cell whose
-place by query falls on a macro, or in a channel under 80 um between two macros, goes to the nearest
-edge outside it: the output FIFO's SRAMs stand 40 and 78 um apart above the columns, and nets from
-cells in those channels could leave only by the channel's ends. A repair round then times the routed
-database on its own extraction. It repairs slew and capacitance of the patched nets, gives a patched
-net whose release 1.1 driver (which keeps its size) is over 2.0 ns a buffer beside that driver,
-repairs hold at endpoints within 0.05 ns of the limit, and routes again the nets that it changed
-together with the nets of release 1.1 that the router drew more than 20 fF and half again longer than
-release 1.1 did. Fill, GDS, seal
-ring and the hand-off views are made from the ECO's database by the release's own stages. The ECO's
-sign-off configuration holds the result against release 1.1's database with a ``[frozen]`` table of
-pins, pin order, outline and placement, with the moved and removed cells listed.
-
-Slope and offset are fitted after the route, without a second layout. The balance of the data lines
-against the forwarded clock and the replica counts do not depend on S and B, because only the 18 tie
-cells carry them, and no step of the ECO places or repairs by the value of a tie. The tap check reads
-each corner's count c on the sign-off extraction, and ``raster-budget`` gives each corner's balance
-position. S and B are the integers that bring S c - B nearest the three balance positions. The two
-parameter defaults of the patch are then set to them, the constraints' calibrated counts to the
-measured counts, and the ECO is made again from release 1.1's database. Its netlist differs only in the masters of the tie cells whose bit changed, so every other
-cell takes the same place, which the frozen check against the first ECO database confirms. A master
-swap in the routed database is no shortcut, because ``sg13g2_tiehi`` and ``sg13g2_tielo`` name their
-pins differently (design review E5).
-
-The ECO's bench checks ``DELAY_CTRL`` against the formula at counts 0 to 95 and the line delay of every
-fine tap at the pads in ``test=output_path``, which starts with the program of ``test=reset_output`` and
-takes that run's place, because the sign-off command allows twelve runs. The ECO's builds and their
-sign-off runs are recorded in run eco-01.
-
-Budget of the ECO, each side of the window, from fine-01's layout, which built the same fine stage in
-a full placement. The code error is the largest shortfall of a code against its position with the
-kit's fine steps (design review E7). The drift of one count (S/256 of a coarse step) and the 5%
-mismatch between replica and line (W1) add (E6).
-
-=================================================== =============== =============== ===============
-Item, each side (ns)                                slow            typical         fast
-=================================================== =============== =============== ===============
-balance slack with the fine stage (fine-01)         +0.274          +0.545          +0.625
-code against position                               0.084           0.057           0.040
-one count of drift                                  0.074           0.046           0.031
-5% of the count                                     0.107           0.111           0.114
-fit residual, three corners (estimate)              0.020           0.020           0.020
-left                                                -0.010          +0.311          +0.420
-=================================================== =============== =============== ===============
-
-The slow corner does not close with both drift and mismatch carried in full, so it stays a listed miss
-of ``check-raster-window`` until about 0.05 ns more is gained there.
-
-Release 1.2's build (run eco-02) bears this out. The typical and fast corners meet every case with at
-least +0.156 ns. At the slow corner the calibrated code 3/6 leaves +0.164 ns setup and +0.337 ns hold,
-one count of drift +0.105 ns and 5% of the count +0.105 ns, while 5% with one count of drift misses
-setup by 0.012 ns at count 32 (code 4/2). Two causes add there. The fine line at the slow corner runs
-up to 0.060 ns behind the ratio of six fine steps to a coarse step (fine tap 5: 0.575 ns against
-0.515), so a code lies later than its position; and the window between the setup and hold edges,
-0.60 ns, is narrower than one coarse step (0.617 ns), so fine taps 0 to 2 of the calibrated coarse
-tap miss hold (-0.234, -0.143 and -0.043 ns), although no count within 5% and drift reaches them.
-Slope and offset cannot trade one check for the other on this layout: with every S from 24 to 40 and
-B from -400 to 400, no pair meets both the window with 5% and drift and the tap check's residual of
-0.020 ns, and the pair nearest the window's needs a residual of 0.044 ns (S = 33, B = -31;
-``eco/calibration_scan.py`` on eco-02's window and tap reports). Closing the slow corner needs a fine
-step matched to the slow corner's line, or a coarse step within the window, that is a change of the
-column's cells, and release 1.2 keeps the miss listed.
+Release 1.2's fine delay stage was an ECO on release 1.1's routed database, with its patches, its own
+sign-off configuration and a frozen table against release 1.1; runs eco-01 and eco-02 record it, and
+the releases record gives the commands that rebuild it from its commit. The general ECO stages stay in
+the flow for a later change (``make eco-change``).
 
 Floorplan
 ---------

@@ -78,6 +78,7 @@ eco-02        GDS, ECO, signoff  release 1.2        +0.003    0        +0.055 0 
 release-03    release bars       eco-02             +0.003    0        +0.055 n/a      0     705,745
 bench-08      RTL bench          release 2.0 output n/a       n/a      n/a    n/a      n/a   n/a
 flow-24       final, timing      2.0, short cells   -0.105    -0.11    +0.023 0        n/a   n/a
+flow-25       final, timing      2.0, buffer line   +0.051    0        +0.072 0        n/a   709,488
 spares-01     GDS, signoff       spare cells        +0.025    0        +0.027 0        n/a   700,843
 ============= ================== ================== ========= ======== ====== ======== ===== ==============
 
@@ -136,6 +137,7 @@ finds all 17 within 2%.
    flow-22
    flow-23
    flow-24
+   flow-25
    fine-01
    sensor-01
    eco-01
