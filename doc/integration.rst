@@ -214,77 +214,61 @@ Raster delay calibration
 
 The pads alone cannot hold the data change inside 1.0 to 4.5 ns at every corner, so ``raster_data`` and
 ``raster_valid`` pass through a delay line, and ``raster_clk`` passes the same select muxes at code 0, so
-clock and data differ by the delay cells alone. Release 1.2 gives each raster pad's column a coarse line
-of 16 taps (*t* ``sg13g2_dlygate4sd3_1`` cells at tap *t*) followed by a fine line of 8 taps (*f*
-``sg13g2_buf_1`` cells at fine tap *f*), both in the column beside the pad (chip specification, Output
-path and Fine delay stage as an ECO). A replica of 96 delay cells measures the cell delay: a
-measurement launches an edge into the replica at a rising edge of ``out_clk`` and counts the cells that
-it has passed at the next rising edge, one period (20 ns) later. From the count *c* (0 to 95) the
-position is *p* = S *c* - B in 1/256 of a coarse tap, with S = 32 and B = -87 held in tie cells and
-fitted to the layout. The coarse tap is *p* >> 8 and the fine tap ((*p* mod 256) 96 + 2048) >> 12, so a
-coarse step counts as six fine steps; a negative *p* gives code 0/0 and a *p* of 4,096 or more 15/7. The
-measurement runs after every release of the output domain from reset and then every 1,024 ``out_clk``
-cycles (20.5 us). A new code takes effect only in an ``out_clk`` cycle with no record on the line, so a
-record never changes code.
+clock and data differ by the line's buffers alone. Each raster pad's column holds a coarse line of 32
+taps, 2\ *t* ``sg13g2_buf_1`` at tap *t*, and a fine stage of one more buffer, so code *t*/*f* passes
+2\ *t* + *f* buffers (chip specification, Output path). A replica of 96 delay cells measures the cell
+delay: a measurement launches an edge into it at a rising edge of ``out_clk`` and counts the cells that
+the edge has passed at the next rising edge, one period (20 ns) later. From the count *c* (0 to 95) the
+position is *p* = 96 *c* + 163 in 1/256 of a coarse step, and the code is the nearest half step:
+*h* = (*p* + 64) >> 7, coarse tap *h* >> 1 and fine tap *h* mod 2, with 31/1 for *p* of 8,128 or more
+(counts 83 and above). The measurement runs after every release of the output domain from reset and
+then every 1,024 ``out_clk`` cycles (20.5 us). A new code takes effect only in an ``out_clk`` cycle with
+no record on the line, so a record never changes code.
 
-The table gives each corner's replica count and calibrated code (coarse/fine) from ``make
-check-taps``, and the raster window's slack (ns, setup / hold) from ``make check-raster-window``, all
-of eco-02. The counts one either side cover drift between two measurements, and 5% of the count
-either side the mismatch between the replica and the lines. Every fine tap of the calibrated coarse
-tap is timed as well, which is what an override of the fine tap alone can reach.
+The table gives each corner's replica count and the codes that the counts from 5% below less one to 5%
+above plus one select, with the raster window's slack (ns, setup / hold) at the worst of them, from run
+flow-25 with the release's S and B. Counts one either side cover drift between two measurements, and
+5% of the count either side the mismatch between the replica and the lines.
 
 ================================================ ======================== ======================== ========================
 Figure                                           Slow                     Typical                  Fast
 ================================================ ======================== ======================== ========================
-replica count *c*                                29                       47                       72
-calibrated code (position)                       3/6 (1,015)              6/1 (1,591)              9/2 (2,391)
-fit residual to the balance (``check-taps``)     +0.020 ns                -0.010 ns                +0.008 ns
-slack at the calibrated code                     +0.164 / +0.337          +0.565 / +0.500          +0.610 / +0.619
-counts *c* - 1 to *c* + 1, worst                 +0.105 / +0.263          +0.490 / +0.500          +0.565 / +0.575
-5% of *c* either side, worst                     +0.105 / +0.169          +0.339 / +0.373          +0.466 / +0.496
-5% and one count of drift, worst                 **-0.012** / +0.169      +0.339 / +0.316          +0.429 / +0.458
-every fine tap of the calibrated coarse tap      +0.055 / **-0.234**      +0.156 / +0.442          +0.384 / +0.537
-one coarse step, one fine step (ns)              0.617, 0.103             0.399, 0.066             0.276, 0.046
+replica count *c*                                30                       48                       73
+calibrated code                                  12/0                     18/1                     28/0
+counts covered, codes                            27 to 33, 11/0 to 13/0   44 to 52, 17/0 to 20/0   68 to 78, 26/0 to 30/0
+worst setup, worst hold of those codes           +0.007 / +0.110          +0.277 / +0.246          +0.359 / +0.391
+codes inside the window                          10/1 to 13/0             15/0 to 21/1             21/1 to 31/1
+one coarse step, one fine step (ns)              0.208, 0.102             0.126, 0.060             0.087, 0.043
 ================================================ ======================== ======================== ========================
 
-At the slow corner the window is met at the calibrated code, at one count of drift and at 5% of the
-count, and misses setup by 0.012 ns at count 32 (code 4/2), where 5% and one count of drift add up.
-Fine taps 0 to 2 of coarse tap 3 miss hold there (-0.234, -0.143 and -0.043 ns); no count that the
-replica gives at that corner reaches them, but an override can. The window at the slow corner is
-0.60 ns wide between its setup and hold edges, less than one coarse step (0.617 ns), and the fine line
-runs up to 0.060 ns behind the ratio of six fine steps to a coarse step there (Open items). The
-typical and fast corners meet every case.
+An override is fixed, while the coarse step changes 2.4 times between the slow and fast corners (0.208 and 0.087 ns),
+so no code lies inside the window at every corner: the last row gives the override codes that are
+inside it at each corner. Software that overrides has to follow the count, which ``DELAY_CTRL`` still
+reports, to track temperature and supply.
 
-Software reads the code in use and the last count, and can override both taps, through ``DELAY_CTRL``
+Software reads the code in use and the last count, and can override the code, through ``DELAY_CTRL``
 (address 0x0E, reset value 0):
 
 ======= ======================= ==== ====================================================================
 Bits    Field                   Type Behaviour
 ======= ======================= ==== ====================================================================
-[3:0]   coarse tap in use       RO   the coarse tap that the line uses, measured or overridden, copied
+[4:0]   coarse tap in use       RO   the coarse tap that the line uses, measured or overridden, copied
                                      to the register every fourth ``out_clk`` cycle
-[6:4]   fine tap in use         RO   the fine tap that the line uses, copied with the coarse tap
-[11:8]  override coarse tap     RW   coarse tap used while ``OVERRIDE`` is 1
-[12]    ``OVERRIDE``            RW   1 replaces the measured code with the override taps
-[15:13] override fine tap       RW   fine tap used while ``OVERRIDE`` is 1
-[21:16] last replica count      RO   bits 5:0 of the count of the last measurement, updated with
+[5]     fine tap in use         RO   the fine tap that the line uses, copied with the coarse tap
+[12:8]  override coarse tap     RW   coarse tap used while ``OVERRIDE`` is 1
+[13]    override fine tap       RW   fine tap used while ``OVERRIDE`` is 1
+[15]    ``OVERRIDE``            RW   1 replaces the measured code with the override code
+[22:16] last replica count      RO   the count of the last measurement (0 to 95), updated with
                                      ``OVERRIDE`` set as well
-[22]    last replica count      RO   bit 6 of the count (0 to 95)
 ======= ======================= ==== ====================================================================
 
 The override fields are configuration and are cleared by ``rst_n`` alone, so an override survives a core
 or output reset. A write reaches the register within 1 us of the 40th ``spi_sclk`` edge. The output
-domain takes the override taps and ``OVERRIDE`` through a two-flop synchronizer once they have been
+domain takes the override code and ``OVERRIDE`` through a two-flop synchronizer once they have been
 steady for one ``out_clk`` cycle, and the line changes code at the next cycle without a record. Clearing
-``OVERRIDE`` returns to the measured code in the same way. An override is fixed, while the cell delay
-changes 2.2 times between the slow and fast corners (coarse step 0.617 and 0.276 ns), so software that
-overrides has to follow the count that ``DELAY_CTRL`` still reports to track temperature and supply.
-
-Release 1.1 has the coarse line alone and a replica of 64 cells counted over half a period, with the
-tap min(15, (35 *c* + 64) >> 7). Its calibrated taps 4, 7 and 10 meet the window at every corner, and
-one tap of drift misses at the slow corner (tap 3 hold -0.209 ns, tap 5 setup -0.259 ns) and the
-typical corner (tap 8 setup -0.110 ns) (signoff-08 on flow-21). Its ``DELAY_CTRL`` has bits [3:0],
-[11:8], [12] and [21:16] alone, with the same meaning.
+``OVERRIDE`` returns to the measured code in the same way. Release 2.0 moves ``DELAY_CTRL``'s fields:
+release 1.2 had the coarse tap at [3:0], the fine tap at [6:4], the override taps at [11:8] and [15:13]
+and ``OVERRIDE`` at [12], with a coarse step of one ``sg13g2_dlygate4sd3_1`` and eight fine taps.
 
 Test
 ----
