@@ -241,10 +241,10 @@ codes inside the window                          10/1 to 13/0             15/0 t
 one coarse step, one fine step (ns)              0.208, 0.102             0.126, 0.060             0.087, 0.043
 ================================================ ======================== ======================== ========================
 
-An override is fixed, while the coarse step changes 2.4 times between the slow and fast corners (0.208 and 0.087 ns),
-so no code lies inside the window at every corner: the last row gives the override codes that are
-inside it at each corner. Software that overrides has to follow the count, which ``DELAY_CTRL`` still
-reports, to track temperature and supply.
+An override is fixed, while the coarse step changes 2.4 times between the slow and fast corners (0.208
+and 0.087 ns), so no code lies inside the window at every corner: the last row gives the override codes
+that are inside it at each corner. Software that overrides has to follow the count, which ``DELAY_CTRL``
+still reports, to track temperature and supply.
 
 Software reads the code in use and the last count, and can override the code, through ``DELAY_CTRL``
 (address 0x0E, reset value 0):
