@@ -6,11 +6,11 @@ row below is a fault that they showed with a concrete case, the fix that the spe
 and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``). Rows S1 to
 S6 come from a second reading of the plan and are handled the same way. Row L1 comes from the routed
 layout and changed the floorplan. Rows W1 to W7 come from the review of the planned output path before
-its RTL was written, with figures from run review-01; their fixes are in the specification's Output
-path and Fine delay stage as an ECO, and release 1.2 builds them (run eco-02). Rows E1 to E9 come from
-the review of the fine delay stage's ECO plan (chip specification, Fine delay stage as an ECO), with
-figures from the kit's Liberty and release 1.1's routed database (flow-21) as each row gives them; that
-review has no run record of its own. Rows V1 to V8 come from a reading of the release 2.0 plan against
+its RTL was written, with figures from run review-01; release 1.2 built their fixes (run eco-02), and
+release 2.0's output path keeps them (chip specification, Output path). Rows E1 to E9 come from the
+review of release 1.2's ECO plan for the fine delay stage, with figures from the kit's Liberty and
+release 1.1's routed database (flow-21) as each row gives them; that review has no run record of its
+own, and the ECO's patches that the rows name are part of release 1.2's commit. Rows V1 to V8 come from a reading of the release 2.0 plan against
 the requirements and the records of release 1.2, before its first full run, with figures from the kit's
 Liberty and eco-02.
 
@@ -315,21 +315,25 @@ Liberty and eco-02.
      - They are fixed in their rows in the strip above the columns.
      - The placed database (replica row at level 9 of the strip); ``raster-budget`` and ``check-taps``.
    * - V3
-     - The line is built from ``sg13g2_dlygate4sd1_1`` and the replica from ``sg13g2_dlygate4sd3_1``,
-       whose delay ratio at the line's load is 0.383, 0.378 and 0.366 at the slow, typical and fast
-       corners. The 5% item of row W1 covers cells of one kind and not how two kinds track.
+     - The line is built from a shorter cell than the replica, whose ``sg13g2_dlygate4sd3_1`` tracks it by
+       a ratio that changes from corner to corner (``sg13g2_dlygate4sd1_1``: 0.383, 0.378 and 0.366 of
+       the replica cell at the line's load). The 5% item of row W1 covers cells of one kind and not how
+       two kinds track.
      - medium
      - The fit of S and B to the three corners carries the tracking of the two kinds, and the tap check
-       bounds what is left at each corner. A replica of the short cell would need about 220 cells and
-       sample registers, 124 more than now.
-     - ``check-taps`` (residual 0.020 ns) and ``check-raster-window`` at the three corners.
+       bounds what is left at each corner. The built line is of ``sg13g2_buf_1`` (flow-25), which the
+       replica cell tracks at 5.3, 5.0 and 4.9 times; a replica of buffers would need about 370 cells and
+       sample registers.
+     - ``check-taps`` (residual 0.020 ns) and ``check-raster-window`` at the three corners: residuals
+       +0.0022, -0.0022 and -0.0003 ns on flow-25 with S = 96 and B = -163.
    * - V4
      - With the plan's cell delays (0.22, 0.15 and 0.10 ns) the three corners' balance positions do not
        lie on one line: the best S and B leave 0.28 of a coarse step, 0.062 ns at the slow corner, above
        the tap check's 0.020 ns. With Liberty delays at the line's load the residual is 0.018 ns.
      - medium
-     - S and B are fitted to the first routed layout, and the budget carries the residual that it gives.
-     - ``check-taps`` and ``scripts/calibration_scan.py`` on the routed layout.
+     - S and B are fitted to the routed layout, and the budget carries the residual that it gives. On
+       flow-24 the short cells left 0.004 ns and on flow-25 the buffers 0.0022 ns.
+     - ``check-taps`` and ``scripts/fit_calibration.py`` on the routed layout.
    * - V5
      - Spare cells reported apart from the utilization figure would hide them from the listed
        utilization miss.
@@ -337,18 +341,21 @@ Liberty and eco-02.
      - The utilization figure includes the spares, and their area is given beside it.
      - ``check-floorplan-final``.
    * - V6
-     - A data column has 910.8 um² of cells against 578.8 um² in release 1.2, so the columns add about
-       5,625 um², not 4,600, about 0.44 points of utilization.
+     - A data column of short cells has 910.8 um² of cells against 578.8 um² in release 1.2, so the
+       columns add about 5,625 um², not 4,600, about 0.44 points of utilization.
      - low
-     - The figure is corrected, and the utilization item carries the built figure.
-     - ``make area-report`` on the routed layout.
+     - The utilization item carries the built figure: 54.1% with the buffer line and the spares, 53.9%
+       without the spares (flow-25).
+     - ``check-floorplan-final``, a listed miss.
    * - V7
      - The short cell's mean delay at the line's load is 0.235 ns at the slow corner and the balance line
        2.425 ns, so 5% is 0.113 ns, a count 0.078 ns and rounding 0.071 ns, which with the 0.020 ns residual
        leave about 0.018 ns of the 0.30 ns side rather than 0.035 ns.
      - low
-     - The budget is taken from the built steps of the routed layout.
-     - ``raster-budget`` and ``check-raster-window`` on the routed layout.
+     - The budget is taken from the built steps (chip specification, Output path). On flow-24 the side was
+       0.207 ns, not 0.30, since the short cell's slower fall spread each bit's edges, and the line became
+       buffers; on flow-25 the side is 0.263 ns and the slow corner's worst case keeps +0.007 ns.
+     - ``raster-budget``, ``make raster-codes`` and ``check-raster-window`` on the routed layout.
    * - V8
      - The test-mode mux and the tap selects stay free to be resized, and no check compares the columns,
        whose equality the budget assumes.
