@@ -77,6 +77,7 @@ eco-01 eco14  ECO GDS, signoff   refitted, B = -87  +0.003    0        +0.055 0 
 eco-02        GDS, ECO, signoff  release 1.2        +0.003    0        +0.055 0        0     705,745
 release-03    release bars       eco-02             +0.003    0        +0.055 n/a      0     705,745
 bench-08      RTL bench          release 2.0 output n/a       n/a      n/a    n/a      n/a   n/a
+bench-09      RTL bench          buffer line        n/a       n/a      n/a    n/a      n/a   n/a
 ============= ================== ================== ========= ======== ====== ======== ===== ==============
 
 WNS is that of ``core_clk`` until flow-06, and from flow-07 the sign-off command's worst setup slack
@@ -149,3 +150,4 @@ finds all 17 within 2%.
    mutants
    bench-06
    bench-08
+   bench-09
