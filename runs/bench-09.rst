@@ -38,6 +38,10 @@ needs a negative count. Counts 0 to 95 give half steps 3 to 62, so the calibrate
 counts 0 and 95 and the saturated replica (count 95 in mid-frame), the nearest legal inputs, and
 coverage leaves both clamp branches of ``output_link`` open (lines 233 and 236).
 
+The release's constants came later, fitted to flow-25: with S = 96 and B = -163 the position runs from
+163 to 9,283, counts 83 to 95 reach the upper clamp, and the bench passes 18 of 18 items with the
+regenerated output path case (commit 9114a9e). The lower clamp stays out of reach.
+
 The bench's replica count stays 79, which now gives code (26, 0), 52 buffers and 2.6 ns at the pads
 (2.7 ns in bench-08).
 
