@@ -49,6 +49,13 @@ module check_reset_x;
 
     // control outputs: every output port, then core signals that decide what the ports do next
     wire [15:0] port_controls = {raster_data[15:0]};
+`ifdef NETLIST
+    // core_controls lists the nets of a netlist that keep the RTL names below, and the reset
+    // synchronizers' stages, written by check_reset_x.py for that netlist
+    `include "netlist_controls.svh"
+    wire [4:0] pin_controls = {raster_valid, raster_clk, host_busy, spi_miso, alarm};
+    localparam int ControlCount = $bits({port_controls, pin_controls, core_controls});
+`else
     wire [5:0] pin_controls = {raster_valid, raster_clk, host_busy, spi_miso, alarm, dut.u_core.scan_out[0]};
     wire [31:0] core_controls = {
         dut.u_core.core_rst_n,
@@ -81,6 +88,9 @@ module check_reset_x;
     wire [7:0] walker_state = {5'd0, dut.u_core.u_tree_walker.state};
     wire [7:0] credit_count = dut.u_core.u_output_link.credit_count;
     wire [3:0] tap_active = dut.u_core.u_output_link.tap_active;
+    localparam int ControlCount = $bits({port_controls, pin_controls, core_controls, walker_state, credit_count,
+                                         tap_active});
+`endif
 
     int checks = 0;
     int failures = 0;
@@ -91,6 +101,16 @@ module check_reset_x;
         checks++;
         // each group is reduced on its own: one $isunknown over the 74-bit concatenation read
         // X or Z where every bit printed 0 or 1, depending on the simulation's file paths
+`ifdef NETLIST
+        if ((^port_controls) === 1'bx || (^pin_controls) === 1'bx || (^core_controls) === 1'bx) begin
+            failures++;
+            if (failures <= 10) begin
+                $display("X or Z %s at %0t: raster_data %b, valid/clk/busy/miso/alarm %b", where, $time,
+                         port_controls, pin_controls);
+                $display("  core controls %b", core_controls);
+            end
+        end
+`else
         if ((^port_controls) === 1'bx || (^pin_controls) === 1'bx || (^core_controls) === 1'bx ||
             (^walker_state) === 1'bx || (^credit_count) === 1'bx || (^tap_active) === 1'bx) begin
             failures++;
@@ -101,6 +121,7 @@ module check_reset_x;
                          credit_count, tap_active);
             end
         end
+`endif
     endtask
 
     initial begin
@@ -165,6 +186,25 @@ module check_reset_x;
     // power-up contents: X, or random words with +random_sram
     task automatic fill_memories();
         if (!$test$plusargs("random_sram")) return;
+`ifdef NETLIST
+        // a flattened netlist keeps the macro instances under escaped names
+        for (int row = 0; row < 512; row++) begin
+            dut.\u_core.u_node_memory.u_bank0_lo.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[row] = {$urandom, $urandom};
+            dut.\u_core.u_node_memory.u_bank0_hi.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[row] = {$urandom, $urandom};
+            dut.\u_core.u_node_memory.u_bank1_lo.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[row] = {$urandom, $urandom};
+            dut.\u_core.u_node_memory.u_bank1_hi.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[row] = {$urandom, $urandom};
+            dut.\u_core.u_param_memory.u_bank0.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr[row] = $urandom;
+            dut.\u_core.u_param_memory.u_bank1.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr[row] = $urandom;
+            dut.\u_core.u_string_memory.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[row] = $urandom;
+        end
+        for (int row = 0; row < 256; row++) begin
+            dut.\u_core.u_deferred_memory.u_macro .i_SRAM_1P_behavioral_bm_bist.memory[row] = {$urandom, $urandom};
+            dut.\u_core.u_output_fifo.u_word0.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr[row] = $urandom;
+            dut.\u_core.u_output_fifo.u_word1.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr[row] = $urandom;
+            dut.\u_core.u_output_fifo.u_word2.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr[row] = $urandom;
+            dut.\u_core.u_output_fifo.u_word3.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr[row] = $urandom;
+        end
+`else
         for (int row = 0; row < 512; row++) begin
             dut.u_core.u_node_memory.u_bank0_lo.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[row] = {$urandom, $urandom};
             dut.u_core.u_node_memory.u_bank0_hi.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[row] = {$urandom, $urandom};
@@ -181,6 +221,7 @@ module check_reset_x;
             dut.u_core.u_output_fifo.u_word2.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[row] = $urandom;
             dut.u_core.u_output_fifo.u_word3.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[row] = $urandom;
         end
+`endif
     endtask
 
     initial begin
@@ -229,9 +270,7 @@ module check_reset_x;
         #2000.0;
 
         checking = 1'b0;
-        $display("%0d checks of %0d control signals, %0d with X or Z", checks,
-                 $bits({port_controls, pin_controls, core_controls, walker_state, credit_count, tap_active}),
-                 failures);
+        $display("%0d checks of %0d control signals, %0d with X or Z", checks, ControlCount, failures);
         if (failures == 0 && checks > 1000) $display("RESET X PASS");
         else $display("RESET X FAIL");
         $finish;
