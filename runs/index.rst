@@ -81,6 +81,7 @@ flow-24       final, timing      2.0, short cells   -0.105    -0.11    +0.023 0 
 flow-25       final, timing      2.0, buffer line   +0.051    0        +0.072 0        n/a   709,488
 spares-01     GDS, signoff       spare cells        +0.025    0        +0.027 0        n/a   700,843
 bench-09      RTL bench          buffer line        n/a       n/a      n/a    n/a      n/a   n/a
+reset-x-02    own check          2.0 netlists       n/a       n/a      n/a    n/a      n/a   n/a
 ============= ================== ================== ========= ======== ====== ======== ===== ==============
 
 WNS is that of ``core_clk`` until flow-06, and from flow-07 the sign-off command's worst setup slack
@@ -157,3 +158,4 @@ finds all 17 within 2%.
    bench-06
    bench-08
    bench-09
+   reset-x-02
