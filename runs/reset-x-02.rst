@@ -7,7 +7,7 @@ of ``wre_chip`` in place of the RTL, three times as before (SRAMs at X, random S
 with a walk). ``make check-reset-x-netlist`` runs it on ``$(BUILD)/1_synth.v`` and
 ``$(BUILD)/6_final.v`` as they are. The target has no flow prerequisite, so it never rebuilds what it
 judges, and a missing netlist fails it. ``make check-reset-x`` keeps its RTL run. Both netlists
-were those of the closing build of release 2.0, simulated in Icarus Verilog 13.0 (``vvp -n``).
+were those of release 2.0's closing build (flow-26), simulated in Icarus Verilog 13.0 (``vvp -n``).
 
 Models
 ------

@@ -40,6 +40,7 @@ step flow make BUILD="$build" THREADS="$threads" final
         GATESIM_ARGS="--timeout 1800"
     step scan_shift make BUILD="$build" THREADS="$threads" scan-shift
     step reset_x make BUILD="$build" THREADS="$threads" check-reset-x
+    step reset_x_netlist make BUILD="$build" THREADS="$threads" check-reset-x-netlist
     step latency make BUILD="$build" THREADS="$threads" check-latency
 } &
 
