@@ -4,7 +4,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads="${SIGNOFF_THREADS:-8}"
-function_checks="${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
+# mutants rerun the bench for each of 50 mutants, so make signoff runs them
+# and CI does not
+function_checks="${FUNCTION_CHECKS:-lock,design,bench,coverage}"
 
 # each step leaves its verdict in build/ci/NAME.status, so steps may run
 # in the background
