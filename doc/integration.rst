@@ -276,20 +276,19 @@ Test
 With ``test_mode`` = 1 the four source clocks come from their pads at 25 MHz, every asynchronous reset
 follows ``rst_n``, and ``scan_enable`` shifts eight chains from ``host_data[7:0]`` to
 ``raster_data[7:0]``. Chains never mix clock domains. Each chain shifts on one clock (lengths of
-release 1.2, eco-02, and of release 1.1, flow-21):
+release 2.0, flow-26, and of release 1.2, eco-02):
 
 ====== ==================================== ============ ====================================== ======================================
-Chain  Pins (in, out)                       Clock        Length, release 1.2                    Length, release 1.1
+Chain  Pins (in, out)                       Clock        Length, release 2.0                    Length, release 1.2
 ====== ==================================== ============ ====================================== ======================================
-0 to 4 ``host_data[i]``, ``raster_data[i]`` ``core_clk`` 1,033, 1,040, 1,035, 1,034, 1,034      1,033, 1,033, 1,035, 1,034, 1,034
+0 to 4 ``host_data[i]``, ``raster_data[i]`` ``core_clk`` 1,034, 1,035, 1,035, 1,035, 1,035      1,033, 1,040, 1,035, 1,034, 1,034
 5      ``host_data[5]``, ``raster_data[5]`` ``host_clk`` 268                                    268
-6      ``host_data[6]``, ``raster_data[6]`` ``out_clk``  524 (17 on the falling edge)           471 (81 on the falling edge)
+6      ``host_data[6]``, ``raster_data[6]`` ``out_clk``  518 (17 on the falling edge)           524 (17 on the falling edge)
 7      ``host_data[7]``, ``raster_data[7]`` ``spi_sclk`` 117                                    117
 ====== ==================================== ============ ====================================== ======================================
 
-The ECO moves the replica's sample registers to the rising edge and adds the fine stage's and the
-calibration's registers, so chain 6 has 64 fewer falling-edge registers and chain 1 seven more
-registers.
+The spare registers are in no chain (chip specification, Spare cells), and release 2.0's replica
+sample registers, on the rising edge of ``out_clk``, keep their place in chain 6.
 
 ``test_mode`` (north 10) and ``scan_enable`` (north 11) are plain ``sg13g2_IOPadIn`` inputs, held
 static in each mode. The scan mode's constraints assume the tester's timing at the pins: scan inputs
@@ -298,8 +297,8 @@ next one. ``rst_n`` is held high during shift. The other outputs, ``raster_clk``
 during shift, and the other inputs may change 0 to 10 ns after any of the four clocks. Each chain's
 scan input reaches its first flip-flop through five delay cells, so the head meets hold against its
 clock's insertion delay. In signoff-08 the scan inputs and outputs meet at both corners (Port timing),
-and ``make scan-shift`` shifts all eight chains of the placed netlist over 2,078 cycles; on release
-1.2's routed netlist it shifts all eight over 2,088 cycles (eco-02).
+and ``make scan-shift`` shifts all eight chains of release 2.0's placed netlist over 2,078 cycles
+(flow-26).
 
 Hand-off views
 --------------
@@ -406,39 +405,28 @@ used cells marked.
 Open items
 ----------
 
-Release 1.2 is not signed off. Its closing run, eco-02, gives SIGNOFF OPEN on the ECO's
-configuration, open only on the four ``tool:`` rows below, and ``signoff run --release`` on the same
-build (release-03), in which nothing may be open, fails on those four rows alone, with 27 checks
-passed, DRC and LVS among them. Each item below is not met,
-or is checked by a stand-in, with its figure and run.
+Release 2.0 is not signed off. Its closing run (flow-26, signoff-10) gives SIGNOFF FAIL on the record
+alone, whose figures came from the build before the calibration's tie cells were refitted, with the four
+``tool:`` rows below open; ``signoff run --release`` on the same build (release-04) fails on the same
+five. The figures are now recorded from the closing build. Each item below is not met, or is checked by a
+stand-in, with its figure and run.
 
-* The raster window is met at every corner's calibrated code, at one count of drift and at 5% of the
-  count. At the slow corner 5% and one count of drift together miss setup by 0.012 ns (count 32,
-  code 4/2), and fine taps 0 to 2 of the calibrated coarse tap miss hold (-0.234, -0.143 and
-  -0.043 ns), which only an override reaches (eco-02). At that corner the window is narrower than one
-  coarse step, and the fine line runs up to 0.060 ns behind the ratio of six fine steps to a coarse
-  step. On this layout no slope and offset meet both the window with 5% and drift and the fit
-  residual of 0.020 ns that the tap check allows: the window needs a residual of 0.044 ns
-  (``eco/calibration_scan.py``, eco-02). ``make check-raster-window`` and ``make io-timing`` fail on
-  these rows alone. Release 1.1 missed by 0.259 ns at one tap of drift (signoff-08).
-* The routed utilization is 54.0% against the 52% that the floorplan check allows (eco-02; 53.7% in
-  release 1.1).
-* The sign-off command's gate-level runs on the routed netlist stop in its flattening of the kit's
-  analog pad model (a ``tool:`` row). ``make check-gatesim`` stands in: in eco-02 its 48 runs on the synthesized netlist and 41 of 48 on
-  the routed netlist pass, and the 7 others (``output_path`` and ``reset_cycles``) stopped at the
-  check's 300 s limit; the same 8 runs pass on the routed netlist in 334 to 423 s (gatesim-02).
-* The command's power run stops on the same flattening (a ``tool:`` row). ``make power`` stands in
-  (VDD 24.0 mA and IOVDD 14.0 mA at the slow corner, eco-02).
-* The command's IR check waits for that power run and does not run (a ``tool:`` row). ``make check-ir``
-  stands in (worst drop 0.78% on VDD and 0.64% on VSS, 3% allowed, eco-02).
+* The routed netlist fails ``test=spi`` at gate level: in the run's closing test-mode frame the chip sends
+  no record within 400 us, while the synthesized netlist and the RTL pass (flow-26). The cause is not yet
+  found. Scan shift passes on all eight chains, and the functional mode passes every other run.
+* The tap check's residual at the slow corner is +0.0203 ns against 0.020 ns; the raster window passes at
+  every corner with +0.002 ns left at the slow corner's worst case (flow-26).
+* The routed utilization is 54.1% against the 52% that the floorplan check allows, 53.9% without the
+  spare cells (flow-26).
+* The sign-off command's gate-level runs on the routed netlist, its power run and its IR check stop in its
+  flattening of the kit's analog pad model (``tool:`` rows). ``make check-gatesim``, ``make power`` and
+  ``make check-ir`` stand in.
 * The command counts the 41 signal ports, whose pins sit on the bond pads' TopMetal2, as routing above
   Metal5 (a ``tool:`` row). No signal wire runs on TopMetal1 or TopMetal2, and the routing-layer check
-  of ``make check-floorplan-final`` stands in and passes (eco-02).
+  of ``make check-floorplan-final`` stands in and passes (flow-26).
 * The hand-off timing models and SPEF come from the flow's own extraction, the same at every corner,
   while the sign-off command scales capacitance by 1.12 at the slow and 0.88 at the fast corner, and the
   models leave out the 5% derate (views-02).
-* Two coverage branches (the saturation of the CSR counters and of the record count) and three mutants
-  have no test that a legal input reaches in a short run (signoff-08). Release 1.2 adds the two clamps
-  of the calibration's position, which its S = 32 and B = -87 never reach for a count of 0 to 95:
-  99.5% of lines and 98.9% of branches are covered, and 28 of 30 and 19 of 20 mutants are caught
-  (eco-02).
+* The calibration's lower clamp cannot be reached by any count with S = 96 and B = -163, and two coverage
+  branches and three mutants have no test that a legal input reaches in a short run: 99.66% of lines
+  and 99.06% of branches are covered, and 28 of 30 and 19 of 20 mutants are caught (signoff-10).

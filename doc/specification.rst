@@ -576,8 +576,8 @@ Placement
 
 A cluster takes about 40 x 8 um (two rows) and is placed by query after global placement. Candidate
 centres lie on a 20 um grid over the core. A candidate is dropped when its 60 um square comes within
-40 um of a macro, of a placement blockage (the macro halos and the sensor keep-out) or of the four
-rows of raster output columns above the raster pads. It is also dropped when placed cells fill less
+40 um of a macro, of a placement blockage (the macro halos and the sensor keep-out) or of the twelve
+rows of raster output columns and replica above the raster pads. It is also dropped when placed cells fill less
 than 40% of the 100 um square around it, because a spare cell serves only near logic, and a spare
 register far from other registers would lengthen the clock tree. From the candidate nearest the
 core's centre, the candidate farthest from every cluster picked so far becomes the next cluster, 28

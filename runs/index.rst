@@ -81,6 +81,8 @@ flow-24       final, timing      2.0, short cells   -0.105    -0.11    +0.023 0 
 flow-25       final, timing      2.0, buffer line   +0.051    0        +0.072 0        n/a   709,488
 spares-01     GDS, signoff       spare cells        +0.025    0        +0.027 0        n/a   700,843
 bench-09      RTL bench          buffer line        n/a       n/a      n/a    n/a      n/a   n/a
+flow-26       GDS, signoff-10    release 2.0        +0.018    0        +0.040 0        0     709,660
+release-04    release bars       flow-26            +0.018    0        +0.040 n/a      0     709,660
 reset-x-02    own check          2.0 netlists       n/a       n/a      n/a    n/a      n/a   n/a
 ============= ================== ================== ========= ======== ====== ======== ===== ==============
 
@@ -140,6 +142,7 @@ finds all 17 within 2%.
    flow-23
    flow-24
    flow-25
+   flow-26
    fine-01
    sensor-01
    eco-01

@@ -17,6 +17,9 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_reset_x import PROJECT_MODELS, ROOT, SRAM, UDP, cell_source, kit_cells, module_names  # noqa: E402
 
+# the workload run times the raster output, so the line's buffers need their stand-in
+ACTIVITY_MODELS = PROJECT_MODELS + ["tb/buffer_model.v"]
+
 TIMEOUT = 600
 
 # The kit's pad models declare the pad pin inout, which Verilator refuses on the chip's
@@ -71,7 +74,7 @@ def run(command, log, timeout=TIMEOUT):
 
 def build(out, design, threads, start):
     modelled = set()
-    for path in PROJECT_MODELS:
+    for path in ACTIVITY_MODELS:
         modelled |= module_names(open(os.path.join(ROOT, path)).read())
     rtl = [path for path in design["files"]
            if not (module_names(open(os.path.join(ROOT, path)).read()) or {""}) <= modelled]
@@ -92,12 +95,12 @@ def build(out, design, threads, start):
     if missing:
         raise SystemExit("ir_activity: missing %s" % ", ".join(missing))
 
-    bench = [path for path in design["bench"]["files"] if path not in PROJECT_MODELS]
+    bench = [path for path in design["bench"]["files"] if path not in ACTIVITY_MODELS]
     command = (["verilator", "--binary", "--timing", "--trace-saif", "--timescale", "1ns/1ps",
                 "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
                 "-Wno-ZERODLY", "-DFUNCTIONAL", "-j", str(threads), "--Mdir", os.path.join(out, "obj"),
                 "--top-module", "ir_activity_top", "-o", "activity"]
-               + PROJECT_MODELS + rtl + bench + [top, cells, UDP, pads] + macros)
+               + ACTIVITY_MODELS + rtl + bench + [top, cells, UDP, pads] + macros)
     status, output, seconds = run(command, os.path.join(out, "build.log"))
     if status:
         print(output[-3000:])
