@@ -9,7 +9,9 @@ the same build beside it at 4 threads (release-04, 72 min). The own checks that 
 extraction ran beside the driver's own steps with the same commands and their reports in a folder of
 their own, and the IR and power checks ran again with the workload's activity built with the line's
 buffer stand-in (commit after 9114a9e), which the driver's copy of ``scripts/ir_activity.py`` left
-out.
+out. The driver's own IR and power steps failed on that activity run::
+
+    ir_activity: FAIL, the workload run did not pass or left no SAIF
 
 Sign-off
 --------
@@ -54,8 +56,9 @@ Check                           flow-26
 ``scan-shift``                  pass: 8 of 8 chains over 2,078 cycles
 ``check-reset-x``, netlists     pass on the RTL and on both netlists (reset-x-02)
 ``check-latency``               pass: 5.35 to 6.17 core cycles
-``check-ir``, ``power``         see below
-``check-gatesim``               see below
+``check-ir``                    pass: VDD 9.24 mV (0.86%), VSS 7.46 mV (0.69%), limit 3%
+``power``                       VDD 26.0 mW (24.1 mA) slow, 32.5 mW (27.1 mA) typical; IOVDD 15.8 mA
+``check-gatesim``               fail: see below
 =============================== ========================================================================
 
 The tap check misses by 0.3 ps at the slow corner. The rebuild with S = 96 and B = -163 in the tie
@@ -64,7 +67,8 @@ step; the counts stayed 30, 48 and 73. Fitted again to flow-26, S = 96 and B = -
 which a further build would carry. The window itself, which the residual stands for, is met at every
 corner.
 
-Gate-level runs: the synthesized netlist passes all 48 runs. On the routed netlist ``test=spi`` fails
+Gate-level runs (7,506 s): 92 of 96 pass. The synthesized netlist passes all 48 runs, the routed
+netlist 44 of 48: ``test=spi`` fails
 from every start, in the test-mode frame at its end, where the chip sends no record within 400 us::
 
     final start=1 test=spi           FAIL     81 s, test_mode high 400160.0 ns, scan_enable high 0.0 ns
