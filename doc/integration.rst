@@ -305,11 +305,10 @@ Hand-off views
 
 ``make views`` writes the hand-off set of a build into ``views/`` under its build folder, and
 ``make check-views`` reads every view back with the tool that consumes it and fails on any mismatch.
-Release 1.2's set was written from the ECO's routed database in eco-02, with the same files and the
-same stages as release 1.1's, and ``make eco-change`` writes an ECO's set into ``views/`` under its
-build folder in the same way. Release 1.2's set reads back without a message (views-03, on eco-02's
-build): its netlist links with 35,129 instances and the 41 ports of the pad table at every corner, and each corner's model has 77 arcs. Release 1.1's set of flow-21
-reads back without a message too (signoff-08), with 34,099 instances and 77 arcs.
+``make eco-change`` writes an ECO's set into ``views/`` under its build folder in the same way.
+Release 2.0's set, with the spare list, reads back without a message (flow-26): its netlist links with
+35,830 instances and the 41 ports of the pad table at every corner, and each corner's model has 77
+arcs.
 
 =================================== ================================================================
 File                                Contents
@@ -326,6 +325,7 @@ File                                Contents
 ``temp_supply_sensor*``             the sensor's LEF, Liberty at three corners, Verilog stub,
                                     behavioural model and GDS placeholder
 ``pad_table.csv``                   the pad table that the floorplan reads
+``wre_chip_spares.csv``             the spare cells (Spare cells)
 =================================== ================================================================
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. Each uses the kit's
@@ -339,9 +339,9 @@ Each corner's model is written by OpenSTA (``write_timing_model``) in a session 
 routed database with the parasitics that the session extracts and writes as the SPEF view. The
 extraction uses the kit's one OpenRCX rules file at every corner, and via resistance only where the
 kit's technology LEF gives one (Via1), so the three SPEF files are the same but for their header. The
-session reads the ``func`` constraints with the delay line at that corner's calibrated code (3/6, 6/1
-and 9/2 in release 1.2; taps 4, 7 and 10 in release 1.1) and propagates the clocks, so every arc contains the routed clock tree. The slews at the inputs
-come from the SDC's driving cell (``sg13g2_buf_4``). The SDC's 5% derate, the board load (10 pF) and
+session reads the ``func`` constraints with the delay line at that corner's calibrated code (12/0,
+18/1 and 28/0 in release 2.0) and propagates the clocks, so every arc contains the routed clock tree.
+The slews at the inputs come from the SDC's driving cell (``sg13g2_buf_4``). The SDC's 5% derate, the board load (10 pF) and
 the input and output delays do not enter the model.
 
 ================================== =================================================================
