@@ -12,7 +12,8 @@ review of release 1.2's ECO plan for the fine delay stage, with figures from the
 release 1.1's routed database (flow-21) as each row gives them; that review has no run record of its
 own, and the ECO's patches that the rows name are part of release 1.2's commit. Rows V1 to V8 come from a reading of the release 2.0 plan against
 the requirements and the records of release 1.2, before its first full run, with figures from the kit's
-Liberty and eco-02.
+Liberty and eco-02. Row G1 comes from release 2.0's gate-level runs on the routed netlist (flow-26) and
+has its records in flow-27.
 
 .. list-table::
    :header-rows: 1
@@ -363,3 +364,18 @@ Liberty and eco-02.
      - The column check compares the cell masters and relative placement of all 17 data columns in the
        routed database and fails on any difference.
      - ``check-raster-window``, which runs the column comparison first.
+   * - G1
+     - Entering test mode with ``rst_n`` high pulsed the output domain's power-on reset low on the routed
+       netlist. Synthesis made each reset synchronizer's bypass (``test_mode ? rst_n_async : stage2``) of
+       an or-and-invert gate whose inputs take ``test_mode`` and a nand gate of ``test_mode`` and
+       ``rst_n``. Where ``test_mode`` reached the or-and-invert gate ahead of the nand gate, its output
+       fell until the nand gate followed, a static hazard on the reset. The scan-enable and test-mode
+       trees of release 2.0 gave the two inputs of ``out_por_n``'s gate different branches, and the
+       closing test-mode frame of ``test=spi`` sent no record from any start (flow-26).
+     - medium
+     - Each synchronizer's bypass is a kit ``sg13g2_mux2_1``, whose inner node can be pulled up only
+       through a low data input, so with both data inputs high its output holds while ``test_mode``
+       changes. The other ``test_mode`` terms ahead of the synchronizers (``rst_n`` and a domain reset
+       request) keep one input at its controlling value while only ``test_mode`` changes.
+     - ``test=spi`` on the routed netlist in ``check-gatesim``; with the nand gate's input moved to the
+       or-and-invert gate's branch in flow-26's netlist, the run passed (flow-27).

@@ -274,8 +274,9 @@ Test
 ----
 
 With ``test_mode`` = 1 the four source clocks come from their pads at 25 MHz, every asynchronous reset
-follows ``rst_n``, and ``scan_enable`` shifts eight chains from ``host_data[7:0]`` to
-``raster_data[7:0]``. Chains never mix clock domains. Each chain shifts on one clock (lengths of
+follows ``rst_n`` (through a kit ``sg13g2_mux2_1`` at each reset synchronizer, so that a change of
+``test_mode`` with ``rst_n`` high pulses no reset; design review, row G1), and ``scan_enable`` shifts
+eight chains from ``host_data[7:0]`` to ``raster_data[7:0]``. Chains never mix clock domains. Each chain shifts on one clock (lengths of
 release 2.0, flow-26, and of release 1.2, eco-02):
 
 ====== ==================================== ============ ====================================== ======================================

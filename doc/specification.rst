@@ -165,7 +165,9 @@ asynchronous input is bounded by a maximum delay of 8.0 ns with the hold check c
 reset synchronizer; a reset controller in the core domain sequences the resets of single domains as the
 interface specification describes. In scan mode all four clocks come from their pads at 25 MHz, the
 reset synchronizers are bypassed and clock gates are held open by ``scan_enable``. Chains never mix clock
-domains; there are at most eight, from ``host_data[7:0]`` to ``raster_data[7:0]``.
+domains; there are at most eight, from ``host_data[7:0]`` to ``raster_data[7:0]``. Each synchronizer's
+bypass is a kit ``sg13g2_mux2_1`` in the RTL, so that a change of ``test_mode`` with ``rst_n`` high
+leaves the resets high; the gates that synthesis had made of it pulsed a reset low (design review, row G1).
 
 Setup uncertainty is 3% of each period and hold uncertainty 50 ps, with 5% on-chip variation.
 

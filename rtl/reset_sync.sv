@@ -18,7 +18,17 @@ module reset_sync (
         end
     end
 
-    // scan drives every asynchronous reset straight from the pad
-    assign rst_n_out = test_mode ? rst_n_async : stage2;
+    // scan drives every asynchronous reset straight from the pad. The select is
+    // a kit mux: with both data inputs high its output holds while test_mode
+    // changes, since only a low data input can pull its inner node up. The
+    // or-and-invert gate that synthesis made of the same expression pulsed the
+    // reset low when test_mode rose ahead of the nand gate feeding its other
+    // input, and reset the domain on entry to test mode.
+    sg13g2_mux2_1 u_bypass (
+        .A0(stage2),
+        .A1(rst_n_async),
+        .S(test_mode),
+        .X(rst_n_out)
+    );
 
 endmodule
