@@ -1,6 +1,6 @@
 module output_link #(
     parameter int CALIBRATION_SLOPE = 96,
-    parameter int CALIBRATION_OFFSET = -163
+    parameter int CALIBRATION_OFFSET = -134
 ) (
     input  logic         out_clk,
     input  logic         out_rst_n,
