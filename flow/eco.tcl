@@ -81,8 +81,11 @@ hold_constant_nets
 # The setup repair aims 0.15 ns above zero: in flow-19 this stage's final
 # report read +0.076 ns where the sign-off extraction read -0.010 ns on the
 # node SRAM read into the update hazard, which new placements had left
-# between -0.115 and +0.023 ns (flow-16 to flow-19).
-repair_timing -setup -setup_margin 0.15 -skip_gate_cloning -repair_tns 100 -max_passes 10
+# between -0.115 and +0.023 ns (flow-16 to flow-19). Buffer removal stays
+# off here: on flow-27's routed database its first move stopped the repair
+# with a segmentation fault inside the resizer's tree stitching, and a
+# removed buffer would leave its nets to be routed again in any case.
+repair_timing -setup -setup_margin 0.15 -skip_gate_cloning -skip_buffer_removal -repair_tns 100 -max_passes 10
 unset_disable_timing -from S -to X $ddr_muxes
 
 # resized cells and new buffers move, every other cell stays
