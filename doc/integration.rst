@@ -219,15 +219,15 @@ taps, 2\ *t* ``sg13g2_buf_1`` at tap *t*, and a fine stage of one more buffer, s
 2\ *t* + *f* buffers (chip specification, Output path). A replica of 96 delay cells measures the cell
 delay: a measurement launches an edge into it at a rising edge of ``out_clk`` and counts the cells that
 the edge has passed at the next rising edge, one period (20 ns) later. From the count *c* (0 to 95) the
-position is *p* = 96 *c* + 163 in 1/256 of a coarse step, and the code is the nearest half step:
+position is *p* = 96 *c* + 134 in 1/256 of a coarse step, and the code is the nearest half step:
 *h* = (*p* + 64) >> 7, coarse tap *h* >> 1 and fine tap *h* mod 2, with 31/1 for *p* of 8,128 or more
-(counts 83 and above). The measurement runs after every release of the output domain from reset and
+(counts 84 and above). The measurement runs after every release of the output domain from reset and
 then every 1,024 ``out_clk`` cycles (20.5 us). A new code takes effect only in an ``out_clk`` cycle with
 no record on the line, so a record never changes code.
 
 The table gives each corner's replica count and the codes that the counts from 5% below less one to 5%
 above plus one select, with the raster window's slack (ns, setup / hold) at the worst of them, from run
-flow-25 with the release's S and B. Counts one either side cover drift between two measurements, and
+flow-27 with the release's S and B. Counts one either side cover drift between two measurements, and
 5% of the count either side the mismatch between the replica and the lines.
 
 ================================================ ======================== ======================== ========================
@@ -235,14 +235,14 @@ Figure                                           Slow                     Typica
 ================================================ ======================== ======================== ========================
 replica count *c*                                30                       48                       73
 calibrated code                                  12/0                     18/1                     28/0
-counts covered, codes                            27 to 33, 11/0 to 13/0   44 to 52, 17/0 to 20/0   68 to 78, 26/0 to 30/0
-worst setup, worst hold of those codes           +0.007 / +0.110          +0.277 / +0.246          +0.359 / +0.391
-codes inside the window                          10/1 to 13/0             15/0 to 21/1             21/1 to 31/1
-one coarse step, one fine step (ns)              0.208, 0.102             0.126, 0.060             0.087, 0.043
+counts covered, codes                            27 to 33, 10/1 to 13/0   44 to 52, 17/0 to 20/0   68 to 78, 26/0 to 30/0
+worst setup, worst hold of those codes           -0.003 / +0.027          +0.250 / +0.259          +0.344 / +0.396
+codes inside the window                          10/1 to 12/1             15/0 to 21/1             21/1 to 31/1
+one coarse step, one fine step (ns)              0.209, 0.095             0.126, 0.058             0.086, 0.041
 ================================================ ======================== ======================== ========================
 
-An override is fixed, while the coarse step changes 2.4 times between the slow and fast corners (0.208
-and 0.087 ns), so no code lies inside the window at every corner: the last row gives the override codes
+An override is fixed, while the coarse step changes 2.4 times between the slow and fast corners (0.209
+and 0.086 ns), so no code lies inside the window at every corner: the last row gives the override codes
 that are inside it at each corner. Software that overrides has to follow the count, which ``DELAY_CTRL``
 still reports, to track temperature and supply.
 
@@ -428,6 +428,6 @@ stand-in, with its figure and run.
 * The hand-off timing models and SPEF come from the flow's own extraction, the same at every corner,
   while the sign-off command scales capacitance by 1.12 at the slow and 0.88 at the fast corner, and the
   models leave out the 5% derate (views-02).
-* The calibration's lower clamp cannot be reached by any count with S = 96 and B = -163, and two coverage
+* The calibration's lower clamp cannot be reached by any count with S = 96 and B = -134, and two coverage
   branches and three mutants have no test that a legal input reaches in a short run: 99.66% of lines
   and 99.06% of branches are covered, and 28 of 30 and 19 of 20 mutants are caught (signoff-10).

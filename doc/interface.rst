@@ -330,8 +330,8 @@ The position is rounded to the nearest half step, h = (p + 64) >> 7, and the cod
 - (0, 0) for a negative p;
 - (31, 1) for p of 8,128 or more.
 
-Release 2.0 holds S = 96 and B = -163, fitted to the counts of 30, 48 and 73 at the slow, typical and
-fast corners (flow-25, chip specification, Output path).
+Release 2.0 holds S = 96 and B = -134, fitted to the counts of 30, 48 and 73 at the slow, typical and
+fast corners (flow-26, chip specification, Output path).
 
 A measurement runs after every release of the output domain from reset and then every 1,024 ``out_clk``
 cycles. The first record waits for the first count, which is taken two ``out_clk`` cycles after the

@@ -422,9 +422,12 @@ computes the position p = S c - B in 1/256 of a coarse step and rounds it to the
 from its tie repair by name (V1), and are fitted to the routed layout: the tap check reads each
 corner's count on the sign-off extraction, ``raster-budget`` gives each corner's balance position, and
 ``scripts/fit_calibration.py`` gives the S and B that bring S c - B nearest the three balances.
-Because only the tie cells carry S and B, a refit changes their masters and nothing else. On flow-25
-the counts are 30, 48 and 73 and the balance positions 3,040, 4,775 and 7,172, and S = 96 and B = -163
-come within 2.7/256 of a coarse step of them (0.0022 ns).
+Because only the tie cells carry S and B, a refit changes their masters and nothing else in the
+netlist, though placement still moves a little: the rebuild with S = 96 and B = -163, fitted to flow-25
+(balance positions 3,040, 4,775 and 7,172), moved the slow balance to 3,017 in flow-26. Release 2.0
+holds S = 96 and B = -134, fitted to flow-26. On flow-27 the counts are 30, 48 and 73, the balance
+positions 3,017.5, 4,739.4 and 7,142.6, and the calibration's positions lie -0.0027, +0.0013 and
+-0.0002 ns from them.
 
 The replica is built from the longer delay cell, whose delay tracks the buffer's by 5.3, 5.0 and 4.9
 times at the slow, typical and fast corners (kit Liberty). The fit absorbs that difference at the three
@@ -454,6 +457,11 @@ left                                                -0.003          +0.248      
 =================================================== =============== =============== ===============
 
 The typical and fast corners close with room, and the slow corner closes by the width of a rounding.
+On flow-27, with B = -134, ``check-raster-window`` misses at the slow corner by 0.003 ns on one row,
+count 33 at code 13/0 (5% and one count of drift), and keeps +0.027 ns of hold at count 27, code 10/1;
+the same code gave +0.002 ns on flow-26. The coarse steps near the balance are not even (0.219 to
+0.251 ns from taps 10 to 14 against 0.197 ns at the balance), since the group multiplexers' inputs
+and the taps' wires differ, and no offset that passes the tap check moves count 33 to code 12/1.
 Timed at the codes that S = 96 and B = -163 give for counts 27 to 33 (``make raster-codes`` on flow-25,
 every code at every corner), the slow corner's worst case is count 33 (5% and one count of drift), code
 13/0, with +0.007 ns of setup, and count 27, code 11/0, keeps +0.110 ns of hold. The codes inside the

@@ -84,6 +84,7 @@ bench-09      RTL bench          buffer line        n/a       n/a      n/a    n/
 flow-26       GDS, signoff-10    release 2.0        +0.018    0        +0.040 0        0     709,660
 release-04    release bars       flow-26            +0.018    0        +0.040 n/a      0     709,660
 reset-x-02    own check          2.0 netlists       n/a       n/a      n/a    n/a      n/a   n/a
+flow-27       final, timing      reset bypass, B    +0.016    0        +0.057 0        n/a   710,136
 ============= ================== ================== ========= ======== ====== ======== ===== ==============
 
 WNS is that of ``core_clk`` until flow-06, and from flow-07 the sign-off command's worst setup slack
@@ -143,6 +144,7 @@ finds all 17 within 2%.
    flow-24
    flow-25
    flow-26
+   flow-27
    fine-01
    sensor-01
    eco-01
