@@ -45,9 +45,10 @@ their and-term stays low whatever ``test_mode`` does. The sign-off equivalence c
 only with ``test_mode`` = 0 and ``scan_enable`` = 0, so it could not see this. Design review row G1
 carries it.
 
-Releases 1.1 and 1.2 were built from the same expression. Their routed gate-level runs passed, since
-there the gate and the nand gate took ``test_mode`` from one net, and zero-delay simulation then gives
-no pulse. A board that raises ``test_mode`` on those releases should do so with ``rst_n`` low.
+Releases 1.1 and 1.2 were built from the same expression. Their routed gate-level runs passed, and
+their netlists were not examined for this gate form. In flow-26's synthesized netlist, which passes, the
+gate and the nand gate take ``test_mode`` from one net, and zero-delay simulation then gives no pulse. A
+board that raises ``test_mode`` on those releases should do so with ``rst_n`` low.
 
 Calibration offset
 ------------------

@@ -199,3 +199,10 @@ time limit, which pass with a longer one (gatesim-02).
 | static IR drop within 3% per rail | VDD 8.45 mV (0.78%), VSS 6.89 mV (0.64%) at the workload's activity, slow corner | `make check-ir`, eco-02 |
 | DRC, LVS | both pass: the kit's DRC with its extra and density rules, LVS 31 of 31 items | eco-02, release-03 |
 | mutants 85% (70% in control logic), coverage 90% lines and branches | 28 of 30 and 19 of 20 (93.3%, 95%); lines 99.5%, branches 98.9% (the calibration position's two clamps, which the release's S and B never reach, are new among the uncovered) | eco-02 |
+
+Found after release 1.2: its reset synchronizers' bypass (`test_mode ? rst_n_async : stage2`) is the
+gate form that synthesis chose. In release 2.0's first closing build, flow-26, that form pulsed a
+domain's power-on reset low when `test_mode` rose with `rst_n` high (design review, row G1).
+Releases 1.1 and 1.2 use the same RTL expression. Their gate-level runs passed, and their netlists
+were not examined for this gate form. On release 1.1 and 1.2 parts, raise `test_mode` only while
+`rst_n` is low.
