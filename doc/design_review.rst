@@ -378,4 +378,5 @@ has its records in flow-27.
        changes. The other ``test_mode`` terms ahead of the synchronizers (``rst_n`` and a domain reset
        request) keep one input at its controlling value while only ``test_mode`` changes.
      - ``test=spi`` on the routed netlist in ``check-gatesim``; with the nand gate's input moved to the
-       or-and-invert gate's branch in flow-26's netlist, the run passed (flow-27).
+       or-and-invert gate's branch in flow-26's netlist, the run passed (flow-27); release 2.0's routed
+       netlist passes it from every start (flow-28).

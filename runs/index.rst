@@ -81,10 +81,13 @@ flow-24       final, timing      2.0, short cells   -0.105    -0.11    +0.023 0 
 flow-25       final, timing      2.0, buffer line   +0.051    0        +0.072 0        n/a   709,488
 spares-01     GDS, signoff       spare cells        +0.025    0        +0.027 0        n/a   700,843
 bench-09      RTL bench          buffer line        n/a       n/a      n/a    n/a      n/a   n/a
-flow-26       GDS, signoff-10    release 2.0        +0.018    0        +0.040 0        0     709,660
+flow-26       GDS, signoff-10    2.0, first closing +0.018    0        +0.040 0        0     709,660
 release-04    release bars       flow-26            +0.018    0        +0.040 n/a      0     709,660
 reset-x-02    own check          2.0 netlists       n/a       n/a      n/a    n/a      n/a   n/a
 flow-27       final, timing      reset bypass, B    +0.016    0        +0.057 0        n/a   710,136
+flow-28       GDS, signoff-11    release 2.0        +0.016    0        +0.057 0        0     710,136
+release-05    release bars       flow-27            +0.016    0        +0.057 n/a      0     710,136
+eco-03        ECO patch          general ECO stages n/a       n/a      n/a    n/a      n/a   n/a
 ============= ================== ================== ========= ======== ====== ======== ===== ==============
 
 WNS is that of ``core_clk`` until flow-06, and from flow-07 the sign-off command's worst setup slack
@@ -112,7 +115,11 @@ run, which rebuilt flow-21 to the last digit and made eco14's layout again, to t
 release-03 is ``signoff run --release`` on its ECO build, views-03 the hand-off view check on it and
 gatesim-02 a rerun of its 7 timed-out gate-level runs (all in eco-02's record). ``runs/signoff.csv`` holds eco14's figures for the ECO configuration,
 written by ``signoff run --record`` with the checks that give them (eco-01), and eco-02's record check
-finds all 17 within 2%.
+finds all 17 within 2%. For release 2.0, ``runs/signoff.csv`` holds flow-27's figures, written the
+same way on its build. flow-28, the clean-checkout run of release 2.0's commit, rebuilt flow-27 byte for
+byte (netlist and DEF), and signoff-11's record check finds all 17 within their bounds. release-05 is
+``signoff run --release`` on flow-27's build, and eco-03 the first end-to-end attempt of the general ECO
+stages.
 
 .. toctree::
 
@@ -145,10 +152,12 @@ finds all 17 within 2%.
    flow-25
    flow-26
    flow-27
+   flow-28
    fine-01
    sensor-01
    eco-01
    eco-02
+   eco-03
    spares-01
    gatesim-01
    review-01
