@@ -276,13 +276,13 @@ Test
 With ``test_mode`` = 1 the four source clocks come from their pads at 25 MHz, every asynchronous reset
 follows ``rst_n`` (through a kit ``sg13g2_mux2_1`` at each reset synchronizer, so that a change of
 ``test_mode`` with ``rst_n`` high pulses no reset; design review, row G1), and ``scan_enable`` shifts
-eight chains from ``host_data[7:0]`` to ``raster_data[7:0]``. Chains never mix clock domains. Each chain shifts on one clock (lengths of
-release 2.0, flow-26, and of release 1.2, eco-02):
+eight chains from ``host_data[7:0]`` to ``raster_data[7:0]``. Chains never mix clock domains. Each
+chain shifts on one clock (lengths of release 2.0, flow-28, and of release 1.2, eco-02):
 
 ====== ==================================== ============ ====================================== ======================================
 Chain  Pins (in, out)                       Clock        Length, release 2.0                    Length, release 1.2
 ====== ==================================== ============ ====================================== ======================================
-0 to 4 ``host_data[i]``, ``raster_data[i]`` ``core_clk`` 1,034, 1,035, 1,035, 1,035, 1,035      1,033, 1,040, 1,035, 1,034, 1,034
+0 to 4 ``host_data[i]``, ``raster_data[i]`` ``core_clk`` 1,034, 1,034, 1,036, 1,035, 1,035      1,033, 1,040, 1,035, 1,034, 1,034
 5      ``host_data[5]``, ``raster_data[5]`` ``host_clk`` 268                                    268
 6      ``host_data[6]``, ``raster_data[6]`` ``out_clk``  518 (17 on the falling edge)           524 (17 on the falling edge)
 7      ``host_data[7]``, ``raster_data[7]`` ``spi_sclk`` 117                                    117
@@ -298,8 +298,8 @@ next one. ``rst_n`` is held high during shift. The other outputs, ``raster_clk``
 during shift, and the other inputs may change 0 to 10 ns after any of the four clocks. Each chain's
 scan input reaches its first flip-flop through five delay cells, so the head meets hold against its
 clock's insertion delay. In signoff-08 the scan inputs and outputs meet at both corners (Port timing),
-and ``make scan-shift`` shifts all eight chains of release 2.0's placed netlist over 2,078 cycles
-(flow-26).
+and ``make scan-shift`` shifts all eight chains of release 2.0's placed netlist over 2,080 cycles
+(flow-28).
 
 Hand-off views
 --------------
@@ -307,8 +307,8 @@ Hand-off views
 ``make views`` writes the hand-off set of a build into ``views/`` under its build folder, and
 ``make check-views`` reads every view back with the tool that consumes it and fails on any mismatch.
 ``make eco-change`` writes an ECO's set into ``views/`` under its build folder in the same way.
-Release 2.0's set, with the spare list, reads back without a message (flow-26): its netlist links with
-35,830 instances and the 41 ports of the pad table at every corner, and each corner's model has 77
+Release 2.0's set, with the spare list, reads back without a message (flow-28): its netlist links with
+35,913 instances and the 41 ports of the pad table at every corner, and each corner's model has 77
 arcs.
 
 =================================== ================================================================
@@ -406,28 +406,27 @@ used cells marked.
 Open items
 ----------
 
-Release 2.0 is not signed off. Its closing run (flow-26, signoff-10) gives SIGNOFF FAIL on the record
-alone, whose figures came from the build before the calibration's tie cells were refitted, with the four
-``tool:`` rows below open; ``signoff run --release`` on the same build (release-04) fails on the same
-five. The figures are now recorded from the closing build. Each item below is not met, or is checked by a
-stand-in, with its figure and run.
+Release 2.0's closing run (flow-28, signoff-11) gives SIGNOFF OPEN. Only the four ``tool:`` rows below
+are open, and 26 checks pass, DRC and LVS among them. ``signoff run --release`` on the same layout
+(release-05) fails on those four rows alone. Each item below is not met, or is checked by a stand-in,
+with its figure and run.
 
-* The routed netlist fails ``test=spi`` at gate level: in the run's closing test-mode frame the chip sends
-  no record within 400 us, while the synthesized netlist and the RTL pass (flow-26). The cause is not yet
-  found. Scan shift passes on all eight chains, and the functional mode passes every other run.
-* The tap check's residual at the slow corner is +0.0203 ns against 0.020 ns; the raster window passes at
-  every corner with +0.002 ns left at the slow corner's worst case (flow-26).
+* At the slow corner, the raster window misses setup by 0.003 ns at count 33, code 13/0. That count
+  covers 5% of the count and one count of drift together. Typical and fast keep +0.250 and +0.344 ns,
+  and every other slow row passes (flow-28). The override table above gives the codes inside the
+  window at each corner. The miss needs both at once at the slow corner: a replica that counts 5% above
+  the lines' delay, and one count of drift since the last measurement.
 * The routed utilization is 54.1% against the 52% that the floorplan check allows, 53.9% without the
-  spare cells (flow-26).
+  spare cells (flow-28).
 * The sign-off command's gate-level runs on the routed netlist, its power run and its IR check stop in its
-  flattening of the kit's analog pad model (``tool:`` rows). ``make check-gatesim``, ``make power`` and
-  ``make check-ir`` stand in.
+  flattening of the kit's analog pad model (``tool:`` rows). ``make check-gatesim`` (96 of 96),
+  ``make power`` and ``make check-ir`` stand in (flow-28).
 * The command counts the 41 signal ports, whose pins sit on the bond pads' TopMetal2, as routing above
   Metal5 (a ``tool:`` row). No signal wire runs on TopMetal1 or TopMetal2, and the routing-layer check
-  of ``make check-floorplan-final`` stands in and passes (flow-26).
+  of ``make check-floorplan-final`` stands in and passes (flow-28).
 * The hand-off timing models and SPEF come from the flow's own extraction, the same at every corner,
   while the sign-off command scales capacitance by 1.12 at the slow and 0.88 at the fast corner, and the
   models leave out the 5% derate (views-02).
 * The calibration's lower clamp cannot be reached by any count with S = 96 and B = -134, and two coverage
   branches and three mutants have no test that a legal input reaches in a short run: 99.66% of lines
-  and 99.06% of branches are covered, and 28 of 30 and 19 of 20 mutants are caught (signoff-10).
+  and 99.06% of branches are covered, and 28 of 30 and 19 of 20 mutants are caught (signoff-11).

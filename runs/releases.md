@@ -206,3 +206,24 @@ domain's power-on reset low when `test_mode` rose with `rst_n` high (design revi
 Releases 1.1 and 1.2 use the same RTL expression. Their gate-level runs passed, and their netlists
 were not examined for this gate form. On release 1.1 and 1.2 parts, raise `test_mode` only while
 `rst_n` is low.
+
+## Release 2.0's first closing run (commit 9114a9e, flow-26)
+
+Commit 9114a9e had release 2.0's output path, node read path, sensor hold cells, trees and spare cells,
+with S = 96 and B = -163. Its closing run, flow-26 and signoff-10 (`runs/flow-26.rst`), was one
+`make signoff` on a fresh clone with an empty build folder and an empty HOME, on 8 threads. The flow
+took 2,981 s, and `signoff run --release` ran on the same build (release-04).
+
+**Verdict: SIGNOFF FAIL** in signoff-10, on the record alone (excepted endpoints 2,956 against 2,958
+recorded from flow-25, before the tie cells were refitted). The four `tool:` rows were open, and 25
+checks passed, DRC and LVS among them. Setup was +0.018 ns and hold +0.040 ns. The raster window
+passed at every corner, with +0.002 ns at the slow corner's worst case.
+
+Three own checks failed:
+
+- `check-taps`: the slow residual was +0.0203 ns against 0.020 ns;
+- `check-gatesim`: `test=spi` failed on the routed netlist, from the reset bypass's hazard, design
+  review row G1;
+- `check-floorplan-final`: utilization 54.1%.
+
+Release 2.0, commit 934378c, fixes the first two. Its README section gives the figures.
