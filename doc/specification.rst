@@ -474,7 +474,9 @@ and sample registers.
 Release 1.2's fine delay stage was an ECO on release 1.1's routed database, with its patches, its own
 sign-off configuration and a frozen table against release 1.1; runs eco-01 and eco-02 record it, and
 the releases record gives the commands that rebuild it from its commit. The general ECO stages stay in
-the flow for a later change (``make eco-change``).
+the flow for a later change (``make eco-change``). eco-04 ran them end to end on flow-26's build with this
+release's change: the routed netlist is equivalent to the RTL, and the router's longer clock trunks
+cost 0.043 ns of setup on two node SRAM address endpoints.
 
 Floorplan
 ---------

@@ -133,6 +133,17 @@ proc resolve {reference} {
     error "eco: reference $reference"
 }
 
+# named cells that change master: the base's cell steps aside under a name
+# of the patch and keeps its loads until their cones are swept, and the new
+# cell takes the RTL name, which the constraints and checks read
+set renamed_cells {}
+foreach item $patch_renamed {
+    lassign $item name temporary
+    set inst [find_inst $name]
+    lappend renamed_cells [list $name $temporary [$inst getOrient] [$inst getLocation] [$inst isDoNotTouch]]
+    $inst rename [db_name $temporary]
+}
+
 set scan_twins {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbp_1 sg13g2_sdfrbp_1}
 set connections {}
 set added {}
@@ -220,17 +231,22 @@ proc sweep {} {
                 }
                 if {![llength [$net getITerms]]} {
                     dict unset ::touched_nets [$net getName]
+                    dict unset ::held $net
                     odb::dbNet_destroy $net
                 }
             }
         }
     }
 }
+# A destroyed object leaves the list of marks to restore: its handle would
+# still answer, and setting the mark would write into the freed entry of the
+# database's table (in eco-04 the next net created then crashed).
 proc forget {inst} {
     release $inst
     foreach iterm [$inst getITerms] {
         release [$iterm getNet]
     }
+    dict unset ::held $inst
     lappend ::removed [$inst getName]
     dict incr ::removed_masters [[$inst getMaster] getName]
     odb::dbInst_destroy $inst
@@ -250,6 +266,33 @@ set row_height [[[lindex $rows 0] getSite] getHeight]
 # here with every procedure of this stage at hand. Cells that it places keep
 # their places, and the rest go by their connections below.
 set fixed_new [dict create]
+
+# a cell that changed master takes its predecessor's place, which the sweep
+# has freed, and its mark against repairs
+foreach item $renamed_cells {
+    lassign $item name temporary orient location dont_touch
+    if {[$block findInst [db_name $temporary]] ne "NULL"} {
+        error "eco: $name, renamed $temporary for its new master, still has loads after the patch"
+    }
+    set inst [$block findInst [db_name $name]]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    dict set fixed_new $inst 1
+    if {$dont_touch} {
+        dict set held $inst 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                dict set held [$iterm getNet] 1
+            }
+        }
+    }
+}
+puts "change place: [llength $renamed_cells] cells that changed master take their predecessors' places"
+
 if {$::env(ECO_PLACE) ne ""} {
     source $::env(ECO_PLACE)
     foreach inst $added {
@@ -635,9 +678,7 @@ sweep
 puts "change patch: [llength $removed] cells removed in all ($removed_masters)"
 
 dict for {object value} $held {
-    if {![catch {$object getName}]} {
-        $object setDoNotTouch 1
-    }
+    $object setDoNotTouch 1
 }
 
 # outputs for the next stages

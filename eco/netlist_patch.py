@@ -6,6 +6,15 @@ between the old and the new netlist is an endpoint of the patch. Its cone is
 rebuilt from the new netlist, reusing each gate whose cone the old netlist
 already has and that the routed netlist still holds. The result is a Tcl file
 of dictionaries that eco/apply_patch.tcl reads.
+
+Two cases are patched as a whole rather than pin by pin:
+- A cell that the RTL names and whose master changes kind (a tie cell from
+  tielo to tiehi, say) is a new cell. The base's cell is renamed, keeps its
+  loads until their cones are swept, and the new cell takes the RTL name,
+  which constraints and checks may read.
+- Where every load of a buffer tree of the routed netlist (a reset tree, say)
+  changes to the same new net, the tree stays and its root net takes the new
+  driver; only the root's own loads are reconnected.
 """
 
 import argparse
@@ -294,7 +303,14 @@ def main():
 
     old_ends = endpoints(old)
     new_ends = endpoints(new)
-    added = sorted(set(new_ends) - set(old_ends))
+    # a named cell whose master changes kind (not only drive strength) has
+    # other pins or another function, so it is added under its RTL name and
+    # the base's cell is renamed out of its way
+    remastered = sorted(
+        key for key in set(new_ends) & set(old_ends)
+        if new_ends[key][1] not in sequential and old_ends[key][1] not in sequential
+        and FAMILY.sub("", new_ends[key][1]) != FAMILY.sub("", old_ends[key][1]))
+    added = sorted((set(new_ends) - set(old_ends)) | set(remastered))
     removed = sorted(set(old_ends) - set(new_ends))
 
     # endpoints whose inputs differ, clock pins apart. A cone that reads a
@@ -311,7 +327,7 @@ def main():
     reclocked = []
     biased_equal = []
     reads_new = 0
-    for key in sorted(set(new_ends) & set(old_ends)):
+    for key in sorted(set(new_ends) & set(old_ends) - set(remastered)):
         new_name, new_master, new_pins = new_ends[key]
         old_name, old_master, old_pins = old_ends[key]
         for pin, net in sorted(new_pins.items()):
@@ -443,8 +459,114 @@ def main():
                 pins[pin] = realize(net)
         created[name] = (master, pins)
 
+    # Buffer trees of the routed netlist whose every load changes to the same
+    # new net keep their buffers: the root net's loads move to the new net.
+    # The flow's buffers carry names of its own; a buffer that the RTL names
+    # (a delay line's) is no tree buffer.
+    def rtl_cell(name):
+        return name in old.cells and named(name)
+
+    def is_buffer(master):
+        pins = directions.get(master, {})
+        outputs = [p for p, d in pins.items() if d == "output"]
+        inputs = [p for p, d in pins.items() if d == "input"]
+        return (len(outputs) == 1 and len(inputs) == 1
+                and functions.get(master, {}).get(outputs[0]) == inputs[0])
+
+    def tree_root(net):
+        seen = set()
+        while net in routed.driver and net not in seen:
+            seen.add(net)
+            name, _ = routed.driver[net]
+            master, connections = routed.cells[name]
+            if rtl_cell(name) or not is_buffer(master):
+                return net
+            net = next(n for p, n in connections.items() if pin_direction(directions, master, p) == "input")
+        return net
+
+    def tree_loads(root):
+        """The root's own loads and the leaves below its buffers."""
+        leaves = set()
+        stack = [root]
+        seen = {root}
+        while stack:
+            net = stack.pop()
+            for name, pin in routed.loads.get(net, ()):
+                master, connections = routed.cells[name]
+                if master.startswith("sg13g2_antenna"):
+                    continue
+                if is_buffer(master) and not rtl_cell(name):
+                    output = next(n for p, n in connections.items() if pin_direction(directions, master, p) == "output")
+                    if output not in seen:
+                        seen.add(output)
+                        stack.append(output)
+                else:
+                    leaves.add((name, pin))
+        return leaves
+
+    # A gate in the tree (logic that reads a reset as data, say) may stay
+    # there if everything that it reaches is rebuilt by the patch: its cone
+    # then dies, and the sweep removes it.
+    changed_pins = {(old_ends[key][0], pin) for key, pin, _ in changed}
+
+    def rebuilt(name):
+        stack = [name]
+        seen = {name}
+        while stack:
+            current = stack.pop()
+            master, connections = routed.cells[current]
+            for pin, net in connections.items():
+                if pin_direction(directions, master, pin) != "output":
+                    continue
+                if net in routed.outputs:
+                    return False
+                for load, load_pin in routed.loads.get(net, ()):
+                    load_master = routed.cells[load][0]
+                    if load_master.startswith("sg13g2_antenna"):
+                        continue
+                    gate = load_master in stdcell and load_master not in sequential and not rtl_cell(load)
+                    if not gate:
+                        if (load, load_pin) not in changed_pins:
+                            return False
+                    elif load not in seen:
+                        seen.add(load)
+                        stack.append(load)
+        return True
+
+    by_target = defaultdict(list)
     for key, pin, net in changed:
-        reconnected.append((old_ends[key][0], pin, realize(net)))
+        by_target[net].append((old_ends[key][0], pin))
+    taken_over = set()
+    trees = []
+    for net, pins in sorted(by_target.items()):
+        if len(pins) < 2:
+            continue
+        by_root = defaultdict(set)
+        for name, pin in pins:
+            routed_net = routed.cells.get(name, (None, {}))[1].get(pin)
+            if routed_net is not None and not constant(routed_net):
+                by_root[tree_root(routed_net)].add((name, pin))
+        for root, group in sorted(by_root.items()):
+            if root in routed.inputs or root not in routed.driver or len(group) < 2:
+                continue
+            leaves = tree_loads(root)
+            if not group <= leaves:
+                continue
+            extra = leaves - group
+            if any(name not in routed.cells or routed.cells[name][0] not in stdcell
+                   or routed.cells[name][0] in sequential or rtl_cell(name) or not rebuilt(name)
+                   for name, _ in extra):
+                continue
+            reference = realize(net)
+            for name, pin in sorted(routed.loads.get(root, ())):
+                if not routed.cells[name][0].startswith("sg13g2_antenna"):
+                    reconnected.append((name, pin, reference))
+            taken_over.update(group)
+            trees.append((root, len(group), len(routed.loads.get(root, ())), len(extra)))
+
+    for key, pin, net in changed:
+        if (old_ends[key][0], pin) not in taken_over:
+            reconnected.append((old_ends[key][0], pin, realize(net)))
 
     with open(args.out, "w") as out:
         out.write("# generated by eco/netlist_patch.py\n")
@@ -459,6 +581,8 @@ def main():
             out.write(f"    {{{tcl_quote(instance)} {pin} {tcl_quote(reference)}}}\n")
         out.write("}\n")
         out.write("set patch_renamed {\n")
+        for number, key in enumerate(remastered):
+            out.write(f"    {{{tcl_quote(old_ends[key][0])} {tcl_quote(f'{args.prefix}_was_{number}')}}}\n")
         out.write("}\n")
         out.write(f"set patch_removed {{{' '.join(tcl_quote(old_ends[k][0]) for k in removed)}}}\n")
         out.write("set patch_reclocked {\n")
@@ -476,6 +600,13 @@ def main():
         summary.write(f"equal by simulation but reading a new register or cell: {reads_new}\n")
         summary.write(f"gates created: {len(created) - len(added)}\n")
         summary.write(f"pins reconnected: {len(reconnected)}\n")
+        summary.write(f"named cells that change master, renamed and added anew: {len(remastered)}\n")
+        summary.write(f"buffer trees that keep their buffers and take a new driver: {len(trees)}, "
+                      f"{sum(t[1] for t in trees)} loads\n")
+        for root, loads, first, extra in trees:
+            summary.write(f"  tree {root}: {loads} loads, {first} on the root net, {extra} gates left to the sweep\n")
+        for key in remastered:
+            summary.write(f"  remastered {old_ends[key][0]}: {old_ends[key][1]} to {new_ends[key][1]}\n")
         by_module = defaultdict(int)
         for key, pin, net in changed:
             by_module[".".join(key.split(".")[:2])] += 1

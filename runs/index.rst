@@ -88,6 +88,8 @@ flow-27       final, timing      reset bypass, B    +0.016    0        +0.057 0 
 flow-28       GDS, signoff-11    release 2.0        +0.016    0        +0.057 0        0     710,136
 release-05    release bars       flow-27            +0.016    0        +0.057 n/a      0     710,136
 eco-03        ECO patch          general ECO stages n/a       n/a      n/a    n/a      n/a   n/a
+signoff-12    tool rows again    flow-27            n/a       n/a      n/a    n/a      n/a   n/a
+eco-04        ECO final, signoff general ECO stages -0.043    -0.044   +0.040 0        n/a   712,050
 ============= ================== ================== ========= ======== ====== ======== ===== ==============
 
 WNS is that of ``core_clk`` until flow-06, and from flow-07 the sign-off command's worst setup slack
@@ -119,7 +121,8 @@ finds all 17 within 2%. For release 2.0, ``runs/signoff.csv`` holds flow-27's fi
 same way on its build. flow-28, the clean-checkout run of release 2.0's commit, rebuilt flow-27 byte for
 byte (netlist and DEF), and signoff-11's record check finds all 17 within their bounds. release-05 is
 ``signoff run --release`` on flow-27's build, and eco-03 the first end-to-end attempt of the general ECO
-stages.
+stages. signoff-12 runs the four ``tool:`` rows' checks again on flow-27's build. eco-04 is the general ECO
+stages' first complete run, on flow-26's build, judged by the sign-off command without DRC and LVS.
 
 .. toctree::
 
@@ -158,6 +161,8 @@ stages.
    eco-01
    eco-02
    eco-03
+   eco-04
+   signoff-12
    spares-01
    gatesim-01
    review-01
