@@ -41,7 +41,7 @@ of 934378c, with an empty build folder and an empty HOME, on 8 threads, from 09:
 figures `runs/signoff.csv` records. `signoff run --release` ran once on flow-27's build (release-05).
 The commits after 934378c change records, documents and open items.
 
-**Verdict: SIGNOFF OPEN** in signoff-11: 26 checks passed, DRC and LVS among them, and record 17 of
+**Verdict: SIGNOFF OPEN** in signoff-11, so release 2.0 is not signed off: 26 checks passed, DRC and LVS among them, and record 17 of
 17. Only the four `tool:` rows are open: gatesim, power, IR and routing top_layer. release-05 gives
 SIGNOFF FAIL on those four rows alone, with 26 checks passed. Own checks: the gate-level runs pass
 96 of 96, and the tap check passes at every corner. Three own checks fail on listed items:
@@ -77,15 +77,15 @@ release 2.0's sources (flow-26, commit 9114a9e).
 
 ## Open items
 
-- Raster window at the slow corner (`check-raster-window`, `io-timing`): with 5% of the count and one count of drift together, count 33 takes code 13/0 and misses setup by 0.003 ns (flow-28). The same code gave +0.007 ns on flow-25 and +0.002 ns on flow-26, so a layout change of a few picoseconds decides the sign. The slow coarse steps near the balance are uneven (0.219 to 0.251 ns). No offset that passes the tap check moves count 33 to code 12/1. The budget there has no room (chip specification, Output path). Finer fine taps or a replica of a shorter cell would make room; both change the RTL and the columns. Attempts, each with its record: the output columns (columns-01), the fine stage in a full placement (fine-01), the fine stage as an ECO (eco-01, eco-02), a line of short delay cells (flow-24) and the buffer line (flow-25 to flow-28).
+- Raster window at the slow corner (`check-raster-window`, `io-timing`): with 5% of the count and one count of drift together, count 33 takes code 13/0 and misses setup by 0.003 ns (flow-28). The same code gave +0.007 ns on flow-25 and +0.002 ns on flow-26, so a layout change of a few picoseconds decides the sign. The slow coarse steps near the balance are uneven (0.219 to 0.251 ns). No offset that passes the tap check moves count 33 to code 12/1. The budget there has no room (chip specification, Output path). Attempts, each with its record: the output columns (columns-01), the fine stage in a full placement (fine-01), the fine stage as an ECO (eco-01, eco-02), a line of short delay cells (flow-24) and the buffer line with two fits of its offset (flow-25 to flow-28). Three and more well-founded attempts have missed this target, so it stays listed with its best figure and cause, and the release goes on from the best routed database, flow-28's. The best figure on a layout that passes the tap check is -0.003 ns (flow-27, flow-28); flow-26 met this row with +0.002 ns but missed the tap check by 0.3 ps. The next revision's way is a finer count: by the Liberty ratio of design review row V3, a replica of `sg13g2_dlygate4sd1_1` would count about 78 at the slow corner instead of 30, so that one count of drift moves the code by about 0.03 ns instead of 0.078 ns (an estimate, not built). It needs over 200 replica cells and sample registers (the fast corner would count about 200) and position units finer than 1/256 of a coarse step, an RTL and column change.
 - Routed utilization 54.1% against 52%, 53.9% without the spare cells (flow-28; 53.7% in release 1.1). Four attempts on release 1.1 are recorded (area-01a to area-01c, area-02). Scan replacement alone adds 87,454 um2.
 - Calibration clamps: with S = 96 and B = -134 the upper clamp is reached from count 84. The lower clamp (p < 0) cannot be reached by any count, since p is at least 134, so its three lines stay uncovered (bench-09).
-- Gate-level, power and IR runs of the sign-off command stop on its flattening of the kit's analog pad model (`tool:` rows); `check-gatesim`, `make power` and `check-ir` stand in.
+- Gate-level, power and IR runs of the sign-off command stop on its flattening of the kit's analog pad model (`tool:` rows, tried again in signoff-12 with the same result); `check-gatesim`, `make power` and `check-ir` stand in.
 - The command counts the 41 signal ports on the bond pads' TopMetal2 as routing above Metal5 (`tool:` row); no signal wire runs there.
 - The bench's runs take about 250 s in all against the design file's 40 s, since every line buffer has a stand-in process (bench-09). Mutants then take about an hour, so `make ci` runs lock, design, bench and coverage, and `make signoff` runs the mutants.
 - The hand-off timing models and SPEF come from the flow's own extraction and leave out the 5% derate (views-02). The command reads one sensor view per corner; `make sensor-arcs` reads both at each corner.
 - Two coverage branches and three mutants have no test that a legal input reaches in a short run (runs/mutants.rst).
-- The general ECO stages' first end-to-end run (eco-03, on flow-26 with this release's changes) stopped in the patch stage, on a tie cell that keeps its RTL name and changes master. It also showed that a changed driver of a large net is joined to the net's loads directly, past its tree. No ECO layout has been made since the stages were generalized.
+- The general ECO stages ran end to end in eco-04 (base flow-26, change = this release's synthesis): equivalence of the RTL with the ECO's routed netlist passes, and the route is clean. The patch now adds a named cell that changes master (a tie cell) anew under its RTL name, and keeps a buffer tree whose loads all change, moving only its root's loads (the five reset trees: 226 pins reconnected where eco-03 had 6,038). Setup misses by 0.043 ns on two node SRAM address endpoints, because the detailed router drew clock trunks of the base longer (64 clock nets over 2 fF, up to 26 fF). Routing those nets again drew them longer still, and holding the clock nets as special wiring left 2,442 spacing violations and a router crash (eco-04). DRC, LVS and the bench were not run on the ECO build.
 - The sign-off equivalence compares the netlists only with `test_mode` and `scan_enable` low. Test-mode logic is covered by the gate-level `test=spi` run and by scan shift (design review, row G1).
 
 ## Own checks
@@ -117,7 +117,7 @@ Verilator, Icarus Verilog, KLayout with its Python module, and the IHP SG13G2 ki
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sensor view check, pad table, `signoff run --only lock,design,bench,coverage,mutants` beside the flow through placement with its constraint and floorplan checks, `signoff run --early` on the placed database |
+| `make ci` | the test command: sensor view check, pad table, `signoff run --only lock,design,bench,coverage` beside the flow through placement with its constraint and floorplan checks, `signoff run --early` on the placed database |
 | `make signoff` | the chip to GDS and its hand-off views, then its `signoff run` and own checks, the gate-level runs and netlist checks beside the sign-off command (flow-28 and signoff-11 took 2 h 58 min on 8 threads) |
 | `make final`, `make gds`, `make views` | the routed database, the GDS with seal ring and fill, and the hand-off views in `build/wre_chip/views/` (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both modes at three corners, the sensor's views, the pad table), described in `doc/integration.rst` |
 | `make check-views` | reads every hand-off view back in the tool that consumes it |
