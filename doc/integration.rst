@@ -3,13 +3,12 @@ Integration notes
 
 ``wre_chip`` is a complete die with its own pad ring, so integration means the board and the package
 rather than a parent layout. These notes collect what a board or package designer and a test engineer
-need beyond the interface specification. Release 1.2 is release 1.1's routed chip with the fine delay
-stage added to the output path as a functional ECO; every other cell and wire is release 1.1's. Where
-the ECO changes a figure (raster delay calibration, raster port timing, scan chains, supply currents,
-hand-off views), the figure comes from release 1.2's closing run, eco-02; the others come from the
-build of release 1.1 (commit 1145456), flow-21, and its sign-off run, signoff-08, unless another run is
-named. The design is not signed off, and every figure that misses its limit is listed under Open
-items.
+need beyond the interface specification. Release 2.0 (commit 934378c) is a full-layer revision of
+release 1.2: the fine delay stage, an ECO in release 1.2, is in the sources, the output path's delay
+line is built anew from buffers, and 376 spare cells are added (chip specification, Output path and
+Spare cells). The figures come from release 2.0's closing run, flow-28 (flow) and signoff-11 (sign-off
+step), unless another run is named; release 1.2's figures (eco-02) stand beside some of them. The
+design is not signed off, and every figure that misses its limit is listed under Open items.
 
 Clocks
 ------
@@ -64,10 +63,9 @@ Supply currents
 ---------------
 
 The currents below are those of the bench's sustained workload, which sends 12.5 million records per
-second, on release 1.2's layout with the sign-off extraction (``make power`` on eco-02's build). VDD
-feeds the standard cells, the clock trees and the SRAMs, 25.9 mW at the slow corner and 32.4 mW at the
-typical corner, against 25.3 and 31.6 mW in release 1.1 (signoff-08): the fine stage, the longer
-replica and the calibration add about 0.5 mA. IOVDD charges the 10 pF board load of each output at its toggle rate in the workload and feeds
+second, on release 2.0's layout with the sign-off extraction (``make power`` on flow-28's build). VDD
+feeds the standard cells, the clock trees and the SRAMs, 25.8 mW at the slow corner and 32.2 mW at the
+typical corner, against 25.9 and 32.4 mW in release 1.2 (eco-02). IOVDD charges the 10 pF board load of each output at its toggle rate in the workload and feeds
 the pad cells themselves, whose power the kit's Liberty puts almost all on the pad supply. The sensor
 draws its specified 2 mA from ``sensor_vdda``. The returns are the five VSS, six IOVSS and one
 ``sensor_vssa`` pads.
@@ -75,7 +73,7 @@ draws its specified 2 mA from ``sensor_vdda``. The returns are the five VSS, six
 =============== ==== ================================= =================================
 Rail            Pads Slow (1.08 V, I/O 3.0 V, 125 C)   Typical (1.20 V, I/O 3.3 V, 25 C)
 =============== ==== ================================= =================================
-VDD             5    24.0 mA                           27.0 mA
+VDD             5    23.9 mA                           26.9 mA
 IOVDD           6    14.0 mA, of which 9.9 mA loads    15.8 mA, of which 10.9 mA loads
 ``sensor_vdda`` 1    2.0 mA                            2.0 mA
 =============== ==== ================================= =================================
@@ -90,19 +88,19 @@ Static IR drop
 
 ``make check-ir`` runs the bench's workload on the RTL, gives every register and SRAM output its toggle
 rate from the run, propagates it through the logic and solves the core grid's VDD and VSS, each fed at
-the bond pads of its five supply pads. Figures of release 1.2 (eco-02's build) at the workload's
+the bond pads of its five supply pads. Figures of release 2.0 (flow-28's build) at the workload's
 activity and the slow corner (1.08 V), where the specification allows 3% on every rail (32.4 mV), with
-release 1.1's (signoff-08) beside them:
+release 1.2's (eco-02) beside them:
 
 ==== ======= ================== ============ =========== ==================
-Rail Sources Worst              Average      Grid power  Worst, release 1.1
+Rail Sources Worst              Average      Grid power  Worst, release 1.2
 ==== ======= ================== ============ =========== ==================
-VDD  5       8.45 mV (0.78%)    4.84 mV      25.7 mW     8.31 mV (0.77%)
-VSS  5       6.89 mV (0.64%)    3.00 mV      25.7 mW     6.80 mV (0.63%)
+VDD  5       8.47 mV (0.78%)    4.83 mV      25.5 mW     8.45 mV (0.78%)
+VSS  5       5.76 mV (0.53%)    3.03 mV      25.5 mW     6.89 mV (0.64%)
 ==== ======= ================== ============ =========== ==================
 
-The worst VDD terminal is that of an ``out_clk`` clock tree leaf buffer (at 2,206, 617 um), the worst
-VSS terminal that of a filler cell (at 1,777, 794 um). The check leaves out IOVDD and IOVSS, the
+The worst terminals of both rails are those of filler cells above the output FIFO block (VDD at 2,235,
+609 um, VSS at 2,233, 612 um). The check leaves out IOVDD and IOVSS, the
 sensor's own supply, the output pads' driver current, scan shift and dynamic drop, and the pad cells'
 own metal, which has no resistance in their LEF (own-02). With every source on the north pair alone the
 drop was 2.0% (own-02, on flow-08). The sign-off command's own IR check does not run (Open items).
@@ -112,35 +110,35 @@ Port timing
 
 Every port is timed at the slow and fast corners with the wiring extracted from the layout, in the func
 mode and, for the scan ports, in the scan mode. ``make io-timing`` writes one report per mode and corner
-and a summary. The slack below (ns, setup / hold) is that of release 1.2, eco-02. A dash marks a side
+and a summary. The slack below (ns, setup / hold) is that of release 2.0, flow-28. A dash marks a side
 that the constraints leave untimed, and ``test_mode`` and ``scan_enable`` are held constant in each mode.
 In the constraints an ``sg13g2_buf_4`` drives every input.
 
 ============================================ ======================================================= ======================= ===== ================ ================
 Ports                                        Budget at the pins                                      Pad cell                Load  Slow             Fast
 ============================================ ======================================================= ======================= ===== ================ ================
-``raster_data[15:0]``, ``raster_valid``      change 1.0 to 4.5 ns after each ``raster_clk`` edge     ``sg13g2_IOPadOut30mA`` 10 pF +0.164 / +0.337  +0.610 / +0.619
-``host_data[7:0]``, ``host_strobe``          change 2 to 9 ns after ``host_clk`` rises               ``sg13g2_IOPadIn``            +9.726 / +1.169  +10.144 / +1.630
-``host_busy``                                changes 0 to 9 ns after ``host_clk`` rises              ``sg13g2_IOPadOut16mA`` 10 pF +1.150 / +6.090  +5.383 / +2.278
-``spi_mosi``, ``spi_cs_n``                   change 0 to 40% of the period after ``spi_sclk`` rises  ``sg13g2_IOPadIn``            +24.872 / +0.727 +27.116 / +0.244
-``spi_miso``                                 changes 0 to 40% of the period after ``spi_sclk`` rises ``sg13g2_IOPadOut16mA`` 10 pF +11.319 / +6.041 +15.517 / +2.255
-``rst_n``, ``frame_sync``, ``raster_credit`` asynchronous, 8.0 ns to the synchronizer                ``sg13g2_IOPadIn``            +3.950 / -       +6.444 / -
-``alarm``                                    asynchronous, 8.0 ns from its register                  ``sg13g2_IOPadOut16mA`` 10 pF +2.192 / -       +5.572 / -
-``host_data[7:0]``, scan                     change 0 to 10 ns after the chain's clock               ``sg13g2_IOPadIn``            +7.253 / +0.671  +8.212 / +0.277
-``raster_data[7:0]``, scan                   strobed 10 ns before the chain's clock                  ``sg13g2_IOPadOut30mA`` 10 pF +18.443 / +6.106 +24.487 / +2.302
+``raster_data[15:0]``, ``raster_valid``      change 1.0 to 4.5 ns after each ``raster_clk`` edge     ``sg13g2_IOPadOut30mA`` 10 pF +0.218 / +0.302  +0.537 / +0.554
+``host_data[7:0]``, ``host_strobe``          change 2 to 9 ns after ``host_clk`` rises               ``sg13g2_IOPadIn``            +9.625 / +1.280  +10.103 / +1.675
+``host_busy``                                changes 0 to 9 ns after ``host_clk`` rises              ``sg13g2_IOPadOut16mA`` 10 pF +1.440 / +5.883  +5.493 / +2.200
+``spi_mosi``, ``spi_cs_n``                   change 0 to 40% of the period after ``spi_sclk`` rises  ``sg13g2_IOPadIn``            +25.250 / +0.777 +27.257 / +0.256
+``spi_miso``                                 changes 0 to 40% of the period after ``spi_sclk`` rises ``sg13g2_IOPadOut16mA`` 10 pF +11.067 / +6.244 +15.434 / +2.322
+``rst_n``, ``frame_sync``, ``raster_credit`` asynchronous, 8.0 ns to the synchronizer                ``sg13g2_IOPadIn``            +3.683 / -       +6.346 / -
+``alarm``                                    asynchronous, 8.0 ns from its register                  ``sg13g2_IOPadOut16mA`` 10 pF +2.033 / -       +5.515 / -
+``host_data[7:0]``, scan                     change 0 to 10 ns after the chain's clock               ``sg13g2_IOPadIn``            +7.227 / +0.611  +8.186 / +0.252
+``raster_data[7:0]``, scan                   strobed 10 ns before the chain's clock                  ``sg13g2_IOPadOut30mA`` 10 pF +18.334 / +6.050 +24.475 / +2.271
 ``test_mode``, ``scan_enable``               static                                                  ``sg13g2_IOPadIn``            not timed        not timed
 ============================================ ======================================================= ======================= ===== ================ ================
 
-The raster row gives the slack at each corner's calibrated code, 3/6 at the slow corner and 9/2 at
+The raster row gives the slack at each corner's calibrated code, 12/0 at the slow corner and 28/0 at
 the fast corner. At the fast corner every code of the counts within 5% and one count of drift, and
-every fine tap of coarse tap 9, meets with at least +0.384 ns (setup at 9/7). At the slow corner count
-32 (code 4/2, 5% and drift) misses setup by 0.012 ns, and fine taps 0 to 2 of coarse tap 3 miss hold
-(Raster delay calibration). In release 1.1 (signoff-08) the calibrated taps gave +0.402 / +0.322 ns at
-the slow corner (tap 4) and +0.474 / +0.769 ns at the fast corner (tap 10), and one tap of drift
-missed at the slow corner. ``raster_clk`` is the reference of the window and is timed as a clock. Every other port
+both fine taps of coarse tap 28, meets with at least +0.344 ns (setup at 30/0, count 78). At the slow
+corner count 33 (code 13/0, 5% and drift) misses setup by 0.003 ns, and every other row meets, the
+worst hold +0.027 ns at count 27 (code 10/1; Raster delay calibration). In release 1.2 (eco-02) the
+slow corner's count 32 (code 4/2) missed setup by 0.012 ns, and fine taps 0 to 2 of coarse tap 3
+missed hold. ``raster_clk`` is the reference of the window and is timed as a clock. Every other port
 group meets its budget in both modes. In the scan mode ``host_strobe``, ``spi_mosi``, ``spi_cs_n``,
 ``frame_sync`` and ``raster_credit`` are timed to an 8.0 ns maximum delay and meet it with at least
-+4.582 ns (``spi_mosi`` at the slow corner).
++4.615 ns (the SPI inputs at the slow corner).
 
 Reset and start-up
 ------------------
@@ -196,18 +194,17 @@ Reset        Bench runs (``test=``)
 ``rst_n``    every run (low for exactly 200 ns), ``sensor``, ``spi``, ``reset_start``,
              ``reset_chip``
 core         ``reset_core``, ``reset_cycles``, ``reset_chip``
-output       ``reset_output``, ``reset_cycles``, ``reset_chip``
+output       ``output_path``, ``reset_cycles``, ``reset_chip``
 host         ``reset_host``, ``reset_cycles``, ``reset_chip``
 SPI          ``sensor``, ``reset_start``
 ============ ================================================================================
 
-``reset_core``, ``reset_output``, ``reset_host`` and ``reset_chip`` also pass on the synthesized and
-routed netlists from every start (``make check-gatesim``, signoff-08). In release 1.2 ``test=output_path``
-takes ``reset_output``'s place and carries its checks; it and the other reset runs pass on release
-1.2's synthesized and routed netlists from every start (eco-02, and gatesim-02 for the routed runs of
-``output_path`` and ``reset_cycles``, which hit eco-02's time limit). ``make check-reset-x`` finds no
-control output X or Z after ``rst_n`` in its three four-state runs from unknown registers, 5,780 to
-6,270 checks of 74 control signals each (signoff-08).
+``test=output_path`` took the place of release 1.1's ``reset_output`` in release 1.2 and carries its
+checks. It and the other reset runs pass on release 2.0's synthesized and routed netlists from every
+start (``make check-gatesim``, flow-28: 96 of 96 runs, the longest 654 s of its 1,800 s limit).
+``make check-reset-x`` finds no control output X or Z after ``rst_n`` in its three four-state runs from
+unknown registers, 5,780 to 6,270 checks of 74 control signals each on the RTL, and of 62 and 61 on the
+synthesized and routed netlists (flow-28).
 
 Raster delay calibration
 ------------------------
@@ -297,7 +294,7 @@ change 0 to 10 ns after the edge of their chain's clock and scan outputs are str
 next one. ``rst_n`` is held high during shift. The other outputs, ``raster_clk`` among them, are masked
 during shift, and the other inputs may change 0 to 10 ns after any of the four clocks. Each chain's
 scan input reaches its first flip-flop through five delay cells, so the head meets hold against its
-clock's insertion delay. In signoff-08 the scan inputs and outputs meet at both corners (Port timing),
+clock's insertion delay. In flow-28 the scan inputs and outputs meet at both corners (Port timing),
 and ``make scan-shift`` shifts all eight chains of release 2.0's placed netlist over 2,080 cycles
 (flow-28).
 
@@ -369,7 +366,7 @@ tool relates the ``raster_clk`` pin to itself. The other arcs do not change. The
 of ``raster_clk`` has a negative rise delay (-9.7 to -6.8 ns over its load table at the slow corner
 in views-02), which pairs the rising output with the falling edge after the one that launched it, and
 should be ignored. The sign-off command gives every via layer a resistance, extracts the layout once
-and scales its capacitance by corner (1.12 at slow, 0.88 at fast in signoff-08's parasitics), so its
+and scales its capacitance by corner (1.12 at slow, 0.88 at fast in signoff-11's parasitics), so its
 I/O timing reports will differ from these arcs by that much.
 
 Spare cells
@@ -420,7 +417,8 @@ with its figure and run.
   spare cells (flow-28).
 * The sign-off command's gate-level runs on the routed netlist, its power run and its IR check stop in its
   flattening of the kit's analog pad model (``tool:`` rows). ``make check-gatesim`` (96 of 96),
-  ``make power`` and ``make check-ir`` stand in (flow-28).
+  ``make power`` and ``make check-ir`` stand in (flow-28). signoff-12 ran the four rows' checks again on
+  the same layout, with the same results.
 * The command counts the 41 signal ports, whose pins sit on the bond pads' TopMetal2, as routing above
   Metal5 (a ``tool:`` row). No signal wire runs on TopMetal1 or TopMetal2, and the routing-layer check
   of ``make check-floorplan-final`` stands in and passes (flow-28).
