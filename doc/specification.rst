@@ -647,6 +647,10 @@ Frozen
     An ECO that uses spare cells keeps ``base_layers``, ``placement``, ``pins`` and ``outline`` of its
     start, which the rewiring of a spare cell leaves as they are. Its netlist differs by design, and
     its equivalence is proved against the resynthesized RTL.
+    The flow's ECO stages do not map a change onto the spare cells: they add the patch's gates as new
+    cells of any kind that synthesis picks, which changes the base layers (eco-04). A metal-only fix
+    needs the changed cones mapped to the spare kinds above and joined to the nearest free spares, a
+    step that is not built.
 
 Hand-off
     The netlist view contains the spare and tie cells. The timing model has no arc through them. The

@@ -85,7 +85,7 @@ release 2.0's sources (flow-26, commit 9114a9e).
 - The bench's runs take about 250 s in all against the design file's 40 s, since every line buffer has a stand-in process (bench-09). Mutants then take about an hour, so `make ci` runs lock, design, bench and coverage, and `make signoff` runs the mutants.
 - The hand-off timing models and SPEF come from the flow's own extraction and leave out the 5% derate (views-02). The command reads one sensor view per corner; `make sensor-arcs` reads both at each corner.
 - Two coverage branches and three mutants have no test that a legal input reaches in a short run (runs/mutants.rst).
-- The general ECO stages ran end to end in eco-04 (base flow-26, change = this release's synthesis): equivalence of the RTL with the ECO's routed netlist passes, and the route is clean. The patch now adds a named cell that changes master (a tie cell) anew under its RTL name, and keeps a buffer tree whose loads all change, moving only its root's loads (the five reset trees: 226 pins reconnected where eco-03 had 6,038). Setup misses by 0.043 ns on two node SRAM address endpoints, because the detailed router drew clock trunks of the base longer (64 clock nets over 2 fF, up to 26 fF). Routing those nets again drew them longer still, and holding the clock nets as special wiring left 2,442 spacing violations and a router crash (eco-04). DRC, LVS and the bench were not run on the ECO build.
+- The general ECO stages ran end to end in eco-04 (base flow-26, change = this release's synthesis): equivalence of the RTL with the ECO's routed netlist passes, and the route is clean. The patch now adds a named cell that changes master (a tie cell) anew under its RTL name, and keeps a buffer tree whose loads all change, moving only its root's loads (the five reset trees: 226 pins reconnected where eco-03 had 6,038). Setup misses by 0.043 ns on two node SRAM address endpoints, because the detailed router drew clock trunks of the base longer (64 clock nets over 2 fF, up to 26 fF). Routing those nets again drew them longer still, and holding the clock nets as special wiring left 2,442 spacing violations and a router crash (eco-04). DRC, LVS and the bench were not run on the ECO build. The stages add the patch's gates as new cells; mapping a change onto the spare cells for a metal-only fix is not built (chip specification, Spare cells in the checks).
 - The sign-off equivalence compares the netlists only with `test_mode` and `scan_enable` low. Test-mode logic is covered by the gate-level `test=spi` run and by scan shift (design review, row G1).
 
 ## Own checks
