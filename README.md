@@ -39,7 +39,7 @@ Its closing run, flow-28 (flow) and signoff-11 (sign-off step), is one `make sig
 of 934378c, with an empty build folder and an empty HOME, on 8 threads, from 09:35. The flow took
 2,594 s and the sign-off command 4,475 s. The netlist and DEF are byte for byte those of flow-27, whose
 figures `runs/signoff.csv` records. `signoff run --release` ran once on flow-27's build (release-05).
-The commits after 934378c change records, documents and open items.
+The commits after 934378c change records, documents, open items and the ECO stages (eco-04), which the chip's build does not use: every flow stage of main is up to date on flow-27's build.
 
 **Verdict: SIGNOFF OPEN** in signoff-11, so release 2.0 is not signed off: 26 checks passed, DRC and LVS among them, and record 17 of
 17. Only the four `tool:` rows are open: gatesim, power, IR and routing top_layer. release-05 gives
