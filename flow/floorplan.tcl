@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
         lappend matched $inst
     }
     switch [[$inst getMaster] getName] {
-        sg13g2_dlygate4sd3_1 {incr replica_cells}
+        sg13g2_dlygate4sd1_1 {incr replica_cells}
         sg13g2_buf_1 {
             if {[string match "u_core.u_output_link.u_delay_line.*" $name]} {
                 incr line_cells
@@ -38,8 +38,8 @@ foreach inst [$block getInsts] {
         }
     }
 }
-if {$replica_cells != 96 || $line_cells != 17 * 63} {
-    error "expected 96 replica cells and [expr {17 * 63}] line buffers, found $replica_cells and $line_cells"
+if {$replica_cells != 240 || $line_cells != 17 * 63} {
+    error "expected 240 replica cells and [expr {17 * 63}] line buffers, found $replica_cells and $line_cells"
 }
 # the line's tap and fine selects stay free, so that the code nets can be
 # buffered to them

@@ -235,11 +235,14 @@ if {$fixed != 17 * 79 + 6} {
 puts "raster columns: $fixed cells fixed above 18 pad drivers"
 
 # replica
-# The 96 replica cells lie in one row of the strip centred among the columns,
-# above them, with each sample register beside its tap in the two rows below
-# and the two above, four registers for each register width, and the launch
-# register at the line's start. They are fixed there, since the global
-# placer otherwise moves them away from the columns.
+# The 240 replica cells lie in one row of the strip centred among the columns,
+# above them, and the 176 sample registers of taps 64 to 239 in the two rows
+# below and the two above, four registers for each register width from the
+# first sampled tap on, so that each lies within some 65 um of its tap. The
+# launch register sits at the line's start. They are fixed there, since the
+# global placer otherwise moves them away from the columns.
+set replica_cells 240
+set sample_first 64
 set replica {}
 set samples {}
 foreach inst [$block getInsts] {
@@ -253,22 +256,35 @@ foreach inst [$block getInsts] {
     }
 }
 set replica [lmap item [lsort -integer -index 0 $replica] {lindex $item 1}]
+set sample_taps [lmap item [lsort -integer -index 0 $samples] {lindex $item 0}]
 set samples [lmap item [lsort -integer -index 0 $samples] {lindex $item 1}]
-if {[llength $replica] != 96 || [llength $samples] != 96 || ![info exists launch]} {
-    error "replica: [llength $replica] cells and [llength $samples] sample registers, expected 96 of each and the launch register"
+set expected_taps {}
+for {set position $sample_first} {$position < $replica_cells} {incr position} {
+    lappend expected_taps $position
+}
+if {[llength $replica] != $replica_cells || $sample_taps ne $expected_taps || ![info exists launch]} {
+    error "replica: [llength $replica] cells and [llength $samples] sample registers, expected $replica_cells cells,\
+        registers for taps $sample_first to [expr {$replica_cells - 1}] and the launch register"
 }
 set strip_left [[[$block findInst u_pad_raster_valid] getBBox] xMin]
 set strip_right [[[$block findInst u_pad_raster_data_15] getBBox] xMax]
 set replica_level 9
 set replica_x [expr {($strip_left + $strip_right) / 2 - [row_width $replica] / 2}]
+set sample_x [expr {$replica_x + [row_width [lrange $replica 0 [expr {$sample_first - 1}]]]}]
 set sample_width [tcl::mathfunc::max {*}[lmap inst $samples {[$inst getMaster] getWidth}]]
 place_in_row $replica_level [expr {$replica_x - [[$launch getMaster] getWidth] - 4 * $site_width}] [list $launch]
 place_in_row $replica_level $replica_x $replica
-for {set position 0} {$position < 96} {incr position} {
-    set level [lindex {7 8 10 11} [expr {$position % 4}]]
-    place_in_row $level [expr {$replica_x + ($position / 4) * $sample_width}] [list [lindex $samples $position]]
+for {set index 0} {$index < [llength $samples]} {incr index} {
+    set level [lindex {7 8 10 11} [expr {$index % 4}]]
+    place_in_row $level [expr {$sample_x + ($index / 4) * $sample_width}] [list [lindex $samples $index]]
 }
-puts "replica: 96 cells at level $replica_level from x [expr {$replica_x / double([[ord::get_db_tech] getDbUnitsPerMicron])}] um"
+set last_sample_x [expr {$sample_x + (([llength $samples] - 1) / 4 + 1) * $sample_width}]
+if {$replica_x - [[$launch getMaster] getWidth] - 4 * $site_width < $strip_left ||
+    max($replica_x + [row_width $replica], $last_sample_x) > $strip_right} {
+    error "replica and its sample registers leave the strip between the raster pads"
+}
+puts "replica: $replica_cells cells at level $replica_level from x [expr {$replica_x / double([[ord::get_db_tech] getDbUnitsPerMicron])}] um,\
+    [llength $samples] sample registers from x [expr {$sample_x / double([[ord::get_db_tech] getDbUnitsPerMicron])}] um"
 
 # node read registers
 # The update hazard's read word registers take the read data of all four

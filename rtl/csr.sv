@@ -20,7 +20,7 @@ module csr (
     output logic             delay_override_enable,
     output logic [5:0]       delay_override_tap,
     input  logic [5:0]       delay_tap_core,
-    input  logic [6:0]       delay_count_core,
+    input  logic [7:0]       delay_count_core,
     output logic [5:0]       inject_bit_a,
     output logic             inject_enable_a,
     output logic [5:0]       inject_bit_b,
@@ -229,7 +229,7 @@ module csr (
             ADDRESS_LAYER_ENABLE: access_read_data[7:0] = layer_enable;
             ADDRESS_CREDIT_INIT: access_read_data[7:0] = credit_init;
             ADDRESS_RESET_REQ: access_read_data[2:0] = reset_busy;
-            ADDRESS_DELAY_CTRL: access_read_data = {9'd0, delay_count_core, delay_override_enable, 1'b0, delay_override_tap, 2'd0, delay_tap_core};
+            ADDRESS_DELAY_CTRL: access_read_data = {8'd0, delay_count_core, delay_override_enable, 1'b0, delay_override_tap, 2'd0, delay_tap_core};
             ADDRESS_INJECT: access_read_data = {17'd0, inject_enable_b, inject_bit_b, 1'b0, inject_enable_a, inject_bit_a};
             ADDRESS_FRAME_COUNT: access_read_data = frame_count;
             ADDRESS_WALK_CYCLES: access_read_data = walk_cycles;

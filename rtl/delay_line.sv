@@ -1,4 +1,7 @@
-module delay_line (
+module delay_line #(
+    parameter int REPLICA_CELLS = 240,
+    parameter int SAMPLE_FIRST = 64
+) (
     input  logic [16:0] data_in,
     input  logic [4:0]  tap,
     input  logic        fine_tap,
@@ -6,7 +9,7 @@ module delay_line (
     input  logic        clock_in,
     output logic        clock_out,
     input  logic        replica_in,
-    output logic [95:0] replica_taps
+    output logic [REPLICA_CELLS-1:SAMPLE_FIRST] replica_taps
 );
 
     // coarse tap t passes 2t buffers and the fine tap one more, so code 0 is
@@ -115,19 +118,25 @@ module delay_line (
         .X(clock_out)
     );
 
-    // replica, measured against the out_clk period
-    for (genvar position = 0; position < 96; position++) begin : g_replica
+    // replica, measured against the out_clk period, of the kit's shortest
+    // delay cell, so that one count is a small part of a coarse step. Only
+    // the taps from SAMPLE_FIRST on leave the module to be sampled.
+    logic [REPLICA_CELLS-1:0] replica_line;
+
+    for (genvar position = 0; position < REPLICA_CELLS; position++) begin : g_replica
         if (position == 0) begin : g_first
-            sg13g2_dlygate4sd3_1 u_cell (
+            sg13g2_dlygate4sd1_1 u_cell (
                 .A(replica_in),
-                .X(replica_taps[0])
+                .X(replica_line[0])
             );
         end else begin : g_next
-            sg13g2_dlygate4sd3_1 u_cell (
-                .A(replica_taps[position-1]),
-                .X(replica_taps[position])
+            sg13g2_dlygate4sd1_1 u_cell (
+                .A(replica_line[position-1]),
+                .X(replica_line[position])
             );
         end
     end
+
+    assign replica_taps = replica_line[REPLICA_CELLS-1:SAMPLE_FIRST];
 
 endmodule

@@ -1,6 +1,8 @@
 module output_link #(
-    parameter int CALIBRATION_SLOPE = 96,
-    parameter int CALIBRATION_OFFSET = -134
+    parameter int CALIBRATION_SLOPE = 33,
+    parameter int CALIBRATION_OFFSET = -310,
+    parameter int REPLICA_CELLS = 240,
+    parameter int SAMPLE_FIRST = 64
 ) (
     input  logic         out_clk,
     input  logic         out_rst_n,
@@ -23,7 +25,7 @@ module output_link #(
     input  logic         delay_override_enable,
     input  logic [5:0]   delay_override_tap,
     output logic [5:0]   delay_tap_core,
-    output logic [6:0]   delay_count_core,
+    output logic [7:0]   delay_count_core,
 
     output logic [15:0]  raster_data_core,
     output logic         raster_valid_core,
@@ -46,16 +48,16 @@ module output_link #(
     logic [9:0]   calibration_timer;
     logic         replica_launch;
     logic         replica_sampled;
-    logic [95:0]  replica_taps;
-    logic [95:0]  replica_sample;
-    logic [6:0]   sample_count;
-    logic [6:0]   replica_count;
+    logic [REPLICA_CELLS-1:SAMPLE_FIRST] replica_taps;
+    logic [REPLICA_CELLS-1:SAMPLE_FIRST] replica_sample;
+    logic [7:0]   sample_count;
+    logic [7:0]   replica_count;
     logic         count_valid;
     logic [7:0]   slope;
     logic [13:0]  offset;
-    logic [14:0]  product;
-    logic [15:0]  position;
-    logic [15:0]  half_steps;
+    logic [15:0]  product;
+    logic [16:0]  position;
+    logic [16:0]  half_steps;
     logic [4:0]   tap_measured;
     logic         fine_measured;
     logic [4:0]   tap_wanted;
@@ -79,7 +81,7 @@ module output_link #(
 
     logic         report_toggle;
     logic [5:0]   report_tap;
-    logic [6:0]   report_count;
+    logic [7:0]   report_count;
     logic         report_synced;
     logic         report_seen;
 
@@ -168,7 +170,10 @@ module output_link #(
         end
     end
 
-    delay_line u_delay_line (
+    delay_line #(
+        .REPLICA_CELLS(REPLICA_CELLS),
+        .SAMPLE_FIRST(SAMPLE_FIRST)
+    ) u_delay_line (
         .data_in(ddr_out),
         .tap(tap_active),
         .fine_tap(fine_tap_active),
@@ -181,7 +186,8 @@ module output_link #(
 
     // The replica's edge leaves at the rising edge that raises replica_launch
     // and is sampled one full period later. These flops drive only the count,
-    // which is taken at the rising edge after that.
+    // which is taken at the rising edge after that. Only the taps from
+    // SAMPLE_FIRST on are sampled, since no corner's edge stops before them.
     always_ff @(posedge out_clk or negedge out_rst_n) begin
         if (!out_rst_n) begin
             replica_sample <= '0;
@@ -190,16 +196,16 @@ module output_link #(
         end
     end
 
-    // thermometer to count, 96 cells passed reads as 95
+    // The count is the number of cells that the edge has passed, the index of
+    // the first sampled tap still low, so that a stray high sample beyond it
+    // changes nothing. It reads SAMPLE_FIRST when that tap is still low, and
+    // REPLICA_CELLS when the last tap is high.
     always_comb begin
-        sample_count = 7'd0;
-        for (int index = 0; index < 95; index++) begin
-            if (replica_sample[index] & ~replica_sample[index+1]) begin
-                sample_count = sample_count | 7'(index + 1);
+        sample_count = 8'(REPLICA_CELLS);
+        for (int index = REPLICA_CELLS - 1; index >= SAMPLE_FIRST; index--) begin
+            if (!replica_sample[index]) begin
+                sample_count = 8'(index);
             end
-        end
-        if (replica_sample[95]) begin
-            sample_count = 7'd95;
         end
     end
 
@@ -222,18 +228,19 @@ module output_link #(
     );
 
     // Position p = slope * count - offset in 1/256 of a coarse tap, rounded to
-    // the nearest half step, since the fine buffer is half a coarse step. Below 0 the code is 0, and from 8,128 on it is the longest.
+    // the nearest half step, since the fine buffer is half a coarse step.
+    // Below 0 the code is 0, and from 8,128 on it is the longest.
     assign product = slope * replica_count;
-    assign position = {1'b0, product} - {{2{offset[13]}}, offset};
-    assign half_steps = position + 16'd64;
+    assign position = {1'b0, product} - {{3{offset[13]}}, offset};
+    assign half_steps = position + 17'd64;
 
     always_comb begin
         tap_measured = half_steps[12:8];
         fine_measured = half_steps[7];
-        if (position[15]) begin
+        if (position[16]) begin
             tap_measured = 5'd0;
             fine_measured = 1'b0;
-        end else if (half_steps[15:13] != 3'b000) begin
+        end else if (half_steps[16:13] != 4'b0000) begin
             tap_measured = 5'd31;
             fine_measured = 1'b1;
         end

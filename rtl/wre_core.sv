@@ -151,7 +151,7 @@ module wre_core
     logic          delay_override_enable;
     logic [5:0]    delay_override_tap;
     logic [5:0]    delay_tap_core;
-    logic [6:0]    delay_count_core;
+    logic [7:0]    delay_count_core;
 
     // status events
     logic        event_walk_limit;
