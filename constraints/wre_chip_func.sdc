@@ -105,7 +105,7 @@ set_false_path -hold -fall_from [get_clocks out_clk] -rise_to [get_clocks raster
 # scripts/calibrated_taps.tcl measures. Slope and offset are read from the
 # calibration's tie cells, so the code follows the netlist. The flow, which
 # has no corner name, times the slow corner's code.
-set calibrated_counts {slow_1p08V_125C 82 typ_1p20V_25C 133 fast_1p32V_m40C 205}
+set calibrated_counts {slow_1p08V_125C 88 typ_1p20V_25C 137 fast_1p32V_m40C 205}
 set count [dict get $calibrated_counts slow_1p08V_125C]
 if {[info exists ::env(SIGNOFF_CORNER)]} {
     set count [dict get $calibrated_counts $::env(SIGNOFF_CORNER)]
@@ -154,8 +154,14 @@ foreach {register width} {tap_active 5 fine_tap_active 1} {
 # register reads the samples, a period later, and the testbench's
 # calibration run (test=output_path) checks the count and code that follow.
 # Hold stays timed: the launch pulse ends at the sampling edge.
-set_false_path -setup -from [get_cells {u_core.u_output_link.replica_launch*}] \
-    -to [get_cells {u_core.u_output_link.replica_sample*}]
+# replica_sampled, the count's load enable, is a register of its own and stays timed
+set replica_samples {}
+foreach cell [get_cells {u_core.u_output_link.replica_sample*}] {
+    if {![string match {*replica_sampled*} [get_full_name $cell]]} {
+        lappend replica_samples $cell
+    }
+}
+set_false_path -setup -from [get_cells {u_core.u_output_link.replica_launch*}] -to $replica_samples
 
 # host update port
 set host_inputs [get_ports {host_data[*] host_strobe}]

@@ -98,8 +98,14 @@ foreach launch $source_clocks {
 # calibration replica
 # each replica sample register beyond the count misses setup by design, as
 # in the func mode, and hold stays timed
-set_false_path -setup -from [get_cells {u_core.u_output_link.replica_launch*}] \
-    -to [get_cells {u_core.u_output_link.replica_sample*}]
+# replica_sampled, the count's load enable, is a register of its own and stays timed
+set replica_samples {}
+foreach cell [get_cells {u_core.u_output_link.replica_sample*}] {
+    if {![string match {*replica_sampled*} [get_full_name $cell]]} {
+        lappend replica_samples $cell
+    }
+}
+set_false_path -setup -from [get_cells {u_core.u_output_link.replica_launch*}] -to $replica_samples
 
 # raster half-registers
 # Each half register settles before the select edge that passes it, held to

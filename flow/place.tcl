@@ -237,10 +237,13 @@ puts "raster columns: $fixed cells fixed above 18 pad drivers"
 # replica
 # The 240 replica cells lie in one row of the strip centred among the columns,
 # above them, and the 176 sample registers of taps 64 to 239 in the two rows
-# below and the two above, four registers for each register width from the
-# first sampled tap on, so that each lies within some 65 um of its tap. The
-# launch register sits at the line's start. They are fixed there, since the
-# global placer otherwise moves them away from the columns.
+# below and the two above. From the first sampled tap on, the cells stand
+# apart at a quarter of a register's pitch, so that every group of four taps
+# has its four registers beside it and every sampled tap the same load; with
+# the cells abutted the registers fell up to 56 um behind their taps, and the
+# cell delay grew along the line. The launch register sits at the line's
+# start. They are fixed there, since the global placer otherwise moves them
+# away from the columns.
 set replica_cells 240
 set sample_first 64
 set replica {}
@@ -269,22 +272,32 @@ if {[llength $replica] != $replica_cells || $sample_taps ne $expected_taps || ![
 set strip_left [[[$block findInst u_pad_raster_valid] getBBox] xMin]
 set strip_right [[[$block findInst u_pad_raster_data_15] getBBox] xMax]
 set replica_level 9
-set replica_x [expr {($strip_left + $strip_right) / 2 - [row_width $replica] / 2}]
-set sample_x [expr {$replica_x + [row_width [lrange $replica 0 [expr {$sample_first - 1}]]]}]
 set sample_width [tcl::mathfunc::max {*}[lmap inst $samples {[$inst getMaster] getWidth}]]
-place_in_row $replica_level [expr {$replica_x - [[$launch getMaster] getWidth] - 4 * $site_width}] [list $launch]
-place_in_row $replica_level $replica_x $replica
-for {set index 0} {$index < [llength $samples]} {incr index} {
-    set level [lindex {7 8 10 11} [expr {$index % 4}]]
-    place_in_row $level [expr {$sample_x + ($index / 4) * $sample_width}] [list [lindex $samples $index]]
+set cell_width [tcl::mathfunc::max {*}[lmap inst $replica {[$inst getMaster] getWidth}]]
+set group_pitch [expr {max(4 * $cell_width, ($sample_width + $site_width - 1) / $site_width * $site_width + $site_width)}]
+set cell_pitch [expr {$group_pitch / 4}]
+if {$cell_pitch % $site_width != 0} {
+    error "replica: a cell pitch of $cell_pitch is off the site grid"
 }
-set last_sample_x [expr {$sample_x + (([llength $samples] - 1) / 4 + 1) * $sample_width}]
+set prefix [lrange $replica 0 [expr {$sample_first - 1}]]
+set line_width [expr {[row_width $prefix] + ($replica_cells - $sample_first) * $cell_pitch}]
+set replica_x [expr {($strip_left + $strip_right) / 2 - $line_width / 2}]
+set replica_x [expr {$row_x + (($replica_x - $row_x) / $site_width) * $site_width}]
+set sample_x [expr {$replica_x + [row_width $prefix]}]
+place_in_row $replica_level [expr {$replica_x - [[$launch getMaster] getWidth] - 4 * $site_width}] [list $launch]
+place_in_row $replica_level $replica_x $prefix
+for {set index 0} {$index < [llength $samples]} {incr index} {
+    place_in_row $replica_level [expr {$sample_x + $index * $cell_pitch}] [list [lindex $replica [expr {$sample_first + $index}]]]
+    set level [lindex {7 8 10 11} [expr {$index % 4}]]
+    place_in_row $level [expr {$sample_x + ($index / 4) * $group_pitch}] [list [lindex $samples $index]]
+}
 if {$replica_x - [[$launch getMaster] getWidth] - 4 * $site_width < $strip_left ||
-    max($replica_x + [row_width $replica], $last_sample_x) > $strip_right} {
+    $replica_x + $line_width > $strip_right} {
     error "replica and its sample registers leave the strip between the raster pads"
 }
-puts "replica: $replica_cells cells at level $replica_level from x [expr {$replica_x / double([[ord::get_db_tech] getDbUnitsPerMicron])}] um,\
-    [llength $samples] sample registers from x [expr {$sample_x / double([[ord::get_db_tech] getDbUnitsPerMicron])}] um"
+set microns [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+puts "replica: $replica_cells cells at level $replica_level from x [expr {$replica_x / $microns}] um,\
+    sampled taps every [expr {$cell_pitch / $microns}] um from x [expr {$sample_x / $microns}] um"
 
 # node read registers
 # The update hazard's read word registers take the read data of all four

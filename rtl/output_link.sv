@@ -1,6 +1,6 @@
 module output_link #(
-    parameter int CALIBRATION_SLOPE = 33,
-    parameter int CALIBRATION_OFFSET = -310,
+    parameter int CALIBRATION_SLOPE = 35,
+    parameter int CALIBRATION_OFFSET = 100,
     parameter int REPLICA_CELLS = 240,
     parameter int SAMPLE_FIRST = 64
 ) (
@@ -56,8 +56,8 @@ module output_link #(
     logic [7:0]   slope;
     logic [13:0]  offset;
     logic [15:0]  product;
-    logic [16:0]  position;
-    logic [16:0]  half_steps;
+    logic [17:0]  position;
+    logic [17:0]  half_steps;
     logic [4:0]   tap_measured;
     logic         fine_measured;
     logic [4:0]   tap_wanted;
@@ -231,16 +231,16 @@ module output_link #(
     // the nearest half step, since the fine buffer is half a coarse step.
     // Below 0 the code is 0, and from 8,128 on it is the longest.
     assign product = slope * replica_count;
-    assign position = {1'b0, product} - {{3{offset[13]}}, offset};
-    assign half_steps = position + 17'd64;
+    assign position = {2'b00, product} - {{4{offset[13]}}, offset};
+    assign half_steps = position + 18'd64;
 
     always_comb begin
         tap_measured = half_steps[12:8];
         fine_measured = half_steps[7];
-        if (position[16]) begin
+        if (position[17]) begin
             tap_measured = 5'd0;
             fine_measured = 1'b0;
-        end else if (half_steps[16:13] != 4'b0000) begin
+        end else if (half_steps[17:13] != 5'b00000) begin
             tap_measured = 5'd31;
             fine_measured = 1'b1;
         end
