@@ -18,7 +18,7 @@ from wre_model import (Chip, REGISTER, STACK_DEPTH, ID_VALUE, make_update, pack_
                        OP_NODE_INIT_LO, OP_NODE_INIT_HI, TYPE_GROUP, TYPE_PANEL, TYPE_LABEL, TYPE_POLYLINE,
                        TYPE_BAR, TYPE_DIAL, STATUS_QUEUE_FULL,
                        STATUS_ALARM_TEMP, STATUS_ALARM_SUPPLY, SCREEN_WIDTH, SCREEN_HEIGHT, delay_code, code_bits,
-                       POSITION_LIMIT)
+                       POSITION_LIMIT, REPLICA_CELLS, SAMPLE_FIRST, OUT_PERIOD_PS, measured_count, cells_passed)
 
 CASE_FOLDER = "tests/cases"
 COMMAND = "python3 model/make_cases.py"
@@ -33,12 +33,14 @@ CELL_DELAY, CHECK_CODE, LINE_MARK, EXPECT_LINE, WINDOW_CHECK = range(38, 43)
 
 PIN_HOST_BUSY, PIN_ALARM, PIN_RASTER_VALID = range(3)
 
-# the testbench's replica cells take 252 ps, so an edge passes 79 of them in the 20 ns out_clk period
-BENCH_REPLICA_COUNT = 79
+# the testbench's replica cells take 132.890 ps, so an edge passes 150 of them in the 20 ns out_clk
+# period, well inside the count's range of 64 to 240
+REPLICA_FS = 132890
+BENCH_REPLICA_COUNT = measured_count(cells_passed(REPLICA_FS))
 
 # DELAY_CTRL: count and code in use. Only the output path run is given S and B, so the other runs leave
 # the calibrated code out of their reads and take the code at the pads from the register.
-DELAY_READ_ONLY = 0x007F003F
+DELAY_READ_ONLY = 0x00FF003F
 DELAY_WRITABLE = 0xFFFFFFFF & ~DELAY_READ_ONLY
 DELAY_UNCALIBRATED = 0xFFFFFFFF & ~0x3F
 TAP_IN_USE = 1 << 8
@@ -1626,10 +1628,7 @@ def calibration(program):
 
 # output path with the fine stage
 
-REPLICA_PS = 252
 BUFFER_PS = 50
-OUT_PERIOD_PS = 20000
-REPLICA_CELLS = 96
 
 
 def release_calibration():
@@ -1643,17 +1642,20 @@ def release_calibration():
     raise SystemExit("make_cases: design.json has no output_path run with +calibration_slope and +calibration_offset")
 
 
-def cell_delays(replica_ps, buffer_ps=BUFFER_PS):
-    return buffer_ps << 16 | replica_ps
+def cell_delays(replica_fs, buffer_ps=BUFFER_PS):
+    return buffer_ps << 32 | replica_fs
 
 
-def replica_cell_ps(count):
-    """A cell delay at which an edge passes count replica cells in one out_clk period, and not one more."""
-    return round(OUT_PERIOD_PS / (count + 0.5))
+def replica_cell_fs(cells):
+    """A cell delay at which an edge passes cells replica cells in one out_clk period, and not one more."""
+    replica_fs = round(OUT_PERIOD_PS * 1000 / (cells + 0.5))
+    if cells_passed(replica_fs) != min(cells, REPLICA_CELLS):
+        raise SystemExit("make_cases: %d fs a cell does not pass %d replica cells" % (replica_fs, cells))
+    return replica_fs
 
 
 def calibrated(count):
-    return 0x80 | count
+    return 0x100 | count
 
 
 def output_path_tree():
@@ -1682,14 +1684,16 @@ def delay_override(coarse, fine, enable=True, other=0):
 
 
 def expect_code(program, count, coarse=0, fine=0, enable=False):
-    program.command(CHECK_CODE, code_bits(coarse, fine) << 8 | int(enable) << 7 | count)
+    program.command(CHECK_CODE, int(enable) << 15 | code_bits(coarse, fine) << 8 | count)
 
 
-def measure(program, count, replica_ps=None):
-    """An output reset, whose calibration then counts count replica cells."""
-    program.command(CELL_DELAY, cell_delays(replica_ps or replica_cell_ps(count)))
+def measure(program, cells):
+    """An output reset, whose calibration then finds the edge past cells replica cells. Returns the count."""
+    program.command(CELL_DELAY, cell_delays(replica_cell_fs(cells)))
     program.spi_write("RESET_REQ", 2)
+    count = measured_count(cells)
     expect_code(program, count)
+    return count
 
 
 def line_frame(program, layers, first, second=None, change=False):
@@ -1698,45 +1702,50 @@ def line_frame(program, layers, first, second=None, change=False):
         program.spi_write("LAYER_ENABLE", layers)
     program.command(LINE_MARK)
     program.frame()
-    program.command(EXPECT_LINE, int(change) << 17 | int(second is not None) << 16 | (second or 0) << 8 | first)
+    program.command(EXPECT_LINE, int(change) << 19 | int(second is not None) << 18 | (second or 0) << 9 | first)
+
+
+COUNTS = range(SAMPLE_FIRST, REPLICA_CELLS + 1)
 
 
 def calibration_counts(slope, offset):
-    """A count for every coarse tap, the fine tap alternating where the count allows, the last count
-    before each clamp and the first count in it, and both ends of the count's range."""
-    counts = {0, REPLICA_CELLS - 1}
+    """The first count of every code that a count reaches, the last count before each clamp of the
+    position and the first count in it, and both ends of the count's range."""
+    counts = {SAMPLE_FIRST, REPLICA_CELLS}
     first = {}
-    for count in range(REPLICA_CELLS):
+    for count in COUNTS:
         first.setdefault(delay_code(count, slope, offset), count)
-    for tap in range(32):
-        for fine in (tap % 2, 1 - tap % 2):
-            if (tap, fine) in first:
-                counts.add(first[(tap, fine)])
-                break
-    positions = [slope * count - offset for count in range(REPLICA_CELLS)]
-    for count in range(1, REPLICA_CELLS):
-        before = positions[count - 1] < 0, positions[count - 1] >= POSITION_LIMIT
-        here = positions[count] < 0, positions[count] >= POSITION_LIMIT
+    counts.update(first.values())
+    positions = [slope * count - offset for count in COUNTS]
+    for index in range(1, len(positions)):
+        before = positions[index - 1] < 0, positions[index - 1] >= POSITION_LIMIT
+        here = positions[index] < 0, positions[index] >= POSITION_LIMIT
         if before != here:
-            counts.update((count - 1, count))
-    return sorted(counts)
+            counts.update((COUNTS[index - 1], COUNTS[index]))
+    return sorted(counts), len(first)
 
 
 def make_output_path():
     """The output reset's checks and then the fine stage's, in one run, so that the bench keeps to twelve runs."""
     slope, offset = release_calibration()
-    positions = [slope * count - offset for count in range(REPLICA_CELLS)]
-    lower = [count for count in range(REPLICA_CELLS) if positions[count] < 0]
-    upper = [count for count in range(REPLICA_CELLS) if positions[count] >= POSITION_LIMIT]
-    print("output_path: S = %d, B = %d, p = %d to %d over counts 0 to 95; p < 0 at counts %s, p >= %d at counts %s"
-          % (slope, offset, positions[0], positions[-1], lower or "none", POSITION_LIMIT, upper or "none"))
-    if not lower and not upper:
-        print("output_path: no count reaches either clamp; counts 0 and 95 and the saturated replica come closest")
+    positions = [slope * count - offset for count in COUNTS]
+    lower = [count for count, position in zip(COUNTS, positions) if position < 0]
+    upper = [count for count, position in zip(COUNTS, positions) if position >= POSITION_LIMIT]
+    print("output_path: S = %d, B = %d, p = %d to %d over counts %d to %d; p < 0 at counts %s, p >= %d at counts %s"
+          % (slope, offset, positions[0], positions[-1], COUNTS[0], COUNTS[-1],
+             "%d to %d" % (lower[0], lower[-1]) if lower else "none", POSITION_LIMIT,
+             "%d to %d" % (upper[0], upper[-1]) if upper else "none"))
+    if not lower:
+        print("output_path: the lower clamp (p < 0) is out of reach, since p = %d at count %d is the least"
+              % (positions[0], COUNTS[0]))
+    if not upper:
+        print("output_path: the upper clamp (p >= %d) is out of reach, since p = %d at count %d is the most"
+              % (POSITION_LIMIT, positions[-1], COUNTS[-1]))
 
     program = Program("output_path")
     output_reset(program)
     program.command(CHECK_DELAY, 0)
-    program.command(CELL_DELAY, cell_delays(REPLICA_PS))
+    program.command(CELL_DELAY, cell_delays(REPLICA_FS))
     program.start(credits=16)
     tree, updates = output_path_tree()
     background = program.fork()
@@ -1756,15 +1765,20 @@ def make_output_path():
     # calibration formula: the first count of every code, and the counts on both sides of each clamp
     # that a count can reach
     program.log()
-    for count in calibration_counts(slope, offset):
+    counts, codes = calibration_counts(slope, offset)
+    print("output_path: %d counts cover %d codes: %s" % (len(counts), codes, " ".join(map(str, counts))))
+    for count in counts:
         measure(program, count)
 
-    # an edge that passes all 96 cells reads as 95
-    measure(program, REPLICA_CELLS - 1, replica_ps=180)
+    # clamps of the count: an edge that stops short of tap 64 reads 64, one past tap 239 reads 240, and
+    # the counts next to them take the first and last sampled tap apart
+    for cells in (SAMPLE_FIRST - 1, SAMPLE_FIRST // 2, SAMPLE_FIRST + 1, REPLICA_CELLS - 1, REPLICA_CELLS + 1,
+                  REPLICA_CELLS + 60):
+        measure(program, cells)
 
     # fields of DELAY_CTRL; the read-only ones and bits 7:6 and 14 take no write
     program.log()
-    typical = 80
+    typical = 133
     measure(program, typical)
     for other in (0xFFFFFFFF, 0):
         program.spi_write("DELAY_CTRL", delay_override(21, 1, False, other & ~0xBF00), chip=False)
@@ -1795,29 +1809,28 @@ def make_output_path():
     # every record is followed by idle transfers and the new code follows at once; back to back it
     # waits for a gap, which the bench's raster_valid check holds to.
     program.log()
-    slow = 70
+    slow = 82
     if delay_code(slow, slope, offset) == delay_code(typical, slope, offset):
         raise SystemExit("make_cases: counts %d and %d give one code under S = %d, B = %d" % (slow, typical, slope, offset))
     program.credits(1)
     measure(program, typical)
-    program.command(CELL_DELAY, cell_delays(replica_cell_ps(slow)))
+    program.command(CELL_DELAY, cell_delays(replica_cell_fs(slow)))
     line_frame(program, 0x02, calibrated(typical), calibrated(slow), change=True)
     expect_code(program, slow)
     program.credits(16)
     measure(program, slow)
-    program.command(CELL_DELAY, cell_delays(replica_cell_ps(typical)))
+    program.command(CELL_DELAY, cell_delays(replica_cell_fs(typical)))
     line_frame(program, 0x04, calibrated(slow), calibrated(typical))
     expect_code(program, typical)
     line_frame(program, 0x01, calibrated(typical))
 
-    # a saturated replica in mid-frame: the code of count 95 follows between records
+    # a saturated replica in mid-frame: the code of count 240 follows between records
     program.log()
-    saturated = REPLICA_CELLS - 1
     program.credits(1)
     measure(program, typical)
-    program.command(CELL_DELAY, cell_delays(180))
-    line_frame(program, 0x02, calibrated(typical), calibrated(saturated), change=True)
-    expect_code(program, saturated)
+    program.command(CELL_DELAY, cell_delays(replica_cell_fs(REPLICA_CELLS + 60)))
+    line_frame(program, 0x02, calibrated(typical), calibrated(REPLICA_CELLS), change=True)
+    expect_code(program, REPLICA_CELLS)
     program.credits(16)
     return program
 

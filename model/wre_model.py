@@ -194,6 +194,32 @@ OFFSET_RANGE = range(-8192, 8192)
 POSITION_LIMIT = 8128
 DELAY_OVERRIDE_FIELDS = 0xBF00
 DELAY_OVERRIDE_ENABLE = 0x8000
+REPLICA_CELLS = 240
+SAMPLE_FIRST = 64
+OUT_PERIOD_PS = 20000
+
+
+def measured_count(cells_passed):
+    """The count that a measurement reports when the edge has passed cells_passed replica cells in one
+    out_clk period: the index of the first sampled tap still low, SAMPLE_FIRST when that tap is low and
+    REPLICA_CELLS when the last tap is high."""
+    return min(max(cells_passed, SAMPLE_FIRST), REPLICA_CELLS)
+
+
+def cells_passed(cell_fs, period_ps=OUT_PERIOD_PS):
+    """Replica cells whose output has risen before the sampling edge, for a cell delay in femtoseconds.
+    Tap i rises (i + 1) cell delays after the launch. The bench rounds that time to the picosecond, so a
+    tap within 2 ps of the sampling edge may race it and is refused."""
+    passed = 0
+    while passed < REPLICA_CELLS:
+        arrival_ps = (passed + 1) * cell_fs / 1000
+        if abs(arrival_ps - period_ps) < 2:
+            raise ModelError("replica tap %d rises %.1f ps from the sampling edge at %d fs a cell"
+                             % (passed, arrival_ps - period_ps, cell_fs))
+        if arrival_ps > period_ps:
+            break
+        passed += 1
+    return passed
 
 
 def delay_code(count, slope, offset):

@@ -133,7 +133,8 @@ module wre_tb;
         end
     end
 
-    // the high phase is 10.1 ns so that the replica count does not sit on a 250 ps boundary
+    // the high phase is 10.1 ns, off half the period, so that a replica sampled on the falling edge
+    // would read another count
     initial begin
         #3.71;
         forever begin
@@ -747,9 +748,9 @@ module wre_tb;
         return {1'(half_steps % 2), 5'(half_steps / 2)};
     endfunction
 
-    // bit 7 set: the calibrated code of the count in bits 6:0; clear: the code itself
-    function automatic logic [5:0] code_of(input logic [7:0] code_spec);
-        return code_spec[7] ? calibrated_code(int'(code_spec[6:0])) : code_spec[5:0];
+    // bit 8 set: the calibrated code of the count in bits 7:0; clear: the code itself
+    function automatic logic [5:0] code_of(input logic [8:0] code_spec);
+        return code_spec[8] ? calibrated_code(int'(code_spec[7:0])) : code_spec[5:0];
     endfunction
 
     function automatic real line_delay(input logic [5:0] code);
@@ -766,15 +767,15 @@ module wre_tb;
 
     // DELAY_CTRL until it shows the count, the override fields and the code in use
     task automatic check_code(input logic [63:0] word);
-        logic [6:0] count;
+        logic [7:0] count;
         logic [5:0] in_use;
         logic [31:0] expected;
         logic [31:0] value;
         real deadline;
         need_calibration();
-        count = word[6:0];
-        in_use = word[7] ? word[13:8] : calibrated_code(int'(count));
-        expected = {9'd0, count, word[7], 1'b0, word[13:8], 2'd0, in_use};
+        count = word[7:0];
+        in_use = word[15] ? word[13:8] : calibrated_code(int'(count));
+        expected = {8'd0, count, word[15], 1'b0, word[13:8], 2'd0, in_use};
         deadline = $realtime + 15000.0;
         forever begin
             spi_read(AddressDelayControl, value);
@@ -785,7 +786,7 @@ module wre_tb;
             end
         end
         $display("count %0d: coarse %0d, fine %0d%s", count, in_use[4:0], in_use[5],
-                 word[7] ? " by override" : "");
+                 word[15] ? " by override" : "");
     endtask
 
     // the records since the last mark at one line delay, or at one and then at the other, changing only
@@ -797,16 +798,16 @@ module wre_tb;
         int phase;
         int run;
         int longest;
-        if (word[7] || word[15]) need_calibration();
-        codes[0] = code_of(word[7:0]);
-        codes[1] = code_of(word[15:8]);
-        if (word[17] && codes[0] == codes[1]) begin
+        if (word[8] || word[17]) need_calibration();
+        codes[0] = code_of(word[8:0]);
+        codes[1] = code_of(word[17:9]);
+        if (word[19] && codes[0] == codes[1]) begin
             fail($sformatf("both counts give coarse %0d, fine %0d under this S and B, so no change of code can be seen",
                            codes[0][4:0], codes[0][5]));
         end
         if (line_delays.size() == 0) fail("no records to measure the line delay on");
         if (!line_constant_known) begin
-            if (word[7:0] != 8'h00) fail("the line delay's constant is taken at code 0, which no check has sent yet");
+            if (word[8:0] != 9'h000) fail("the line delay's constant is taken at code 0, which no check has sent yet");
             line_constant = line_delays[0];
             line_constant_known = 1'b1;
             $display("line delay at code 0: %0.3f ns", line_constant);
@@ -827,7 +828,7 @@ module wre_tb;
             run = line_joined[index] ? run + 1 : 1;
             if (run > longest) longest = run;
             if (delay < 0.0) continue;
-            if (phase == 0 && word[16] && (delay - delays[1]) * (delay - delays[1]) < 1.0e-6) begin
+            if (phase == 0 && word[18] && (delay - delays[1]) * (delay - delays[1]) < 1.0e-6) begin
                 if (line_joined[index]) fail($sformatf("line delay changed at record %0d, sent back to back", index));
                 phase = 1;
             end
@@ -839,9 +840,9 @@ module wre_tb;
         end
         $display("line delay: %0d records at %0.3f ns (coarse %0d, fine %0d)%s; up to %0d records back to back",
                  seen[0], delays[0], codes[0][4:0], codes[0][5],
-                 word[16] ? $sformatf(", then %0d at %0.3f ns (coarse %0d, fine %0d)", seen[1], delays[1],
+                 word[18] ? $sformatf(", then %0d at %0.3f ns (coarse %0d, fine %0d)", seen[1], delays[1],
                                       codes[1][4:0], codes[1][5]) : "", longest);
-        if (word[17] && (seen[0] == 0 || seen[1] == 0)) fail("the line delay did not change within the frame");
+        if (word[19] && (seen[0] == 0 || seen[1] == 0)) fail("the line delay did not change within the frame");
         line_delays = {};
         line_joined = {};
     endtask
@@ -991,7 +992,7 @@ module wre_tb;
                     if (word[8]) begin
                         spi_read(AddressDelayControl, value);
                         expected_code = value[5:0];
-                        $display("coarse %0d, fine %0d in use at count %0d", value[4:0], value[5], value[22:16]);
+                        $display("coarse %0d, fine %0d in use at count %0d", value[4:0], value[5], value[23:16]);
                     end else begin
                         expected_code = word[5:0];
                     end
@@ -1099,9 +1100,10 @@ module wre_tb;
                         out_low = 9.9;
                     end
                 end
+                // replica cell in fs, line buffer in ps
                 OpCellDelay: begin
-                    delay_cells::replica_ns = real'(word[15:0]) / 1000.0;
-                    delay_cells::buffer_ns = real'(word[31:16]) / 1000.0;
+                    delay_cells::replica_ns = real'(word[31:0]) / 1.0e6;
+                    delay_cells::buffer_ns = real'(word[47:32]) / 1000.0;
                 end
                 OpCheckCode: check_code(word);
                 OpLineMark: begin
@@ -1130,8 +1132,13 @@ module wre_tb;
         calibration_given = $value$plusargs("calibration_slope=%d", calibration_slope)
                             && $value$plusargs("calibration_offset=%d", calibration_offset);
         if (calibration_given) begin
-            $display("calibration: S %0d, B %0d, p from %0d at count 0 to %0d at count 95", calibration_slope,
-                     calibration_offset, -calibration_offset, 95 * calibration_slope - calibration_offset);
+            $display("calibration: S %0d, B %0d, p from %0d at count 64 to %0d at count 240", calibration_slope,
+                     calibration_offset, 64 * calibration_slope - calibration_offset,
+                     240 * calibration_slope - calibration_offset);
+            if (64 * calibration_slope - calibration_offset >= 0) begin
+                $display("calibration: no count reaches the lower clamp (p < 0), since p is at least %0d",
+                         64 * calibration_slope - calibration_offset);
+            end
         end
         if (!$value$plusargs("test=%s", test_name)) begin
             $display("BENCH FAIL no +test given");
