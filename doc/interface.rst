@@ -319,19 +319,28 @@ coarse stage of 32 taps, tap *t* passing 2\ *t* buffers, and behind it a fine st
 buffer or none, half a coarse step. The code is the pair (coarse tap 0 to 31, fine tap 0 or 1), and code
 (0, 0) passes neither, so code (*t*, *f*) passes 2\ *t* + *f* buffers.
 
-The replica is a chain of 96 delay cells of the longer kind. A measurement launches an edge into it at a
-rising edge of ``out_clk`` and samples it at the next rising edge (one period, 20 ns), which gives the
-count *c* (0 to 95) of cells that the edge has passed. A saturated replica reads 95. From the count the
-calibration computes a position p = S*c - B in 1/256 of a coarse step, where the slope S (0 to 255) and
-the offset B (-8,192 to 8,191) are constants of the release, held in tie cells and fitted to its layout.
-The position is rounded to the nearest half step, h = (p + 64) >> 7, and the code is
+The replica is a chain of 240 ``sg13g2_dlygate4sd1_1``, the kit's shortest delay cell. Tap *i* is the
+output of cell *i*, so it rises once the edge has passed *i* + 1 cells. A measurement launches an edge
+into the replica at a rising edge of ``out_clk`` and samples taps 64 to 239 at the next rising edge (one
+period, 20 ns). Taps 0 to 63 are not sampled. The count *c* is the number of cells that the edge has
+passed, taken as the index of the first sampled tap that is still low, and a high tap beyond that one
+changes nothing. The count is 64 when tap 64 is still low, however few cells the edge has passed, and
+240 when tap 239 is high, so *c* runs from 64 to 240.
+
+From the count the calibration computes a position p = S*c - B in 1/256 of a coarse step, where the slope
+S (0 to 255) and the offset B (-8,192 to 8,191) are constants of the release, held in tie cells and
+fitted to its layout. The position is rounded to the nearest half step, h = (p + 64) >> 7, and the code
+is
 
 - coarse tap h >> 1 and fine tap h mod 2, for 0 <= p < 8,128;
 - (0, 0) for a negative p;
 - (31, 1) for p of 8,128 or more.
 
-Release 2.0 holds S = 96 and B = -134, fitted to the counts of 30, 48 and 73 at the slow, typical and
-fast corners (flow-26, chip specification, Output path).
+Release 2.1 holds S = 33 and B = -310, estimated from the kit's Liberty before layout. A refit to the
+routed layout changes only these two constants (chip specification, Output path). With them p runs from
+2,422 at count 64 to 8,230 at count 240. It reaches 8,128 from count 237 on, while no count gives a
+negative p, because 64 S - B is positive, so code (0, 0) is sent only by override. Release 2.0 had a replica of 96
+``sg13g2_dlygate4sd3_1``, sampled at every tap, with a count of 0 to 95.
 
 A measurement runs after every release of the output domain from reset and then every 1,024 ``out_clk``
 cycles. The first record waits for the first count, which is taken two ``out_clk`` cycles after the
@@ -352,8 +361,10 @@ Bits    Access Field
 [12:8]  RW     override coarse tap
 [13]    RW     override fine tap
 [15]    RW     OVERRIDE, use the override code
-[22:16] RO     last replica count
+[23:16] RO     last replica count, 64 to 240
 ======= ====== ==========================================
+
+Bits [31:24] read 0. Release 2.0 held a 7-bit count in bits [22:16].
 
 SPI control port
 ----------------
@@ -403,7 +414,7 @@ Address Name                   Type  Reset        Contents
 0x0D    ``RESET_REQ``          RW    0            write 1: [0] core, [1] output, [2] host; reads 1 while that
                                                   sequence runs
 0x0E    ``DELAY_CTRL``         RW    0            [5:0] code in use (RO), [13:8] override code, [15] OVERRIDE,
-                                                  [22:16] last replica count (RO)
+                                                  [23:16] last replica count (RO)
 0x0F    ``INJECT``             RW    0            [5:0] bit A, [6] enable A, [13:8] bit B, [14] enable B
 0x10    ``FRAME_COUNT``        RO    0            frames started
 0x11    ``WALK_CYCLES``        RO    0            visiting cycles of the last walk
