@@ -364,7 +364,9 @@ Bits    Access Field
 [23:16] RO     last replica count, 64 to 240
 ======= ====== ==========================================
 
-Bits [31:24] read 0. Release 2.0 held a 7-bit count in bits [22:16].
+Bits [31:24] read 0. The count reads 0 from ``rst_n`` until the first measurement has been reported.
+After a reset of the output domain alone it reads either 0 or the previous count until the first
+measurement after the release has been reported. Release 2.0 held a 7-bit count in bits [22:16].
 
 SPI control port
 ----------------
