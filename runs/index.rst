@@ -90,6 +90,7 @@ release-05    release bars       flow-27            +0.016    0        +0.057 n/
 eco-03        ECO patch          general ECO stages n/a       n/a      n/a    n/a      n/a   n/a
 signoff-12    tool rows again    flow-27            n/a       n/a      n/a    n/a      n/a   n/a
 eco-04        ECO final, signoff general ECO stages -0.043    -0.044   +0.040 0        n/a   712,050
+bench-10      RTL bench          2.1 replica        n/a       n/a      n/a    n/a      n/a   n/a
 ============= ================== ================== ========= ======== ====== ======== ===== ==============
 
 WNS is that of ``core_clk`` until flow-06, and from flow-07 the sign-off command's worst setup slack
@@ -177,4 +178,5 @@ stages' first complete run, on flow-26's build, judged by the sign-off command w
    bench-06
    bench-08
    bench-09
+   bench-10
    reset-x-02
