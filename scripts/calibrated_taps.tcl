@@ -1,6 +1,7 @@
 # usage: openroad -exit -no_init scripts/calibrated_taps.tcl
 # with TAP_ODB, TAP_LIBS (one corner's Liberty files), optionally TAP_SPEF;
-# with TAP_CORNER and TAP_SDC it fails unless the constraints time that
+# it fails where the count lies at either end of its range, and
+# with TAP_CORNER and TAP_SDC unless the constraints time that
 # corner at the replica count that this layout gives, and with TAP_BUDGET
 # (that corner's raster budget) and TAP_RESIDUAL_NS unless the calibration's
 # position lies that close to the balance of setup and hold
@@ -27,39 +28,57 @@ if {[info exists ::env(TAP_SPEF)] && $::env(TAP_SPEF) ne ""} {
     estimate_parasitics -placement
 }
 
-# the replica's edge leaves replica_launch at a rising edge and is sampled
-# by replica_sample[k] at the next rising edge, so cell k has passed when
-# its one-period path has setup slack; an edge that passes all 96 counts 95
-set launch [get_cells {u_core.u_output_link.replica_launch*}]
+# replica cells and sample registers, exactly one register for each tap
+# from sample_first on
+set cells [get_cells -quiet {u_core.u_output_link.u_delay_line.g_replica*}]
+set masters [lsort -unique [lmap cell $cells {get_property $cell ref_name}]]
+set structure {}
+if {[llength $cells] != $replica_cells || $masters ne "sg13g2_dlygate4sd1_1"} {
+    lappend structure "the replica holds [llength $cells] cells of [join $masters {, }],\
+        expected $replica_cells sg13g2_dlygate4sd1_1"
+}
+set launch [get_cells -quiet {u_core.u_output_link.replica_launch*}]
 if {[llength $launch] != 1} {
-    puts "FAIL: replica launch register not found"
-    exit 1
+    lappend structure "replica launch register not found"
 }
 set samples [dict create]
-foreach cell [get_cells {u_core.u_output_link.replica_sample*}] {
+foreach cell [get_cells -quiet {u_core.u_output_link.replica_sample*}] {
     if {[regexp {replica_sample\\?\[([0-9]+)\\?\]} [get_full_name $cell] -> index]} {
         dict set samples $index $cell
     }
 }
-set count 0
-set passed_run 1
-for {set index 0} {$index < $replica_cells} {incr index} {
-    if {![dict exists $samples $index]} {
-        puts "FAIL: replica sample register $index not found"
-        exit 1
-    }
+set indices [lsort -integer [dict keys $samples]]
+set expected {}
+for {set index $sample_first} {$index < $replica_cells} {incr index} {
+    lappend expected $index
+}
+if {$indices ne $expected} {
+    lappend structure "[llength $indices] replica sample registers on taps [lindex $indices 0] to\
+        [lindex $indices end], expected [llength $expected] on taps $sample_first to [expr {$replica_cells - 1}]"
+}
+foreach failure $structure {
+    puts "FAIL: $failure"
+}
+if {[llength $structure]} {
+    exit 1
+}
+
+# The replica's edge leaves replica_launch at a rising edge and is sampled
+# by replica_sample[k] at the next rising edge, so tap k is high when its
+# one-period path has setup slack. As in the logic, the count is the first
+# sampled tap still low, and later taps are not read.
+set count $highest_count
+foreach index $indices {
     set path [lindex [find_timing_paths -from $launch -to [dict get $samples $index] -path_delay max] 0]
     if {$path eq ""} {
         puts "FAIL: no path to replica sample register $index"
         exit 1
     }
-    if {[$path slack] >= 0 && $passed_run} {
-        incr count
-    } else {
-        set passed_run 0
+    if {[$path slack] < 0} {
+        set count $index
+        break
     }
 }
-set count [expr {min($longest_count, $count)}]
 lassign [calibration_setting] slope offset
 lassign [calibration_code $count $slope $offset] position coarse fine
 puts "replica count $count"
@@ -67,6 +86,14 @@ puts "calibration slope $slope, offset $offset"
 puts "calibrated code $coarse/$fine at position $position"
 
 set failures {}
+
+# a count at either end says only that the edge lies outside the sampled taps
+if {$count == $lowest_count} {
+    lappend failures "tap $sample_first is still low, so the edge stops before the sampled taps"
+} elseif {$count == $highest_count} {
+    lappend failures "tap [expr {$replica_cells - 1}] is high, so the edge passes every sampled tap"
+}
+
 if {[info exists ::env(TAP_SDC)]} {
     set timed [calibrated_count $::env(TAP_SDC) $::env(TAP_CORNER)]
     if {$timed != $count} {

@@ -32,14 +32,25 @@ proc calibration_setting {} {
 # line and replica sizes of the output path
 set coarse_taps 32
 set fine_taps 2
-set replica_cells 96
-set longest_count [expr {$replica_cells - 1}]
+set replica_cells 240
+set sample_first 64
+
+# the count is the index of the first sampled tap still low, so it reads
+# sample_first when that tap is low and replica_cells when the last is high
+set lowest_count $sample_first
+set highest_count $replica_cells
 
 # position in 1/256 of a coarse tap and the code of one replica count,
 # {position coarse fine}. The position is rounded to the nearest half step,
 # since the fine tap adds about half a coarse step.
 proc calibration_code {count slope offset} {
     set position [expr {$slope * $count - $offset}]
+
+    # The logic holds the position in 17 bits with a sign, so from 65,536 on
+    # it reads as negative and takes code 0/0, as the logic would.
+    if {$position >= 65536} {
+        set position [expr {$position - 131072}]
+    }
     if {$position < 0} {
         return [list $position 0 0]
     }
@@ -60,5 +71,11 @@ proc calibrated_count {sdc corner} {
         puts "FAIL: no calibrated count for $corner in $sdc"
         exit 1
     }
-    return [dict get $table $corner]
+    set count [dict get $table $corner]
+    if {![string is integer -strict $count] || $count < $::lowest_count || $count > $::highest_count} {
+        puts "FAIL: $sdc gives $corner count $count, outside the replica count's range\
+            $::lowest_count to $::highest_count"
+        exit 1
+    }
+    return $count
 }
