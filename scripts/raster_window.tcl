@@ -3,9 +3,15 @@
 # or WINDOW_CODES (coarse/fine), optionally WINDOW_SPEF; fails if any code
 # misses the raster window. With WINDOW_CORNER the codes are those of every
 # replica count from 5% below the constraints' count less one to 5% above it
-# plus one, for drift and for a replica 5% apart from the lines, and both
-# fine taps of the coarse tap of the count itself.
+# plus one, for drift and for a replica 5% apart from the lines, within the
+# count's own range, and both fine taps of the coarse tap of the count itself.
 source [file join [file dirname [info script]] raster_corner.tcl]
+
+if {[info exists ::env(WINDOW_CORNER)]} {
+    set count [calibrated_count $::env(SDC_FUNC) $::env(WINDOW_CORNER)]
+    lassign [count_code $count] position calibrated
+    puts "$::env(WINDOW_CORNER): count c $count, position $position, slope $slope, offset $offset"
+}
 
 # rows are {count code case}
 set rows {}
@@ -14,13 +20,12 @@ if {[info exists ::env(WINDOW_CODES)]} {
         lappend rows [list - $code given]
     }
 } else {
-    set count [calibrated_count $::env(SDC_FUNC) $::env(WINDOW_CORNER)]
-    set low [expr {max(0, int(floor(0.95 * $count)))}]
-    set high [expr {min($longest_count, int(ceil(1.05 * $count)))}]
-    set first [expr {max(0, $low - 1)}]
-    set last [expr {min($longest_count, $high + 1)}]
+    set low [expr {max($lowest_count, int(floor(0.95 * $count)))}]
+    set high [expr {min($highest_count, int(ceil(1.05 * $count)))}]
+    set first [expr {max($lowest_count, $low - 1)}]
+    set last [expr {min($highest_count, $high + 1)}]
     set cases [list \
-        "c - 1 to c + 1" [expr {max(0, $count - 1)}] [expr {min($longest_count, $count + 1)}] \
+        "c - 1 to c + 1" [expr {max($lowest_count, $count - 1)}] [expr {min($highest_count, $count + 1)}] \
         "5%" $low $high \
         "5% and drift" $first $last]
     for {set drifted $first} {$drifted <= $last} {incr drifted} {
@@ -36,11 +41,9 @@ if {[info exists ::env(WINDOW_CODES)]} {
         lassign [count_code $drifted] - coarse fine
         lappend rows [list $drifted $coarse/$fine $name]
     }
-    lassign [count_code $count] position calibrated
     for {set fine 0} {$fine < $fine_taps} {incr fine} {
         lappend rows [list - $calibrated/$fine "fine tap"]
     }
-    puts "$::env(WINDOW_CORNER): count c $count, position $position, slope $slope, offset $offset"
 }
 
 set misses [dict create]
