@@ -224,7 +224,7 @@ raster-budget: final
 	status=0; \
 	$(foreach corner,$(WINDOW_CORNERS),$(call window_corner,$(corner)) scripts/raster_budget.tcl \
 		> $(REPORT_DIR)/raster_budget_$(corner).txt || status=1; \
-		grep -E '^(FAIL|$(corner):|balance|fine step|code [0-9])' $(REPORT_DIR)/raster_budget_$(corner).txt;) \
+		grep -E '^(FAIL|$(corner):|balance|fine step|code [0-9]|one count)' $(REPORT_DIR)/raster_budget_$(corner).txt;) \
 	exit $$status
 
 # the worst core_clk path and the node SRAM read and address paths at the

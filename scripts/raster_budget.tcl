@@ -275,10 +275,10 @@ if {abs($left - $slack_sum) > 0.001} {
 # one tap, on the worst paths
 foreach side {max min} name {setup hold} {
     set sums [dict get $results $side]
-    set count [value $sums cells|count]
-    if {$count > 0} {
+    set cells [value $sums cells|count]
+    if {$cells > 0} {
         puts [format "  %-32s %8.3f (%s path, %d cells)" "tap step, nominal" \
-            [expr {[value $sums cells|nominal] / $count}] $name [expr {int($count)}]]
+            [expr {[value $sums cells|nominal] / $cells}] $name [expr {int($cells)}]]
     }
 }
 
@@ -330,3 +330,12 @@ set code_position [expr {256 * ($calibrated + [lindex $line_delays $calibrated_f
 puts [format "code %s lies at position %.1f, %+.1f/256 of a coarse tap from the calibration's %d, %+.4f ns" \
     $code $code_position [expr {$code_position - $position}] $position \
     [expr {($code_position - $position) / 256 * $coarse_step}]]
+
+# What the count's drift and the code's rounding take from each side, at the
+# balance's coarse step. A count moves the position by S/256 of a step, and
+# the code, rounded to half steps, lies up to 0.25, 0.75 - f or f - 0.25 of
+# a step from it for a fine step of f.
+set fraction [expr {$fine_step / $coarse_step}]
+set rounding [tcl::mathfunc::max 0.25 [expr {0.75 - $fraction}] [expr {$fraction - 0.25}]]
+puts [format "one count %.4f ns, 5%% of count %d %.4f ns, code against position %.4f ns at most" \
+    [expr {$slope / 256.0 * $step}] $count [expr {0.05 * $slope * $count / 256.0 * $step}] [expr {$rounding * $step}]]
