@@ -53,16 +53,20 @@ def code_slacks(corner, code):
 
 
 # the counts of the window check: 5% either side of the replica count and
-# one count of drift beyond
+# one count of drift beyond, within the count's own range
 def window_counts(count):
-    return range(max(0, math.floor(0.95 * count) - 1), min(95, math.ceil(1.05 * count) + 1) + 1)
+    counts = fit_calibration.COUNTS
+    first = max(counts.start, math.floor(0.95 * count) - 1)
+    last = min(counts.stop - 1, math.ceil(1.05 * count) + 1)
+    return range(first, last + 1)
 
 
 def judge(slope, offset, corners):
     worst = math.inf
     for corner in corners:
         for count in window_counts(corner["count"]):
-            worst = min(worst, *code_slacks(corner, fit_calibration.code(slope * count - offset)))
+            code = fit_calibration.code(fit_calibration.position(slope, count, offset))
+            worst = min(worst, *code_slacks(corner, code))
     return worst, fit_calibration.score(slope, offset, corners)[0]
 
 

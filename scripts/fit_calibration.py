@@ -13,6 +13,11 @@ SLOPES = range(0, 256)
 OFFSET_LOW = -8192
 OFFSET_HIGH = 8191
 
+# the count is the index of the first sampled tap still low, 64 to 240
+REPLICA_CELLS = 240
+SAMPLE_FIRST = 64
+COUNTS = range(SAMPLE_FIRST, REPLICA_CELLS + 1)
+
 
 class InputError(Exception):
     pass
@@ -27,8 +32,15 @@ def read_one(path, pattern, what):
     return found[0]
 
 
+# The logic holds the position in 17 bits with a sign, so from 65,536 on
+# it reads as negative.
+def position(slope, count, offset):
+    value = slope * count - offset
+    return value - 131072 if value >= 65536 else value
+
+
 def residuals(slope, offset, corners):
-    return [slope * corner["count"] - offset - corner["balance"] for corner in corners]
+    return [position(slope, corner["count"], offset) - corner["balance"] for corner in corners]
 
 
 # Residuals are weighed in ns, as the window budget counts them, so that a
@@ -64,9 +76,9 @@ def report(title, slope, offset, corners):
     print(f"  {'corner':<18}{'count':>6}{'balance':>9}{'S c - B':>9}{'code':>6}{'residual':>10}{'ns':>9}"
           f"{'step ns':>9}")
     for corner, value in zip(corners, residuals(slope, offset, corners)):
-        position = slope * corner["count"] - offset
-        coarse, fine = code(position)
-        print(f"  {corner['name']:<18}{corner['count']:>6}{corner['balance']:>9.1f}{position:>9}"
+        place = position(slope, corner["count"], offset)
+        coarse, fine = code(place)
+        print(f"  {corner['name']:<18}{corner['count']:>6}{corner['balance']:>9.1f}{place:>9}"
               f"{f'{coarse}/{fine}':>6}{value:>+10.1f}{value / 256 * corner['step']:>+9.4f}{corner['step']:>9.4f}")
 
 
@@ -79,6 +91,9 @@ def read_corners(folder):
         taps = folder / f"calibrated_taps_{name}.txt"
         budget = folder / f"raster_budget_{name}.txt"
         count = int(read_one(taps, COUNT, "replica count"))
+        if count not in COUNTS:
+            raise InputError(f"{taps.name}: count {count} lies outside the replica count's range "
+                             f"{COUNTS.start} to {COUNTS.stop - 1}")
         settings.add(tuple(int(value) for value in read_one(taps, SETTING, "calibration slope")))
         balance, step = (float(value) for value in read_one(budget, BALANCE, "balance position"))
         corners.append({"name": name, "count": count, "balance": balance, "step": step})

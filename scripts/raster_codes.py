@@ -4,11 +4,15 @@ import argparse
 import re
 import sys
 
+from calibration_scan import window_counts
+from fit_calibration import COUNTS, code, position
+
 ROW = re.compile(r"^-\s+(\d+)/(\d)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+given$")
+HEADING = re.compile(r"^(\S+): count c (\d+), position -?\d+, slope (\d+), offset (-?\d+)$")
 
 
 def ranges(codes):
-    """Runs of consecutive codes as (first, last) pairs, codes being 2 t + f."""
+    """Runs of consecutive numbers as (first, last) pairs, codes being 2 t + f."""
     runs = []
     for code in sorted(codes):
         if runs and code == runs[-1][1] + 1:
@@ -16,6 +20,12 @@ def ranges(codes):
         else:
             runs.append([code, code])
     return runs
+
+
+# code 2 t + f of one replica count
+def code_index(slope, count, offset):
+    coarse, fine = code(position(slope, count, offset))
+    return 2 * coarse + fine
 
 
 def name(code):
@@ -28,18 +38,33 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     lines = ["corner            codes inside the window (coarse/fine)   setup, hold at the edges (ns)"]
+    counts = ["", "corner            count  S    B       counts inside the window    counts checked"]
     for item in args.reports:
         corner, _, path = item.partition("=")
         slacks = {}
+        heading = None
         with open(path) as handle:
             for line in handle:
-                match = ROW.match(line.strip())
-                if match:
-                    code = 2 * int(match.group(1)) + int(match.group(2))
-                    slacks[code] = (float(match.group(3)), float(match.group(4)))
+                if match := ROW.match(line.strip()):
+                    index = 2 * int(match.group(1)) + int(match.group(2))
+                    slacks[index] = (float(match.group(3)), float(match.group(4)))
+                elif match := HEADING.match(line.strip()):
+                    heading = match
         if sorted(slacks) != list(range(64)):
             sys.exit("raster-codes: %s holds %d of the 64 codes" % (path, len(slacks)))
-        inside = [code for code, (setup, hold) in slacks.items() if setup >= 0 and hold >= 0]
+        if heading is None or heading.group(1) != corner:
+            sys.exit("raster-codes: %s has no count line of %s" % (path, corner))
+        inside = [value for value, (setup, hold) in slacks.items() if setup >= 0 and hold >= 0]
+
+        # counts whose code is inside, at the tie cells' slope and offset
+        count, slope, offset = (int(heading.group(index)) for index in (2, 3, 4))
+        good = [value for value in COUNTS if code_index(slope, value, offset) in inside]
+        checked = window_counts(count)
+        counts.append("%-17s %5d  %-4d %-7d %-27s %d to %d" % (
+            corner, count, slope, offset,
+            ", ".join("%d to %d" % (first, last) for first, last in ranges(good)) or "none",
+            checked.start, checked.stop - 1))
+
         runs = ranges(inside)
         if not runs:
             lines.append("%-17s none" % corner)
@@ -48,6 +73,7 @@ def main():
         edges = ", ".join("%+.3f at %s, %+.3f at %s" % (slacks[first][1], name(first), slacks[last][0], name(last))
                           for first, last in runs)
         lines.append("%-17s %-39s %s" % (corner, text, edges))
+    lines += counts
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
