@@ -45,12 +45,6 @@ set highest_count $replica_cells
 # since the fine tap adds about half a coarse step.
 proc calibration_code {count slope offset} {
     set position [expr {$slope * $count - $offset}]
-
-    # The logic holds the position in 17 bits with a sign, so from 65,536 on
-    # it reads as negative and takes code 0/0, as the logic would.
-    if {$position >= 65536} {
-        set position [expr {$position - 131072}]
-    }
     if {$position < 0} {
         return [list $position 0 0]
     }

@@ -32,11 +32,8 @@ def read_one(path, pattern, what):
     return found[0]
 
 
-# The logic holds the position in 17 bits with a sign, so from 65,536 on
-# it reads as negative.
 def position(slope, count, offset):
-    value = slope * count - offset
-    return value - 131072 if value >= 65536 else value
+    return slope * count - offset
 
 
 def residuals(slope, offset, corners):
