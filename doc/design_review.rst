@@ -13,7 +13,8 @@ release 1.1's routed database (flow-21) as each row gives them; that review has 
 own, and the ECO's patches that the rows name are part of release 1.2's commit. Rows V1 to V8 come from a reading of the release 2.0 plan against
 the requirements and the records of release 1.2, before its first full run, with figures from the kit's
 Liberty and eco-02. Row G1 comes from release 2.0's gate-level runs on the routed netlist (flow-26) and
-has its records in flow-27.
+has its records in flow-27. Rows W8 to W14 come from the review of release 2.1's output path plan and its first RTL,
+before its first full run, with figures from the kit's Liberty and flow-29's placement (run review-02).
 
 .. list-table::
    :header-rows: 1
@@ -364,6 +365,64 @@ has its records in flow-27.
      - The column check compares the cell masters and relative placement of all 17 data columns in the
        routed database and fails on any difference.
      - ``check-raster-window``, which runs the column comparison first.
+   * - W8
+     - Four sample registers (16.8 um each) beside every four abutted replica cells (15.36 um) fall 0.36 um
+       a tap behind, up to 56 um at tap 239. The tap's load grows along the line, the slow corner's cell
+       delay from 0.2245 to 0.278 ns, and the three corners' counts leave the balances' line: the best fit
+       to flow-29's placed counts left 0.041 ns at the slow and typical corners.
+     - medium
+     - From the first sampled tap on, the replica's cells stand 4.32 um apart, a quarter of the sample
+       registers' 17.28 um pitch, so each group of four taps has its four registers beside it and every
+       sampled tap carries the same load.
+     - ``check-taps`` on the routed layout: flow-30's counts 86, 134 and 203 fit the balances to within
+       0.0158 ns with S = 35 and B = -37; ``raster-budget`` and ``check-raster-window``.
+   * - W9
+     - The plan's counts (82, 133 and 205) are 20 ns over the cell's rising delay at 7 fF on every cell.
+       The first 64 cells are lighter, so the counts are higher, B turns positive and 5% of the count
+       takes 0.129 to 0.135 ns at the slow corner instead of 0.110. The constraints timed codes that the
+       layout's ties would not pick.
+     - medium
+     - S, B and the constraints' counts are refitted together on the routed layout, and the budget table
+       of the chip specification's Output path is taken from it.
+     - ``check-taps``, which fails where the constraints' count differs from the layout's, and
+       ``raster-budget`` (flow-30).
+   * - W10
+     - The setup false path to ``replica_sample*`` also took ``replica_sampled``, the count's load enable,
+       whose one-cycle path from ``replica_launch`` is real.
+     - low
+     - Both modes' constraints list the sample registers without ``replica_sampled``.
+     - ``signoff`` slack and exceptions checks, which time the path.
+   * - W11
+     - The count is a priority over 176 samples, a chain of about 177 gates (+5.20 ns at the slow corner
+       on flow-29's tree), and at the fast corner a cell (0.09 to 0.11 ns) is near the skew between
+       sample registers, so a bubble can read one count low.
+     - low
+     - The first sampled tap still low gives the count, so a late high beyond the edge changes nothing and
+       a low below it costs only the bubble's depth, which the one count of drift covers. The chain's
+       setup is timed.
+     - ``signoff`` slack on the routed layout. No bench case has a bubble, since the stand-in cells
+       cannot make one; listed.
+   * - W12
+     - The position was 17 bits with its sign, so S c - B of 65,536 or more read as negative and gave code
+       0/0 instead of 31/1 (S of 239 or more with B near -8,192).
+     - low
+     - The position is 18 bits with its sign, which holds 255 x 240 + 8,192 = 69,392.
+     - Not covered by a run: the bench runs the release's S and B, whose positions end at 8,437 (listed).
+   * - W13
+     - The documents still described release 2.0's replica, the count of 0 to 95 in ``DELAY_CTRL[22:16]``
+       and S = 96, B = -134, and said nothing of the count before the first measurement or of the sample
+       registers in scan capture.
+     - low
+     - The interface specification's Delay calibration, the chip specification's Output path and the
+       integration notes describe the new replica, count and fields.
+     - ``test=output_path`` and ``test=reset_output``, which read ``DELAY_CTRL``.
+   * - W14
+     - The first RTL alone fails the bench, whose stand-in delayed only the longer cell, so every count read
+       240, and the tap check, which looked for 96 sample registers.
+     - low
+     - The bench's stand-in for ``sg13g2_dlygate4sd1_1``, its 8-bit count and the checks for taps 64 to
+       239 land with the RTL.
+     - bench-10 (bench 18 of 18) and ``check-taps`` on flow-30.
    * - G1
      - Entering test mode with ``rst_n`` high pulsed the output domain's power-on reset low on the routed
        netlist. Synthesis made each reset synchronizer's bypass (``test_mode ? rst_n_async : stage2``) of

@@ -378,7 +378,8 @@ The budget leads to the output path below. Release 1.1 built the columns, the se
 forwarded clock's tree with a coarse line of ``sg13g2_dlygate4sd3_1`` (columns-01), and release 1.2 added a
 fine line and a full-period replica as an ECO (eco-01, eco-02). Both missed the slow corner, because a
 coarse step of that cell (0.617 ns) is wider than the window there. Release 2.0 builds a new line whose
-coarse step fits the window at every corner (flow-24, flow-25).
+coarse step fits the window at every corner (flow-24, flow-25). Release 2.1 keeps the line and replaces the replica with a finer
+one, which leaves the slow corner room (flow-30).
 
 Each of the 18 raster pads gets a column of its own in the rows between the pad and the output FIFO,
 centred on the pad, with the same cells in the same places in every column:
@@ -414,62 +415,78 @@ buffering, while the selects stay free, so that the code nets can be buffered to
 three ``sg13g2_buf_8`` leaves, each at the centre of six columns, so the root's output is the point
 common to data and clock and only a leaf and its wire differ between columns.
 
-The replica is 96 ``sg13g2_dlygate4sd3_1``, launched at a rising edge of ``out_clk`` and sampled at the
-next rising edge. Its cells lie in one row of the strip centred among the columns, with each sample
-register beside its tap, and are fixed there (design review W1, V2). From the count c the calibration
+The replica is 240 ``sg13g2_dlygate4sd1_1``, launched at a rising edge of ``out_clk`` and sampled at
+taps 64 to 239 at the next rising edge. Its cells lie in one row of the strip centred among the columns
+and are fixed there (design review W1, V2). The first 64 abut, and from tap 64 on the cells stand
+4.32 um apart, a quarter of the sample registers' pitch, so that each group of four taps has its four
+registers beside it in the two rows below and the two above and every sampled tap carries the same load
+(W8). The count c is the index of the first sampled tap still low, from 64 to 240. The calibration
 computes the position p = S c - B in 1/256 of a coarse step and rounds it to the nearest half step
 (interface specification, Delay calibration). S and B are held in kit tie cells, which the flow keeps
 from its tie repair by name (V1), and are fitted to the routed layout: the tap check reads each
 corner's count on the sign-off extraction, ``raster-budget`` gives each corner's balance position, and
-``scripts/fit_calibration.py`` gives the S and B that bring S c - B nearest the three balances.
-Because only the tie cells carry S and B, a refit changes their masters and nothing else in the
-netlist, though placement still moves a little: the rebuild with S = 96 and B = -163, fitted to flow-25
-(balance positions 3,040, 4,775 and 7,172), moved the slow balance to 3,017 in flow-26. Release 2.0
-holds S = 96 and B = -134, fitted to flow-26. On flow-27 the counts are 30, 48 and 73, the balance
-positions 3,017.5, 4,739.4 and 7,142.6, and the calibration's positions lie -0.0027, +0.0013 and
--0.0002 ns from them.
+``scripts/fit_calibration.py`` gives the S and B that bring S c - B nearest the three balances. Only
+the tie cells carry S and B, so a refit changes their masters and nothing else in the netlist, though
+placement still moves a little. Release 2.1 holds S = 35 and B = -37, fitted to flow-30, whose counts
+are 86, 134 and 203 and whose balance positions are 3,027.5, 4,758.9 and 7,163.7; there the
+calibration's positions lie +0.0156, -0.0158 and -0.0072 ns from the balances.
 
-The replica is built from the longer delay cell, whose delay tracks the buffer's by 5.3, 5.0 and 4.9
-times at the slow, typical and fast corners (kit Liberty). The fit absorbs that difference at the three
-corners, and the tap check bounds what is left there (V3). A buffer replica would need about 370 cells
-and sample registers for a full period at the fast corner.
+Release 2.0's replica of 96 ``sg13g2_dlygate4sd3_1`` counted 30, 48 and 73, so one count moved the
+position by 96/256 of a coarse step, 0.078 ns at the slow corner, and the slow corner had no room left
+(flow-27: -0.003 ns at count 33, 5% of the count and one count of drift together). The shortest delay
+cell counts about 2.6 times finer. It tracks the buffer less closely, 1.063, 1.054 and 1.037 buffer
+steps at the slow, typical and fast corners against 2.900, 2.907 and 2.942 for the longer cell (kit
+Liberty), and the fit absorbs that to within the tap check's 0.020 ns only when every sampled tap has
+the same load (W8). Sample registers stand only on the taps that the corners can reach with 5% of the
+count and one count of drift, 80 to 215 on flow-30, with room for the estimate that set the range before
+layout. The count reads 64 only for a replica about 55% slower than the slow corner, and 240 only for one
+about 14% faster than the fast corner (review-02). A buffer replica would need about 470 cells and sample
+registers.
 
 The constraints hold the five coarse and one fine code registers at the code of each corner's count by
 case analysis. ``check-raster-window`` times the codes of every count from 5% below the count less one
 to 5% above it plus one (design review W1, W5, E6), and both fine taps of the calibrated coarse tap
-(W3). ``check-taps`` fails where a corner's position lies more than 0.020 ns from its balance (W4).
+(W3). ``check-taps`` fails where a corner's position lies more than 0.020 ns from its balance (W4), or
+where the constraints' count differs from the layout's (W9).
 
-Budget at the balance, each side of the window, from flow-25 with S = 96 and B = -163. A count moves
-the position by S/256 of a coarse step, and 5% of the count by 0.05 S c/256. The code lies within a
-quarter of a coarse step of its position when the fine buffer is half a step; the built fine step is
-0.42, 0.43 and 0.48 of a coarse step, so the code may fall short by up to 0.33 of a step.
+Budget at the balance, each side of the window. A count moves the position by S/256 of a coarse step,
+and 5% of the count by 0.05 S c/256. The code lies within a quarter of a coarse step of its position
+when the fine buffer is half a step; the built fine step is 0.472, 0.461 and 0.473 of a coarse step on
+flow-30, so the code may fall short by up to 0.28 of a step. Release 2.0's column is flow-25's, with
+S = 96 and B = -163; release 2.1's is flow-30's, with S = 35 and B = -37 and the counts 86, 134 and 203.
 
-=================================================== =============== =============== ===============
-Item, each side (ns)                                slow            typical         fast
-=================================================== =============== =============== ===============
-balance slack (raster-budget)                       +0.263          +0.452          +0.551
-coarse step at the balance                          0.208           0.126           0.087
-5% of the count                                     0.117           0.113           0.119
-one count of drift                                  0.078           0.047           0.033
-code against position, at most                      0.069           0.042           0.029
-fit residual                                        0.002           0.002           0.000
-left                                                -0.003          +0.248          +0.370
-=================================================== =============== =============== ===============
+=================================================== ================= ================= =================
+Item, each side (ns), release 2.0 / 2.1             slow              typical           fast
+=================================================== ================= ================= =================
+balance slack (raster-budget)                       +0.263 / +0.272   +0.452 / +0.459   +0.551 / +0.561
+coarse step at the balance                          0.208 / 0.205     0.126 / 0.127     0.087 / 0.085
+5% of the count                                     0.117 / 0.120     0.113 / 0.116     0.119 / 0.118
+one count of drift                                  0.078 / 0.028     0.047 / 0.017     0.033 / 0.012
+code against position, at most                      0.069 / 0.057     0.042 / 0.037     0.029 / 0.024
+fit residual                                        0.002 / 0.016     0.002 / 0.016     0.000 / 0.007
+left                                                -0.003 / +0.051   +0.248 / +0.273   +0.370 / +0.401
+=================================================== ================= ================= =================
 
-The typical and fast corners close with room, and the slow corner closes by the width of a rounding.
-On flow-27, with B = -134, ``check-raster-window`` misses at the slow corner by 0.003 ns on one row,
-count 33 at code 13/0 (5% and one count of drift), and keeps +0.027 ns of hold at count 27, code 10/1;
-the same code gave +0.002 ns on flow-26. The coarse steps near the balance are not even (0.219 to
-0.251 ns from taps 10 to 14 against 0.197 ns at the balance), since the group multiplexers' inputs
-and the taps' wires differ, and no offset that passes the tap check moves count 33 to code 12/1.
-Timed at the codes that S = 96 and B = -163 give for counts 27 to 33 (``make raster-codes`` on flow-25,
-every code at every corner), the slow corner's worst case is count 33 (5% and one count of drift), code
-13/0, with +0.007 ns of setup, and count 27, code 11/0, keeps +0.110 ns of hold. The codes inside the
-window are 10/1 to 13/0 at the slow corner, 15/0 to 21/1 at the typical corner and 21/1 to 31/1 at the
-fast corner. ``scripts/calibration_scan.py``, which interpolates the codes from the coarse and fine
-steps, puts that case at -0.007 ns, so the slow corner has no margin to spare: a replica of a shorter
-cell would gain about 0.05 ns there, because its counts are finer, at about 7,000 um² more of replica
-and sample registers.
+The window needs at least 0.010 ns left each side at every corner. Layout alone moves the slow corner by
+that much: the same code, 13/0, gave +0.007, +0.002 and -0.003 ns on flow-25, flow-26 and flow-27, whose
+sources differed only in the ties. The candidates were estimated item by item from the kit's Liberty and
+flow-28's budget before the replica was built:
+
+=================================== =============================================== ===================
+Candidate                           Cells and area added                            Slow side left
+=================================== =============================================== ===================
+shortest delay cell as the replica  144 delay cells and 80 sample registers, about  +0.030 to +0.042
+(built)                             7,600 um² with the count logic
+middle delay cell as the replica    about 60 delay cells and 5 sample registers,    +0.020
+                                    about 1,100 um²
+fine stage of quarter steps         no kit cell is a quarter of a coarse step; a    +0.023
+                                    buffer and a mux4 for the mux2 in each column
+coarse steps made even              load matching at the group multiplexers;         not estimable
+                                    uneven steps of 0.219 to 0.251 against 0.197
+=================================== =============================================== ===================
+
+The built line keeps the most room. Synthesis grew by 465 cells and 7,928 um² without buffers (flow-30's
+refitted sources against flow-27).
 
 Release 1.2's fine delay stage was an ECO on release 1.1's routed database, with its patches, its own
 sign-off configuration and a frozen table against release 1.1; runs eco-01 and eco-02 record it, and

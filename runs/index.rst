@@ -91,6 +91,9 @@ eco-03        ECO patch          general ECO stages n/a       n/a      n/a    n/
 signoff-12    tool rows again    flow-27            n/a       n/a      n/a    n/a      n/a   n/a
 eco-04        ECO final, signoff general ECO stages -0.043    -0.044   +0.040 0        n/a   712,050
 bench-10      RTL bench          2.1 replica        n/a       n/a      n/a    n/a      n/a   n/a
+review-02     design review      2.1 output path    n/a       n/a      n/a    n/a      n/a   n/a
+flow-29       global route       sd1 replica        n/a       n/a      n/a    0        n/a   n/a
+flow-30       final, own checks  equal tap loads    +0.076    0        +0.132 0        n/a   n/a
 ============= ================== ================== ========= ======== ====== ======== ===== ==============
 
 WNS is that of ``core_clk`` until flow-06, and from flow-07 the sign-off command's worst setup slack
@@ -123,7 +126,10 @@ same way on its build. flow-28, the clean-checkout run of release 2.0's commit, 
 byte (netlist and DEF), and signoff-11's record check finds all 17 within their bounds. release-05 is
 ``signoff run --release`` on flow-27's build, and eco-03 the first end-to-end attempt of the general ECO
 stages. signoff-12 runs the four ``tool:`` rows' checks again on flow-27's build. eco-04 is the general ECO
-stages' first complete run, on flow-26's build, judged by the sign-off command without DRC and LVS.
+stages' first complete run, on flow-26's build, judged by the sign-off command without DRC and LVS. flow-29
+and flow-30 are the first layouts of release 2.1's replica; flow-29 was stopped in detailed routing, and
+flow-30's slack and hold are the flow's own final report's, since only the sign-off command's
+extraction was run on it.
 
 .. toctree::
 
@@ -163,6 +169,9 @@ stages' first complete run, on flow-26's build, judged by the sign-off command w
    eco-02
    eco-03
    eco-04
+   flow-29
+   flow-30
+   review-02
    signoff-12
    spares-01
    gatesim-01
