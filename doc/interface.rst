@@ -336,10 +336,10 @@ is
 - (0, 0) for a negative p;
 - (31, 1) for p of 8,128 or more.
 
-Release 2.1 holds S = 33 and B = -310, estimated from the kit's Liberty before layout. A refit to the
-routed layout changes only these two constants (chip specification, Output path). With them p runs from
-2,422 at count 64 to 8,230 at count 240. It reaches 8,128 from count 237 on, while no count gives a
-negative p, because 64 S - B is positive, so code (0, 0) is sent only by override. Release 2.0 had a replica of 96
+Release 2.1 holds S = 35 and B = -37, fitted to the routed layout (chip specification, Output path).
+With them p runs from 2,277 at count 64 to 8,437 at count 240. It reaches 8,128 from count 232 on,
+while no count gives a negative p, because 64 S - B is positive, so code (0, 0) is sent only by
+override. Release 2.0 had a replica of 96
 ``sg13g2_dlygate4sd3_1``, sampled at every tap, with a count of 0 to 95.
 
 A measurement runs after every release of the output domain from reset and then every 1,024 ``out_clk``

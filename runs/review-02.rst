@@ -68,6 +68,6 @@ case analysis of the code registers                the plan's counts gave codes 
                                                    and 28/1 at the placed counts, until the refit (W9)
 ================================================== ===================================================================
 
-Findings W10 (the false path's pattern also took ``replica_sampled``), W12 (a 17-bit position wrapped
-for S c - B of 65,536 or more, reachable only with S of 239 or more) and W14 (the bench and the checks
-must land with the RTL) were fixed before flow-30.
+Findings W10 (the false path's pattern also took ``replica_sampled``) and W12 (a 17-bit position
+wrapped for S c - B of 65,536 or more, reachable only with S of 239 or more) were fixed before flow-30,
+and W14 (the bench and the checks must land with the RTL) before the refit of S and B.
