@@ -213,14 +213,16 @@ The pads alone cannot hold the data change inside 1.0 to 4.5 ns at every corner,
 ``raster_valid`` pass through a delay line, and ``raster_clk`` passes the same select muxes at code 0, so
 clock and data differ by the line's buffers alone. Each raster pad's column holds a coarse line of 32
 taps, 2\ *t* ``sg13g2_buf_1`` at tap *t*, and a fine stage of one more buffer, so code *t*/*f* passes
-2\ *t* + *f* buffers (chip specification, Output path). A replica of 96 delay cells measures the cell
-delay: a measurement launches an edge into it at a rising edge of ``out_clk`` and counts the cells that
-the edge has passed at the next rising edge, one period (20 ns) later. From the count *c* (0 to 95) the
-position is *p* = 96 *c* + 134 in 1/256 of a coarse step, and the code is the nearest half step:
-*h* = (*p* + 64) >> 7, coarse tap *h* >> 1 and fine tap *h* mod 2, with 31/1 for *p* of 8,128 or more
-(counts 84 and above). The measurement runs after every release of the output domain from reset and
-then every 1,024 ``out_clk`` cycles (20.5 us). A new code takes effect only in an ``out_clk`` cycle with
-no record on the line, so a record never changes code.
+2\ *t* + *f* buffers (chip specification, Output path). A replica of 240 ``sg13g2_dlygate4sd1_1`` measures the cell
+delay: a measurement launches an edge into it at a rising edge of ``out_clk`` and samples taps 64 to 239
+at the next rising edge, one period (20 ns) later. The count *c* is the number of cells that the edge has
+passed, 64 to 240. From it the position is *p* = 35 *c* + 37 in 1/256 of a coarse step, and the code is
+the nearest half step: *h* = (*p* + 64) >> 7, coarse tap *h* >> 1 and fine tap *h* mod 2, with 31/1 for
+*p* of 8,128 or more (counts 232 and above). The measurement runs after every release of the output
+domain from reset and then every 1,024 ``out_clk`` cycles (20.5 us). A new code takes effect only in an
+``out_clk`` cycle with no record on the line, so a record never changes code. Until the first count
+after ``rst_n``, ``DELAY_CTRL`` reads a count of 0, which no measurement gives, and the code of that
+count; the link sends no record before the count is in.
 
 The table gives each corner's replica count and the codes that the counts from 5% below less one to 5%
 above plus one select, with the raster window's slack (ns, setup / hold) at the worst of them, from run
@@ -255,8 +257,8 @@ Bits    Field                   Type Behaviour
 [12:8]  override coarse tap     RW   coarse tap used while ``OVERRIDE`` is 1
 [13]    override fine tap       RW   fine tap used while ``OVERRIDE`` is 1
 [15]    ``OVERRIDE``            RW   1 replaces the measured code with the override code
-[22:16] last replica count      RO   the count of the last measurement (0 to 95), updated with
-                                     ``OVERRIDE`` set as well
+[23:16] last replica count      RO   the count of the last measurement (64 to 240), updated with
+                                     ``OVERRIDE`` set as well; 0 until the first count after ``rst_n``
 ======= ======================= ==== ====================================================================
 
 The override fields are configuration and are cleared by ``rst_n`` alone, so an override survives a core
@@ -265,7 +267,8 @@ domain takes the override code and ``OVERRIDE`` through a two-flop synchronizer 
 steady for one ``out_clk`` cycle, and the line changes code at the next cycle without a record. Clearing
 ``OVERRIDE`` returns to the measured code in the same way. Release 2.0 moves ``DELAY_CTRL``'s fields:
 release 1.2 had the coarse tap at [3:0], the fine tap at [6:4], the override taps at [11:8] and [15:13]
-and ``OVERRIDE`` at [12], with a coarse step of one ``sg13g2_dlygate4sd3_1`` and eight fine taps.
+and ``OVERRIDE`` at [12], with a coarse step of one ``sg13g2_dlygate4sd3_1`` and eight fine taps. Release 2.1
+widens the count from seven bits at [22:16] to eight at [23:16].
 
 Test
 ----
@@ -285,8 +288,11 @@ Chain  Pins (in, out)                       Clock        Length, release 2.0    
 7      ``host_data[7]``, ``raster_data[7]`` ``spi_sclk`` 117                                    117
 ====== ==================================== ============ ====================================== ======================================
 
-The spare registers are in no chain (chip specification, Spare cells), and release 2.0's replica
-sample registers, on the rising edge of ``out_clk``, keep their place in chain 6.
+The spare registers are in no chain (chip specification, Spare cells). Release 2.1's 176 replica
+sample registers, on the rising edge of ``out_clk``, are in chain 6. In a capture cycle they take the
+replica's taps, whose state depends on the corner and on the time since the launch register last
+changed, so their captured values are unknown and a tester masks them; the count and code registers
+capture values computed from shifted-in samples and are known.
 
 ``test_mode`` (north 10) and ``scan_enable`` (north 11) are plain ``sg13g2_IOPadIn`` inputs, held
 static in each mode. The scan mode's constraints assume the tester's timing at the pins: scan inputs
