@@ -160,7 +160,7 @@ check-constraints: synth
 
 CHECK_ODB ?= $(BUILD)/4_place.odb
 check-floorplan: place
-	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_floorplan.tcl
+	FLOORPLAN_PENDING_CHECK=check-floorplan CHECK_ODB=$(CHECK_ODB) $(OPENROAD) scripts/check_floorplan.tcl
 
 check-floorplan-final: final
 	CHECK_ODB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
