@@ -429,7 +429,11 @@ corner's count on the sign-off extraction, ``raster-budget`` gives each corner's
 the tie cells carry S and B, so a refit changes their masters and nothing else in the netlist, though
 placement still moves a little. Release 2.1 holds S = 35 and B = -37, fitted to flow-30, whose counts
 are 86, 134 and 203 and whose balance positions are 3,027.5, 4,758.9 and 7,163.7; there the
-calibration's positions lie +0.0156, -0.0158 and -0.0072 ns from the balances.
+calibration's positions lie +0.0156, -0.0158 and -0.0072 ns from the balances. On flow-31, the closing run of these
+sources, the counts are 85, 134 and 202 and the balance positions 3,043.4, 4,765.9 and 7,166.3, since the
+tie cells' values change the flow's timing and so its placement. The positions then lie -0.0246, -0.0194
+and -0.0196 ns from the balances and the tap check fails at the slow corner, while the window's rows keep
+at least +0.123 ns at every corner (signoff-13).
 
 Release 2.0's replica of 96 ``sg13g2_dlygate4sd3_1`` counted 30, 48 and 73, so one count moved the
 position by 96/256 of a coarse step, 0.078 ns at the slow corner, and the slow corner had no room left

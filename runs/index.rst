@@ -94,6 +94,9 @@ bench-10      RTL bench          2.1 replica        n/a       n/a      n/a    n/
 review-02     design review      2.1 output path    n/a       n/a      n/a    n/a      n/a   n/a
 flow-29       global route       sd1 replica        n/a       n/a      n/a    0        n/a   n/a
 flow-30       final, own checks  equal tap loads    +0.076    0        +0.132 0        n/a   n/a
+flow-31       GDS, signoff-13    2.1 sources        +0.058    0        +0.068 0        0     717,994
+record-31     figures record     flow-31            +0.058    0        +0.068 n/a      n/a   717,994
+flow-32       final, sign-off    refit B = -76      -0.037    -0.037   +0.054 0        n/a   716,650
 ============= ================== ================== ========= ======== ====== ======== ===== ==============
 
 WNS is that of ``core_clk`` until flow-06, and from flow-07 the sign-off command's worst setup slack
@@ -129,7 +132,9 @@ stages. signoff-12 runs the four ``tool:`` rows' checks again on flow-27's build
 stages' first complete run, on flow-26's build, judged by the sign-off command without DRC and LVS. flow-29
 and flow-30 are the first layouts of release 2.1's replica; flow-29 was stopped in detailed routing, and
 flow-30's slack and hold are the flow's own final report's, since only the sign-off command's
-extraction was run on it.
+extraction was run on it. flow-31 is the clean-checkout run of release 2.1's sources (commit 0b163f9), and
+record-31 writes its figures to ``runs/signoff.csv`` (both in signoff-13). flow-32 is a refit of the
+offset on those sources, judged by the sign-off command without DRC, LVS, mutants and gate-level runs.
 
 .. toctree::
 
@@ -171,6 +176,8 @@ extraction was run on it.
    eco-04
    flow-29
    flow-30
+   signoff-13
+   flow-32
    review-02
    signoff-12
    spares-01

@@ -9,11 +9,53 @@ temperature and supply sensor and a ring of 65 pads. The interface, architecture
 
 ![Routed layout](doc/layout.png)
 
-The routed chip of release 2.0 (run flow-28, `make layout-picture` on its build), with the spare cells
+The routed chip of release 2.1's sources (run flow-31, `make layout-picture` on its build), with the spare cells
 drawn in white: node SRAMs along the north edge with the lower row split to open the node channel to
 the south, parameter SRAMs on the west edge, the output FIFO behind the raster pads on the south
 (interface) edge with the raster columns and the calibration replica in the strip between them, and
 the sensor with its keep-out in the north-west corner.
+
+## Release 2.1 candidate
+
+This checkout holds release 2.1's sources, a full-layer revision of release 2.0 that makes room in
+the raster window at the slow corner (chip specification, Output path). The calibration's replica is
+240 `sg13g2_dlygate4sd1_1`, sampled at taps 64 to 239, where release 2.0 had 96 `sg13g2_dlygate4sd3_1`,
+so one count moves the position by 35/256 of a coarse step, 0.028 ns at the slow corner instead of
+0.078 ns. The count is 8 bits (`DELAY_CTRL[23:16]`), the position 18 bits, and the sampled cells stand
+at a quarter of the sample registers' pitch so that every tap carries the same load. The calibration
+is p = 35 c + 37 (interface specification, Delay calibration). The plan's review gave design review
+rows W8 to W14 (review-02).
+
+Its closing run, flow-31 (flow) and signoff-13 (sign-off step), is one `make signoff` on a fresh clone
+of commit 0b163f9 with an empty build folder and an empty HOME, on 8 threads, from 17:57. The flow took
+2,925 s and the sign-off command 4,570 s.
+
+**Verdict: SIGNOFF FAIL** in signoff-13, so release 2.1 is not cut and release 2.0 below stays the
+current release. Besides the four `tool:` rows only the record check fails: the committed record still
+held release 2.0's figures, and the replica's 80 further sample registers raise the excepted endpoints
+by 5.8% (3,132 against 2,960). `runs/signoff.csv` now holds flow-31's figures (record-31). 24 checks pass,
+DRC and LVS among them. Setup is +0.058 ns and hold +0.068 ns, both above release 2.0's +0.016 and
++0.057 ns.
+
+The raster window is met at every corner: every count from 5% below less one to 5% above plus one and
+both fine taps keep slow +0.144 / +0.123 ns (setup / hold), typical +0.352 / +0.317 and fast
++0.421 / +0.439, where release 2.0 missed the slow corner by 0.003 ns. `io-timing` passes. The tap check
+fails: the layout's replica counts 85, 134 and 202 where the constraints time 86, 134 and 203 (the same
+codes), and the slow position lies 0.0246 ns from its balance against the 0.020 ns allowed. The counts
+and the slow balance moved between flow-30, to which S and B were fitted, and flow-31, since the tie
+cells' values change the flow's timing and so the placement. A refit to flow-31 (B = -76) missed setup
+by 0.037 ns on a node SRAM read path (flow-32). Utilization is 54.3% (54.1% without the spares).
+
+| Figure | Release 2.1 sources, flow-31 / signoff-13 | Release 2.0, flow-28 / signoff-11 |
+|---|---|---|
+| setup at the slow corner, hold at the fast corner | +0.058 ns, +0.068 ns | +0.016 ns, +0.057 ns |
+| raster window, slow corner, 5% and one count of drift | met: +0.144 / +0.123 ns | missed by 0.003 ns |
+| raster window, typical and fast | met: +0.317 and +0.421 ns at worst | met: +0.250 and +0.344 ns |
+| tap check | fail: counts one off at slow and fast, slow residual -0.0246 ns | pass |
+| synthesis cells, routed cell area | 26,988, 717,994 um2 | 26,523, 710,136 um2 |
+| utilization | 54.3% (54.1% without spares) | 54.1% (53.9%) |
+| DRC, LVS | pass, 31 of 31 | pass, 31 of 31 |
+| mutants, coverage | 28 of 30 and 19 of 20; lines 99.66%, branches 99.05% | 28 of 30 and 19 of 20; 99.66%, 99.06% |
 
 ## Release 2.0
 
@@ -39,7 +81,7 @@ Its closing run, flow-28 (flow) and signoff-11 (sign-off step), is one `make sig
 of 934378c, with an empty build folder and an empty HOME, on 8 threads, from 09:35. The flow took
 2,594 s and the sign-off command 4,475 s. The netlist and DEF are byte for byte those of flow-27, whose
 figures `runs/signoff.csv` records. `signoff run --release` ran once on flow-27's build (release-05).
-The commits after 934378c change records, documents, open items and the ECO stages (eco-04), which the chip's build does not use: every flow stage of main is up to date on flow-27's build.
+The commits after 934378c up to d1a8536 change records, documents, open items and the ECO stages (eco-04), which the chip's build does not use; from 775d60e on, the sources are release 2.1's.
 
 **Verdict: SIGNOFF OPEN** in signoff-11, so release 2.0 is not signed off: 26 checks passed, DRC and LVS among them, and record 17 of
 17. Only the four `tool:` rows are open: gatesim, power, IR and routing top_layer. release-05 gives
@@ -77,12 +119,15 @@ release 2.0's sources (flow-26, commit 9114a9e).
 
 ## Open items
 
-- Raster window at the slow corner (`check-raster-window`, `io-timing`): with 5% of the count and one count of drift together, count 33 takes code 13/0 and misses setup by 0.003 ns (flow-28). The same code gave +0.007 ns on flow-25 and +0.002 ns on flow-26, so a layout change of a few picoseconds decides the sign. The slow coarse steps near the balance are uneven (0.219 to 0.251 ns). No offset that passes the tap check moves count 33 to code 12/1. The budget there has no room (chip specification, Output path). Attempts, each with its record: the output columns (columns-01), the fine stage in a full placement (fine-01), the fine stage as an ECO (eco-01, eco-02), a line of short delay cells (flow-24) and the buffer line with two fits of its offset (flow-25 to flow-28). Three and more well-founded attempts have missed this target, so it stays listed with its best figure and cause, and the release goes on from the best routed database, flow-28's. The best figure on a layout that passes the tap check is -0.003 ns (flow-27, flow-28); flow-26 met this row with +0.002 ns but missed the tap check by 0.3 ps. The next revision's way is a finer count: by the Liberty ratio of design review row V3, a replica of `sg13g2_dlygate4sd1_1` would count about 78 at the slow corner instead of 30, so that one count of drift moves the code by about 0.03 ns instead of 0.078 ns (an estimate, not built). It needs over 200 replica cells and sample registers (the fast corner would count about 200) and position units finer than 1/256 of a coarse step, an RTL and column change.
-- Routed utilization 54.1% against 52%, 53.9% without the spare cells (flow-28; 53.7% in release 1.1). Four attempts on release 1.1 are recorded (area-01a to area-01c, area-02). Scan replacement alone adds 87,454 um2.
-- Calibration clamps: with S = 96 and B = -134 the upper clamp is reached from count 84. The lower clamp (p < 0) cannot be reached by any count, since p is at least 134, so its three lines stay uncovered (bench-09).
+- Release 2.1's closing run (signoff-13) fails the record check alone besides the four `tool:` rows, since the committed record held release 2.0's figures; it now holds flow-31's (record-31). A new closing run is needed to cut release 2.1.
+- Tap check on release 2.1's sources (`check-taps`, flow-31): the constraints time counts 86, 134 and 203 where the layout counts 85, 134 and 202, with the same codes, and the slow corner's position lies -0.0246 ns from its balance against 0.020 ns (typical -0.0194, fast -0.0196). S and B were fitted to flow-30, and the tie cells' new values moved the slow balance by 0.012 ns and two counts by one. The refit to flow-31 (B = -76, flow-32) missed setup by 0.037 ns on a node SRAM read path, whose margin is +0.058 ns on flow-31 and +0.016 ns in release 2.0. The raster window itself is met with at least +0.123 ns at every corner of flow-31.
+- Raster window of release 2.0 at the slow corner (`check-raster-window`, `io-timing`): with 5% of the count and one count of drift together, count 33 takes code 13/0 and misses setup by 0.003 ns (flow-28). The same code gave +0.007 ns on flow-25 and +0.002 ns on flow-26, so a layout change of a few picoseconds decides the sign. The slow coarse steps near the balance are uneven (0.219 to 0.251 ns). No offset that passes the tap check moves count 33 to code 12/1. The budget there has no room (chip specification, Output path). Attempts, each with its record: the output columns (columns-01), the fine stage in a full placement (fine-01), the fine stage as an ECO (eco-01, eco-02), a line of short delay cells (flow-24) and the buffer line with two fits of its offset (flow-25 to flow-28). Three and more well-founded attempts have missed this target, so it stays listed with its best figure and cause, and the release goes on from the best routed database, flow-28's. The best figure on a layout that passes the tap check is -0.003 ns (flow-27, flow-28); flow-26 met this row with +0.002 ns but missed the tap check by 0.3 ps. The next revision's way is a finer count: by the Liberty ratio of design review row V3, a replica of `sg13g2_dlygate4sd1_1` would count about 78 at the slow corner instead of 30, so that one count of drift moves the code by about 0.03 ns instead of 0.078 ns (an estimate, not built). It needs over 200 replica cells and sample registers (the fast corner would count about 200) and position units finer than 1/256 of a coarse step, an RTL and column change. Release 2.1's sources meet this row with +0.123 ns (flow-31).
+- Routed utilization 54.3% against 52%, 54.1% without the spare cells (flow-31; 54.1% in release 2.0, 53.7% in release 1.1). Release 2.1's replica and sample registers add 7,928 um2 of synthesized cells, so the placed utilization is 52.05% and its floorplan check in CI lists the miss (`signoff/pending`, row check-floorplan). Four attempts on release 1.1 are recorded (area-01a to area-01c, area-02). Scan replacement alone adds 87,454 um2.
+- Calibration clamps: with S = 35 and B = -37 the upper clamp is reached from count 232, and the count's own clamps, 64 and 240, by the bench's replica delays (bench-10). The lower clamp (p < 0) cannot be reached by any count, since p is at least 2,277, so its lines stay uncovered.
+- The count's priority over 176 samples has no bench case with a bubble, since the stand-in cells cannot make one (design review W11). The 18-bit position of W12 is not exercised at S and B beyond the release's, whose positions end at 8,437.
 - Gate-level, power and IR runs of the sign-off command stop on its flattening of the kit's analog pad model (`tool:` rows, tried again in signoff-12 with the same result); `check-gatesim`, `make power` and `check-ir` stand in.
 - The command counts the 41 signal ports on the bond pads' TopMetal2 as routing above Metal5 (`tool:` row); no signal wire runs there.
-- The bench's runs take about 250 s in all against the design file's 40 s, since every line buffer has a stand-in process (bench-09). Mutants then take about an hour, so `make ci` runs lock, design, bench and coverage, and `make signoff` runs the mutants.
+- The bench's runs take about 337 s in all against the design file's 40 s, since every line buffer and replica cell has a stand-in process (signoff-13). Mutants then take about an hour, so `make ci` runs lock, design, bench and coverage, and `make signoff` runs the mutants.
 - The hand-off timing models and SPEF come from the flow's own extraction and leave out the 5% derate (views-02). The command reads one sensor view per corner; `make sensor-arcs` reads both at each corner.
 - Two coverage branches and three mutants have no test that a legal input reaches in a short run (runs/mutants.rst).
 - The general ECO stages ran end to end in eco-04 (base flow-26, change = this release's synthesis): equivalence of the RTL with the ECO's routed netlist passes, and the route is clean. The patch now adds a named cell that changes master (a tie cell) anew under its RTL name, and keeps a buffer tree whose loads all change, moving only its root's loads (the five reset trees: 226 pins reconnected where eco-03 had 6,038). Setup misses by 0.043 ns on two node SRAM address endpoints, because the detailed router drew clock trunks of the base longer (64 clock nets over 2 fF, up to 26 fF). Routing those nets again drew them longer still, and holding the clock nets as special wiring left 2,442 spacing violations and a router crash (eco-04). DRC, LVS and the bench were not run on the ECO build. The stages add the patch's gates as new cells; mapping a change onto the spare cells for a metal-only fix is not built (chip specification, Spare cells in the checks).
