@@ -15,3 +15,18 @@ clocks, sdc, exceptions, grid, bench, goals``), failed on setup::
 Hold is +0.054 ns and the cell area 716,650 um². The node SRAM read path is the chip's tightest: it
 keeps +0.058 ns on flow-31 and kept +0.016 ns in release 2.0, and the new placement that the six tie
 cells set off took 0.095 ns from it. This candidate was set aside, and its figures were not recorded.
+
+``check-taps`` on its extraction (4 threads) fails too, on the counts alone:
+
+=============================== ================= ================= =================
+Figure                          slow              typical           fast
+=============================== ================= ================= =================
+replica count (constraints)     85 (85)           133 (134)         201 (202)
+balance position                3,041.0           4,764.8           7,167.9
+residual at S = 35, B = -76     +0.0078           -0.0169           -0.0194
+=============================== ================= ================= =================
+
+The counts came out one lower at two corners again (flow-30: 86, 134 and 203; flow-31: 85, 134 and
+202), while the codes stay those that the constraints time. A count sits within a fraction of a cell of
+the sampling edge, so a placement change of a few picoseconds along the 20 ns path moves it, and the
+tap check's equality of the constraints' count with the layout's is met only by chance after a refit.

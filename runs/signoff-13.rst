@@ -46,7 +46,20 @@ Check                           flow-31
 ``check-floorplan-final``       fail (listed): utilization 54.3%, 54.1% without the spares
 ``check-spares``, views         pass
 ``sensor-arcs``                 pass: every arc of the 15 sensor pins at both corners
+``check-ir``                    pass: VDD 8.88 mV (0.82%), VSS 7.57 mV (0.70%), limit 3%
+``power``                       VDD 26.1 mW (24.2 mA) at the slow corner, 32.6 mW (27.2 mA) at typical;
+                                IOVDD 14.0 mA slow, 15.8 mA typical
+``check-gatesim``               pass: 96 of 96 in 7,379 s; the longest run is ``output_path`` at 512 s
+                                of its 1,800 s limit
+``scan-shift``                  pass: 8 of 8 chains over 2,080 cycles; core_clk chains of 1,034,
+                                1,036, 1,035, 1,035 and 1,035, host_clk 268, out_clk 600, spi_sclk 117
+``check-reset-x``, netlists     pass on the RTL and on both netlists, 5,780 to 6,270 checks a run,
+                                none X or Z
+``check-latency``               pass: 5.35 to 6.17 core cycles, limit 12
 =============================== ========================================================================
+
+The driver counts 19 steps passed and 3 failed: the sign-off command (record), ``check-floorplan-final``
+(utilization, listed) and ``check-taps``.
 
 The slow corner's window rows keep +0.123 ns where release 2.0's missed by 0.003 ns. The tap check
 fails twice over. The replica's counts moved by one at the slow and fast corners between flow-30 and

@@ -121,7 +121,7 @@ release 2.0's sources (flow-26, commit 9114a9e).
 
 - Release 2.1's closing run (signoff-13) fails the record check alone besides the four `tool:` rows, since the committed record held release 2.0's figures; it now holds flow-31's (record-31). A new closing run is needed to cut release 2.1.
 - Tap check on release 2.1's sources (`check-taps`, flow-31): the constraints time counts 86, 134 and 203 where the layout counts 85, 134 and 202, with the same codes, and the slow corner's position lies -0.0246 ns from its balance against 0.020 ns (typical -0.0194, fast -0.0196). S and B were fitted to flow-30, and the tie cells' new values moved the slow balance by 0.012 ns and two counts by one. The refit to flow-31 (B = -76, flow-32) missed setup by 0.037 ns on a node SRAM read path, whose margin is +0.058 ns on flow-31 and +0.016 ns in release 2.0. The raster window itself is met with at least +0.123 ns at every corner of flow-31.
-- Raster window of release 2.0 at the slow corner (`check-raster-window`, `io-timing`): with 5% of the count and one count of drift together, count 33 takes code 13/0 and misses setup by 0.003 ns (flow-28). The same code gave +0.007 ns on flow-25 and +0.002 ns on flow-26, so a layout change of a few picoseconds decides the sign. The slow coarse steps near the balance are uneven (0.219 to 0.251 ns). No offset that passes the tap check moves count 33 to code 12/1. The budget there has no room (chip specification, Output path). Attempts, each with its record: the output columns (columns-01), the fine stage in a full placement (fine-01), the fine stage as an ECO (eco-01, eco-02), a line of short delay cells (flow-24) and the buffer line with two fits of its offset (flow-25 to flow-28). Three and more well-founded attempts have missed this target, so it stays listed with its best figure and cause, and the release goes on from the best routed database, flow-28's. The best figure on a layout that passes the tap check is -0.003 ns (flow-27, flow-28); flow-26 met this row with +0.002 ns but missed the tap check by 0.3 ps. The next revision's way is a finer count: by the Liberty ratio of design review row V3, a replica of `sg13g2_dlygate4sd1_1` would count about 78 at the slow corner instead of 30, so that one count of drift moves the code by about 0.03 ns instead of 0.078 ns (an estimate, not built). It needs over 200 replica cells and sample registers (the fast corner would count about 200) and position units finer than 1/256 of a coarse step, an RTL and column change. Release 2.1's sources meet this row with +0.123 ns (flow-31).
+- Raster window of release 2.0 at the slow corner (`check-raster-window`, `io-timing`): with 5% of the count and one count of drift together, count 33 takes code 13/0 and misses setup by 0.003 ns (flow-28). The same code gave +0.007 ns on flow-25 and +0.002 ns on flow-26, so a layout change of a few picoseconds decides the sign. The slow coarse steps near the balance are uneven (0.219 to 0.251 ns). No offset that passes the tap check moves count 33 to code 12/1. The budget there has no room (chip specification, Output path). Attempts, each with its record: the output columns (columns-01), the fine stage in a full placement (fine-01), the fine stage as an ECO (eco-01, eco-02), a line of short delay cells (flow-24) and the buffer line with two fits of its offset (flow-25 to flow-28). Three and more well-founded attempts have missed this target, so it stays listed with its best figure and cause, and the release goes on from the best routed database, flow-28's. The best figure on a layout that passes the tap check is -0.003 ns (flow-27, flow-28); flow-26 met this row with +0.002 ns but missed the tap check by 0.3 ps. Release 2.1's sources, whose replica of `sg13g2_dlygate4sd1_1` counts 2.6 times finer, meet this row with +0.123 ns (flow-31).
 - Routed utilization 54.3% against 52%, 54.1% without the spare cells (flow-31; 54.1% in release 2.0, 53.7% in release 1.1). Release 2.1's replica and sample registers add 7,928 um2 of synthesized cells, so the placed utilization is 52.05% and its floorplan check in CI lists the miss (`signoff/pending`, row check-floorplan). Four attempts on release 1.1 are recorded (area-01a to area-01c, area-02). Scan replacement alone adds 87,454 um2.
 - Calibration clamps: with S = 35 and B = -37 the upper clamp is reached from count 232, and the count's own clamps, 64 and 240, by the bench's replica delays (bench-10). The lower clamp (p < 0) cannot be reached by any count, since p is at least 2,277, so its lines stay uncovered.
 - The count's priority over 176 samples has no bench case with a bubble, since the stand-in cells cannot make one (design review W11). The 18-bit position of W12 is not exercised at S and B beyond the release's, whose positions end at 8,437.
@@ -138,21 +138,21 @@ release 2.0's sources (flow-26, commit 9114a9e).
 The sign-off command does not measure these targets, or stops before it does. Each script was seen to
 fail once on a bad input, as its run record says.
 
-| Check | Release 2.0, flow-28 | Release 1.2, eco-02 |
+| Check | Release 2.1 sources, flow-31 | Release 2.0, flow-28 |
 |---|---|---|
-| four-state reset (`make check-reset-x`, `make check-reset-x-netlist`) | pass on the RTL and on both netlists: 5,780 to 6,270 checks a run, none X or Z | pass on the RTL |
+| four-state reset (`make check-reset-x`, `make check-reset-x-netlist`) | pass on the RTL and on both netlists: 5,780 to 6,270 checks a run, none X or Z | the same |
 | update latency (`make check-latency`) | pass: 5.35 to 6.17 core cycles, limit 12 | the same |
-| scan shift (`make scan-shift`) | pass: 8 of 8 chains over 2,080 cycles | pass over 2,088 cycles |
-| calibrated taps (`make check-taps`) | pass: counts 30, 48 and 73 give codes 12/0, 18/1 and 28/0; residuals -0.0027, +0.0013 and -0.0002 ns | pass: codes 3/6, 6/1 and 9/2 |
-| raster window (`make check-raster-window`) | fail (listed): slow 5% and drift -0.003 ns at count 33; typical and fast pass | fail (listed): slow 5% with drift -0.012 ns, fine taps -0.234 ns |
-| raster columns (`make check-columns`) | pass: 17 columns of 79 cells alike | n/a |
-| floorplan (`make check-floorplan-final`) | fail (listed) on 1 of 21: utilization 54.1% (53.9% without spares) | fail (listed): 54.0% |
-| spare list, hand-off views (`make check-spares`, `make check-views`) | pass: 376 spares; 35,913 instances, 77 arcs a corner | pass (views-03) |
-| sensor arcs (`make sensor-arcs`) | pass: worst hold +0.139 ns | pass: +0.040 ns |
-| port timing (`make io-timing`) | fail (listed) on the raster window's slow row alone; every port group meets its budget | fail (listed) on the slow raster rows |
-| static IR drop (`make check-ir`) | pass: VDD 8.47 mV, VSS 5.76 mV, limit 3% | pass: VDD 8.45 mV, VSS 6.89 mV |
-| power (`make power`) | VDD 25.8 mW (23.9 mA) at the slow corner, 32.2 mW (26.9 mA) at typical; IOVDD 14.0 mA slow | VDD 25.9 mW (24.0 mA) slow, 32.4 mW typical |
-| gate-level runs (`make check-gatesim`) | pass: 96 of 96 on the synthesized and routed netlists, the longest 654 s of the 1,800 s limit | fail: 89 of 96 (7 time-outs, gatesim-02) |
+| scan shift (`make scan-shift`) | pass: 8 of 8 chains over 2,080 cycles, `out_clk`'s chain of 600 | pass, `out_clk`'s chain of 518 |
+| calibrated taps (`make check-taps`) | fail (listed): counts 85, 134 and 202 against the constraints' 86, 134 and 203; slow residual -0.0246 ns | pass: residuals -0.0027, +0.0013 and -0.0002 ns |
+| raster window (`make check-raster-window`) | pass at every corner: slow +0.144 / +0.123 ns, typical +0.352 / +0.317, fast +0.421 / +0.439 | fail (listed): slow 5% and drift -0.003 ns at count 33 |
+| raster columns (`make check-columns`) | pass: 17 columns of 79 cells alike | the same |
+| floorplan (`make check-floorplan-final`) | fail (listed) on 1 of 21: utilization 54.3% (54.1% without spares) | fail (listed): 54.1% (53.9%) |
+| spare list, hand-off views (`make check-spares`, `make check-views`) | pass | pass: 376 spares; 35,913 instances, 77 arcs a corner |
+| sensor arcs (`make sensor-arcs`) | pass: every arc of the 15 sensor pins at both corners | pass: worst hold +0.139 ns |
+| port timing (`make io-timing`) | pass: every port meets its budget in every mode at every corner | fail (listed) on the raster window's slow row alone |
+| static IR drop (`make check-ir`) | pass: VDD 8.88 mV (0.82%), VSS 7.57 mV (0.70%), limit 3% | pass: VDD 8.47 mV, VSS 5.76 mV |
+| power (`make power`) | VDD 26.1 mW (24.2 mA) at the slow corner, 32.6 mW (27.2 mA) at typical; IOVDD 14.0 mA slow, 15.8 mA typical | VDD 25.8 mW (23.9 mA) slow, 32.2 mW (26.9 mA) typical |
+| gate-level runs (`make check-gatesim`) | pass: 96 of 96 in 7,379 s, the longest (`output_path`) 512 s of the 1,800 s limit | pass: 96 of 96, the longest 654 s |
 
 ## Use
 
