@@ -7,8 +7,11 @@ need beyond the interface specification. Release 2.0 (commit 934378c) is a full-
 release 1.2: the fine delay stage, an ECO in release 1.2, is in the sources, the output path's delay
 line is built anew from buffers, and 376 spare cells are added (chip specification, Output path and
 Spare cells). The figures come from release 2.0's closing run, flow-28 (flow) and signoff-11 (sign-off
-step), unless another run is named; release 1.2's figures (eco-02) stand beside some of them. The
-design is not signed off, and every figure that misses its limit is listed under Open items.
+step), unless another run is named; release 1.2's figures (eco-02) stand beside some of them. Release
+2.1's sources replace the calibration's replica with a finer one (chip specification, Output path); the
+delay calibration, the raster rows and the scan chains give their closing run, flow-31 and signoff-13,
+which is not yet a release. The design is not signed off, and every figure that misses its limit is
+listed under Open items.
 
 Clocks
 ------
@@ -48,9 +51,8 @@ Board
   delay on the board.
 * ``raster_clk`` is forwarded with the data. The raster chip samples each transfer against the edge
   that launched it, and the specification requires the data to change 1.0 to 4.5 ns after that edge at
-  the pads. Release 1.2 meets this at each corner's calibrated code, one count of drift either way and
-  5% of the count either way, and misses it by 0.012 ns at the slow corner when 5% and one count of
-  drift add up (Raster delay calibration, Open items).
+  the pads. Release 2.1's sources meet this at every corner's calibrated code with one count of drift
+  and 5% of the count either way together, with at least +0.123 ns (Raster delay calibration).
 * ``sensor_vdda`` and ``sensor_vssa`` feed only the sensor and must be supplied from the board's quiet
   analog rail. They are not joined to VDD or VSS on the die. The sensor draws 2 mA. Like the other
   supply pads they are no ports of the netlist, and the layout names their nets ``sensor_vdda`` and
@@ -129,13 +131,11 @@ Ports                                        Budget at the pins                 
 ``test_mode``, ``scan_enable``               static                                                  ``sg13g2_IOPadIn``            not timed        not timed
 ============================================ ======================================================= ======================= ===== ================ ================
 
-The raster row gives the slack at each corner's calibrated code, 12/0 at the slow corner and 28/0 at
-the fast corner. At the fast corner every code of the counts within 5% and one count of drift, and
-both fine taps of coarse tap 28, meets with at least +0.344 ns (setup at 30/0, count 78). At the slow
-corner count 33 (code 13/0, 5% and drift) misses setup by 0.003 ns, and every other row meets, the
-worst hold +0.027 ns at count 27 (code 10/1; Raster delay calibration). In release 1.2 (eco-02) the
-slow corner's count 32 (code 4/2) missed setup by 0.012 ns, and fine taps 0 to 2 of coarse tap 3
-missed hold. ``raster_clk`` is the reference of the window and is timed as a clock. Every other port
+The raster row gives the slack at each corner's calibrated code. Every code of the counts within 5%
+and one count of drift, and both fine taps of the calibrated coarse tap, meets with at least +0.123 ns
+at the slow corner (hold at 11/0), +0.317 ns at the typical corner and +0.421 ns at the fast corner
+(flow-31, signoff-13). Release 2.0 missed setup by 0.003 ns at the slow corner's count 33 (flow-28).
+``raster_clk`` is the reference of the window and is timed as a clock. Every other port
 group meets its budget in both modes. In the scan mode ``host_strobe``, ``spi_mosi``, ``spi_cs_n``,
 ``frame_sync`` and ``raster_credit`` are timed to an 8.0 ns maximum delay and meet it with at least
 +4.615 ns (the SPI inputs at the slow corner).
@@ -226,18 +226,18 @@ count; the link sends no record before the count is in.
 
 The table gives each corner's replica count and the codes that the counts from 5% below less one to 5%
 above plus one select, with the raster window's slack (ns, setup / hold) at the worst of them, from run
-flow-27 with the release's S and B. Counts one either side cover drift between two measurements, and
-5% of the count either side the mismatch between the replica and the lines.
+flow-31 with S = 35 and B = -37 (signoff-13). Counts one either side cover drift between two
+measurements, and 5% of the count either side the mismatch between the replica and the lines.
 
 ================================================ ======================== ======================== ========================
 Figure                                           Slow                     Typical                  Fast
 ================================================ ======================== ======================== ========================
-replica count *c*                                30                       48                       73
+replica count *c* (constraints)                  85 (86)                  134                      202 (203)
 calibrated code                                  12/0                     18/1                     28/0
-counts covered, codes                            27 to 33, 10/1 to 13/0   44 to 52, 17/0 to 20/0   68 to 78, 26/0 to 30/0
-worst setup, worst hold of those codes           -0.003 / +0.027          +0.250 / +0.259          +0.344 / +0.396
-codes inside the window                          10/1 to 12/1             15/0 to 21/1             21/1 to 31/1
-one coarse step, one fine step (ns)              0.209, 0.095             0.126, 0.058             0.086, 0.041
+counts covered, codes                            80 to 92, 11/0 to 12/1   126 to 142, 17/1 to 19/1 191 to 215, 26/1 to 29/1
+worst setup, worst hold of those codes           +0.144 / +0.123          +0.352 / +0.317          +0.421 / +0.439
+codes inside the window                          10/1 to 13/0             15/0 to 21/1             21/1 to 31/1
+counts inside the window                         74 to 95                 107 to 158               155 to 240
 ================================================ ======================== ======================== ========================
 
 An override is fixed, while the coarse step changes 2.4 times between the slow and fast corners (0.209
@@ -277,14 +277,14 @@ With ``test_mode`` = 1 the four source clocks come from their pads at 25 MHz, ev
 follows ``rst_n`` (through a kit ``sg13g2_mux2_1`` at each reset synchronizer, so that a change of
 ``test_mode`` with ``rst_n`` high pulses no reset; design review, row G1), and ``scan_enable`` shifts
 eight chains from ``host_data[7:0]`` to ``raster_data[7:0]``. Chains never mix clock domains. Each
-chain shifts on one clock (lengths of release 2.0, flow-28, and of release 1.2, eco-02):
+chain shifts on one clock (lengths of release 2.1's sources, flow-31, and of release 2.0, flow-28):
 
 ====== ==================================== ============ ====================================== ======================================
-Chain  Pins (in, out)                       Clock        Length, release 2.0                    Length, release 1.2
+Chain  Pins (in, out)                       Clock        Length, release 2.1 sources            Length, release 2.0
 ====== ==================================== ============ ====================================== ======================================
-0 to 4 ``host_data[i]``, ``raster_data[i]`` ``core_clk`` 1,034, 1,034, 1,036, 1,035, 1,035      1,033, 1,040, 1,035, 1,034, 1,034
+0 to 4 ``host_data[i]``, ``raster_data[i]`` ``core_clk`` 1,034, 1,036, 1,035, 1,035, 1,035      1,034, 1,034, 1,036, 1,035, 1,035
 5      ``host_data[5]``, ``raster_data[5]`` ``host_clk`` 268                                    268
-6      ``host_data[6]``, ``raster_data[6]`` ``out_clk``  518 (17 on the falling edge)           524 (17 on the falling edge)
+6      ``host_data[6]``, ``raster_data[6]`` ``out_clk``  600 (17 on the falling edge)           518 (17 on the falling edge)
 7      ``host_data[7]``, ``raster_data[7]`` ``spi_sclk`` 117                                    117
 ====== ==================================== ============ ====================================== ======================================
 
@@ -418,7 +418,10 @@ with its figure and run.
   covers 5% of the count and one count of drift together. Typical and fast keep +0.250 and +0.344 ns,
   and every other slow row passes (flow-28). The override table above gives the codes inside the
   window at each corner. The miss needs both at once at the slow corner: a replica that counts 5% above
-  the lines' delay, and one count of drift since the last measurement.
+  the lines' delay, and one count of drift since the last measurement. Release 2.1's sources meet every row with at least
+  +0.123 ns (flow-31), but their closing run (signoff-13) fails the figures record, and their tap
+  check fails: the layout counts 85 and 202 where the constraints time 86 and 203, and the slow
+  corner's position lies 0.0246 ns from its balance.
 * The routed utilization is 54.1% against the 52% that the floorplan check allows, 53.9% without the
   spare cells (flow-28).
 * The sign-off command's gate-level runs on the routed netlist, its power run and its IR check stop in its
