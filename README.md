@@ -46,6 +46,11 @@ and the slow balance moved between flow-30, to which S and B were fitted, and fl
 cells' values change the flow's timing and so the placement. A refit to flow-31 (B = -76) missed setup
 by 0.037 ns on a node SRAM read path (flow-32). Utilization is 54.3% (54.1% without the spares).
 
+The hand-off views were made and read back in the closing run. `signoff run --release` was not run,
+since the closing run did not pass. The commits after 0b163f9 change records, documents, the figures
+record, the pending list and the way the placement-stage floorplan check in CI reports a listed miss;
+the flow's inputs are those of 0b163f9.
+
 | Figure | Release 2.1 sources, flow-31 / signoff-13 | Release 2.0, flow-28 / signoff-11 |
 |---|---|---|
 | setup at the slow corner, hold at the fast corner | +0.058 ns, +0.068 ns | +0.016 ns, +0.057 ns |
