@@ -97,6 +97,7 @@ flow-30       final, own checks  equal tap loads    +0.076    0        +0.132 0 
 flow-31       GDS, signoff-13    2.1 sources        +0.058    0        +0.068 0        0     717,994
 record-31     figures record     flow-31            +0.058    0        +0.068 n/a      n/a   717,994
 flow-32       final, sign-off    refit B = -76      -0.037    -0.037   +0.054 0        n/a   716,650
+flow-33       final, sign-off    refit B = -53      +0.027    0        +0.065 0        n/a   n/a
 ============= ================== ================== ========= ======== ====== ======== ===== ==============
 
 WNS is that of ``core_clk`` until flow-06, and from flow-07 the sign-off command's worst setup slack
@@ -133,8 +134,9 @@ stages' first complete run, on flow-26's build, judged by the sign-off command w
 and flow-30 are the first layouts of release 2.1's replica; flow-29 was stopped in detailed routing, and
 flow-30's slack and hold are the flow's own final report's, since only the sign-off command's
 extraction was run on it. flow-31 is the clean-checkout run of release 2.1's sources (commit 0b163f9), and
-record-31 writes its figures to ``runs/signoff.csv`` (both in signoff-13). flow-32 is a refit of the
-offset on those sources, judged by the sign-off command without DRC, LVS, mutants and gate-level runs.
+record-31 writes its figures to ``runs/signoff.csv`` (both in signoff-13). flow-32 and flow-33 are refits
+of the offset on those sources, judged by the sign-off command's timing checks without DRC, LVS,
+mutants and gate-level runs.
 
 .. toctree::
 
@@ -178,6 +180,7 @@ offset on those sources, judged by the sign-off command without DRC, LVS, mutant
    flow-30
    signoff-13
    flow-32
+   flow-33
    review-02
    signoff-12
    spares-01

@@ -44,7 +44,9 @@ fails: the layout's replica counts 85, 134 and 202 where the constraints time 86
 codes), and the slow position lies 0.0246 ns from its balance against the 0.020 ns allowed. The counts
 and the slow balance moved between flow-30, to which S and B were fitted, and flow-31, since the tie
 cells' values change the flow's timing and so the placement. A refit to flow-31 (B = -76) missed setup
-by 0.037 ns on a node SRAM read path (flow-32). Utilization is 54.3% (54.1% without the spares).
+by 0.037 ns on a node SRAM read path (flow-32). A refit of one tie cell (B = -53) kept setup at
++0.027 ns, but its counts moved to 85, 133 and 201 and its fast position lies 0.0210 ns from the
+balance (flow-33). Utilization is 54.3% (54.1% without the spares).
 
 The hand-off views were made and read back in the closing run. `signoff run --release` was not run,
 since the closing run did not pass. The commits after 0b163f9 change records, documents, the figures
@@ -125,7 +127,7 @@ release 2.0's sources (flow-26, commit 9114a9e).
 ## Open items
 
 - Release 2.1's closing run (signoff-13) fails the record check alone besides the four `tool:` rows, since the committed record held release 2.0's figures; it now holds flow-31's (record-31). A new closing run is needed to cut release 2.1.
-- Tap check on release 2.1's sources (`check-taps`, flow-31): the constraints time counts 86, 134 and 203 where the layout counts 85, 134 and 202, with the same codes, and the slow corner's position lies -0.0246 ns from its balance against 0.020 ns (typical -0.0194, fast -0.0196). S and B were fitted to flow-30, and the tie cells' new values moved the slow balance by 0.012 ns and two counts by one. The refit to flow-31 (B = -76, flow-32) missed setup by 0.037 ns on a node SRAM read path, whose margin is +0.058 ns on flow-31 and +0.016 ns in release 2.0. The raster window itself is met with at least +0.123 ns at every corner of flow-31.
+- Tap check on release 2.1's sources (`check-taps`, flow-31): the constraints time counts 86, 134 and 203 where the layout counts 85, 134 and 202, with the same codes, and the slow corner's position lies -0.0246 ns from its balance against 0.020 ns (typical -0.0194, fast -0.0196). S and B were fitted to flow-30, and the tie cells' new values moved the slow balance by 0.012 ns and two counts by one. The refit to flow-31 (B = -76, flow-32) missed setup by 0.037 ns on a node SRAM read path, whose margin is +0.058 ns on flow-31 and +0.016 ns in release 2.0. A one-tie refit (B = -53, flow-33) met setup (+0.027 ns) and counted 85, 133 and 201, with the fast position 0.0210 ns from its balance. A count sits within a fraction of a cell of the sampling edge, so the check's equality of the constraints' count with the layout's holds only by chance after a refit; the next step is a build on which both the counts and the residuals are met, and then a closing run of exactly that commit. The raster window itself is met with at least +0.123 ns at every corner of flow-31.
 - Raster window of release 2.0 at the slow corner (`check-raster-window`, `io-timing`): with 5% of the count and one count of drift together, count 33 takes code 13/0 and misses setup by 0.003 ns (flow-28). The same code gave +0.007 ns on flow-25 and +0.002 ns on flow-26, so a layout change of a few picoseconds decides the sign. The slow coarse steps near the balance are uneven (0.219 to 0.251 ns). No offset that passes the tap check moves count 33 to code 12/1. The budget there has no room (chip specification, Output path). Attempts, each with its record: the output columns (columns-01), the fine stage in a full placement (fine-01), the fine stage as an ECO (eco-01, eco-02), a line of short delay cells (flow-24) and the buffer line with two fits of its offset (flow-25 to flow-28). Three and more well-founded attempts have missed this target, so it stays listed with its best figure and cause, and the release goes on from the best routed database, flow-28's. The best figure on a layout that passes the tap check is -0.003 ns (flow-27, flow-28); flow-26 met this row with +0.002 ns but missed the tap check by 0.3 ps. Release 2.1's sources, whose replica of `sg13g2_dlygate4sd1_1` counts 2.6 times finer, meet this row with +0.123 ns (flow-31).
 - Routed utilization 54.3% against 52%, 54.1% without the spare cells (flow-31; 54.1% in release 2.0, 53.7% in release 1.1). Release 2.1's replica and sample registers add 7,928 um2 of synthesized cells, so the placed utilization is 52.05% and its floorplan check in CI lists the miss (`signoff/pending`, row check-floorplan). Four attempts on release 1.1 are recorded (area-01a to area-01c, area-02). Scan replacement alone adds 87,454 um2.
 - Calibration clamps: with S = 35 and B = -37 the upper clamp is reached from count 232, and the count's own clamps, 64 and 240, by the bench's replica delays (bench-10). The lower clamp (p < 0) cannot be reached by any count, since p is at least 2,277, so its lines stay uncovered.
