@@ -97,7 +97,7 @@
       "+test=sensor",
       "+test=reset_cycles +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_start +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=output_path +calibration_slope=35 +calibration_offset=-37"
+      "+test=output_path +calibration_slope=35 +calibration_offset=-78"
     ]
   },
   "spec": "doc/interface.rst",

@@ -105,7 +105,7 @@ set_false_path -hold -fall_from [get_clocks out_clk] -rise_to [get_clocks raster
 # scripts/calibrated_taps.tcl measures. Slope and offset are read from the
 # calibration's tie cells, so the code follows the netlist. The flow, which
 # has no corner name, times the slow corner's code.
-set calibrated_counts {slow_1p08V_125C 86 typ_1p20V_25C 134 fast_1p32V_m40C 203}
+set calibrated_counts {slow_1p08V_125C 85 typ_1p20V_25C 133 fast_1p32V_m40C 201}
 set count [dict get $calibrated_counts slow_1p08V_125C]
 if {[info exists ::env(SIGNOFF_CORNER)]} {
     set count [dict get $calibrated_counts $::env(SIGNOFF_CORNER)]

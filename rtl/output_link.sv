@@ -1,6 +1,6 @@
 module output_link #(
     parameter int CALIBRATION_SLOPE = 35,
-    parameter int CALIBRATION_OFFSET = -37,
+    parameter int CALIBRATION_OFFSET = -78,
     parameter int REPLICA_CELLS = 240,
     parameter int SAMPLE_FIRST = 64
 ) (
