@@ -98,6 +98,10 @@ flow-31       GDS, signoff-13    2.1 sources        +0.058    0        +0.068 0 
 record-31     figures record     flow-31            +0.058    0        +0.068 n/a      n/a   717,994
 flow-32       final, sign-off    refit B = -76      -0.037    -0.037   +0.054 0        n/a   716,650
 flow-33       final, sign-off    refit B = -53      +0.027    0        +0.065 0        n/a   n/a
+flow-34       final, sign-off    refit B = -75      -0.021    -0.021   +0.037 0        n/a   n/a
+flow-35       final, sign-off    refit B = -78      -0.037    -0.037   +0.055 0        n/a   n/a
+flow-36       GDS, signoff-14    release 2.1        +0.058    0        +0.068 0        0     717,994
+release-06    release bars       flow-36            +0.058    0        +0.068 n/a      0     717,994
 ============= ================== ================== ========= ======== ====== ======== ===== ==============
 
 WNS is that of ``core_clk`` until flow-06, and from flow-07 the sign-off command's worst setup slack
@@ -136,7 +140,9 @@ flow-30's slack and hold are the flow's own final report's, since only the sign-
 extraction was run on it. flow-31 is the clean-checkout run of release 2.1's sources (commit 0b163f9), and
 record-31 writes its figures to ``runs/signoff.csv`` (both in signoff-13). flow-32 and flow-33 are refits
 of the offset on those sources, judged by the sign-off command's timing checks without DRC, LVS,
-mutants and gate-level runs.
+mutants and gate-level runs, and so are flow-34 and flow-35. flow-36 is release 2.1's closing run, a
+clean-checkout run of commit e6a54e2 that rebuilt flow-31 byte for byte, and release-06 is
+``signoff run --release`` on its build (both in signoff-14).
 
 .. toctree::
 
@@ -181,6 +187,9 @@ mutants and gate-level runs.
    signoff-13
    flow-32
    flow-33
+   flow-34
+   flow-35
+   signoff-14
    review-02
    signoff-12
    spares-01
