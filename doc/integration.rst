@@ -3,15 +3,15 @@ Integration notes
 
 ``wre_chip`` is a complete die with its own pad ring, so integration means the board and the package
 rather than a parent layout. These notes collect what a board or package designer and a test engineer
-need beyond the interface specification. Release 2.0 (commit 934378c) is a full-layer revision of
-release 1.2: the fine delay stage, an ECO in release 1.2, is in the sources, the output path's delay
-line is built anew from buffers, and 376 spare cells are added (chip specification, Output path and
-Spare cells). The figures come from release 2.0's closing run, flow-28 (flow) and signoff-11 (sign-off
-step), unless another run is named; release 1.2's figures (eco-02) stand beside some of them. Release
-2.1's sources replace the calibration's replica with a finer one (chip specification, Output path); the
-delay calibration, the raster rows and the scan chains give their closing run, flow-31 and signoff-13,
-which is not yet a release. The design is not signed off, and every figure that misses its limit is
-listed under Open items.
+need beyond the interface specification. Release 2.1 (commit e6a54e2) is a full-layer revision of
+release 2.0 that replaces the calibration's replica with a finer one (chip specification, Output
+path). Release 2.0 (commit 934378c) was a full-layer revision of release 1.2: the fine delay stage, an
+ECO in release 1.2, moved into the sources, the output path's delay line was built anew from buffers,
+and 376 spare cells were added (chip specification, Output path and Spare cells). The figures come from
+release 2.1's closing run, flow-36 (flow) and signoff-14 (sign-off step), which rebuilt the layout of
+flow-31 byte for byte, unless another run is named; release 2.0's figures (flow-28, signoff-11) stand
+beside some of them. The design is not signed off, and every figure that misses its limit is listed
+under Open items.
 
 Clocks
 ------
@@ -65,9 +65,9 @@ Supply currents
 ---------------
 
 The currents below are those of the bench's sustained workload, which sends 12.5 million records per
-second, on release 2.0's layout with the sign-off extraction (``make power`` on flow-28's build). VDD
-feeds the standard cells, the clock trees and the SRAMs, 25.8 mW at the slow corner and 32.2 mW at the
-typical corner, against 25.9 and 32.4 mW in release 1.2 (eco-02). IOVDD charges the 10 pF board load of each output at its toggle rate in the workload and feeds
+second, on release 2.1's layout with the sign-off extraction (``make power`` on flow-36's build). VDD
+feeds the standard cells, the clock trees and the SRAMs, 26.1 mW at the slow corner and 32.6 mW at the
+typical corner, against 25.8 and 32.2 mW in release 2.0 (flow-28). IOVDD charges the 10 pF board load of each output at its toggle rate in the workload and feeds
 the pad cells themselves, whose power the kit's Liberty puts almost all on the pad supply. The sensor
 draws its specified 2 mA from ``sensor_vdda``. The returns are the five VSS, six IOVSS and one
 ``sensor_vssa`` pads.
@@ -75,7 +75,7 @@ draws its specified 2 mA from ``sensor_vdda``. The returns are the five VSS, six
 =============== ==== ================================= =================================
 Rail            Pads Slow (1.08 V, I/O 3.0 V, 125 C)   Typical (1.20 V, I/O 3.3 V, 25 C)
 =============== ==== ================================= =================================
-VDD             5    23.9 mA                           26.9 mA
+VDD             5    24.2 mA                           27.2 mA
 IOVDD           6    14.0 mA, of which 9.9 mA loads    15.8 mA, of which 10.9 mA loads
 ``sensor_vdda`` 1    2.0 mA                            2.0 mA
 =============== ==== ================================= =================================
@@ -90,19 +90,19 @@ Static IR drop
 
 ``make check-ir`` runs the bench's workload on the RTL, gives every register and SRAM output its toggle
 rate from the run, propagates it through the logic and solves the core grid's VDD and VSS, each fed at
-the bond pads of its five supply pads. Figures of release 2.0 (flow-28's build) at the workload's
+the bond pads of its five supply pads. Figures of release 2.1 (flow-36's build) at the workload's
 activity and the slow corner (1.08 V), where the specification allows 3% on every rail (32.4 mV), with
-release 1.2's (eco-02) beside them:
+release 2.0's (flow-28) beside them:
 
 ==== ======= ================== ============ =========== ==================
-Rail Sources Worst              Average      Grid power  Worst, release 1.2
+Rail Sources Worst              Average      Grid power  Worst, release 2.0
 ==== ======= ================== ============ =========== ==================
-VDD  5       8.47 mV (0.78%)    4.83 mV      25.5 mW     8.45 mV (0.78%)
-VSS  5       5.76 mV (0.53%)    3.03 mV      25.5 mW     6.89 mV (0.64%)
+VDD  5       8.88 mV (0.82%)    4.87 mV      25.8 mW     8.47 mV (0.78%)
+VSS  5       7.57 mV (0.70%)    3.07 mV      25.8 mW     5.76 mV (0.53%)
 ==== ======= ================== ============ =========== ==================
 
-The worst terminals of both rails are those of filler cells above the output FIFO block (VDD at 2,235,
-609 um, VSS at 2,233, 612 um). The check leaves out IOVDD and IOVSS, the
+The worst VDD terminal is a filler cell's at 1,887, 790 um, the worst VSS terminal a clock leaf
+buffer's at 1,645, 1,686 um; in release 2.0 both were filler cells above the output FIFO block. The check leaves out IOVDD and IOVSS, the
 sensor's own supply, the output pads' driver current, scan shift and dynamic drop, and the pad cells'
 own metal, which has no resistance in their LEF (own-02). With every source on the north pair alone the
 drop was 2.0% (own-02, on flow-08). The sign-off command's own IR check does not run (Open items).
@@ -112,33 +112,34 @@ Port timing
 
 Every port is timed at the slow and fast corners with the wiring extracted from the layout, in the func
 mode and, for the scan ports, in the scan mode. ``make io-timing`` writes one report per mode and corner
-and a summary. The slack below (ns, setup / hold) is that of release 2.0, flow-28. A dash marks a side
+and a summary. The slack below (ns, setup / hold) is that of release 2.1, flow-36. A dash marks a side
 that the constraints leave untimed, and ``test_mode`` and ``scan_enable`` are held constant in each mode.
 In the constraints an ``sg13g2_buf_4`` drives every input.
 
 ============================================ ======================================================= ======================= ===== ================ ================
 Ports                                        Budget at the pins                                      Pad cell                Load  Slow             Fast
 ============================================ ======================================================= ======================= ===== ================ ================
-``raster_data[15:0]``, ``raster_valid``      change 1.0 to 4.5 ns after each ``raster_clk`` edge     ``sg13g2_IOPadOut30mA`` 10 pF +0.218 / +0.302  +0.537 / +0.554
-``host_data[7:0]``, ``host_strobe``          change 2 to 9 ns after ``host_clk`` rises               ``sg13g2_IOPadIn``            +9.625 / +1.280  +10.103 / +1.675
-``host_busy``                                changes 0 to 9 ns after ``host_clk`` rises              ``sg13g2_IOPadOut16mA`` 10 pF +1.440 / +5.883  +5.493 / +2.200
-``spi_mosi``, ``spi_cs_n``                   change 0 to 40% of the period after ``spi_sclk`` rises  ``sg13g2_IOPadIn``            +25.250 / +0.777 +27.257 / +0.256
-``spi_miso``                                 changes 0 to 40% of the period after ``spi_sclk`` rises ``sg13g2_IOPadOut16mA`` 10 pF +11.067 / +6.244 +15.434 / +2.322
-``rst_n``, ``frame_sync``, ``raster_credit`` asynchronous, 8.0 ns to the synchronizer                ``sg13g2_IOPadIn``            +3.683 / -       +6.346 / -
-``alarm``                                    asynchronous, 8.0 ns from its register                  ``sg13g2_IOPadOut16mA`` 10 pF +2.033 / -       +5.515 / -
-``host_data[7:0]``, scan                     change 0 to 10 ns after the chain's clock               ``sg13g2_IOPadIn``            +7.227 / +0.611  +8.186 / +0.252
-``raster_data[7:0]``, scan                   strobed 10 ns before the chain's clock                  ``sg13g2_IOPadOut30mA`` 10 pF +18.334 / +6.050 +24.475 / +2.271
+``raster_data[15:0]``, ``raster_valid``      change 1.0 to 4.5 ns after each ``raster_clk`` edge     ``sg13g2_IOPadOut30mA`` 10 pF +0.246 / +0.291  +0.558 / +0.559
+``host_data[7:0]``, ``host_strobe``          change 2 to 9 ns after ``host_clk`` rises               ``sg13g2_IOPadIn``            +9.768 / +1.168  +10.154 / +1.631
+``host_busy``                                changes 0 to 9 ns after ``host_clk`` rises              ``sg13g2_IOPadOut16mA`` 10 pF +1.354 / +5.978  +5.468 / +2.229
+``spi_mosi``, ``spi_cs_n``                   change 0 to 40% of the period after ``spi_sclk`` rises  ``sg13g2_IOPadIn``            +24.672 / +0.811 +27.028 / +0.271
+``spi_miso``                                 changes 0 to 40% of the period after ``spi_sclk`` rises ``sg13g2_IOPadOut16mA`` 10 pF +11.161 / +6.188 +15.462 / +2.308
+``rst_n``, ``frame_sync``, ``raster_credit`` asynchronous, 8.0 ns to the synchronizer                ``sg13g2_IOPadIn``            +3.120 / -       +6.118 / -
+``alarm``                                    asynchronous, 8.0 ns from its register                  ``sg13g2_IOPadOut16mA`` 10 pF +2.191 / -       +5.568 / -
+``host_data[7:0]``, scan                     change 0 to 10 ns after the chain's clock               ``sg13g2_IOPadIn``            +7.410 / +0.589  +8.259 / +0.249
+``raster_data[7:0]``, scan                   strobed 10 ns before the chain's clock                  ``sg13g2_IOPadOut30mA`` 10 pF +18.851 / +6.227 +24.622 / +2.331
 ``test_mode``, ``scan_enable``               static                                                  ``sg13g2_IOPadIn``            not timed        not timed
 ============================================ ======================================================= ======================= ===== ================ ================
 
 The raster row gives the slack at each corner's calibrated code. Every code of the counts within 5%
 and one count of drift, and both fine taps of the calibrated coarse tap, meets with at least +0.123 ns
 at the slow corner (hold at 11/0), +0.317 ns at the typical corner and +0.421 ns at the fast corner
-(flow-31, signoff-13). Release 2.0 missed setup by 0.003 ns at the slow corner's count 33 (flow-28).
+(flow-31 and flow-36, signoff-13 and signoff-14). Release 2.0 missed setup by 0.003 ns at the slow
+corner's count 33 (flow-28).
 ``raster_clk`` is the reference of the window and is timed as a clock. Every other port
 group meets its budget in both modes. In the scan mode ``host_strobe``, ``spi_mosi``, ``spi_cs_n``,
 ``frame_sync`` and ``raster_credit`` are timed to an 8.0 ns maximum delay and meet it with at least
-+4.615 ns (the SPI inputs at the slow corner).
++4.654 ns (the SPI inputs at the slow corner).
 
 Reset and start-up
 ------------------
@@ -200,11 +201,11 @@ SPI          ``sensor``, ``reset_start``
 ============ ================================================================================
 
 ``test=output_path`` took the place of release 1.1's ``reset_output`` in release 1.2 and carries its
-checks. It and the other reset runs pass on release 2.0's synthesized and routed netlists from every
-start (``make check-gatesim``, flow-28: 96 of 96 runs, the longest 654 s of its 1,800 s limit).
+checks. It and the other reset runs pass on release 2.1's synthesized and routed netlists from every
+start (``make check-gatesim``, flow-36: 96 of 96 runs, the longest 592 s of its 1,800 s limit).
 ``make check-reset-x`` finds no control output X or Z after ``rst_n`` in its three four-state runs from
 unknown registers, 5,780 to 6,270 checks of 74 control signals each on the RTL, and of 62 and 61 on the
-synthesized and routed netlists (flow-28).
+synthesized and routed netlists (flow-36).
 
 Raster delay calibration
 ------------------------
@@ -226,7 +227,7 @@ count; the link sends no record before the count is in.
 
 The table gives each corner's replica count and the codes that the counts from 5% below less one to 5%
 above plus one select, with the raster window's slack (ns, setup / hold) at the worst of them, from run
-flow-31 with S = 35 and B = -37 (signoff-13). Counts one either side cover drift between two
+flow-31 with S = 35 and B = -37 (signoff-13), which flow-36 rebuilt byte for byte (signoff-14). Counts one either side cover drift between two
 measurements, and 5% of the count either side the mismatch between the replica and the lines.
 
 ================================================ ======================== ======================== ========================
@@ -277,10 +278,10 @@ With ``test_mode`` = 1 the four source clocks come from their pads at 25 MHz, ev
 follows ``rst_n`` (through a kit ``sg13g2_mux2_1`` at each reset synchronizer, so that a change of
 ``test_mode`` with ``rst_n`` high pulses no reset; design review, row G1), and ``scan_enable`` shifts
 eight chains from ``host_data[7:0]`` to ``raster_data[7:0]``. Chains never mix clock domains. Each
-chain shifts on one clock (lengths of release 2.1's sources, flow-31, and of release 2.0, flow-28):
+chain shifts on one clock (lengths of release 2.1, flow-36, and of release 2.0, flow-28):
 
 ====== ==================================== ============ ====================================== ======================================
-Chain  Pins (in, out)                       Clock        Length, release 2.1 sources            Length, release 2.0
+Chain  Pins (in, out)                       Clock        Length, release 2.1                    Length, release 2.0
 ====== ==================================== ============ ====================================== ======================================
 0 to 4 ``host_data[i]``, ``raster_data[i]`` ``core_clk`` 1,034, 1,036, 1,035, 1,035, 1,035      1,034, 1,034, 1,036, 1,035, 1,035
 5      ``host_data[5]``, ``raster_data[5]`` ``host_clk`` 268                                    268
@@ -300,9 +301,9 @@ change 0 to 10 ns after the edge of their chain's clock and scan outputs are str
 next one. ``rst_n`` is held high during shift. The other outputs, ``raster_clk`` among them, are masked
 during shift, and the other inputs may change 0 to 10 ns after any of the four clocks. Each chain's
 scan input reaches its first flip-flop through five delay cells, so the head meets hold against its
-clock's insertion delay. In flow-28 the scan inputs and outputs meet at both corners (Port timing),
-and ``make scan-shift`` shifts all eight chains of release 2.0's placed netlist over 2,080 cycles
-(flow-28).
+clock's insertion delay. In flow-36 the scan inputs and outputs meet at both corners (Port timing),
+and ``make scan-shift`` shifts all eight chains of release 2.1's placed netlist over 2,080 cycles
+(flow-36).
 
 Hand-off views
 --------------
@@ -310,9 +311,9 @@ Hand-off views
 ``make views`` writes the hand-off set of a build into ``views/`` under its build folder, and
 ``make check-views`` reads every view back with the tool that consumes it and fails on any mismatch.
 ``make eco-change`` writes an ECO's set into ``views/`` under its build folder in the same way.
-Release 2.0's set, with the spare list, reads back without a message (flow-28): its netlist links with
-35,913 instances and the 41 ports of the pad table at every corner, and each corner's model has 77
-arcs.
+Release 2.1's set, with the spare list, reads back without a message (flow-36): its netlist links with
+36,264 instances and the 41 ports of the pad table at every corner, and each corner's model has 77
+arcs (release 2.0: 35,913 instances, flow-28).
 
 =================================== ================================================================
 File                                Contents
@@ -409,31 +410,29 @@ used cells marked.
 Open items
 ----------
 
-Release 2.0's closing run (flow-28, signoff-11) gives SIGNOFF OPEN. Only the four ``tool:`` rows below
-are open, and 26 checks pass, DRC and LVS among them. ``signoff run --release`` on the same layout
-(release-05) fails on those four rows alone. Each item below is not met, or is checked by a stand-in,
+Release 2.1's closing run (flow-36, signoff-14) gives SIGNOFF OPEN. Only the four ``tool:`` rows below
+are open, and 25 checks pass, DRC and LVS among them. ``signoff run --release`` on the same layout
+(release-06) fails on those four rows alone. Each item below is not met, or is checked by a stand-in,
 with its figure and run.
 
-* At the slow corner, the raster window misses setup by 0.003 ns at count 33, code 13/0. That count
-  covers 5% of the count and one count of drift together. Typical and fast keep +0.250 and +0.344 ns,
-  and every other slow row passes (flow-28). The override table above gives the codes inside the
-  window at each corner. The miss needs both at once at the slow corner: a replica that counts 5% above
-  the lines' delay, and one count of drift since the last measurement. Release 2.1's sources meet every row with at least
-  +0.123 ns (flow-31), but their closing run (signoff-13) fails the figures record, and their tap
-  check fails: the layout counts 85 and 202 where the constraints time 86 and 203, and the slow
-  corner's position lies 0.0246 ns from its balance.
-* The routed utilization is 54.1% against the 52% that the floorplan check allows, 53.9% without the
-  spare cells (flow-28).
+* The tap check fails: the layout counts 85, 134 and 202 where the constraints time 86, 134 and 203,
+  at the same codes, and the slow corner's position lies 0.0246 ns from its balance against 0.020 ns
+  (flow-31, flow-36). The raster window is met at every count from 5% below each corner's count less
+  one to 5% above it plus one, with at least +0.123 ns at the slow corner; release 2.0 missed it by
+  0.003 ns at count 33 (flow-28). The override table above gives the codes inside the window at each
+  corner.
+* The routed utilization is 54.3% against the 52% that the floorplan check allows, 54.1% without the
+  spare cells (flow-36; release 2.0: 54.1%).
 * The sign-off command's gate-level runs on the routed netlist, its power run and its IR check stop in its
   flattening of the kit's analog pad model (``tool:`` rows). ``make check-gatesim`` (96 of 96),
-  ``make power`` and ``make check-ir`` stand in (flow-28). signoff-12 ran the four rows' checks again on
-  the same layout, with the same results.
+  ``make power`` and ``make check-ir`` stand in (flow-36). signoff-14 and release-06 ran the four rows'
+  checks again, with the same results.
 * The command counts the 41 signal ports, whose pins sit on the bond pads' TopMetal2, as routing above
   Metal5 (a ``tool:`` row). No signal wire runs on TopMetal1 or TopMetal2, and the routing-layer check
-  of ``make check-floorplan-final`` stands in and passes (flow-28).
+  of ``make check-floorplan-final`` stands in and passes (flow-36).
 * The hand-off timing models and SPEF come from the flow's own extraction, the same at every corner,
   while the sign-off command scales capacitance by 1.12 at the slow and 0.88 at the fast corner, and the
   models leave out the 5% derate (views-02).
-* The calibration's lower clamp cannot be reached by any count with S = 96 and B = -134, and two coverage
+* The calibration's lower clamp cannot be reached by any count with S = 35 and B = -37, and two coverage
   branches and three mutants have no test that a legal input reaches in a short run: 99.66% of lines
-  and 99.06% of branches are covered, and 28 of 30 and 19 of 20 mutants are caught (signoff-11).
+  and 99.05% of branches are covered, and 28 of 30 and 19 of 20 mutants are caught (signoff-14).

@@ -433,7 +433,11 @@ calibration's positions lie +0.0156, -0.0158 and -0.0072 ns from the balances. O
 sources, the counts are 85, 134 and 202 and the balance positions 3,043.4, 4,765.9 and 7,166.3, since the
 tie cells' values change the flow's timing and so its placement. The positions then lie -0.0246, -0.0194
 and -0.0196 ns from the balances and the tap check fails at the slow corner, while the window's rows keep
-at least +0.123 ns at every corner (signoff-13).
+at least +0.123 ns at every corner (signoff-13). Release 2.1's closing run, flow-36, rebuilt flow-31 byte
+for byte (signoff-14). Four refits built from the source (flow-32 to flow-35) moved the counts and
+balances again and were set aside, three of them for a setup miss of up to 0.037 ns on a node SRAM read
+path; over flow-30 to flow-35 the slow balance lies between 3,018.6 and 3,044.5 and each corner's count
+takes one of two values.
 
 Release 2.0's replica of 96 ``sg13g2_dlygate4sd3_1`` counted 30, 48 and 73, so one count moved the
 position by 96/256 of a coarse step, 0.078 ns at the slow corner, and the slow corner had no room left
@@ -456,19 +460,21 @@ where the constraints' count differs from the layout's (W9).
 Budget at the balance, each side of the window. A count moves the position by S/256 of a coarse step,
 and 5% of the count by 0.05 S c/256. The code lies within a quarter of a coarse step of its position
 when the fine buffer is half a step; the built fine step is 0.472, 0.461 and 0.473 of a coarse step on
-flow-30, so the code may fall short by up to 0.28 of a step. Release 2.0's column is flow-25's, with
-S = 96 and B = -163; release 2.1's is flow-30's, with S = 35 and B = -37 and the counts 86, 134 and 203.
+flow-30 (0.467, 0.455 and 0.454 on flow-31), so the code may fall short by up to 0.28 of a step.
+Release 2.0's column is flow-25's, with S = 96 and B = -163; release 2.1's is its built layout's,
+flow-31 and flow-36, with S = 35 and B = -37, the layout's counts 85, 134 and 202 and the tap check's
+residuals.
 
 =================================================== ================= ================= =================
 Item, each side (ns), release 2.0 / 2.1             slow              typical           fast
 =================================================== ================= ================= =================
-balance slack (raster-budget)                       +0.263 / +0.272   +0.452 / +0.459   +0.551 / +0.561
-coarse step at the balance                          0.208 / 0.205     0.126 / 0.127     0.087 / 0.085
-5% of the count                                     0.117 / 0.120     0.113 / 0.116     0.119 / 0.118
-one count of drift                                  0.078 / 0.028     0.047 / 0.017     0.033 / 0.012
-code against position, at most                      0.069 / 0.057     0.042 / 0.037     0.029 / 0.024
-fit residual                                        0.002 / 0.016     0.002 / 0.016     0.000 / 0.007
-left                                                -0.003 / +0.051   +0.248 / +0.273   +0.370 / +0.401
+balance slack (raster-budget)                       +0.263 / +0.272   +0.452 / +0.463   +0.551 / +0.558
+coarse step at the balance                          0.208 / 0.200     0.126 / 0.128     0.087 / 0.085
+5% of the count                                     0.117 / 0.117     0.113 / 0.117     0.119 / 0.117
+one count of drift                                  0.078 / 0.027     0.047 / 0.017     0.033 / 0.012
+code against position, at most                      0.069 / 0.057     0.042 / 0.038     0.029 / 0.025
+fit residual                                        0.002 / 0.025     0.002 / 0.019     0.000 / 0.020
+left                                                -0.003 / +0.047   +0.248 / +0.272   +0.370 / +0.385
 =================================================== ================= ================= =================
 
 The window needs at least 0.010 ns left each side at every corner. Layout alone moves the slow corner by

@@ -1,9 +1,10 @@
 # Releases and closing runs
 
 The README gives the current release. This record keeps its accounts of release 1.0, the RTL freeze and
-the closing run signoff-06 as the README of commit 460d647 gave them, and of release 1.1 as the README
-of commit 53097fb gave it, unchanged, and of release 1.2 as the README of commit f84e951 gave it, with
-the commands that rebuild it.
+the closing run signoff-06 as the README of commit 460d647 gave them, of release 1.1 as the README of
+commit 53097fb gave it, unchanged, of release 1.2 as the README of commit f84e951 gave it, and of
+release 2.0 as the README of commit e6a54e2 gave it. Releases 1.2 and 2.0 come with the commands that
+rebuild them from their commits.
 
 ## Release 1.0
 
@@ -227,3 +228,71 @@ Three own checks failed:
 - `check-floorplan-final`: utilization 54.1%.
 
 Release 2.0, commit 934378c, fixes the first two. Its README section gives the figures.
+
+## Release 2.0
+
+Release 2.0 is commit 934378c, a full-layer revision of release 1.2. Release 1.2's fine delay stage,
+an ECO on release 1.1's layout, is now in the sources and built by the normal flow, and the output
+path is redesigned at its cause (chip specification, Output path). The delay line is built from
+`sg13g2_buf_1` in pairs: 32 coarse taps of about 0.21 ns at the slow corner and a fine stage of one
+buffer. A coarse step of release 1.2's delay cell (0.617 ns) was wider than the slow corner's window,
+and the shorter delay cells fall 12% slower than they rise (flow-24). The calibration rounds
+p = 96 c + 134 to half a coarse step. The flow also:
+
+- fixes the node SRAM's read word registers at their pins;
+- fixes hold cells beside the sensor's output pins;
+- builds the reset trees by location and splits clock leaves wider than 300 um (flow-23);
+- adds 376 spare cells in 28 clusters and three clock groups (spares-01; chip specification, Spare
+  cells).
+
+`DELAY_CTRL` changes its fields (interface specification, Delay calibration). Each reset
+synchronizer's test-mode bypass is a kit mux, so entering test mode no longer pulses a reset (design
+review, row G1; flow-27).
+
+Its closing run, flow-28 (flow) and signoff-11 (sign-off step), is one `make signoff` on a fresh clone
+of 934378c, with an empty build folder and an empty HOME, on 8 threads, from 09:35. The flow took
+2,594 s and the sign-off command 4,475 s. The netlist and DEF are byte for byte those of flow-27, whose
+figures `runs/signoff.csv` records. `signoff run --release` ran once on flow-27's build (release-05).
+The commits after 934378c up to d1a8536 change records, documents, open items and the ECO stages (eco-04), which the chip's build does not use; from 775d60e on, the sources are release 2.1's.
+
+**Verdict: SIGNOFF OPEN** in signoff-11, so release 2.0 is not signed off: 26 checks passed, DRC and LVS among them, and record 17 of
+17. Only the four `tool:` rows are open: gatesim, power, IR and routing top_layer. release-05 gives
+SIGNOFF FAIL on those four rows alone, with 26 checks passed. Own checks: the gate-level runs pass
+96 of 96, and the tap check passes at every corner. Three own checks fail on listed items:
+
+- `check-raster-window`: at the slow corner, one row misses by 0.003 ns;
+- `io-timing`: the same raster row;
+- `check-floorplan-final`: utilization.
+
+| Target (requirements) | Measured | Run |
+|---|---|---|
+| core clock 115.2 MHz (8.6806 ns), setup at the slow corner | met: +0.016 ns; typical and fast met | signoff-11 |
+| hold at the fast corner, 50 ps uncertainty | met in both modes at every corner, worst +0.057 ns | signoff-11 |
+| raster data 1.0 to 4.5 ns after each forwarded edge | met at each corner's calibrated code and at every count from c - 1 to c + 1 and from 5% below to 5% above, and at both fine taps: slow +0.117 / +0.127 ns, typical +0.323 / +0.314, fast +0.402 / +0.434. With 5% and one count of drift together, typical and fast are met (+0.250, +0.259 and +0.344, +0.396 ns) and the slow corner misses setup by 0.003 ns at count 33, code 13/0 (hold +0.027 ns) | `check-raster-window`, signoff-11 |
+| host input delay 9 ns max, 2 ns min; SPI 40% each way | met: every port group meets its budget in both modes at every corner; the report's raster rows carry the window's slow miss | `make io-timing`, signoff-11 |
+| sensor arcs closed at both corners against the team's Liberty | met: every arc of the 15 sensor pins in both modes, both sensor views read; worst hold +0.139 ns (`channel`) | `make sensor-arcs`, signoff-11 |
+| output 12.5 million records per second | 12.5 records per us, on the RTL and on the synthesized and routed netlists | signoff-11 bench, `check-gatesim` |
+| walker one node every 2 core cycles | 2.0 cycles per node | signoff-11 bench, `test=walk` |
+| update to parameter memory within 12 core cycles | 5.35 to 6.17 core cycles over 48 clock phases | `make check-latency`, signoff-11 |
+| about 31,000 standard cells, `STACK_DEPTH` 12 to 24 | 26,523 after synthesis at 24; 35,913 instances routed | signoff-11, `make check-views` |
+| core utilization 52% | 54.1% routed, 53.9% without the 8,295 um2 of spare cells and their ties; the floorplan check allows 52% | `check-floorplan-final`, signoff-11 |
+| core long side from the interface pads | core 2,620.8 x 1,549.8 um, die 3,361 x 2,291 um (7.70 mm2, the locked outline) | signoff-11 |
+| full scan, at most 8 chains, no mixed domains | 8 chains (5 core_clk of 1,034 to 1,036, host_clk 268, out_clk 518, spi_sclk 117); all 8 shift over 2,080 cycles | `make scan-shift`, signoff-11 |
+| scan mode timing | setup and hold met at every corner | signoff-11 |
+| signals on Metal1 to Metal5, power on TopMetal1 and TopMetal2 | signal wires on Metal2 to Metal5; the command counts the 41 signal ports on the bond pads' TopMetal2 as routing (a `tool:` row) | signoff-11 |
+| seal ring and fill | in the GDS; the kit's density rules pass | signoff-11 |
+| static IR drop within 3% per rail | VDD 8.47 mV (0.78%), VSS 5.76 mV (0.53%) at the workload's activity, slow corner | `make check-ir`, signoff-11 |
+| DRC, LVS | both pass: the kit's DRC with its density rules, LVS 31 of 31 items | signoff-11, release-05 |
+| mutants 85% (70% in control logic), coverage 90% lines and branches | 28 of 30 and 19 of 20 (93.3%, 95%); lines 99.66%, branches 99.06% | signoff-11 |
+
+These commands repeat its closing run, where a fresh clone has no build folder yet:
+
+```
+git clone <repository> wre
+cd wre
+git checkout 934378c
+HOME=$(mktemp -d) make signoff
+```
+
+Its netlist and DEF come out byte for byte as flow-27's and flow-28's (md5 of `6_final.v` and
+`6_final.def`) on 8 threads, the driver's default.
