@@ -17,7 +17,10 @@ Clock          Frequency Source                Logic
 ``core_clk``   115.2 MHz pad, free running     all six units, registers, sensor, SRAMs
 ``out_clk``    50 MHz    pad, free running     output FIFO read side, link, credit counter
 ``raster_clk`` 50 MHz    copy of ``out_clk``   forwarded to the raster chip
-``host_clk``   50 MHz    host, forwarded       update byte capture
+``host_clk``   50 MHz    host, forwarded,      update byte capture
+                         must run continuously
+                         while ``rst_n`` is
+                         high
 ``spi_sclk``   <= 20 MHz SPI master            SPI shift register, only while ``spi_cs_n`` is low
 ============== ========= ===================== ===============================================
 
@@ -51,7 +54,10 @@ core         ``host_busy`` rises and the controller waits for the update boundar
              for 16 core cycles and released in reverse order. Status, counters, the walker, the
              deferred queue and every record not yet sent are cleared. Configuration registers
              (``CONTROL``, ``LAYER_ENABLE``, ``LAYER_ROOT*``, ``ALARM_LIMITS``, ``SENSOR_PERIOD``,
-             ``DELAY_CTRL`` override) keep their values.
+             ``DELAY_CTRL`` override) keep their values. Each complete update that the receiver
+             has taken is applied whole or discarded whole. ``SENSOR_TEMP`` and ``SENSOR_SUPPLY``
+             are cleared, so ``alarm`` is 0 until the next reading. ``INJECT`` and ``CREDIT_INIT``
+             read 0 afterwards, and an armed injection is dropped.
 output       The link finishes the record in progress, so ``raster_valid`` never falls inside a
              record. The output domain and both pointers of the output FIFO are held in reset for 16
              core cycles; records in the FIFO are discarded and the packer waits. After release the
@@ -61,7 +67,7 @@ output       The link finishes the record in progress, so ``raster_valid`` never
 While a domain is in reset, no port in front of it accepts a transfer: ``host_busy`` is high during a
 host or core reset, ``raster_valid`` stays low during an output or core reset, and an SPI access made
 during a core reset is held and carried out when the reset ends (a read made then returns the
-value of the previous read). A new ``RESET_REQ`` write while a sequence runs is ignored. A domain
+register's value after the reset). A new ``RESET_REQ`` write while a sequence runs is ignored. A domain
 reset completes within 1,200 core cycles (about 10.4 us).
 
 Host update port
@@ -111,6 +117,8 @@ words, and rewrite a node that an upset has made uncorrectable.
 
 ``host_busy`` is 1 while ``rst_n`` or a host or core reset holds the receiver, while the host-to-core
 FIFO could not take one more complete update, and while the deferred queue holds 248 or more updates.
+``rst_n`` discards an update in progress, and the host sends it again from byte 0 once ``host_busy``
+falls.
 
 Ordering rules
 ~~~~~~~~~~~~~~
@@ -135,7 +143,8 @@ an update is applied at once unless earlier updates of its layer are still defer
 
 A ``frame_sync`` rising edge before the frame has ended, or during the drain, is held as one pending
 frame start. A further one while a start is pending is dropped and counted in ``OVERRUN_COUNT``, and
-``STATUS.FRAME_OVERRUN`` is set.
+``STATUS.FRAME_OVERRUN`` is set. ``FRAME_ENABLE`` is sampled at the ``frame_sync`` edge, so a start held
+then runs even if ``FRAME_ENABLE`` is cleared before the frame ends.
 
 A parameter, string or node write and a read of the same word by the walker or the fetch can meet only
 when the update names a layer other than the widget's own. The order is then free: the read returns the
@@ -176,10 +185,10 @@ high 56:51   reserved          stored, not used
 
 The codeword of a half has 64 bits. Bit *i* (1 to 63) is Hamming position *i*. Positions 1, 2, 4, 8, 16
 and 32 hold check bits, each the even parity of all positions whose index has that bit set. The other 57
-positions hold data bits 0 to 56 in ascending order. Bit 0 is the even parity of bits 1 to 63 and the
-data. On a read, a non-zero syndrome with odd overall parity is a single error at that position and is
-corrected; a zero syndrome with odd overall parity is a single error in bit 0; a non-zero syndrome with
-even overall parity is uncorrectable.
+positions hold data bits 0 to 56 in ascending order. Bit 0 is the even parity of bits 1 to 63, so the
+codeword has even parity. On a read, a non-zero syndrome with odd overall parity is a single error at
+that position and is corrected; a zero syndrome with odd overall parity is a single error in bit 0; a
+non-zero syndrome with even overall parity is uncorrectable.
 
 Walk
 ~~~~
@@ -202,7 +211,7 @@ scissor to its children.
 The walker holds one context per nesting level, ``STACK_DEPTH`` levels in all (24 in this release; the
 architecture allows 12 to 24, and the value is fixed at RTL freeze). Nodes down to depth
 ``STACK_DEPTH`` are drawn. The children of a node
-at depth ``STACK_DEPTH`` are skipped, and ``STATUS.STACK_FULL`` is set.
+at depth ``STACK_DEPTH`` that is not culled are skipped, and ``STATUS.STACK_FULL`` is set.
 
 A walk visits at most 1,024 nodes in a frame, counting culled nodes. When a further node would need a
 visit after the 1,024th (another node of the layer, or another enabled layer), the walk ends, the remaining
@@ -220,14 +229,16 @@ Errors in node records:
   walk goes on with its next sibling. ``STATUS.UNCORRECTABLE_HIGH`` is set and ``ECC_UNCORRECTABLE``
   counts it.
 
+Both halves of every visited node are checked and counted, whatever the other half holds.
+
 Every visit counts towards the 1,024-visit limit and ``WALK_VISITS``.
 
-The walker visits one node every two core cycles. A node that is culled by its clip, or whose children
-are skipped because the stack is full, costs one more visit time, because the walker has already read its
-first child. ``WALK_CYCLES`` counts the core cycles in which the walker is visiting nodes: two for each visit and
-two for each dropped child read. It leaves out cycles spent waiting for a layer grant or for room in the
-widget queue. A tree of groups that are not
-culled therefore gives exactly 2 core cycles per visit.
+The walker visits one node every two core cycles. A node that has a child costs one more visit time when
+it is culled by zero width or height, an empty intersection or an uncorrectable high half, or when a full
+stack skips its children, because the walker has then already read its first child. A hidden node costs
+none. ``WALK_CYCLES`` counts the core cycles in which the walker is visiting nodes: two for each visit
+and two for each dropped child read. It leaves out cycles spent waiting for a layer grant or for room in
+the widget queue. A tree of groups that are not culled therefore gives exactly 2 core cycles per visit.
 
 Primitive generation
 ~~~~~~~~~~~~~~~~~~~~
@@ -467,11 +478,13 @@ Sensor and alarm
 ----------------
 
 Every ``SENSOR_PERIOD`` core cycles the sequencer starts one conversion, alternating between the
-temperature and the supply channel, temperature first. A conversion ends with ``done`` from the sensor
+temperature and the supply channel, temperature first. A period that ends while a conversion runs
+starts none. A conversion ends with ``done`` from the sensor
 (48 core cycles in the sensor's model). The reading updates ``SENSOR_TEMP`` or ``SENSOR_SUPPLY``. The
 ``alarm`` output is 1 while ``CONTROL.ALARM_ENABLE`` is 1 and the last temperature reading is at or above
 the temperature limit, or the last supply reading is below the supply low limit; each of these conditions
-also sets its ``STATUS`` bit. ``alarm`` changes within 2 core cycles of the reading. It is 0 during
+also sets its ``STATUS`` bit, whatever ``ALARM_ENABLE`` holds. A channel without a reading raises no
+alarm. ``alarm`` changes within 2 core cycles of the reading. It is 0 during
 ``rst_n`` and until the first reading.
 
 Other inputs

@@ -37,6 +37,10 @@ control                     ``csr``, ``spi_target``, ``spi_bridge``,          co
 (``clock_gate``, cell ``sg13g2_slgcp_1``), synchronizers (``sync_2ff``, ``reset_sync``) and pads appear
 only inside wrappers or in ``wre_chip``.
 
+The sensor takes ``start`` and ``channel`` (0 temperature, 1 supply) at a ``core_clk`` edge, ignores
+``start`` while it converts, and ends each conversion with ``done`` high for one cycle and the 12-bit
+``result``. A conversion takes at most 48 core cycles.
+
 Size
 ----
 
@@ -266,9 +270,10 @@ transfer between clocks, and the bench fails when its points leave out a core cy
 
 The sweeps check outcomes that the interface specification allows, and no more. An update cut by
 ``rst_n`` is applied whole or not at all, and across the sweep both must occur. An update that meets a
-host reset is always kept. One that meets a core reset may be kept or discarded, since the interface
-specification does not say which. A read during the hold of a core reset may return the previous read's
-value, and a write made then is read back after the reset.
+host reset is always kept. One that meets a core reset is kept or discarded whole. A read during the
+hold of a core reset returns the register's value after the reset, and a write made then is read back
+after the reset. For that read alone the bench also accepts the previous read's value
+(``test=reset_core``, ``test=reset_cycles``).
 
 Raster window
 ~~~~~~~~~~~~~
