@@ -474,6 +474,11 @@ the temperature limit, or the last supply reading is below the supply low limit;
 also sets its ``STATUS`` bit. ``alarm`` changes within 2 core cycles of the reading. It is 0 during
 ``rst_n`` and until the first reading.
 
+The sensor has no reset and finishes a conversion that a reset cuts off. After ``rst_n`` or a core
+reset the sequencer therefore starts nothing until the sensor's ``done`` or until 64 core cycles after
+the release, whichever comes first. That ``done`` is not a reading, and the first period that ends
+afterwards starts a temperature conversion.
+
 Other inputs
 ------------
 

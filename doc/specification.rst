@@ -37,6 +37,10 @@ control                     ``csr``, ``spi_target``, ``spi_bridge``,          co
 (``clock_gate``, cell ``sg13g2_slgcp_1``), synchronizers (``sync_2ff``, ``reset_sync``) and pads appear
 only inside wrappers or in ``wre_chip``.
 
+``sensor_control`` takes a reading only from a conversion that it started. After a reset it starts none
+until the sensor's ``done`` or its time-out (``SettleCycles``), which is longer than any conversion, so
+that every start reaches an idle sensor.
+
 Size
 ----
 

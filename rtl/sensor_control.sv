@@ -18,6 +18,10 @@ module sensor_control (
     output logic        alarm
 );
 
+    localparam int SettleCycles = 64;
+
+    logic [5:0]  settle_count;
+    logic        settled;
     logic [15:0] period_count;
     logic [15:0] period_elapsed;
     logic        period_tick;
@@ -40,8 +44,23 @@ module sensor_control (
         end
     end
 
+    // the sensor has no reset and finishes a conversion that a reset cut off.
+    // After a reset nothing starts until that conversion's done, which is
+    // not a reading, or a time-out longer than the 48-cycle conversion.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            settle_count <= '0;
+            settled <= 1'b0;
+        end else if (!settled) begin
+            settle_count <= settle_count + 6'd1;
+            if (sensor_done || settle_count == 6'(SettleCycles - 1)) begin
+                settled <= 1'b1;
+            end
+        end
+    end
+
     // a period that ends during a conversion starts nothing, because the sensor ignores start while converting
-    assign launch = period_tick & ~busy;
+    assign launch = period_tick & ~busy & settled;
 
     // start and channel, which resets to supply because every launch flips it and the first must select temperature
     always_ff @(posedge clk or negedge rst_n) begin
@@ -61,6 +80,7 @@ module sensor_control (
     end
 
     // readings, registered straight from the sensor pins
+    // busy is set only by a launch, so a done of a conversion started before a reset is never a reading
     assign temp_arrival = sensor_done & busy & ~sensor_channel;
     assign supply_arrival = sensor_done & busy & sensor_channel;
 
