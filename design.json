@@ -32,6 +32,7 @@
     "rtl/secded_decode.sv",
     "rtl/secded_encode.sv",
     "rtl/sensor_control.sv",
+    "rtl/set_reset_flop.sv",
     "rtl/spi_bridge.sv",
     "rtl/spi_target.sv",
     "rtl/string_memory.sv",

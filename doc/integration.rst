@@ -173,8 +173,9 @@ output            ``raster_valid`` low, ``raster_data`` 0,    delay calibration,
                   following ``out_clk``                       1,024 cycles
 host              ``host_busy`` high                          ``host_busy`` falls when the receiver can take
 (``host_clk``)                                                byte 0
-SPI               ``spi_miso`` 0, bit counter clear           accesses are taken at once, and one that reaches
-(``spi_sclk``)                                                a core domain in reset is held until it ends
+SPI               ``spi_miso`` 0, bit counter clear           accesses are taken once ``spi_cs_n`` has been
+(``spi_sclk``)                                                high for 50 ns, and one that reaches a core
+                                                              domain in reset is held until it ends
 ================= =========================================== ===============================================
 
 ``RESET_REQ`` resets the core, output or host domain alone. Each such reset holds its domain for the 16
@@ -184,7 +185,7 @@ specification, section Domain resets, gives each sequence. Configuration registe
 and the SPI domain are cleared by ``rst_n`` alone. An output or core reset discards the records in the
 output FIFO and runs the delay calibration again before the next record. Other minimum lengths at the
 pins are 50 ns high and low on ``frame_sync``, 60 ns between changes of ``raster_credit`` and 50 ns high
-on ``spi_cs_n`` between transactions.
+on ``spi_cs_n`` between transactions and after ``rst_n`` rises.
 
 Every reset is tested alone, in mid-traffic, at its minimum length, together with the others, from a
 random start and in each cycle of a clock crossing (chip specification, Reset tests). The bench runs are:

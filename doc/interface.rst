@@ -27,7 +27,8 @@ is driven from its pad at 25 MHz for scan shift, and the reset synchronizers are
 ``rst_n`` is asserted asynchronously and clears every register of the chip. It must stay low for at
 least 200 ns while ``core_clk``, ``out_clk`` and ``host_clk`` run. Each domain leaves reset
 synchronously, two of its own clock edges after ``rst_n`` rises. The SPI domain needs no clock to leave
-reset. The contents of the SRAMs are not cleared by any reset and are random after power-up.
+reset, and leaves it when ``spi_cs_n`` is high after ``rst_n`` rises. The contents of the SRAMs are not
+cleared by any reset and are random after power-up.
 
 Domain resets
 ~~~~~~~~~~~~~
@@ -394,7 +395,9 @@ significant bit first, with rw = 1 for a read.
 
 ``spi_cs_n`` high clears the bit counter and the shift register; a transaction cut short before its 40th
 edge (write) or its 8th edge (read) has no effect. ``spi_cs_n`` must stay high for at least 50 ns between
-transactions. Unmapped addresses read 0 and ignore writes, and so do writes to read-only fields.
+transactions. The rest of a transaction that ``rst_n`` cut short has no effect even if the master
+completes it. The first transaction after ``rst_n`` may start once ``spi_cs_n`` has been high for 50 ns
+with ``rst_n`` high. Unmapped addresses read 0 and ignore writes, and so do writes to read-only fields.
 
 Registers
 ---------

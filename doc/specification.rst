@@ -253,7 +253,7 @@ transfer between clocks, and the bench fails when its points leave out a core cy
    * - SPI
      - ``test=sensor`` (``rst_n`` with no transaction)
      - ``test=reset_start`` (writes and reads cut by ``rst_n``)
-     - ``test=sensor``, ``test=reset_start`` (a read that starts as ``rst_n`` rises)
+     - ``test=sensor``, ``test=reset_start`` (a read that starts 50 ns after ``rst_n`` rises)
      - ``test=reset_start``
      - every ``rst_n``, because only ``rst_n`` resets the SPI domain
      - ``test=reset_start``

@@ -18,8 +18,11 @@ proc master_area {master} {
 }
 
 # flops before the swap
+# a flop that the RTL already takes as a scan cell keeps its master, and the
+# chain stitching finds it by its scan pins like every swapped flop
 set flops {}
 set area_before 0.0
+set scan_cells {}
 set other_sequential {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -27,6 +30,8 @@ foreach inst [$block getInsts] {
     if {[dict exists $scan_twins $name]} {
         lappend flops [$inst getName]
         set area_before [expr {$area_before + [master_area $master]}]
+    } elseif {[regexp {^sg13g2_sdf} $name] && [$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL"} {
+        lappend scan_cells [$inst getName]
     } elseif {[regexp {^sg13g2_(s?df|dl[hl]|sdf)} $name]} {
         lappend other_sequential "[$inst getName] ($name)"
     }
@@ -64,7 +69,8 @@ foreach net $held_nets {
     $net setDoNotTouch 1
 }
 
-# every flop must now be its twin, under its own name and on its own nets
+# every flop must now be its twin, under its own name and on its own nets,
+# and the scan cells of the RTL must be untouched
 set area_after 0.0
 set wrong {}
 foreach name $flops {
@@ -85,6 +91,12 @@ foreach name $flops {
     }
     set area_after [expr {$area_after + [master_area $master]}]
 }
+foreach name $scan_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} {
+        lappend wrong "scan cell $name is gone or changed"
+    }
+}
 if {[llength $wrong]} {
     error "scan swap failed: [join [lrange $wrong 0 19] {; }]"
 }
@@ -94,6 +106,7 @@ puts $handle [format "flops swapped      %d" [llength $flops]]
 puts $handle [format "area before        %.0f um2" $area_before]
 puts $handle [format "area after         %.0f um2" $area_after]
 puts $handle [format "area added         %.0f um2" [expr {$area_after - $area_before}]]
+puts $handle [format "scan cells of RTL  %d %s" [llength $scan_cells] [join $scan_cells { }]]
 close $handle
 
 write_db $stage_dir/2_1_scan.odb

@@ -13,6 +13,8 @@ module spi_target (
     input  logic [31:0] reply_data
 );
 
+    logic        armed;
+    logic        arm_n;
     logic        session_n;
     logic [5:0]  bit_count;
     logic [37:0] shift;
@@ -27,8 +29,22 @@ module spi_target (
     logic [31:0] read_word;
     logic        read_bit;
 
+    // session after rst_n
+    // a master that rst_n did not reset may still be clocking a transaction
+    // when rst_n rises, so no session opens until spi_cs_n has been high.
+    // Both inputs of the flop are asynchronous and it never samples a new
+    // value, so a clock edge at the release of either leaves it unchanged.
+    assign arm_n = ~(spi_cs_n & por_n & ~test_mode);
+
+    set_reset_flop u_armed (
+        .clk(spi_sclk),
+        .rst_n(por_n),
+        .set_n(arm_n),
+        .q(armed)
+    );
+
     // spi_cs_n high clears the transaction state, except in scan where rst_n owns every reset
-    assign session_n = test_mode ? por_n : (por_n & ~spi_cs_n);
+    assign session_n = test_mode ? por_n : (por_n & ~spi_cs_n & armed);
 
     // transaction state
     always_ff @(posedge spi_sclk or negedge session_n) begin

@@ -55,14 +55,15 @@ stage = "layout"
 reason = "scan flops, chain wiring and the enable buffers are added between floorplan and placement"
 
 # clock domain crossings
-# spi_sclk runs only during a transfer, so rst_n clears the SPI target
-# directly, as the interface specification's domain resets say
+# rst_n clears the SPI target directly, since spi_sclk runs only during a
+# transfer. Its release may meet a running spi_sclk, because a master that
+# was not reset may go on clocking its transaction.
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["spi_miso_core", "u_core.request_address", "u_core.request_data", "u_core.request_toggle", "u_core.request_write", "u_core.u_spi_target.*"]
+to = ["spi_miso_core", "u_core.request_address", "u_core.request_data", "u_core.request_toggle", "u_core.request_write", "u_core.u_spi_target.armed", "u_core.u_spi_target.*"]
 modes = ["func"]
-reason = "the SPI target has no free-running clock and leaves reset while spi_cs_n is high and spi_sclk idle, so no clock edge meets the release"
+reason = "no register that rst_n releases in the SPI target can change at a spi_sclk edge that meets the release. armed is cleared by rst_n and set only asynchronously, by spi_cs_n high with rst_n high, and takes its own output at every edge. The bit counter, shift register, read flag and spi_miso stay in reset until spi_cs_n falls after armed is set, a release timed as recovery against spi_sclk through spi_cs_n's input delay. The request toggle, holding registers and read word load only at bit counts 7, 15 and 39, which a counter held at 0 never reaches. The reply synchronizer's input is the core's reply toggle, which rst_n also clears and which changes only after a request"
 
 [[crossing]]
 scheme = "reset"

@@ -384,6 +384,7 @@ module wre_tb;
     // spi master
 
     bit spi_taken = 1'b0;
+    real reset_rise_time = -100.0;
     real write_taken_time = -1.0;
     real read_taken_time = -1.0;
 
@@ -393,6 +394,8 @@ module wre_tb;
         int edges;
         wait (!spi_taken);
         spi_taken = 1'b1;
+        // spi_cs_n stays high for 50 ns after rst_n rises, as between transactions
+        if ($realtime < reset_rise_time + 50.0) #(reset_rise_time + 50.0 - $realtime);
         edges = read ? 48 : 40;
         if (cut_edges > 0) edges = cut_edges;
         outgoing = {read, address, read ? 32'h0 : data, 16'h0};
@@ -946,6 +949,7 @@ module wre_tb;
                     if (spi_miso !== 1'b0) fail("spi_miso is not 0 during rst_n");
                     #1.0;
                     rst_n = 1'b1;
+                    reset_rise_time = $realtime;
                 end
                 OpUpdatePause: begin
                     host_update(program_words[program_counter + 1][47:0], int'(word[51:48]),
@@ -1157,7 +1161,13 @@ module wre_tb;
         // reset from whatever state the chip starts in, at the minimum length. The silicon clears a
         // register while its reset input is low, but a simulator acts only on the falling edge, which a
         // reset already low at time 0 never shows, so rst_n falls and spi_cs_n rises after the start.
-        #0.5;
+        // The SPI session's reset falls only from an open session, which a random start may not have,
+        // so spi_cs_n first rises and falls with no clock to open one.
+        #0.1;
+        spi_cs_n = 1'b1;
+        #0.2;
+        spi_cs_n = 1'b0;
+        #0.2;
         rst_n = 1'b0;
         spi_cs_n = 1'b1;
         #200.0;
