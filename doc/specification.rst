@@ -39,7 +39,9 @@ only inside wrappers or in ``wre_chip``.
 
 The sensor takes ``start`` and ``channel`` (0 temperature, 1 supply) at a ``core_clk`` edge, ignores
 ``start`` while it converts, and ends each conversion with ``done`` high for one cycle and the 12-bit
-``result``. A conversion takes at most 48 core cycles.
+``result``. A conversion takes at most 48 core cycles. ``sensor_control`` takes a reading only from a
+conversion that it started. After a reset it starts none until the sensor's ``done`` or a time-out of 64
+core cycles, longer than any conversion, so that every start reaches an idle sensor.
 
 Size
 ----
@@ -253,7 +255,7 @@ transfer between clocks, and the bench fails when its points leave out a core cy
    * - SPI
      - ``test=sensor`` (``rst_n`` with no transaction)
      - ``test=reset_start`` (writes and reads cut by ``rst_n``)
-     - ``test=sensor``, ``test=reset_start`` (a read that starts as ``rst_n`` rises)
+     - ``test=sensor``, ``test=reset_start`` (a read that starts 50 ns after ``rst_n`` rises)
      - ``test=reset_start``
      - every ``rst_n``, because only ``rst_n`` resets the SPI domain
      - ``test=reset_start``
