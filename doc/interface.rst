@@ -24,10 +24,12 @@ Clock          Frequency Source                Logic
 The four source clocks are mutually asynchronous. In test mode (``test_mode`` = 1) every source clock
 is driven from its pad at 25 MHz for scan shift, and the reset synchronizers are bypassed.
 
-``rst_n`` is asserted asynchronously and clears every register of the chip. It must stay low for at
-least 200 ns while ``core_clk``, ``out_clk`` and ``host_clk`` run. Each domain leaves reset
-synchronously, two of its own clock edges after ``rst_n`` rises. The SPI domain needs no clock to leave
-reset. The contents of the SRAMs are not cleared by any reset and are random after power-up.
+``rst_n`` is asynchronous and clears every register of the chip. It must stay low for at least
+200 ns while ``core_clk``, ``out_clk`` and ``host_clk`` run. The core, output and host domains enter
+reset two or three edges of their own clock after ``rst_n`` falls and leave it two or three edges after
+it rises, so an SRAM write that ``rst_n`` meets is carried out whole or not at all and no other word
+changes. The SPI domain enters reset as ``rst_n`` falls and needs no clock to leave it. The contents of
+the SRAMs are not cleared by any reset and are random after power-up.
 
 Domain resets
 ~~~~~~~~~~~~~

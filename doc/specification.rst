@@ -161,12 +161,18 @@ Clock          Period     Contents
 
 The source clocks are mutually asynchronous. Every crossing uses a two-flop synchronizer, on a Gray
 pointer of an asynchronous FIFO or on a toggle that qualifies held data, and every crossing and
-asynchronous input is bounded by a maximum delay of 8.0 ns with the hold check cut. Each domain has a
-reset synchronizer; a reset controller in the core domain sequences the resets of single domains as the
-interface specification describes. In scan mode all four clocks come from their pads at 25 MHz, the
-reset synchronizers are bypassed and clock gates are held open by ``scan_enable``. Chains never mix clock
-domains; there are at most eight, from ``host_data[7:0]`` to ``raster_data[7:0]``. Each synchronizer's
-bypass is a kit ``sg13g2_mux2_1`` in the RTL, so that a change of ``test_mode`` with ``rst_n`` high
+asynchronous input is bounded by a maximum delay of 8.0 ns with the hold check cut. The core, output
+and host domains each have a reset synchronizer whose two stages have no asynchronous clear, so that
+``rst_n`` and a domain reset request reach the domain's registers only at its clock edges, when the
+reset is asserted as well as when it is released. A register that drives an SRAM enable, address, data
+or mask input therefore changes only after a clock edge, also in reset, and the path from the
+synchronizer's last stage through the reset tree, the registers' clear arcs and the logic to the macro
+pins is timed like any other (``check-reset-paths``, slow and fast corners). The SPI target has no
+free-running clock and is cleared by ``rst_n`` directly. A reset controller in the core domain
+sequences the resets of single domains as the interface specification describes. In scan mode all four
+clocks come from their pads at 25 MHz, the reset synchronizers are bypassed and clock gates are held
+open by ``scan_enable``. Chains never mix clock domains; there are at most eight, from
+``host_data[7:0]`` to ``raster_data[7:0]``. Each synchronizer's bypass is a kit ``sg13g2_mux2_1`` in the RTL, so that a change of ``test_mode`` with ``rst_n`` high
 leaves the resets high; the gates that synthesis had made of it pulsed a reset low (design review, row G1).
 
 Setup uncertainty is 3% of each period and hold uncertainty 50 ps, with 5% on-chip variation.

@@ -8,14 +8,12 @@ module reset_sync (
     logic stage1;
     logic stage2;
 
-    always_ff @(posedge clk or negedge rst_n_async) begin
-        if (!rst_n_async) begin
-            stage1 <= 1'b0;
-            stage2 <= 1'b0;
-        end else begin
-            stage1 <= 1'b1;
-            stage2 <= stage1;
-        end
+    // assertion is synchronized as well as release, so the domain's registers
+    // and the SRAM inputs that they drive only change after a clock edge. The
+    // clock must run while the reset is asserted.
+    always_ff @(posedge clk) begin
+        stage1 <= rst_n_async;
+        stage2 <= stage1;
     end
 
     // scan drives every asynchronous reset straight from the pad. The select is

@@ -1,5 +1,5 @@
 # four-state reset check and update latency check, both in Icarus
-.PHONY: check-reset-x check-reset-x-netlist check-latency
+.PHONY: check-reset-x check-reset-x-netlist check-latency check-reset-paths
 
 check-reset-x:
 	python3 scripts/check_reset_x.py --out build/verif/reset_x
@@ -16,3 +16,19 @@ check-reset-x-netlist:
 
 check-latency:
 	python3 scripts/check_update_latency.py --out build/verif/update_latency
+
+# reset assertion from the synchronizers to the SRAM inputs on the routed
+# database, one corner per session as for the port timing; no prerequisite on
+# the flow, and a missing database or SPEF fails it
+RESET_PATHS_DIR := $(REPORT_DIR)/reset_paths
+RESET_PATHS_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+
+check-reset-paths:
+	@mkdir -p $(RESET_PATHS_DIR)
+	status=0; \
+	$(foreach corner,$(RESET_PATHS_CORNERS),\
+	RESET_ODB=$(BUILD)/6_final.odb RESET_SDC=$(SDC_FUNC) RESET_CORNER=$(corner) RESET_LIBS="$(LIBS_$(corner))" \
+		RESET_SPEF=$(SIGNOFF_OUT)/parasitics/$(corner).spef RESET_REPORT=$(RESET_PATHS_DIR)/$(corner).rpt \
+		$(OPENROAD) scripts/reset_paths.tcl > $(RESET_PATHS_DIR)/$(corner).log 2>&1 || status=1; \
+	tail -n 24 $(RESET_PATHS_DIR)/$(corner).log;) \
+	exit $$status

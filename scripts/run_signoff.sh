@@ -57,6 +57,7 @@ step raster_window make BUILD="$build" THREADS="$threads" check-raster-window
 step raster_codes make BUILD="$build" THREADS="$threads" raster-codes
 step sensor_arcs make BUILD="$build" THREADS="$threads" sensor-arcs
 step io_timing make BUILD="$build" THREADS="$threads" io-timing
+step reset_paths make BUILD="$build" THREADS="$threads" check-reset-paths
 step ir make BUILD="$build" THREADS="$threads" check-ir
 step power make BUILD="$build" THREADS="$threads" power
 wait

@@ -64,11 +64,13 @@ to = ["spi_miso_core", "u_core.request_address", "u_core.request_data", "u_core.
 modes = ["func"]
 reason = "the SPI target has no free-running clock and leaves reset while spi_cs_n is high and spi_sclk idle, so no clock edge meets the release"
 
+# the reset synchronizers' stages have no clear, so rst_n and the domain
+# requests enter the core, output and host domains at a first stage's D pin
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_n", "u_core.host_reset_request", "u_core.output_reset_request"]
 modes = ["func"]
-reason = "the chip reset and the domain reset requests reach each domain through its reset synchronizer"
+reason = "the chip reset and the domain reset requests reach the core, output and host domains only through the first stage of each domain's reset synchronizer, which is asserted and released at that domain's clock edges"
 
 [[crossing]]
 scheme = "synchroniser"
