@@ -28,8 +28,9 @@ is driven from its pad at 25 MHz for scan shift, and the reset synchronizers are
 200 ns while ``core_clk``, ``out_clk`` and ``host_clk`` run. The core, output and host domains enter
 reset two or three edges of their own clock after ``rst_n`` falls and leave it two or three edges after
 it rises, so an SRAM write that ``rst_n`` meets is carried out whole or not at all and no other word
-changes. The SPI domain enters reset as ``rst_n`` falls and needs no clock to leave it. The contents of
-the SRAMs are not cleared by any reset and are random after power-up.
+changes. The link's output registers are cleared as ``rst_n`` falls, so ``raster_valid`` and
+``raster_data`` go to 0 at once. The SPI domain enters reset as ``rst_n`` falls and needs no clock to leave
+it. The contents of the SRAMs are not cleared by any reset and are random after power-up.
 
 Domain resets
 ~~~~~~~~~~~~~

@@ -167,8 +167,10 @@ and host domains each have a reset synchronizer whose two stages have no asynchr
 reset is asserted as well as when it is released. A register that drives an SRAM enable, address, data
 or mask input therefore changes only after a clock edge, also in reset, and the path from the
 synchronizer's last stage through the reset tree, the registers' clear arcs and the logic to the macro
-pins is timed like any other (``check-reset-paths``, slow and fast corners). The SPI target has no
-free-running clock and is cleared by ``rst_n`` directly. A reset controller in the core domain
+pins is timed like any other (``check-reset-paths``, slow and fast corners). The link's pad registers
+(``fall_hold`` and ``rise_hold``) drive no SRAM input and have a synchronizer of their own that keeps the
+asynchronous clear, so ``rst_n`` or an output reset request stops a record on the line at once. The SPI
+target has no free-running clock and is cleared by ``rst_n`` directly. A reset controller in the core domain
 sequences the resets of single domains as the interface specification describes. In scan mode all four
 clocks come from their pads at 25 MHz, the reset synchronizers are bypassed and clock gates are held
 open by ``scan_enable``. Chains never mix clock domains; there are at most eight, from

@@ -7,6 +7,7 @@ module output_link #(
     input  logic         out_clk,
     input  logic         out_rst_n,
     input  logic         out_por_n,
+    input  logic         link_clear_n,
     input  logic         core_clk,
     input  logic         core_rst_n,
     input  logic         core_por_n,
@@ -290,7 +291,6 @@ module output_link #(
             phase <= '0;
             rise_stage <= '0;
             pending <= '0;
-            fall_hold <= '0;
             output_stopped <= 1'b0;
         end else begin
             if (start) begin
@@ -306,15 +306,22 @@ module output_link #(
                 rise_stage <= {sending & (phase != 2'd3), pending[95:80]};
                 pending <= {pending[79:0], 32'd0};
             end
-            fall_hold <= {rise_stage[16], pending[111:96]};
             output_stopped <= stop_synced & ~sending;
+        end
+    end
+
+    always_ff @(posedge out_clk or negedge link_clear_n) begin
+        if (!link_clear_n) begin
+            fall_hold <= '0;
+        end else begin
+            fall_hold <= {rise_stage[16], pending[111:96]};
         end
     end
 
     // The rising-edge half is loaded on the falling edge, so neither mux input
     // changes while out_clk selects it and the pad sees one change per edge.
-    always_ff @(negedge out_clk or negedge out_rst_n) begin
-        if (!out_rst_n) begin
+    always_ff @(negedge out_clk or negedge link_clear_n) begin
+        if (!link_clear_n) begin
             rise_hold <= '0;
         end else begin
             rise_hold <= rise_stage;

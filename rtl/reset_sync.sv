@@ -1,4 +1,6 @@
-module reset_sync (
+module reset_sync #(
+    parameter bit ASYNC_ASSERT = 1'b0
+) (
     input  logic clk,
     input  logic rst_n_async,
     input  logic test_mode,
@@ -8,12 +10,24 @@ module reset_sync (
     logic stage1;
     logic stage2;
 
-    // assertion is synchronized as well as release, so the domain's registers
-    // and the SRAM inputs that they drive only change after a clock edge. The
-    // clock must run while the reset is asserted.
-    always_ff @(posedge clk) begin
-        stage1 <= rst_n_async;
-        stage2 <= stage1;
+    // By default assertion is synchronized as well as release, so the domain's
+    // registers and the SRAM inputs that they drive only change after a clock
+    // edge. The clock must run while the reset is asserted.
+    if (ASYNC_ASSERT) begin : g_async_assert
+        always_ff @(posedge clk or negedge rst_n_async) begin
+            if (!rst_n_async) begin
+                stage1 <= 1'b0;
+                stage2 <= 1'b0;
+            end else begin
+                stage1 <= 1'b1;
+                stage2 <= stage1;
+            end
+        end
+    end else begin : g_sync_assert
+        always_ff @(posedge clk) begin
+            stage1 <= rst_n_async;
+            stage2 <= stage1;
+        end
     end
 
     // scan drives every asynchronous reset straight from the pad. The select is

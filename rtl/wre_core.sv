@@ -34,6 +34,7 @@ module wre_core
     logic        core_rst_n;
     logic        out_por_n;
     logic        out_rst_n;
+    logic        link_clear_n;
     logic        host_rst_n;
     logic        core_reset_async_n;
     logic        out_reset_async_n;
@@ -224,6 +225,14 @@ module wre_core
         .rst_n_async(out_reset_async_n),
         .test_mode(test_mode),
         .rst_n_out(out_rst_n)
+    );
+
+    // the link's pad registers stop a record as soon as rst_n falls; they drive no SRAM input
+    reset_sync #(.ASYNC_ASSERT(1'b1)) u_link_clear_sync (
+        .clk(out_clk),
+        .rst_n_async(out_reset_async_n),
+        .test_mode(test_mode),
+        .rst_n_out(link_clear_n)
     );
 
     reset_sync u_host_reset_sync (
@@ -524,6 +533,7 @@ module wre_core
         .out_clk(out_clk),
         .out_rst_n(out_rst_n),
         .out_por_n(out_por_n),
+        .link_clear_n(link_clear_n),
         .core_clk(core_clk),
         .core_rst_n(core_rst_n),
         .core_por_n(core_por_n),

@@ -64,7 +64,16 @@ to = ["spi_miso_core", "u_core.request_address", "u_core.request_data", "u_core.
 modes = ["func"]
 reason = "the SPI target has no free-running clock and leaves reset while spi_cs_n is high and spi_sclk idle, so no clock edge meets the release"
 
-# the reset synchronizers' stages have no clear, so rst_n and the domain
+# the link's pad registers are cleared at once so that rst_n stops a record
+# on the line; its synchronizer keeps an asynchronous clear for them alone
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.output_reset_request"]
+to = ["u_core.u_link_clear_sync.stage1", "u_core.u_link_clear_sync.stage2"]
+modes = ["func"]
+reason = "the chip reset and the output reset request clear the link's pad registers through the link clear synchronizer, which releases them at an out_clk edge"
+
+# the other reset synchronizers' stages have no clear, so rst_n and the domain
 # requests enter the core, output and host domains at a first stage's D pin
 [[crossing]]
 scheme = "synchroniser"
