@@ -65,11 +65,22 @@ to = ["spi_miso_core", "u_core.request_address", "u_core.request_data", "u_core.
 modes = ["func"]
 reason = "no register that rst_n releases in the SPI target can change at a spi_sclk edge that meets the release. armed is cleared by rst_n and set only asynchronously, by spi_cs_n high with rst_n high, and takes its own output at every edge. The bit counter, shift register, read flag and spi_miso stay in reset until spi_cs_n falls after armed is set, a release timed as recovery against spi_sclk through spi_cs_n's input delay. The request toggle, holding registers and read word load only at bit counts 7, 15 and 39, which a counter held at 0 never reaches. The reply synchronizer's input is the core's reply toggle, which rst_n also clears and which changes only after a request"
 
+# the link's pad registers are cleared at once so that rst_n stops a record
+# on the line; its synchronizer keeps an asynchronous clear for them alone
 [[crossing]]
 scheme = "reset"
+from = ["rst_n", "u_core.output_reset_request"]
+to = ["u_core.u_link_clear_sync.stage1", "u_core.u_link_clear_sync.stage2"]
+modes = ["func"]
+reason = "the chip reset and the output reset request clear the link's pad registers through the link clear synchronizer, which releases them at an out_clk edge"
+
+# the other reset synchronizers' stages have no clear, so rst_n and the domain
+# requests enter the core, output and host domains at a first stage's D pin
+[[crossing]]
+scheme = "synchroniser"
 from = ["rst_n", "u_core.host_reset_request", "u_core.output_reset_request"]
 modes = ["func"]
-reason = "the chip reset and the domain reset requests reach each domain through its reset synchronizer"
+reason = "the chip reset and the domain reset requests reach the core, output and host domains only through the first stage of each domain's reset synchronizer, which is asserted and released at that domain's clock edges"
 
 [[crossing]]
 scheme = "synchroniser"
