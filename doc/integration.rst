@@ -182,9 +182,10 @@ core cycles of the reset controller's sequence (139 ns), which is its minimum le
 within 1,200 core cycles (10.4 us). The bit reads 1 while its sequence runs. The interface
 specification, section Domain resets, gives each sequence. Configuration registers, the credit count
 and the SPI domain are cleared by ``rst_n`` alone. An output or core reset discards the records in the
-output FIFO and runs the delay calibration again before the next record. Other minimum lengths at the
-pins are 50 ns high and low on ``frame_sync``, 60 ns between changes of ``raster_credit`` and 50 ns high
-on ``spi_cs_n`` between transactions.
+output FIFO and runs the delay calibration again before the next record. A frame that the reset cut on
+the link reaches the raster chip closed by a FRAME_END with frame number 0 (interface specification,
+Records). Other minimum lengths at the pins are 50 ns high and low on ``frame_sync``, 60 ns between
+changes of ``raster_credit`` and 50 ns high on ``spi_cs_n`` between transactions.
 
 Every reset is tested alone, in mid-traffic, at its minimum length, together with the others, from a
 random start and in each cycle of a clock crossing (chip specification, Reset tests). The bench runs are:

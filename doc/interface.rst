@@ -51,11 +51,13 @@ core         ``host_busy`` rises and the controller waits for the update boundar
              for 16 core cycles and released in reverse order. Status, counters, the walker, the
              deferred queue and every record not yet sent are cleared. Configuration registers
              (``CONTROL``, ``LAYER_ENABLE``, ``LAYER_ROOT*``, ``ALARM_LIMITS``, ``SENSOR_PERIOD``,
-             ``DELAY_CTRL`` override) keep their values.
+             ``DELAY_CTRL`` override) keep their values. A frame cut on the link is closed by the
+             link's own FRAME_END before the next frame's records (Records).
 output       The link finishes the record in progress, so ``raster_valid`` never falls inside a
              record. The output domain and both pointers of the output FIFO are held in reset for 16
              core cycles; records in the FIFO are discarded and the packer waits. After release the
-             delay calibration runs before the next record is sent. Credits are kept.
+             delay calibration runs before the next record is sent. Credits are kept. A frame cut on
+             the link is closed by the link's own FRAME_END before any other record (Records).
 ============ =====================================================================================
 
 While a domain is in reset, no port in front of it accepts a transfer: ``host_busy`` is high during a
@@ -283,6 +285,16 @@ of the table above. The last record of a frame is FRAME_END, in which bits 123:0
 bits 79:64 (the low 16 bits of ``FRAME_COUNT``), 47:32 (records of the frame before FRAME_END, saturating
 at 65,535) and 8:0 (bits 8:0 of ``STATUS`` at the end of the walk). Records of one frame are never mixed
 with another's.
+
+An output or core reset discards the records still in the output FIFO. When the link has sent some
+records of a frame but not its FRAME_END, it closes that frame after the release with a FRAME_END of its
+own, ahead of any record from the FIFO. This closing record waits for the delay calibration and takes a
+credit like any other. Its bits 79:64 and 8:0 are 0, and bits 47:32 hold the number of the frame's
+records that the link sent, saturating at 65,535. Frame number 0 marks it, because a FRAME_END written at
+the end of a walk carries 0 only in every 65,536th frame after ``rst_n`` or a core reset. After an output
+reset alone the packer goes on with the frame, so its remaining records and its own FRAME_END may follow
+the closing record. A reset that comes before the first record of a frame or after its FRAME_END has
+started sends no closing record, and neither does ``rst_n``.
 
 Raster link
 -----------

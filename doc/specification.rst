@@ -130,6 +130,14 @@ link carries 12.5 million records per second. The core must supply a record ever
 average; the eight-entry widget queue keeps the walker running while a long label is generated, and the
 256-record output FIFO absorbs the rest.
 
+An output or core reset discards the FIFO, and with it the FRAME_END of a frame that may have started on
+the link. The link therefore keeps two registers that only ``rst_n`` clears: a flag that a frame is open on
+the line, set when a record other than FRAME_END starts and cleared when a FRAME_END starts, and the count
+of that frame's records sent. After the release of the output domain an open frame is closed by a FRAME_END
+that the link builds itself (interface specification, Records). Its frame number is 0 because the link
+cannot know the cut frame's number. Whole frames can be discarded in the FIFO after the last FRAME_END that
+the link sent, and a core reset restarts ``FRAME_COUNT``.
+
 Memories
 --------
 

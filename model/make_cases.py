@@ -98,8 +98,11 @@ class Program:
 
     # frames
 
-    def expect(self, records, op=EXPECT_FRAME, gap=False):
-        self.command(op, len(records) << 32 | int(gap) << 24 | len(self.records))
+    def expect(self, records, op=EXPECT_FRAME, gap=False, closed=False, close_optional=False):
+        """For EXPECT_PREFIX, closed says that a domain reset cut the frame, so the link closes it when it
+        had sent some of its records; with close_optional rst_n may have come before the closing record."""
+        self.command(op, len(records) << 32 | int(close_optional) << 26 | int(closed) << 25 | int(gap) << 24
+                     | len(self.records))
         self.records.extend(records)
 
     def frame(self):
@@ -1075,7 +1078,7 @@ def make_reset_core():
         program.spi_write("RESET_REQ", 1, fast=bool(attempt))
         reset_done(program)
         program.command(JOIN)
-        program.expect(cut, EXPECT_PREFIX)
+        program.expect(cut, EXPECT_PREFIX, closed=True)
         program.chip.core_reset()
         program.spi_read("RECORD_COUNT", 0)
         if not attempt:
@@ -1226,7 +1229,7 @@ def make_reset_chip():
             program.wait(100 + 150 * attempt)
         program.command(RESET_CHIP, 200)
         program.command(JOIN)
-        program.expect(cut, EXPECT_PREFIX, gap=domain == 2)
+        program.expect(cut, EXPECT_PREFIX, gap=domain == 2, closed=domain != 0, close_optional=True)
         roots = program.chip.layer_root[:]
         program.chip.power_on()
         program.spi_read("CONTROL", 2)
@@ -1356,7 +1359,7 @@ def record_sweep(program, request, first_point, count):
         program.chip.frame_sync()
         records = program.chip.end_frame()
         if request & 1:
-            program.expect(records, EXPECT_PREFIX)
+            program.expect(records, EXPECT_PREFIX, closed=True)
             program.chip.core_reset()
         else:
             program.expect(records, EXPECT_CUT)
@@ -1374,7 +1377,7 @@ def combined_resets(program):
         reset_done(program)
         program.command(JOIN)
         if request & 1:
-            program.expect(cut, EXPECT_PREFIX)
+            program.expect(cut, EXPECT_PREFIX, closed=True)
             program.chip.core_reset()
             program.updates(updates)
         else:

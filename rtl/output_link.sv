@@ -1,4 +1,6 @@
-module output_link #(
+module output_link
+    import wre_pkg::*;
+#(
     parameter int CALIBRATION_SLOPE = 35,
     parameter int CALIBRATION_OFFSET = -37,
     parameter int REPLICA_CELLS = 240,
@@ -67,6 +69,11 @@ module output_link #(
 
     logic [127:0] next_record;
     logic         next_valid;
+    logic         frame_open;
+    logic [15:0]  frame_sent;
+    logic         close_due;
+    logic         closing;
+    logic [127:0] line_record;
     logic         read_returning;
     logic         sending;
     logic [1:0]   phase;
@@ -270,19 +277,52 @@ module output_link #(
             next_record <= '0;
             next_valid <= 1'b0;
         end else begin
-            fifo_read_enable <= ~fifo_empty & ~fifo_read_enable & ~read_returning & (~next_valid | start);
+            fifo_read_enable <= ~fifo_empty & ~fifo_read_enable & ~read_returning
+                                & (~next_valid | (start & ~closing));
             read_returning <= fifo_read_enable;
             next_record <= fifo_read_data;
             if (read_returning) begin
                 next_valid <= 1'b1;
-            end else if (start) begin
+            end else if (start & ~closing) begin
                 next_valid <= 1'b0;
             end
         end
     end
 
+    // frame on the line, kept through an output or core reset
+    always_ff @(posedge out_clk or negedge out_por_n) begin
+        if (!out_por_n) begin
+            frame_open <= 1'b0;
+            frame_sent <= '0;
+        end else if (start) begin
+            if (line_record[127:124] == KIND_FRAME_END) begin
+                frame_open <= 1'b0;
+                frame_sent <= '0;
+            end else begin
+                frame_open <= 1'b1;
+                if (frame_sent != 16'hFFFF) begin
+                    frame_sent <= frame_sent + 16'd1;
+                end
+            end
+        end
+    end
+
+    // An output or core reset sets close_due. A frame still open on the line is then closed by the
+    // link's own FRAME_END before any record from the FIFO, which has lost the rest of that frame.
+    always_ff @(posedge out_clk or negedge out_rst_n) begin
+        if (!out_rst_n) begin
+            close_due <= 1'b1;
+        end else begin
+            close_due <= closing & ~start;
+        end
+    end
+
+    assign closing = close_due & frame_open;
+    assign line_record = closing ? {KIND_FRAME_END, 76'd0, frame_sent, 32'd0} : next_record;
+
     // record sequencing, four out_clk cycles a record
-    assign start = next_valid & (credit_count != 8'd0) & ~stop_synced & count_valid & (~sending | (phase == 2'd3));
+    assign start = (next_valid | closing) & (credit_count != 8'd0) & ~stop_synced & count_valid
+                   & (~sending | (phase == 2'd3));
 
     always_ff @(posedge out_clk or negedge out_rst_n) begin
         if (!out_rst_n) begin
@@ -296,8 +336,8 @@ module output_link #(
             if (start) begin
                 sending <= 1'b1;
                 phase <= 2'd0;
-                rise_stage <= {1'b1, next_record[127:112]};
-                pending <= next_record[111:0];
+                rise_stage <= {1'b1, line_record[127:112]};
+                pending <= line_record[111:0];
             end else begin
                 if (phase == 2'd3) begin
                     sending <= 1'b0;

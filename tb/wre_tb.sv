@@ -642,48 +642,85 @@ module wre_tb;
         end
     endtask
 
+    // The link closes a frame that a domain reset cut after some of its records with a FRAME_END of
+    // its own: frame number 0, status 0 and the count of the records that it sent.
+    function automatic logic [127:0] closing_record(input int sent);
+        return {4'hF, 76'h0, 16'(sent), 32'h0};
+    endfunction
+
     // records still in the fifo at an output reset are discarded, FRAME_END among them if the
-    // packer had already written it, so the frame may end without one
+    // packer had already written it, and the rest of the frame follows the link's closing record
     task automatic expect_cut(input int offset, input int count);
         logic [127:0] frame [$];
         int prefix;
+        int after;
         int tail;
         wait_link_quiet();
         frame = received;
         received = {};
-        if (frame.size() > count) fail($sformatf("%0d records after an output reset, more than the frame's %0d",
-                                                 frame.size(), count));
         prefix = 0;
         while (prefix < frame.size() && frame[prefix] === frame_words[offset + prefix]) prefix++;
-        tail = frame.size() - prefix;
+        after = prefix;
+        if (prefix > 0 && prefix < count) begin
+            if (prefix == frame.size() || frame[prefix] !== closing_record(prefix)) begin
+                report_difference(frame, offset, count, prefix);
+                $display("  closing %h", closing_record(prefix));
+                fail("a frame cut by an output reset was not closed by the link");
+            end
+            after++;
+        end
+        tail = frame.size() - after;
+        if (prefix + tail > count) fail($sformatf("%0d records after an output reset, more than the frame's %0d",
+                                                  prefix + tail, count));
         for (int index = 0; index < tail; index++) begin
-            if (frame[prefix + index] !== frame_words[offset + count - tail + index]) begin
-                report_difference(frame, offset, count, prefix + index);
+            if (frame[after + index] !== frame_words[offset + count - tail + index]) begin
+                report_difference(frame, offset, count, after + index);
                 fail("records after an output reset are not the rest of the frame");
             end
         end
-        $display("output reset: %0d records sent, %0d discarded, %0d after", prefix, count - frame.size(), tail);
+        $display("output reset: %0d records sent, %0d closing, %0d discarded, %0d after", prefix, after - prefix,
+                 count - prefix - tail, tail);
     endtask
 
-    task automatic expect_prefix(input int offset, input int count, input bit gap_allowed);
+    // A domain reset closes a frame cut on the link. rst_n clears the link, so with rst_n alone there is
+    // no closing record, and when rst_n follows a domain reset it may come before the link has closed.
+    task automatic expect_prefix(input int offset, input int count, input bit gap_allowed, input bit closed,
+                                 input bit close_optional);
         int prefix;
+        int after;
         int start;
         wait_link_quiet();
-        if (received.size() >= count) fail("a frame cut by a reset ended normally");
         prefix = 0;
         while (prefix < received.size() && received[prefix] === frame_words[offset + prefix]) prefix++;
-        start = prefix;
-        if (gap_allowed && prefix < received.size()) begin
-            while (start < count - 1 && frame_words[offset + start] !== received[prefix]) start++;
+        if (prefix >= count) fail("a frame cut by a reset ended normally");
+        after = prefix;
+        if (closed && prefix > 0) begin
+            if (prefix < received.size() && received[prefix][127:124] == 4'hF) begin
+                if (received[prefix] !== closing_record(prefix)) begin
+                    report_difference(received, offset, count, prefix);
+                    $display("  closing %h", closing_record(prefix));
+                    fail("the link's closing record differs");
+                end
+                after++;
+            end else if (!close_optional) begin
+                report_difference(received, offset, count, prefix);
+                fail("a frame cut by a domain reset was not closed by the link");
+            end
         end
-        for (int index = prefix; index < received.size(); index++) begin
-            if (start + index - prefix >= count - 1
-                || received[index] !== frame_words[offset + start + index - prefix]) begin
+        start = prefix;
+        if (gap_allowed && after < received.size()) begin
+            if (after == prefix && prefix > 0) fail("records followed a cut frame that the link had not closed");
+            while (start < count - 1 && frame_words[offset + start] !== received[after]) start++;
+        end
+        for (int index = after; index < received.size(); index++) begin
+            if (start + index - after >= count - 1
+                || received[index] !== frame_words[offset + start + index - after]) begin
                 report_difference(received, offset, count, index);
                 fail("records before a reset are not the start of the frame");
             end
         end
-        $display("reset cut the frame after %0d of %0d records, %0d skipped", received.size(), count, start - prefix);
+        $display("reset cut the frame after %0d of %0d records, %0d closing, %0d skipped", prefix, count,
+                 after - prefix, start - prefix);
         received = {};
     endtask
 
@@ -909,7 +946,7 @@ module wre_tb;
                     program_counter += int'(word[7:0]);
                 end
                 OpExpectCut: expect_cut(int'(word[23:0]), int'(word[55:32]));
-                OpExpectPrefix: expect_prefix(int'(word[23:0]), int'(word[55:32]), word[24]);
+                OpExpectPrefix: expect_prefix(int'(word[23:0]), int'(word[55:32]), word[24], word[25], word[26]);
                 OpWait: #(real'(word[31:0]));
                 OpCreditHold: begin
                     if (word[0]) begin
