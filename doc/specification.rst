@@ -270,6 +270,34 @@ host reset is always kept. One that meets a core reset may be kept or discarded,
 specification does not say which. A read during the hold of a core reset may return the previous read's
 value, and a write made then is read back after the reset.
 
+Six further cases meet a transfer that is under way when a reset begins. Each check names its rule when it
+fails and lets the run go on, so that a run reports every case of the rule.
+
+============================ ==========================================================================
+Check                        Case and pass condition
+============================ ==========================================================================
+``test=reset_host``,         an update paused after byte 0, 2 or 4 for 16 us while a host or core reset
+``test=reset_core``          runs, then completed by the host and followed by updates of layers 0, 1 and
+                             2; the next frame shows those updates and no word that no update wrote
+``test=spi``                 ``rst_n`` for 205 ns from 10 ns after the 2nd rising edge of a read, whose
+                             master completes its 48 edges with a tail that reads as a write of 0x2A0
+                             to ``LAYER_ROOT5``; every register keeps its reset value, and the next
+                             transaction works
+``test=sensor``              a core reset in 60 ns steps over a pair of conversions at ``SENSOR_PERIOD``
+                             4 and 3, readings 0x400 and 0x800 inside limits of 0x600; ``alarm`` stays
+                             0, ``STATUS.ALARM_TEMP`` and ``ALARM_SUPPLY`` stay clear
+``test=reset_core``,         a frame cut by a core or output reset after five records, and one cut
+``test=output_path``         before its first; the raster chip receives the cut frame's records, a
+                             FRAME_END and then the next frame, or the next frame alone
+``make check-host-crossing`` the host update path alone (``host_receiver``, ``update_fifo``,
+                             ``reset_controller``, ``reset_sync``), with the FIFO's write side 0, 1 and
+                             3 ns behind ``host_between_updates`` and a host reset requested at 401
+                             times 1 ns apart; every update that the host completed is applied
+``make check-sram-reset``    ``rst_n`` 3.3 ns after a ``core_clk`` edge during a frame and an update
+                             stream, eight times; no input of a node, parameter, string, deferred or
+                             output FIFO macro changes outside the time step of its port's clock edge
+============================ ==========================================================================
+
 Raster window
 ~~~~~~~~~~~~~
 

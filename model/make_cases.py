@@ -30,6 +30,10 @@ CHECK_PIN, WAIT_PIN, OUT_HIGH, CHECK_DELAY, CREDITS, MARK, CHECK_SENT, SPI_READ_
 FORK, JOIN, FIGURE_RATE, WALK_FIGURE, ALT_SUMMARY, SPI_READ_EITHER, SPI_CUT, LOG = range(24, 32)
 TEST_MODE, SWEEP_MARK, SWEEP_POINT, SWEEP_CHECK, EXPECT_EITHER, ALIGN_HOST = range(32, 38)
 CELL_DELAY, CHECK_CODE, LINE_MARK, EXPECT_LINE, WINDOW_CHECK = range(38, 43)
+RULE, SPI_TAIL, EXPECT_CLOSED, ALARM_WATCH = range(43, 47)
+
+# rules whose checks report every miss and let the run go on
+RULE_NONE, RULE_HOST_FRAMING, RULE_SPI_SESSION, RULE_SENSOR_CHANNEL, RULE_FRAME_CLOSED = 0, 1, 2, 4, 5
 
 PIN_HOST_BUSY, PIN_ALARM, PIN_RASTER_VALID = range(3)
 
@@ -114,6 +118,13 @@ class Program:
         self.records.extend(first)
         self.words.append(len(self.records))
         self.records.extend(second)
+
+    def expect_closed(self, cut, following, none_sent=False):
+        """The start of the cut frame, its FRAME_END unless none of it was sent, then the following frame."""
+        self.command(EXPECT_CLOSED, len(cut) << 32 | int(none_sent) << 24 | len(self.records))
+        self.records.extend(cut)
+        self.words.append(len(following) << 32 | len(self.records))
+        self.records.extend(following)
 
     def sweep_check(self, low_ns, high_ns):
         """The sweep points cover low_ns to high_ns after byte 5 with no gap of a core cycle."""
@@ -936,7 +947,30 @@ def make_spi():
     program.chip.register_write("LAYER_ENABLE", 0x99)
     program.spi_read("LAYER_ENABLE", 0x99)
     test_mode(program)
+    spi_through_reset(program)
     return program
+
+
+def spi_through_reset(program):
+    """rst_n cuts a read of ID after its 2nd rising edge and lasts 205 ns, while the master completes the
+    read's 48 edges. From edge 7 on, the first after rst_n rises, its bits read as a write of 0x2A0 to
+    LAYER_ROOT5."""
+    program.log()
+    tail = [0] + [(register_address("LAYER_ROOT5") >> (6 - k)) & 1 for k in range(7)]
+    tail += [(0x2A0 >> (31 - k)) & 1 for k in range(32)]
+    edges = [1, 0, 0, 0, 0, 0] + tail + [0, 0]
+    assert len(edges) == 48 and edges[6:8] == [0, 0]
+    bits = 0
+    for bit in edges:
+        bits = bits << 1 | bit
+    program.command(RULE, RULE_SPI_SESSION)
+    program.command(SPI_TAIL, 205 << 32 | 10 << 16 | 2 << 8 | 48)
+    program.words.append(bits)
+    program.chip.power_on()
+    read_reset_values(program)
+    program.spi_write("LAYER_ROOT5", 0x15A)
+    program.spi_read("LAYER_ROOT5", 0x15A)
+    program.command(RULE, RULE_NONE)
 
 
 def test_mode(program):
@@ -1103,26 +1137,101 @@ def make_reset_core():
         program.spi_read("FRAME_COUNT", 0)
         program.frame()
 
-    # host pauses in mid-update: the sequence ends by its timeout and the host starts again
-    program.log()
-    paused = param(1, 503, 55)
-    program.command(FORK, 2)
-    program.command(UPDATE_PAUSE, 1 << 52 | 3 << 48 | 14000)
-    program.words.append(paused)
-    program.wait(600)
-    program.spi_write("RESET_REQ", 1)
-    program.wait(2500)
-    program.spi_read("RESET_REQ", 1, 1)
-    program.command(CHECK_PIN, PIN_HOST_BUSY << 8 | 1)
-    program.command(WAIT_PIN, 11000 << 16 | PIN_HOST_BUSY << 8 | 0)
-    program.command(JOIN)
-    program.chip.core_reset()
-    program.chip.host_update(paused)
-    program.spi_read("RESET_REQ", 0)
     program.update(param(1, 504, 33))
     program.frame()
     credit_balance(program)
+
+    # frames cut by a core reset, after five records and before the first
+    program.log()
+    frame_cut(program, 1, 40)
+
+    # host pauses in mid-update beyond the sequence's 1,024 cycles, then completes its update
+    for pause_after in (3, 1):
+        paused_tail(program, 1, pause_after)
     return program
+
+
+def restart_chip(program):
+    """rst_n, then credits and the traffic tree's two layers."""
+    program.command(RESET_CHIP, CHIP_RESET_NS)
+    program.chip.power_on()
+    program.credits(16)
+    program.spi_write("LAYER_ROOT0", 300)
+    program.spi_write("LAYER_ROOT1", 500)
+    program.spi_write("LAYER_ENABLE", 0x03)
+    program.spi_write("CONTROL", 3)
+
+
+def paused_tail(program, request, pause_after):
+    """A host or core reset meets an update paused after pause_after bytes for longer than 1,024 core cycles.
+
+    The host then sends the rest of that update and three updates of layers 0, 1 and 2. Parameter 51 is
+    drawn by no widget, so the paused update may be applied or dropped. Its data bytes are chosen so
+    that a receiver that takes byte 3 as byte 0 writes parameter 503, a bar of layer 1.
+    """
+    program.log()
+    restart_chip(program)
+    program.command(RULE, RULE_HOST_FRAMING)
+    program.command(FORK, 2)
+    program.command(UPDATE_PAUSE, pause_after << 48 | 16000)
+    program.words.append(param(1, 51, 0x0005F700))
+    program.wait(300)
+    program.spi_write("RESET_REQ", request, chip=False)
+    program.wait(2500)
+    program.spi_read("RESET_REQ", request, request)
+    program.command(CHECK_PIN, PIN_HOST_BUSY << 8 | 1)
+    program.command(JOIN)
+    if request & 1:
+        program.chip.core_reset()
+    program.updates([param(0, 303, label_param(7, 5, 12)), param(1, 505, 29), param(2, 507, 47)])
+    program.frame()
+    program.command(RULE, RULE_NONE)
+
+
+def panel_chain(first, count):
+    chain = Tree()
+    panels = [chain.node(first + k, 0, TYPE_PANEL, dx=(37 * k) % 900, dy=(23 * k) % 700, width=60, height=30,
+                         color=k) for k in range(count)]
+    chain.chain(panels)
+    return chain
+
+
+def frame_cut(program, request, count):
+    """A frame of count panels in layer 0, cut by a domain reset after five records and before the first.
+
+    The next frame draws layer 1. Credit returns are held, so the link sends exactly the credits given.
+    """
+    program.updates(panel_chain(940, count).load())
+    program.spi_write("LAYER_ROOT0", 940)
+    program.command(RULE, RULE_FRAME_CLOSED)
+    for credits in (5, 0):
+        program.spi_write("LAYER_ENABLE", 0x01)
+        program.credits(credits)
+        program.command(CREDIT_HOLD, 1)
+        program.command(MARK)
+        program.command(FRAME_SYNC)
+        trial = copy.deepcopy(program.chip)
+        trial.frame_sync()
+        cut = trial.end_frame()
+        program.wait(20000)
+        program.command(CHECK_SENT, credits)
+        program.spi_write("RESET_REQ", request, chip=False)
+        if request & 1:
+            reset_done(program)
+            program.chip.core_reset()
+        else:
+            program.wait(3000)
+            program.chip = trial
+        program.spi_read("RESET_REQ", 0)
+        program.command(CREDIT_HOLD, 0)
+        if not credits:
+            program.credits(16)
+        program.spi_write("LAYER_ENABLE", 0x02)
+        program.command(FRAME_SYNC)
+        program.chip.frame_sync()
+        program.expect_closed(cut, program.chip.end_frame(), none_sent=not credits)
+    program.command(RULE, RULE_NONE)
+    program.credits(16)
 
 
 def output_reset(program):
@@ -1178,16 +1287,13 @@ def make_reset_host():
     for position in range(1, 6):
         program.log()
         update = param(1, 500 + position, 40 + position)
-        long_pause = position == 3
         program.command(FORK, 2)
-        program.command(UPDATE_PAUSE, int(long_pause) << 52 | position << 48 | (14000 if long_pause else 2500))
+        program.command(UPDATE_PAUSE, position << 48 | 2500)
         program.words.append(update)
         program.wait(300)
         program.spi_write("RESET_REQ", 4)
         program.wait(500)
         program.command(CHECK_PIN, PIN_HOST_BUSY << 8 | 1)
-        if long_pause:
-            program.spi_read("RESET_REQ", 4, 4)
         program.command(JOIN)
         program.chip.host_update(update)
         program.update(param(1, 500, 20 + position))
@@ -1205,6 +1311,10 @@ def make_reset_host():
         program.update(param(1, 500, 30 + count))
         program.frame()
     credit_balance(program)
+
+    # host paused beyond the sequence's 1,024 cycles, then completing its update
+    for pause_after in (3, 5):
+        paused_tail(program, 4, pause_after)
     return program
 
 
@@ -1832,6 +1942,10 @@ def make_output_path():
     line_frame(program, 0x02, calibrated(typical), calibrated(REPLICA_CELLS), change=True)
     expect_code(program, REPLICA_CELLS)
     program.credits(16)
+
+    # frames cut by an output reset, after five records and before the first
+    program.log()
+    frame_cut(program, 2, 30)
     return program
 
 
@@ -1886,7 +2000,36 @@ def make_sensor():
     program.command(CHECK_PIN, PIN_ALARM << 8 | 0)
     program.spi_read("SENSOR_TEMP", 0)
     program.spi_read("ALARM_LIMITS", 0x06000C00)
+    conversion_reset(program)
     return program
+
+
+def conversion_reset(program):
+    """Core resets swept in 60 ns steps over a pair of conversions, at SENSOR_PERIOD 4 and 3.
+
+    Both readings are inside their limits, so alarm must stay 0 and STATUS.ALARM_* clear. A reading taken
+    into the other channel's register crosses a limit.
+    """
+    program.log()
+    program.command(SENSOR, 0x800 << 16 | 0x400)
+    program.spi_write("ALARM_LIMITS", 0x06000600, chip=False)
+    program.spi_write("CONTROL", 2, chip=False)
+    for period in (4, 3):
+        program.spi_write("SENSOR_PERIOD", period, chip=False)
+        program.wait(1500)
+        program.spi_read("STATUS", 0, STATUS_ALARM_TEMP | STATUS_ALARM_SUPPLY)
+        program.command(RULE, RULE_SENSOR_CHANNEL)
+        program.command(ALARM_WATCH, 1)
+        for step in range(16):
+            program.wait(60 * step)
+            program.spi_write("RESET_REQ", 1, chip=False)
+            reset_done(program)
+            program.wait(1500)
+            program.spi_read("STATUS", 0, STATUS_ALARM_TEMP | STATUS_ALARM_SUPPLY)
+        program.spi_read("SENSOR_TEMP", 1 << 31 | 0x400)
+        program.spi_read("SENSOR_SUPPLY", 1 << 31 | 0x800)
+        program.command(ALARM_WATCH, 0)
+        program.command(RULE, RULE_NONE)
 
 
 def main():

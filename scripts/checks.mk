@@ -1,5 +1,6 @@
-# four-state reset check and update latency check, both in Icarus
-.PHONY: check-reset-x check-reset-x-netlist check-latency
+# four-state reset check, update latency check and host reset crossing check in Icarus, the SRAM
+# inputs at rst_n in Verilator
+.PHONY: check-reset-x check-reset-x-netlist check-latency check-host-crossing check-sram-reset
 
 check-reset-x:
 	python3 scripts/check_reset_x.py --out build/verif/reset_x
@@ -16,3 +17,9 @@ check-reset-x-netlist:
 
 check-latency:
 	python3 scripts/check_update_latency.py --out build/verif/update_latency
+
+check-host-crossing:
+	python3 scripts/check_host_crossing.py --out build/verif/host_crossing
+
+check-sram-reset:
+	python3 scripts/check_sram_reset.py --out build/verif/sram_reset --threads $(THREADS)

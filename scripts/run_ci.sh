@@ -30,6 +30,8 @@ mkdir -p build/ci
 
 step sensor_views make check-sensor
 step pad_doc make check-pad-doc
+step host_crossing make check-host-crossing
+step sram_reset make THREADS="$threads" check-sram-reset
 
 # the function checks and the flow share nothing, so they run side by side
 step function signoff run signoff/wre_chip.toml -j "$threads" --only "$function_checks" --out build/signoff/ci_function &
@@ -45,4 +47,4 @@ done
 passed=$(grep -l '^pass$' build/ci/*.status | wc -l)
 failed=$(grep -L '^pass$' build/ci/*.status | wc -l)
 echo "ci: $passed passed, $failed failed"
-[ "$passed" -eq 5 ] && [ "$failed" -eq 0 ]
+[ "$passed" -eq 7 ] && [ "$failed" -eq 0 ]

@@ -42,6 +42,8 @@ step flow make BUILD="$build" THREADS="$threads" final
     step reset_x make BUILD="$build" THREADS="$threads" check-reset-x
     step reset_x_netlist make BUILD="$build" THREADS="$threads" check-reset-x-netlist
     step latency make BUILD="$build" THREADS="$threads" check-latency
+    step host_crossing make BUILD="$build" THREADS="$threads" check-host-crossing
+    step sram_reset make BUILD="$build" THREADS="$threads" check-sram-reset
 } &
 
 step gds make BUILD="$build" THREADS="$threads" gds

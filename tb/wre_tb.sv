@@ -54,6 +54,10 @@ module wre_tb;
     localparam logic [7:0] OpLineMark = 8'd40;
     localparam logic [7:0] OpExpectLine = 8'd41;
     localparam logic [7:0] OpWindowCheck = 8'd42;
+    localparam logic [7:0] OpRule = 8'd43;
+    localparam logic [7:0] OpSpiTail = 8'd44;
+    localparam logic [7:0] OpExpectClosed = 8'd45;
+    localparam logic [7:0] OpAlarmWatch = 8'd46;
 
     localparam logic [6:0] AddressCreditInit = 7'h0C;
     localparam logic [6:0] AddressDelayControl = 7'h0E;
@@ -174,6 +178,32 @@ module wre_tb;
         $finish;
         wait (1'b0);
     endtask
+
+    // Checks of a named rule report each miss and let the run go on, so that one run shows every case
+    // of the rule. The run still ends without BENCH PASS.
+    string rule = "";
+
+    task automatic check_fail(input string message);
+        if (rule == "") fail(message);
+        $display("BENCH FAIL %s: %s at %0t ps", rule, message, $time);
+        failures++;
+    endtask
+
+    function automatic string rule_name(input int number);
+        case (number)
+            1: return "host update port, a paused update completed after a host or core reset";
+            2: return "SPI control port, no transaction before spi_cs_n rises after rst_n";
+            4: return "sensor and alarm, each reading in its own channel after a core reset";
+            5: return "records, a frame cut by a domain reset closed by FRAME_END";
+            default: return "";
+        endcase
+    endfunction
+
+    bit alarm_watch = 1'b0;
+
+    always @(posedge alarm) begin
+        if (alarm_watch) check_fail("alarm rose with the temperature below and the supply above their limits");
+    end
 
     // raster chip model
 
@@ -616,7 +646,7 @@ module wre_tb;
         difference = first_difference(frame, offset, count);
         if (difference >= 0) begin
             report_difference(frame, offset, count, difference);
-            fail("frame differs from the model");
+            check_fail("frame differs from the model");
         end
     endtask
 
@@ -642,6 +672,53 @@ module wre_tb;
         end
     endtask
 
+    // a frame cut after some of its records were sent may end in a FRAME_END of its own, whose fields
+    // are not judged here
+    function automatic bit closing_end(input logic [127:0] frame [$], input int prefix);
+        return prefix > 0 && frame.size() == prefix + 1 && frame[prefix][127:124] == 4'hF;
+    endfunction
+
+    // the records since the last check: the start of a frame cut by a domain reset, a FRAME_END unless
+    // none of its records was sent, and then the whole of the next frame
+    task automatic expect_closed(input int cut_offset, input int cut_count, input int next_offset,
+                                 input int next_count, input bit none_sent);
+        logic [127:0] frame [$];
+        int prefix;
+        int difference;
+        wait_link_quiet();
+        frame = received;
+        received = {};
+        prefix = 0;
+        while (prefix < frame.size() && prefix < cut_count - 1 && frame[prefix] === frame_words[cut_offset + prefix]) begin
+            prefix++;
+        end
+        $display("cut frame: %0d of %0d records sent, %0d records received in all", prefix, cut_count, frame.size());
+        if (none_sent && prefix > 0) check_fail($sformatf("%0d records sent of a frame cut before its first credit", prefix));
+        if (prefix == 0 && frame.size() > 0 && frame[0][127:124] == 4'hF && next_count > 1) begin
+            check_fail("a FRAME_END was sent for a cut frame none of whose records was sent");
+            frame.pop_front();
+        end
+        if (prefix > 0) begin
+            if (prefix >= frame.size()) begin
+                check_fail("the cut frame was not closed and nothing followed it");
+                return;
+            end
+            if (frame[prefix][127:124] != 4'hF) begin
+                $display("  record %0d received %h", prefix, frame[prefix]);
+                check_fail($sformatf("record %0d follows %0d records of the cut frame, kind %0d, and is no FRAME_END",
+                                     prefix, prefix, frame[prefix][127:124]));
+            end else begin
+                prefix++;
+            end
+            for (int index = 0; index < prefix; index++) frame.pop_front();
+        end
+        difference = first_difference(frame, next_offset, next_count);
+        if (difference >= 0) begin
+            report_difference(frame, next_offset, next_count, difference);
+            check_fail("the frame after the cut differs from the model");
+        end
+    endtask
+
     // records still in the fifo at an output reset are discarded, FRAME_END among them if the
     // packer had already written it, so the frame may end without one
     task automatic expect_cut(input int offset, input int count);
@@ -655,6 +732,10 @@ module wre_tb;
                                                  frame.size(), count));
         prefix = 0;
         while (prefix < frame.size() && frame[prefix] === frame_words[offset + prefix]) prefix++;
+        if (closing_end(frame, prefix)) begin
+            $display("output reset: %0d records sent, closed by FRAME_END", prefix);
+            return;
+        end
         tail = frame.size() - prefix;
         for (int index = 0; index < tail; index++) begin
             if (frame[prefix + index] !== frame_words[offset + count - tail + index]) begin
@@ -672,6 +753,11 @@ module wre_tb;
         if (received.size() >= count) fail("a frame cut by a reset ended normally");
         prefix = 0;
         while (prefix < received.size() && received[prefix] === frame_words[offset + prefix]) prefix++;
+        if (closing_end(received, prefix)) begin
+            $display("reset cut the frame after %0d of %0d records, closed by FRAME_END", prefix, count);
+            received = {};
+            return;
+        end
         start = prefix;
         if (gap_allowed && prefix < received.size()) begin
             while (start < count - 1 && frame_words[offset + start] !== received[prefix]) start++;
@@ -717,6 +803,55 @@ module wre_tb;
         endcase
     endfunction
 
+    task automatic reset_chip(input real length_ns);
+        reset_count++;
+        credit_capacity = -1;
+        rst_n = 1'b0;
+        reset_fall_time = $realtime;
+        in_record = 1'b0;
+        host_strobe = 1'b0;
+        host_taken = 1'b0;
+        #(length_ns - 1.0);
+        if (host_busy !== 1'b1) fail("host_busy is not 1 during rst_n");
+        if (raster_valid !== 1'b0) fail("raster_valid is not 0 during rst_n");
+        if (alarm !== 1'b0) fail("alarm is not 0 during rst_n");
+        if (spi_miso !== 1'b0) fail("spi_miso is not 0 during rst_n");
+        #1.0;
+        rst_n = 1'b1;
+    endtask
+
+    // A master that is not reset with the chip: rst_n falls after rising edge reset_edge and the master
+    // goes on with its edges and spi_mosi bits (edge 1 takes bit edges - 1), keeping spi_cs_n low.
+    task automatic spi_through_reset(input logic [55:0] bits, input int edges, input int reset_edge,
+                                     input real reset_delay_ns, input real reset_ns);
+        wait (!spi_taken);
+        spi_taken = 1'b1;
+        spi_cs_n = 1'b0;
+        spi_mosi_next = bits[edges - 1];
+        #(spi_half);
+        for (int edge_number = 1; edge_number <= edges; edge_number++) begin
+            #(spi_half);
+            spi_sclk = 1'b1;
+            if (edge_number == reset_edge) begin
+                fork
+                    begin
+                        #(reset_delay_ns);
+                        reset_chip(reset_ns);
+                    end
+                join_none
+            end
+            #(0.4 * spi_half);
+            if (edge_number < edges) spi_mosi_next = bits[edges - 1 - edge_number];
+            #(0.6 * spi_half);
+            spi_sclk = 1'b0;
+        end
+        #(spi_half);
+        spi_cs_n = 1'b1;
+        spi_mosi_next = 1'b0;
+        #60.0;
+        spi_taken = 1'b0;
+    endtask
+
     // program interpreter
 
     int mark_count = 0;
@@ -725,7 +860,7 @@ module wre_tb;
     task automatic check_read(input logic [6:0] address, input logic [31:0] value, input logic [31:0] expected,
                               input logic [31:0] mask);
         if ((value & mask) !== (expected & mask)) begin
-            fail($sformatf("register %02h reads %h, expected %h under mask %h", address, value, expected, mask));
+            check_fail($sformatf("register %02h reads %h, expected %h under mask %h", address, value, expected, mask));
         end
     endtask
 
@@ -931,22 +1066,7 @@ module wre_tb;
                     sensor_stimulus::temperature_code = word[11:0];
                     sensor_stimulus::supply_code = word[27:16];
                 end
-                OpResetChip: begin
-                    reset_count++;
-                    credit_capacity = -1;
-                    rst_n = 1'b0;
-                    reset_fall_time = $realtime;
-                    in_record = 1'b0;
-                    host_strobe = 1'b0;
-                    host_taken = 1'b0;
-                    #(real'(word[31:0]) - 1.0);
-                    if (host_busy !== 1'b1) fail("host_busy is not 1 during rst_n");
-                    if (raster_valid !== 1'b0) fail("raster_valid is not 0 during rst_n");
-                    if (alarm !== 1'b0) fail("alarm is not 0 during rst_n");
-                    if (spi_miso !== 1'b0) fail("spi_miso is not 0 during rst_n");
-                    #1.0;
-                    rst_n = 1'b1;
-                end
+                OpResetChip: reset_chip(real'(word[31:0]));
                 OpUpdatePause: begin
                     host_update(program_words[program_counter + 1][47:0], int'(word[51:48]),
                                 real'(word[31:0]), word[52]);
@@ -1112,6 +1232,20 @@ module wre_tb;
                 end
                 OpExpectLine: expect_line(word);
                 OpWindowCheck: window_check = word[0];
+                OpRule: rule = rule_name(int'(word[7:0]));
+                OpAlarmWatch: alarm_watch = word[0];
+                // edges in bits 7:0, the edge after which rst_n falls in 15:8, its delay and length in ns
+                // in 31:16 and 47:32, and the spi_mosi bits in the next word
+                OpSpiTail: begin
+                    spi_through_reset(program_words[program_counter + 1][55:0], int'(word[7:0]), int'(word[15:8]),
+                                      real'(word[31:16]), real'(word[47:32]));
+                    program_counter++;
+                end
+                OpExpectClosed: begin
+                    expect_closed(int'(word[23:0]), int'(word[55:32]), int'(program_words[program_counter + 1][23:0]),
+                                  int'(program_words[program_counter + 1][55:32]), word[24]);
+                    program_counter++;
+                end
                 default: fail($sformatf("unknown command %h at word %0d", word, program_counter));
             endcase
             program_counter++;

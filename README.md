@@ -132,6 +132,7 @@ Verilator, Icarus Verilog, KLayout with its Python module, and the IHP SG13G2 ki
 | `make pad-doc`, `make check-pad-doc` | writes the specification's pad table from `flow/pad_table.csv`, or checks the two agree |
 | `make check-floorplan-final` | keep-out, sensor supply, pad order, macros, supplies, utilization and routing layers of the routed database |
 | `make scan-shift`, `make check-reset-x`, `make check-reset-x-netlist`, `make check-latency` | scan chains in Icarus, four-state reset check of the RTL and of both netlists, update latency over 48 clock phases |
+| `make check-host-crossing`, `make check-sram-reset` | host reset against a streaming host with the update FIFO's write pointer late (Icarus), and the SRAM macros' inputs when `rst_n` falls between clock edges (Verilator) |
 | `make check-taps`, `make check-raster-window`, `make raster-budget`, `make raster-codes` | the calibration's positions against the layout's balance, the raster window at the codes of each corner's counts with 5% and drift and at both fine taps, its budget stage by stage, and every code's window slack at each corner |
 | `make check-columns`, `make check-spares` | the 17 raster data columns alike in cells and places; the spare cell list against the database |
 | `make sensor-arcs`, `make io-timing` | the sensor's arcs and every port's timing at the slow and fast corners in both modes |
