@@ -39,6 +39,13 @@ PRIMITIVES = {
         else q <= d;
     initial #0.01 if (r) q <= 1'b0;
 endmodule""",
+    "ihp_dff_sr_1": """module ihp_dff_sr_1_code (output reg q, input v, input clk, input d, input s, input r, input xcr);
+    always @(posedge clk or posedge s or posedge r)
+        if (s) q <= 1'b1;
+        else if (r) q <= 1'b0;
+        else q <= d;
+    initial #0.01 if (s) q <= 1'b1; else if (r) q <= 1'b0;
+endmodule""",
     "ihp_latch": """module ihp_latch_code (output reg q, input v, input clk, input d);
     always_latch
         if (clk) q = d;
