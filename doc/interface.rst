@@ -40,11 +40,12 @@ both ends of every toggle crossing (SPI request and reply, credit load) and the 
 ============ =====================================================================================
 Reset        Sequence and effect
 ============ =====================================================================================
-host         ``host_busy`` rises. The controller waits until the receiver is between updates, or
-             for 1,024 core cycles, after which the partial update is discarded. It then waits until
-             the host-to-core FIFO is empty, so every complete update is kept. The host domain and
-             both pointers of the host-to-core FIFO are held in reset for 16 core cycles and released,
-             the core side first. ``host_busy`` falls when the receiver can accept byte 0 again.
+host         ``host_busy`` rises. The controller waits until the receiver is between updates, or for
+             1,024 core cycles, after which the partial update is discarded whole and the bytes that the
+             host sends to complete it are dropped. It then waits until the host-to-core FIFO is empty,
+             so every complete update is kept. The host domain and both pointers of the host-to-core FIFO
+             are held in reset for 16 core cycles and released, the core side first. ``host_busy`` falls
+             when the receiver can accept byte 0 again.
 core         ``host_busy`` rises and the controller waits for the update boundary as for the host
              reset. The output link finishes the record in progress and stops. The core domain, the
              host-to-core FIFO (both pointers) and the output FIFO (both pointers) are held in reset
@@ -80,7 +81,9 @@ A byte is taken at a rising edge of ``host_clk`` at which ``host_strobe`` is 1. 
 Byte 0 is taken only at an edge at which ``host_busy`` is 0 (the value that the host samples at that
 same edge). A byte 0 presented while ``host_busy`` is 1 is not taken, and the host presents it again.
 Bytes 1 to 5 are always taken once byte 0 was, whatever ``host_busy`` shows, so the host completes
-every update that it has started. The host may pause between bytes with ``host_strobe`` low.
+every update that it has started. The host may pause between bytes with ``host_strobe`` low. The byte
+framing is cleared only by ``rst_n`` and runs on while a host or core reset holds the receiver. An update
+in progress at ``rst_n`` is discarded, and the host sends it again from byte 0 once ``host_busy`` falls.
 
 ==== =========================================================
 Byte Contents

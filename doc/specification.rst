@@ -169,6 +169,14 @@ domains; there are at most eight, from ``host_data[7:0]`` to ``raster_data[7:0]`
 bypass is a kit ``sg13g2_mux2_1`` in the RTL, so that a change of ``test_mode`` with ``rst_n`` high
 leaves the resets high; the gates that synthesis had made of it pulsed a reset low (design review, row G1).
 
+The host receiver's byte framing (the pad registers, the byte count and the discard flag) is reset
+through a ``host_clk`` power-on synchronizer of its own, so a host or core reset leaves it running and the
+receiver drops the remaining bytes of an update that the controller has discarded. The write pointer of the
+host-to-core FIFO and ``host_between_updates`` leave the same ``host_clk`` edge through separate
+synchronizers. The route bound and a late-resolving first stage can let the pointer reach the core two
+cycles after the other, and the empty flag adds no register, so the reset controller judges the FIFO
+empty only after ``host_between_updates`` has been seen for three core cycles.
+
 Setup uncertainty is 3% of each period and hold uncertainty 50 ps, with 5% on-chip variation.
 
 Clock and reset trees

@@ -1103,11 +1103,12 @@ def make_reset_core():
         program.spi_read("FRAME_COUNT", 0)
         program.frame()
 
-    # host pauses in mid-update: the sequence ends by its timeout and the host starts again
+    # host pauses in mid-update: the sequence ends by its timeout, and the bytes that the host
+    # sends to complete the update afterwards are dropped with it
     program.log()
     paused = param(1, 503, 55)
     program.command(FORK, 2)
-    program.command(UPDATE_PAUSE, 1 << 52 | 3 << 48 | 14000)
+    program.command(UPDATE_PAUSE, 3 << 48 | 14000)
     program.words.append(paused)
     program.wait(600)
     program.spi_write("RESET_REQ", 1)
@@ -1117,7 +1118,6 @@ def make_reset_core():
     program.command(WAIT_PIN, 11000 << 16 | PIN_HOST_BUSY << 8 | 0)
     program.command(JOIN)
     program.chip.core_reset()
-    program.chip.host_update(paused)
     program.spi_read("RESET_REQ", 0)
     program.update(param(1, 504, 33))
     program.frame()
@@ -1174,13 +1174,14 @@ def make_reset_host():
         program.spi_read("RESET_REQ", 0)
         program.frame()
 
-    # host paused at each byte position while the reset is requested
+    # host paused at each byte position while the reset is requested; the long pause outlasts
+    # the timeout, so that update is dropped
     for position in range(1, 6):
         program.log()
         update = param(1, 500 + position, 40 + position)
         long_pause = position == 3
         program.command(FORK, 2)
-        program.command(UPDATE_PAUSE, int(long_pause) << 52 | position << 48 | (14000 if long_pause else 2500))
+        program.command(UPDATE_PAUSE, position << 48 | (14000 if long_pause else 2500))
         program.words.append(update)
         program.wait(300)
         program.spi_write("RESET_REQ", 4)
@@ -1189,7 +1190,8 @@ def make_reset_host():
         if long_pause:
             program.spi_read("RESET_REQ", 4, 4)
         program.command(JOIN)
-        program.chip.host_update(update)
+        if not long_pause:
+            program.chip.host_update(update)
         program.update(param(1, 500, 20 + position))
         program.frame()
 

@@ -31,6 +31,8 @@ module reset_controller (
     logic         select_output;
     logic         select_host;
     logic         between_seen;
+    logic [1:0]   between_history;
+    logic         between_steady;
     logic         stopped_seen;
     logic         use_host;
     logic         use_output;
@@ -46,11 +48,26 @@ module reset_controller (
         .q({between_seen, stopped_seen})
     );
 
+    // the update fifo's write pointer can leave the host_clk edge that raises
+    // host_between_updates and crosses in its own synchronizer. The 8.0 ns route bound with
+    // clock skew can put one core_clk edge between the two, and a metastable first stage
+    // another. The empty flag adds no register, so it is judged only after three cycles of
+    // between_seen.
+    always_ff @(posedge clk or negedge por_n) begin
+        if (!por_n) begin
+            between_history <= 2'b00;
+        end else begin
+            between_history <= {between_history[0], between_seen};
+        end
+    end
+
+    assign between_steady = between_seen & (between_history == 2'b11);
+
     // a core reset also holds the host port and stops the link
     assign use_host = select_core | select_host;
     assign use_output = select_core | select_output;
 
-    assign host_quiet = ~use_host | (between_seen & (host_fifo_empty | ~select_host));
+    assign host_quiet = ~use_host | (select_host ? (between_steady & host_fifo_empty) : between_seen);
     assign output_quiet = ~use_output | stopped_seen;
     assign host_free = ~use_host | ~between_seen;
     assign output_free = ~use_output | ~stopped_seen;

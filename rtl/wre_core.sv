@@ -34,6 +34,7 @@ module wre_core
     logic        core_rst_n;
     logic        out_por_n;
     logic        out_rst_n;
+    logic        host_por_n;
     logic        host_rst_n;
     logic        core_reset_async_n;
     logic        out_reset_async_n;
@@ -226,6 +227,15 @@ module wre_core
         .rst_n_out(out_rst_n)
     );
 
+    // the host port's byte framing survives domain resets, so that a host completing an
+    // update after a discard is not taken as starting a new one
+    reset_sync u_host_por_sync (
+        .clk(host_clk),
+        .rst_n_async(rst_n),
+        .test_mode(test_mode),
+        .rst_n_out(host_por_n)
+    );
+
     reset_sync u_host_reset_sync (
         .clk(host_clk),
         .rst_n_async(host_reset_async_n),
@@ -295,6 +305,7 @@ module wre_core
     // host update path
     host_receiver u_host_receiver (
         .clk(host_clk),
+        .por_n(host_por_n),
         .rst_n(host_rst_n),
         .host_data(host_data),
         .host_strobe(host_strobe),

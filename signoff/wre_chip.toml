@@ -75,10 +75,21 @@ scheme = "synchroniser"
 from = ["raster_credit", "frame_sync"]
 reason = "credit returns and frame sync come from the board, asynchronous to every clock of the chip"
 
+# reconvergent pairs: each pair leaves one edge through separate synchronizers
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.delay_override_enable", "u_core.delay_override_tap", "u_core.host_abort", "u_core.host_between_updates", "u_core.host_fifo_write_reset", "u_core.host_hold", "u_core.output_stop_request", "u_core.output_stopped", "u_core.queue_high", "u_core.reply_toggle", "u_core.request_toggle", "u_core.u_output_fifo.read_gray", "u_core.u_output_fifo.u_write_gray_sync.d", "u_core.u_output_link.load_toggle", "u_core.u_output_link.report_toggle", "u_core.u_update_fifo.read_gray", "u_core.u_update_fifo.u_write_pointer_sync.d"]
-reason = "toggles, Gray pointers and static settings, each through a two-flop synchronizer"
+from = ["u_core.host_between_updates", "u_core.u_update_fifo.u_write_pointer_sync.d"]
+reason = "the update FIFO's Gray write pointer and host_between_updates leave one host_clk edge through separate two-flop synchronizers and can reach the core up to two cycles apart; the reset controller judges the FIFO empty only once between_seen has been high for three core cycles, so the last entry is seen before a host reset starts"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.delay_override_enable", "u_core.delay_override_tap"]
+reason = "the override enable and tap leave one DELAY_CTRL write through one two-flop synchronizer whose bits can resolve one out_clk cycle apart; the link takes the override only once it has been steady for a cycle, so a mixed value is never used"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.host_abort", "u_core.host_fifo_write_reset", "u_core.host_hold", "u_core.output_stop_request", "u_core.output_stopped", "u_core.queue_high", "u_core.reply_toggle", "u_core.request_toggle", "u_core.u_output_fifo.read_gray", "u_core.u_output_fifo.u_write_gray_sync.d", "u_core.u_output_link.load_toggle", "u_core.u_output_link.report_toggle", "u_core.u_update_fifo.read_gray"]
+reason = "toggles, Gray pointers and handshake levels, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
