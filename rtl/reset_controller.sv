@@ -31,7 +31,7 @@ module reset_controller (
     logic         select_output;
     logic         select_host;
     logic         between_seen;
-    logic [1:0]   between_history;
+    logic [2:0]   between_history;
     logic         between_steady;
     logic         stopped_seen;
     logic         use_host;
@@ -48,20 +48,20 @@ module reset_controller (
         .q({between_seen, stopped_seen})
     );
 
-    // the update fifo's write pointer can leave the host_clk edge that raises
-    // host_between_updates and crosses in its own synchronizer. The 8.0 ns route bound with
-    // clock skew can put one core_clk edge between the two, and a metastable first stage
-    // another. The empty flag adds no register, so it is judged only after three cycles of
-    // between_seen.
+    // The update fifo's write pointer can leave the host_clk edge that raises
+    // host_between_updates and crosses in its own synchronizer. The 8.0 ns route bound can put
+    // one core_clk edge between the two, clock skew at most one more, and a metastable first
+    // stage another. The empty flag adds no register, so it is judged only after four cycles
+    // of between_seen.
     always_ff @(posedge clk or negedge por_n) begin
         if (!por_n) begin
-            between_history <= 2'b00;
+            between_history <= 3'b000;
         end else begin
-            between_history <= {between_history[0], between_seen};
+            between_history <= {between_history[1:0], between_seen};
         end
     end
 
-    assign between_steady = between_seen & (between_history == 2'b11);
+    assign between_steady = between_seen & (between_history == 3'b111);
 
     // a core reset also holds the host port and stops the link
     assign use_host = select_core | select_host;

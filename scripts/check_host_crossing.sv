@@ -17,6 +17,7 @@ module check_host_crossing;
     wire core_por_n;
     wire core_rst_n;
     wire host_rst_n;
+    wire host_por_n;
     wire [2:0] reset_busy;
     wire host_between_updates;
     wire host_fifo_empty;
@@ -59,6 +60,13 @@ module check_host_crossing;
         .rst_n_out(core_rst_n)
     );
 
+    reset_sync u_host_por_sync (
+        .clk(host_clk),
+        .rst_n_async(rst_n),
+        .test_mode(1'b0),
+        .rst_n_out(host_por_n)
+    );
+
     reset_sync u_host_reset_sync (
         .clk(host_clk),
         .rst_n_async(rst_n & ~host_reset_request),
@@ -89,6 +97,7 @@ module check_host_crossing;
 
     host_receiver u_host_receiver (
         .clk(host_clk),
+        .por_n(host_por_n),
         .rst_n(host_rst_n),
         .host_data(host_data),
         .host_strobe(host_strobe),
