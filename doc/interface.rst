@@ -126,8 +126,6 @@ words, and rewrite a node that an upset has made uncorrectable.
 
 ``host_busy`` is 1 while ``rst_n`` or a host or core reset holds the receiver, while the host-to-core
 FIFO could not take one more complete update, and while the deferred queue holds 248 or more updates.
-``rst_n`` discards an update in progress, and the host sends it again from byte 0 once ``host_busy``
-falls.
 
 Ordering rules
 ~~~~~~~~~~~~~~
@@ -308,11 +306,11 @@ An output or core reset discards the records still in the output FIFO. When the 
 records of a frame but not its FRAME_END, it closes that frame after the release with a FRAME_END of its
 own, ahead of any record from the FIFO. This closing record waits for the delay calibration and takes a
 credit like any other. Its bits 79:64 and 8:0 are 0, and bits 47:32 hold the number of the frame's
-records that the link sent, saturating at 65,535. Frame number 0 marks it, because a FRAME_END written at
-the end of a walk carries 0 only in every 65,536th frame after ``rst_n`` or a core reset. After an output
-reset alone the packer goes on with the frame, so its remaining records and its own FRAME_END may follow
-the closing record. A reset that comes before the first record of a frame or after its FRAME_END has
-started sends no closing record, and neither does ``rst_n``.
+records that the link sent, saturating at 65,535. Frame number 0 marks it. A FRAME_END written at the end
+of a walk also carries 0, in every 65,536th frame after ``rst_n`` or a core reset. After an output reset
+alone the packer goes on with the frame, so its remaining records and its own FRAME_END may follow the
+closing record. A reset that comes before the first record of a frame or after its FRAME_END has started
+sends no closing record, and neither does ``rst_n``.
 
 Raster link
 -----------
@@ -499,14 +497,13 @@ Sensor and alarm
 ----------------
 
 Every ``SENSOR_PERIOD`` core cycles the sequencer starts one conversion, alternating between the
-temperature and the supply channel, temperature first. A period that ends while a conversion runs
-starts none. A conversion ends with ``done`` from the sensor
-(48 core cycles in the sensor's model). The reading updates ``SENSOR_TEMP`` or ``SENSOR_SUPPLY``. The
-``alarm`` output is 1 while ``CONTROL.ALARM_ENABLE`` is 1 and the last temperature reading is at or above
-the temperature limit, or the last supply reading is below the supply low limit; each of these conditions
-also sets its ``STATUS`` bit, whatever ``ALARM_ENABLE`` holds. A channel without a reading raises no
-alarm. ``alarm`` changes within 2 core cycles of the reading. It is 0 during
-``rst_n`` and until the first reading.
+temperature and the supply channel, temperature first. A period that ends while a conversion runs starts
+none. A conversion ends with ``done`` from the sensor (48 core cycles in the sensor's model). The reading
+updates ``SENSOR_TEMP`` or ``SENSOR_SUPPLY``. The ``alarm`` output is 1 while ``CONTROL.ALARM_ENABLE`` is
+1 and the last temperature reading is at or above the temperature limit, or the last supply reading is
+below the supply low limit; each of these conditions also sets its ``STATUS`` bit, whatever
+``ALARM_ENABLE`` holds. A channel without a reading raises no alarm. ``alarm`` changes within 2 core
+cycles of the reading. It is 0 during ``rst_n`` and until the first reading.
 
 The sensor has no reset and finishes a conversion that a reset cuts off. After ``rst_n`` or a core
 reset the sequencer therefore starts nothing until the sensor's ``done`` or until 64 core cycles after

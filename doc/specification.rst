@@ -175,29 +175,30 @@ Clock          Period     Contents
 
 The source clocks are mutually asynchronous. Every crossing uses a two-flop synchronizer, on a Gray
 pointer of an asynchronous FIFO or on a toggle that qualifies held data, and every crossing and
-asynchronous input is bounded by a maximum delay of 8.0 ns with the hold check cut. The core, output
-and host domains each have a reset synchronizer whose two stages have no asynchronous clear, so that
-``rst_n`` and a domain reset request reach the domain's registers only at its clock edges, when the
-reset is asserted as well as when it is released. A register that drives an SRAM enable, address, data
-or mask input therefore changes only after a clock edge, also in reset, and the path from the
-synchronizer's last stage through the reset tree, the registers' clear arcs and the logic to the macro
-pins is timed like any other (``check-reset-paths``, slow and fast corners). The link's pad registers
-(``fall_hold`` and ``rise_hold``) drive no SRAM input and have a synchronizer of their own that keeps the
-asynchronous clear, so ``rst_n`` or an output reset request stops a record on the line at once. The SPI
-target has no free-running clock and is cleared by ``rst_n`` directly. A reset controller in the core domain
-sequences the resets of single domains as the interface specification describes. In scan mode all four
-clocks come from their pads at 25 MHz, the reset synchronizers are bypassed and clock gates are held
-open by ``scan_enable``. Chains never mix clock domains; there are at most eight, from
-``host_data[7:0]`` to ``raster_data[7:0]``. Each synchronizer's bypass is a kit ``sg13g2_mux2_1`` in the RTL, so that a change of ``test_mode`` with ``rst_n`` high
-leaves the resets high; the gates that synthesis had made of it pulsed a reset low (design review, row G1).
+asynchronous input is bounded by a maximum delay of 8.0 ns with the hold check cut. The core, output and
+host domains each have a reset synchronizer whose two stages have no asynchronous clear, so that
+``rst_n`` and a domain reset request reach the domain's registers only at its clock edges, when the reset
+is asserted as well as when it is released. A register that drives an SRAM enable, address, data or mask
+input therefore changes only after a clock edge, also in reset, and the path from the synchronizer's last
+stage through the reset tree, the registers' clear arcs and the logic to the macro pins is timed like any
+other (``check-reset-paths``, slow and fast corners). The link's pad registers (``fall_hold`` and
+``rise_hold``) drive no SRAM input and have a synchronizer of their own that keeps the asynchronous
+clear, so ``rst_n`` or an output reset request stops a record on the line at once. The SPI target has no
+free-running clock and is cleared by ``rst_n`` directly. A reset controller in the core domain sequences
+the resets of single domains as the interface specification describes. In scan mode all four clocks come
+from their pads at 25 MHz, the reset synchronizers are bypassed and clock gates are held open by
+``scan_enable``. Chains never mix clock domains; there are at most eight, from ``host_data[7:0]`` to
+``raster_data[7:0]``. Each synchronizer's bypass is a kit ``sg13g2_mux2_1`` in the RTL, so that a change
+of ``test_mode`` with ``rst_n`` high leaves the resets high; the gates that synthesis had made of it
+pulsed a reset low (design review, row G1).
 
 The host receiver's byte framing (the pad registers, the byte count and the discard flag) is reset
 through a ``host_clk`` power-on synchronizer of its own, so a host or core reset leaves it running and the
 receiver drops the remaining bytes of an update that the controller has discarded. The write pointer of the
 host-to-core FIFO and ``host_between_updates`` leave the same ``host_clk`` edge through separate
-synchronizers. The route bound and a late-resolving first stage can let the pointer reach the core two
-cycles after the other, and the empty flag adds no register, so the reset controller judges the FIFO
-empty only after ``host_between_updates`` has been seen for three core cycles.
+synchronizers. The route bound, clock skew and a late-resolving first stage can let the pointer reach the
+core three cycles after the other, and the empty flag adds no register, so the reset controller judges
+the FIFO empty only after ``host_between_updates`` has been seen for four core cycles.
 
 Setup uncertainty is 3% of each period and hold uncertainty 50 ps, with 5% on-chip variation.
 
@@ -298,8 +299,7 @@ The sweeps check outcomes that the interface specification allows, and no more. 
 ``rst_n`` is applied whole or not at all, and across the sweep both must occur. An update that meets a
 host reset is always kept. One that meets a core reset is kept or discarded whole. A read during the
 hold of a core reset returns the register's value after the reset, and a write made then is read back
-after the reset. For that read alone the bench also accepts the previous read's value
-(``test=reset_core``, ``test=reset_cycles``).
+after the reset.
 
 Six further cases meet a transfer that is under way when a reset begins. Each check names its rule when it
 fails and lets the run go on, so that a run reports every case of the rule.

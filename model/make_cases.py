@@ -27,7 +27,7 @@ COMMAND = "python3 model/make_cases.py"
 END, UPDATE, SPI_WRITE, SPI_READ, FRAME_SYNC, EXPECT_FRAME, WAIT_NS, CREDIT_HOLD = range(8)
 EXPECT_ALT, EXPECT_CUT, EXPECT_PREFIX, SENSOR, RESET_CHIP, FSYNC_AT, SPI_WRITE_AT, UPDATE_PAUSE = range(8, 16)
 CHECK_PIN, WAIT_PIN, OUT_HIGH, CHECK_DELAY, CREDITS, MARK, CHECK_SENT, SPI_READ_RANGE = range(16, 24)
-FORK, JOIN, FIGURE_RATE, WALK_FIGURE, ALT_SUMMARY, SPI_READ_EITHER, SPI_CUT, LOG = range(24, 32)
+FORK, JOIN, FIGURE_RATE, WALK_FIGURE, ALT_SUMMARY, _, SPI_CUT, LOG = range(24, 32)
 TEST_MODE, SWEEP_MARK, SWEEP_POINT, SWEEP_CHECK, EXPECT_EITHER, ALIGN_HOST = range(32, 38)
 CELL_DELAY, CHECK_CODE, LINE_MARK, EXPECT_LINE, WINDOW_CHECK = range(38, 43)
 RULE, SPI_TAIL, EXPECT_CLOSED, ALARM_WATCH = range(43, 47)
@@ -91,14 +91,6 @@ class Program:
     def spi_read_range(self, name, low, high):
         self.command(SPI_READ_RANGE, register_address(name) << 40 | low)
         self.words.append(high)
-
-    def spi_read_either(self, name, first, second):
-        """With first None, the first outcome is the value that the previous read returned."""
-        if first is None:
-            self.command(SPI_READ_EITHER, 1 << 52 | register_address(name) << 40)
-        else:
-            self.command(SPI_READ_EITHER, register_address(name) << 40 | first)
-        self.words.append(second)
 
     # frames
 
@@ -1133,7 +1125,7 @@ def make_reset_core():
         program.spi_read("ID")
         program.spi_write("RESET_REQ", 1, fast=True)
         program.wait(60 * offset)
-        program.spi_read_either("CONTROL", ID_VALUE, program.chip.control)
+        program.spi_read("CONTROL")
         reset_done(program)
         program.chip.core_reset()
         program.spi_read("CONTROL")
@@ -1413,7 +1405,7 @@ def held_access_sweep(program, first_point, count):
 
     The reset waits for a paused update, so the end of the pause places the hold. Even positions
     write LAYER_ROOT of the sweep layer, which a read checks after the reset; odd ones read it during
-    the reset, which may return the previous read's value.
+    the reset, which returns its value after the reset.
     """
     name = "LAYER_ROOT%d" % SWEEP_LAYER
     for position in range(count):
@@ -1429,7 +1421,7 @@ def held_access_sweep(program, first_point, count):
         if writing:
             program.spi_write(name, SWEEP_BASE + position % 4, fast=True)
         else:
-            program.spi_read_either(name, None, program.chip.register_value(name))
+            program.spi_read(name)
         program.command(JOIN)
         program.command(SWEEP_MARK)
         program.command(SWEEP_POINT, 0 if writing else 2)

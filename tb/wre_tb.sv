@@ -40,7 +40,6 @@ module wre_tb;
     localparam logic [7:0] OpFigureRate = 8'd26;
     localparam logic [7:0] OpWalkFigure = 8'd27;
     localparam logic [7:0] OpAltSummary = 8'd28;
-    localparam logic [7:0] OpSpiReadEither = 8'd29;
     localparam logic [7:0] OpSpiCut = 8'd30;
     localparam logic [7:0] OpLog = 8'd31;
     localparam logic [7:0] OpTestMode = 8'd32;
@@ -470,11 +469,8 @@ module wre_tb;
         spi_transaction(1'b0, address, data, fast, 0, unused);
     endtask
 
-    logic [31:0] last_read_value = '0;
-
     task automatic spi_read(input logic [6:0] address, output logic [31:0] data);
         spi_transaction(1'b1, address, 32'h0, 1'b0, 0, data);
-        last_read_value = data;
     endtask
 
     // host update driver
@@ -1036,18 +1032,6 @@ module wre_tb;
                                        word[31:0], program_words[program_counter + 1][31:0]));
                     end
                     $display("register %02h reads %0d", word[46:40], value);
-                    program_counter++;
-                end
-                OpSpiReadEither: begin
-                    logic [31:0] first;
-                    // with bit 52 the first outcome is the value that the previous read returned
-                    first = word[52] ? last_read_value : word[31:0];
-                    spi_read(word[46:40], value);
-                    if (value !== first && value !== program_words[program_counter + 1][31:0]) begin
-                        fail($sformatf("register %02h reads %h, expected %h or %h", word[46:40], value,
-                                       first, program_words[program_counter + 1][31:0]));
-                    end
-                    $display("spi read during core reset returned %h", value);
                     program_counter++;
                 end
                 OpSpiCut: begin
