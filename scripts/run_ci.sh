@@ -31,10 +31,10 @@ mkdir -p build/ci
 step sensor_views make check-sensor
 step pad_doc make check-pad-doc
 step host_crossing make check-host-crossing
-step sram_reset make THREADS="$threads" check-sram-reset
 
-# the function checks and the flow share nothing, so they run side by side
+# the function checks, the SRAM reset bench and the flow share nothing, so they run side by side
 step function signoff run signoff/wre_chip.toml -j "$threads" --only "$function_checks" --out build/signoff/ci_function &
+step sram_reset make THREADS=2 check-sram-reset &
 step flow make THREADS=4 ci-flow &
 wait
 

@@ -51,7 +51,8 @@ step views make BUILD="$build" THREADS="$threads" views
 step check_views make BUILD="$build" THREADS="$threads" check-views
 step spares make BUILD="$build" THREADS="$threads" check-spares
 step pad_doc make check-pad-doc
-step signoff signoff run signoff/wre_chip.toml -D build="$build" -j "$threads" --out build/signoff/wre_chip
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
+step signoff signoff run signoff/wre_chip.toml -D build="$build" -j "$threads" --out build/signoff/wre_chip ${SIGNOFF_ARGS:-}
 step floorplan make BUILD="$build" THREADS="$threads" check-floorplan-final
 step columns make BUILD="$build" THREADS="$threads" check-columns
 step taps make BUILD="$build" THREADS="$threads" check-taps
