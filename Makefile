@@ -103,7 +103,7 @@ endef
 
 COMMON_TCL := flow/load.tcl flow/supplies.tcl $(TECH_LEF) $(CELL_LEFS) $(LIBS_SLOW) $(SDC_FUNC)
 
-.PHONY: synth floorplan pdn place cts grt route eco final fit-layer-rc layout-picture area-report check-floorplan-final check-columns check-taps check-raster-window raster-codes raster-budget node-paths path-excerpts signoff check-floorplan check-constraints ci-flow clean-flow
+.PHONY: synth floorplan pdn place cts grt route eco skew_eco final fit-layer-rc layout-picture area-report check-floorplan-final check-columns check-taps check-raster-window raster-codes raster-budget node-paths path-excerpts signoff check-floorplan check-constraints ci-flow clean-flow
 
 synth:
 	@test -f $(DESIGN_JSON) || { echo "synth: $(DESIGN_JSON) is missing"; exit 1; }
@@ -145,9 +145,18 @@ eco: route
 	$(call stage,eco,route,flow/eco.tcl flow/extract.tcl $(COMMON_TCL) flow/layer_rc.tcl $(PLATFORM_DIR)/IHP_rcx_patterns.rules,\
 		$(THREADS),$(BUILD)/5_3_eco.odb,$(OPENROAD) flow/eco.tcl)
 
-final: eco
-	$(call stage,final,eco,flow/final.tcl flow/reports.tcl $(COMMON_TCL) flow/layer_rc.tcl $(PLATFORM_DIR)/IHP_rcx_patterns.rules,,\
-		$(BUILD)/6_final.odb,$(OPENROAD) flow/final.tcl)
+# clock skew for the registers that the eco stage's sizing leaves below the
+# margin, which covers the sign-off extraction's 0.075 ns on the node SRAM read
+SKEW_ECO_MARGIN := 0.12
+
+skew_eco: eco
+	$(call stage,skew_eco,eco,flow/skew_eco.tcl flow/extract.tcl flow/reports.tcl $(COMMON_TCL) $(LIBS_FAST) flow/layer_rc.tcl \
+		$(PLATFORM_DIR)/IHP_rcx_patterns.rules,$(THREADS) $(SKEW_ECO_MARGIN),$(BUILD)/5_4_skew_eco.odb,\
+		FLOW_CORNERS="slow fast" SKEW_ECO_MARGIN=$(SKEW_ECO_MARGIN) $(OPENROAD) flow/skew_eco.tcl)
+
+final: skew_eco
+	$(call stage,final,skew_eco,flow/final.tcl flow/reports.tcl $(COMMON_TCL) flow/layer_rc.tcl $(PLATFORM_DIR)/IHP_rcx_patterns.rules,,\
+		$(BUILD)/6_final.odb,FINAL_INPUT=$(BUILD)/5_4_skew_eco.odb $(OPENROAD) flow/final.tcl)
 
 FINISH_AFTER := final
 include flow/finish.mk

@@ -60,7 +60,7 @@ change_repair: change_route
 
 change_final: change_repair
 	$(call stage,change_final,change_repair,flow/final.tcl flow/reports.tcl $(COMMON_TCL) flow/layer_rc.tcl $(PLATFORM_DIR)/IHP_rcx_patterns.rules,,\
-		$(BUILD)/6_final.odb,$(OPENROAD) flow/final.tcl)
+		$(BUILD)/6_final.odb,FINAL_INPUT=$(BUILD)/5_3_eco.odb $(OPENROAD) flow/final.tcl)
 
 # the ECO configuration's frozen table, from the patch stage's lists; the
 # committed table must equal the one that the build gives. ECO_FROZEN_CELLS

@@ -3,7 +3,7 @@ source flow/reports.tcl
 
 set stage_dir $::env(STAGE_DIR)
 set reports $::env(REPORT_DIR)
-read_stage $stage_dir/5_3_eco.odb
+read_stage $::env(FINAL_INPUT)
 source flow/layer_rc.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)

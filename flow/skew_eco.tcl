@@ -1,0 +1,138 @@
+source flow/load.tcl
+source flow/reports.tcl
+
+set stage_dir $::env(STAGE_DIR)
+set reports $::env(REPORT_DIR)
+read_stage $stage_dir/5_3_eco.odb
+source flow/layer_rc.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# The sign-off extraction reads setup on the node SRAM read into the update
+# hazard 0.075 ns worse than this flow's (flow-37: +0.024 here, -0.051 ns at
+# sign-off on read_word[10]), and the eco stage's sizing had already ended
+# there. A register below the margin gets its clock one or more buffers
+# later, where its hold slack at the fast corner allows it.
+set margin $::env(SKEW_ECO_MARGIN)
+set hold_margin 0.10
+set step_buffer sg13g2_buf_2
+set most_steps 3
+
+# timing on the extracted wires, at both corners, with the extraction in a
+# session of its own as in the eco stage
+proc extract_and_read {odb spef} {
+    set ::env(EXTRACT_ODB) $odb
+    set ::env(EXTRACT_SPEF) $spef
+    exec openroad -exit -no_init flow/extract.tcl >@ stdout 2>@ stderr
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
+extract_and_read $stage_dir/5_3_eco.odb $stage_dir/5_3_eco.spef
+timing_reports skew_eco_before
+
+proc hold_slack {pin} {
+    set path [lindex [find_timing_paths -path_delay min -to $pin -corner fast -group_path_count 1] 0]
+    if {$path eq ""} {
+        return 1.0
+    }
+    return [expr {[$path slack] * 1e9}]
+}
+
+# register endpoints below the margin, each with the buffers that it needs
+# at about 0.1 ns a buffer at the slow corner. A search frees the paths of
+# the one before it, so the endpoints are listed before their hold is read.
+set candidates {}
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max $margin \
+        -group_path_count 100 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {![$path is_check] || [$path is_path_delay]} {
+        continue
+    }
+    set pin [get_full_name [get_property $path endpoint]]
+    lappend candidates [list $pin [expr {[$path slack] * 1e9}]]
+}
+
+set plan {}
+foreach candidate $candidates {
+    lassign $candidate pin_name setup
+    set pin [get_pins $pin_name]
+    set cell [get_cells -of_objects $pin]
+    if {![string match "sg13g2_*df*" [get_property $cell ref_name]]} {
+        continue
+    }
+    set steps [expr {min($most_steps, int(ceil(($margin - $setup) / 0.1)))}]
+    set hold [hold_slack $pin]
+    set name [[sta::sta_to_db_inst $cell] getName]
+    if {$hold < $hold_margin + 0.05 * $steps} {
+        puts "skew eco: $name setup [format %.3f $setup] ns, hold [format %.3f $hold] ns leaves no room"
+        continue
+    }
+    dict set plan $name $steps
+    puts "skew eco: $name setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, $steps buffers"
+}
+
+set handle [open $reports/skew_eco.txt w]
+puts $handle "margin $margin ns, registers [dict size $plan]"
+set changed {}
+set clock_nets {}
+set master [[ord::get_db] findMaster $step_buffer]
+dict for {name steps} $plan {
+    set inst [$block findInst $name]
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    if {$net ni $clock_nets} {
+        lappend clock_nets $net
+    }
+    set location [$inst getLocation]
+    for {set step 1} {$step <= $steps} {incr step} {
+        set buffer [odb::dbInst_create $block $master skew_eco_[llength $changed]]
+        set output [odb::dbNet_create $block [$buffer getName]_out]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        $clock_pin disconnect
+        $clock_pin connect $output
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+        lappend changed $buffer
+        lappend clock_nets $output
+        set net $output
+    }
+    puts $handle "$name behind $steps $step_buffer"
+}
+
+# the new buffers alone are legalized, and the clock nets that they split
+# lose their wires; every other cell and wire stays
+if {[llength $changed]} {
+    remove_fillers
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement -incremental
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -start_incremental
+    foreach net $clock_nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    source flow/supplies.tcl
+    global_route -end_incremental -congestion_report_file $reports/skew_eco_congestion.rpt
+    detailed_route -output_drc $reports/skew_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    check_placement -verbose -report_file_name $reports/skew_eco_check.rpt
+    source flow/supplies.tcl
+}
+puts $handle "buffers added [llength $changed]"
+close $handle
+write_db $stage_dir/5_4_skew_eco.odb
