@@ -212,7 +212,11 @@ the tree's included, may drive at most eight loads, so the 6,000 registers need 
 branching and a leaf level. Branches are buffered every 100 um, which adds five repeaters on the long
 branches of the first three levels. The macros' earlier clock leaves the node read path more of the
 period after their 6.9 ns clock to data, and the read word registers are clocked one leaf buffer
-later than the rest of their leaves.
+later than the rest of their leaves. After routing, the skew ECO stage (``flow/skew_eco.tcl``) gives a
+register whose setup slack on the flow's extraction stays below 0.12 ns one ``sg13g2_buf_2`` more in
+front of its clock pin for each 0.1 ns that it lacks, where its hold slack at the fast corner allows
+it. The margin covers the sign-off extraction, which reads the node read path about 0.075 ns slower
+than the flow's (flow-37).
 
 Every net whose loads reach more than 64 ``RESET_B`` pins (the core, output, host and power-on resets
 among them, five nets in this netlist) gets a tree of buffers built by location in the placement stage,

@@ -3,8 +3,8 @@
 The README gives the current release. This record keeps its accounts of release 1.0, the RTL freeze and
 the closing run signoff-06 as the README of commit 460d647 gave them, of release 1.1 as the README of
 commit 53097fb gave it, unchanged, of release 1.2 as the README of commit f84e951 gave it, and of
-release 2.0 as the README of commit e6a54e2 gave it. Releases 1.2 and 2.0 come with the commands that
-rebuild them from their commits.
+release 2.0 as the README of commit e6a54e2 gave it, and of release 2.1 as the README of commit ee52296
+gave it. Releases 1.2, 2.0 and 2.1 come with the commands that rebuild them from their commits.
 
 ## Release 1.0
 
@@ -296,3 +296,81 @@ HOME=$(mktemp -d) make signoff
 
 Its netlist and DEF come out byte for byte as flow-27's and flow-28's (md5 of `6_final.v` and
 `6_final.def`) on 8 threads, the driver's default.
+
+## Release 2.1
+
+Release 2.1 is commit e6a54e2, a full-layer revision of release 2.0 that makes room in the raster
+window at the slow corner (chip specification, Output path). The calibration's replica is 240
+`sg13g2_dlygate4sd1_1`, sampled at taps 64 to 239, where release 2.0 had 96 `sg13g2_dlygate4sd3_1`,
+so one count moves the position by 35/256 of a coarse step, 0.028 ns at the slow corner instead of
+0.078 ns. The count is 8 bits (`DELAY_CTRL[23:16]`), the position 18 bits, and the sampled cells stand
+at a quarter of the sample registers' pitch so that every tap carries the same load. The calibration
+is p = 35 c + 37 (interface specification, Delay calibration). The plan's review gave design review
+rows W8 to W14 (review-02). The replica and its sample registers add 465 cells and 7,928 um2 to
+synthesis.
+
+Its closing run, flow-36 (flow) and signoff-14 (sign-off step), is one `make signoff` on a fresh clone
+of e6a54e2 with an empty build folder and an empty HOME, on 8 threads, from 21:38. The flow took
+2,727 s and the sign-off command 6,285 s, beside two other flows for part of the time. The netlist and
+DEF are byte for byte those of flow-31, the first closing run of these sources (commit 0b163f9, whose
+flow inputs e6a54e2 keeps), and `runs/signoff.csv` holds flow-31's figures (record-31). The hand-off
+views were made and read back in the closing run. `signoff run --release` ran once on flow-36's build,
+at 4 threads, from the working tree of e6a54e2 (release-06). The commits after e6a54e2 change run
+records and documents only, up to ee52296; the commits after it carry release 3.0's changes.
+
+**Verdict: SIGNOFF OPEN** in signoff-14, so release 2.1 is not signed off: 25 checks passed, DRC
+and LVS among them, and record 17 of 17. Only the four `tool:` rows are open: gatesim, power, IR and
+routing top_layer, each tried again in signoff 1.6d with the same result. release-06 gives SIGNOFF
+FAIL on those four rows alone, with 26 checks passed and the lock compared (2 of 2).
+
+Setup is +0.058 ns and hold +0.068 ns, both above release 2.0's +0.016 and +0.057 ns. The raster
+window and `io-timing` pass at every corner, where release 2.0 missed the slow corner by 0.003 ns.
+Two own checks fail on listed items:
+
+- `check-taps`: the layout counts 85, 134 and 202 where the constraints time 86, 134 and 203, at the
+  same codes 12/0, 18/1 and 28/0, and the slow position lies -0.0246 ns from its balance against the
+  0.020 ns allowed (typical -0.0194, fast -0.0196). Release 2.0 passed its tap check. Four refits were
+  built and set aside (flow-32 to flow-35, Open items);
+- `check-floorplan-final`: utilization 54.3%, 54.1% without the spares.
+
+Release 2.1 improves release 2.0's raster window and loses no target of the requirements. The tap
+check is the calibration's fit to the layout, one item of the window's budget (chip specification,
+Output path): the window itself is timed at every count from 5% below each corner's count less one
+to 5% above it plus one, which holds both the constraints' counts and the layout's.
+
+| Target (requirements) | Measured | Run |
+|---|---|---|
+| core clock 115.2 MHz (8.6806 ns), setup at the slow corner | met: +0.058 ns; typical +0.578, fast +0.637 | signoff-14 |
+| hold at the fast corner, 50 ps uncertainty | met in both modes at every corner, worst +0.068 ns | signoff-14 |
+| raster data 1.0 to 4.5 ns after each forwarded edge | met at every corner, at every count from 5% below each corner's count less one to 5% above it plus one and at both fine taps: slow +0.144 / +0.123 ns (setup / hold), typical +0.352 / +0.317, fast +0.421 / +0.439 | `check-raster-window`, signoff-14 |
+| host input delay 9 ns max, 2 ns min; SPI 40% each way | met: every port group meets its budget in both modes at every corner, the raster rows included | `make io-timing`, signoff-14 |
+| sensor arcs closed at both corners against the team's Liberty | met: every arc of the 15 sensor pins in both modes, both sensor views read; worst hold +0.172 ns (`channel`) | `make sensor-arcs`, signoff-14 |
+| output 12.5 million records per second | 12.5 records per us, on the RTL and on the synthesized and routed netlists | signoff-14 bench, `check-gatesim` |
+| walker one node every 2 core cycles | 2.0 cycles per node | signoff-14 bench, `test=walk` |
+| update to parameter memory within 12 core cycles | 5.35 to 6.17 core cycles over 48 clock phases | `make check-latency`, signoff-14 |
+| about 31,000 standard cells, `STACK_DEPTH` 12 to 24 | 26,988 after synthesis at 24; 36,264 instances routed | signoff-14, `make check-views` |
+| core utilization 52% | 54.3% routed, 54.1% without the 8,295 um2 of spare cells and their ties; the floorplan check allows 52% | `check-floorplan-final`, signoff-14 |
+| core long side from the interface pads | core 2,620.8 x 1,549.8 um, die 3,361 x 2,291 um (7.70 mm2, the locked outline) | signoff-14 |
+| full scan, at most 8 chains, no mixed domains | 8 chains (5 core_clk of 1,034 to 1,036, host_clk 268, out_clk 600, spi_sclk 117); all 8 shift over 2,080 cycles | `make scan-shift`, signoff-14 |
+| scan mode timing | setup and hold met at every corner, worst hold +0.068 ns | signoff-14 |
+| signals on Metal1 to Metal5, power on TopMetal1 and TopMetal2 | signal wires on Metal2 to Metal5; the command counts the 41 signal ports on the bond pads' TopMetal2 as routing (a `tool:` row) | signoff-14 |
+| seal ring and fill | in the GDS; the kit's density rules pass | signoff-14 |
+| static IR drop within 3% per rail | VDD 8.88 mV (0.82%), VSS 7.57 mV (0.70%) at the workload's activity, slow corner | `make check-ir`, signoff-14 |
+| DRC, LVS | both pass: the kit's DRC with its density rules, LVS 31 of 31 items | signoff-14, release-06 |
+| mutants 85% (70% in control logic), coverage 90% lines and branches | 28 of 30 and 19 of 20 (93.3%, 95%); lines 99.66%, branches 99.05% | signoff-14 |
+
+Release 2.0 (commit 934378c, flow-28 and signoff-11), release 1.2 and earlier releases are kept in
+`runs/releases.md`, with the commands that rebuild releases 1.2 and 2.0 from their commits, and the
+first closing run of release 2.0's sources (flow-26, commit 9114a9e).
+
+These commands repeat its closing run, where a fresh clone has no build folder yet:
+
+```
+git clone <repository> wre
+cd wre
+git checkout e6a54e2
+HOME=$(mktemp -d) make signoff
+```
+
+Its netlist and DEF come out byte for byte as flow-31's and flow-36's (md5 of `6_final.v` and
+`6_final.def`) on 8 threads, the driver's default, on the machine of those runs.
