@@ -74,6 +74,13 @@ foreach candidate $candidates {
     puts "skew eco: $name setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, $steps buffers"
 }
 
+# the incremental global route starts before the first change, so that
+# it routes the nets that the stage creates as well as those it splits
+if {[dict size $plan]} {
+    remove_fillers
+    global_route -start_incremental
+}
+
 set handle [open $reports/skew_eco.txt w]
 puts $handle "margin $margin ns, registers [dict size $plan]"
 set changed {}
@@ -107,7 +114,6 @@ dict for {name steps} $plan {
 # the new buffers alone are legalized, and the clock nets that they split
 # lose their wires; every other cell and wire stays
 if {[llength $changed]} {
-    remove_fillers
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
@@ -119,7 +125,6 @@ if {[llength $changed]} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    global_route -start_incremental
     foreach net $clock_nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -129,6 +134,11 @@ if {[llength $changed]} {
     source flow/supplies.tcl
     global_route -end_incremental -congestion_report_file $reports/skew_eco_congestion.rpt
     detailed_route -output_drc $reports/skew_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    foreach net $clock_nets {
+        if {[$net getWire] eq "NULL"} {
+            error "skew eco: [$net getName] has no wire after routing"
+        }
+    }
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     check_placement -verbose -report_file_name $reports/skew_eco_check.rpt
     source flow/supplies.tcl
