@@ -44,9 +44,13 @@ runs on the eco stage's routed database. On the flow's own extraction, at both c
 register endpoint whose setup slack is below 0.12 ns and places one ``sg13g2_buf_2`` in front of its
 clock pin for each 0.1 ns it lacks, where its fast-corner hold slack exceeds 0.10 ns plus 0.05 ns a
 buffer. Only the new buffers are legalized and only the clock nets that they split are routed again.
-Two first tries of the script found no endpoint (a slack bound in seconds where the command takes ns)
-and crashed (a second path search inside the loop over the first one's paths); the stage now lists the
-endpoints before it reads their hold.
+The first try of the script found no endpoint (a slack bound in seconds where the command takes ns),
+and the second crashed (a second path search inside the loop over the first one's paths), so the stage
+now lists the endpoints before it reads their hold. The third left the buffers' output nets without
+wires, because the incremental global route began after the nets were made. The closing run's check of
+the hand-off views found them (``net skew_eco_0_out (driver skew_eco_0/X) has no parasitics``), and the
+run was stopped before its sign-off step. The stage now starts the incremental route before its first
+change and stops on any clock net that it touched and left without a wire.
 
 On flow-37's eco database it clocks six ``read_word`` registers one buffer later::
 
