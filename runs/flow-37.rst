@@ -61,6 +61,7 @@ On flow-37's eco database it clocks six ``read_word`` registers one buffer later
     skew eco: u_core.u_update_hazard.read_word[56]$_DFFE_PN0P_ setup 0.115 ns, hold 0.311 ns, 1 buffers
     skew eco: u_core.u_update_hazard.read_word[40]$_DFFE_PN0P_ setup 0.119 ns, hold 0.361 ns, 1 buffers
 
-The stage took 468 s, the detailed router ended with 0 violations, and the final report then reads
-setup +0.115 ns (``read_word[10]``) and hold +0.138 ns. The closing run (flow-38, signoff-15) runs the
-stage and everything after it on flow-37's stages up to eco, whose inputs it shares.
+In the closing run (flow-38, signoff-15), which ran the stage and everything after it on flow-37's
+stages up to eco, whose inputs it shares, the detailed router ended with 0 violations, the final report
+reads setup +0.115 ns (``read_word[10]``) and hold +0.138 ns, and sign-off reads setup +0.042 ns on the
+same path.

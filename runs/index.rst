@@ -102,6 +102,10 @@ flow-34       final, sign-off    refit B = -75      -0.021    -0.021   +0.037 0 
 flow-35       final, sign-off    refit B = -78      -0.037    -0.037   +0.055 0        n/a   n/a
 flow-36       GDS, signoff-14    release 2.1        +0.058    0        +0.068 0        0     717,994
 release-06    release bars       flow-36            +0.058    0        +0.068 n/a      0     717,994
+bench-11      RTL bench          six fault tests    n/a       n/a      n/a    n/a      n/a   n/a
+ci-37         placement (CI)     release 3.0 RTL    n/a       n/a      n/a    n/a      n/a   n/a
+flow-37       final, sign-off    release 3.0 RTL    -0.051    -0.051   +0.053 0        n/a   n/a
+flow-38       GDS, signoff-15    release 3.0, skew  +0.042    0        +0.053 0        @@DRC@@   @@AREA@@
 ============= ================== ================== ========= ======== ====== ======== ===== ==============
 
 WNS is that of ``core_clk`` until flow-06, and from flow-07 the sign-off command's worst setup slack
@@ -142,7 +146,12 @@ record-31 writes its figures to ``runs/signoff.csv`` (both in signoff-13). flow-
 of the offset on those sources, judged by the sign-off command's timing checks without DRC, LVS,
 mutants and gate-level runs, and so are flow-34 and flow-35. flow-36 is release 2.1's closing run, a
 clean-checkout run of commit e6a54e2 that rebuilt flow-31 byte for byte, and release-06 is
-``signoff run --release`` on its build (both in signoff-14).
+``signoff run --release`` on its build (both in signoff-14). bench-11 holds the tests of six faults of
+release 2.1 at resets and clock crossings, run on release 2.1's RTL and on release 3.0's. ci-37 is the
+CI run of commit 5b00a48 on a fresh clone, whose placed utilization the CI floorplan check lists.
+flow-37 is the first layout of release 3.0's sources, judged by the sign-off command's timing checks
+alone; flow-38 is release 3.0's closing run, which ran the skew ECO and everything after it on flow-37's
+stages up to the eco stage, and ``runs/signoff.csv`` holds its figures (record-38, in signoff-15).
 
 .. toctree::
 
@@ -190,6 +199,9 @@ clean-checkout run of commit e6a54e2 that rebuilt flow-31 byte for byte, and rel
    flow-34
    flow-35
    signoff-14
+   bench-11
+   flow-37
+   signoff-15
    review-02
    signoff-12
    spares-01

@@ -46,7 +46,8 @@ set sta_preset_clear_arcs_enabled 1
 # synchronizer stages of the domains whose registers drive SRAM inputs
 set stages {}
 foreach sync {core_por core_reset out_por out_reset host_reset} {
-    set found [get_cells -quiet "u_core.u_${sync}_sync.stage*"]
+    # the tie cell that holds a stage's unused reset pin shares its name
+    set found [get_cells -quiet -filter "ref_name =~ sg13g2_*df*" "u_core.u_${sync}_sync.stage*"]
     if {[llength $found] != 2} {
         problem "u_core.u_${sync}_sync: [llength $found] stages, expected 2"
     }
