@@ -3,15 +3,17 @@ Integration notes
 
 ``wre_chip`` is a complete die with its own pad ring, so integration means the board and the package
 rather than a parent layout. These notes collect what a board or package designer and a test engineer
-need beyond the interface specification. Release 2.1 (commit e6a54e2) is a full-layer revision of
-release 2.0 that replaces the calibration's replica with a finer one (chip specification, Output
-path). Release 2.0 (commit 934378c) was a full-layer revision of release 1.2: the fine delay stage, an
-ECO in release 1.2, moved into the sources, the output path's delay line was built anew from buffers,
-and 376 spare cells were added (chip specification, Output path and Spare cells). The figures come from
-release 2.1's closing run, flow-36 (flow) and signoff-14 (sign-off step), which rebuilt the layout of
-flow-31 byte for byte, unless another run is named; release 2.0's figures (flow-28, signoff-11) stand
-beside some of them. The design is not signed off, and every figure that misses its limit is listed
-under Open items.
+need beyond the interface specification. Release 3.0 (commit 26736e4) is a full-layer revision of
+release 2.1 (commit e6a54e2) that mends six faults at resets and clock crossings (interface
+specification, Clocks and resets, Domain resets, Host update port, SPI control port, Records and Sensor
+and alarm; chip specification, Clocking and resets). Release 2.1 replaced the calibration's replica with
+a finer one, and release 2.0 (commit 934378c) moved the fine delay stage into the sources, built the
+output path's delay line anew from buffers and added 376 spare cells (chip specification, Output path
+and Spare cells). The figures come from release 3.0's closing run, flow-38 (flow) and signoff-15
+(sign-off step), unless another run is named. flow-38 runs the skew ECO and final stages on the stages
+of flow-37, the first layout of these sources, up to its eco stage. Release 2.1's figures (flow-36,
+signoff-14) stand beside some of them. The design is not signed off, and every figure that misses its
+limit is listed under Open items.
 
 Clocks
 ------
@@ -51,13 +53,14 @@ Board
   delay on the board.
 * ``raster_clk`` is forwarded with the data. The raster chip samples each transfer against the edge
   that launched it, and the specification requires the data to change 1.0 to 4.5 ns after that edge at
-  the pads. Release 2.1's sources meet this at every corner's calibrated code with one count of drift
-  and 5% of the count either way together, with at least +0.123 ns (Raster delay calibration).
+  the pads. Release 3.0 meets this at every corner's calibrated code with one count of drift and 5% of
+  the count either way together, with at least +0.088 ns (Raster delay calibration).
 * ``sensor_vdda`` and ``sensor_vssa`` feed only the sensor and must be supplied from the board's quiet
   analog rail. They are not joined to VDD or VSS on the die. The sensor draws 2 mA. Like the other
   supply pads they are no ports of the netlist, and the layout names their nets ``sensor_vdda`` and
   ``sensor_vssa``.
-* ``frame_sync``, ``rst_n`` and ``raster_credit`` are asynchronous inputs and are synchronized on the die.
+* ``frame_sync``, ``rst_n`` and ``raster_credit`` are asynchronous inputs and are synchronized on the die,
+  except that ``rst_n`` clears the SPI target and the link's pad registers at once (Reset and start-up).
   ``alarm`` is driven from a register and may be read asynchronously.
 * ``test_mode`` and ``scan_enable`` must be held low on the board in operation.
 
@@ -65,17 +68,17 @@ Supply currents
 ---------------
 
 The currents below are those of the bench's sustained workload, which sends 12.5 million records per
-second, on release 2.1's layout with the sign-off extraction (``make power`` on flow-36's build). VDD
-feeds the standard cells, the clock trees and the SRAMs, 26.1 mW at the slow corner and 32.6 mW at the
-typical corner, against 25.8 and 32.2 mW in release 2.0 (flow-28). IOVDD charges the 10 pF board load of each output at its toggle rate in the workload and feeds
-the pad cells themselves, whose power the kit's Liberty puts almost all on the pad supply. The sensor
-draws its specified 2 mA from ``sensor_vdda``. The returns are the five VSS, six IOVSS and one
-``sensor_vssa`` pads.
+second, on release 3.0's layout with the sign-off extraction (``make power`` on flow-38's build). VDD
+feeds the standard cells, the clock trees and the SRAMs, 26.2 mW at the slow corner and 32.8 mW at the
+typical corner, against 26.1 and 32.6 mW in release 2.1 (flow-36). IOVDD charges the 10 pF board load
+of each output at its toggle rate in the workload and feeds the pad cells themselves, whose power the
+kit's Liberty puts almost all on the pad supply. The sensor draws its specified 2 mA from
+``sensor_vdda``. The returns are the five VSS, six IOVSS and one ``sensor_vssa`` pads.
 
 =============== ==== ================================= =================================
 Rail            Pads Slow (1.08 V, I/O 3.0 V, 125 C)   Typical (1.20 V, I/O 3.3 V, 25 C)
 =============== ==== ================================= =================================
-VDD             5    24.2 mA                           27.2 mA
+VDD             5    24.3 mA                           27.3 mA
 IOVDD           6    14.0 mA, of which 9.9 mA loads    15.8 mA, of which 10.9 mA loads
 ``sensor_vdda`` 1    2.0 mA                            2.0 mA
 =============== ==== ================================= =================================
@@ -90,104 +93,129 @@ Static IR drop
 
 ``make check-ir`` runs the bench's workload on the RTL, gives every register and SRAM output its toggle
 rate from the run, propagates it through the logic and solves the core grid's VDD and VSS, each fed at
-the bond pads of its five supply pads. Figures of release 2.1 (flow-36's build) at the workload's
+the bond pads of its five supply pads. Figures of release 3.0 (flow-38's build) at the workload's
 activity and the slow corner (1.08 V), where the specification allows 3% on every rail (32.4 mV), with
-release 2.0's (flow-28) beside them:
+release 2.1's (flow-36) beside them:
 
 ==== ======= ================== ============ =========== ==================
-Rail Sources Worst              Average      Grid power  Worst, release 2.0
+Rail Sources Worst              Average      Grid power  Worst, release 2.1
 ==== ======= ================== ============ =========== ==================
-VDD  5       8.88 mV (0.82%)    4.87 mV      25.8 mW     8.47 mV (0.78%)
-VSS  5       7.57 mV (0.70%)    3.07 mV      25.8 mW     5.76 mV (0.53%)
+VDD  5       10.40 mV (0.96%)   4.88 mV      26.0 mW     8.88 mV (0.82%)
+VSS  5       6.57 mV (0.61%)    3.06 mV      26.0 mW     7.57 mV (0.70%)
 ==== ======= ================== ============ =========== ==================
 
-The worst VDD terminal is a filler cell's at 1,887, 790 um, the worst VSS terminal a clock leaf
-buffer's at 1,645, 1,686 um; in release 2.0 both were filler cells above the output FIFO block. The check leaves out IOVDD and IOVSS, the
-sensor's own supply, the output pads' driver current, scan shift and dynamic drop, and the pad cells'
-own metal, which has no resistance in their LEF (own-02). With every source on the north pair alone the
-drop was 2.0% (own-02, on flow-08). The sign-off command's own IR check does not run (Open items).
+Both worst terminals are those of ``core_clk`` tree buffers, VDD at 1,563, 1,463 um and VSS at 1,331,
+885 um. In release 2.1 the worst VDD terminal was a filler cell's at 1,887, 790 um. The check leaves out
+IOVDD and IOVSS, the sensor's own supply, the output pads' driver current, scan shift and dynamic drop,
+and the pad cells' own metal, which has no resistance in their LEF (own-02). With every source on the
+north pair alone the drop was 2.0% (own-02, on flow-08). The sign-off command's own IR check does not
+run (Open items).
 
 Port timing
 -----------
 
 Every port is timed at the slow and fast corners with the wiring extracted from the layout, in the func
 mode and, for the scan ports, in the scan mode. ``make io-timing`` writes one report per mode and corner
-and a summary. The slack below (ns, setup / hold) is that of release 2.1, flow-36. A dash marks a side
+and a summary. The slack below (ns, setup / hold) is that of release 3.0, flow-38. A dash marks a side
 that the constraints leave untimed, and ``test_mode`` and ``scan_enable`` are held constant in each mode.
 In the constraints an ``sg13g2_buf_4`` drives every input.
 
 ============================================ ======================================================= ======================= ===== ================ ================
 Ports                                        Budget at the pins                                      Pad cell                Load  Slow             Fast
 ============================================ ======================================================= ======================= ===== ================ ================
-``raster_data[15:0]``, ``raster_valid``      change 1.0 to 4.5 ns after each ``raster_clk`` edge     ``sg13g2_IOPadOut30mA`` 10 pF +0.246 / +0.291  +0.558 / +0.559
-``host_data[7:0]``, ``host_strobe``          change 2 to 9 ns after ``host_clk`` rises               ``sg13g2_IOPadIn``            +9.768 / +1.168  +10.154 / +1.631
-``host_busy``                                changes 0 to 9 ns after ``host_clk`` rises              ``sg13g2_IOPadOut16mA`` 10 pF +1.354 / +5.978  +5.468 / +2.229
-``spi_mosi``, ``spi_cs_n``                   change 0 to 40% of the period after ``spi_sclk`` rises  ``sg13g2_IOPadIn``            +24.672 / +0.811 +27.028 / +0.271
-``spi_miso``                                 changes 0 to 40% of the period after ``spi_sclk`` rises ``sg13g2_IOPadOut16mA`` 10 pF +11.161 / +6.188 +15.462 / +2.308
-``rst_n``, ``frame_sync``, ``raster_credit`` asynchronous, 8.0 ns to the synchronizer                ``sg13g2_IOPadIn``            +3.120 / -       +6.118 / -
-``alarm``                                    asynchronous, 8.0 ns from its register                  ``sg13g2_IOPadOut16mA`` 10 pF +2.191 / -       +5.568 / -
-``host_data[7:0]``, scan                     change 0 to 10 ns after the chain's clock               ``sg13g2_IOPadIn``            +7.410 / +0.589  +8.259 / +0.249
-``raster_data[7:0]``, scan                   strobed 10 ns before the chain's clock                  ``sg13g2_IOPadOut30mA`` 10 pF +18.851 / +6.227 +24.622 / +2.331
+``raster_data[15:0]``, ``raster_valid``      change 1.0 to 4.5 ns after each ``raster_clk`` edge     ``sg13g2_IOPadOut30mA`` 10 pF +0.204 / +0.263  +0.536 / +0.546
+``host_data[7:0]``, ``host_strobe``          change 2 to 9 ns after ``host_clk`` rises               ``sg13g2_IOPadIn``            +9.684 / +1.177  +10.127 / +1.632
+``host_busy``                                changes 0 to 9 ns after ``host_clk`` rises              ``sg13g2_IOPadOut16mA`` 10 pF +1.338 / +6.004  +5.455 / +2.247
+``spi_mosi``, ``spi_cs_n``                   change 0 to 40% of the period after ``spi_sclk`` rises  ``sg13g2_IOPadIn``            +24.900 / +0.714 +27.141 / +0.239
+``spi_miso``                                 changes 0 to 40% of the period after ``spi_sclk`` rises ``sg13g2_IOPadOut16mA`` 10 pF +11.099 / +6.229 +15.435 / +2.326
+``rst_n``, ``frame_sync``, ``raster_credit`` asynchronous, 8.0 ns to the synchronizer                ``sg13g2_IOPadIn``            +3.443 / -       +6.266 / -
+``alarm``                                    asynchronous, 8.0 ns from its register                  ``sg13g2_IOPadOut16mA`` 10 pF +2.153 / -       +5.555 / -
+``host_data[7:0]``, scan                     change 0 to 10 ns after the chain's clock               ``sg13g2_IOPadIn``            +7.398 / +0.543  +8.271 / +0.234
+``raster_data[7:0]``, scan                   strobed 10 ns before the chain's clock                  ``sg13g2_IOPadOut30mA`` 10 pF +18.207 / +6.055 +24.418 / +2.287
 ``test_mode``, ``scan_enable``               static                                                  ``sg13g2_IOPadIn``            not timed        not timed
 ============================================ ======================================================= ======================= ===== ================ ================
 
-The raster row gives the slack at each corner's calibrated code. Every code of the counts within 5%
-and one count of drift, and both fine taps of the calibrated coarse tap, meets with at least +0.123 ns
-at the slow corner (hold at 11/0), +0.317 ns at the typical corner and +0.421 ns at the fast corner
-(flow-31 and flow-36, signoff-13 and signoff-14). Release 2.0 missed setup by 0.003 ns at the slow
-corner's count 33 (flow-28).
+The raster row gives the slack at the calibrated code of each corner's count in the constraints. Every
+code of the counts within 5% and one count of drift, and both fine taps of the calibrated coarse tap,
+meets with at least +0.088 ns at the slow corner (hold at 11/0), +0.292 ns at the typical corner (hold
+at 17/1) and +0.401 ns at the fast corner (setup at 29/1) (flow-38, on signoff-15's extraction).
+Release 2.1 kept +0.123, +0.317 and +0.421 ns (flow-36).
 ``raster_clk`` is the reference of the window and is timed as a clock. Every other port
 group meets its budget in both modes. In the scan mode ``host_strobe``, ``spi_mosi``, ``spi_cs_n``,
 ``frame_sync`` and ``raster_credit`` are timed to an 8.0 ns maximum delay and meet it with at least
-+4.654 ns (the SPI inputs at the slow corner).
++4.483 ns (the SPI inputs at the slow corner).
 
 Reset and start-up
 ------------------
 
-``rst_n`` is asserted asynchronously and clears every register of the chip. No reset clears the SRAMs,
-which hold random words after power-up. The specification sets no order for bringing up VDD, IOVDD
-and ``sensor_vdda``.
+``rst_n`` is asynchronous and clears every register of the chip. No reset clears the SRAMs, which hold
+random words after power-up. The specification sets no order for bringing up VDD, IOVDD and
+``sensor_vdda``.
 
-1. Hold ``rst_n`` low for at least 200 ns with ``core_clk``, ``out_clk`` and ``host_clk`` running.
-   ``spi_sclk`` may be stopped, since the SPI domain needs no clock to leave reset.
-2. Release ``rst_n``. The core, output and host domains each leave reset two edges of their own clock
-   later, through their reset synchronizers.
-3. The output domain measures the delay line and sets its code (Raster delay calibration). Release
-   1.2 samples the replica a full period after the launch, one ``out_clk`` cycle later than release
-   1.1's half period, so the code is in use from the sixth rising edge of ``out_clk`` after ``rst_n``
-   rises, at most 120 ns at 50 MHz (the fifth, 100 ns, in release 1.1). The link starts no record
-   before the measurement is in.
-4. Over SPI write ``CREDIT_INIT`` with the raster chip's buffer count, then ``LAYER_ROOT*`` and
-   ``LAYER_ENABLE``.
+1. Hold ``rst_n`` low for at least 200 ns with ``core_clk``, ``out_clk`` and ``host_clk`` running. The
+   clocks must already run when ``rst_n`` falls, because the core, output and host domains enter reset
+   two or three edges of their own clock later, through their reset synchronizers, so that an SRAM
+   write that ``rst_n`` meets is carried out whole or not at all. The timing of that assertion is not
+   met at the slow corner (Open items). The link's pad registers are cleared as ``rst_n`` falls, so
+   ``raster_valid`` and ``raster_data`` go to 0 at once. ``spi_sclk`` may be stopped, since the SPI
+   domain needs no clock to leave reset.
+2. Release ``rst_n``. The core, output and host domains each leave reset two or three edges of their
+   own clock later. The SPI domain leaves reset once ``spi_cs_n`` is high, so the rest of a transaction
+   that ``rst_n`` cut has no effect even if the master completes it.
+3. The output domain measures the delay line and sets its code (Raster delay calibration). The replica
+   is sampled a full period after the launch, one ``out_clk`` cycle later than in release 1.1, so the
+   code is in use from the sixth or seventh rising edge of ``out_clk`` after ``rst_n`` rises, at most
+   140 ns at 50 MHz. The link starts no record before the measurement is in.
+4. Once ``spi_cs_n`` has been high for 50 ns with ``rst_n`` high, write ``CREDIT_INIT`` over SPI with
+   the raster chip's buffer count, then ``LAYER_ROOT*`` and ``LAYER_ENABLE``.
 5. Load every node that a layer reaches with ``NODE_INIT_LO`` and ``NODE_INIT_HI`` updates, then the
-   remaining fields, the dynamic parameters and the strings.
+   remaining fields, the dynamic parameters and the strings. An update that ``rst_n`` cut is sent
+   again from byte 0 once ``host_busy`` falls.
 6. Set ``CONTROL.FRAME_ENABLE``. Each ``frame_sync`` rising edge then starts a frame.
+
+``host_clk`` must run continuously while ``rst_n`` is high, because the receiver writes an update into
+the host-to-core FIFO one ``host_clk`` edge after its byte 5.
 
 ================= =========================================== ===============================================
 Domain (clock)    While ``rst_n`` is low                      After release
 ================= =========================================== ===============================================
-core              every unit held, configuration registers    idle until ``CONTROL.FRAME_ENABLE`` is set,
-(``core_clk``)    at their reset values                       ``alarm`` 0 until the first sensor reading
+core              every unit held, configuration registers    idle until ``CONTROL.FRAME_ENABLE`` is set, no
+(``core_clk``)    at their reset values                       sensor conversion until the sensor's ``done`` or
+                                                              64 core cycles, and ``alarm`` 0 until the first
+                                                              reading
 output            ``raster_valid`` low, ``raster_data`` 0,    delay calibration, then records once the credit
 (``out_clk``)     credit count 0, and ``raster_clk`` keeps    count is loaded, and a new measurement every
                   following ``out_clk``                       1,024 cycles
-host              ``host_busy`` high                          ``host_busy`` falls when the receiver can take
+host              ``host_busy`` high, byte framing cleared    ``host_busy`` falls when the receiver can take
 (``host_clk``)                                                byte 0
-SPI               ``spi_miso`` 0, bit counter clear           accesses are taken once ``spi_cs_n`` has been
-(``spi_sclk``)                                                high for 50 ns, and one that reaches a core
-                                                              domain in reset is held until it ends
+SPI               ``spi_miso`` 0, bit counter clear           the rest of a cut transaction ignored, accesses
+(``spi_sclk``)                                                taken once ``spi_cs_n`` has been high for 50 ns,
+                                                              and one that reaches a core domain in reset
+                                                              held until it ends
 ================= =========================================== ===============================================
 
 ``RESET_REQ`` resets the core, output or host domain alone. Each such reset holds its domain for the 16
 core cycles of the reset controller's sequence (139 ns), which is its minimum length, and completes
 within 1,200 core cycles (10.4 us). The bit reads 1 while its sequence runs. The interface
-specification, section Domain resets, gives each sequence. Configuration registers, the credit count
-and the SPI domain are cleared by ``rst_n`` alone. An output or core reset discards the records in the
-output FIFO and runs the delay calibration again before the next record. A frame that the reset cut on
-the link reaches the raster chip closed by a FRAME_END with frame number 0 (interface specification,
-Records). Other minimum lengths at the pins are 50 ns high and low on ``frame_sync``, 60 ns between
-changes of ``raster_credit`` and 50 ns high on ``spi_cs_n`` between transactions and after ``rst_n``
-rises.
+specification, section Domain resets, gives each sequence. Configuration registers, the credit count,
+the SPI domain and the host receiver's byte framing are cleared by ``rst_n`` alone.
+
+A host or core reset first waits for the receiver to be between updates. If the host pauses inside an
+update for 1,024 core cycles, the controller discards that update whole, and the receiver, whose
+framing runs on through the reset, drops the bytes that the host sends to complete it. The host
+completes every update that it has started, as the interface specification (Host update port)
+requires, and the updates after it are then taken as sent. A host reset keeps every complete update,
+and a core reset applies or discards each one whole.
+
+An output or core reset discards the records in the output FIFO and runs the delay calibration again
+before the next record. A frame that the reset cut on the link is closed by a FRAME_END that the link
+builds itself, with frame number 0, before any record of the next frame (interface specification,
+Records). It waits for the calibration and takes a credit like any other record. A core reset also
+clears ``SENSOR_TEMP`` and ``SENSOR_SUPPLY``, and the sensor sequencer then waits for the sensor's
+``done`` or 64 core cycles before its next start, as after ``rst_n``, so every reading lands in its own
+channel's register. Other minimum lengths at the pins are 50 ns high and low on ``frame_sync``, 60 ns
+between changes of ``raster_credit`` and 50 ns high on ``spi_cs_n`` between transactions and after
+``rst_n`` rises.
 
 Every reset is tested alone, in mid-traffic, at its minimum length, together with the others, from a
 random start and in each cycle of a clock crossing (chip specification, Reset tests). The bench runs are:
@@ -197,18 +225,38 @@ Reset        Bench runs (``test=``)
 ============ ================================================================================
 ``rst_n``    every run (low for exactly 200 ns), ``sensor``, ``spi``, ``reset_start``,
              ``reset_chip``
-core         ``reset_core``, ``reset_cycles``, ``reset_chip``
+core         ``reset_core``, ``reset_cycles``, ``reset_chip``, ``sensor``
 output       ``output_path``, ``reset_cycles``, ``reset_chip``
 host         ``reset_host``, ``reset_cycles``, ``reset_chip``
-SPI          ``sensor``, ``reset_start``
+SPI          ``sensor``, ``spi``, ``reset_start``
 ============ ================================================================================
 
 ``test=output_path`` took the place of release 1.1's ``reset_output`` in release 1.2 and carries its
-checks. It and the other reset runs pass on release 2.1's synthesized and routed netlists from every
-start (``make check-gatesim``, flow-36: 96 of 96 runs, the longest 592 s of its 1,800 s limit).
-``make check-reset-x`` finds no control output X or Z after ``rst_n`` in its three four-state runs from
-unknown registers, 5,780 to 6,270 checks of 74 control signals each on the RTL, and of 62 and 61 on the
-synthesized and routed netlists (flow-36).
+checks. ``make check-gatesim`` runs the bench's 12 runs on release 3.0's synthesized and routed
+netlists from three random starts and all ones, and fails: 86 of 96 runs pass (flow-38, the longest
+538 s of its 1,800 s limit). The synthesized netlist passes from every start and the routed netlist
+from three of them, while from random start 2 ten of its 12 runs find a frame that differs from the
+model, six of them at 30.8 us (Open items). ``make check-reset-x`` finds no control output X or Z after
+``rst_n`` in its three four-state runs from unknown registers, 5,780 to 6,270 checks of 74 control
+signals each on the RTL, and of 62 on the synthesized and on the routed netlist (flow-38).
+
+Three further checks cover the host reset's crossing and the reset's assertion at the SRAMs:
+
+============================ =========================================================================
+Check                        Case and result
+============================ =========================================================================
+``make check-host-crossing`` the host update path alone, with the update FIFO's write side 0, 1 and 3 ns
+                             behind ``host_between_updates`` and a host reset requested at 401 times
+                             1 ns apart: no update is lost at any of the 401 times at any of the three
+                             delays (flow-38)
+``make check-sram-reset``    ``rst_n`` 3.3 ns after a ``core_clk`` edge, eight times during a frame and
+                             an update stream: no input of the 12 macros changes off its port's clock
+                             edge in any trial (flow-38)
+``make check-reset-paths``   the reset's assertion from the five reset synchronizers of the core,
+                             output and host domains to the inputs of the 12 SRAM macros, on the routed
+                             database at the slow and fast corners: fails at the slow corner on the
+                             four node SRAMs, by up to 2.459 ns (flow-38, Open items)
+============================ =========================================================================
 
 Raster delay calibration
 ------------------------
@@ -229,25 +277,28 @@ after ``rst_n``, ``DELAY_CTRL`` reads a count of 0, which no measurement gives, 
 count; the link sends no record before the count is in.
 
 The table gives each corner's replica count and the codes that the counts from 5% below less one to 5%
-above plus one select, with the raster window's slack (ns, setup / hold) at the worst of them, from run
-flow-31 with S = 35 and B = -37 (signoff-13), which flow-36 rebuilt byte for byte (signoff-14). Counts one either side cover drift between two
-measurements, and 5% of the count either side the mismatch between the replica and the lines.
+above plus one select, with the raster window's slack (ns, setup / hold) at the worst of them, from
+release 3.0's layout (flow-38) with S = 35 and B = -37 on signoff-15's extraction. Counts one either side
+cover drift between two measurements, and 5% of the count either side the mismatch between the replica
+and the lines. The window check takes the counts that the constraints time, which lie one or two above
+the layout's (Open items). The ranges of the layout's own counts, 79 to 91, 125 to 141 and 189 to 213,
+lie inside the window's counts at every corner.
 
 ================================================ ======================== ======================== ========================
 Figure                                           Slow                     Typical                  Fast
 ================================================ ======================== ======================== ========================
-replica count *c* (constraints)                  85 (86)                  134                      202 (203)
-calibrated code                                  12/0                     18/1                     28/0
+replica count *c* (constraints)                  85 (86)                  133 (134)                201 (203)
+calibrated code (constraints)                    12/0                     18/1                     27/1 (28/0)
 counts covered, codes                            80 to 92, 11/0 to 12/1   126 to 142, 17/1 to 19/1 191 to 215, 26/1 to 29/1
-worst setup, worst hold of those codes           +0.144 / +0.123          +0.352 / +0.317          +0.421 / +0.439
-codes inside the window                          10/1 to 13/0             15/0 to 21/1             21/1 to 31/1
-counts inside the window                         74 to 95                 107 to 158               155 to 240
+worst setup, worst hold of those codes           +0.102 / +0.088          +0.317 / +0.292          +0.401 / +0.423
+codes inside the window                          11/0 to 12/1             15/1 to 21/1             21/1 to 31/1
+counts inside the window                         78 to 92                 111 to 158               155 to 240
 ================================================ ======================== ======================== ========================
 
-An override is fixed, while the coarse step changes 2.4 times between the slow and fast corners (0.209
-and 0.086 ns), so no code lies inside the window at every corner: the last row gives the override codes
-that are inside it at each corner. Software that overrides has to follow the count, which ``DELAY_CTRL``
-still reports, to track temperature and supply.
+An override is fixed, while the coarse step changes 2.4 times between the slow and fast corners (0.203
+and 0.084 ns at the balance), so no code lies inside the window at every corner. The table's codes
+inside the window are the override codes that meet it at each corner. Software that overrides has to
+follow the count, which ``DELAY_CTRL`` still reports, to track temperature and supply.
 
 Software reads the code in use and the last count, and can override the code, through ``DELAY_CTRL``
 (address 0x0E, reset value 0):
@@ -281,22 +332,23 @@ With ``test_mode`` = 1 the four source clocks come from their pads at 25 MHz, ev
 follows ``rst_n`` (through a kit ``sg13g2_mux2_1`` at each reset synchronizer, so that a change of
 ``test_mode`` with ``rst_n`` high pulses no reset; design review, row G1), and ``scan_enable`` shifts
 eight chains from ``host_data[7:0]`` to ``raster_data[7:0]``. Chains never mix clock domains. Each
-chain shifts on one clock (lengths of release 2.1, flow-36, and of release 2.0, flow-28):
+chain shifts on one clock (lengths of release 3.0, flow-38, and of release 2.1, flow-36):
 
 ====== ==================================== ============ ====================================== ======================================
-Chain  Pins (in, out)                       Clock        Length, release 2.1                    Length, release 2.0
+Chain  Pins (in, out)                       Clock        Length, release 3.0                    Length, release 2.1
 ====== ==================================== ============ ====================================== ======================================
-0 to 4 ``host_data[i]``, ``raster_data[i]`` ``core_clk`` 1,034, 1,036, 1,035, 1,035, 1,035      1,034, 1,034, 1,036, 1,035, 1,035
-5      ``host_data[5]``, ``raster_data[5]`` ``host_clk`` 268                                    268
-6      ``host_data[6]``, ``raster_data[6]`` ``out_clk``  600 (17 on the falling edge)           518 (17 on the falling edge)
-7      ``host_data[7]``, ``raster_data[7]`` ``spi_sclk`` 117                                    117
+0 to 4 ``host_data[i]``, ``raster_data[i]`` ``core_clk`` 1,037 each                             1,034, 1,036, 1,035, 1,035, 1,035
+5      ``host_data[5]``, ``raster_data[5]`` ``host_clk`` 271                                    268
+6      ``host_data[6]``, ``raster_data[6]`` ``out_clk``  620 (17 on the falling edge)           600 (17 on the falling edge)
+7      ``host_data[7]``, ``raster_data[7]`` ``spi_sclk`` 118                                    117
 ====== ==================================== ============ ====================================== ======================================
 
-The spare registers are in no chain (chip specification, Spare cells). Release 2.1's 176 replica
-sample registers, on the rising edge of ``out_clk``, are in chain 6. In a capture cycle they take the
+The spare registers are in no chain (chip specification, Spare cells). The 176 replica sample
+registers, on the rising edge of ``out_clk``, are in chain 6. In a capture cycle they take the
 replica's taps, whose state depends on the corner and on the time since the launch register last
 changed, so their captured values are unknown and a tester masks them; the count and code registers
-capture values computed from shifted-in samples and are known.
+capture values computed from shifted-in samples and are known. The SPI target's ``armed`` register is a
+kit scan flip-flop in the RTL and sits in chain 7.
 
 ``test_mode`` (north 10) and ``scan_enable`` (north 11) are plain ``sg13g2_IOPadIn`` inputs, held
 static in each mode. The scan mode's constraints assume the tester's timing at the pins: scan inputs
@@ -304,9 +356,9 @@ change 0 to 10 ns after the edge of their chain's clock and scan outputs are str
 next one. ``rst_n`` is held high during shift. The other outputs, ``raster_clk`` among them, are masked
 during shift, and the other inputs may change 0 to 10 ns after any of the four clocks. Each chain's
 scan input reaches its first flip-flop through five delay cells, so the head meets hold against its
-clock's insertion delay. In flow-36 the scan inputs and outputs meet at both corners (Port timing),
-and ``make scan-shift`` shifts all eight chains of release 2.1's placed netlist over 2,080 cycles
-(flow-36).
+clock's insertion delay. In flow-38 the scan inputs and outputs meet at both corners (Port timing),
+and ``make scan-shift`` shifts all eight chains of release 3.0's placed netlist over 2,082 cycles
+(flow-38).
 
 Hand-off views
 --------------
@@ -314,9 +366,9 @@ Hand-off views
 ``make views`` writes the hand-off set of a build into ``views/`` under its build folder, and
 ``make check-views`` reads every view back with the tool that consumes it and fails on any mismatch.
 ``make eco-change`` writes an ECO's set into ``views/`` under its build folder in the same way.
-Release 2.1's set, with the spare list, reads back without a message (flow-36): its netlist links with
-36,264 instances and the 41 ports of the pad table at every corner, and each corner's model has 77
-arcs (release 2.0: 35,913 instances, flow-28).
+Release 3.0's set, with the spare list, reads back without a message (flow-38): its netlist links with
+36,594 instances and the 41 ports of the pad table at every corner, and each corner's model has 77
+arcs (release 2.1: 36,264 instances, flow-36).
 
 =================================== ================================================================
 File                                Contents
@@ -347,8 +399,8 @@ Each corner's model is written by OpenSTA (``write_timing_model``) in a session 
 routed database with the parasitics that the session extracts and writes as the SPEF view. The
 extraction uses the kit's one OpenRCX rules file at every corner, and via resistance only where the
 kit's technology LEF gives one (Via1), so the three SPEF files are the same but for their header. The
-session reads the ``func`` constraints with the delay line at that corner's calibrated code (12/0,
-18/1 and 28/0 in release 2.0) and propagates the clocks, so every arc contains the routed clock tree.
+session reads the ``func`` constraints with the delay line at the code of that corner's count in the
+constraints (12/0, 18/1 and 28/0) and propagates the clocks, so every arc contains the routed clock tree.
 The slews at the inputs come from the SDC's driving cell (``sg13g2_buf_4``). The SDC's 5% derate, the board load (10 pF) and
 the input and output delays do not enter the model.
 
@@ -374,19 +426,20 @@ Setup and hold values are single numbers, measured from the port to the register
 from its own port. The forwarded clock is removed before the model is written, because with it the
 tool relates the ``raster_clk`` pin to itself. The other arcs do not change. The ``falling_edge`` arc
 of ``raster_clk`` has a negative rise delay (-9.7 to -6.8 ns over its load table at the slow corner
-in views-02), which pairs the rising output with the falling edge after the one that launched it, and
+in flow-38), which pairs the rising output with the falling edge after the one that launched it, and
 should be ignored. The sign-off command gives every via layer a resistance, extracts the layout once
-and scales its capacitance by corner (1.12 at slow, 0.88 at fast in signoff-11's parasitics), so its
+and scales its capacitance by corner (1.12 at slow, 0.88 at fast in signoff-15's parasitics), so its
 I/O timing reports will differ from these arcs by that much.
 
 Spare cells
 -----------
 
-Release 2.0 carries 376 spare cells in 28 clusters over the core and three groups of spare registers
+The chip carries 376 spare cells in 28 clusters over the core and three groups of spare registers
 for ``out_clk``, ``host_clk`` and ``spi_sclk`` (chip specification, Spare cells). ``make views`` writes
 their list from the routed database into the views folder as ``wre_chip_spares.csv``, one line a
 spare cell, and ``make check-spares`` compares a list (``SPARE_LIST``) with a database (``SPARE_ODB``,
-by default the build's ``6_final.odb``) and fails on any difference.
+by default the build's ``6_final.odb``) and fails on any difference. In release 3.0 all 376 are free,
+and the list matches the database (flow-38).
 
 =========== ==========================================================================================
 Column      Contents
@@ -413,29 +466,49 @@ used cells marked.
 Open items
 ----------
 
-Release 2.1's closing run (flow-36, signoff-14) gives SIGNOFF OPEN. Only the four ``tool:`` rows below
-are open, and 25 checks pass, DRC and LVS among them. ``signoff run --release`` on the same layout
-(release-06) fails on those four rows alone. Each item below is not met, or is checked by a stand-in,
-with its figure and run.
+Release 3.0's closing run (flow-38, signoff-15) gives SIGNOFF OPEN. Only the four ``tool:`` rows below
+are open in the sign-off command, and 24 checks pass, DRC and LVS among them. signoff-15 wrote its
+figures to the run record instead of comparing them, so its record check is not applicable. Each item
+below is not met, or is checked by a stand-in, with its figure and run.
 
-* The tap check fails: the layout counts 85, 134 and 202 where the constraints time 86, 134 and 203,
-  at the same codes, and the slow corner's position lies 0.0246 ns from its balance against 0.020 ns
-  (flow-31, flow-36). The raster window is met at every count from 5% below each corner's count less
-  one to 5% above it plus one, with at least +0.123 ns at the slow corner; release 2.0 missed it by
-  0.003 ns at count 33 (flow-28). The override table above gives the codes inside the window at each
-  corner.
-* The routed utilization is 54.3% against the 52% that the floorplan check allows, 54.1% without the
-  spare cells (flow-36; release 2.0: 54.1%).
-* The sign-off command's gate-level runs on the routed netlist, its power run and its IR check stop in its
-  flattening of the kit's analog pad model (``tool:`` rows). ``make check-gatesim`` (96 of 96),
-  ``make power`` and ``make check-ir`` stand in (flow-36). signoff-14 and release-06 ran the four rows'
-  checks again, with the same results.
+* ``make check-gatesim`` fails. On the routed netlist from random start 2, ten of the bench's 12 runs
+  find a frame that differs from the model, six of them at 30.8 us, and only ``walk`` and ``sensor``
+  pass. The other 86 of its 96 runs pass, those on the synthesized netlist from every start among them
+  (flow-38). Its cause has not been found.
+* ``make check-reset-paths`` fails. At the slow corner the reset's assertion reaches the inputs of the
+  four node SRAMs too late for the next ``core_clk`` edge, by up to 2.459 ns (``u_bank1_hi``
+  ``A_ADDR[1]``), 2.372 ns at ``u_bank1_lo`` ``A_MEN`` and 2.186 and 1.775 ns at address pins of
+  ``u_bank0_hi`` and ``u_bank0_lo``. The other eight macros meet setup with at least +0.216 ns, and
+  every macro meets hold with at least +2.351 ns. At the fast corner every macro meets it, with at least
+  +4.063 ns of setup and +0.893 ns of hold. An SRAM write that ``rst_n`` or a domain reset meets is
+  therefore not shown to be carried out whole or not at all at the slow corner. The check also fails at
+  both corners because its cell query takes the tie cells that hold the synchronizer flip-flops'
+  ``RESET_B`` high, which carry the flip-flops' names, for stages (four where it expects two) (flow-38).
+  ``make check-sram-reset`` passes, but it simulates the RTL without delays.
+* The tap check fails: the layout counts 85, 133 and 201 where the constraints time 86, 134 and 203, so
+  the fast corner's layout gives code 27/1 where the constraints time 28/0, and the typical and fast
+  positions lie 0.0317 and 0.0267 ns from their balances against 0.020 ns (slow 0.0181 ns) (flow-38).
+  The raster window is met at every count from 5% below each corner's constraint count less one to 5%
+  above it plus one, with at least +0.088 ns at the slow corner (release 2.1: +0.123 ns, flow-36), and
+  the layout's own counts lie inside the window at every corner. The override table above gives the
+  codes inside the window at each corner.
+* The routed utilization is 54.4% against the 52% that the floorplan check allows, 54.2% without the
+  spare cells (flow-38; release 2.1: 54.3%).
+* The sign-off command's gate-level runs on the routed netlist, its power run and its IR check stop in
+  its flattening of the kit's analog pad model (``tool:`` rows). ``make power`` and ``make check-ir``
+  stand in for the power run and the IR check (flow-38). ``make check-gatesim`` stands in for the
+  gate-level runs and fails (first item).
 * The command counts the 41 signal ports, whose pins sit on the bond pads' TopMetal2, as routing above
   Metal5 (a ``tool:`` row). No signal wire runs on TopMetal1 or TopMetal2, and the routing-layer check
-  of ``make check-floorplan-final`` stands in and passes (flow-36).
+  of ``make check-floorplan-final`` stands in and passes: its 36,301 routed signal nets stay on Metal1
+  to Metal5 (flow-38).
 * The hand-off timing models and SPEF come from the flow's own extraction, the same at every corner,
   while the sign-off command scales capacitance by 1.12 at the slow and 0.88 at the fast corner, and the
   models leave out the 5% derate (views-02).
-* The calibration's lower clamp cannot be reached by any count with S = 35 and B = -37, and two coverage
-  branches and three mutants have no test that a legal input reaches in a short run: 99.66% of lines
-  and 99.05% of branches are covered, and 28 of 30 and 19 of 20 mutants are caught (signoff-14).
+* The calibration's lower clamp cannot be reached by any count with S = 35 and B = -37. 99.67% of lines
+  and 98.95% of branches are covered, and 26 of 30 and 19 of 20 mutants are caught (signoff-15; release
+  2.1: 99.66%, 99.05%, 28 of 30 and 19 of 20). Among the branches that no test reaches are the
+  saturation of ``ECC_CORRECTED``, ``ECC_UNCORRECTABLE``, ``RMW_REFUSED_COUNT`` and ``OVERRUN_COUNT``
+  and of the two 16-bit record counts of a frame, which a short run cannot reach. One of the five
+  surviving mutants holds bit 2 of the reset controller's ``between_history`` at 1, in the host reset's
+  four-cycle wait that release 3.0 added.
