@@ -4,16 +4,16 @@ Integration notes
 ``wre_chip`` is a complete die with its own pad ring, so integration means the board and the package
 rather than a parent layout. These notes collect what a board or package designer and a test engineer
 need beyond the interface specification. Release 3.0 (commit 26736e4) is a full-layer revision of
-release 2.1 (commit e6a54e2) that mends six faults at resets and clock crossings (interface
-specification, Clocks and resets, Domain resets, Host update port, SPI control port, Records and Sensor
-and alarm; chip specification, Clocking and resets). Release 2.1 replaced the calibration's replica with
-a finer one, and release 2.0 (commit 934378c) moved the fine delay stage into the sources, built the
-output path's delay line anew from buffers and added 376 spare cells (chip specification, Output path
-and Spare cells). The figures come from release 3.0's closing run, flow-38 (flow) and signoff-15
-(sign-off step), unless another run is named. flow-38 runs the skew ECO and final stages on the stages
-of flow-37, the first layout of these sources, up to its eco stage. Release 2.1's figures (flow-36,
-signoff-14) stand beside some of them. The design is not signed off, and every figure that misses its
-limit is listed under Open items.
+release 2.1 (commit e6a54e2) that mends six faults at resets and clock crossings. The interface
+specification gives the behaviour (Clocks and resets, Domain resets, Host update port, SPI control port,
+Records, Sensor and alarm) and the chip specification the design (Clocking and resets). Release 2.1
+replaced the calibration's replica with a finer one, and release 2.0 (commit 934378c) moved the fine
+delay stage into the sources, built the output path's delay line anew from buffers and added 376 spare
+cells (chip specification, Output path and Spare cells). The figures come from release 3.0's closing
+run, flow-38 (flow) and signoff-15 (sign-off step), unless another run is named. flow-38 runs the skew
+ECO and final stages on the stages of flow-37, the first layout of these sources, up to its eco stage.
+Release 2.1's figures (flow-36, signoff-14) stand beside some of them. The design is not signed off, and
+every figure that misses its limit is listed under Open items.
 
 Clocks
 ------
