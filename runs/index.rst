@@ -105,7 +105,7 @@ release-06    release bars       flow-36            +0.058    0        +0.068 n/
 bench-11      RTL bench          six fault tests    n/a       n/a      n/a    n/a      n/a   n/a
 ci-37         placement (CI)     release 3.0 RTL    n/a       n/a      n/a    n/a      n/a   n/a
 flow-37       final, sign-off    release 3.0 RTL    -0.051    -0.051   +0.053 0        n/a   n/a
-flow-38       GDS, signoff-15    release 3.0, skew  +0.042    0        +0.053 0        @@DRC@@   @@AREA@@
+flow-38       GDS, signoff-15    release 3.0, skew  +0.042    0        +0.053 0        0     722,870
 ============= ================== ================== ========= ======== ====== ======== ===== ==============
 
 WNS is that of ``core_clk`` until flow-06, and from flow-07 the sign-off command's worst setup slack

@@ -79,7 +79,9 @@ Check                           flow-38
 ``check-ir``                    pass: VDD 10.40 mV (0.96%), VSS 6.57 mV (0.61%), limit 3%
 ``power``                       VDD 26.2 mW (24.3 mA) at the slow corner, 32.8 mW (27.3 mA) at typical;
                                 IOVDD 14.0 mA slow, 15.8 mA typical
-``check-gatesim``               @@GATESIMROW@@
+``check-gatesim``               fail: 86 of 96 in 6,414 s, the longest run 538 s of its
+                                1,800 s limit; the routed netlist fails 10 of 12 runs from
+                                random start 2 (below)
 ``scan-shift``                  pass: 8 of 8 chains over 2,082 cycles, ``out_clk``'s chain of 620
 ``check-reset-x``, netlists     pass: 5,780 to 6,270 checks a run of 74, 62 and 62 control signals,
                                 none X or Z
@@ -100,8 +102,20 @@ at the slow corner::
     u_core.u_node_memory.u_bank1_hi.u_macro/A_ADDR[1]  required 11.368, slack -2.459
 
 The walker's node address logic takes most of a cycle after its registers, so a clear that reaches them
-4 ns after the synchronizer's edge changes the node macros' address and enable inputs across the next
+about 3 ns after the synchronizer's edge changes the node macros' address and enable inputs across the next
 edge at the slow corner, while at the fast corner it settles 4.06 ns before it. The mend of an SRAM
 write cut by ``rst_n`` therefore holds in the RTL's order of events, which ``make check-sram-reset``
 tests, and not yet in timing: the macros' enables need a gate from a synchronizer stage one cycle ahead
 of the reset tree (README, Open items).
+
+The gate-level check fails on the routed netlist from random start 2 alone. Ten of its twelve runs end
+with a frame that differs from the model from its first record, for example in ``test=ecc``::
+
+    frame of 32 records, expected 32; first difference at record 0
+      expected 100a000000000181200d800018480d80
+      received 100a000000000001200c000000480c00
+
+and in ``test=reset_core`` the frame's records agree and its FRAME_END carries ``STATUS.RMW_REFUSED``
+(``...00000010`` for ``...00000000``). ``walk`` and ``sensor`` pass from that start, the routed netlist
+passes every run from starts 1, 3 and all ones, and the synthesized netlist passes every run from every
+start. The cause is not found (README, Open items).

@@ -69,11 +69,13 @@ equivalence, LVS, coverage and the bench. Own checks fail on these listed items:
 - `check-reset-paths`: the reset's assertion reaches the node SRAMs' address and enable inputs up to
   2.459 ns after the next `core_clk` edge at the slow corner (setup -1.775 to -2.459 ns on the four node
   macros), while every other macro meets it (worst +0.216 ns, the output FIFO) and the fast corner
-  meets it everywhere (+4.063 ns). The clear reaches the walker's registers 4 ns after the synchronizer's
-  edge through the core reset's tree, and their node address logic then takes most of a cycle. So the
+  meets it everywhere (+4.063 ns). The clear reaches the walker's registers about 3 ns after the
+  synchronizer's edge through the core reset's tree, and their node address logic then takes most of a cycle. So the
   SRAM write that `rst_n` meets is done whole only where the clear arrives between edges, which the slow
   and fast corners show but no check proves for every corner between them. Fault 6 is therefore mended
   in the RTL's order of events and its zero-delay bench, but not yet in timing (Open items);
+- `check-gatesim`: 86 of 96 runs pass; the routed netlist fails 10 of its 12 runs from random start 2,
+  with wrong records from the first frame, and the cause is not found;
 - `check-taps`: the layout counts 85, 133 and 201 where the constraints time 86, 134 and 203, and the
   typical and fast positions lie -0.0317 and -0.0267 ns from their balances against 0.020 ns;
 - `check-floorplan-final`: utilization 54.42%, 54.2% without the spares.
@@ -88,7 +90,7 @@ gives (slow +0.102 / +0.088 ns, typical +0.317 / +0.292, fast +0.401 / +0.423).
 | raster data 1.0 to 4.5 ns after each forwarded edge | met at every corner, at every count from 5% below each corner's count less one to 5% above it plus one and at both fine taps: slow +0.102 / +0.088 ns (setup / hold), typical +0.317 / +0.292, fast +0.401 / +0.423 | `check-raster-window`, flow-38 |
 | host input delay 9 ns max, 2 ns min; SPI 40% each way | met: every port group meets its budget in both modes at every corner, the raster rows included | `make io-timing`, flow-38 |
 | sensor arcs closed at both corners against the team's Liberty | met: every arc of the 15 sensor pins in both modes, both sensor views read; worst hold +0.161 ns (`channel`) | `make sensor-arcs`, flow-38 |
-| output 12.5 million records per second | 12.5 records per us, on the RTL and on the synthesized and routed netlists | signoff-15 bench, `check-gatesim` |
+| output 12.5 million records per second | 12.5 records per us, on the RTL, on the synthesized netlist from every start and on the routed netlist from three of its four starts | signoff-15 bench, `check-gatesim` |
 | walker one node every 2 core cycles | 2.0 cycles per node | signoff-15 bench, `test=walk` |
 | update to parameter memory within 12 core cycles | 5.35 to 6.17 core cycles over 48 clock phases | `make check-latency`, flow-38 |
 | about 31,000 standard cells, `STACK_DEPTH` 12 to 24 | 27,091 after synthesis at 24; 36,594 instances routed | signoff-15, `make check-views` |
@@ -111,6 +113,7 @@ neither `make ci` nor `make signoff` runs them.
 ## Open items
 
 - Reset assertion into the node SRAMs (`check-reset-paths`, flow-38): the core reset's assertion reaches the node SRAMs' address and enable inputs up to 2.459 ns after the next `core_clk` edge at the slow corner (setup -1.775 to -2.459 ns on the four node macros), through 2.7 ns of reset tree, the clear of the walker's `node_low` register and 7.9 ns of its node address logic. The parameter, string, deferred and output FIFO macros meet it (worst +0.216 ns), and the fast corner meets it on every macro (+4.063 ns). Between those corners the clear can change a node macro's inputs at its clock edge, so an SRAM write cut by `rst_n` is proved whole only in the RTL's order of events (`make check-sram-reset`), not in timing. The next step gates the SRAMs' enables from a synchronizer stage one core cycle ahead of the stage that drives the reset tree, so that every macro is disabled before the clear reaches its drivers, and times that gate as an ordinary path; it needs a new layout.
+- Gate-level runs of the routed netlist (`make check-gatesim`, flow-38): 86 of 96 runs pass. From random start 2 the routed netlist fails 10 of its 12 runs (`walk` and `sensor` pass): the first frame's records differ from the model (kinds and coordinates of other nodes, as if node and parameter words were wrong), and in `test=reset_core` a FRAME_END carries `STATUS.RMW_REFUSED`. The synthesized netlist passes from every start, and the routed netlist from starts 1, 3 and all ones. The cause is not found. Two suspects differ between the two netlists: the skew ECO's extra clock buffers in front of six `read_word` registers, which a zero-delay simulation may order after the node SRAM's output, and the new reset synchronizers, which leave the registers at their random start values for the first two or three clock edges of `rst_n`, so that random SRAM writes can occur then. This check was the stand-in for the sign-off command's gate-level runs of the routed netlist, so the routed netlist has no passing gate-level run in release 3.0.
 - Tap check (`check-taps`, flow-38): the layout counts 85, 133 and 201 where the constraints time 86, 134 and 203; the fast count takes code 27/1 where the constraints time 28/0, and the typical and fast positions lie -0.0317 and -0.0267 ns from their balances against 0.020 ns (slow -0.0181). Release 2.1 counted 85, 134 and 202 (flow-31, flow-36). S and B were fitted to flow-30, and every layout since has moved the balances by up to 0.020 ns and the counts by one or two. Four refits of B on release 2.1's sources were set aside (flow-32 to flow-35, in `signoff/pending`). The slope between the slow and fast balances lies between the tie slopes 35 and 36, so the next step is S = 36 with its offset, fitted to a layout of these sources, with the constraints' counts taken from the same layout. The window itself is met at every corner over every count that either set gives.
 - Routed utilization 54.42% against 52%, 54.2% without the spare cells (flow-38; release 2.1 54.3%, release 2.0 54.1%, release 1.1 53.7%). The placed figure is 52.14% (ci-37), listed as the CI floorplan check's row. Four attempts on release 1.1 are recorded (area-01a to area-01c, area-02). Scan replacement alone adds 89,893 um2 (flow-37).
 - Closing FRAME_END: its frame number is 0, which a FRAME_END written at the end of a walk also carries in every 65,536th frame after `rst_n` or a core reset, so in that frame the raster chip cannot tell the two apart by the record alone. After an output reset alone, the packer's remaining records of the cut frame and its own FRAME_END follow the closing record (interface specification, Records).
@@ -150,7 +153,7 @@ fail once on a bad input, as its run record says.
 | port timing (`make io-timing`) | pass: every port meets its budget in every mode at every corner; raster outputs +0.204 / +0.263 ns slow, +0.536 / +0.546 fast | pass: raster +0.246 / +0.291 slow |
 | static IR drop (`make check-ir`) | pass: VDD 10.40 mV (0.96%), VSS 6.57 mV (0.61%), limit 3% | pass: VDD 8.88 mV, VSS 7.57 mV |
 | power (`make power`) | VDD 26.2 mW (24.3 mA) at the slow corner, 32.8 mW (27.3 mA) at typical; IOVDD 14.0 mA slow, 15.8 mA typical | VDD 26.1 mW (24.2 mA) slow, 32.6 mW (27.2 mA) typical |
-| gate-level runs (`make check-gatesim`) | @@GATESIM@@ | pass: 96 of 96 in 7,659 s |
+| gate-level runs (`make check-gatesim`) | fail (listed): 86 of 96 in 6,414 s; the routed netlist from random start 2 fails 10 of its 12 runs with records that differ from the model from the first frame (wrong node and parameter contents, `STATUS.RMW_REFUSED` in a FRAME_END), while the synthesized netlist passes from every start and the routed one from the other three; cause not found (Open items) | pass: 96 of 96 in 7,659 s |
 
 ## Use
 
