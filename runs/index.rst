@@ -106,6 +106,7 @@ bench-11      RTL bench          six fault tests    n/a       n/a      n/a    n/
 ci-37         placement (CI)     release 3.0 RTL    n/a       n/a      n/a    n/a      n/a   n/a
 flow-37       final, sign-off    release 3.0 RTL    -0.051    -0.051   +0.053 0        n/a   n/a
 flow-38       GDS, signoff-15    release 3.0, skew  +0.042    0        +0.053 0        0     722,870
+gatesim-03    gate-level runs    flow-37, start 2   n/a       n/a      n/a    n/a      n/a   n/a
 ============= ================== ================== ========= ======== ====== ======== ===== ==============
 
 WNS is that of ``core_clk`` until flow-06, and from flow-07 the sign-off command's worst setup slack
@@ -152,6 +153,7 @@ CI run of commit 5b00a48 on a fresh clone, whose placed utilization the CI floor
 flow-37 is the first layout of release 3.0's sources, judged by the sign-off command's timing checks
 alone; flow-38 is release 3.0's closing run, which ran the skew ECO and everything after it on flow-37's
 stages up to the eco stage, and ``runs/signoff.csv`` holds its figures (record-38, in signoff-15).
+gatesim-03 runs two of the failing gate-level runs on flow-37's routed netlist (in signoff-15).
 
 .. toctree::
 

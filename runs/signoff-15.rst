@@ -118,4 +118,8 @@ with a frame that differs from the model from its first record, for example in `
 and in ``test=reset_core`` the frame's records agree and its FRAME_END carries ``STATUS.RMW_REFUSED``
 (``...00000010`` for ``...00000000``). ``walk`` and ``sensor`` pass from that start, the routed netlist
 passes every run from starts 1, 3 and all ones, and the synthesized netlist passes every run from every
-start. The cause is not found (README, Open items).
+start. The cause is not found. The same two runs from start 2 on flow-37's routed netlist, which has no
+skew ECO, fail the same way (gatesim-03: ``scripts/gatesim.py --netlist noskew=<flow-37>/6_final.v
+--tests reset_core,ecc --starts 2``, 615 s), so the ECO's clock buffers are not the cause. The remaining
+suspect is the synchronously asserted resets, which leave the registers at their random start values for
+the first two or three clock edges of ``rst_n`` (README, Open items).
