@@ -1,5 +1,6 @@
 module deferred_memory (
     input  logic        clk,
+    input  logic        access_enable,
     input  logic        enable,
     input  logic        write,
     input  logic [7:0]  address,
@@ -14,7 +15,7 @@ module deferred_memory (
     // the layer of a deferred update is not kept, because the drain applies every entry
     RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
         .A_CLK(clk),
-        .A_MEN(enable),
+        .A_MEN(access_enable & enable),
         .A_WEN(write),
         .A_REN(~write),
         .A_ADDR(address),

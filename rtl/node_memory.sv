@@ -1,6 +1,7 @@
 module node_memory (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        access_enable,
 
     input  logic        walk_read,
     input  logic [9:0]  walk_addr,
@@ -44,6 +45,7 @@ module node_memory (
 
     sram_512x64 u_bank0_lo (
         .clk(clk),
+        .access_enable(access_enable),
         .read(read_lo_bank[0]),
         .write(write_lo_bank[0]),
         .addr(row),
@@ -53,6 +55,7 @@ module node_memory (
 
     sram_512x64 u_bank0_hi (
         .clk(clk),
+        .access_enable(access_enable),
         .read(read_hi_bank[0]),
         .write(write_hi_bank[0]),
         .addr(row),
@@ -62,6 +65,7 @@ module node_memory (
 
     sram_512x64 u_bank1_lo (
         .clk(clk),
+        .access_enable(access_enable),
         .read(read_lo_bank[1]),
         .write(write_lo_bank[1]),
         .addr(row),
@@ -71,6 +75,7 @@ module node_memory (
 
     sram_512x64 u_bank1_hi (
         .clk(clk),
+        .access_enable(access_enable),
         .read(read_hi_bank[1]),
         .write(write_hi_bank[1]),
         .addr(row),

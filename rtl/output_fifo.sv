@@ -2,6 +2,7 @@ module output_fifo (
     input  logic         write_clk,
     input  logic         write_rst_n,
     input  logic         write_reset,
+    input  logic         write_access_enable,
     input  logic         write_enable,
     input  logic [127:0] write_data,
     output logic         full,
@@ -77,6 +78,7 @@ module output_fifo (
 
     sram_2p_256x32 u_word0 (
         .write_clk(write_clk),
+        .write_access_enable(write_access_enable),
         .write_enable(write_enable),
         .write_addr(write_pointer[7:0]),
         .write_data(write_data[31:0]),
@@ -88,6 +90,7 @@ module output_fifo (
 
     sram_2p_256x32 u_word1 (
         .write_clk(write_clk),
+        .write_access_enable(write_access_enable),
         .write_enable(write_enable),
         .write_addr(write_pointer[7:0]),
         .write_data(write_data[63:32]),
@@ -99,6 +102,7 @@ module output_fifo (
 
     sram_2p_256x32 u_word2 (
         .write_clk(write_clk),
+        .write_access_enable(write_access_enable),
         .write_enable(write_enable),
         .write_addr(write_pointer[7:0]),
         .write_data(write_data[95:64]),
@@ -110,6 +114,7 @@ module output_fifo (
 
     sram_2p_256x32 u_word3 (
         .write_clk(write_clk),
+        .write_access_enable(write_access_enable),
         .write_enable(write_enable),
         .write_addr(write_pointer[7:0]),
         .write_data(write_data[127:96]),

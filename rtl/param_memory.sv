@@ -1,6 +1,7 @@
 module param_memory (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        access_enable,
     input  logic        write_enable,
     input  logic [9:0]  write_addr,
     input  logic [31:0] write_data,
@@ -15,6 +16,7 @@ module param_memory (
 
     sram_2p_512x32 u_bank0 (
         .write_clk(clk),
+        .write_access_enable(access_enable),
         .write_enable(write_enable & ~write_addr[9]),
         .write_addr(write_addr[8:0]),
         .write_data(write_data),
@@ -26,6 +28,7 @@ module param_memory (
 
     sram_2p_512x32 u_bank1 (
         .write_clk(clk),
+        .write_access_enable(access_enable),
         .write_enable(write_enable & write_addr[9]),
         .write_addr(write_addr[8:0]),
         .write_data(write_data),

@@ -1,10 +1,12 @@
 module reset_sync #(
-    parameter bit ASYNC_ASSERT = 1'b0
+    parameter bit ASYNC_ASSERT = 1'b0,
+    parameter bit MACRO_ENABLE = 1'b0
 ) (
     input  logic clk,
     input  logic rst_n_async,
     input  logic test_mode,
-    output logic rst_n_out
+    output logic rst_n_out,
+    output logic macro_enable
 );
 
     logic stage1;
@@ -28,6 +30,21 @@ module reset_sync #(
             stage1 <= rst_n_async;
             stage2 <= stage1;
         end
+    end
+
+    // The clear that follows this stage can reach SRAM inputs after the next
+    // clock edge, through the logic behind the cleared registers. The enable of
+    // every macro port that can write is gated from the same stage instead, an
+    // ordinary timed path, so a write cut by the reset is done whole or not at
+    // all. Scan leaves the macros as the logic drives them.
+    if (MACRO_ENABLE) begin : g_macro_enable
+        sg13g2_or2_1 u_gate (
+            .A(stage2),
+            .B(test_mode),
+            .X(macro_enable)
+        );
+    end else begin : g_no_macro_enable
+        assign macro_enable = 1'b1;
     end
 
     // scan drives every asynchronous reset straight from the pad. The select is

@@ -1,5 +1,6 @@
 module sram_2p_256x32 (
     input  logic        write_clk,
+    input  logic        write_access_enable,
     input  logic        write_enable,
     input  logic [7:0]  write_addr,
     input  logic [31:0] write_data,
@@ -12,7 +13,7 @@ module sram_2p_256x32 (
     // port A writes, port B reads, BIST held off
     RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
         .A_CLK(write_clk),
-        .A_MEN(write_enable),
+        .A_MEN(write_access_enable & write_enable),
         .A_WEN(write_enable),
         .A_REN(1'b0),
         .A_ADDR(write_addr),

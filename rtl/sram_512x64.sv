@@ -1,5 +1,6 @@
 module sram_512x64 (
     input  logic        clk,
+    input  logic        access_enable,
     input  logic        read,
     input  logic        write,
     input  logic [8:0]  addr,
@@ -10,7 +11,7 @@ module sram_512x64 (
     // a write leaves the output latch alone because read enable stays low
     RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
         .A_CLK(clk),
-        .A_MEN(read | write),
+        .A_MEN(access_enable & (read | write)),
         .A_WEN(write),
         .A_REN(read),
         .A_ADDR(addr),

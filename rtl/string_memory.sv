@@ -1,5 +1,6 @@
 module string_memory (
     input  logic        clk,
+    input  logic        access_enable,
     input  logic        write_enable,
     input  logic [8:0]  write_addr,
     input  logic [31:0] write_data,
@@ -14,7 +15,7 @@ module string_memory (
 
     RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
         .A_CLK(clk),
-        .A_MEN(write_enable | read_enable),
+        .A_MEN(access_enable & (write_enable | read_enable)),
         .A_WEN(write_enable),
         .A_REN(read_grant),
         .A_ADDR(write_enable ? write_addr : read_addr),

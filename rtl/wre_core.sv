@@ -32,6 +32,7 @@ module wre_core
     // resets
     logic        core_por_n;
     logic        core_rst_n;
+    logic        macro_enable;
     logic        out_por_n;
     logic        out_rst_n;
     logic        link_clear_n;
@@ -204,28 +205,32 @@ module wre_core
         .clk(core_clk),
         .rst_n_async(rst_n),
         .test_mode(test_mode),
-        .rst_n_out(core_por_n)
+        .rst_n_out(core_por_n),
+        .macro_enable()
     );
 
-    reset_sync u_core_reset_sync (
+    reset_sync #(.MACRO_ENABLE(1'b1)) u_core_reset_sync (
         .clk(core_clk),
         .rst_n_async(core_reset_async_n),
         .test_mode(test_mode),
-        .rst_n_out(core_rst_n)
+        .rst_n_out(core_rst_n),
+        .macro_enable(macro_enable)
     );
 
     reset_sync u_out_por_sync (
         .clk(out_clk),
         .rst_n_async(rst_n),
         .test_mode(test_mode),
-        .rst_n_out(out_por_n)
+        .rst_n_out(out_por_n),
+        .macro_enable()
     );
 
     reset_sync u_out_reset_sync (
         .clk(out_clk),
         .rst_n_async(out_reset_async_n),
         .test_mode(test_mode),
-        .rst_n_out(out_rst_n)
+        .rst_n_out(out_rst_n),
+        .macro_enable()
     );
 
     // the link's pad registers stop a record as soon as rst_n falls; they drive no SRAM input
@@ -233,7 +238,8 @@ module wre_core
         .clk(out_clk),
         .rst_n_async(out_reset_async_n),
         .test_mode(test_mode),
-        .rst_n_out(link_clear_n)
+        .rst_n_out(link_clear_n),
+        .macro_enable()
     );
 
     // the host port's byte framing survives domain resets, so that a host completing an
@@ -242,14 +248,16 @@ module wre_core
         .clk(host_clk),
         .rst_n_async(rst_n),
         .test_mode(test_mode),
-        .rst_n_out(host_por_n)
+        .rst_n_out(host_por_n),
+        .macro_enable()
     );
 
     reset_sync u_host_reset_sync (
         .clk(host_clk),
         .rst_n_async(host_reset_async_n),
         .test_mode(test_mode),
-        .rst_n_out(host_rst_n)
+        .rst_n_out(host_rst_n),
+        .macro_enable()
     );
 
     assign host_fifo_empty = ~host_fifo_valid;
@@ -389,6 +397,7 @@ module wre_core
 
     deferred_memory u_deferred_memory (
         .clk(core_clk),
+        .access_enable(macro_enable),
         .enable(deferred_enable),
         .write(deferred_write),
         .address(deferred_address),
@@ -400,6 +409,7 @@ module wre_core
     node_memory u_node_memory (
         .clk(core_clk),
         .rst_n(core_rst_n),
+        .access_enable(macro_enable),
         .walk_read(walk_read),
         .walk_addr(walk_addr),
         .read_lo(read_lo),
@@ -447,6 +457,7 @@ module wre_core
     param_memory u_param_memory (
         .clk(core_clk),
         .rst_n(core_rst_n),
+        .access_enable(macro_enable),
         .write_enable(param_write_enable),
         .write_addr(param_write_addr),
         .write_data(param_write_data),
@@ -457,6 +468,7 @@ module wre_core
 
     string_memory u_string_memory (
         .clk(core_clk),
+        .access_enable(macro_enable),
         .write_enable(string_write_enable),
         .write_addr(string_write_addr),
         .write_data(string_write_data),
@@ -530,6 +542,7 @@ module wre_core
         .write_clk(core_clk),
         .write_rst_n(core_rst_n),
         .write_reset(output_fifo_write_reset),
+        .write_access_enable(macro_enable),
         .write_enable(output_fifo_write),
         .write_data(output_fifo_write_data),
         .full(output_fifo_full),

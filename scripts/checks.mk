@@ -1,6 +1,6 @@
 # four-state reset check, update latency check and host reset crossing check in Icarus, the SRAM
 # inputs at rst_n in Verilator, and the reset assertion paths on the routed database
-.PHONY: check-reset-x check-reset-x-netlist check-latency check-host-crossing check-sram-reset check-reset-paths
+.PHONY: check-reset-x check-reset-x-netlist check-latency check-host-crossing check-sram-reset check-reset-paths check-reset-paths-netlist
 
 check-reset-x:
 	python3 scripts/check_reset_x.py --out build/verif/reset_x
@@ -39,3 +39,13 @@ check-reset-paths:
 		$(OPENROAD) scripts/reset_paths.tcl > $(RESET_PATHS_DIR)/$(corner).log 2>&1 || status=1; \
 	tail -n 24 $(RESET_PATHS_DIR)/$(corner).log;) \
 	exit $$status
+
+# the same on the synthesized netlist with ideal clocks, slow corner, as a
+# check of the RTL's structure ahead of a layout
+check-reset-paths-netlist:
+	@mkdir -p $(RESET_PATHS_DIR)
+	RESET_NETLIST=$(BUILD)/1_synth.v RESET_SDC=$(SDC_FUNC) RESET_CORNER=slow_1p08V_125C \
+		RESET_LIBS="$(LIBS_slow_1p08V_125C)" RESET_REPORT=$(RESET_PATHS_DIR)/netlist.rpt \
+		$(OPENROAD) scripts/reset_paths.tcl > $(RESET_PATHS_DIR)/netlist.log 2>&1 || \
+		{ tail -n 40 $(RESET_PATHS_DIR)/netlist.log; exit 1; }
+	@cat $(RESET_PATHS_DIR)/netlist.rpt

@@ -3,9 +3,10 @@
 # RESET_CORNER, RESET_SPEF and RESET_REPORT, or RESET_NETLIST, TECH_LEF and
 # CELL_LEFS in place of RESET_ODB and RESET_SPEF for a synthesized netlist
 # with ideal clocks; times the assertion of every domain reset from its
-# synchronizer to the SRAM inputs and fails on a negative slack, on a macro
-# that no such path reaches and on a path from rst_n to a macro input that
-# passes no clocked stage
+# synchronizer to the SRAM inputs and fails on a negative slack, on a write
+# port that the SRAM enable gate leaves free, on a port that no such path
+# reaches and on a path from rst_n to a macro input that passes no clocked
+# stage
 source [file join [file dirname [info script]] timing_report.tcl]
 
 # the SRAM views name their fast corner by another temperature, so only the
@@ -59,52 +60,81 @@ if {[llength $macros] != 12} {
     problem "[llength $macros] SRAM macros, expected 12"
 }
 
-# every timed input but the clocks
-set macro_inputs {}
-set rows {}
-foreach macro $macros {
-    set inputs {}
-    foreach pin [get_pins -quiet -of_objects $macro -filter "direction == input"] {
-        if {![string match *CLK [get_property $pin lib_pin_name]]} {
-            lappend inputs $pin
+# the gate that disables the write ports must take the core reset
+# synchronizer's last stage, so it falls at the edge that starts the clear
+set gate_name u_core.u_core_reset_sync.g_macro_enable.u_gate
+set gate [get_cells -quiet -filter "ref_name =~ sg13g2_or2_*" $gate_name]
+set gate_pin {}
+if {[llength $gate] != 1} {
+    problem "$gate_name: no or2 cell that gates the SRAM enables"
+} else {
+    set gate_pin [get_pins $gate_name/X]
+    set gate_sources [get_fanin -to [get_pins $gate_name/A] -startpoints_only -only_cells]
+    set gate_source_names [lsort [lmap cell $gate_sources {get_full_name $cell}]]
+    if {$gate_source_names ne [list u_core.u_core_reset_sync.stage2]} {
+        problem "$gate_name/A comes from $gate_source_names, not u_core.u_core_reset_sync.stage2"
+    }
+}
+
+# worst path from a synchronizer stage to a set of pins, or {} for none
+proc worst_reset_path {stages pins side} {
+    set paths [find_timing_paths -from $stages -to $pins -path_delay $side \
+        -group_path_count [llength $pins] -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set role [expr {$side eq "max" ? "setup" : "hold"}]
+    set worst {}
+    set ends {}
+    foreach path $paths {
+        set end [get_full_name [get_property $path endpoint]]
+        lappend ends $end
+        set launch [clock_name [get_property $path startpoint_clock]]
+        set capture [clock_name [$path target_clk]]
+        if {$launch ne $capture} {
+            problem "$end $role: reset launched by $launch, captured by $capture"
+        }
+        if {![$path is_check] || [$path is_path_delay]} {
+            problem "$end $role: not a register check"
+        }
+        set slack [expr {[$path slack] * 1e9}]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+            set worst [list $slack $end]
         }
     }
-    set macro_inputs [concat $macro_inputs $inputs]
+    if {![llength $paths]} {
+        return {}
+    }
+    if {[lindex $worst 0] < 0} {
+        problem [format "%s %s: slack %.3f ns" [lindex $worst 1] $role [lindex $worst 0]]
+    }
+    return [list [llength [lsort -unique $ends]] {*}$worst]
+}
+
+# every timed input but the clocks, by port
+set macro_inputs {}
+set ports {}
+foreach macro $macros {
     set name [get_full_name $macro]
-    set row [list $name]
-    foreach side {max min} {
-        set role [expr {$side eq "max" ? "setup" : "hold"}]
-        set paths [find_timing_paths -from $stages -to $inputs -path_delay $side \
-            -group_path_count [llength $inputs] -endpoint_path_count 1 -unique_paths_to_endpoint]
-        if {![llength $paths]} {
-            problem "$name $role: no path from a reset synchronizer"
-            lappend row 0 - -
+    foreach pin [get_pins -quiet -of_objects $macro -filter "direction == input"] {
+        set pin_name [get_property $pin lib_pin_name]
+        if {[string match *CLK $pin_name]} {
             continue
         }
-        set worst {}
-        set ends {}
-        foreach path $paths {
-            set end [get_full_name [get_property $path endpoint]]
-            lappend ends $end
-            set launch [clock_name [get_property $path startpoint_clock]]
-            set capture [clock_name [$path target_clk]]
-            if {$launch ne $capture} {
-                problem "$end $role: reset launched by $launch, captured by $capture"
-            }
-            if {![$path is_check] || [$path is_path_delay]} {
-                problem "$end $role: not a register check"
-            }
-            set slack [expr {[$path slack] * 1e9}]
-            if {$worst eq "" || $slack < [lindex $worst 0]} {
-                set worst [list $slack $end [get_full_name [get_property $path startpoint]]]
-            }
-        }
-        if {[lindex $worst 0] < 0} {
-            problem [format "%s %s: slack %.3f ns" [lindex $worst 1] $role [lindex $worst 0]]
-        }
-        lappend row [llength [lsort -unique $ends]] [lindex $worst 0] [lindex $worst 1]
+        lappend macro_inputs $pin
+        dict lappend ports [list $name [string index $pin_name 0]] $pin
     }
-    lappend rows $row
+}
+
+# Hold at the edge that starts the clear, on every input, with the gate
+# free. The next edge is checked with the gate held low, since it is timed
+# to disable the write ports by then: a port whose enable is then constant
+# takes no access, and the clear may change its other inputs at any time.
+set rows {}
+dict for {key pins} $ports {
+    set hold [worst_reset_path $stages $pins min]
+    if {![llength $hold]} {
+        problem "[join $key " port "] hold: no path from a reset synchronizer"
+        set hold {0 - -}
+    }
+    dict set rows $key $hold
 }
 
 # rst_n itself must stop at a clocked stage
@@ -112,6 +142,29 @@ set direct [find_timing_paths -from [get_ports rst_n] -to $macro_inputs -path_de
     -unconstrained -group_path_count 20 -endpoint_path_count 1]
 foreach path $direct {
     problem "rst_n reaches [get_full_name [get_property $path endpoint]] without a clocked stage"
+}
+
+if {[llength $gate_pin]} {
+    set_case_analysis 0 $gate_pin
+}
+set held_ports 0
+foreach key [dict keys $ports] {
+    lassign $key name side
+    set enable [get_pins -quiet $name/${side}_MEN]
+    set disabled [expr {[llength $enable] == 1 && ![llength [find_timing_paths -to $enable -path_delay max]]}]
+    if {$side eq "A" && !$disabled} {
+        problem "$name port A: the gate leaves its enable free"
+    }
+    if {$disabled} {
+        incr held_ports
+        set setup {0 disabled -}
+    } else {
+        set setup [worst_reset_path $stages [dict get $ports $key] max]
+        if {![llength $setup]} {
+            set setup {0 - -}
+        }
+    }
+    dict set rows $key [concat $setup [dict get $rows $key]]
 }
 
 # report
@@ -122,13 +175,17 @@ puts $out "constraints  $::env(RESET_SDC)"
 puts $out "stages       [llength $stages]"
 puts $out "rst_n paths  [llength $direct]"
 puts $out ""
-puts $out "Slack in ns of the worst path from a reset synchronizer stage through clear"
-puts $out "and preset arcs to an input of each macro; pins counts the inputs reached."
+puts $out "gated ports  $held_ports"
 puts $out ""
-puts $out [format "%-34s %5s %9s %9s  %s" macro pins setup hold "worst setup pin"]
-foreach row [lsort -dictionary -index 0 $rows] {
-    lassign $row name setup_pins setup_slack setup_end hold_pins hold_slack hold_end
-    puts $out [format "%-34s %5s %9s %9s  %s" $name $setup_pins [ns $setup_slack] [ns $hold_slack] $setup_end]
+puts $out "Slack in ns of the worst path from a reset synchronizer stage through clear"
+puts $out "and preset arcs to an input of each macro port; pins counts the inputs reached."
+puts $out "Setup is taken with the gate $gate_name low, and a port whose"
+puts $out "enable it holds is marked disabled."
+puts $out ""
+puts $out [format "%-40s %4s %5s %9s %9s  %s" macro port pins setup hold "worst setup pin"]
+foreach key [lsort -dictionary -index 0 [dict keys $rows]] {
+    lassign [dict get $rows $key] setup_pins setup_slack setup_end hold_pins hold_slack hold_end
+    puts $out [format "%-40s %4s %5s %9s %9s  %s" {*}$key $hold_pins [ns $setup_slack] [ns $hold_slack] $setup_end]
 }
 finish_report $out $::env(RESET_REPORT) $problems \
-    "[llength $rows] macros, every reset path to their inputs met and none from rst_n unclocked"
+    "[llength $macros] macros, $held_ports write ports disabled by the gate, every other reset path met and none from rst_n unclocked"
