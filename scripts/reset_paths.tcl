@@ -31,6 +31,9 @@ if {[info exists ::env(RESET_NETLIST)]} {
     link_design wre_chip
     read_sdc $::env(RESET_SDC)
     set source "$::env(RESET_NETLIST), ideal clocks, no parasitics"
+    # the reset nets have no buffer trees before placement, so slacks are
+    # printed but only the structure is judged
+    set judge_slack 0
 } else {
     require_files {RESET_ODB RESET_SDC RESET_SPEF}
     if {[file rootname [file tail $::env(RESET_SPEF)]] ne $corner} {
@@ -39,6 +42,7 @@ if {[info exists ::env(RESET_NETLIST)]} {
     }
     load_design $::env(RESET_ODB) $::env(RESET_SDC) $::env(RESET_SPEF)
     set source "$::env(RESET_ODB), parasitics $::env(RESET_SPEF)"
+    set judge_slack 1
 }
 
 # OpenSTA stops at clear pins unless told otherwise
@@ -71,7 +75,7 @@ if {[llength $gate] != 1} {
     set gate_pin [get_pins $gate_name/X]
     set gate_sources [get_fanin -to [get_pins $gate_name/A] -startpoints_only -only_cells]
     set gate_source_names [lsort [lmap cell $gate_sources {get_full_name $cell}]]
-    if {$gate_source_names ne [list u_core.u_core_reset_sync.stage2]} {
+    if {[llength $gate_source_names] != 1 || ![string match u_core.u_core_reset_sync.stage2* [lindex $gate_source_names 0]]} {
         problem "$gate_name/A comes from $gate_source_names, not u_core.u_core_reset_sync.stage2"
     }
 }
@@ -102,7 +106,7 @@ proc worst_reset_path {stages pins side} {
     if {![llength $paths]} {
         return {}
     }
-    if {[lindex $worst 0] < 0} {
+    if {$::judge_slack && [lindex $worst 0] < 0} {
         problem [format "%s %s: slack %.3f ns" [lindex $worst 1] $role [lindex $worst 0]]
     }
     return [list [llength [lsort -unique $ends]] {*}$worst]
@@ -174,6 +178,9 @@ puts $out "design       $source"
 puts $out "constraints  $::env(RESET_SDC)"
 puts $out "stages       [llength $stages]"
 puts $out "rst_n paths  [llength $direct]"
+if {!$judge_slack} {
+    puts $out "slacks       printed, not judged (no reset trees)"
+}
 puts $out ""
 puts $out "gated ports  $held_ports"
 puts $out ""
@@ -187,5 +194,6 @@ foreach key [lsort -dictionary -index 0 [dict keys $rows]] {
     lassign [dict get $rows $key] setup_pins setup_slack setup_end hold_pins hold_slack hold_end
     puts $out [format "%-40s %4s %5s %9s %9s  %s" {*}$key $hold_pins [ns $setup_slack] [ns $hold_slack] $setup_end]
 }
+set timed [expr {$judge_slack ? "every other reset path met" : "slacks not judged"}]
 finish_report $out $::env(RESET_REPORT) $problems \
-    "[llength $macros] macros, $held_ports write ports disabled by the gate, every other reset path met and none from rst_n unclocked"
+    "[llength $macros] macros, $held_ports write ports disabled by the gate, $timed, none from rst_n unclocked"

@@ -38,6 +38,7 @@ step sram_reset make THREADS=2 check-sram-reset &
 step flow make THREADS=4 ci-flow &
 wait
 
+step reset_paths make THREADS=4 check-reset-paths-netlist
 step early signoff run signoff/wre_chip.toml -j "$threads" --early build/wre_chip/4_place.odb --out build/signoff/ci_early
 
 for name in function early; do
@@ -47,4 +48,4 @@ done
 passed=$(grep -l '^pass$' build/ci/*.status | wc -l)
 failed=$(grep -L '^pass$' build/ci/*.status | wc -l)
 echo "ci: $passed passed, $failed failed"
-[ "$passed" -eq 7 ] && [ "$failed" -eq 0 ]
+[ "$passed" -eq 8 ] && [ "$failed" -eq 0 ]
