@@ -224,7 +224,7 @@ set_false_path -hold -to [get_ports alarm]
 # clock domain crossings
 # every crossing between the four source clocks goes through a two-flop
 # synchronizer, so its delay is bounded and its hold check is cut. The reset
-# controller's three-cycle wait for the update FIFO's write pointer counts on
+# controller's four-cycle wait for the update FIFO's write pointer counts on
 # this bound, with clock skew, staying within one core_clk period.
 set source_clocks {core_clk out_clk host_clk spi_sclk}
 foreach launch $source_clocks {

@@ -179,9 +179,13 @@ asynchronous input is bounded by a maximum delay of 8.0 ns with the hold check c
 host domains each have a reset synchronizer whose two stages have no asynchronous clear, so that
 ``rst_n`` and a domain reset request reach the domain's registers only at its clock edges, when the reset
 is asserted as well as when it is released. A register that drives an SRAM enable, address, data or mask
-input therefore changes only after a clock edge, also in reset, and the path from the synchronizer's last
-stage through the reset tree, the registers' clear arcs and the logic to the macro pins is timed like any
-other (``check-reset-paths``, slow and fast corners). The link's pad registers (``fall_hold`` and
+input therefore changes only after a clock edge, also in reset. The clear can still reach a macro input
+after the next edge, through the reset tree and the logic behind the cleared registers (the walker's node
+address logic takes most of a cycle), so the enable of every SRAM port that can write is gated by a kit
+``sg13g2_or2_1`` from the core reset synchronizer's last stage. The gate falls at the edge that starts the
+clear and is timed like any other path, so a write that a reset meets is carried out whole at that edge
+or not at all. ``check-reset-paths`` times hold at that edge on every macro input, and setup at the next
+edge on the inputs of the read ports that the gate leaves enabled (slow and fast corners). The link's pad registers (``fall_hold`` and
 ``rise_hold``) drive no SRAM input and have a synchronizer of their own that keeps the asynchronous
 clear, so ``rst_n`` or an output reset request stops a record on the line at once. The SPI target has no
 free-running clock and is cleared by ``rst_n`` directly. A reset controller in the core domain sequences
@@ -331,6 +335,10 @@ Check                        Case and pass condition
 ``make check-sram-reset``    ``rst_n`` 3.3 ns after a ``core_clk`` edge during a frame and an update
                              stream, eight times; no input of a node, parameter, string, deferred or
                              output FIFO macro changes outside the time step of its port's clock edge
+``make check-reset-paths``   the reset's assertion from each domain's synchronizer to every SRAM input,
+                             on the routed database at the slow and fast corners; hold at the edge that
+                             starts the clear on every input, every write port held by the enable gate
+                             at the next edge, and setup at that edge on every other port
 ============================ ==========================================================================
 
 Raster window
