@@ -107,6 +107,8 @@ ci-37         placement (CI)     release 3.0 RTL    n/a       n/a      n/a    n/
 flow-37       final, sign-off    release 3.0 RTL    -0.051    -0.051   +0.053 0        n/a   n/a
 flow-38       GDS, signoff-15    release 3.0, skew  +0.042    0        +0.053 0        0     722,870
 gatesim-03    gate-level runs    flow-37, start 2   n/a       n/a      n/a    n/a      n/a   n/a
+bench-12      RTL bench          survivor analysis  n/a       n/a      n/a    n/a      n/a   n/a
+mutants-06    mutant check       survivor analysis  n/a       n/a      n/a    n/a      n/a   n/a
 ============= ================== ================== ========= ======== ====== ======== ===== ==============
 
 WNS is that of ``core_clk`` until flow-06, and from flow-07 the sign-off command's worst setup slack
@@ -154,6 +156,8 @@ flow-37 is the first layout of release 3.0's sources, judged by the sign-off com
 alone; flow-38 is release 3.0's closing run, which ran the skew ECO and everything after it on flow-37's
 stages up to the eco stage, and ``runs/signoff.csv`` holds its figures (record-38, in signoff-15).
 gatesim-03 runs two of the failing gate-level runs on flow-37's routed netlist (in signoff-15).
+bench-12 and mutants-06 run the bench and the mutant check again on release 3.0's sources, with the
+analysis of the five survivors of signoff-15 (in mutants-06).
 
 .. toctree::
 
@@ -204,6 +208,7 @@ gatesim-03 runs two of the failing gate-level runs on flow-37's routed netlist (
    bench-11
    flow-37
    signoff-15
+   mutants-06
    review-02
    signoff-12
    spares-01

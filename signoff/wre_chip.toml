@@ -91,7 +91,7 @@ reason = "credit returns and frame sync come from the board, asynchronous to eve
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.host_between_updates", "u_core.u_update_fifo.u_write_pointer_sync.d"]
-reason = "the update FIFO's Gray write pointer and host_between_updates leave one host_clk edge through separate two-flop synchronizers and can reach the core up to two cycles apart; the reset controller judges the FIFO empty only once between_seen has been high for three core cycles, so the last entry is seen before a host reset starts"
+reason = "the update FIFO's Gray write pointer and host_between_updates leave one host_clk edge through separate two-flop synchronizers and can reach the core up to three cycles apart (the 8.0 ns bound, clock skew and a late first stage); the reset controller judges the FIFO empty only once between_seen has been high for four core cycles, so the last entry is seen before a host reset starts"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -126,7 +126,7 @@ neither `make ci` nor `make signoff` runs them.
 - The command counts the 41 signal ports on the bond pads' TopMetal2 as routing above Metal5 (`tool:` row); no signal wire runs there.
 - The bench's runs take about 416 s in all against the design file's 40 s, since every line buffer and replica cell has a stand-in process (signoff-15). Mutants then take about an hour, so `make ci` runs lock, design, bench and coverage, and `make signoff` runs the mutants.
 - The hand-off timing models and SPEF come from the flow's own extraction and leave out the 5% derate (views-02). The command reads one sensor view per corner; `make sensor-arcs` reads both at each corner.
-- Five mutants survive in signoff-15, where both bars are met: `between_history[2]` stuck at 1 (the fourth cycle of the host reset's wait, which only a write pointer more than about 17 ns late tells from the third: `make check-host-crossing` delays it 3 ns at most, and the sign-off command's mutants run the bench alone), `report_count` and the output FIFO's `full` never reset, the term of an update in assembly in `reserved_next`, and one bit of the update FIFO's write condition. Each wants a test of its own. Two coverage branches have no test that a legal input reaches in a short run (runs/mutants.rst).
+- Five mutants survive (signoff-15, mutants-06), and none can be killed by a test from the interface specification. `between_history[2]` stuck at 1 shortens the host reset's wait to three cycles, which loses an update only with the write pointer more than 17.4 ns late, over twice the crossing's 8.0 ns bound. `report_count` without reset changes `DELAY_CTRL`'s count after an output reset between 0 and the previous count, which the interface specification both allows. The output FIFO's `full` without reset is equivalent, since the packer holds nothing while it differs. The term of an update in assembly in `reserved_next` and the write enable of bit 37 of update FIFO entry 2 matter only when an entry is still unread at the next write, which needs a core clock below about half of 115.2 MHz. Two coverage branches have no test that a legal input reaches in a short run (runs/mutants.rst).
 - The general ECO stages in `eco/` last ran end to end in eco-04, at commit b161893 (base flow-26): equivalence of the RTL with the ECO's routed netlist passed and the route was clean, and setup missed by 0.043 ns on two node SRAM address endpoints behind clock trunks that the router drew longer. DRC, LVS and the bench were not run on the ECO build. Release 3.0's layout is a full-layer revision and does not use them, and neither `make ci` nor `make signoff` runs them.
 - The sign-off equivalence compares the netlists only with `test_mode` and `scan_enable` low. Test-mode logic is covered by the gate-level `test=spi` run and by scan shift (design review, row G1).
 - `signoff run --release` did not run on release 3.0's build; the lock was compared by `signoff lock`.
