@@ -147,4 +147,6 @@ more survivor among the 30 would fail the check.
 
 The five mutants stay survivors, and the README lists them among the open items. The scratch runs above
 (the crossing bench with the mutant and the longer skews, and the level monitor) are not part of the
-project's checks, and ``make check-host-crossing`` still delays the pointer by 0, 1 and 3 ns only.
+project's checks, and ``make check-host-crossing`` then delayed the pointer by 0, 1 and 3 ns only. It
+now also runs with 8 ns, the constraints' bound on each crossing route, and passes there (no update
+lost at any of the 401 request times).

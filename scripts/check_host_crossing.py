@@ -3,8 +3,8 @@
 host_between_updates.
 
 Simulates host_receiver, update_fifo, reset_controller, reset_sync and sync_2ff in Icarus (the same
-build as check_reset_x), with RESET_REQ host requested at 401 times 1 ns apart, and the pointer 0, 1
-and 3 ns behind. Fails when the core applies fewer updates than the host completed in any trial.
+build as check_reset_x), with RESET_REQ host requested at 401 times 1 ns apart, and the pointer 0, 1,
+3 and 8 ns behind (8.0 ns is the constraints' bound on each crossing route). Fails when the core applies fewer updates than the host completed in any trial.
 """
 
 import argparse

@@ -220,11 +220,12 @@ module check_host_crossing;
     endtask
 
     initial begin
-        real skews [3];
+        real skews [4];
         skews[0] = 0.0;
         skews[1] = 1.0;
         skews[2] = 3.0;
-        for (int index = 0; index < 3; index++) begin
+        skews[3] = 8.0;
+        for (int index = 0; index < 4; index++) begin
             skew_ns = skews[index];
             losing = 0;
             for (int step = 0; step < Trials; step++) trial(FirstRequest + step);
