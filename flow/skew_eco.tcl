@@ -44,7 +44,8 @@ proc hold_slack {pin} {
 
 # register endpoints below the margin, each with the buffers that it needs
 # at about 0.1 ns a buffer at the slow corner. A search frees the paths of
-# the one before it, so the endpoints are listed before their hold is read.
+# the one before it, so the endpoints, and the buffers on the paths into
+# SRAM inputs, are listed before their hold is read.
 set candidates {}
 foreach path [find_timing_paths -path_delay max -corner slow -slack_max $margin \
         -group_path_count 100 -endpoint_path_count 1 -unique_paths_to_endpoint] {
@@ -52,20 +53,46 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max $margin 
         continue
     }
     set pin [get_full_name [get_property $path endpoint]]
-    lappend candidates [list $pin [expr {[$path slack] * 1e9}]]
+    set buffers {}
+    foreach point [get_property $path points] {
+        set point_pin [get_property $point pin]
+        set ref [get_property [get_cells -of_objects $point_pin] ref_name]
+        if {$ref in {sg13g2_buf_2 sg13g2_buf_4} && [get_property $point_pin direction] eq "output"} {
+            lappend buffers [[sta::sta_to_db_inst [get_cells -of_objects $point_pin]] getName]
+        }
+    }
+    lappend candidates [list $pin [expr {[$path slack] * 1e9}] $buffers]
 }
 
+# An SRAM input takes no later clock, since the macro's read paths would
+# lose it. The small buffers on its worst path are resized to buf_8
+# instead: in flow-39 a chain of buf_4 on a long wire into u_bank1_hi's
+# A_MEN read +0.037 ns here and -0.098 ns at sign-off.
 set plan {}
+set resize {}
 foreach candidate $candidates {
-    lassign $candidate pin_name setup
+    lassign $candidate pin_name setup buffers
     set pin [get_pins $pin_name]
     set cell [get_cells -of_objects $pin]
-    if {![string match "sg13g2_*df*" [get_property $cell ref_name]]} {
+    set ref [get_property $cell ref_name]
+    set name [[sta::sta_to_db_inst $cell] getName]
+    if {[string match "RM_IHPSG13_*" $ref]} {
+        set hold [hold_slack $pin]
+        if {$hold < $hold_margin + 0.1 || ![llength $buffers]} {
+            puts "skew eco: $pin_name setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, [llength $buffers] small buffers, left as it is"
+            continue
+        }
+        foreach buffer $buffers {
+            dict set resize $buffer $pin_name
+        }
+        puts "skew eco: $pin_name setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, [llength $buffers] buffers to buf_8"
+        continue
+    }
+    if {![string match "sg13g2_*df*" $ref]} {
         continue
     }
     set steps [expr {min($most_steps, int(ceil(($margin - $setup) / 0.1)))}]
     set hold [hold_slack $pin]
-    set name [[sta::sta_to_db_inst $cell] getName]
     if {$hold < $hold_margin + 0.05 * $steps} {
         puts "skew eco: $name setup [format %.3f $setup] ns, hold [format %.3f $hold] ns leaves no room"
         continue
@@ -74,28 +101,52 @@ foreach candidate $candidates {
     puts "skew eco: $name setup [format %.3f $setup] ns, hold [format %.3f $hold] ns, $steps buffers"
 }
 
+# A falling-edge leaf of the clock stage that drives one register alone adds
+# its whole delay to that register's clock. In flow-39 falling_leaf_1_0
+# clocked rise_hold[16], the tail of out_clk's scan chain, 1.266 ns after
+# the mean of out_clk in scan mode at sign-off, where 1.2 ns is allowed.
+# Such a leaf is removed and its register clocked from the trunk.
+set lone_leaves {}
+foreach inst [$block getInsts] {
+    if {![string match falling_leaf_* [$inst getName]]} {
+        continue
+    }
+    set sinks 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            incr sinks
+        }
+    }
+    if {$sinks == 1} {
+        lappend lone_leaves $inst
+    }
+}
+
 # the incremental global route starts before the first change, so that
 # it routes the nets that the stage creates as well as those it splits
-if {[dict size $plan]} {
+set changing [expr {[dict size $plan] + [dict size $resize] + [llength $lone_leaves]}]
+if {$changing} {
     remove_fillers
     global_route -start_incremental
 }
 
 set handle [open $reports/skew_eco.txt w]
-puts $handle "margin $margin ns, registers [dict size $plan]"
+puts $handle "margin $margin ns, registers [dict size $plan], buffers resized [dict size $resize], lone leaves [llength $lone_leaves]"
 set changed {}
-set clock_nets {}
+set touched_nets {}
+set added 0
 set master [[ord::get_db] findMaster $step_buffer]
 dict for {name steps} $plan {
     set inst [$block findInst $name]
     set clock_pin [$inst findITerm CLK]
     set net [$clock_pin getNet]
-    if {$net ni $clock_nets} {
-        lappend clock_nets $net
+    if {$net ni $touched_nets} {
+        lappend touched_nets $net
     }
     set location [$inst getLocation]
     for {set step 1} {$step <= $steps} {incr step} {
-        set buffer [odb::dbInst_create $block $master skew_eco_[llength $changed]]
+        set buffer [odb::dbInst_create $block $master skew_eco_$added]
+        incr added
         set output [odb::dbNet_create $block [$buffer getName]_out]
         $output setSigType CLOCK
         [$buffer findITerm A] connect $net
@@ -105,15 +156,48 @@ dict for {name steps} $plan {
         $buffer setLocation {*}$location
         $buffer setPlacementStatus PLACED
         lappend changed $buffer
-        lappend clock_nets $output
+        lappend touched_nets $output
         set net $output
     }
     puts $handle "$name behind $steps $step_buffer"
 }
 
-# the new buffers alone are legalized, and the clock nets that they split
-# lose their wires; every other cell and wire stays
-if {[llength $changed]} {
+set large [[ord::get_db] findMaster sg13g2_buf_8]
+dict for {name endpoint} $resize {
+    set inst [$block findInst $name]
+    puts $handle "$name [[$inst getMaster] getName] to sg13g2_buf_8, on the path to $endpoint"
+    $inst swapMaster $large
+    lappend changed $inst
+    foreach terminal {A X} {
+        set net [[$inst findITerm $terminal] getNet]
+        if {$net ni $touched_nets} {
+            lappend touched_nets $net
+        }
+    }
+}
+
+foreach leaf $lone_leaves {
+    set trunk [[$leaf findITerm A] getNet]
+    set output [[$leaf findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $leaf} {
+            set sink $iterm
+        }
+    }
+    puts $handle "[$leaf getName] removed, [[$sink getInst] getName] clocked from [$trunk getName]"
+    $sink disconnect
+    $sink connect $trunk
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $output
+    if {$trunk ni $touched_nets} {
+        lappend touched_nets $trunk
+    }
+}
+
+# the new and resized buffers alone are legalized, and the nets that they
+# and the removed leaves touch lose their wires; every other cell and wire
+# stays
+if {$changing} {
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
@@ -125,7 +209,7 @@ if {[llength $changed]} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    foreach net $clock_nets {
+    foreach net $touched_nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
@@ -134,7 +218,7 @@ if {[llength $changed]} {
     source flow/supplies.tcl
     global_route -end_incremental -congestion_report_file $reports/skew_eco_congestion.rpt
     detailed_route -output_drc $reports/skew_eco_drc.rpt -droute_end_iter 64 -verbose 1
-    foreach net $clock_nets {
+    foreach net $touched_nets {
         if {[$net getWire] eq "NULL"} {
             error "skew eco: [$net getName] has no wire after routing"
         }
@@ -143,6 +227,6 @@ if {[llength $changed]} {
     check_placement -verbose -report_file_name $reports/skew_eco_check.rpt
     source flow/supplies.tcl
 }
-puts $handle "buffers added [llength $changed]"
+puts $handle "buffers added $added"
 close $handle
 write_db $stage_dir/5_4_skew_eco.odb
