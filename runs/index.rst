@@ -109,6 +109,7 @@ flow-38       GDS, signoff-15    release 3.0, skew  +0.042    0        +0.053 0 
 gatesim-03    gate-level runs    flow-37, start 2   n/a       n/a      n/a    n/a      n/a   n/a
 bench-12      RTL bench          survivor analysis  n/a       n/a      n/a    n/a      n/a   n/a
 mutants-06    mutant check       survivor analysis  n/a       n/a      n/a    n/a      n/a   n/a
+gatesim-04    gate-level runs    buffer stand-in    n/a       n/a      n/a    n/a      n/a   n/a
 ============= ================== ================== ========= ======== ====== ======== ===== ==============
 
 WNS is that of ``core_clk`` until flow-06, and from flow-07 the sign-off command's worst setup slack
@@ -158,6 +159,7 @@ stages up to the eco stage, and ``runs/signoff.csv`` holds its figures (record-3
 gatesim-03 runs two of the failing gate-level runs on flow-37's routed netlist (in signoff-15).
 bench-12 and mutants-06 run the bench and the mutant check again on release 3.0's sources, with the
 analysis of the five survivors of signoff-15 (in mutants-06).
+gatesim-04 finds the cause of the routed netlist's gate-level failures from random start 2 in the bench's buffer stand-in.
 
 .. toctree::
 
@@ -209,6 +211,7 @@ analysis of the five survivors of signoff-15 (in mutants-06).
    flow-37
    signoff-15
    mutants-06
+   gatesim-04
    review-02
    signoff-12
    spares-01
