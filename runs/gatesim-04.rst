@@ -63,12 +63,13 @@ Routed netlist of flow-38           before                  after
 =================================== ======================= ===========================
 ``test=ecc``, start 2               fail at 28,187 ns       pass (168.2 us, 74 s)
 ``test=spi``, start 2               fail at 278,937 ns      pass (364.4 us, 78 s)
+``test=workload``, start 2          fail at 108,487 ns      pass (12.500 records/us)
+``test=reset_core``, start 2        fail at 30,847 ns       pass (327.8 us, 282 s)
 ``test=ecc``, seed 11               fail at 26,387 ns       pass
 =================================== ======================= ===========================
 
 The build took 860 s with 4 threads (``scripts/gatesim.py --netlist final=<flow-38>/6_final.v --tests
-ecc,reset_core,workload,spi --starts 2``).
+ecc,reset_core,workload,spi --starts 2``, 4 of 4 in 1,142 s).
 
-Not checked here: ``reset_core`` and ``workload`` from start 2 with the new stand-in, the synthesized
-netlist, starts 1, 3 and all ones, and the sign-off command's own netlist runs, which take the same
+Not checked here: the other eight runs from start 2, the synthesized netlist, starts 1, 3 and all ones, and the sign-off command's own netlist runs, which take the same
 stand-in (``signoff/wre_chip.toml``). ``make check-gatesim`` must run again on release 3.0's netlists.

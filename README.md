@@ -114,7 +114,7 @@ neither `make ci` nor `make signoff` runs them.
 ## Open items
 
 - Reset assertion into the node SRAMs (`check-reset-paths`, flow-38): the core reset's assertion reaches the node SRAMs' address and enable inputs up to 2.459 ns after the next `core_clk` edge at the slow corner (setup -1.775 to -2.459 ns on the four node macros), through 2.7 ns of reset tree, the clear of the walker's `node_low` register and 7.9 ns of its node address logic. The parameter, string, deferred and output FIFO macros meet it (worst +0.216 ns), and the fast corner meets it on every macro (+4.063 ns). Between those corners the clear can change a node macro's inputs at its clock edge, so an SRAM write cut by `rst_n` is proved whole only in the RTL's order of events (`make check-sram-reset`), not in timing. The next step gates the SRAMs' enables from a synchronizer stage one core cycle ahead of the stage that drives the reset tree, so that every macro is disabled before the clear reaches its drivers, and times that gate as an ordinary path; it needs a new layout.
-- Gate-level runs of the routed netlist (`make check-gatesim`, flow-38): 86 of 96 runs pass. The routed netlist failed 10 of its 12 runs from random start 2 because the bench's stand-in for `sg13g2_buf_1`, a process that copied its input and waited on it, missed changes of its input at the start. Two placement buffers on the node memory's half select then held a random value, so the first node update was written into both halves and the first read-modify-write merged the wrong half (gatesim-04). Every buffer outside the output delay line is now a plain assignment, and with it the routed netlist passes `ecc` and `spi` from start 2 and `ecc` from seed 11, which failed before. The whole check, on both netlists from every start, has not run again, so the routed netlist has no complete passing gate-level run in release 3.0.
+- Gate-level runs of the routed netlist (`make check-gatesim`, flow-38): 86 of 96 runs pass. The routed netlist failed 10 of its 12 runs from random start 2 because the bench's stand-in for `sg13g2_buf_1`, a process that copied its input and waited on it, missed changes of its input at the start. Two placement buffers on the node memory's half select then held a random value, so the first node update was written into both halves and the first read-modify-write merged the wrong half (gatesim-04). Every buffer outside the output delay line is now a plain assignment, and with it the routed netlist passes `ecc`, `spi`, `workload` and `reset_core` from start 2 and `ecc` from seed 11, all of which failed before. The whole check, on both netlists from every start, has not run again, so the routed netlist has no complete passing gate-level run in release 3.0.
 - Tap check (`check-taps`, flow-38): the layout counts 85, 133 and 201 where the constraints time 86, 134 and 203; the fast count takes code 27/1 where the constraints time 28/0, and the typical and fast positions lie -0.0317 and -0.0267 ns from their balances against 0.020 ns (slow -0.0181). Release 2.1 counted 85, 134 and 202 (flow-31, flow-36). S and B were fitted to flow-30, and every layout since has moved the balances by up to 0.020 ns and the counts by one or two. Four refits of B on release 2.1's sources were set aside (flow-32 to flow-35, in `signoff/pending`). The slope between the slow and fast balances lies between the tie slopes 35 and 36, so the next step is S = 36 with its offset, fitted to a layout of these sources, with the constraints' counts taken from the same layout. The window itself is met at every corner over every count that either set gives.
 - Routed utilization 54.42% against 52%, 54.2% without the spare cells (flow-38; release 2.1 54.3%, release 2.0 54.1%, release 1.1 53.7%). The placed figure is 52.14% (ci-37), listed as the CI floorplan check's row. Four attempts on release 1.1 are recorded (area-01a to area-01c, area-02). Scan replacement alone adds 89,893 um2 (flow-37).
 - Closing FRAME_END: its frame number is 0, which a FRAME_END written at the end of a walk also carries in every 65,536th frame after `rst_n` or a core reset, so in that frame the raster chip cannot tell the two apart by the record alone. After an output reset alone, the packer's remaining records of the cut frame and its own FRAME_END follow the closing record (interface specification, Records).
@@ -154,7 +154,7 @@ fail once on a bad input, as its run record says.
 | port timing (`make io-timing`) | pass: every port meets its budget in every mode at every corner; raster outputs +0.204 / +0.263 ns slow, +0.536 / +0.546 fast | pass: raster +0.246 / +0.291 slow |
 | static IR drop (`make check-ir`) | pass: VDD 10.40 mV (0.96%), VSS 6.57 mV (0.61%), limit 3% | pass: VDD 8.88 mV, VSS 7.57 mV |
 | power (`make power`) | VDD 26.2 mW (24.3 mA) at the slow corner, 32.8 mW (27.3 mA) at typical; IOVDD 14.0 mA slow, 15.8 mA typical | VDD 26.1 mW (24.2 mA) slow, 32.6 mW (27.2 mA) typical |
-| gate-level runs (`make check-gatesim`) | fail (listed): 86 of 96 in 6,414 s; the routed netlist's 10 failures from random start 2 came from the bench's buffer stand-in, now mended, after which `ecc` and `spi` pass from that start (gatesim-04); not run again in full (Open items) | pass: 96 of 96 in 7,659 s |
+| gate-level runs (`make check-gatesim`) | fail (listed): 86 of 96 in 6,414 s; the routed netlist's 10 failures from random start 2 came from the bench's buffer stand-in, now mended, after which the four runs tried from that start pass (gatesim-04); not run again in full (Open items) | pass: 96 of 96 in 7,659 s |
 
 ## Use
 
