@@ -105,7 +105,9 @@ foreach candidate $candidates {
 # its whole delay to that register's clock. In flow-39 falling_leaf_1_0
 # clocked rise_hold[16], the tail of out_clk's scan chain, 1.266 ns after
 # the mean of out_clk in scan mode at sign-off, where 1.2 ns is allowed.
-# Such a leaf is removed and its register clocked from the trunk.
+# Such a leaf is removed and its register clocked from the trunk, whose
+# buffer becomes a buf_16: on the trunk's wire alone that register's clock
+# slew read 164 ps at the typical corner, where 150 ps is allowed.
 set lone_leaves {}
 foreach inst [$block getInsts] {
     if {![string match falling_leaf_* [$inst getName]]} {
@@ -189,8 +191,16 @@ foreach leaf $lone_leaves {
     $sink connect $trunk
     odb::dbInst_destroy $leaf
     odb::dbNet_destroy $output
-    if {$trunk ni $touched_nets} {
-        lappend touched_nets $trunk
+    set driver [[$trunk getFirstOutput] getInst]
+    if {[[$driver getMaster] getName] ne "sg13g2_buf_16"} {
+        puts $handle "[$driver getName] [[$driver getMaster] getName] to sg13g2_buf_16"
+        $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+        lappend changed $driver
+    }
+    foreach net [list $trunk [[$driver findITerm A] getNet]] {
+        if {$net ni $touched_nets} {
+            lappend touched_nets $net
+        }
     }
 }
 
