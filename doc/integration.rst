@@ -154,9 +154,9 @@ random words after power-up. The specification sets no order for bringing up VDD
 
 1. Hold ``rst_n`` low for at least 200 ns with ``core_clk``, ``out_clk`` and ``host_clk`` running. The
    clocks must already run when ``rst_n`` falls, because the core, output and host domains enter reset
-   two or three edges of their own clock later, through their reset synchronizers, so that an SRAM
-   write that ``rst_n`` meets is carried out whole or not at all. The timing of that assertion is not
-   met at the slow corner (Open items). The link's pad registers are cleared as ``rst_n`` falls, so
+   two or three edges of their own clock later, through their reset synchronizers, and the write ports
+   of the SRAMs are disabled from the edge at which the core domain's reset starts, so that an SRAM
+   write that ``rst_n`` meets is carried out whole or not at all. The link's pad registers are cleared as ``rst_n`` falls, so
    ``raster_valid`` and ``raster_data`` go to 0 at once. ``spi_sclk`` may be stopped, since the SPI
    domain needs no clock to leave reset.
 2. Release ``rst_n``. The core, output and host domains each leave reset two or three edges of their

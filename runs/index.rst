@@ -110,6 +110,7 @@ gatesim-03    gate-level runs    flow-37, start 2   n/a       n/a      n/a    n/
 bench-12      RTL bench          survivor analysis  n/a       n/a      n/a    n/a      n/a   n/a
 mutants-06    mutant check       survivor analysis  n/a       n/a      n/a    n/a      n/a   n/a
 gatesim-04    gate-level runs    buffer stand-in    n/a       n/a      n/a    n/a      n/a   n/a
+flow-39       GDS, signoff-16    release 3.1 RTL    +0.082    0        +0.070 0        @@DRC@@ @@AREA@@
 ============= ================== ================== ========= ======== ====== ======== ===== ==============
 
 WNS is that of ``core_clk`` until flow-06, and from flow-07 the sign-off command's worst setup slack
@@ -160,6 +161,9 @@ gatesim-03 runs two of the failing gate-level runs on flow-37's routed netlist (
 bench-12 and mutants-06 run the bench and the mutant check again on release 3.0's sources, with the
 analysis of the five survivors of signoff-15 (in mutants-06).
 gatesim-04 finds the cause of the routed netlist's gate-level failures from random start 2 in the bench's buffer stand-in.
+flow-39 is the layout of release 3.1, with the SRAM enable gate and two more rules of the skew ECO, judged
+after each revision of that stage by the sign-off command's timing checks; signoff-16 is release 3.1's
+closing run on its build, and ``runs/signoff.csv`` holds its figures (record-40).
 
 .. toctree::
 
@@ -212,6 +216,8 @@ gatesim-04 finds the cause of the routed netlist's gate-level failures from rand
    signoff-15
    mutants-06
    gatesim-04
+   flow-39
+   signoff-16
    review-02
    signoff-12
    spares-01

@@ -9,22 +9,23 @@ temperature and supply sensor and a ring of 65 pads. The interface, architecture
 
 ![Routed layout](doc/layout.png)
 
-The routed chip of release 3.0 (run flow-38; `make layout-picture` on its build), with the spare cells
+The routed chip of release 3.1 (run flow-39; `make layout-picture` on its build), with the spare cells
 drawn in white: node SRAMs along the north edge with the lower row split to open the node channel to
 the south, parameter SRAMs on the west edge, the output FIFO behind the raster pads on the south
 (interface) edge with the raster columns and the calibration replica in the strip between them, and
 the sensor with its keep-out in the north-west corner.
 
-## Release 3.0
+## Release 3.1
 
-Release 3.0 is commit 26736e4, a full-layer revision of release 2.1 that mends six faults at resets and
-clock crossings, each of which lost or corrupted data with legal input:
+Release 3.1 is commit 772cf39, a full-layer revision that carries the six mends of release 3.0 (commit
+26736e4, kept in `runs/releases.md`) and completes the last of them in timing. Each of the six faults
+lost or corrupted data with legal input at a reset or a clock crossing:
 
 - a host or core reset that discarded a paused update took the rest of its bytes as a new update. The
-  receiver's framing is now cleared by `rst_n` alone, and it drops the bytes that complete a discarded
+  receiver's framing is cleared by `rst_n` alone, and it drops the bytes that complete a discarded
   update;
 - the tail of an SPI transaction cut by `rst_n` was carried out as a new transaction. The SPI target's
-  session now stays in reset after `rst_n` until `spi_cs_n` has been high (a kit set-and-reset flop,
+  session stays in reset after `rst_n` until `spi_cs_n` has been high (a kit set-and-reset flop,
   `armed`), and the crossing entry for `rst_n` into the SPI target gives that reason;
 - a host reset could drop a complete update when the update FIFO's write pointer and
   `host_between_updates`, launched at one edge, resolved a cycle apart. The reset controller judges the
@@ -33,104 +34,99 @@ clock crossings, each of which lost or corrupted data with legal input:
   any reset the sequencer waits for the sensor's `done` or 64 core cycles before its first start;
 - a frame cut by an output or core reset reached the raster chip without a FRAME_END. The link closes a
   frame that has started on the line with a FRAME_END of its own (interface specification, Records);
-- `rst_n` during an SRAM write could tear the word or write it at a wrong address. The reset synchronizers
-  of the core, output and host domains now assert as well as release at a clock edge, so the registers
-  that drive the SRAMs change only after an edge, and `make check-reset-paths` times those paths, which
-  the node SRAMs miss at the slow corner (Open items).
+- `rst_n` during an SRAM write could tear the word or write it at a wrong address. The reset
+  synchronizers of the core, output and host domains assert as well as release at a clock edge, and
+  the enable of every SRAM port that can write is gated by a kit `sg13g2_or2_1` from the core reset
+  synchronizer's last stage. The gate falls at the edge that starts the clear and is timed as an
+  ordinary path, so the clear, which reaches the node SRAMs' address and enable inputs after the next
+  edge through the walker's address logic, meets only disabled ports (chip specification, Clocking
+  and resets). `make check-reset-paths` checks this on the routed database.
 
-The interface specification states the behaviour that the mends give, and also answers fourteen points
-that a reader verifying from it could not settle: a held read returns the register's value after a
-core reset, the node parity covers the codeword, the sensor's handshake, and the alarm, reset, walk and
-ordering rules that the RTL already followed. Each fault has a test that fails on release 2.1's RTL and
-passes on release 3.0's (bench-11): cases in `test=reset_host`, `test=reset_core`, `test=spi`,
-`test=sensor` and `test=output_path`, and two benches of their own, `make check-host-crossing` (the
-update path with the write pointer up to 3 ns late) and `make check-sram-reset` (the SRAMs' inputs when
-`rst_n` falls between clock edges). A scripted ECO stage on the routed database, `skew_eco`, clocks a
-register whose setup stays below 0.12 ns on the flow's extraction one buffer later where its hold
-allows (flow-37: six read word registers of the node SRAM read, which sign-off read at -0.051 ns).
+Each fault has a test that fails on release 2.1's RTL and passes on these sources (bench-11): cases in
+`test=reset_host`, `test=reset_core`, `test=spi`, `test=sensor` and `test=output_path`, and two benches
+of their own, `make check-host-crossing` (the update path with the write pointer up to 8 ns late, the
+constraints' bound) and `make check-sram-reset` (the SRAMs' inputs when `rst_n` falls between clock
+edges). Release 3.0's layout fails the new reset path check (12 write ports left free, node setup
+-1.775 to -2.459 ns). The scripted ECO stage `skew_eco` now has three rules on the routed database: a
+register below 0.12 ns of setup on the flow's extraction is clocked one buffer later where its hold
+allows, the small buffers on the worst path into an SRAM input below that margin become `sg13g2_buf_8`,
+and a falling-edge clock leaf that drives one register is removed and its trunk buffer made a
+`sg13g2_buf_16` (flow-39). The gate-level bench's stand-in for `sg13g2_buf_1` is a plain assignment
+outside the delay line, since the process that it was missed input changes at the start and made the
+routed netlist fail from one random start (gatesim-04).
 
-Its closing run is one `make signoff` (`SIGNOFF_ARGS=--record`) on a clone of 26736e4 with an empty
-HOME, on 8 threads, from 12:50. It reused the stages of flow-37 up to the eco stage, which a clone of
-df8c73f had built with the same inputs on the same thread count, and ran the skew ECO, the final stage,
-GDS, views and the sign-off command (flow-38 and signoff-15). The own checks ran beside
-the sign-off command with the driver's commands, by hand, so that the run ended in time; their logs are
-named in signoff-15. `runs/signoff.csv` holds signoff-15's figures (record-38). `signoff run --release`
-did not run on this build, and the lock was compared by `signoff lock` on the landing commit.
+Its closing run, signoff-16, is one `make signoff` (`SIGNOFF_ARGS=--record`) with an empty HOME on 8
+threads, from 17:14, on flow-39's clone, whose stages make found up to date at 772cf39: flow-39 had
+built them there, the stages up to the eco stage at d6abb84, whose inputs are the same, and the skew
+ECO and the final stage at 772cf39. The own checks ran beside the sign-off command with the driver's
+commands, by hand, and the routed netlist's gate-level runs in a second run of the same script, so
+that the run ended in time; signoff-16 names their logs. `runs/signoff.csv` holds signoff-16's figures
+(record-40). `signoff run --release` did not run on this build.
 
-**Verdict: SIGNOFF OPEN** in signoff-15, so release 3.0 is not signed off. 24 checks passed, DRC (5,136
-s) and LVS (31 of 31) among them, and only the four `tool:` rows are open: gatesim, power, IR and
-routing top_layer, each tried again in signoff 1.6d with the same result. The record check wrote the
-run's 15 figures to `runs/signoff.csv` (record-38).
+@@VERDICT@@
 
-Setup is +0.042 ns (`u_bank1_hi` `A_DOUT[10]` to `read_word[10]`) and hold +0.053 ns, against release
-2.1's +0.058 and +0.068 ns. The crossing check passes with the new entries (11 of 11), and so do
-equivalence, LVS, coverage and the bench. Own checks fail on these listed items:
+Setup is +0.082 ns (`u_bank0_lo` `A_DOUT[48]` to `read_word[48]`) and hold +0.070 ns, against release
+3.0's +0.042 and +0.053 ns. `make check-reset-paths` passes at both corners: the gate holds all 12
+write ports, the read ports that it leaves enabled meet setup by at least +2.576 ns at the slow corner,
+and every input meets hold by at least +0.759 ns (slow) and +0.254 ns (fast). Own checks fail on these
+listed items:
 
-- `check-reset-paths`: the reset's assertion reaches the node SRAMs' address and enable inputs up to
-  2.459 ns after the next `core_clk` edge at the slow corner (setup -1.775 to -2.459 ns on the four node
-  macros), while every other macro meets it (worst +0.216 ns, the output FIFO) and the fast corner
-  meets it everywhere (+4.063 ns). The clear reaches the walker's registers about 3 ns after the
-  synchronizer's edge through the core reset's tree, and their node address logic then takes most of a cycle. So the
-  SRAM write that `rst_n` meets is done whole only where the clear arrives between edges, which the slow
-  and fast corners show but no check proves for every corner between them. Fault 6 is therefore mended
-  in the RTL's order of events and its zero-delay bench, but not yet in timing (Open items);
-- `check-gatesim`: 86 of 96 runs pass; the routed netlist's 10 failing runs from random start 2 came
-  from the bench's `sg13g2_buf_1` stand-in, which is mended (gatesim-04), and the whole check has not
-  run again;
-- `check-taps`: the layout counts 85, 133 and 201 where the constraints time 86, 134 and 203, and the
-  typical and fast positions lie -0.0317 and -0.0267 ns from their balances against 0.020 ns;
-- `check-floorplan-final`: utilization 54.42%, 54.2% without the spares.
-
+- `check-taps`: the layout counts 85, 134 and 202 where the constraints time 86, 134 and 203. Every
+  code is the constraints' (12/0, 18/1, 28/0), and every position lies within 0.020 ns of its balance
+  (-0.0074, -0.0080 and -0.0145 ns), so the slow and fast count equalities alone miss;
+- `check-floorplan-final`: utilization 54.41%, 54.2% without the spares;
+@@GATESIM_MISS@@
 The raster window and `io-timing` pass at every corner, over every count that either set of counts
-gives (slow +0.102 / +0.088 ns, typical +0.317 / +0.292, fast +0.401 / +0.423).
+gives (slow +0.108 / +0.118 ns, typical +0.317 / +0.305, fast +0.406 / +0.433).
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
-| core clock 115.2 MHz (8.6806 ns), setup at the slow corner | met: +0.042 ns; typical +0.547, fast +0.619 | signoff-15 |
-| hold at the fast corner, 50 ps uncertainty | met in both modes at every corner, worst +0.053 ns | signoff-15 |
-| raster data 1.0 to 4.5 ns after each forwarded edge | met at every corner, at every count from 5% below each corner's count less one to 5% above it plus one and at both fine taps: slow +0.102 / +0.088 ns (setup / hold), typical +0.317 / +0.292, fast +0.401 / +0.423 | `check-raster-window`, flow-38 |
-| host input delay 9 ns max, 2 ns min; SPI 40% each way | met: every port group meets its budget in both modes at every corner, the raster rows included | `make io-timing`, flow-38 |
-| sensor arcs closed at both corners against the team's Liberty | met: every arc of the 15 sensor pins in both modes, both sensor views read; worst hold +0.161 ns (`channel`) | `make sensor-arcs`, flow-38 |
-| output 12.5 million records per second | 12.5 records per us, on the RTL, on the synthesized netlist from every start and on the routed netlist from three of its four starts | signoff-15 bench, `check-gatesim` |
-| walker one node every 2 core cycles | 2.0 cycles per node | signoff-15 bench, `test=walk` |
-| update to parameter memory within 12 core cycles | 5.35 to 6.17 core cycles over 48 clock phases | `make check-latency`, flow-38 |
-| about 31,000 standard cells, `STACK_DEPTH` 12 to 24 | 27,091 after synthesis at 24; 36,594 instances routed | signoff-15, `make check-views` |
-| core utilization 52% | 54.42% routed, 54.2% without the 8,295 um2 of spare cells and their ties; the floorplan check allows 52% | `check-floorplan-final`, flow-38 |
-| core long side from the interface pads | core 2,620.8 x 1,549.8 um, die 3,361 x 2,291 um (7.70 mm2, the locked outline) | signoff-15 |
-| full scan, at most 8 chains, no mixed domains | 8 chains (5 core_clk of 1,037, host_clk 271, out_clk 620, spi_sclk 118); all 8 shift over 2,082 cycles | `make scan-shift`, flow-38 |
-| scan mode timing | setup and hold met at every corner, worst hold +0.053 ns | signoff-15 |
-| signals on Metal1 to Metal5, power on TopMetal1 and TopMetal2 | signal wires on Metal2 to Metal5; the command counts the 41 signal ports on the bond pads' TopMetal2 as routing (a `tool:` row) | signoff-15 |
-| seal ring and fill | in the GDS; the kit's density rules pass | signoff-15 |
-| static IR drop within 3% per rail | VDD 10.40 mV (0.96%), VSS 6.57 mV (0.61%) at the workload's activity, slow corner | `make check-ir`, flow-38 |
-| DRC, LVS | both pass: the kit's DRC with its density rules, LVS 31 of 31 items | signoff-15 |
-| mutants 85% (70% in control logic), coverage 90% lines and branches | 26 of 30 and 19 of 20 (86.7%, 95%), with five survivors (Open items); lines 99.67%, branches 98.95% | signoff-15 |
+| core clock 115.2 MHz (8.6806 ns), setup at the slow corner | met: +0.082 ns@@TYPFAST@@ | signoff-16 |
+| hold at the fast corner, 50 ps uncertainty | met in both modes at every corner, worst +0.070 ns | signoff-16 |
+| raster data 1.0 to 4.5 ns after each forwarded edge | met at every corner, at every count from 5% below each corner's count less one to 5% above it plus one and at both fine taps: slow +0.108 / +0.118 ns (setup / hold), typical +0.317 / +0.305, fast +0.406 / +0.433 | `check-raster-window`, signoff-16 |
+| host input delay 9 ns max, 2 ns min; SPI 40% each way | met: every port group meets its budget in both modes at every corner, the raster rows included | `make io-timing`, signoff-16 |
+| sensor arcs closed at both corners against the team's Liberty | met: every arc of the 15 sensor pins in both modes, both sensor views read; worst hold +0.152 ns (`channel`) | `make sensor-arcs`, signoff-16 |
+| output 12.5 million records per second | 12.5 records per us, on the RTL@@GS_THROUGHPUT@@ | signoff-16 bench, `check-gatesim` |
+| walker one node every 2 core cycles | 2.0 cycles per node | signoff-16 bench, `test=walk` |
+| update to parameter memory within 12 core cycles | @@LATENCY@@ | `make check-latency`, signoff-16 |
+| about 31,000 standard cells, `STACK_DEPTH` 12 to 24 | @@CELLS@@ | signoff-16, `make check-views` |
+| core utilization 52% | 54.41% routed, 54.2% without the 8,295 um2 of spare cells and their ties; the floorplan check allows 52% | `check-floorplan-final`, signoff-16 |
+| core long side from the interface pads | core 2,620.8 x 1,549.8 um, die 3,361 x 2,291 um (7.70 mm2, the locked outline) | signoff-16 |
+| full scan, at most 8 chains, no mixed domains | @@SCAN@@ | `make scan-shift`, signoff-16 |
+| scan mode timing | setup and hold met at every corner; `out_clk`'s scan port skew 0.972 ns against 1.2 | signoff-16 |
+| signals on Metal1 to Metal5, power on TopMetal1 and TopMetal2 | signal wires on Metal2 to Metal5; the command counts the 41 signal ports on the bond pads' TopMetal2 as routing (a `tool:` row) | signoff-16 |
+| seal ring and fill | in the GDS; the kit's density rules pass | signoff-16 |
+| static IR drop within 3% per rail | VDD 15.30 mV (1.42%), VSS 5.93 mV (0.55%) at the workload's activity, slow corner | `make check-ir`, signoff-16 |
+| DRC, LVS | @@DRCLVS@@ | signoff-16 |
+| mutants 85% (70% in control logic), coverage 90% lines and branches | @@MUTCOV@@ | signoff-16 |
 
-Release 2.1 (commit e6a54e2, flow-36 and signoff-14), release 2.0 and earlier releases are kept in
+Release 3.0 (commit 26736e4, flow-38 and signoff-15), release 2.1 and earlier releases are kept in
 `runs/releases.md`, with the commands that rebuild them from their commits. The ECO stages in `eco/`
-(functional change on a released routed database) are not used by release 3.0's layout, which is a
+(functional change on a released routed database) are not used by release 3.1's layout, which is a
 full-layer revision; they last ran end to end at commit b161893 (eco-04, on flow-26's build), and
 neither `make ci` nor `make signoff` runs them.
 
 ## Open items
 
-- Reset assertion into the node SRAMs (`check-reset-paths`, flow-38): the core reset's assertion reaches the node SRAMs' address and enable inputs up to 2.459 ns after the next `core_clk` edge at the slow corner (setup -1.775 to -2.459 ns on the four node macros), through 2.7 ns of reset tree, the clear of the walker's `node_low` register and 7.9 ns of its node address logic. The parameter, string, deferred and output FIFO macros meet it (worst +0.216 ns), and the fast corner meets it on every macro (+4.063 ns). Between those corners the clear can change a node macro's inputs at its clock edge, so an SRAM write cut by `rst_n` is proved whole only in the RTL's order of events (`make check-sram-reset`), not in timing. The next step gates the SRAMs' enables from a synchronizer stage one core cycle ahead of the stage that drives the reset tree, so that every macro is disabled before the clear reaches its drivers, and times that gate as an ordinary path; it needs a new layout.
-- Gate-level runs of the routed netlist (`make check-gatesim`, flow-38): 86 of 96 runs pass. The routed netlist failed 10 of its 12 runs from random start 2 because the bench's stand-in for `sg13g2_buf_1`, a process that copied its input and waited on it, missed changes of its input at the start. Two placement buffers on the node memory's half select then held a random value, so the first node update was written into both halves and the first read-modify-write merged the wrong half (gatesim-04). Every buffer outside the output delay line is now a plain assignment, and with it the routed netlist passes `ecc`, `spi`, `workload` and `reset_core` from start 2 and `ecc` from seed 11, all of which failed before. The whole check, on both netlists from every start, has not run again, so the routed netlist has no complete passing gate-level run in release 3.0.
-- Tap check (`check-taps`, flow-38): the layout counts 85, 133 and 201 where the constraints time 86, 134 and 203; the fast count takes code 27/1 where the constraints time 28/0, and the typical and fast positions lie -0.0317 and -0.0267 ns from their balances against 0.020 ns (slow -0.0181). Release 2.1 counted 85, 134 and 202 (flow-31, flow-36). S and B were fitted to flow-30, and every layout since has moved the balances by up to 0.020 ns and the counts by one or two. Four refits of B on release 2.1's sources were set aside (flow-32 to flow-35, in `signoff/pending`). The slope between the slow and fast balances lies between the tie slopes 35 and 36, so the next step is S = 36 with its offset, fitted to a layout of these sources, with the constraints' counts taken from the same layout. The window itself is met at every corner over every count that either set gives.
-- Routed utilization 54.42% against 52%, 54.2% without the spare cells (flow-38; release 2.1 54.3%, release 2.0 54.1%, release 1.1 53.7%). The placed figure is 52.14% (ci-37), listed as the CI floorplan check's row. Four attempts on release 1.1 are recorded (area-01a to area-01c, area-02). Scan replacement alone adds 89,893 um2 (flow-37).
+@@GATESIM_ITEM@@
+- Tap check (`check-taps`, signoff-16): the layout counts 85, 134 and 202 where the constraints time 86, 134 and 203. The codes are the constraints' at every corner, and every position lies within 0.020 ns of its balance (slow -0.0074, typical -0.0080, fast -0.0145 ns), so only two count equalities miss. Release 3.0 counted 85, 133 and 201, release 2.1 85, 134 and 202. S and B were fitted to flow-30, and every layout since has moved the balances by up to 0.020 ns and the counts by one or two. Four refits of B on release 2.1's sources were set aside (flow-32 to flow-35, in `signoff/pending`). The next step is the constraints' counts taken from a layout of the same sources, with S = 36 if the balances ask for it. The window itself is met at every corner over every count that either set gives.
+- Routed utilization 54.41% against 52%, 54.2% without the spare cells (signoff-16; release 3.0 54.42%, release 2.1 54.3%, release 2.0 54.1%, release 1.1 53.7%). The placed figure is listed as the CI floorplan check's row. Four attempts on release 1.1 are recorded (area-01a to area-01c, area-02). Scan replacement alone adds 89,893 um2 (flow-39).
 - Closing FRAME_END: its frame number is 0, which a FRAME_END written at the end of a walk also carries in every 65,536th frame after `rst_n` or a core reset, so in that frame the raster chip cannot tell the two apart by the record alone. After an output reset alone, the packer's remaining records of the cut frame and its own FRAME_END follow the closing record (interface specification, Records).
 - The SPI target's `armed` register is a kit flop with set and reset (`sg13g2_sdfbbp_1`) in the RTL. The bench opens and closes one SPI session with no clock before the first `rst_n`, since a two-state simulation from a random start otherwise sees no fall of the session reset. The first transaction after `rst_n` may start once `spi_cs_n` has been high for 50 ns with `rst_n` high (interface specification, SPI control port).
 - The sensor sequencer's wait after a reset ends at `done` or after 64 core cycles; it is safe only while the sensor converts in at most 48 core cycles, the figure of its model and of the chip specification, which no check of this project can measure on the black box.
 - The host reset's wait of four core cycles of `host_between_updates` covers the 8.0 ns bound of each crossing, up to one period of clock skew and one metastable stage; the constraints bound each route alone, so that the write pointer arrives first rests on that bound (chip specification, Clocking and resets).
 - Calibration clamps: with S = 35 and B = -37 the upper clamp is reached from count 232, and the count's own clamps, 64 and 240, by the bench's replica delays (bench-10). The lower clamp (p < 0) cannot be reached by any count, since p is at least 2,277, so its lines stay uncovered.
 - The count's priority over 176 samples has no bench case with a bubble, since the stand-in cells cannot make one (design review W11). The 18-bit position of W12 is not exercised at S and B beyond the release's, whose positions end at 8,437.
-- Gate-level, power and IR runs of the sign-off command stop on its flattening of the kit's analog pad model (`tool:` rows, tried again in signoff-15 with the same result); `check-gatesim`, `make power` and `check-ir` stand in.
+- Gate-level, power and IR runs of the sign-off command stop on its flattening of the kit's analog pad model (`tool:` rows, tried again in signoff-16 with the same result); `check-gatesim`, `make power` and `check-ir` stand in.
 - The command counts the 41 signal ports on the bond pads' TopMetal2 as routing above Metal5 (`tool:` row); no signal wire runs there.
 - The bench's runs take about 416 s in all against the design file's 40 s, since every line buffer and replica cell has a stand-in process (signoff-15). Mutants then take about an hour, so `make ci` runs lock, design, bench and coverage, and `make signoff` runs the mutants.
 - The hand-off timing models and SPEF come from the flow's own extraction and leave out the 5% derate (views-02). The command reads one sensor view per corner; `make sensor-arcs` reads both at each corner.
 - Five mutants survive (signoff-15, mutants-06), and none can be killed by a test from the interface specification. `between_history[2]` stuck at 1 shortens the host reset's wait to three cycles, which loses an update only with the write pointer more than 17.4 ns late, over twice the crossing's 8.0 ns bound. `report_count` without reset changes `DELAY_CTRL`'s count after an output reset between 0 and the previous count, which the interface specification both allows. The output FIFO's `full` without reset is equivalent, since the packer holds nothing while it differs. The term of an update in assembly in `reserved_next` and the write enable of bit 37 of update FIFO entry 2 matter only when an entry is still unread at the next write, which needs a core clock below about half of 115.2 MHz. Two coverage branches have no test that a legal input reaches in a short run (runs/mutants.rst).
-- The general ECO stages in `eco/` last ran end to end in eco-04, at commit b161893 (base flow-26): equivalence of the RTL with the ECO's routed netlist passed and the route was clean, and setup missed by 0.043 ns on two node SRAM address endpoints behind clock trunks that the router drew longer. DRC, LVS and the bench were not run on the ECO build. Release 3.0's layout is a full-layer revision and does not use them, and neither `make ci` nor `make signoff` runs them.
+- The general ECO stages in `eco/` last ran end to end in eco-04, at commit b161893 (base flow-26): equivalence of the RTL with the ECO's routed netlist passed and the route was clean, and setup missed by 0.043 ns on two node SRAM address endpoints behind clock trunks that the router drew longer. DRC, LVS and the bench were not run on the ECO build. Release 3.1's layout is a full-layer revision and does not use them, and neither `make ci` nor `make signoff` runs them.
 - The sign-off equivalence compares the netlists only with `test_mode` and `scan_enable` low. Test-mode logic is covered by the gate-level `test=spi` run and by scan shift (design review, row G1).
-- `signoff run --release` did not run on release 3.0's build; the lock was compared by `signoff lock`.
+- `signoff run --release` did not run on release 3.1's build; the lock was compared by `signoff lock`.
+- The skew ECO's two new rules, resizing the small buffers on a path into an SRAM input and removing a falling-edge clock leaf with one register, were found on flow-39 and have run on that layout alone.
+- The gate-level bench's stand-in for `sg13g2_dlygate4sd1_1` copies its input in a process that waits on it, the form that made the `sg13g2_buf_1` stand-in miss changes at the start (gatesim-04). Its only instances are the 240 replica cells, which need the delay; a delay cell of that type anywhere else in a netlist would meet the same fault.
 
 ## Own checks
 

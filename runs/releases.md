@@ -3,8 +3,9 @@
 The README gives the current release. This record keeps its accounts of release 1.0, the RTL freeze and
 the closing run signoff-06 as the README of commit 460d647 gave them, of release 1.1 as the README of
 commit 53097fb gave it, unchanged, of release 1.2 as the README of commit f84e951 gave it, and of
-release 2.0 as the README of commit e6a54e2 gave it, and of release 2.1 as the README of commit ee52296
-gave it. Releases 1.2, 2.0 and 2.1 come with the commands that rebuild them from their commits.
+release 2.0 as the README of commit e6a54e2 gave it, of release 2.1 as the README of commit ee52296
+gave it, and of release 3.0 as the README of commit d8f81a8 gave it. Releases 1.2, 2.0, 2.1 and 3.0
+come with the commands that rebuild them from their commits.
 
 ## Release 1.0
 
@@ -374,3 +375,103 @@ HOME=$(mktemp -d) make signoff
 
 Its netlist and DEF come out byte for byte as flow-31's and flow-36's (md5 of `6_final.v` and
 `6_final.def`) on 8 threads, the driver's default, on the machine of those runs.
+
+## Release 3.0
+
+Release 3.0 is commit 26736e4, a full-layer revision of release 2.1 that mends six faults at resets and
+clock crossings, each of which lost or corrupted data with legal input:
+
+- a host or core reset that discarded a paused update took the rest of its bytes as a new update. The
+  receiver's framing is now cleared by `rst_n` alone, and it drops the bytes that complete a discarded
+  update;
+- the tail of an SPI transaction cut by `rst_n` was carried out as a new transaction. The SPI target's
+  session now stays in reset after `rst_n` until `spi_cs_n` has been high (a kit set-and-reset flop,
+  `armed`), and the crossing entry for `rst_n` into the SPI target gives that reason;
+- a host reset could drop a complete update when the update FIFO's write pointer and
+  `host_between_updates`, launched at one edge, resolved a cycle apart. The reset controller judges the
+  FIFO empty only after four cycles of `host_between_updates`, and the pair has its own crossing entry;
+- a core reset during a sensor conversion put that reading into the other channel's register. After
+  any reset the sequencer waits for the sensor's `done` or 64 core cycles before its first start;
+- a frame cut by an output or core reset reached the raster chip without a FRAME_END. The link closes a
+  frame that has started on the line with a FRAME_END of its own (interface specification, Records);
+- `rst_n` during an SRAM write could tear the word or write it at a wrong address. The reset synchronizers
+  of the core, output and host domains now assert as well as release at a clock edge, so the registers
+  that drive the SRAMs change only after an edge, and `make check-reset-paths` times those paths, which
+  the node SRAMs miss at the slow corner (Open items).
+
+The interface specification states the behaviour that the mends give, and also answers fourteen points
+that a reader verifying from it could not settle: a held read returns the register's value after a
+core reset, the node parity covers the codeword, the sensor's handshake, and the alarm, reset, walk and
+ordering rules that the RTL already followed. Each fault has a test that fails on release 2.1's RTL and
+passes on release 3.0's (bench-11): cases in `test=reset_host`, `test=reset_core`, `test=spi`,
+`test=sensor` and `test=output_path`, and two benches of their own, `make check-host-crossing` (the
+update path with the write pointer up to 3 ns late) and `make check-sram-reset` (the SRAMs' inputs when
+`rst_n` falls between clock edges). A scripted ECO stage on the routed database, `skew_eco`, clocks a
+register whose setup stays below 0.12 ns on the flow's extraction one buffer later where its hold
+allows (flow-37: six read word registers of the node SRAM read, which sign-off read at -0.051 ns).
+
+Its closing run is one `make signoff` (`SIGNOFF_ARGS=--record`) on a clone of 26736e4 with an empty
+HOME, on 8 threads, from 12:50. It reused the stages of flow-37 up to the eco stage, which a clone of
+df8c73f had built with the same inputs on the same thread count, and ran the skew ECO, the final stage,
+GDS, views and the sign-off command (flow-38 and signoff-15). The own checks ran beside
+the sign-off command with the driver's commands, by hand, so that the run ended in time; their logs are
+named in signoff-15. `runs/signoff.csv` holds signoff-15's figures (record-38). `signoff run --release`
+did not run on this build, and the lock was compared by `signoff lock` on the landing commit.
+
+**Verdict: SIGNOFF OPEN** in signoff-15, so release 3.0 is not signed off. 24 checks passed, DRC (5,136
+s) and LVS (31 of 31) among them, and only the four `tool:` rows are open: gatesim, power, IR and
+routing top_layer, each tried again in signoff 1.6d with the same result. The record check wrote the
+run's 15 figures to `runs/signoff.csv` (record-38).
+
+Setup is +0.042 ns (`u_bank1_hi` `A_DOUT[10]` to `read_word[10]`) and hold +0.053 ns, against release
+2.1's +0.058 and +0.068 ns. The crossing check passes with the new entries (11 of 11), and so do
+equivalence, LVS, coverage and the bench. Own checks fail on these listed items:
+
+- `check-reset-paths`: the reset's assertion reaches the node SRAMs' address and enable inputs up to
+  2.459 ns after the next `core_clk` edge at the slow corner (setup -1.775 to -2.459 ns on the four node
+  macros), while every other macro meets it (worst +0.216 ns, the output FIFO) and the fast corner
+  meets it everywhere (+4.063 ns). The clear reaches the walker's registers about 3 ns after the
+  synchronizer's edge through the core reset's tree, and their node address logic then takes most of a cycle. So the
+  SRAM write that `rst_n` meets is done whole only where the clear arrives between edges, which the slow
+  and fast corners show but no check proves for every corner between them. Fault 6 is therefore mended
+  in the RTL's order of events and its zero-delay bench, but not yet in timing (Open items);
+- `check-gatesim`: 86 of 96 runs pass; the routed netlist's 10 failing runs from random start 2 came
+  from the bench's `sg13g2_buf_1` stand-in, which is mended (gatesim-04), and the whole check has not
+  run again;
+- `check-taps`: the layout counts 85, 133 and 201 where the constraints time 86, 134 and 203, and the
+  typical and fast positions lie -0.0317 and -0.0267 ns from their balances against 0.020 ns;
+- `check-floorplan-final`: utilization 54.42%, 54.2% without the spares.
+
+The raster window and `io-timing` pass at every corner, over every count that either set of counts
+gives (slow +0.102 / +0.088 ns, typical +0.317 / +0.292, fast +0.401 / +0.423).
+
+| Target (requirements) | Measured | Run |
+|---|---|---|
+| core clock 115.2 MHz (8.6806 ns), setup at the slow corner | met: +0.042 ns; typical +0.547, fast +0.619 | signoff-15 |
+| hold at the fast corner, 50 ps uncertainty | met in both modes at every corner, worst +0.053 ns | signoff-15 |
+| raster data 1.0 to 4.5 ns after each forwarded edge | met at every corner, at every count from 5% below each corner's count less one to 5% above it plus one and at both fine taps: slow +0.102 / +0.088 ns (setup / hold), typical +0.317 / +0.292, fast +0.401 / +0.423 | `check-raster-window`, flow-38 |
+| host input delay 9 ns max, 2 ns min; SPI 40% each way | met: every port group meets its budget in both modes at every corner, the raster rows included | `make io-timing`, flow-38 |
+| sensor arcs closed at both corners against the team's Liberty | met: every arc of the 15 sensor pins in both modes, both sensor views read; worst hold +0.161 ns (`channel`) | `make sensor-arcs`, flow-38 |
+| output 12.5 million records per second | 12.5 records per us, on the RTL, on the synthesized netlist from every start and on the routed netlist from three of its four starts | signoff-15 bench, `check-gatesim` |
+| walker one node every 2 core cycles | 2.0 cycles per node | signoff-15 bench, `test=walk` |
+| update to parameter memory within 12 core cycles | 5.35 to 6.17 core cycles over 48 clock phases | `make check-latency`, flow-38 |
+| about 31,000 standard cells, `STACK_DEPTH` 12 to 24 | 27,091 after synthesis at 24; 36,594 instances routed | signoff-15, `make check-views` |
+| core utilization 52% | 54.42% routed, 54.2% without the 8,295 um2 of spare cells and their ties; the floorplan check allows 52% | `check-floorplan-final`, flow-38 |
+| core long side from the interface pads | core 2,620.8 x 1,549.8 um, die 3,361 x 2,291 um (7.70 mm2, the locked outline) | signoff-15 |
+| full scan, at most 8 chains, no mixed domains | 8 chains (5 core_clk of 1,037, host_clk 271, out_clk 620, spi_sclk 118); all 8 shift over 2,082 cycles | `make scan-shift`, flow-38 |
+| scan mode timing | setup and hold met at every corner, worst hold +0.053 ns | signoff-15 |
+| signals on Metal1 to Metal5, power on TopMetal1 and TopMetal2 | signal wires on Metal2 to Metal5; the command counts the 41 signal ports on the bond pads' TopMetal2 as routing (a `tool:` row) | signoff-15 |
+| seal ring and fill | in the GDS; the kit's density rules pass | signoff-15 |
+| static IR drop within 3% per rail | VDD 10.40 mV (0.96%), VSS 6.57 mV (0.61%) at the workload's activity, slow corner | `make check-ir`, flow-38 |
+| DRC, LVS | both pass: the kit's DRC with its density rules, LVS 31 of 31 items | signoff-15 |
+| mutants 85% (70% in control logic), coverage 90% lines and branches | 26 of 30 and 19 of 20 (86.7%, 95%), with five survivors (Open items); lines 99.67%, branches 98.95% | signoff-15 |
+
+These commands repeat its layout. The closing run reused flow-37's stages up to the eco stage, which a
+clone of df8c73f had built with the same inputs, so a fresh clone of 26736e4 builds every stage itself:
+
+```
+git clone <repository> wre
+cd wre
+git checkout 26736e4
+HOME=$(mktemp -d) make signoff
+```
