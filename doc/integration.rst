@@ -3,17 +3,21 @@ Integration notes
 
 ``wre_chip`` is a complete die with its own pad ring, so integration means the board and the package
 rather than a parent layout. These notes collect what a board or package designer and a test engineer
-need beyond the interface specification. Release 3.0 (commit 26736e4) is a full-layer revision of
-release 2.1 (commit e6a54e2) that mends six faults at resets and clock crossings. The interface
+need beyond the interface specification. Release 3.1 (commit 772cf39) is a full-layer revision of
+release 3.0 (commit 26736e4) that completes the timing of its SRAM write mend. The enable of every SRAM
+port that can write is gated by a kit ``sg13g2_or2_1`` from the core reset synchronizer's last stage
+(``u_core.u_core_reset_sync.g_macro_enable.u_gate``), which is timed as an ordinary path, so an SRAM
+write that ``rst_n`` meets is carried out whole or not at all. Release 3.0, a full-layer revision of
+release 2.1 (commit e6a54e2), mended six faults at resets and clock crossings. The interface
 specification gives the behaviour (Clocks and resets, Domain resets, Host update port, SPI control port,
 Records, Sensor and alarm) and the chip specification the design (Clocking and resets). Release 2.1
 replaced the calibration's replica with a finer one, and release 2.0 (commit 934378c) moved the fine
 delay stage into the sources, built the output path's delay line anew from buffers and added 376 spare
-cells (chip specification, Output path and Spare cells). The figures come from release 3.0's closing
-run, flow-38 (flow) and signoff-15 (sign-off step), unless another run is named. flow-38 runs the skew
-ECO and final stages on the stages of flow-37, the first layout of these sources, up to its eco stage.
-Release 2.1's figures (flow-36, signoff-14) stand beside some of them. The design is not signed off, and
-every figure that misses its limit is listed under Open items.
+cells (chip specification, Output path and Spare cells). The figures come from release 3.1's closing
+run, signoff-16, on the build of its layout, flow-39, unless another run is named. flow-39 is the first
+layout of these sources, and its skew ECO stage ran again at each of the two later commits that changed
+that stage's rules. Release 3.0's figures (flow-38, signoff-15) stand beside some of them. The design is
+not signed off, and every figure that misses its limit is listed under Open items.
 
 Clocks
 ------
@@ -53,8 +57,8 @@ Board
   delay on the board.
 * ``raster_clk`` is forwarded with the data. The raster chip samples each transfer against the edge
   that launched it, and the specification requires the data to change 1.0 to 4.5 ns after that edge at
-  the pads. Release 3.0 meets this at every corner's calibrated code with one count of drift and 5% of
-  the count either way together, with at least +0.088 ns (Raster delay calibration).
+  the pads. Release 3.1 meets this at every corner's calibrated code with one count of drift and 5% of
+  the count either way together, with at least +0.108 ns (Raster delay calibration, signoff-16).
 * ``sensor_vdda`` and ``sensor_vssa`` feed only the sensor and must be supplied from the board's quiet
   analog rail. They are not joined to VDD or VSS on the die. The sensor draws 2 mA. Like the other
   supply pads they are no ports of the netlist, and the layout names their nets ``sensor_vdda`` and
@@ -68,9 +72,9 @@ Supply currents
 ---------------
 
 The currents below are those of the bench's sustained workload, which sends 12.5 million records per
-second, on release 3.0's layout with the sign-off extraction (``make power`` on flow-38's build). VDD
-feeds the standard cells, the clock trees and the SRAMs, 26.2 mW at the slow corner and 32.8 mW at the
-typical corner, against 26.1 and 32.6 mW in release 2.1 (flow-36). IOVDD charges the 10 pF board load
+second, on release 3.1's layout with the sign-off extraction (``make power`` in signoff-16). VDD
+feeds the standard cells, the clock trees and the SRAMs, 26.4 mW at the slow corner and 33.0 mW at the
+typical corner, against 26.2 and 32.8 mW in release 3.0 (flow-38). IOVDD charges the 10 pF board load
 of each output at its toggle rate in the workload and feeds the pad cells themselves, whose power the
 kit's Liberty puts almost all on the pad supply. The sensor draws its specified 2 mA from
 ``sensor_vdda``. The returns are the five VSS, six IOVSS and one ``sensor_vssa`` pads.
@@ -78,7 +82,7 @@ kit's Liberty puts almost all on the pad supply. The sensor draws its specified 
 =============== ==== ================================= =================================
 Rail            Pads Slow (1.08 V, I/O 3.0 V, 125 C)   Typical (1.20 V, I/O 3.3 V, 25 C)
 =============== ==== ================================= =================================
-VDD             5    24.3 mA                           27.3 mA
+VDD             5    24.4 mA                           27.5 mA
 IOVDD           6    14.0 mA, of which 9.9 mA loads    15.8 mA, of which 10.9 mA loads
 ``sensor_vdda`` 1    2.0 mA                            2.0 mA
 =============== ==== ================================= =================================
@@ -93,21 +97,22 @@ Static IR drop
 
 ``make check-ir`` runs the bench's workload on the RTL, gives every register and SRAM output its toggle
 rate from the run, propagates it through the logic and solves the core grid's VDD and VSS, each fed at
-the bond pads of its five supply pads. Figures of release 3.0 (flow-38's build) at the workload's
+the bond pads of its five supply pads. Figures of release 3.1 (signoff-16) at the workload's
 activity and the slow corner (1.08 V), where the specification allows 3% on every rail (32.4 mV), with
-release 2.1's (flow-36) beside them:
+release 3.0's (flow-38) beside them:
 
 ==== ======= ================== ============ =========== ==================
-Rail Sources Worst              Average      Grid power  Worst, release 2.1
+Rail Sources Worst              Average      Grid power  Worst, release 3.0
 ==== ======= ================== ============ =========== ==================
-VDD  5       10.40 mV (0.96%)   4.88 mV      26.0 mW     8.88 mV (0.82%)
-VSS  5       6.57 mV (0.61%)    3.06 mV      26.0 mW     7.57 mV (0.70%)
+VDD  5       15.30 mV (1.42%)   4.91 mV      26.1 mW     10.40 mV (0.96%)
+VSS  5       5.93 mV (0.55%)    3.09 mV      26.1 mW     6.57 mV (0.61%)
 ==== ======= ================== ============ =========== ==================
 
-Both worst terminals are those of ``core_clk`` tree buffers, VDD at 1,563, 1,463 um and VSS at 1,331,
-885 um. In release 2.1 the worst VDD terminal was a filler cell's at 1,887, 790 um. The check leaves out
-IOVDD and IOVSS, the sensor's own supply, the output pads' driver current, scan shift and dynamic drop,
-and the pad cells' own metal, which has no resistance in their LEF (own-02). With every source on the
+The worst VDD terminal is that of a ``core_clk`` tree buffer (``clkbuf_6_63_0_core_clk_core_regs``)
+at 2,198, 1,630 um, and the worst VSS terminal that of a long-wire repair buffer (``wire15335``, an
+``sg13g2_buf_4``) at 2,153, 1,610 um. In release 3.0 both were ``core_clk`` tree buffers, VDD at
+1,563, 1,463 um and VSS at 1,331, 885 um. The check leaves out IOVDD and IOVSS, the sensor's own supply,
+the output pads' driver current, scan shift and dynamic drop, and the pad cells' own metal, which has no resistance in their LEF (own-02). With every source on the
 north pair alone the drop was 2.0% (own-02, on flow-08). The sign-off command's own IR check does not
 run (Open items).
 
@@ -116,34 +121,33 @@ Port timing
 
 Every port is timed at the slow and fast corners with the wiring extracted from the layout, in the func
 mode and, for the scan ports, in the scan mode. ``make io-timing`` writes one report per mode and corner
-and a summary. The slack below (ns, setup / hold) is that of release 3.0, flow-38. A dash marks a side
+and a summary. The slack below (ns, setup / hold) is that of release 3.1, signoff-16. A dash marks a side
 that the constraints leave untimed, and ``test_mode`` and ``scan_enable`` are held constant in each mode.
 In the constraints an ``sg13g2_buf_4`` drives every input.
 
 ============================================ ======================================================= ======================= ===== ================ ================
 Ports                                        Budget at the pins                                      Pad cell                Load  Slow             Fast
 ============================================ ======================================================= ======================= ===== ================ ================
-``raster_data[15:0]``, ``raster_valid``      change 1.0 to 4.5 ns after each ``raster_clk`` edge     ``sg13g2_IOPadOut30mA`` 10 pF +0.204 / +0.263  +0.536 / +0.546
-``host_data[7:0]``, ``host_strobe``          change 2 to 9 ns after ``host_clk`` rises               ``sg13g2_IOPadIn``            +9.684 / +1.177  +10.127 / +1.632
-``host_busy``                                changes 0 to 9 ns after ``host_clk`` rises              ``sg13g2_IOPadOut16mA`` 10 pF +1.338 / +6.004  +5.455 / +2.247
-``spi_mosi``, ``spi_cs_n``                   change 0 to 40% of the period after ``spi_sclk`` rises  ``sg13g2_IOPadIn``            +24.900 / +0.714 +27.141 / +0.239
-``spi_miso``                                 changes 0 to 40% of the period after ``spi_sclk`` rises ``sg13g2_IOPadOut16mA`` 10 pF +11.099 / +6.229 +15.435 / +2.326
-``rst_n``, ``frame_sync``, ``raster_credit`` asynchronous, 8.0 ns to the synchronizer                ``sg13g2_IOPadIn``            +3.443 / -       +6.266 / -
-``alarm``                                    asynchronous, 8.0 ns from its register                  ``sg13g2_IOPadOut16mA`` 10 pF +2.153 / -       +5.555 / -
-``host_data[7:0]``, scan                     change 0 to 10 ns after the chain's clock               ``sg13g2_IOPadIn``            +7.398 / +0.543  +8.271 / +0.234
-``raster_data[7:0]``, scan                   strobed 10 ns before the chain's clock                  ``sg13g2_IOPadOut30mA`` 10 pF +18.207 / +6.055 +24.418 / +2.287
+``raster_data[15:0]``, ``raster_valid``      change 1.0 to 4.5 ns after each ``raster_clk`` edge     ``sg13g2_IOPadOut30mA`` 10 pF +0.212 / +0.290  +0.542 / +0.553
+``host_data[7:0]``, ``host_strobe``          change 2 to 9 ns after ``host_clk`` rises               ``sg13g2_IOPadIn``            +9.482 / +1.317  +10.043 / +1.687
+``host_busy``                                changes 0 to 9 ns after ``host_clk`` rises              ``sg13g2_IOPadOut16mA`` 10 pF +1.420 / +5.921  +5.493 / +2.210
+``spi_mosi``, ``spi_cs_n``                   change 0 to 40% of the period after ``spi_sclk`` rises  ``sg13g2_IOPadIn``            +25.218 / +0.895 +27.225 / +0.293
+``spi_miso``                                 changes 0 to 40% of the period after ``spi_sclk`` rises ``sg13g2_IOPadOut16mA`` 10 pF +11.168 / +6.180 +15.459 / +2.309
+``rst_n``, ``frame_sync``, ``raster_credit`` asynchronous, 8.0 ns to the synchronizer                ``sg13g2_IOPadIn``            +3.580 / -       +6.292 / -
+``alarm``                                    asynchronous, 8.0 ns from its register                  ``sg13g2_IOPadOut16mA`` 10 pF +2.285 / -       +5.603 / -
+``host_data[7:0]``, scan                     change 0 to 10 ns after the chain's clock               ``sg13g2_IOPadIn``            +7.318 / +0.664  +8.241 / +0.266
+``raster_data[7:0]``, scan                   strobed 10 ns before the chain's clock                  ``sg13g2_IOPadOut30mA`` 10 pF +18.707 / +6.018 +24.601 / +2.259
 ``test_mode``, ``scan_enable``               static                                                  ``sg13g2_IOPadIn``            not timed        not timed
 ============================================ ======================================================= ======================= ===== ================ ================
 
 The raster row gives the slack at the calibrated code of each corner's count in the constraints. Every
 code of the counts within 5% and one count of drift, and both fine taps of the calibrated coarse tap,
-meets with at least +0.088 ns at the slow corner (hold at 11/0), +0.292 ns at the typical corner (hold
-at 17/1) and +0.401 ns at the fast corner (setup at 29/1) (flow-38, on signoff-15's extraction).
-Release 2.1 kept +0.123, +0.317 and +0.421 ns (flow-36).
-``raster_clk`` is the reference of the window and is timed as a clock. Every other port
-group meets its budget in both modes. In the scan mode ``host_strobe``, ``spi_mosi``, ``spi_cs_n``,
-``frame_sync`` and ``raster_credit`` are timed to an 8.0 ns maximum delay and meet it with at least
-+4.483 ns (the SPI inputs at the slow corner).
+meets with at least +0.108 ns at the slow corner (setup at 12/1), +0.305 ns at the typical corner (hold
+at 17/1) and +0.406 ns at the fast corner (setup at 29/1) (signoff-16). Release 3.0 kept +0.088,
++0.292 and +0.401 ns (flow-38). ``raster_clk`` is the reference of the window and is timed as a clock.
+Every other port group meets its budget in both modes. In the scan mode ``host_strobe``, ``spi_mosi``,
+``spi_cs_n``, ``frame_sync`` and ``raster_credit`` are timed to an 8.0 ns maximum delay and meet it with
+at least +4.560 ns (``spi_mosi`` at the slow corner).
 
 Reset and start-up
 ------------------
@@ -232,30 +236,30 @@ SPI          ``sensor``, ``spi``, ``reset_start``
 ============ ================================================================================
 
 ``test=output_path`` took the place of release 1.1's ``reset_output`` in release 1.2 and carries its
-checks. ``make check-gatesim`` runs the bench's 12 runs on release 3.0's synthesized and routed
-netlists from three random starts and all ones, and fails: 86 of 96 runs pass (flow-38, the longest
-538 s of its 1,800 s limit). The synthesized netlist passes from every start and the routed netlist
-from three of them, while from random start 2 ten of its 12 runs find a frame that differs from the
-model, six of them at 30.8 us (Open items). ``make check-reset-x`` finds no control output X or Z after
-``rst_n`` in its three four-state runs from unknown registers, 5,780 to 6,270 checks of 74 control
-signals each on the RTL, and of 62 on the synthesized and on the routed netlist (flow-38).
+checks. ``make check-gatesim`` runs the bench's 12 runs on release 3.1's synthesized and routed
+netlists from three random starts and all ones: @@GATESIMRUNS@@. ``make check-reset-x`` looks for a
+control output that is X or Z after ``rst_n`` in three four-state runs from unknown registers, on the
+RTL and on the synthesized and routed netlists: @@RESETX@@.
 
 Three further checks cover the host reset's crossing and the reset's assertion at the SRAMs:
 
 ============================ =========================================================================
 Check                        Case and result
 ============================ =========================================================================
-``make check-host-crossing`` the host update path alone, with the update FIFO's write side 0, 1 and 3 ns
-                             behind ``host_between_updates`` and a host reset requested at 401 times
-                             1 ns apart: no update is lost at any of the 401 times at any of the three
-                             delays (flow-38)
+``make check-host-crossing`` the host update path alone, with the update FIFO's write side 0, 1, 3 and
+                             8 ns (the constraints' bound) behind ``host_between_updates`` and a host
+                             reset requested at 401 times 1 ns apart: no update is lost at any of the
+                             401 times at any of the four delays (``make ci`` at commit 772cf39)
 ``make check-sram-reset``    ``rst_n`` 3.3 ns after a ``core_clk`` edge, eight times during a frame and
-                             an update stream: no input of the 12 macros changes off its port's clock
-                             edge in any trial (flow-38)
+                             an update stream, checked for an input of the 12 macros that changes off
+                             its port's clock edge: @@SRAMRESET@@
 ``make check-reset-paths``   the reset's assertion from the five reset synchronizers of the core,
                              output and host domains to the inputs of the 12 SRAM macros, on the routed
-                             database at the slow and fast corners: fails at the slow corner on the
-                             four node SRAMs, by up to 2.459 ns (flow-38, Open items)
+                             database at the slow and fast corners: passes at both. The gate holds all
+                             12 write ports, the read ports that it leaves enabled (port B of the
+                             parameter and output FIFO macros) meet setup by at least +2.576 ns (slow)
+                             and +6.078 ns (fast), and every input meets hold by at least +0.759 ns
+                             (slow) and +0.254 ns (fast) (signoff-16)
 ============================ =========================================================================
 
 Raster delay calibration
@@ -278,25 +282,25 @@ count; the link sends no record before the count is in.
 
 The table gives each corner's replica count and the codes that the counts from 5% below less one to 5%
 above plus one select, with the raster window's slack (ns, setup / hold) at the worst of them, from
-release 3.0's layout (flow-38) with S = 35 and B = -37 on signoff-15's extraction. Counts one either side
-cover drift between two measurements, and 5% of the count either side the mismatch between the replica
-and the lines. The window check takes the counts that the constraints time, which lie one or two above
-the layout's (Open items). The ranges of the layout's own counts, 79 to 91, 125 to 141 and 189 to 213,
+release 3.1's layout with S = 35 and B = -37 on the sign-off extraction (signoff-16). Counts one either
+side cover drift between two measurements, and 5% of the count either side the mismatch between the
+replica and the lines. The window check takes the counts that the constraints time, which lie up to one above
+the layout's (Open items). The ranges of the layout's own counts, 79 to 91, 126 to 142 and 190 to 214,
 lie inside the window's counts at every corner.
 
 ================================================ ======================== ======================== ========================
 Figure                                           Slow                     Typical                  Fast
 ================================================ ======================== ======================== ========================
-replica count *c* (constraints)                  85 (86)                  133 (134)                201 (203)
-calibrated code (constraints)                    12/0                     18/1                     27/1 (28/0)
+replica count *c* (constraints)                  85 (86)                  134 (134)                202 (203)
+calibrated code (constraints)                    12/0 (12/0)              18/1 (18/1)              28/0 (28/0)
 counts covered, codes                            80 to 92, 11/0 to 12/1   126 to 142, 17/1 to 19/1 191 to 215, 26/1 to 29/1
-worst setup, worst hold of those codes           +0.102 / +0.088          +0.317 / +0.292          +0.401 / +0.423
-codes inside the window                          11/0 to 12/1             15/1 to 21/1             21/1 to 31/1
-counts inside the window                         78 to 92                 111 to 158               155 to 240
+worst setup, worst hold of those codes           +0.108 / +0.118          +0.317 / +0.305          +0.406 / +0.433
+codes inside the window                          10/1 to 12/1             15/0 to 21/1             21/1 to 31/1
+counts inside the window                         74 to 92                 107 to 158               155 to 240
 ================================================ ======================== ======================== ========================
 
-An override is fixed, while the coarse step changes 2.4 times between the slow and fast corners (0.203
-and 0.084 ns at the balance), so no code lies inside the window at every corner. The table's codes
+An override is fixed, while the coarse step changes 2.3 times between the slow and fast corners (0.198
+and 0.086 ns at the balance), so no code lies inside the window at every corner. The table's codes
 inside the window are the override codes that meet it at each corner. Software that overrides has to
 follow the count, which ``DELAY_CTRL`` still reports, to track temperature and supply.
 
@@ -332,15 +336,15 @@ With ``test_mode`` = 1 the four source clocks come from their pads at 25 MHz, ev
 follows ``rst_n`` (through a kit ``sg13g2_mux2_1`` at each reset synchronizer, so that a change of
 ``test_mode`` with ``rst_n`` high pulses no reset; design review, row G1), and ``scan_enable`` shifts
 eight chains from ``host_data[7:0]`` to ``raster_data[7:0]``. Chains never mix clock domains. Each
-chain shifts on one clock (lengths of release 3.0, flow-38, and of release 2.1, flow-36):
+chain shifts on one clock (lengths of release 3.1, flow-39, and of release 3.0, flow-38):
 
 ====== ==================================== ============ ====================================== ======================================
-Chain  Pins (in, out)                       Clock        Length, release 3.0                    Length, release 2.1
+Chain  Pins (in, out)                       Clock        Length, release 3.1                    Length, release 3.0
 ====== ==================================== ============ ====================================== ======================================
-0 to 4 ``host_data[i]``, ``raster_data[i]`` ``core_clk`` 1,037 each                             1,034, 1,036, 1,035, 1,035, 1,035
-5      ``host_data[5]``, ``raster_data[5]`` ``host_clk`` 271                                    268
-6      ``host_data[6]``, ``raster_data[6]`` ``out_clk``  620 (17 on the falling edge)           600 (17 on the falling edge)
-7      ``host_data[7]``, ``raster_data[7]`` ``spi_sclk`` 118                                    117
+0 to 4 ``host_data[i]``, ``raster_data[i]`` ``core_clk`` 1,037, 1,035, 1,039, 1,037, 1,037      1,037 each
+5      ``host_data[5]``, ``raster_data[5]`` ``host_clk`` 271                                    271
+6      ``host_data[6]``, ``raster_data[6]`` ``out_clk``  620 (17 on the falling edge)           620 (17 on the falling edge)
+7      ``host_data[7]``, ``raster_data[7]`` ``spi_sclk`` 118                                    118
 ====== ==================================== ============ ====================================== ======================================
 
 The spare registers are in no chain (chip specification, Spare cells). The 176 replica sample
@@ -356,9 +360,8 @@ change 0 to 10 ns after the edge of their chain's clock and scan outputs are str
 next one. ``rst_n`` is held high during shift. The other outputs, ``raster_clk`` among them, are masked
 during shift, and the other inputs may change 0 to 10 ns after any of the four clocks. Each chain's
 scan input reaches its first flip-flop through five delay cells, so the head meets hold against its
-clock's insertion delay. In flow-38 the scan inputs and outputs meet at both corners (Port timing),
-and ``make scan-shift`` shifts all eight chains of release 3.0's placed netlist over 2,082 cycles
-(flow-38).
+clock's insertion delay. In signoff-16 the scan inputs and outputs meet at both corners (Port
+timing). ``make scan-shift`` shifts all eight chains of release 3.1's placed netlist: @@SCANSHIFT@@.
 
 Hand-off views
 --------------
@@ -366,9 +369,9 @@ Hand-off views
 ``make views`` writes the hand-off set of a build into ``views/`` under its build folder, and
 ``make check-views`` reads every view back with the tool that consumes it and fails on any mismatch.
 ``make eco-change`` writes an ECO's set into ``views/`` under its build folder in the same way.
-Release 3.0's set, with the spare list, reads back without a message (flow-38): its netlist links with
-36,594 instances and the 41 ports of the pad table at every corner, and each corner's model has 77
-arcs (release 2.1: 36,264 instances, flow-36).
+Release 3.1's set, with the spare list, reads back without a message (signoff-16): its netlist links
+with 36,704 instances and the 41 ports of the pad table at every corner, and each corner's model has 77
+arcs (release 3.0: 36,594 instances, flow-38).
 
 =================================== ================================================================
 File                                Contents
@@ -426,9 +429,9 @@ Setup and hold values are single numbers, measured from the port to the register
 from its own port. The forwarded clock is removed before the model is written, because with it the
 tool relates the ``raster_clk`` pin to itself. The other arcs do not change. The ``falling_edge`` arc
 of ``raster_clk`` has a negative rise delay (-9.7 to -6.8 ns over its load table at the slow corner
-in flow-38), which pairs the rising output with the falling edge after the one that launched it, and
-should be ignored. The sign-off command gives every via layer a resistance, extracts the layout once
-and scales its capacitance by corner (1.12 at slow, 0.88 at fast in signoff-15's parasitics), so its
+in signoff-16's views), which pairs the rising output with the falling edge after the one that
+launched it, and should be ignored. The sign-off command gives every via layer a resistance, extracts the layout once
+and scales its capacitance by corner (1.12 at slow, 0.88 at fast in signoff-16's parasitics), so its
 I/O timing reports will differ from these arcs by that much.
 
 Spare cells
@@ -438,8 +441,8 @@ The chip carries 376 spare cells in 28 clusters over the core and three groups o
 for ``out_clk``, ``host_clk`` and ``spi_sclk`` (chip specification, Spare cells). ``make views`` writes
 their list from the routed database into the views folder as ``wre_chip_spares.csv``, one line a
 spare cell, and ``make check-spares`` compares a list (``SPARE_LIST``) with a database (``SPARE_ODB``,
-by default the build's ``6_final.odb``) and fails on any difference. In release 3.0 all 376 are free,
-and the list matches the database (flow-38).
+by default the build's ``6_final.odb``) and fails on any difference. In release 3.1 all 376 are free,
+and the list matches the database (signoff-16).
 
 =========== ==========================================================================================
 Column      Contents
@@ -466,49 +469,33 @@ used cells marked.
 Open items
 ----------
 
-Release 3.0's closing run (flow-38, signoff-15) gives SIGNOFF OPEN. Only the four ``tool:`` rows below
-are open in the sign-off command, and 24 checks pass, DRC and LVS among them. signoff-15 wrote its
-figures to the run record instead of comparing them, so its record check is not applicable. Each item
-below is not met, or is checked by a stand-in, with its figure and run.
+@@VERDICT@@ Each item below is not met, or is checked by a stand-in, with its figure and run.
 
-* ``make check-gatesim`` fails. On the routed netlist from random start 2, ten of the bench's 12 runs
-  find a frame that differs from the model, six of them at 30.8 us, and only ``walk`` and ``sensor``
-  pass. The other 86 of its 96 runs pass, those on the synthesized netlist from every start among them
-  (flow-38). Its cause has not been found.
-* ``make check-reset-paths`` fails. At the slow corner the reset's assertion reaches the inputs of the
-  four node SRAMs too late for the next ``core_clk`` edge, by up to 2.459 ns (``u_bank1_hi``
-  ``A_ADDR[1]``), 2.372 ns at ``u_bank1_lo`` ``A_MEN`` and 2.186 and 1.775 ns at address pins of
-  ``u_bank0_hi`` and ``u_bank0_lo``. The other eight macros meet setup with at least +0.216 ns, and
-  every macro meets hold with at least +2.351 ns. At the fast corner every macro meets it, with at least
-  +4.063 ns of setup and +0.893 ns of hold. An SRAM write that ``rst_n`` or a domain reset meets is
-  therefore not shown to be carried out whole or not at all at the slow corner. The check also fails at
-  both corners because its cell query takes the tie cells that hold the synchronizer flip-flops'
-  ``RESET_B`` high, which carry the flip-flops' names, for stages (four where it expects two) (flow-38).
-  ``make check-sram-reset`` passes, but it simulates the RTL without delays.
-* The tap check fails: the layout counts 85, 133 and 201 where the constraints time 86, 134 and 203, so
-  the fast corner's layout gives code 27/1 where the constraints time 28/0, and the typical and fast
-  positions lie 0.0317 and 0.0267 ns from their balances against 0.020 ns (slow 0.0181 ns) (flow-38).
-  The raster window is met at every count from 5% below each corner's constraint count less one to 5%
-  above it plus one, with at least +0.088 ns at the slow corner (release 2.1: +0.123 ns, flow-36), and
-  the layout's own counts lie inside the window at every corner. The override table above gives the
-  codes inside the window at each corner.
-* The routed utilization is 54.4% against the 52% that the floorplan check allows, 54.2% without the
-  spare cells (flow-38; release 2.1: 54.3%).
+* @@GATESIM@@
+* The tap check fails: the layout counts 85, 134 and 202 where the constraints time 86, 134 and 203, so
+  the slow and fast count equalities miss (signoff-16). The codes are the constraints' at every corner
+  (12/0, 18/1 and 28/0), and the positions lie -0.0074, -0.0080 and -0.0145 ns from their balances,
+  within the limit of 0.020 ns. The raster window is met at every count from 5% below each corner's
+  constraint count less one to 5% above it plus one, with at least +0.108 ns at the slow corner
+  (release 3.0: +0.088 ns, flow-38), and the layout's own counts lie inside the window at every corner.
+  The override table above gives the codes inside the window at each corner.
+* The routed utilization is 54.41% against the 52% that the floorplan check allows, 54.2% without the
+  spare cells (signoff-16; release 3.0: 54.42%, flow-38).
 * The sign-off command's gate-level runs on the routed netlist, its power run and its IR check stop in
-  its flattening of the kit's analog pad model (``tool:`` rows). ``make power`` and ``make check-ir``
-  stand in for the power run and the IR check (flow-38). ``make check-gatesim`` stands in for the
-  gate-level runs and fails (first item).
+  its flattening of the kit's analog pad model, and they are still ``tool:`` rows with stand-ins
+  (signoff-16). ``make power`` and ``make check-ir`` stand in for the power run and the IR check
+  (signoff-16), and ``make check-gatesim`` for the gate-level runs (first item).
 * The command counts the 41 signal ports, whose pins sit on the bond pads' TopMetal2, as routing above
-  Metal5 (a ``tool:`` row). No signal wire runs on TopMetal1 or TopMetal2, and the routing-layer check
-  of ``make check-floorplan-final`` stands in and passes: its 36,301 routed signal nets stay on Metal1
-  to Metal5 (flow-38).
+  Metal5 (a ``tool:`` row, signoff-16). No signal wire runs on TopMetal1 or TopMetal2, and the
+  routing-layer check of ``make check-floorplan-final`` stands in and passes: its 36,403 routed signal
+  nets stay on Metal1 to Metal5 (signoff-16).
 * The hand-off timing models and SPEF come from the flow's own extraction, the same at every corner,
   while the sign-off command scales capacitance by 1.12 at the slow and 0.88 at the fast corner, and the
   models leave out the 5% derate (views-02).
-* The calibration's lower clamp cannot be reached by any count with S = 35 and B = -37. 99.67% of lines
-  and 98.95% of branches are covered, and 26 of 30 and 19 of 20 mutants are caught (signoff-15; release
-  2.1: 99.66%, 99.05%, 28 of 30 and 19 of 20). Among the branches that no test reaches are the
-  saturation of ``ECC_CORRECTED``, ``ECC_UNCORRECTABLE``, ``RMW_REFUSED_COUNT`` and ``OVERRUN_COUNT``
-  and of the two 16-bit record counts of a frame, which a short run cannot reach. One of the five
-  surviving mutants holds bit 2 of the reset controller's ``between_history`` at 1, in the host reset's
-  four-cycle wait that release 3.0 added.
+* The calibration's lower clamp cannot be reached by any count with S = 35 and B = -37. @@COVERAGE@@
+  Among the branches that no test reaches are the saturation of ``ECC_CORRECTED``,
+  ``ECC_UNCORRECTABLE``, ``RMW_REFUSED_COUNT`` and ``OVERRUN_COUNT`` and of the two 16-bit record
+  counts of a frame, which a short run cannot reach. None of the five mutants that survived on release
+  3.0's sources can be killed by a test from the interface specification (signoff-15, mutants-06). One
+  of them holds bit 2 of the reset controller's ``between_history`` at 1, in the host reset's
+  four-cycle wait.
