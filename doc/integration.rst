@@ -239,7 +239,8 @@ SPI          ``sensor``, ``spi``, ``reset_start``
 checks. ``make check-gatesim`` runs the bench's 12 runs on release 3.1's synthesized and routed
 netlists from three random starts and all ones: @@GATESIMRUNS@@. ``make check-reset-x`` looks for a
 control output that is X or Z after ``rst_n`` in three four-state runs from unknown registers, on the
-RTL and on the synthesized and routed netlists: @@RESETX@@.
+RTL and on the synthesized and routed netlists, and finds none in 5,780 to 6,270 checks of 74 control
+signals a run on the RTL and of 62 on each netlist (signoff-16).
 
 Three further checks cover the host reset's crossing and the reset's assertion at the SRAMs:
 
@@ -249,10 +250,10 @@ Check                        Case and result
 ``make check-host-crossing`` the host update path alone, with the update FIFO's write side 0, 1, 3 and
                              8 ns (the constraints' bound) behind ``host_between_updates`` and a host
                              reset requested at 401 times 1 ns apart: no update is lost at any of the
-                             401 times at any of the four delays (``make ci`` at commit 772cf39)
+                             401 times at any of the four delays (signoff-16)
 ``make check-sram-reset``    ``rst_n`` 3.3 ns after a ``core_clk`` edge, eight times during a frame and
                              an update stream, checked for an input of the 12 macros that changes off
-                             its port's clock edge: @@SRAMRESET@@
+                             its port's clock edge: none in any trial (signoff-16)
 ``make check-reset-paths``   the reset's assertion from the five reset synchronizers of the core,
                              output and host domains to the inputs of the 12 SRAM macros, on the routed
                              database at the slow and fast corners: passes at both. The gate holds all
@@ -361,7 +362,7 @@ next one. ``rst_n`` is held high during shift. The other outputs, ``raster_clk``
 during shift, and the other inputs may change 0 to 10 ns after any of the four clocks. Each chain's
 scan input reaches its first flip-flop through five delay cells, so the head meets hold against its
 clock's insertion delay. In signoff-16 the scan inputs and outputs meet at both corners (Port
-timing). ``make scan-shift`` shifts all eight chains of release 3.1's placed netlist: @@SCANSHIFT@@.
+timing). ``make scan-shift`` shifts all eight chains of release 3.1's placed netlist correctly over 2,086 cycles (signoff-16).
 
 Hand-off views
 --------------
@@ -469,7 +470,9 @@ used cells marked.
 Open items
 ----------
 
-@@VERDICT@@ Each item below is not met, or is checked by a stand-in, with its figure and run.
+Release 3.1's closing run (signoff-16, on flow-39's build) gives SIGNOFF FAIL. 23 checks pass, DRC and
+LVS among them. The mutant check fails (last item), and the four ``tool:`` rows below are open.
+signoff-16 wrote its figures to the run record instead of comparing them. Each item below is not met, or is checked by a stand-in, with its figure and run.
 
 * @@GATESIM@@
 * The tap check fails: the layout counts 85, 134 and 202 where the constraints time 86, 134 and 203, so
@@ -492,10 +495,14 @@ Open items
 * The hand-off timing models and SPEF come from the flow's own extraction, the same at every corner,
   while the sign-off command scales capacitance by 1.12 at the slow and 0.88 at the fast corner, and the
   models leave out the 5% derate (views-02).
-* The calibration's lower clamp cannot be reached by any count with S = 35 and B = -37. @@COVERAGE@@
-  Among the branches that no test reaches are the saturation of ``ECC_CORRECTED``,
+* The calibration's lower clamp cannot be reached by any count with S = 35 and B = -37. 99.67% of lines and
+  98.95% of branches are covered (signoff-16; release 3.0 the same). Among the branches that no test reaches are the saturation of ``ECC_CORRECTED``,
   ``ECC_UNCORRECTABLE``, ``RMW_REFUSED_COUNT`` and ``OVERRUN_COUNT`` and of the two 16-bit record
-  counts of a frame, which a short run cannot reach. None of the five mutants that survived on release
-  3.0's sources can be killed by a test from the interface specification (signoff-15, mutants-06). One
-  of them holds bit 2 of the reset controller's ``between_history`` at 1, in the host reset's
-  four-cycle wait.
+  counts of a frame, which a short run cannot reach.
+* The mutant check fails: 25 of 30 mutants over all modules are caught, 83.3% against 85%, and 19 of 20
+  in control logic (signoff-16; release 3.0: 26 of 30 and 19 of 20). Four survivors are release 3.0's,
+  which no test from the interface specification can kill (mutants-06); one of them holds bit 2 of the
+  reset controller's ``between_history`` at 1, in the host reset's four-cycle wait. The two others come
+  with the SRAM enable gate: the gate held at 1 on one node macro, which only the reset's timing shows
+  and ``make check-reset-paths`` checks, and an inverted address bit of the deferred memory, whose proof
+  as a permutation of its words the command stopped at its CPU limit (signoff-16).

@@ -1,5 +1,5 @@
 flow-39: layout of release 3.1, with the SRAM enable gate and two more ECO rules
-===============================================================================
+================================================================================
 
 flow-39 is ``make final`` on 8 threads, with an empty HOME, on a clone of the project that was moved
 forward commit by commit as the stages below asked: d6abb84 (the SRAM enable gate of the core reset

@@ -110,7 +110,7 @@ gatesim-03    gate-level runs    flow-37, start 2   n/a       n/a      n/a    n/
 bench-12      RTL bench          survivor analysis  n/a       n/a      n/a    n/a      n/a   n/a
 mutants-06    mutant check       survivor analysis  n/a       n/a      n/a    n/a      n/a   n/a
 gatesim-04    gate-level runs    buffer stand-in    n/a       n/a      n/a    n/a      n/a   n/a
-flow-39       GDS, signoff-16    release 3.1 RTL    +0.082    0        +0.070 0        @@DRC@@ @@AREA@@
+flow-39       GDS, signoff-16    release 3.1 RTL    +0.082    0        +0.070 0        0     722,780
 ============= ================== ================== ========= ======== ====== ======== ===== ==============
 
 WNS is that of ``core_clk`` until flow-06, and from flow-07 the sign-off command's worst setup slack

@@ -22,6 +22,9 @@ route's wire length is again 3,451,658 um, and the route stage's hash, computed 
 route hash, equals the one that flow-39 wrote, so every later stage stayed up to date. The own checks
 ran after that, at 8 threads.
 
+The driver was stopped at 19:22, after its ``check-columns`` step, since the own checks that would have
+followed had all run by hand on the same build; its log is ``logs/signoff16.log`` of the run folder.
+
 The driver's gate-level step runs 96 simulations three at a time, which would have ended long after
 the rest of the run. It ran the 48 runs of the synthesized netlist and was then stopped, and a second
 run of the same script took the 48 runs of the routed netlist from 18:12 (``python3 scripts/gatesim.py
@@ -32,7 +35,51 @@ is the two runs together.
 Sign-off
 --------
 
-@@SIGNOFF@@
+::
+
+    SIGNOFF FAIL wre_chip (not signed off): 23 passed; failed: mutants; open: gatesim, routing, power, ir; not applicable: lock, frozen, rebuilt, levels, faults, record
+    FAIL  mutants      1 of 2 items passed, 5946 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+    PASS  drc          3 of 3 items passed, 6794 s
+    figures: ... synth_cells=27285 ... cell_area_um2=7.2278e+05 wire_length_um=2.7131e+06 period_ns=8.6806 setup_slack_ns=0.0817 hold_slack_ns=0.070366 ...
+
+The four ``tool:`` rows are open with their old causes, each tried again in signoff 1.6d: the
+flattened netlist's self-assignment of the analog pad (``wire x=x``) stops the gate-level build of the
+routed netlist and the power and IR runs, and the 41 signal ports sit on the bond pads' TopMetal2. DRC
+passes (3 of 3, 6,794 s) and LVS 31 of 31. With ``--record`` the record check wrote the run's 15
+figures to ``runs/signoff.csv`` (record-40): cell area 722,780 um², synthesis 27,285 cells by the
+command's count (24,077 without buffers and ties), wire 2,713,100 um. Coverage is 99.67% of lines and
+98.95% of branches, and the bench passes 18 of 18 (its runs took 598 s in all).
+
+Setup is +0.082 ns at the slow corner (``u_bank0_lo`` ``A_DOUT[48]`` to ``read_word[48]``), +0.542 ns
+at typical and +0.621 ns at fast; hold is +0.070 ns (fast corner). Scan mode meets setup by +1.609 ns
+and hold by +0.070 ns. The crossing check passes 11 of 11, equivalence 6 of 6 (6,194 registers, 3,369
+macro inputs), and the clock checks 22 of 22, with ``out_clk``'s scan port skew at 0.972 ns.
+
+The mutant check fails by one mutant. The survivors over all modules::
+
+    0   rtl/reset_controller.sv:56: u_core.u_reset_controller.between_history[2] stuck at 1
+    3   rtl/output_link.sv:389: u_core.u_output_link.report_count is never reset
+    4   rtl/update_hazard.sv:174: u_core.u_update_hazard.deferred_address[4] inverted
+    22  rtl/output_fifo.sv:40: u_core.u_output_fifo.full is never reset
+    26  rtl/sram_512x64.sv:12: 'access_enable & (read | write)' stuck at 1 at pin A_MEN of u_core.u_node_memory.u_bank0_hi.u_macro
+
+and in control logic mutant 91 (bit 37 of update FIFO entry 2's write enable), as in signoff-15.
+Mutants 0, 3, 22 and 91 are release 3.0's survivors, for which mutants-06 found no test that the
+interface specification allows. In signoff-15 the command set mutants 4 and 26 aside and drew two
+others in their place, one of which (30, in ``reserved_next``) survived there; here neither is set
+aside, so no replacement is drawn. Mutant 26 holds the SRAM enable gate's output at 1 on one node
+macro. In a zero-delay simulation the core reset's clear reaches the macro's inputs in the same time
+step as the gate falls, so the enable is low at the next edge either way, and the bench cannot tell the
+two apart; the command's analysis of the macro's pins found a frame in which the mutant's enable is
+high while the macro is not idle (``spread26``: asserted in frame 11), so it does not set the mutant
+aside. Only the reset's timing tells them apart, which ``check-reset-paths`` checks. Mutant 4 inverts
+one address bit of the deferred memory at every access; in signoff-15 the command's proof that this
+only permutes the memory's words ended in 0.06 s (``Property proved``), and here the same proof,
+whose model now holds the gate, was stopped at its CPU limit of 19 s without a decision. A bench case
+that delays the core reset's tree with a stand-in and watches the write ports' enables at the edge
+after the reset starts would catch mutant 26; it is not built, because the bench names no internal
+signal and the command's mutant runs read a flattened netlist.
 
 Own checks
 ----------
@@ -60,5 +107,13 @@ Check                           signoff-16 (flow-39's build)
                                 VDD terminal is a ``core_clk`` tree buffer (release 3.0: 10.40 mV)
 ``power``                       VDD 26.4 mW (24.4 mA) at the slow corner, 33.0 mW (27.5 mA) at typical;
                                 IOVDD 14.0 mA slow, 15.8 mA typical
-@@DRIVERCHECKS@@
+``scan-shift``                  pass: 8 of 8 chains over 2,086 cycles (``core_clk`` 1,037, 1,035, 1,039,
+                                1,037 and 1,037, ``host_clk`` 271, ``out_clk`` 620, ``spi_sclk`` 118)
+``check-reset-x``, ``-netlist`` pass on the RTL and on both netlists: 5,780 to 6,270 checks of 74 (RTL)
+                                and 62 (netlists) control signals a run, none X or Z
+``check-latency``               pass: 5.35 to 6.17 core cycles, limit 12
+``check-host-crossing``         pass: no update lost at any of 401 request times with the write side 0,
+                                1, 3 and 8 ns late
+``check-sram-reset``            pass: no SRAM input changes off its port's clock edge
+@@GATESIMROW@@
 =============================== ========================================================================

@@ -63,7 +63,19 @@ commands, by hand, and the routed netlist's gate-level runs in a second run of t
 that the run ended in time; signoff-16 names their logs. `runs/signoff.csv` holds signoff-16's figures
 (record-40). `signoff run --release` did not run on this build.
 
-@@VERDICT@@
+**Verdict: SIGNOFF FAIL** in signoff-16, so release 3.1 is not signed off. 23 checks passed, DRC (3
+of 3, 6,794 s) and LVS (31 of 31) among them. The mutant check fails: 25 of 30 mutants drawn over all
+modules are caught, 83.3% against 85%, and 19 of 20 in control logic (95%). The survivors are four of release
+3.0's five (mutants-06) and two mutants that the command had set aside there and replaced by others,
+both through the SRAM enable gate; release 3.0's fifth survivor was one of those replacements and is
+not drawn now. The gate held at 1 at `u_bank0_hi`
+(mutant 26) changes nothing that a zero-delay simulation shows, because there the clear reaches the
+macro inputs in the same time step as the gate; only the reset's timing tells them apart, and
+`check-reset-paths` times it. The command's proof that an inverted address bit of the deferred memory
+(mutant 4) is a permutation of its words ended at its CPU limit without a decision, where signoff-15
+proved it in 0.06 s. The four `tool:` rows are open as before: gatesim, power, IR and routing
+top_layer, each tried again in signoff 1.6d with the same result. The record check wrote the run's 15
+figures to `runs/signoff.csv` (record-40).
 
 Setup is +0.082 ns (`u_bank0_lo` `A_DOUT[48]` to `read_word[48]`) and hold +0.070 ns, against release
 3.0's +0.042 and +0.053 ns. `make check-reset-paths` passes at both corners: the gate holds all 12
@@ -81,24 +93,24 @@ gives (slow +0.108 / +0.118 ns, typical +0.317 / +0.305, fast +0.406 / +0.433).
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
-| core clock 115.2 MHz (8.6806 ns), setup at the slow corner | met: +0.082 ns@@TYPFAST@@ | signoff-16 |
+| core clock 115.2 MHz (8.6806 ns), setup at the slow corner | met: +0.082 ns; typical +0.542, fast +0.621 | signoff-16 |
 | hold at the fast corner, 50 ps uncertainty | met in both modes at every corner, worst +0.070 ns | signoff-16 |
 | raster data 1.0 to 4.5 ns after each forwarded edge | met at every corner, at every count from 5% below each corner's count less one to 5% above it plus one and at both fine taps: slow +0.108 / +0.118 ns (setup / hold), typical +0.317 / +0.305, fast +0.406 / +0.433 | `check-raster-window`, signoff-16 |
 | host input delay 9 ns max, 2 ns min; SPI 40% each way | met: every port group meets its budget in both modes at every corner, the raster rows included | `make io-timing`, signoff-16 |
 | sensor arcs closed at both corners against the team's Liberty | met: every arc of the 15 sensor pins in both modes, both sensor views read; worst hold +0.152 ns (`channel`) | `make sensor-arcs`, signoff-16 |
 | output 12.5 million records per second | 12.5 records per us, on the RTL@@GS_THROUGHPUT@@ | signoff-16 bench, `check-gatesim` |
 | walker one node every 2 core cycles | 2.0 cycles per node | signoff-16 bench, `test=walk` |
-| update to parameter memory within 12 core cycles | @@LATENCY@@ | `make check-latency`, signoff-16 |
-| about 31,000 standard cells, `STACK_DEPTH` 12 to 24 | @@CELLS@@ | signoff-16, `make check-views` |
+| update to parameter memory within 12 core cycles | 5.35 to 6.17 core cycles over 48 clock phases | `make check-latency`, signoff-16 |
+| about 31,000 standard cells, `STACK_DEPTH` 12 to 24 | 27,285 after synthesis at 24 by the command's count (24,077 without buffers and ties); 36,704 instances routed | signoff-16, `make check-views` |
 | core utilization 52% | 54.41% routed, 54.2% without the 8,295 um2 of spare cells and their ties; the floorplan check allows 52% | `check-floorplan-final`, signoff-16 |
 | core long side from the interface pads | core 2,620.8 x 1,549.8 um, die 3,361 x 2,291 um (7.70 mm2, the locked outline) | signoff-16 |
-| full scan, at most 8 chains, no mixed domains | @@SCAN@@ | `make scan-shift`, signoff-16 |
+| full scan, at most 8 chains, no mixed domains | 8 chains (5 `core_clk` of 1,035 to 1,039, `host_clk` 271, `out_clk` 620, `spi_sclk` 118); all 8 shift over 2,086 cycles | `make scan-shift`, signoff-16 |
 | scan mode timing | setup and hold met at every corner; `out_clk`'s scan port skew 0.972 ns against 1.2 | signoff-16 |
 | signals on Metal1 to Metal5, power on TopMetal1 and TopMetal2 | signal wires on Metal2 to Metal5; the command counts the 41 signal ports on the bond pads' TopMetal2 as routing (a `tool:` row) | signoff-16 |
 | seal ring and fill | in the GDS; the kit's density rules pass | signoff-16 |
 | static IR drop within 3% per rail | VDD 15.30 mV (1.42%), VSS 5.93 mV (0.55%) at the workload's activity, slow corner | `make check-ir`, signoff-16 |
-| DRC, LVS | @@DRCLVS@@ | signoff-16 |
-| mutants 85% (70% in control logic), coverage 90% lines and branches | @@MUTCOV@@ | signoff-16 |
+| DRC, LVS | both pass: the kit's DRC with its density rules, LVS 31 of 31 items | signoff-16 |
+| mutants 85% (70% in control logic), coverage 90% lines and branches | not met for mutants over all modules: 25 of 30 (83.3%); control logic 19 of 20 (95%); lines 99.67%, branches 98.95% | signoff-16 |
 
 Release 3.0 (commit 26736e4, flow-38 and signoff-15), release 2.1 and earlier releases are kept in
 `runs/releases.md`, with the commands that rebuild them from their commits. The ECO stages in `eco/`
@@ -119,9 +131,9 @@ neither `make ci` nor `make signoff` runs them.
 - The count's priority over 176 samples has no bench case with a bubble, since the stand-in cells cannot make one (design review W11). The 18-bit position of W12 is not exercised at S and B beyond the release's, whose positions end at 8,437.
 - Gate-level, power and IR runs of the sign-off command stop on its flattening of the kit's analog pad model (`tool:` rows, tried again in signoff-16 with the same result); `check-gatesim`, `make power` and `check-ir` stand in.
 - The command counts the 41 signal ports on the bond pads' TopMetal2 as routing above Metal5 (`tool:` row); no signal wire runs there.
-- The bench's runs take about 416 s in all against the design file's 40 s, since every line buffer and replica cell has a stand-in process (signoff-15). Mutants then take about an hour, so `make ci` runs lock, design, bench and coverage, and `make signoff` runs the mutants.
+- The bench's runs take 598 s in all against the design file's 40 s, since every line buffer and replica cell has a stand-in process (signoff-16; 416 s in signoff-15, before the plain-assignment buffer stand-in). Mutants then take about an hour, so `make ci` runs lock, design, bench and coverage, and `make signoff` runs the mutants.
 - The hand-off timing models and SPEF come from the flow's own extraction and leave out the 5% derate (views-02). The command reads one sensor view per corner; `make sensor-arcs` reads both at each corner.
-- Five mutants survive (signoff-15, mutants-06), and none can be killed by a test from the interface specification. `between_history[2]` stuck at 1 shortens the host reset's wait to three cycles, which loses an update only with the write pointer more than 17.4 ns late, over twice the crossing's 8.0 ns bound. `report_count` without reset changes `DELAY_CTRL`'s count after an output reset between 0 and the previous count, which the interface specification both allows. The output FIFO's `full` without reset is equivalent, since the packer holds nothing while it differs. The term of an update in assembly in `reserved_next` and the write enable of bit 37 of update FIFO entry 2 matter only when an entry is still unread at the next write, which needs a core clock below about half of 115.2 MHz. Two coverage branches have no test that a legal input reaches in a short run (runs/mutants.rst).
+- The mutant check fails in signoff-16: 25 of 30 over all modules (83.3%, at least 85%), 19 of 20 in control logic. Four survivors are release 3.0's, for which mutants-06 found no test from the interface specification: `between_history[2]` stuck at 1 shortens the host reset's wait to three cycles, which loses an update only with the write pointer more than 17.4 ns late, over twice the crossing's 8.0 ns bound; `report_count` without reset changes `DELAY_CTRL`'s count after an output reset between 0 and the previous count, which the interface specification both allows; the output FIFO's `full` without reset is equivalent, since the packer holds nothing while it differs; and the write enable of bit 37 of update FIFO entry 2 matters only when an entry is still unread at the next write, which needs a core clock below about half of 115.2 MHz. The two new survivors come with the SRAM enable gate. The gate held at 1 at `u_bank0_hi` (mutant 26) shows only when the clear reaches a macro after the next edge, which no zero-delay simulation gives; a bench case with a stand-in delay on the core reset tree and a watch on the write ports' enables at that edge would catch it, and is the next step, since the bench names no internal signal today and the command's mutant runs read a flattened netlist. The command's proof that the deferred memory's inverted address bit (mutant 4) only permutes its words ended at its CPU limit, where signoff-15 proved it in 0.06 s. Two coverage branches have no test that a legal input reaches in a short run (runs/mutants.rst).
 - The general ECO stages in `eco/` last ran end to end in eco-04, at commit b161893 (base flow-26): equivalence of the RTL with the ECO's routed netlist passed and the route was clean, and setup missed by 0.043 ns on two node SRAM address endpoints behind clock trunks that the router drew longer. DRC, LVS and the bench were not run on the ECO build. Release 3.1's layout is a full-layer revision and does not use them, and neither `make ci` nor `make signoff` runs them.
 - The sign-off equivalence compares the netlists only with `test_mode` and `scan_enable` low. Test-mode logic is covered by the gate-level `test=spi` run and by scan shift (design review, row G1).
 - `signoff run --release` did not run on release 3.1's build; the lock was compared by `signoff lock`.
@@ -133,24 +145,24 @@ neither `make ci` nor `make signoff` runs them.
 The sign-off command does not measure these targets, or stops before it does. Each script was seen to
 fail once on a bad input, as its run record says.
 
-| Check | Release 3.0, flow-38 | Release 2.1, flow-36 |
+| Check | Release 3.1, signoff-16 | Release 3.0, flow-38 |
 |---|---|---|
 | four-state reset (`make check-reset-x`, `make check-reset-x-netlist`) | pass on the RTL and on both netlists: 5,780 to 6,270 checks a run, none X or Z | pass on the RTL and on both netlists: 5,780 to 6,270 checks a run, none X or Z |
 | update latency (`make check-latency`) | pass: 5.35 to 6.17 core cycles, limit 12 | pass: 5.35 to 6.17 core cycles, limit 12 |
-| host reset crossing (`make check-host-crossing`) | pass: no update lost at any of 401 request times with the write side 0, 1 and 3 ns late | no such check; the release's controller loses an update at 52 and 131 of 401 request times (bench-11) |
-| SRAM inputs at `rst_n` (`make check-sram-reset`) | pass: no SRAM input changes off its clock edge at eight resets, with writes on every write port (zero-delay; the timing of the same event is `check-reset-paths`' row) | no such check; 16 or 17 inputs change off their edges at each reset (bench-11) |
-| reset assertion paths (`make check-reset-paths`) | fail (listed): the node SRAMs miss at the slow corner, setup -1.775 to -2.459 ns; the other eight macros meet it (worst +0.216 ns), and the fast corner everywhere (+4.063 ns); hold +0.893 ns and better | no such check |
-| scan shift (`make scan-shift`) | pass: 8 of 8 chains over 2,082 cycles, `out_clk`'s chain of 620 | pass: 8 of 8 chains over 2,080 cycles, `out_clk`'s chain of 600 |
-| calibrated taps (`make check-taps`) | fail (listed): counts 85, 133 and 201 against the constraints' 86, 134 and 203; typical residual -0.0317 ns, fast -0.0267 (fast code 27/1 against 28/0) | fail (listed): counts 85, 134 and 202; slow residual -0.0246 ns |
-| raster window (`make check-raster-window`) | pass at every corner: slow +0.102 / +0.088 ns, typical +0.317 / +0.292, fast +0.401 / +0.423 | pass: slow +0.144 / +0.123 ns |
-| raster codes, columns (`make raster-codes`, `make check-columns`) | pass; 17 columns of 79 cells alike | pass |
-| floorplan (`make check-floorplan-final`) | fail (listed) on 1 of 21: utilization 54.42% (54.2% without spares) | fail (listed): 54.3% (54.1%) |
-| spare list, hand-off views (`make check-spares`, `make check-views`) | pass: 376 spares; 36,594 instances, 77 arcs a corner | pass: 36,264 instances |
-| sensor arcs (`make sensor-arcs`) | pass: every arc of the 15 sensor pins at both corners, worst hold +0.161 ns | pass: worst hold +0.172 ns |
-| port timing (`make io-timing`) | pass: every port meets its budget in every mode at every corner; raster outputs +0.204 / +0.263 ns slow, +0.536 / +0.546 fast | pass: raster +0.246 / +0.291 slow |
-| static IR drop (`make check-ir`) | pass: VDD 10.40 mV (0.96%), VSS 6.57 mV (0.61%), limit 3% | pass: VDD 8.88 mV, VSS 7.57 mV |
-| power (`make power`) | VDD 26.2 mW (24.3 mA) at the slow corner, 32.8 mW (27.3 mA) at typical; IOVDD 14.0 mA slow, 15.8 mA typical | VDD 26.1 mW (24.2 mA) slow, 32.6 mW (27.2 mA) typical |
-| gate-level runs (`make check-gatesim`) | fail (listed): 86 of 96 in 6,414 s; the routed netlist's 10 failures from random start 2 came from the bench's buffer stand-in, now mended, after which the four runs tried from that start pass (gatesim-04); not run again in full (Open items) | pass: 96 of 96 in 7,659 s |
+| host reset crossing (`make check-host-crossing`) | pass: no update lost at any of 401 request times with the write side 0, 1, 3 and 8 ns late | pass: no update lost at any of 401 request times with the write side 0, 1 and 3 ns late |
+| SRAM inputs at `rst_n` (`make check-sram-reset`) | pass: no SRAM input changes off its clock edge at eight resets, with writes on every write port (zero-delay; the timing of the same event is `check-reset-paths`' row) | pass: no SRAM input changes off its clock edge at eight resets, with writes on every write port (zero-delay; the timing of the same event is `check-reset-paths`' row) |
+| reset assertion paths (`make check-reset-paths`) | pass at both corners: the gate holds all 12 write ports; the read ports meet setup by +2.576 ns (slow) and +6.078 ns (fast) and better, every input hold by +0.759 ns (slow) and +0.254 ns (fast) and better | fail (listed): the node SRAMs miss at the slow corner, setup -1.775 to -2.459 ns; the other eight macros meet it (worst +0.216 ns), and the fast corner everywhere (+4.063 ns); hold +0.893 ns and better |
+| scan shift (`make scan-shift`) | pass: 8 of 8 chains over 2,086 cycles, `out_clk`'s chain of 620 | pass: 8 of 8 chains over 2,082 cycles, `out_clk`'s chain of 620 |
+| calibrated taps (`make check-taps`) | fail (listed): counts 85, 134 and 202 against the constraints' 86, 134 and 203 at the same codes; residuals -0.0074, -0.0080 and -0.0145 ns, within 0.020 | fail (listed): counts 85, 133 and 201 against the constraints' 86, 134 and 203; typical residual -0.0317 ns, fast -0.0267 (fast code 27/1 against 28/0) |
+| raster window (`make check-raster-window`) | pass at every corner: slow +0.108 / +0.118 ns, typical +0.317 / +0.305, fast +0.406 / +0.433 | pass at every corner: slow +0.102 / +0.088 ns, typical +0.317 / +0.292, fast +0.401 / +0.423 |
+| raster codes, columns (`make raster-codes`, `make check-columns`) | pass; 17 columns of 79 cells alike | pass; 17 columns of 79 cells alike |
+| floorplan (`make check-floorplan-final`) | fail (listed) on 1 of 21: utilization 54.41% (54.2% without spares) | fail (listed) on 1 of 21: utilization 54.42% (54.2% without spares) |
+| spare list, hand-off views (`make check-spares`, `make check-views`) | pass: 376 spares; 36,704 instances, 77 arcs a corner | pass: 376 spares; 36,594 instances, 77 arcs a corner |
+| sensor arcs (`make sensor-arcs`) | pass: every arc of the 15 sensor pins at both corners, worst hold +0.152 ns | pass: every arc of the 15 sensor pins at both corners, worst hold +0.161 ns |
+| port timing (`make io-timing`) | pass: every port meets its budget in every mode at every corner; raster outputs +0.212 / +0.290 ns slow, +0.542 / +0.553 fast | pass: every port meets its budget in every mode at every corner; raster outputs +0.204 / +0.263 ns slow, +0.536 / +0.546 fast |
+| static IR drop (`make check-ir`) | pass: VDD 15.30 mV (1.42%), VSS 5.93 mV (0.55%), limit 3% | pass: VDD 10.40 mV (0.96%), VSS 6.57 mV (0.61%), limit 3% |
+| power (`make power`) | VDD 26.4 mW (24.4 mA) at the slow corner, 33.0 mW (27.5 mA) at typical; IOVDD 14.0 mA slow, 15.8 mA typical | VDD 26.2 mW (24.3 mA) at the slow corner, 32.8 mW (27.3 mA) at typical; IOVDD 14.0 mA slow, 15.8 mA typical |
+| gate-level runs (`make check-gatesim`) | @@GSROW@@ | fail (listed): 86 of 96 in 6,414 s; the routed netlist's 10 failures from random start 2 came from the bench's buffer stand-in, now mended, after which the four runs tried from that start pass (gatesim-04); not run again in full (Open items) |
 
 ## Use
 
@@ -160,7 +172,7 @@ Verilator, Icarus Verilog, KLayout with its Python module, and the IHP SG13G2 ki
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sensor view check, pad table, host reset crossing bench, `signoff run --only lock,design,bench,coverage` beside the SRAM reset bench and the flow through placement with its constraint and floorplan checks, `signoff run --early` on the placed database |
+| `make ci` | the test command: sensor view check, pad table, host reset crossing bench, `signoff run --only lock,design,bench,coverage` beside the SRAM reset bench and the flow through placement with its constraint and floorplan checks, the reset path check on the synthesized netlist, `signoff run --early` on the placed database |
 | `make signoff` | the chip to GDS and its hand-off views, then its `signoff run` and own checks, the gate-level runs and netlist checks beside the sign-off command (flow-28 and signoff-11 took 2 h 58 min on 8 threads); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make final`, `make gds`, `make views` | the routed database, the GDS with seal ring and fill, and the hand-off views in `build/wre_chip/views/` (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC of both modes at three corners, the sensor's views, the pad table), described in `doc/integration.rst` |
 | `make check-views` | reads every hand-off view back in the tool that consumes it |
@@ -168,7 +180,7 @@ Verilator, Icarus Verilog, KLayout with its Python module, and the IHP SG13G2 ki
 | `make check-floorplan-final` | keep-out, sensor supply, pad order, macros, supplies, utilization and routing layers of the routed database |
 | `make scan-shift`, `make check-reset-x`, `make check-reset-x-netlist`, `make check-latency` | scan chains in Icarus, four-state reset check of the RTL and of both netlists, update latency over 48 clock phases |
 | `make check-host-crossing`, `make check-sram-reset` | host reset against a streaming host with the update FIFO's write pointer late (Icarus), and the SRAM macros' inputs when `rst_n` falls between clock edges (Verilator) |
-| `make check-reset-paths` | the reset's assertion from each domain's synchronizer through the registers' clear arcs to every SRAM input, setup and hold at the slow and fast corners on the sign-off extraction |
+| `make check-reset-paths`, `make check-reset-paths-netlist` | the reset's assertion from each domain's synchronizer through the registers' clear arcs to every SRAM input at the slow and fast corners on the sign-off extraction: hold on every input, every write port held by the SRAM enable gate at the next edge, setup on the other ports; the gate, its source and the held ports on the synthesized netlist |
 | `make check-taps`, `make check-raster-window`, `make raster-budget`, `make raster-codes` | the calibration's positions against the layout's balance, the raster window at the codes of each corner's counts with 5% and drift and at both fine taps, its budget stage by stage, and every code's window slack at each corner |
 | `make check-columns`, `make check-spares` | the 17 raster data columns alike in cells and places; the spare cell list against the database |
 | `make sensor-arcs`, `make io-timing` | the sensor's arcs and every port's timing at the slow and fast corners in both modes |
