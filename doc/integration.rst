@@ -237,7 +237,8 @@ SPI          ``sensor``, ``spi``, ``reset_start``
 
 ``test=output_path`` took the place of release 1.1's ``reset_output`` in release 1.2 and carries its
 checks. ``make check-gatesim`` runs the bench's 12 runs on release 3.1's synthesized and routed
-netlists from three random starts and all ones: @@GATESIMRUNS@@. ``make check-reset-x`` looks for a
+netlists from three random starts and all ones, and passes 96 of 96 (signoff-16, the longest run 849 s
+of its 1,800 s limit). ``make check-reset-x`` looks for a
 control output that is X or Z after ``rst_n`` in three four-state runs from unknown registers, on the
 RTL and on the synthesized and routed netlists, and finds none in 5,780 to 6,270 checks of 74 control
 signals a run on the RTL and of 62 on each netlist (signoff-16).
@@ -474,7 +475,10 @@ Release 3.1's closing run (signoff-16, on flow-39's build) gives SIGNOFF FAIL. 2
 LVS among them. The mutant check fails (last item), and the four ``tool:`` rows below are open.
 signoff-16 wrote its figures to the run record instead of comparing them. Each item below is not met, or is checked by a stand-in, with its figure and run.
 
-* @@GATESIM@@
+* The sign-off command's gate-level runs of the routed netlist stop in its flattening of the kit's
+  analog pad model (a ``tool:`` row, below). ``make check-gatesim`` stands in and passes 96 of 96 (signoff-16), the routed netlist from
+  random start 2 among them, which failed in release 3.0 through the bench's stand-in for
+  ``sg13g2_buf_1`` (gatesim-04).
 * The tap check fails: the layout counts 85, 134 and 202 where the constraints time 86, 134 and 203, so
   the slow and fast count equalities miss (signoff-16). The codes are the constraints' at every corner
   (12/0, 18/1 and 28/0), and the positions lie -0.0074, -0.0080 and -0.0145 ns from their balances,

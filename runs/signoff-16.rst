@@ -23,7 +23,7 @@ route hash, equals the one that flow-39 wrote, so every later stage stayed up to
 ran after that, at 8 threads.
 
 The driver was stopped at 19:22, after its ``check-columns`` step, since the own checks that would have
-followed had all run by hand on the same build; its log is ``logs/signoff16.log`` of the run folder.
+followed had all run by hand on the same build.
 
 The driver's gate-level step runs 96 simulations three at a time, which would have ended long after
 the rest of the run. It ran the 48 runs of the synthesized netlist and was then stopped, and a second
@@ -115,5 +115,8 @@ Check                           signoff-16 (flow-39's build)
 ``check-host-crossing``         pass: no update lost at any of 401 request times with the write side 0,
                                 1, 3 and 8 ns late
 ``check-sram-reset``            pass: no SRAM input changes off its port's clock edge
-@@GATESIMROW@@
+``check-gatesim``                pass: 96 of 96, the synthesized netlist's 48 in the driver's step and the
+                                routed netlist's 48 in the second run (5,298 s with its 1,105 s build);
+                                the longest run 849 s; the workload gives 12.5 records per us from every
+                                start
 =============================== ========================================================================

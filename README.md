@@ -86,8 +86,10 @@ listed items:
 - `check-taps`: the layout counts 85, 134 and 202 where the constraints time 86, 134 and 203. Every
   code is the constraints' (12/0, 18/1, 28/0), and every position lies within 0.020 ns of its balance
   (-0.0074, -0.0080 and -0.0145 ns), so the slow and fast count equalities alone miss;
-- `check-floorplan-final`: utilization 54.41%, 54.2% without the spares;
-@@GATESIM_MISS@@
+- `check-floorplan-final`: utilization 54.41%, 54.2% without the spares.
+
+The gate-level runs (`make check-gatesim`) pass 96 of 96, the routed netlist's runs from random start 2
+among them, which failed in release 3.0 through the bench's buffer stand-in (gatesim-04).
 The raster window and `io-timing` pass at every corner, over every count that either set of counts
 gives (slow +0.108 / +0.118 ns, typical +0.317 / +0.305, fast +0.406 / +0.433).
 
@@ -98,7 +100,7 @@ gives (slow +0.108 / +0.118 ns, typical +0.317 / +0.305, fast +0.406 / +0.433).
 | raster data 1.0 to 4.5 ns after each forwarded edge | met at every corner, at every count from 5% below each corner's count less one to 5% above it plus one and at both fine taps: slow +0.108 / +0.118 ns (setup / hold), typical +0.317 / +0.305, fast +0.406 / +0.433 | `check-raster-window`, signoff-16 |
 | host input delay 9 ns max, 2 ns min; SPI 40% each way | met: every port group meets its budget in both modes at every corner, the raster rows included | `make io-timing`, signoff-16 |
 | sensor arcs closed at both corners against the team's Liberty | met: every arc of the 15 sensor pins in both modes, both sensor views read; worst hold +0.152 ns (`channel`) | `make sensor-arcs`, signoff-16 |
-| output 12.5 million records per second | 12.5 records per us, on the RTL@@GS_THROUGHPUT@@ | signoff-16 bench, `check-gatesim` |
+| output 12.5 million records per second | 12.5 records per us, on the RTL and on both netlists from every start | signoff-16 bench, `check-gatesim` |
 | walker one node every 2 core cycles | 2.0 cycles per node | signoff-16 bench, `test=walk` |
 | update to parameter memory within 12 core cycles | 5.35 to 6.17 core cycles over 48 clock phases | `make check-latency`, signoff-16 |
 | about 31,000 standard cells, `STACK_DEPTH` 12 to 24 | 27,285 after synthesis at 24 by the command's count (24,077 without buffers and ties); 36,704 instances routed | signoff-16, `make check-views` |
@@ -120,7 +122,6 @@ neither `make ci` nor `make signoff` runs them.
 
 ## Open items
 
-@@GATESIM_ITEM@@
 - Tap check (`check-taps`, signoff-16): the layout counts 85, 134 and 202 where the constraints time 86, 134 and 203. The codes are the constraints' at every corner, and every position lies within 0.020 ns of its balance (slow -0.0074, typical -0.0080, fast -0.0145 ns), so only two count equalities miss. Release 3.0 counted 85, 133 and 201, release 2.1 85, 134 and 202. S and B were fitted to flow-30, and every layout since has moved the balances by up to 0.020 ns and the counts by one or two. Four refits of B on release 2.1's sources were set aside (flow-32 to flow-35, in `signoff/pending`). The next step is the constraints' counts taken from a layout of the same sources, with S = 36 if the balances ask for it. The window itself is met at every corner over every count that either set gives.
 - Routed utilization 54.41% against 52%, 54.2% without the spare cells (signoff-16; release 3.0 54.42%, release 2.1 54.3%, release 2.0 54.1%, release 1.1 53.7%). The placed figure is listed as the CI floorplan check's row. Four attempts on release 1.1 are recorded (area-01a to area-01c, area-02). Scan replacement alone adds 89,893 um2 (flow-39).
 - Closing FRAME_END: its frame number is 0, which a FRAME_END written at the end of a walk also carries in every 65,536th frame after `rst_n` or a core reset, so in that frame the raster chip cannot tell the two apart by the record alone. After an output reset alone, the packer's remaining records of the cut frame and its own FRAME_END follow the closing record (interface specification, Records).
@@ -162,7 +163,7 @@ fail once on a bad input, as its run record says.
 | port timing (`make io-timing`) | pass: every port meets its budget in every mode at every corner; raster outputs +0.212 / +0.290 ns slow, +0.542 / +0.553 fast | pass: every port meets its budget in every mode at every corner; raster outputs +0.204 / +0.263 ns slow, +0.536 / +0.546 fast |
 | static IR drop (`make check-ir`) | pass: VDD 15.30 mV (1.42%), VSS 5.93 mV (0.55%), limit 3% | pass: VDD 10.40 mV (0.96%), VSS 6.57 mV (0.61%), limit 3% |
 | power (`make power`) | VDD 26.4 mW (24.4 mA) at the slow corner, 33.0 mW (27.5 mA) at typical; IOVDD 14.0 mA slow, 15.8 mA typical | VDD 26.2 mW (24.3 mA) at the slow corner, 32.8 mW (27.3 mA) at typical; IOVDD 14.0 mA slow, 15.8 mA typical |
-| gate-level runs (`make check-gatesim`) | @@GSROW@@ | fail (listed): 86 of 96 in 6,414 s; the routed netlist's 10 failures from random start 2 came from the bench's buffer stand-in, now mended, after which the four runs tried from that start pass (gatesim-04); not run again in full (Open items) |
+| gate-level runs (`make check-gatesim`) | pass: 96 of 96, the routed netlist from random start 2 among them; the longest run 849 s of its 1,800 s limit | fail (listed): 86 of 96 in 6,414 s; the routed netlist's 10 failures from random start 2 came from the bench's buffer stand-in, now mended, after which the four runs tried from that start pass (gatesim-04); not run again in full (Open items) |
 
 ## Use
 
