@@ -52,24 +52,23 @@ register below 0.12 ns of setup on the flow's extraction is clocked one buffer l
 allows, the small buffers on the worst path into an SRAM input below that margin become `sg13g2_buf_8`,
 and a falling-edge clock leaf that drives one register is removed and its trunk buffer made a
 `sg13g2_buf_16` (flow-39). The gate-level bench's stand-in for `sg13g2_buf_1` is a plain assignment
-outside the delay line, since the process that it was missed input changes at the start and made the
-routed netlist fail from one random start (gatesim-04).
+outside the delay line, since the process that it used to be missed input changes at the start and
+made the routed netlist fail from one random start (gatesim-04).
 
 Its closing run, signoff-16, is one `make signoff` (`SIGNOFF_ARGS=--record`) with an empty HOME on 8
 threads, from 17:14, on flow-39's clone, whose stages make found up to date at 772cf39: flow-39 had
 built them there, the stages up to the eco stage at d6abb84, whose inputs are the same, and the skew
 ECO and the final stage at 772cf39. The own checks ran beside the sign-off command with the driver's
 commands, by hand, and the routed netlist's gate-level runs in a second run of the same script, so
-that the run ended in time; signoff-16 names their logs. `runs/signoff.csv` holds signoff-16's figures
+that the run ended in time; signoff-16 gives their commands. `runs/signoff.csv` holds signoff-16's figures
 (record-40). `signoff run --release` did not run on this build.
 
 **Verdict: SIGNOFF FAIL** in signoff-16, so release 3.1 is not signed off. 23 checks passed, DRC (3
 of 3, 6,794 s) and LVS (31 of 31) among them. The mutant check fails: 25 of 30 mutants drawn over all
-modules are caught, 83.3% against 85%, and 19 of 20 in control logic (95%). The survivors are four of release
-3.0's five (mutants-06) and two mutants that the command had set aside there and replaced by others,
-both through the SRAM enable gate; release 3.0's fifth survivor was one of those replacements and is
-not drawn now. The gate held at 1 at `u_bank0_hi`
-(mutant 26) changes nothing that a zero-delay simulation shows, because there the clear reaches the
+modules are caught, 83.3% against 85%, and 19 of 20 in control logic (95%). The survivors are four of
+release 3.0's five (mutants-06) and two mutants that the command had set aside there and replaced by
+others, both through the SRAM enable gate; release 3.0's fifth survivor was one of those replacements
+and is not drawn now. The gate held at 1 at `u_bank0_hi` (mutant 26) changes nothing that a zero-delay simulation shows, because there the clear reaches the
 macro inputs in the same time step as the gate; only the reset's timing tells them apart, and
 `check-reset-paths` times it. The command's proof that an inverted address bit of the deferred memory
 (mutant 4) is a permutation of its words ended at its CPU limit without a decision, where signoff-15
@@ -90,6 +89,7 @@ listed items:
 
 The gate-level runs (`make check-gatesim`) pass 96 of 96, the routed netlist's runs from random start 2
 among them, which failed in release 3.0 through the bench's buffer stand-in (gatesim-04).
+
 The raster window and `io-timing` pass at every corner, over every count that either set of counts
 gives (slow +0.108 / +0.118 ns, typical +0.317 / +0.305, fast +0.406 / +0.433).
 
