@@ -85,3 +85,22 @@ clock slew, typical         pass          163.6 ps       113.4 ps
 =========================== ============= ============== ==============
 
 The build of the third revision is the one that signoff-16 judges.
+
+Reset path check
+----------------
+
+``check-reset-paths`` now times hold at the edge that starts a reset on every SRAM input with the gate
+free, then holds the gate's output low and times setup at the next edge on the ports whose enable is
+not then constant; it fails on a write port that the gate leaves free. ``check-reset-paths-netlist``
+judges the gate, its source and the held ports on the synthesized netlist, where the reset nets have
+no trees yet, so its slacks are printed and not judged. On release 3.0's routed database and
+extraction (flow-38) the check fails as it should, on the missing gate, on all 12 write ports and on
+the node macros' setup::
+
+    FAIL: u_core.u_core_reset_sync.g_macro_enable.u_gate: no or2 cell that gates the SRAM enables
+    FAIL: u_core.u_node_memory.u_bank1_hi.u_macro port A: the gate leaves its enable free
+    FAIL: u_core.u_node_memory.u_bank1_hi.u_macro/A_ADDR[1] setup: slack -2.459 ns
+
+and the netlist form fails the same way on release 3.0's synthesized netlist. On flow-39's
+synthesized netlist it passes (``12 macros, 12 write ports disabled by the gate, slacks not judged``),
+and on its routed database the closing run's figures are in signoff-16.
