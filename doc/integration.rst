@@ -181,7 +181,9 @@ random words after power-up. The specification sets no order for bringing up VDD
 the host-to-core FIFO one ``host_clk`` edge after its byte 5.
 
 ================= =========================================== ===============================================
-Domain (clock)    While ``rst_n`` is low                      After release
+Domain (clock)    While ``rst_n`` is low (core, output and    After release
+                  host from two or three edges of their
+                  clock after it falls)
 ================= =========================================== ===============================================
 core              every unit held, configuration registers    idle until ``CONTROL.FRAME_ENABLE`` is set, no
 (``core_clk``)    at their reset values                       sensor conversion until the sensor's ``done`` or

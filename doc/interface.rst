@@ -503,7 +503,8 @@ updates ``SENSOR_TEMP`` or ``SENSOR_SUPPLY``. The ``alarm`` output is 1 while ``
 1 and the last temperature reading is at or above the temperature limit, or the last supply reading is
 below the supply low limit; each of these conditions also sets its ``STATUS`` bit, whatever
 ``ALARM_ENABLE`` holds. A channel without a reading raises no alarm. ``alarm`` changes within 2 core
-cycles of the reading. It is 0 during ``rst_n`` and until the first reading.
+cycles of the reading. It is 0 from the third ``core_clk`` edge after ``rst_n`` falls until the first
+reading.
 
 The sensor has no reset and finishes a conversion that a reset cuts off. After ``rst_n`` or a core
 reset the sequencer therefore starts nothing until the sensor's ``done`` or until 64 core cycles after
