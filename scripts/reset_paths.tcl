@@ -131,6 +131,7 @@ foreach macro $macros {
 # free. The next edge is checked with the gate held low, since it is timed
 # to disable the write ports by then: a port whose enable is then constant
 # takes no access, and the clear may change its other inputs at any time.
+# Only a constant 0 counts: an enable tied high also has no timed path.
 set rows {}
 dict for {key pins} $ports {
     set hold [worst_reset_path $stages $pins min]
@@ -155,9 +156,10 @@ set held_ports 0
 foreach key [dict keys $ports] {
     lassign $key name side
     set enable [get_pins -quiet $name/${side}_MEN]
-    set disabled [expr {[llength $enable] == 1 && ![llength [find_timing_paths -to $enable -path_delay max]]}]
+    set value [expr {[llength $enable] == 1 ? [sta::pin_sim_logic_value $enable] : "none"}]
+    set disabled [expr {$value eq "0"}]
     if {$side eq "A" && !$disabled} {
-        problem "$name port A: the gate leaves its enable free"
+        problem "$name port A: the gate leaves its enable free (logic value $value with the gate low)"
     }
     if {$disabled} {
         incr held_ports
