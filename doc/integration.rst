@@ -473,9 +473,10 @@ used cells marked.
 Open items
 ----------
 
-Release 3.1's closing run (signoff-16, on flow-39's build) gives SIGNOFF FAIL. 23 checks pass, DRC and
-LVS among them. The mutant check fails (last item), and the four ``tool:`` rows below are open.
-signoff-16 wrote its figures to the run record instead of comparing them. Each item below is not met, or is checked by a stand-in, with its figure and run.
+The sign-off command gives SIGNOFF OPEN on release 3.1's build (signoff-17, on flow-39's build, with
+signoff-16's figures). 24 checks pass, DRC and LVS among them. The mutant check (last item) and the
+four ``tool:`` rows below are open, each listed in the sign-off pending list. Each item below is not
+met, or is checked by a stand-in, with its figure and run.
 
 * The sign-off command's gate-level runs of the routed netlist stop in its flattening of the kit's
   analog pad model (a ``tool:`` row, below). ``make check-gatesim`` stands in and passes 96 of 96 (signoff-16), the routed netlist from
@@ -505,10 +506,11 @@ signoff-16 wrote its figures to the run record instead of comparing them. Each i
   98.95% of branches are covered (signoff-16; release 3.0 the same). Among the branches that no test reaches are the saturation of ``ECC_CORRECTED``,
   ``ECC_UNCORRECTABLE``, ``RMW_REFUSED_COUNT`` and ``OVERRUN_COUNT`` and of the two 16-bit record
   counts of a frame, which a short run cannot reach.
-* The mutant check fails: 25 of 30 mutants over all modules are caught, 83.3% against 85%, and 19 of 20
-  in control logic (signoff-16; release 3.0: 26 of 30 and 19 of 20). Four survivors are release 3.0's,
-  which no test from the interface specification can kill (mutants-06); one of them holds bit 2 of the
-  reset controller's ``between_history`` at 1, in the host reset's four-cycle wait. The two others come
-  with the SRAM enable gate: the gate held at 1 on one node macro, which only the reset's timing shows
-  and ``make check-reset-paths`` checks, and an inverted address bit of the deferred memory, whose proof
-  as a permutation of its words the command stopped at its CPU limit (signoff-16).
+* The mutant check misses its bar: 25 of 30 mutants over all modules are caught, 83.3% against 85%,
+  and 19 of 20 in control logic (signoff-16, signoff-17; release 3.0: 26 of 30 and 19 of 20). No run of
+  the bench with inputs from the interface specification tells the survivors from the design
+  (mutants-06, mutants-07); one of them holds bit 2 of the reset controller's ``between_history`` at 1,
+  in the host reset's four-cycle wait. Two come with the SRAM enable gate: a node macro's port enable
+  held high, which only the reset's timing shows and on which ``make check-reset-paths`` fails, and an
+  inverted address bit of the deferred memory, whose proof as a permutation of its words the command
+  stops at its CPU limit.

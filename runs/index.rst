@@ -111,6 +111,8 @@ bench-12      RTL bench          survivor analysis  n/a       n/a      n/a    n/
 mutants-06    mutant check       survivor analysis  n/a       n/a      n/a    n/a      n/a   n/a
 gatesim-04    gate-level runs    buffer stand-in    n/a       n/a      n/a    n/a      n/a   n/a
 flow-39       GDS, signoff-16    release 3.1 RTL    +0.082    0        +0.070 0        0     722,780
+mutants-07    mutant check       survivor analysis  n/a       n/a      n/a    n/a      n/a   n/a
+signoff-17    sign-off command   flow-39, pending   +0.082    0        +0.070 0        0     722,780
 ============= ================== ================== ========= ======== ====== ======== ===== ==============
 
 WNS is that of ``core_clk`` until flow-06, and from flow-07 the sign-off command's worst setup slack
@@ -164,6 +166,8 @@ gatesim-04 finds the cause of the routed netlist's gate-level failures from rand
 flow-39 is the layout of release 3.1, with the SRAM enable gate and two more rules of the skew ECO, judged
 after each revision of that stage by the sign-off command's timing checks; signoff-16 is release 3.1's
 closing run on its build, and ``runs/signoff.csv`` holds its figures (record-40).
+mutants-07 follows the two new survivors of signoff-16 and gives the mutant check of signoff-17, the
+sign-off command run again on flow-39's build once the mutant check's miss was listed as pending.
 
 .. toctree::
 
@@ -218,6 +222,8 @@ closing run on its build, and ``runs/signoff.csv`` holds its figures (record-40)
    gatesim-04
    flow-39
    signoff-16
+   mutants-07
+   signoff-17
    review-02
    signoff-12
    spares-01
