@@ -640,12 +640,14 @@ Power
 ~~~~~
 
 A core ring and stripes on TopMetal1 (vertical) and TopMetal2 (horizontal) are fed by five VDD and VSS
-pad pairs. Metal1 rails are joined by via stacks. The SRAM supply pins (vertical Metal4) are reached by
-via stacks from TopMetal2 stripes that cross each macro, so Metal5 stays free for signals over the
-macros. The core grid is cut out over the sensor and its keep-out; ``sensor_vdda`` and ``sensor_vssa``
-reach the sensor on TopMetal1 straps that cross the ring's TopMetal2 north side without a via. Static
-IR drop must stay within 3% of the slow corner's 1.08 V (32.4 mV) on every rail. Signals use Metal1 to
-Metal5.
+pad pairs. The ring's VDD and VSS rails are 10 um wide and 5 um apart, the kit's least space beside a
+TopMetal2 line wider than 5 um over a run of more than 50 um (its recommended rule TM2.bR), which
+``check-topmetal2`` measures on the GDS and ``check-topmetal2-grid`` on the placed grid. Metal1 rails
+are joined by via stacks. The SRAM supply pins (vertical Metal4) are reached by via stacks from
+TopMetal2 stripes that cross each macro, so Metal5 stays free for signals over the macros. The core grid
+is cut out over the sensor and its keep-out; ``sensor_vdda`` and ``sensor_vssa`` reach the sensor on
+TopMetal1 straps that cross the ring's TopMetal2 north side without a via. Static IR drop must stay
+within 3% of the slow corner's 1.08 V (32.4 mV) on every rail. Signals use Metal1 to Metal5.
 
 Spare cells
 -----------

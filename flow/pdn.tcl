@@ -15,9 +15,12 @@ proc dbu {value} {
 }
 
 # core grid
+# The ring's rails are 10 um wide and run the core's length side by side, so
+# they keep the kit's 5.0 um between TopMetal2 lines wider than 5 um over a
+# run of more than 50 um (TM2.bR) on both layers.
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
     -core_offsets 4.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
