@@ -290,6 +290,7 @@ signoff:
 
 ci-flow: check-constraints place check-floorplan
 	COLUMNS_ODB=$(BUILD)/4_place.odb $(OPENROAD) scripts/check_columns.tcl
+	$(MAKE) --no-print-directory check-topmetal2-grid
 	@cat $(REPORT_DIR)/*_runtime.txt
 
 clean-flow:

@@ -49,3 +49,24 @@ check-reset-paths-netlist:
 		$(OPENROAD) scripts/reset_paths.tcl > $(RESET_PATHS_DIR)/netlist.log 2>&1 || \
 		{ tail -n 40 $(RESET_PATHS_DIR)/netlist.log; exit 1; }
 	@cat $(RESET_PATHS_DIR)/netlist.rpt
+
+# the kit's TopMetal2 rules with its recommended rules on, TM2.bR among them,
+# on the chip's GDS as it is (no prerequisite): the sign-off command's DRC does
+# not report TM2.bR on this chip, so this check stands in for that rule
+TOPMETAL2_GDS ?= $(BUILD)/6_final.gds
+.PHONY: check-topmetal2
+
+check-topmetal2:
+	python3 scripts/check_topmetal2.py --gds $(TOPMETAL2_GDS) --top $(TOP) --out $(REPORT_DIR)/topmetal2
+
+# the same on the power grid of the placed database (ring and stripes, which
+# the pdn stage draws), so that CI sees the ring before there is a GDS
+TOPMETAL2_GRID_ODB ?= $(BUILD)/4_place.odb
+TOPMETAL2_GRID_DIR := $(REPORT_DIR)/topmetal2_grid
+.PHONY: check-topmetal2-grid
+
+check-topmetal2-grid:
+	@mkdir -p $(TOPMETAL2_GRID_DIR)
+	GRID_ODB=$(TOPMETAL2_GRID_ODB) GRID_OUT=$(TOPMETAL2_GRID_DIR)/boxes.txt $(OPENROAD) -python scripts/grid_topmetal2.py
+	python3 scripts/check_topmetal2.py --boxes $(TOPMETAL2_GRID_DIR)/boxes.txt --gds $(TOPMETAL2_GRID_DIR)/grid.gds \
+		--top $(TOP)_grid --out $(TOPMETAL2_GRID_DIR)

@@ -47,6 +47,7 @@ step flow make BUILD="$build" THREADS="$threads" final
 } &
 
 step gds make BUILD="$build" THREADS="$threads" gds
+step topmetal2 make BUILD="$build" THREADS="$threads" check-topmetal2
 step views make BUILD="$build" THREADS="$threads" views
 step check_views make BUILD="$build" THREADS="$threads" check-views
 step spares make BUILD="$build" THREADS="$threads" check-spares
