@@ -1,9 +1,10 @@
 """The kit's TopMetal2 rules, the recommended TM2.bR among them, on a GDS.
 
 Runs the kit's KLayout deck (ihp-sg13g2.drc) with its TopMetal2 table alone,
-recommended rules on, in flat mode, and then TM2.bR as the kit's rule table
-states it (scripts/topmetal2_bR.drc), since the deck's separation check
-passes two wide lines side by side. It fails on any marker of either, and
+recommended rules on, in the deck's default deep mode, and then TM2.bR as the
+kit's rule table states it (scripts/topmetal2_bR.drc), since the deck's
+separation check passes two wide lines side by side: on release 3.1's GDS,
+whose ring rails ran 4 um apart, the deck gives no marker in deep or flat mode. It fails on any marker of either, and
 when either run does not reach its end, the deck does not log each of TM2.a,
 TM2.b and TM2.bR, or a report can't be read, so a rule that did not run is
 never a pass.
@@ -44,8 +45,10 @@ def main():
                                                        "ihp-sg13g2/libs.tech/klayout/tech/drc/ihp-sg13g2.drc"))
     args = parser.parse_args()
 
-    out = Path(args.out)
+    # KLayout writes a relative report path below the GDS's folder, so every path is made absolute
+    out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
+    args.gds = str(Path(args.gds).resolve())
     report, log = out / "topmetal2.lyrdb", out / "topmetal2.log"
     for stale in (report, log):
         stale.unlink(missing_ok=True)
@@ -74,7 +77,7 @@ def main():
         print(f"check-topmetal2: FAIL, the kit's deck {args.deck} is missing")
         return 1
 
-    switches = {"input": args.gds, "topcell": args.top, "report": report, "log": log, "run_mode": "flat",
+    switches = {"input": args.gds, "topcell": args.top, "report": report, "log": log, "run_mode": "deep",
                 "tables": "topmetal2", "no_feol": "true", "no_beol": "true", "no_offgrid": "true",
                 "no_angle": "true", "no_pin": "true", "no_forbidden": "true", "no_recommended": "false",
                 "precheck_drc": "false", "threads": "1"}
