@@ -113,6 +113,8 @@ gatesim-04    gate-level runs    buffer stand-in    n/a       n/a      n/a    n/
 flow-39       GDS, signoff-16    release 3.1 RTL    +0.082    0        +0.070 0        0     722,780
 mutants-07    mutant check       survivor analysis  n/a       n/a      n/a    n/a      n/a   n/a
 signoff-17    sign-off command   flow-39, pending   +0.082    0        +0.070 0        0     722,780
+flow-40       GDS                release 3.1 again  n/a       n/a      n/a    0        n/a   n/a
+flow-41       GDS, signoff-18    ring rails 5 um    +0.082    0        +0.070 0        0     722,780
 ============= ================== ================== ========= ======== ====== ======== ===== ==============
 
 WNS is that of ``core_clk`` until flow-06, and from flow-07 the sign-off command's worst setup slack
@@ -168,6 +170,9 @@ after each revision of that stage by the sign-off command's timing checks; signo
 closing run on its build, and ``runs/signoff.csv`` holds its figures (record-40).
 mutants-07 follows the two new survivors of signoff-16 and gives the mutant check of signoff-17, the
 sign-off command run again on flow-39's build once the mutant check's miss was listed as pending.
+flow-40 rebuilds release 3.1 on a new machine, with flow-39's figures at every stage, and finds its core
+ring's two TM2.bR markers with the new check ``check-topmetal2``; flow-41 is release 3.2's layout, the
+ring's rails 5 um apart, and signoff-18 its closing run, whose figures equal signoff-16's.
 
 .. toctree::
 
@@ -224,6 +229,9 @@ sign-off command run again on flow-39's build once the mutant check's miss was l
    signoff-16
    mutants-07
    signoff-17
+   flow-40
+   flow-41
+   signoff-18
    review-02
    signoff-12
    spares-01
