@@ -3,7 +3,10 @@ Integration notes
 
 ``wre_chip`` is a complete die with its own pad ring, so integration means the board and the package
 rather than a parent layout. These notes collect what a board or package designer and a test engineer
-need beyond the interface specification. Release 3.1 (commit 772cf39) is a full-layer revision of
+need beyond the interface specification. Release 3.2 (commit 92d7f26) is release 3.1's layout with
+the core power ring's VDD and VSS rails 5 um apart on TopMetal2, the kit's recommended space beside a
+line wider than 5 um (TM2.bR), where release 3.1 had 4 um; its netlist, placement and routing are
+release 3.1's. Release 3.1 (commit 772cf39) is a full-layer revision of
 release 3.0 (commit 26736e4) that completes the timing of its SRAM write mend. The enable of every SRAM
 port that can write is gated by a kit ``sg13g2_or2_1`` from the core reset synchronizer's last stage
 (``u_core.u_core_reset_sync.g_macro_enable.u_gate``), which is timed as an ordinary path, so an SRAM
@@ -13,10 +16,10 @@ specification gives the behaviour (Clocks and resets, Domain resets, Host update
 Records, Sensor and alarm) and the chip specification the design (Clocking and resets). Release 2.1
 replaced the calibration's replica with a finer one, and release 2.0 (commit 934378c) moved the fine
 delay stage into the sources, built the output path's delay line anew from buffers and added 376 spare
-cells (chip specification, Output path and Spare cells). The figures come from release 3.1's closing
-run, signoff-16, on the build of its layout, flow-39, unless another run is named. flow-39 is the first
-layout of these sources, and its skew ECO stage ran again at each of the two later commits that changed
-that stage's rules. Release 3.0's figures (flow-38, signoff-15) stand beside some of them. The design is
+cells (chip specification, Output path and Spare cells). The figures come from release 3.2's closing
+run, signoff-18, on the build of its layout, flow-41, unless another run is named; each equals
+release 3.1's (signoff-16, on flow-39) but the VSS drop. Release 3.0's figures (flow-38, signoff-15)
+stand beside some of them. The design is
 not signed off, and every figure that misses its limit is listed under Open items.
 
 Clocks
@@ -57,8 +60,8 @@ Board
   delay on the board.
 * ``raster_clk`` is forwarded with the data. The raster chip samples each transfer against the edge
   that launched it, and the specification requires the data to change 1.0 to 4.5 ns after that edge at
-  the pads. Release 3.1 meets this at every corner's calibrated code with one count of drift and 5% of
-  the count either way together, with at least +0.108 ns (Raster delay calibration, signoff-16).
+  the pads. Release 3.2 meets this at every corner's calibrated code with one count of drift and 5% of
+  the count either way together, with at least +0.108 ns (Raster delay calibration, signoff-18).
 * ``sensor_vdda`` and ``sensor_vssa`` feed only the sensor and must be supplied from the board's quiet
   analog rail. They are not joined to VDD or VSS on the die. The sensor draws 2 mA. Like the other
   supply pads they are no ports of the netlist, and the layout names their nets ``sensor_vdda`` and
@@ -72,7 +75,7 @@ Supply currents
 ---------------
 
 The currents below are those of the bench's sustained workload, which sends 12.5 million records per
-second, on release 3.1's layout with the sign-off extraction (``make power`` in signoff-16). VDD
+second, on release 3.2's layout with the sign-off extraction (``make power`` in signoff-18). VDD
 feeds the standard cells, the clock trees and the SRAMs, 26.4 mW at the slow corner and 33.0 mW at the
 typical corner, against 26.2 and 32.8 mW in release 3.0 (flow-38). IOVDD charges the 10 pF board load
 of each output at its toggle rate in the workload and feeds the pad cells themselves, whose power the
@@ -97,15 +100,15 @@ Static IR drop
 
 ``make check-ir`` runs the bench's workload on the RTL, gives every register and SRAM output its toggle
 rate from the run, propagates it through the logic and solves the core grid's VDD and VSS, each fed at
-the bond pads of its five supply pads. Figures of release 3.1 (signoff-16) at the workload's
+the bond pads of its five supply pads. Figures of release 3.2 (signoff-18) at the workload's
 activity and the slow corner (1.08 V), where the specification allows 3% on every rail (32.4 mV), with
 release 3.0's (flow-38) beside them:
 
 ==== ======= ================== ============ =========== ==================
 Rail Sources Worst              Average      Grid power  Worst, release 3.0
 ==== ======= ================== ============ =========== ==================
-VDD  5       15.30 mV (1.42%)   4.91 mV      26.1 mW     10.40 mV (0.96%)
-VSS  5       5.93 mV (0.55%)    3.09 mV      26.1 mW     6.57 mV (0.61%)
+VDD  5       15.30 mV (1.42%)   4.92 mV      26.1 mW     10.40 mV (0.96%)
+VSS  5       5.92 mV (0.55%)    3.07 mV      26.1 mW     6.57 mV (0.61%)
 ==== ======= ================== ============ =========== ==================
 
 The worst VDD terminal is that of a ``core_clk`` tree buffer (``clkbuf_6_63_0_core_clk_core_regs``)
@@ -121,7 +124,7 @@ Port timing
 
 Every port is timed at the slow and fast corners with the wiring extracted from the layout, in the func
 mode and, for the scan ports, in the scan mode. ``make io-timing`` writes one report per mode and corner
-and a summary. The slack below (ns, setup / hold) is that of release 3.1, signoff-16. A dash marks a side
+and a summary. The slack below (ns, setup / hold) is that of release 3.2, signoff-18. A dash marks a side
 that the constraints leave untimed, and ``test_mode`` and ``scan_enable`` are held constant in each mode.
 In the constraints an ``sg13g2_buf_4`` drives every input.
 
@@ -143,7 +146,7 @@ Ports                                        Budget at the pins                 
 The raster row gives the slack at the calibrated code of each corner's count in the constraints. Every
 code of the counts within 5% and one count of drift, and both fine taps of the calibrated coarse tap,
 meets with at least +0.108 ns at the slow corner (setup at 12/1), +0.305 ns at the typical corner (hold
-at 17/1) and +0.406 ns at the fast corner (setup at 29/1) (signoff-16). Release 3.0 kept +0.088,
+at 17/1) and +0.406 ns at the fast corner (setup at 29/1) (signoff-18). Release 3.0 kept +0.088,
 +0.292 and +0.401 ns (flow-38). ``raster_clk`` is the reference of the window and is timed as a clock.
 Every other port group meets its budget in both modes. In the scan mode ``host_strobe``, ``spi_mosi``,
 ``spi_cs_n``, ``frame_sync`` and ``raster_credit`` are timed to an 8.0 ns maximum delay and meet it with
@@ -238,12 +241,12 @@ SPI          ``sensor``, ``spi``, ``reset_start``
 ============ ================================================================================
 
 ``test=output_path`` took the place of release 1.1's ``reset_output`` in release 1.2 and carries its
-checks. ``make check-gatesim`` runs the bench's 12 runs on release 3.1's synthesized and routed
-netlists from three random starts and all ones, and passes 96 of 96 (signoff-16, the longest run 849 s
+checks. ``make check-gatesim`` runs the bench's 12 runs on release 3.2's synthesized and routed
+netlists from three random starts and all ones, and passes 96 of 96 (signoff-18, the longest run 757 s
 of its 1,800 s limit). ``make check-reset-x`` looks for a
 control output that is X or Z after ``rst_n`` in three four-state runs from unknown registers, on the
 RTL and on the synthesized and routed netlists, and finds none in 5,780 to 6,270 checks of 74 control
-signals a run on the RTL and of 62 on each netlist (signoff-16).
+signals a run on the RTL and of 62 on each netlist (signoff-18).
 
 Three further checks cover the host reset's crossing and the reset's assertion at the SRAMs:
 
@@ -253,17 +256,17 @@ Check                        Case and result
 ``make check-host-crossing`` the host update path alone, with the update FIFO's write side 0, 1, 3 and
                              8 ns (the constraints' bound) behind ``host_between_updates`` and a host
                              reset requested at 401 times 1 ns apart: no update is lost at any of the
-                             401 times at any of the four delays (signoff-16)
+                             401 times at any of the four delays (signoff-18)
 ``make check-sram-reset``    ``rst_n`` 3.3 ns after a ``core_clk`` edge, eight times during a frame and
                              an update stream, checked for an input of the 12 macros that changes off
-                             its port's clock edge: none in any trial (signoff-16)
+                             its port's clock edge: none in any trial (signoff-18)
 ``make check-reset-paths``   the reset's assertion from the five reset synchronizers of the core,
                              output and host domains to the inputs of the 12 SRAM macros, on the routed
                              database at the slow and fast corners: passes at both. The gate holds all
                              12 write ports, the read ports that it leaves enabled (port B of the
                              parameter and output FIFO macros) meet setup by at least +2.576 ns (slow)
                              and +6.078 ns (fast), and every input meets hold by at least +0.759 ns
-                             (slow) and +0.254 ns (fast) (signoff-16)
+                             (slow) and +0.254 ns (fast) (signoff-18)
 ============================ =========================================================================
 
 Raster delay calibration
@@ -286,7 +289,7 @@ count; the link sends no record before the count is in.
 
 The table gives each corner's replica count and the codes that the counts from 5% below less one to 5%
 above plus one select, with the raster window's slack (ns, setup / hold) at the worst of them, from
-release 3.1's layout with S = 35 and B = -37 on the sign-off extraction (signoff-16). Counts one either
+release 3.2's layout with S = 35 and B = -37 on the sign-off extraction (signoff-18). Counts one either
 side cover drift between two measurements, and 5% of the count either side the mismatch between the
 replica and the lines. The window check takes the counts that the constraints time, which lie up to one above
 the layout's (Open items). The ranges of the layout's own counts, 79 to 91, 126 to 142 and 190 to 214,
@@ -340,10 +343,10 @@ With ``test_mode`` = 1 the four source clocks come from their pads at 25 MHz, ev
 follows ``rst_n`` (through a kit ``sg13g2_mux2_1`` at each reset synchronizer, so that a change of
 ``test_mode`` with ``rst_n`` high pulses no reset; design review, row G1), and ``scan_enable`` shifts
 eight chains from ``host_data[7:0]`` to ``raster_data[7:0]``. Chains never mix clock domains. Each
-chain shifts on one clock (lengths of release 3.1, flow-39, and of release 3.0, flow-38):
+chain shifts on one clock (lengths of releases 3.1 and 3.2, flow-39 and flow-41, and of release 3.0, flow-38):
 
 ====== ==================================== ============ ====================================== ======================================
-Chain  Pins (in, out)                       Clock        Length, release 3.1                    Length, release 3.0
+Chain  Pins (in, out)                       Clock        Length, releases 3.1 and 3.2           Length, release 3.0
 ====== ==================================== ============ ====================================== ======================================
 0 to 4 ``host_data[i]``, ``raster_data[i]`` ``core_clk`` 1,037, 1,035, 1,039, 1,037, 1,037      1,037 each
 5      ``host_data[5]``, ``raster_data[5]`` ``host_clk`` 271                                    271
@@ -364,8 +367,8 @@ change 0 to 10 ns after the edge of their chain's clock and scan outputs are str
 next one. ``rst_n`` is held high during shift. The other outputs, ``raster_clk`` among them, are masked
 during shift, and the other inputs may change 0 to 10 ns after any of the four clocks. Each chain's
 scan input reaches its first flip-flop through five delay cells, so the head meets hold against its
-clock's insertion delay. In signoff-16 the scan inputs and outputs meet at both corners (Port
-timing). ``make scan-shift`` shifts all eight chains of release 3.1's placed netlist correctly over 2,086 cycles (signoff-16).
+clock's insertion delay. In signoff-18 the scan inputs and outputs meet at both corners (Port
+timing). ``make scan-shift`` shifts all eight chains of release 3.2's placed netlist correctly over 2,086 cycles (signoff-18).
 
 Hand-off views
 --------------
@@ -373,7 +376,7 @@ Hand-off views
 ``make views`` writes the hand-off set of a build into ``views/`` under its build folder, and
 ``make check-views`` reads every view back with the tool that consumes it and fails on any mismatch.
 ``make eco-change`` writes an ECO's set into ``views/`` under its build folder in the same way.
-Release 3.1's set, with the spare list, reads back without a message (signoff-16): its netlist links
+Release 3.2's set, with the spare list, reads back without a message (signoff-18): its netlist links
 with 36,704 instances and the 41 ports of the pad table at every corner, and each corner's model has 77
 arcs (release 3.0: 36,594 instances, flow-38).
 
@@ -433,9 +436,9 @@ Setup and hold values are single numbers, measured from the port to the register
 from its own port. The forwarded clock is removed before the model is written, because with it the
 tool relates the ``raster_clk`` pin to itself. The other arcs do not change. The ``falling_edge`` arc
 of ``raster_clk`` has a negative rise delay (-9.7 to -6.8 ns over its load table at the slow corner
-in signoff-16's views), which pairs the rising output with the falling edge after the one that
+in signoff-18's views), which pairs the rising output with the falling edge after the one that
 launched it, and should be ignored. The sign-off command gives every via layer a resistance, extracts the layout once
-and scales its capacitance by corner (1.12 at slow, 0.88 at fast in signoff-16's parasitics), so its
+and scales its capacitance by corner (1.12 at slow, 0.88 at fast in signoff-18's parasitics), so its
 I/O timing reports will differ from these arcs by that much.
 
 Spare cells
@@ -446,7 +449,7 @@ for ``out_clk``, ``host_clk`` and ``spi_sclk`` (chip specification, Spare cells)
 their list from the routed database into the views folder as ``wre_chip_spares.csv``, one line a
 spare cell, and ``make check-spares`` compares a list (``SPARE_LIST``) with a database (``SPARE_ODB``,
 by default the build's ``6_final.odb``) and fails on any difference. In release 3.1 all 376 are free,
-and the list matches the database (signoff-16).
+and the list matches the database (signoff-18).
 
 =========== ==========================================================================================
 Column      Contents
@@ -473,41 +476,42 @@ used cells marked.
 Open items
 ----------
 
-The sign-off command gives SIGNOFF OPEN on release 3.1's build (signoff-17, on flow-39's build, with
-signoff-16's figures). 24 checks pass, DRC and LVS among them. The mutant check (last item) and the
+The sign-off command gives SIGNOFF OPEN on release 3.2's build (signoff-18, on flow-41's build, with
+release 3.1's figures, as signoff-16 and signoff-17 gave them). 23 checks pass, DRC and LVS among
+them, and the record check writes release 3.1's record again. The mutant check (last item) and the
 four ``tool:`` rows below are open, each listed in the sign-off pending list. Each item below is not
 met, or is checked by a stand-in, with its figure and run.
 
 * The sign-off command's gate-level runs of the routed netlist stop in its flattening of the kit's
-  analog pad model (a ``tool:`` row, below). ``make check-gatesim`` stands in and passes 96 of 96 (signoff-16), the routed netlist from
+  analog pad model (a ``tool:`` row, below). ``make check-gatesim`` stands in and passes 96 of 96 (signoff-18), the routed netlist from
   random start 2 among them, which failed in release 3.0 through the bench's stand-in for
   ``sg13g2_buf_1`` (gatesim-04).
 * The tap check fails: the layout counts 85, 134 and 202 where the constraints time 86, 134 and 203, so
-  the slow and fast count equalities miss (signoff-16). The codes are the constraints' at every corner
+  the slow and fast count equalities miss (signoff-18). The codes are the constraints' at every corner
   (12/0, 18/1 and 28/0), and the positions lie -0.0074, -0.0080 and -0.0145 ns from their balances,
   within the limit of 0.020 ns. The raster window is met at every count from 5% below each corner's
   constraint count less one to 5% above it plus one, with at least +0.108 ns at the slow corner
   (release 3.0: +0.088 ns, flow-38), and the layout's own counts lie inside the window at every corner.
   The override table above gives the codes inside the window at each corner.
 * The routed utilization is 54.41% against the 52% that the floorplan check allows, 54.2% without the
-  spare cells (signoff-16; release 3.0: 54.42%, flow-38).
+  spare cells (signoff-18; release 3.0: 54.42%, flow-38).
 * The sign-off command's gate-level runs on the routed netlist, its power run and its IR check stop in
   its flattening of the kit's analog pad model, and they are still ``tool:`` rows with stand-ins
-  (signoff-16). ``make power`` and ``make check-ir`` stand in for the power run and the IR check
-  (signoff-16), and ``make check-gatesim`` for the gate-level runs (first item).
+  (signoff-18). ``make power`` and ``make check-ir`` stand in for the power run and the IR check
+  (signoff-18), and ``make check-gatesim`` for the gate-level runs (first item).
 * The command counts the 41 signal ports, whose pins sit on the bond pads' TopMetal2, as routing above
-  Metal5 (a ``tool:`` row, signoff-16). No signal wire runs on TopMetal1 or TopMetal2, and the
+  Metal5 (a ``tool:`` row, signoff-18). No signal wire runs on TopMetal1 or TopMetal2, and the
   routing-layer check of ``make check-floorplan-final`` stands in and passes: its 36,403 routed signal
-  nets stay on Metal1 to Metal5 (signoff-16).
+  nets stay on Metal1 to Metal5 (signoff-18).
 * The hand-off timing models and SPEF come from the flow's own extraction, the same at every corner,
   while the sign-off command scales capacitance by 1.12 at the slow and 0.88 at the fast corner, and the
   models leave out the 5% derate (views-02).
 * The calibration's lower clamp cannot be reached by any count with S = 35 and B = -37. 99.67% of lines and
-  98.95% of branches are covered (signoff-16; release 3.0 the same). Among the branches that no test reaches are the saturation of ``ECC_CORRECTED``,
+  98.95% of branches are covered (signoff-18; release 3.0 the same). Among the branches that no test reaches are the saturation of ``ECC_CORRECTED``,
   ``ECC_UNCORRECTABLE``, ``RMW_REFUSED_COUNT`` and ``OVERRUN_COUNT`` and of the two 16-bit record
   counts of a frame, which a short run cannot reach.
 * The mutant check misses its bar: 25 of 30 mutants over all modules are caught, 83.3% against 85%,
-  and 19 of 20 in control logic (signoff-16, signoff-17; release 3.0: 26 of 30 and 19 of 20). No run of
+  and 19 of 20 in control logic (signoff-16, signoff-17, signoff-18; release 3.0: 26 of 30 and 19 of 20). No run of
   the bench with inputs from the interface specification tells the survivors from the design
   (mutants-06, mutants-07); one of them holds bit 2 of the reset controller's ``between_history`` at 1,
   in the host reset's four-cycle wait. Two come with the SRAM enable gate: a node macro's port enable

@@ -4,8 +4,9 @@ The README gives the current release. This record keeps its accounts of release 
 the closing run signoff-06 as the README of commit 460d647 gave them, of release 1.1 as the README of
 commit 53097fb gave it, unchanged, of release 1.2 as the README of commit f84e951 gave it, and of
 release 2.0 as the README of commit e6a54e2 gave it, of release 2.1 as the README of commit ee52296
-gave it, and of release 3.0 as the README of commit d8f81a8 gave it. Releases 1.2, 2.0, 2.1 and 3.0
-come with the commands that rebuild them from their commits.
+gave it, of release 3.0 as the README of commit d8f81a8 gave it, and of release 3.1 as the README of
+commit f4b980d gave it. Releases 1.2, 2.0, 2.1, 3.0 and 3.1 come with the commands that rebuild them
+from their commits.
 
 ## Release 1.0
 
@@ -473,5 +474,123 @@ clone of df8c73f had built with the same inputs, so a fresh clone of 26736e4 bui
 git clone <repository> wre
 cd wre
 git checkout 26736e4
+HOME=$(mktemp -d) make signoff
+```
+
+## Release 3.1
+
+Release 3.1 is commit 772cf39, a full-layer revision that carries the six mends of release 3.0 (commit
+26736e4, kept in `runs/releases.md`) and completes the last of them in timing. Each of the six faults
+lost or corrupted data with legal input at a reset or a clock crossing:
+
+- a host or core reset that discarded a paused update took the rest of its bytes as a new update. The
+  receiver's framing is cleared by `rst_n` alone, and it drops the bytes that complete a discarded
+  update;
+- the tail of an SPI transaction cut by `rst_n` was carried out as a new transaction. The SPI target's
+  session stays in reset after `rst_n` until `spi_cs_n` has been high (a kit set-and-reset flop,
+  `armed`), and the crossing entry for `rst_n` into the SPI target gives that reason;
+- a host reset could drop a complete update when the update FIFO's write pointer and
+  `host_between_updates`, launched at one edge, resolved a cycle apart. The reset controller judges the
+  FIFO empty only after four cycles of `host_between_updates`, and the pair has its own crossing entry;
+- a core reset during a sensor conversion put that reading into the other channel's register. After
+  any reset the sequencer waits for the sensor's `done` or 64 core cycles before its first start;
+- a frame cut by an output or core reset reached the raster chip without a FRAME_END. The link closes a
+  frame that has started on the line with a FRAME_END of its own (interface specification, Records);
+- `rst_n` during an SRAM write could tear the word or write it at a wrong address. The reset
+  synchronizers of the core, output and host domains assert as well as release at a clock edge, and
+  the enable of every SRAM port that can write is gated by a kit `sg13g2_or2_1` from the core reset
+  synchronizer's last stage. The gate falls at the edge that starts the clear and is timed as an
+  ordinary path, so the clear, which reaches the node SRAMs' address and enable inputs after the next
+  edge through the walker's address logic, meets only disabled ports (chip specification, Clocking
+  and resets). `make check-reset-paths` checks this on the routed database.
+
+Each fault has a test that fails on release 2.1's RTL and passes on these sources (bench-11): cases in
+`test=reset_host`, `test=reset_core`, `test=spi`, `test=sensor` and `test=output_path`, and two benches
+of their own, `make check-host-crossing` (the update path with the write pointer up to 8 ns late, the
+constraints' bound) and `make check-sram-reset` (the SRAMs' inputs when `rst_n` falls between clock
+edges). Release 3.0's layout fails the new reset path check (12 write ports left free, node setup
+-1.775 to -2.459 ns). The scripted ECO stage `skew_eco` now has three rules on the routed database: a
+register below 0.12 ns of setup on the flow's extraction is clocked one buffer later where its hold
+allows, the small buffers on the worst path into an SRAM input below that margin become `sg13g2_buf_8`,
+and a falling-edge clock leaf that drives one register is removed and its trunk buffer made a
+`sg13g2_buf_16` (flow-39). The gate-level bench's stand-in for `sg13g2_buf_1` is a plain assignment
+outside the delay line, since the process that it used to be missed input changes at the start and
+made the routed netlist fail from one random start (gatesim-04).
+
+Its closing run, signoff-16, is one `make signoff` (`SIGNOFF_ARGS=--record`) with an empty HOME on 8
+threads, from 17:14, on flow-39's clone, whose stages make found up to date at 772cf39: flow-39 had
+built them there, the stages up to the eco stage at d6abb84, whose inputs are the same, and the skew
+ECO and the final stage at 772cf39. The own checks ran beside the sign-off command with the driver's
+commands, by hand, and the routed netlist's gate-level runs in a second run of the same script, so
+that the run ended in time; signoff-16 gives their commands. `runs/signoff.csv` holds signoff-16's figures
+(record-40). signoff-17 is the sign-off command alone, run again on the same build at commit 2f8f073 with
+the mutant check's miss listed in `signoff/pending`, with an empty HOME on 8 threads (5,752 s); every
+figure equals signoff-16's, and its record check passes 17 of 17 against record-40. `signoff run
+--release` did not run on this build.
+
+**Verdict: SIGNOFF OPEN** in signoff-17, so release 3.1 is not signed off. 24 checks passed, DRC (3 of
+3) and LVS (31 of 31) among them, and every check that did not pass is listed in `signoff/pending`. The
+mutant check catches 25 of the 30 mutants drawn over all modules, 83.3% against 85%, and 19 of 20 in
+control logic (95%). No run of the bench with inputs that the interface specification allows tells any
+of the five survivors from the design (mutants-06, mutants-07): one is equivalent, one changes a
+register only between two values that the specification allows, one needs a crossing more than twice
+its bound late, one inverts an address bit of the deferred memory at every access, and one leaves a
+node macro's write port enabled at the edge after a reset starts, which differs only in the reset's timing;
+the bench does not simulate that timing, and `check-reset-paths`, which does, fails on it. The four
+`tool:` rows are open as before: gatesim, power, IR and routing top_layer, each tried again in signoff
+1.6d with the same result.
+
+Setup is +0.082 ns (`u_bank0_lo` `A_DOUT[48]` to `read_word[48]`) and hold +0.070 ns, against release
+3.0's +0.042 and +0.053 ns. `make check-reset-paths` passes at both corners: the gate holds all 12
+write ports, the read ports that it leaves enabled meet setup by at least +2.576 ns at the slow corner,
+and every input meets hold by at least +0.759 ns (slow) and +0.254 ns (fast). Own checks fail on these
+listed items:
+
+- `check-taps`: the layout counts 85, 134 and 202 where the constraints time 86, 134 and 203. Every
+  code is the constraints' (12/0, 18/1, 28/0), and every position lies within 0.020 ns of its balance
+  (-0.0074, -0.0080 and -0.0145 ns), so the slow and fast count equalities alone miss;
+- `check-floorplan-final`: utilization 54.41%, 54.2% without the spares.
+
+The gate-level runs (`make check-gatesim`) pass 96 of 96, the routed netlist's runs from random start 2
+among them, which failed in release 3.0 through the bench's buffer stand-in (gatesim-04).
+
+The raster window and `io-timing` pass at every corner, over every count that either set of counts
+gives (slow +0.108 / +0.118 ns, typical +0.317 / +0.305, fast +0.406 / +0.433).
+
+| Target (requirements) | Measured | Run |
+|---|---|---|
+| core clock 115.2 MHz (8.6806 ns), setup at the slow corner | met: +0.082 ns; typical +0.542, fast +0.621 | signoff-16 |
+| hold at the fast corner, 50 ps uncertainty | met in both modes at every corner, worst +0.070 ns | signoff-16 |
+| raster data 1.0 to 4.5 ns after each forwarded edge | met at every corner, at every count from 5% below each corner's count less one to 5% above it plus one and at both fine taps: slow +0.108 / +0.118 ns (setup / hold), typical +0.317 / +0.305, fast +0.406 / +0.433 | `check-raster-window`, signoff-16 |
+| host input delay 9 ns max, 2 ns min; SPI 40% each way | met: every port group meets its budget in both modes at every corner, the raster rows included | `make io-timing`, signoff-16 |
+| sensor arcs closed at both corners against the team's Liberty | met: every arc of the 15 sensor pins in both modes, both sensor views read; worst hold +0.152 ns (`channel`) | `make sensor-arcs`, signoff-16 |
+| output 12.5 million records per second | 12.5 records per us, on the RTL and on both netlists from every start | signoff-16 bench, `check-gatesim` |
+| walker one node every 2 core cycles | 2.0 cycles per node | signoff-16 bench, `test=walk` |
+| update to parameter memory within 12 core cycles | 5.35 to 6.17 core cycles over 48 clock phases | `make check-latency`, signoff-16 |
+| about 31,000 standard cells, `STACK_DEPTH` 12 to 24 | 27,285 after synthesis at 24 by the command's count (24,077 without buffers and ties); 36,704 instances routed | signoff-16, `make check-views` |
+| core utilization 52% | 54.41% routed, 54.2% without the 8,295 um2 of spare cells and their ties; the floorplan check allows 52% | `check-floorplan-final`, signoff-16 |
+| core long side from the interface pads | core 2,620.8 x 1,549.8 um, die 3,361 x 2,291 um (7.70 mm2, the locked outline) | signoff-16 |
+| full scan, at most 8 chains, no mixed domains | 8 chains (5 `core_clk` of 1,035 to 1,039, `host_clk` 271, `out_clk` 620, `spi_sclk` 118); all 8 shift over 2,086 cycles | `make scan-shift`, signoff-16 |
+| scan mode timing | setup and hold met at every corner; `out_clk`'s scan port skew 0.972 ns against 1.2 | signoff-16 |
+| signals on Metal1 to Metal5, power on TopMetal1 and TopMetal2 | signal wires on Metal2 to Metal5; the command counts the 41 signal ports on the bond pads' TopMetal2 as routing (a `tool:` row) | signoff-16 |
+| seal ring and fill | in the GDS; the kit's density rules pass | signoff-16 |
+| static IR drop within 3% per rail | VDD 15.30 mV (1.42%), VSS 5.93 mV (0.55%) at the workload's activity, slow corner | `make check-ir`, signoff-16 |
+| DRC, LVS | both pass: the kit's DRC with its density rules, LVS 31 of 31 items | signoff-16 |
+| mutants 85% (70% in control logic), coverage 90% lines and branches | not met for mutants over all modules: 25 of 30 (83.3%), listed in `signoff/pending`; control logic 19 of 20 (95%); lines 99.67%, branches 98.95% | signoff-16, signoff-17 |
+
+Release 3.0 (commit 26736e4, flow-38 and signoff-15), release 2.1 and earlier releases are kept in
+`runs/releases.md`, with the commands that rebuild them from their commits. The ECO stages in `eco/`
+(functional change on a released routed database) are not used by release 3.1's layout, which is a
+full-layer revision; they last ran end to end at commit b161893 (eco-04, on flow-26's build), and
+neither `make ci` nor `make signoff` runs them.
+
+These commands repeat its layout. flow-40 rebuilt it from commit f4b980d, whose flow inputs are
+772cf39's, in an empty build folder on a new machine, with flow-39's figures at every stage; its
+core ring breaks the kit's recommended rule TM2.bR (flow-40), which release 3.2 mends:
+
+```
+git clone <repository> wre
+cd wre
+git checkout 772cf39
 HOME=$(mktemp -d) make signoff
 ```
